@@ -1,0 +1,28 @@
+// =============================================================================
+// fakeram_256x128.v : simulation model of the 256x128 bank macro
+// =============================================================================
+
+module fakeram_256x128 (
+    output reg [127:0] rd_out,
+    input      [7:0]   addr_in,
+    input              we_in,
+    input      [127:0] wd_in,
+    input              clk,
+    input              ce_in
+);
+
+    reg [127:0] mem [0:255];
+
+    // Whole-word write, read before write, output unknown after an idle edge
+    always @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in) begin
+                mem[addr_in] <= wd_in;
+            end
+            rd_out <= mem[addr_in];
+        end else begin
+            rd_out <= {128{1'bx}};
+        end
+    end
+
+endmodule

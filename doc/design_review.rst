@@ -1,0 +1,208 @@
+========================
+Siargao-L2 Design Review
+========================
+
+1 Architecture Review
+=====================
+
+The architecture was reviewed against the requirements before design work,
+by working concrete cases through it. Each finding below gives the failing
+case, its severity, the fix taken into the Siargao-L2 Specification, and the
+testbench test or layout run planned to cover it. Results are recorded in
+runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 27 9 37 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - far-slice load hit took 13 cycles, and the request broadcast had no
+       register over 800 um
+     - serious
+     - Tag read, compare and bank select drive the bank macro's input
+       register in one cycle, and the arbitration register feeds S0. At most
+       one extra register on each side for wire reach. The worst position is
+       planned at 9 cycles.
+     - ``+test=latency``
+   * - DR-2
+     - release returned before the last drained write left the spine
+     - serious
+     - Done is a marker on the memory channel behind the last write. The
+       release returns when all markers are in the outstanding-write table
+       and all older entries are acknowledged.
+     - ``+test=release``
+   * - DR-3
+     - partial write-back store waiting for a fill became dirty after the
+       release had returned
+     - serious
+     - Stores never wait for fills. A partial write-back miss merges into
+       the buffer, and a full-sector miss allocates without a fill.
+     - ``+test=release``, ``+test=partial``
+   * - DR-4
+     - fill read overtook a stalled victim write, and two writes to one
+       sector landed in either order
+     - serious
+     - One ordered memory channel per slice, at most one write per sector
+       outstanding, and a matching read waits for the write's acknowledge.
+     - ``+test=full``, ``+test=random``
+   * - DR-5
+     - store merged into an entry already being drained, and its bytes were
+       lost
+     - serious
+     - An entry closes to merges when its drain read is issued. A later
+       store allocates a new entry.
+     - ``+test=random``
+   * - DR-6
+     - after a switch to write-through, a store marked a dirty sector clean
+       and the drain skipped it
+     - serious
+     - A write-through store to a dirty sector keeps it dirty with no buffer
+       entry. A store matching a live entry merges into it whatever its
+       policy.
+     - ``+test=config_wt``
+   * - DR-7
+     - fill installed old bytes over a newer write-through store
+     - serious
+     - A request matching a pending miss stalls S0 until the fill completes.
+       A load matching a live entry forces its drain and reads after the
+       acknowledge.
+     - ``+test=random``
+   * - DR-8
+     - bank macro has no write mask, so a partial store rewrote other bytes
+     - serious
+     - Partial stores are a read-modify-write with a bank reservation, a
+       merge stage and a bypass. The interface states the extra bank cycle.
+     - ``+test=partial``
+   * - DR-9
+     - power-up waited for a ready bit that was still clamped
+     - serious
+     - Power-up is timed by counts in the top, isolation is released, and
+       only then are the ready bits checked.
+     - ``+test=power``
+   * - DR-10
+     - power-up dropped ``pm_off_ack`` first and cleared a configured
+       write-through mode
+     - serious
+     - ``pm_off_ack`` falls last. The configured mode and the power-down
+       force are separate bits, and the mode in effect is their OR.
+     - ``+test=power``, ``+test=config_wt``
+   * - DR-11
+     - GPU reset cleared the outstanding-write table, and a late Comp
+       retired a new write with a reused txnid
+     - serious
+     - A GPU reset leaves the link running, and issued entries survive until
+       their responses. A fabric reset restarts credits and completes all
+       transactions with the error bit.
+     - ``+test=reset_gpu``, ``+test=reset_fabric``
+   * - DR-12
+     - full buffer blocked the release that would drain it, and no port
+       carried write acknowledges to the slice
+     - serious
+     - The buffer drains above 48 of 64 entries and on a forced drain. The
+       slice port ``ack_`` returns each acknowledge with its write tag.
+     - ``+test=full``
+   * - DR-13
+     - isolation enable toggled in scan shift and clamped the slice chains
+     - serious
+     - Isolation is held off while ``scan_mode`` is 1.
+     - scan shift simulation
+   * - DR-14
+     - top grid drop above its share, and the slice share far larger than
+       needed
+     - serious
+     - 2.4% at peak power shared as 0.4% in the slice and 2.0% in the top,
+       bumps as pad-sized sources, top grid sized from an early analysis.
+     - IR analysis
+   * - DR-15
+     - top cell breakdown, spine length and M2 track count were wrong
+     - minor
+     - Top estimate 39,500 cells, spine 648 x 95 um, die about 710 x 475 um.
+     - top floorplan
+   * - DR-16
+     - tag macros in a row faced their pins against each other
+     - minor
+     - Tag macros stacked in a column with the pin side facing the compare
+       logic.
+     - slice placement
+   * - DR-17
+     - tag-cycle budget left out the derated bank setup
+     - minor
+     - 40 ps of mux and wire plus 55 ps of setup, leaving 144 ps.
+     - slice placement
+   * - DR-18
+     - a port stayed ready during the edges that a synchronous reset took,
+       and a store accepted there was lost
+     - minor
+     - Handshake outputs are forced inactive by the raw reset pin.
+     - ``+test=reset_gpu``, ``+test=reset_fabric``
+   * - DR-19
+     - parity error in a buffer entry had no field on the fabric
+     - minor
+     - Data flits carry a poison bit, and the covering release returns with
+       ``rsp_error``.
+     - ``+test=release``
+
+2 Review of the Revised Architecture
+====================================
+
+The revised architecture was reviewed again by the same method. The findings
+and the rules that fixed them are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 27 9 37 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - snoops were never passed to the slices, so clients kept reading stale
+       clean lines
+     - serious
+     - An invalidating snoop that misses the outstanding-write table
+       invalidates the clean sectors of its line in the slice, and is
+       answered after ``ctl_inv_done``. A pending fill of that line is not
+       installed.
+     - ``+test=snoop``
+   * - SR-2
+     - writing back a partly written sector overwrote bytes that another
+       agent had written
+     - serious
+     - A partial write-back store to a clean sector updates the bank, leaves
+       it clean and merges into the buffer. Only a full-sector store, or a
+       store to a dirty sector, makes or keeps a sector dirty.
+     - ``+test=partial``
+   * - SR-3
+     - a drain read just behind a partial store sent the sector's old data
+     - serious
+     - A bank read of a sector is held at S0 while a partial store to
+       it is between S1 and S4, or takes the merged bypass.
+     - ``+test=partial``
+   * - SR-4
+     - power-down went ahead with loads still outstanding
+     - serious
+     - Power-down also waits for all slices idle, the read table empty and
+       the return paths empty.
+     - ``+test=power``
+   * - SR-5
+     - a reset while the slices were off told the power manager that they
+       were on
+     - serious
+     - A reset of either domain while the slices are off keeps
+       ``pm_off_ack`` high, isolation on and the clocks off. Power-up starts
+       only from ``pm_off_req`` low.
+     - ``+test=power``
+   * - SR-6
+     - nothing held the write data while CHI writes waited for permission
+     - serious
+     - Write data follows its request under a data credit with DBID equal
+       to TxnID, which is a decision of the protocol subset. The fabric's
+       credit guarantees a buffer, so no top buffer is needed.
+     - ``+test=full``

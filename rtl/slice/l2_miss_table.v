@@ -1,0 +1,224 @@
+// =============================================================================
+// l2_miss_table.v : eight load miss entries with victim and fill state
+// =============================================================================
+
+module l2_miss_table #(
+    parameter ADDRESS_BITS = 32,
+    parameter TAG_BITS     = 24
+) (
+    input                         clk,
+    input                         rst_n,
+
+    // Request checks
+    input      [ADDRESS_BITS-1:0] check_address,
+    output                        check_pending,
+    input      [5:0]              check_set,
+    input      [1:0]              check_extra,
+    output                        check_set_busy,
+    output     [3:0]              free_count,
+
+    // Victim locks
+    input      [5:0]              lock_set,
+    output     [3:0]              lock_mask,
+
+    // Allocation
+    input                         allocate_enable,
+    input      [ADDRESS_BITS-1:0] allocate_address,
+    input      [1:0]              allocate_way,
+    input      [1:0]              allocate_client,
+    input      [5:0]              allocate_id,
+    input      [3:0]              allocate_evict,
+    input      [TAG_BITS-1:0]     allocate_victim_tag,
+    input                         allocate_park,
+    input      [6:0]              buffer_allocate_pointer,
+    input      [6:0]              buffer_drain_pointer,
+
+    // Fill lookup and completion
+    input      [2:0]              lookup_index,
+    output     [ADDRESS_BITS-1:0] lookup_address,
+    output     [1:0]              lookup_way,
+    output     [1:0]              lookup_client,
+    output     [5:0]              lookup_id,
+    input      [2:0]              status_index,
+    output                        status_no_install,
+    input                         free_enable,
+    input      [2:0]              free_index,
+
+    // Snoop invalidation
+    input                         mark_enable,
+    input      [ADDRESS_BITS-3:0] mark_line,
+
+    // Victim sector reads
+    output                        evict_request,
+    output reg [2:0]              evict_index,
+    output     [ADDRESS_BITS-1:0] evict_address,
+    output     [1:0]              evict_way,
+    input                         evict_take,
+
+    // Fill reads
+    output                        read_request,
+    output reg [2:0]              read_index,
+    output     [ADDRESS_BITS-1:0] read_address,
+    input                         read_take,
+
+    // Status
+    output                        park_wait,
+    output                        empty
+);
+
+    reg  [7:0]              valid;
+    reg  [ADDRESS_BITS-1:0] address     [0:7];
+    reg  [1:0]              way         [0:7];
+    reg  [1:0]              client      [0:7];
+    reg  [5:0]              id          [0:7];
+    reg  [3:0]              evict       [0:7];
+    reg  [TAG_BITS-1:0]     victim_tag  [0:7];
+    reg  [7:0]              park;
+    reg  [6:0]              park_target [0:7];
+    reg  [7:0]              read_sent;
+    reg  [7:0]              no_install;
+
+    reg  [2:0]              allocate_index;
+    reg  [3:0]              set_count;
+    reg  [3:0]              free_total;
+    reg  [3:0]              lock_bits;
+    reg  [1:0]              evict_sector;
+
+    wire [7:0]              pending_match;
+    wire [7:0]              buffer_wait;
+    wire [7:0]              evict_ready;
+    wire [7:0]              read_ready;
+    wire [6:0]              window;
+    wire [3:0]              evict_bits;
+
+    integer slot;
+
+    assign window = buffer_allocate_pointer - buffer_drain_pointer;
+
+    // Per-entry conditions
+    genvar entry;
+    generate
+        for (entry = 0; entry < 8; entry = entry + 1) begin : g_entry
+            wire [6:0] distance;
+
+            assign distance             = park_target[entry] - buffer_drain_pointer;
+            assign pending_match[entry] = valid[entry] & (address[entry] == check_address);
+            assign buffer_wait[entry]   = park[entry] & (distance < window);
+            assign evict_ready[entry]   = valid[entry] & (evict[entry] != 4'd0);
+            assign read_ready[entry]    = valid[entry] & ~read_sent[entry] & (evict[entry] == 4'd0) & ~buffer_wait[entry];
+        end
+    endgenerate
+
+    assign check_pending = |pending_match;
+    assign park_wait     = |buffer_wait;
+    assign empty         = (valid == 8'd0);
+    assign evict_request = |evict_ready;
+    assign read_request  = |read_ready;
+
+    // Counts, locks and first-free search
+    always @(*) begin
+        allocate_index = 3'd0;
+        set_count      = {2'd0, check_extra};
+        free_total     = 4'd0;
+        lock_bits      = 4'd0;
+        evict_index    = 3'd0;
+        read_index     = 3'd0;
+        for (slot = 7; slot >= 0; slot = slot - 1) begin
+            if (!valid[slot]) begin
+                allocate_index = slot[2:0];
+                free_total     = free_total + 4'd1;
+            end
+            if (valid[slot] & (address[slot][7:2] == check_set)) begin
+                set_count = set_count + 4'd1;
+            end
+            if (valid[slot] & (address[slot][7:2] == lock_set)) begin
+                lock_bits[way[slot]] = 1'b1;
+            end
+            if (evict_ready[slot]) begin
+                evict_index = slot[2:0];
+            end
+            if (read_ready[slot]) begin
+                read_index = slot[2:0];
+            end
+        end
+    end
+
+    assign check_set_busy = (set_count >= 4'd4);
+    assign free_count     = free_total;
+    assign lock_mask      = lock_bits;
+
+    // Victim sector in bank order
+    assign evict_bits = evict[evict_index];
+
+    always @(*) begin
+        if (evict_bits[0]) begin
+            evict_sector = 2'd0;
+        end else if (evict_bits[1]) begin
+            evict_sector = 2'd1;
+        end else if (evict_bits[2]) begin
+            evict_sector = 2'd2;
+        end else begin
+            evict_sector = 2'd3;
+        end
+    end
+
+    assign evict_address = {victim_tag[evict_index], address[evict_index][7:2], evict_sector};
+    assign evict_way     = way[evict_index];
+    assign read_address  = address[read_index];
+
+    // Lookups
+    assign lookup_address    = address[lookup_index];
+    assign lookup_way        = way[lookup_index];
+    assign lookup_client     = client[lookup_index];
+    assign lookup_id         = id[lookup_index];
+    assign status_no_install = no_install[status_index];
+
+    // Entry fields
+    always @(posedge clk) begin
+        if (allocate_enable) begin
+            address[allocate_index]     <= allocate_address;
+            way[allocate_index]         <= allocate_way;
+            client[allocate_index]      <= allocate_client;
+            id[allocate_index]          <= allocate_id;
+            victim_tag[allocate_index]  <= allocate_victim_tag;
+            park_target[allocate_index] <= buffer_allocate_pointer - 7'd1;
+        end
+    end
+
+    // Entry state
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            valid      <= 8'd0;
+            park       <= 8'd0;
+            read_sent  <= 8'd0;
+            no_install <= 8'd0;
+            for (slot = 0; slot < 8; slot = slot + 1) begin
+                evict[slot] <= 4'd0;
+            end
+        end else begin
+            for (slot = 0; slot < 8; slot = slot + 1) begin
+                if (allocate_enable & (allocate_index == slot[2:0])) begin
+                    valid[slot]      <= 1'b1;
+                    park[slot]       <= allocate_park;
+                    read_sent[slot]  <= 1'b0;
+                    no_install[slot] <= 1'b0;
+                    evict[slot]      <= allocate_evict;
+                end else begin
+                    if (free_enable & (free_index == slot[2:0])) begin
+                        valid[slot] <= 1'b0;
+                    end
+                    if (read_take & (read_index == slot[2:0])) begin
+                        read_sent[slot] <= 1'b1;
+                    end
+                    if (evict_take & (evict_index == slot[2:0])) begin
+                        evict[slot][evict_sector] <= 1'b0;
+                    end
+                    if (mark_enable & valid[slot] & (address[slot][ADDRESS_BITS-1:2] == mark_line)) begin
+                        no_install[slot] <= 1'b1;
+                    end
+                end
+            end
+        end
+    end
+
+endmodule

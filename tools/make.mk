@@ -1,0 +1,14 @@
+# =============================================================================
+# make.mk : tool commands behind the build targets
+# =============================================================================
+
+# Synthesis: gatesyn runs tools/synth.tcl
+# Arguments: level, output folder, threads, Liberty views of hardened blocks.
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# Floorplan, placement and routing: the ORFS flow on laypnr
+PNR_EXE    = /usr/local/bin/laypnr
+PNR_SCRIPT = $(PNR_EXE) -exit -no_splash
+
+# Lines of the synthesis log worth printing: layout estimate and kit cells
+SYNTH_SUMMARY = grep -E "FLOW-040|Kit cells"

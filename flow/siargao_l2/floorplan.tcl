@@ -1,0 +1,122 @@
+# =============================================================================
+# floorplan.tcl : slice rows, spine, east column and keep-out
+# =============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set die   [$block getDieArea]
+
+set core_lx [expr {[$core xMin] / double($dbu)}]
+set core_ly [expr {[$core yMin] / double($dbu)}]
+set core_ux [expr {[$core xMax] / double($dbu)}]
+set core_uy [expr {[$core yMax] / double($dbu)}]
+set die_ux  [expr {[$die xMax] / double($dbu)}]
+set die_uy  [expr {[$die yMax] / double($dbu)}]
+
+# -----------------------------------------------------------------------------
+# Slices
+# -----------------------------------------------------------------------------
+
+# Slices 0 to 3 form the north row with their port edge facing south, and
+# slices 4 to 7 the south row, mirrored so that their port edge faces north.
+set slices {}
+foreach cell [get_cells -hierarchical g_slice*.u_slice] {
+  set name [[sta::sta_to_db_inst $cell] getName]
+  regexp {g_slice\\?\[([0-9]+)\\?\]} $name -> index
+  lappend slices [list $index $name]
+}
+set slices  [lsort -integer -index 0 $slices]
+set columns [expr {[llength $slices] / 2}]
+
+set slice_master [[ord::get_db] findMaster $::env(SLICE_MASTER)]
+set slice_width  [expr {[$slice_master getWidth] / double($dbu)}]
+set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
+set step         0.432
+set column_pitch [expr {floor(($slice_width + $::env(SLICE_CHANNEL_MAX)) / $step) * $step}]
+set channel      [expr {$column_pitch - $slice_width}]
+set row_ux       [expr {$core_lx + ($columns - 1) * $column_pitch + $slice_width}]
+
+foreach slice $slices {
+  lassign $slice index name
+  set column [expr {$index % $columns}]
+  set x      [expr {$core_lx + $column * $column_pitch}]
+  if {$index < $columns} {
+    set y           [expr {$core_uy - $slice_height}]
+    set orientation R0
+  } else {
+    set y           $core_ly
+    set orientation MX
+  }
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# -----------------------------------------------------------------------------
+# Regions
+# -----------------------------------------------------------------------------
+
+set north_ly [expr {$core_uy - $slice_height}]
+set south_uy [expr {$core_ly + $slice_height}]
+set halo_x   $::env(MACRO_ROWS_HALO_X)
+
+puts [format "Floorplan: spine %.3f %.3f %.3f %.3f" $core_lx $south_uy $row_ux $north_ly]
+puts [format "Floorplan: east column %.3f %.3f %.3f %.3f" \
+  [expr {$row_ux + $halo_x}] $core_ly $core_ux $core_uy]
+
+# Plain channels between neighbouring slices carry no cells.
+for {set column 0} {$column < $columns - 1} {incr column} {
+  set channel_lx [expr {$core_lx + $column * $column_pitch + $slice_width}]
+  set channel_ux [expr {$channel_lx + $channel}]
+  foreach {band_ly band_uy} [list $north_ly $core_uy $core_ly $south_uy] {
+    create_blockage -region [list $channel_lx $band_ly $channel_ux $band_uy]
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Keep-out
+# -----------------------------------------------------------------------------
+
+# The droop monitor and its sense lines own the northeast corner: no cells
+# and no signal wires from M1 to M7.
+set keepout_size $::env(KEEPOUT_SIZE)
+set keepout_lx   [expr {$die_ux - $keepout_size}]
+set keepout_ly   [expr {$die_uy - $keepout_size}]
+create_blockage -region [list $keepout_lx $keepout_ly $die_ux $die_uy]
+
+set tech [ord::get_db_tech]
+foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
+  odb::dbObstruction_create $block [$tech findLayer $layer_name] \
+    [expr {round($keepout_lx * $dbu)}] [expr {round($keepout_ly * $dbu)}] \
+    [expr {round($die_ux * $dbu)}] [expr {round($die_uy * $dbu)}]
+}
+
+# -----------------------------------------------------------------------------
+# Rows
+# -----------------------------------------------------------------------------
+
+# Rows only in the spine and the east column, and none in the keep-out
+set east_lx [expr {$row_ux + $halo_x}]
+foreach row [$block getRows] {
+  set box    [$row getBBox]
+  set site   [$row getSite]
+  set width  [$site getWidth]
+  set row_ly [expr {[$box yMin] / double($dbu)}]
+  set row_uy [expr {[$box yMax] / double($dbu)}]
+  set lx     [$box xMin]
+  set ux     [$box xMax]
+  if {$row_ly < $south_uy || $row_uy > $north_ly} {
+    set lx [expr {$ux - int(($ux - round($east_lx * $dbu)) / $width) * $width}]
+  }
+  if {$row_uy > $keepout_ly} {
+    set ux [expr {$lx + int((round($keepout_lx * $dbu) - $lx) / $width) * $width}]
+  }
+  if {$lx == [$box xMin] && $ux == [$box xMax]} {
+    continue
+  }
+  set name   [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $lx [$box yMin] $orient HORIZONTAL \
+    [expr {($ux - $lx) / $width}] $width
+}

@@ -1,0 +1,844 @@
+// =============================================================================
+// l2_release.v : release engine, write and read tables, snoops
+// =============================================================================
+
+module l2_release (
+    clk,
+    rst_n,
+    mem_valid,
+    mem_ready,
+    mem_type,
+    mem_addr,
+    mem_wdata,
+    mem_wmask,
+    mem_poison,
+    mem_tag,
+    fill_valid,
+    fill_ready,
+    fill_type,
+    fill_tag,
+    fill_addr,
+    fill_rdata,
+    fill_error,
+    ack_valid,
+    ack_tag,
+    ack_error,
+    inv_done,
+    rel_start_valid,
+    rel_start_id,
+    rel_done_valid,
+    rel_done_ready,
+    rel_done_id,
+    rel_done_error,
+    tx_valid,
+    tx_ready,
+    tx_opcode,
+    tx_txnid,
+    tx_addr,
+    tx_poison,
+    tx_be,
+    tx_data,
+    snprsp_valid,
+    snprsp_ready,
+    snprsp_txnid,
+    snprsp_resp,
+    comp_valid,
+    comp_ready,
+    comp_txnid,
+    comp_error,
+    rdat_valid,
+    rdat_ready,
+    rdat_txnid,
+    rdat_error,
+    rdat_data,
+    snp_valid,
+    snp_ready,
+    snp_invalidating,
+    snp_txnid,
+    snp_addr,
+    cfg_valid,
+    cfg_wt_mode,
+    fabric_reset_gpu,
+    mode_wt,
+    wt_force,
+    drain_start,
+    drain_done,
+    release_idle,
+    slices_off,
+    ctl_drain
+);
+
+    parameter NUM_SLICES = 8;
+
+    `include "l2_defs.vh"
+
+    localparam INDEX_W = 5;
+    localparam LINE_W  = SADDR_W - 2 + SLICE_W;
+    localparam SOURCES = NUM_CLIENTS + 1;
+    localparam DRAIN   = NUM_CLIENTS;
+
+    // Snoop states
+    localparam [2:0] SNOOP_IDLE     = 3'd0;
+    localparam [2:0] SNOOP_MATCH    = 3'd1;
+    localparam [2:0] SNOOP_INV_SEND = 3'd2;
+    localparam [2:0] SNOOP_INV_WAIT = 3'd3;
+    localparam [2:0] SNOOP_DROP     = 3'd4;
+    localparam [2:0] SNOOP_RESPOND  = 3'd5;
+
+    input                                clk;
+    input                                rst_n;
+
+    // Slice memory channels
+    input      [NUM_SLICES-1:0]          mem_valid;
+    output     [NUM_SLICES-1:0]          mem_ready;
+    input      [NUM_SLICES*2-1:0]        mem_type;
+    input      [NUM_SLICES*SADDR_W-1:0]  mem_addr;
+    input      [NUM_SLICES*DATA_W-1:0]   mem_wdata;
+    input      [NUM_SLICES*MASK_W-1:0]   mem_wmask;
+    input      [NUM_SLICES-1:0]          mem_poison;
+    input      [NUM_SLICES*WTAG_W-1:0]   mem_tag;
+
+    // Fills and invalidations
+    output reg [NUM_SLICES-1:0]          fill_valid;
+    input      [NUM_SLICES-1:0]          fill_ready;
+    output reg                           fill_type;
+    output reg [2:0]                     fill_tag;
+    output reg [SADDR_W-1:0]             fill_addr;
+    output reg [DATA_W-1:0]              fill_rdata;
+    output reg                           fill_error;
+
+    // Write acknowledges
+    output reg [NUM_SLICES-1:0]          ack_valid;
+    output reg [WTAG_W-1:0]              ack_tag;
+    output reg                           ack_error;
+    input      [NUM_SLICES-1:0]          inv_done;
+
+    // Releases
+    input      [NUM_CLIENTS-1:0]         rel_start_valid;
+    input      [NUM_CLIENTS*ID_W-1:0]    rel_start_id;
+    output reg [NUM_CLIENTS-1:0]         rel_done_valid;
+    input      [NUM_CLIENTS-1:0]         rel_done_ready;
+    output reg [NUM_CLIENTS*ID_W-1:0]    rel_done_id;
+    output reg [NUM_CLIENTS-1:0]         rel_done_error;
+
+    // Link requests
+    output                               tx_valid;
+    input                                tx_ready;
+    output reg [3:0]                     tx_opcode;
+    output reg [7:0]                     tx_txnid;
+    output reg [ADDR_W-1:0]              tx_addr;
+    output reg                           tx_poison;
+    output reg [MASK_W-1:0]              tx_be;
+    output reg [DATA_W-1:0]              tx_data;
+
+    // Snoop responses
+    output                               snprsp_valid;
+    input                                snprsp_ready;
+    output reg [7:0]                     snprsp_txnid;
+    output reg [1:0]                     snprsp_resp;
+
+    // Write completions
+    input                                comp_valid;
+    output                               comp_ready;
+    input      [7:0]                     comp_txnid;
+    input                                comp_error;
+
+    // Read data
+    input                                rdat_valid;
+    output                               rdat_ready;
+    input      [7:0]                     rdat_txnid;
+    input                                rdat_error;
+    input      [DATA_W-1:0]              rdat_data;
+
+    // Snoops
+    input                                snp_valid;
+    output                               snp_ready;
+    input                                snp_invalidating;
+    input      [7:0]                     snp_txnid;
+    input      [ADDR_W-1:0]              snp_addr;
+
+    // Configuration
+    input                                cfg_valid;
+    input                                cfg_wt_mode;
+    input                                fabric_reset_gpu;
+
+    // Power control
+    output                               mode_wt;
+    input                                wt_force;
+    input                                drain_start;
+    output                               drain_done;
+    output                               release_idle;
+    input                                slices_off;
+    output reg [NUM_SLICES-1:0]          ctl_drain;
+
+    genvar  s;
+    genvar  c;
+    integer k;
+
+    // =========================================================================
+    // Memory channel intake
+    // =========================================================================
+
+    // One held entry per slice. Ready is a register so that the slice sees
+    // no path through the match and issue logic.
+    reg                          intake_open;
+    reg  [NUM_SLICES-1:0]        hold_valid;
+    reg  [NUM_SLICES-1:0]        hold_checked;
+    reg  [NUM_SLICES-1:0]        hold_blocked;
+    reg  [1:0]                   hold_type      [0:NUM_SLICES-1];
+    reg  [SADDR_W-1:0]           hold_address   [0:NUM_SLICES-1];
+    reg  [DATA_W-1:0]            hold_data      [0:NUM_SLICES-1];
+    reg  [MASK_W-1:0]            hold_mask      [0:NUM_SLICES-1];
+    reg  [NUM_SLICES-1:0]        hold_poison;
+    reg  [WTAG_W-1:0]            hold_tag       [0:NUM_SLICES-1];
+    reg  [INDEX_W-1:0]           hold_block_at  [0:NUM_SLICES-1];
+
+    wire [NUM_SLICES-1:0]        hold_load;
+    wire [NUM_SLICES-1:0]        hold_marker;
+    wire [NUM_SLICES-1:0]        hold_write;
+    wire [NUM_SLICES-1:0]        hold_leave;
+    wire [NUM_SLICES-1:0]        hold_unblock;
+    wire [NUM_SLICES*SOURCES-1:0] marker_source;
+
+    // Match stage
+    reg                          candidate_valid;
+    reg  [NUM_SLICES-1:0]        candidate_slice;
+    reg  [LINE_W-1:0]            candidate_line;
+    reg  [1:0]                   candidate_sector;
+
+    wire [NUM_SLICES-1:0]        check_request;
+    wire [NUM_SLICES-1:0]        check_grant;
+    wire                         candidate_free;
+    wire                         candidate_check;
+    wire [NUM_SLICES-1:0]        check_pass;
+    wire [NUM_SLICES-1:0]        check_fail;
+    reg  [LINE_W-1:0]            check_line;
+    reg  [1:0]                   check_sector;
+
+    // Issue stage
+    reg                          tx_pending;
+    reg                          tx_write;
+    reg  [INDEX_W-1:0]           tx_index;
+
+    wire [NUM_SLICES-1:0]        issue_request;
+    wire [NUM_SLICES-1:0]        issue_grant;
+    wire                         issue_enable;
+    wire                         issue_go;
+    wire                         issue_write_go;
+    wire                         issue_read_go;
+    wire [NUM_SLICES-1:0]        issue_take;
+    reg                          issue_write;
+    reg  [SLICE_W-1:0]           issue_slice;
+    reg  [SADDR_W-1:0]           issue_address;
+    reg  [DATA_W-1:0]            issue_data;
+    reg  [MASK_W-1:0]            issue_mask;
+    reg                          issue_poison;
+    reg  [WTAG_W-1:0]            issue_tag;
+
+    // Tables
+    wire                         owt_sector_hit;
+    wire [INDEX_W-1:0]           owt_sector_index;
+    wire                         owt_line_hit;
+    wire                         owt_retire_valid;
+    wire                         owt_retire_report;
+    wire [SLICE_W-1:0]           owt_retire_slice;
+    wire [WTAG_W-1:0]            owt_retire_tag;
+    wire                         owt_retire_error;
+    wire                         owt_free_any;
+    wire [INDEX_W-1:0]           owt_free_index;
+    wire [31:0]                  owt_entry_valid;
+    wire [SOURCES-1:0]           owt_flag_pending;
+    wire                         owt_empty;
+    wire                         comp_in_range;
+
+    wire                         read_lookup_live;
+    wire [SLICE_W-1:0]           read_lookup_slice;
+    wire [2:0]                   read_lookup_tag;
+    wire                         read_walk_valid;
+    wire [SLICE_W-1:0]           read_walk_slice;
+    wire [2:0]                   read_walk_tag;
+    wire                         read_free_any;
+    wire [INDEX_W-1:0]           read_free_index;
+    wire                         read_empty;
+    wire                         rdat_in_range;
+    wire                         rdat_deliver;
+    wire                         rdat_discard;
+
+    // Fill register
+    wire                         fill_taken;
+    wire                         fill_free;
+    wire                         fill_from_snoop;
+    wire                         fill_from_walk;
+    wire                         fill_from_rdat;
+    wire                         fill_load;
+
+    // Snoops
+    reg  [2:0]                   snoop_state;
+    reg  [2:0]                   snoop_next;
+    reg                          snoop_invalidating;
+    reg  [LINE_W-1:0]            snoop_line;
+    reg                          snoop_resp_next;
+    wire                         snoop_accept;
+    wire                         snoop_matching;
+    wire                         slices_live;
+    wire [SLICE_W-1:0]           snoop_slice;
+    wire                         snoop_inv_done;
+
+    // Releases and drains
+    reg                          config_wt;
+    reg  [NUM_CLIENTS-1:0]       release_started;
+    reg  [NUM_CLIENTS*ID_W-1:0]  release_id;
+    reg  [NUM_CLIENTS*NUM_SLICES-1:0] release_markers;
+    reg  [NUM_CLIENTS-1:0]       release_error;
+    reg                          drain_active;
+    reg                          drain_again;
+    reg  [NUM_SLICES-1:0]        drain_markers;
+
+    wire                         error_event;
+    wire                         drain_request;
+    wire                         drain_complete;
+    wire                         drain_want;
+    wire                         drain_begin;
+    wire [NUM_CLIENTS-1:0]       release_complete;
+    wire [NUM_CLIENTS-1:0]       release_active;
+
+    assign comp_ready = 1'b1;
+
+    // Ports open one cycle after both resets end
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            intake_open <= 1'b0;
+        end else begin
+            intake_open <= ~fabric_reset_gpu;
+        end
+    end
+
+    assign mem_ready = {NUM_SLICES{intake_open & rst_n}} & ~hold_valid;
+    assign hold_load = mem_valid & mem_ready;
+
+    generate
+        for (s = 0; s < NUM_SLICES; s = s + 1) begin : g_hold
+            wire [2:0] source;
+
+            // Data is taken whenever the entry is free, valid or not
+            always @(posedge clk) begin
+                if (mem_ready[s]) begin
+                    hold_type[s]    <= mem_type[2*s +: 2];
+                    hold_address[s] <= mem_addr[SADDR_W*s +: SADDR_W];
+                    hold_data[s]    <= mem_wdata[DATA_W*s +: DATA_W];
+                    hold_mask[s]    <= mem_wmask[MASK_W*s +: MASK_W];
+                    hold_poison[s]  <= mem_poison[s];
+                    hold_tag[s]     <= mem_tag[WTAG_W*s +: WTAG_W];
+                end
+            end
+
+            assign hold_marker[s] = hold_valid[s] & (hold_type[s] == MEM_MARKER);
+            assign hold_write[s]  = (hold_type[s] == MEM_WRITE);
+
+            // Markers leave in the cycle after they arrive
+            assign source = hold_tag[s][2:0];
+
+            for (c = 0; c < SOURCES; c = c + 1) begin : g_source
+                assign marker_source[SOURCES*s + c] = hold_marker[s] & rst_n & (source == c);
+            end
+
+            assign hold_leave[s]   = issue_take[s] | (hold_marker[s] & rst_n);
+            assign hold_unblock[s] = hold_blocked[s] & ~owt_entry_valid[hold_block_at[s]];
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    hold_valid[s]   <= 1'b0;
+                    hold_checked[s] <= 1'b0;
+                    hold_blocked[s] <= 1'b0;
+                end else begin
+                    if (hold_load[s]) begin
+                        hold_valid[s] <= 1'b1;
+                    end else if (hold_leave[s]) begin
+                        hold_valid[s] <= 1'b0;
+                    end
+
+                    if (hold_load[s] | hold_leave[s]) begin
+                        hold_checked[s] <= 1'b0;
+                    end else if (check_pass[s]) begin
+                        hold_checked[s] <= 1'b1;
+                    end
+
+                    if (check_fail[s]) begin
+                        hold_blocked[s] <= 1'b1;
+                    end else if (hold_unblock[s]) begin
+                        hold_blocked[s] <= 1'b0;
+                    end
+                end
+            end
+
+            always @(posedge clk) begin
+                if (check_fail[s]) begin
+                    hold_block_at[s] <= owt_sector_index;
+                end
+            end
+        end
+    endgenerate
+
+    // =========================================================================
+    // Sector match
+    // =========================================================================
+
+    // A held entry is matched once. Only its own slice can add an entry on
+    // its sector, so a clear result stays valid until the entry issues. A
+    // matching entry waits for that write's Comp and is matched again.
+    assign check_request   = hold_valid & ~hold_marker & ~hold_checked & ~hold_blocked
+                           & ~(candidate_slice & {NUM_SLICES{candidate_valid}});
+    assign snoop_matching  = (snoop_state == SNOOP_MATCH);
+    assign candidate_check = candidate_valid & ~snoop_matching;
+    assign candidate_free  = ~candidate_valid | candidate_check;
+
+    l2_rr_arbiter #(
+        .SIZE (NUM_SLICES)
+    ) u_check_arbiter (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .request (check_request),
+        .enable  (candidate_free),
+        .grant   (check_grant)
+    );
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            candidate_valid <= 1'b0;
+        end else if (candidate_free) begin
+            candidate_valid <= |check_grant;
+        end
+    end
+
+    always @(*) begin
+        check_line   = {LINE_W{1'b0}};
+        check_sector = 2'd0;
+        for (k = 0; k < NUM_SLICES; k = k + 1) begin
+            check_line   = check_line | ({LINE_W{check_grant[k]}} & {hold_address[k][SADDR_W-1:2], k[SLICE_W-1:0]});
+            check_sector = check_sector | ({2{check_grant[k]}} & hold_address[k][1:0]);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (candidate_free) begin
+            candidate_slice  <= check_grant;
+            candidate_line   <= check_line;
+            candidate_sector <= check_sector;
+        end
+    end
+
+    assign check_pass = candidate_slice & {NUM_SLICES{candidate_check & ~owt_sector_hit}};
+    assign check_fail = candidate_slice & {NUM_SLICES{candidate_check & owt_sector_hit}};
+
+    // =========================================================================
+    // Issue to the link
+    // =========================================================================
+
+    assign issue_request = hold_valid & hold_checked;
+    assign issue_enable  = (~tx_pending | tx_ready) & rst_n & ~fabric_reset_gpu;
+
+    l2_rr_arbiter #(
+        .SIZE (NUM_SLICES)
+    ) u_issue_arbiter (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .request (issue_request),
+        .enable  (issue_enable),
+        .grant   (issue_grant)
+    );
+
+    always @(*) begin
+        issue_write   = 1'b0;
+        issue_slice   = {SLICE_W{1'b0}};
+        issue_address = {SADDR_W{1'b0}};
+        issue_data    = {DATA_W{1'b0}};
+        issue_mask    = {MASK_W{1'b0}};
+        issue_poison  = 1'b0;
+        issue_tag     = {WTAG_W{1'b0}};
+        for (k = 0; k < NUM_SLICES; k = k + 1) begin
+            issue_write   = issue_write | (issue_grant[k] & hold_write[k]);
+            issue_slice   = issue_slice | ({SLICE_W{issue_grant[k]}} & k[SLICE_W-1:0]);
+            issue_address = issue_address | ({SADDR_W{issue_grant[k]}} & hold_address[k]);
+            issue_data    = issue_data | ({DATA_W{issue_grant[k]}} & hold_data[k]);
+            issue_mask    = issue_mask | ({MASK_W{issue_grant[k]}} & hold_mask[k]);
+            issue_poison  = issue_poison | (issue_grant[k] & hold_poison[k]);
+            issue_tag     = issue_tag | ({WTAG_W{issue_grant[k]}} & hold_tag[k]);
+        end
+    end
+
+    // The table entry is taken when the request enters the link register
+    assign issue_write_go = issue_write & owt_free_any;
+    assign issue_read_go  = (|issue_grant) & ~issue_write & read_free_any;
+    assign issue_go       = issue_write_go | issue_read_go;
+    assign issue_take     = issue_grant & {NUM_SLICES{issue_go}};
+
+    always @(posedge clk) begin
+        if (!rst_n || fabric_reset_gpu) begin
+            tx_pending <= 1'b0;
+        end else if (issue_go) begin
+            tx_pending <= 1'b1;
+        end else if (tx_ready) begin
+            tx_pending <= 1'b0;
+        end
+    end
+
+    // The link sees no request in a GPU reset cycle, so that a request
+    // dropped here is never sent.
+    assign tx_valid = tx_pending & rst_n;
+
+    // Fabric address with the slice bits put back. The register loads
+    // whenever it is free, and tx_pending says whether it holds a request.
+    always @(posedge clk) begin
+        if (issue_enable) begin
+            tx_write  <= issue_write;
+            tx_index  <= issue_write ? owt_free_index : read_free_index;
+            tx_opcode <= issue_write ? ((&issue_mask) ? REQ_WRITE_NO_SNP_FULL : REQ_WRITE_NO_SNP_PTL) : REQ_READ_NO_SNP;
+            tx_txnid  <= issue_write ? {3'b000, owt_free_index} : {3'b001, read_free_index};
+            tx_addr   <= {issue_address[SADDR_W-1:2], issue_slice, issue_address[1:0], 5'd0};
+            tx_poison <= issue_write & issue_poison;
+            tx_be     <= issue_write ? issue_mask : {MASK_W{1'b0}};
+            tx_data   <= issue_data;
+        end
+    end
+
+    // =========================================================================
+    // Outstanding-write table
+    // =========================================================================
+
+    assign comp_in_range = (comp_txnid[7:INDEX_W] == 3'b000);
+
+    always @(*) begin
+        snoop_resp_next = 1'b0;
+        if (snoop_matching) begin
+            snoop_resp_next = owt_line_hit;
+        end
+    end
+
+    l2_owt #(
+        .NUM_SLICES (NUM_SLICES)
+    ) u_owt (
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .fabric_reset     (fabric_reset_gpu),
+        .allocate         (issue_write_go),
+        .allocate_slice   (issue_slice),
+        .allocate_address (issue_address),
+        .allocate_tag     (issue_tag),
+        .allocate_poison  (issue_poison),
+        .unissued_valid   (tx_pending & tx_write),
+        .unissued_index   (tx_index),
+        .compare_line     (snoop_matching ? snoop_line : candidate_line),
+        .compare_sector   (candidate_sector),
+        .sector_hit       (owt_sector_hit),
+        .sector_index     (owt_sector_index),
+        .line_hit         (owt_line_hit),
+        .comp_valid       (comp_valid & comp_in_range),
+        .comp_index       (comp_txnid[INDEX_W-1:0]),
+        .comp_error       (comp_error),
+        .marker_source    (marker_source),
+        .retire_valid     (owt_retire_valid),
+        .retire_report    (owt_retire_report),
+        .retire_slice     (owt_retire_slice),
+        .retire_tag       (owt_retire_tag),
+        .retire_error     (owt_retire_error),
+        .free_any         (owt_free_any),
+        .free_index       (owt_free_index),
+        .entry_valid      (owt_entry_valid),
+        .flag_pending     (owt_flag_pending),
+        .empty            (owt_empty)
+    );
+
+    // Acknowledge to the writing slice
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            ack_valid <= {NUM_SLICES{1'b0}};
+        end else begin
+            for (k = 0; k < NUM_SLICES; k = k + 1) begin
+                ack_valid[k] <= owt_retire_report & (owt_retire_slice == k[SLICE_W-1:0]);
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (owt_retire_report) begin
+            ack_tag   <= owt_retire_tag;
+            ack_error <= owt_retire_error;
+        end
+    end
+
+    assign error_event = owt_retire_valid & owt_retire_report & owt_retire_error;
+
+    // =========================================================================
+    // Read table and fills
+    // =========================================================================
+
+    assign rdat_in_range = (rdat_txnid[7:INDEX_W] == 3'b001);
+
+    l2_release_reads #(
+        .NUM_SLICES (NUM_SLICES)
+    ) u_reads (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .fabric_reset   (fabric_reset_gpu),
+        .allocate       (issue_read_go),
+        .allocate_slice (issue_slice),
+        .allocate_tag   (issue_tag[2:0]),
+        .unissued_valid (tx_pending & ~tx_write),
+        .unissued_index (tx_index),
+        .lookup_index   (rdat_txnid[INDEX_W-1:0]),
+        .lookup_live    (read_lookup_live),
+        .lookup_slice   (read_lookup_slice),
+        .lookup_tag     (read_lookup_tag),
+        .data_retire    (rdat_valid & rdat_ready & rdat_in_range),
+        .walk_valid     (read_walk_valid),
+        .walk_slice     (read_walk_slice),
+        .walk_tag       (read_walk_tag),
+        .walk_take      (fill_from_walk),
+        .free_any       (read_free_any),
+        .free_index     (read_free_index),
+        .empty          (read_empty)
+    );
+
+    assign rdat_deliver = rdat_valid & rdat_in_range & read_lookup_live;
+    assign rdat_discard = rdat_valid & ~rdat_deliver;
+
+    // Invalidations go first, then error fills, then read data
+    assign fill_taken      = |(fill_valid & fill_ready);
+    assign fill_free       = (~(|fill_valid) | fill_taken) & rst_n;
+    assign fill_from_snoop = fill_free & (snoop_state == SNOOP_INV_SEND) & slices_live;
+    assign fill_from_walk  = fill_free & ~fill_from_snoop & read_walk_valid;
+    assign fill_from_rdat  = fill_free & ~fill_from_snoop & ~fill_from_walk & rdat_deliver;
+    assign fill_load       = fill_from_snoop | fill_from_walk | fill_from_rdat;
+    assign rdat_ready      = rdat_discard | fill_from_rdat;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            fill_valid <= {NUM_SLICES{1'b0}};
+        end else if (fill_load) begin
+            for (k = 0; k < NUM_SLICES; k = k + 1) begin
+                if (fill_from_snoop) begin
+                    fill_valid[k] <= (snoop_slice == k[SLICE_W-1:0]);
+                end else if (fill_from_walk) begin
+                    fill_valid[k] <= (read_walk_slice == k[SLICE_W-1:0]);
+                end else begin
+                    fill_valid[k] <= (read_lookup_slice == k[SLICE_W-1:0]);
+                end
+            end
+        end else if (fill_taken) begin
+            fill_valid <= {NUM_SLICES{1'b0}};
+        end
+    end
+
+    // Fields load whenever the register is free. Error fills carry
+    // whatever data is on the read port, which the slice ignores.
+    always @(posedge clk) begin
+        if (fill_free) begin
+            fill_type  <= fill_from_snoop ? FILL_INV : FILL_DATA;
+            fill_tag   <= fill_from_walk ? read_walk_tag : read_lookup_tag;
+            fill_addr  <= {snoop_line[LINE_W-1:SLICE_W], 2'b00};
+            fill_rdata <= rdat_data;
+            fill_error <= fill_from_walk | (rdat_error & ~fill_from_snoop);
+        end
+    end
+
+    // =========================================================================
+    // Snoops
+    // =========================================================================
+
+    // The snoop state follows the fabric reset only, so a snoop taken before
+    // a GPU reset is still answered.
+    assign snp_ready      = (snoop_state == SNOOP_IDLE);
+    assign snoop_accept   = snp_valid & snp_ready;
+    assign slices_live    = rst_n & ~slices_off;
+    assign snoop_slice    = snoop_line[SLICE_W-1:0];
+    assign snoop_inv_done = |(inv_done & ({{(NUM_SLICES-1){1'b0}}, 1'b1} << snoop_slice));
+    assign snprsp_valid   = (snoop_state == SNOOP_RESPOND);
+
+    always @(*) begin
+        snoop_next = snoop_state;
+        case (snoop_state)
+            SNOOP_IDLE: begin
+                if (snoop_accept) begin
+                    snoop_next = SNOOP_MATCH;
+                end
+            end
+            SNOOP_MATCH: begin
+                if (!owt_line_hit && snoop_invalidating && slices_live) begin
+                    snoop_next = SNOOP_INV_SEND;
+                end else begin
+                    snoop_next = SNOOP_RESPOND;
+                end
+            end
+            SNOOP_INV_SEND: begin
+                if (!slices_live) begin
+                    snoop_next = SNOOP_RESPOND;
+                end else if (fill_from_snoop) begin
+                    snoop_next = SNOOP_INV_WAIT;
+                end
+            end
+            SNOOP_INV_WAIT: begin
+                if (!slices_live || snoop_inv_done) begin
+                    snoop_next = SNOOP_RESPOND;
+                end
+            end
+            SNOOP_DROP: begin
+                if (!slices_live || snoop_inv_done) begin
+                    snoop_next = SNOOP_IDLE;
+                end
+            end
+            SNOOP_RESPOND: begin
+                if (snprsp_ready) begin
+                    snoop_next = SNOOP_IDLE;
+                end
+            end
+            default: begin
+                snoop_next = SNOOP_IDLE;
+            end
+        endcase
+    end
+
+    // A fabric reset forgets the snoop, but an invalidation already sent
+    // still has its done pulse to come.
+    always @(posedge clk) begin
+        if (fabric_reset_gpu) begin
+            if (rst_n && (snoop_state == SNOOP_INV_WAIT || snoop_state == SNOOP_DROP)) begin
+                snoop_state <= SNOOP_DROP;
+            end else begin
+                snoop_state <= SNOOP_IDLE;
+            end
+        end else begin
+            snoop_state <= snoop_next;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (snoop_accept) begin
+            snoop_invalidating <= snp_invalidating;
+            snoop_line         <= snp_addr[ADDR_W-1:7];
+            snprsp_txnid       <= snp_txnid;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (snoop_matching) begin
+            snprsp_resp <= snoop_resp_next ? SNPRSP_IN_FLIGHT : SNPRSP_NO_COPY;
+        end
+    end
+
+    // =========================================================================
+    // Configuration
+    // =========================================================================
+
+    // The configured mode comes from the fabric and survives a GPU reset
+    always @(posedge clk) begin
+        if (fabric_reset_gpu) begin
+            config_wt <= 1'b0;
+        end else if (cfg_valid) begin
+            config_wt <= cfg_wt_mode;
+        end
+    end
+
+    assign mode_wt = config_wt | wt_force;
+
+    // =========================================================================
+    // Forced drains
+    // =========================================================================
+
+    // A request during a drain starts one more drain after it, because a
+    // second pulse could be merged into the first marker.
+    assign drain_request  = (drain_start | (cfg_valid & cfg_wt_mode & ~config_wt & ~fabric_reset_gpu)) & slices_live;
+    assign drain_complete = drain_active & (&drain_markers) & ~owt_flag_pending[DRAIN];
+    assign drain_want     = drain_request | drain_again;
+    assign drain_begin    = drain_want & (~drain_active | drain_complete);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            drain_active  <= 1'b0;
+            drain_again   <= 1'b0;
+            drain_markers <= {NUM_SLICES{1'b0}};
+            ctl_drain     <= {NUM_SLICES{1'b0}};
+        end else begin
+            drain_active <= drain_begin | (drain_active & ~drain_complete);
+            drain_again  <= drain_want & ~drain_begin;
+            ctl_drain    <= {NUM_SLICES{drain_begin}};
+            for (k = 0; k < NUM_SLICES; k = k + 1) begin
+                if (drain_begin) begin
+                    drain_markers[k] <= 1'b0;
+                end else if (marker_source[SOURCES*k + DRAIN]) begin
+                    drain_markers[k] <= 1'b1;
+                end
+            end
+        end
+    end
+
+    assign drain_done = ~drain_active & ~drain_again;
+
+    // =========================================================================
+    // Client releases
+    // =========================================================================
+
+    // A write poisoned or failed marks every client's next release, because
+    // a covered write can be acknowledged before its release is seen here.
+    generate
+        for (c = 0; c < NUM_CLIENTS; c = c + 1) begin : g_release
+            wire [NUM_SLICES-1:0] marker_here;
+            wire                  error_now;
+
+            for (s = 0; s < NUM_SLICES; s = s + 1) begin : g_marker
+                assign marker_here[s] = marker_source[SOURCES*s + c];
+            end
+
+            assign release_active[c]   = release_started[c] | (|release_markers[NUM_SLICES*c +: NUM_SLICES]);
+            assign release_complete[c] = release_started[c] & (&release_markers[NUM_SLICES*c +: NUM_SLICES])
+                                       & ~owt_flag_pending[c] & ~rel_done_valid[c];
+            assign error_now           = error_event | (fabric_reset_gpu & release_active[c]);
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    release_started[c]                            <= 1'b0;
+                    release_markers[NUM_SLICES*c +: NUM_SLICES]   <= {NUM_SLICES{1'b0}};
+                    release_error[c]                              <= 1'b0;
+                    rel_done_valid[c]                             <= 1'b0;
+                end else begin
+                    if (release_complete[c]) begin
+                        release_started[c]                          <= 1'b0;
+                        release_markers[NUM_SLICES*c +: NUM_SLICES] <= {NUM_SLICES{1'b0}};
+                        release_error[c]                            <= 1'b0;
+                        rel_done_valid[c]                           <= 1'b1;
+                    end else begin
+                        if (rel_start_valid[c]) begin
+                            release_started[c] <= 1'b1;
+                        end
+                        release_markers[NUM_SLICES*c +: NUM_SLICES] <= release_markers[NUM_SLICES*c +: NUM_SLICES] | marker_here;
+                        release_error[c]                            <= release_error[c] | error_now;
+                        if (rel_done_ready[c]) begin
+                            rel_done_valid[c] <= 1'b0;
+                        end
+                    end
+                end
+            end
+
+            always @(posedge clk) begin
+                if (rel_start_valid[c]) begin
+                    release_id[ID_W*c +: ID_W] <= rel_start_id[ID_W*c +: ID_W];
+                end
+            end
+
+            always @(posedge clk) begin
+                if (release_complete[c]) begin
+                    rel_done_id[ID_W*c +: ID_W] <= release_id[ID_W*c +: ID_W];
+                    rel_done_error[c]           <= release_error[c] | error_now;
+                end
+            end
+        end
+    endgenerate
+
+    // =========================================================================
+    // Idle
+    // =========================================================================
+
+    assign release_idle = ~(|hold_valid) & owt_empty & read_empty & ~tx_pending & ~(|fill_valid) & ~(|ack_valid)
+                        & ((snoop_state == SNOOP_IDLE) | (snoop_state == SNOOP_RESPOND))
+                        & ~(|release_active) & ~(|rel_done_valid);
+
+endmodule

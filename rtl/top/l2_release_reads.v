@@ -1,0 +1,177 @@
+// =============================================================================
+// l2_release_reads.v : read table for fill reads
+// =============================================================================
+
+module l2_release_reads (
+    clk,
+    rst_n,
+    fabric_reset,
+    allocate,
+    allocate_slice,
+    allocate_tag,
+    unissued_valid,
+    unissued_index,
+    lookup_index,
+    lookup_live,
+    lookup_slice,
+    lookup_tag,
+    data_retire,
+    walk_valid,
+    walk_slice,
+    walk_tag,
+    walk_take,
+    free_any,
+    free_index,
+    empty
+);
+
+    parameter NUM_SLICES = 8;
+
+    `include "l2_defs.vh"
+
+    localparam ENTRIES = 32;
+    localparam INDEX_W = 5;
+
+    input                      clk;
+    input                      rst_n;
+    input                      fabric_reset;
+
+    // Allocation at issue
+    input                      allocate;
+    input      [SLICE_W-1:0]   allocate_slice;
+    input      [2:0]           allocate_tag;
+    input                      unissued_valid;
+    input      [INDEX_W-1:0]   unissued_index;
+
+    // Read data lookup
+    input      [INDEX_W-1:0]   lookup_index;
+    output                     lookup_live;
+    output     [SLICE_W-1:0]   lookup_slice;
+    output     [2:0]           lookup_tag;
+    input                      data_retire;
+
+    // Failed reads, answered with an error fill
+    output                     walk_valid;
+    output reg [SLICE_W-1:0]   walk_slice;
+    output reg [2:0]           walk_tag;
+    input                      walk_take;
+
+    // Status
+    output                     free_any;
+    output reg [INDEX_W-1:0]   free_index;
+    output                     empty;
+
+    reg  [ENTRIES-1:0]  valid;
+    reg  [ENTRIES-1:0]  stale;
+    reg  [ENTRIES-1:0]  failed;
+    reg  [SLICE_W-1:0]  slice [0:ENTRIES-1];
+    reg  [2:0]          tag   [0:ENTRIES-1];
+
+    reg  [ENTRIES-1:0]  walk_first;
+    reg                 walk_seen;
+    reg                 free_seen;
+
+    wire                hard_clear;
+
+    integer k;
+    genvar  i;
+
+    assign hard_clear = fabric_reset & ~rst_n;
+    assign empty      = ~(|valid);
+
+    // =========================================================================
+    // Free entry and failed-entry walk
+    // =========================================================================
+
+    always @(*) begin
+        free_seen  = 1'b0;
+        free_index = {INDEX_W{1'b0}};
+        for (k = ENTRIES - 1; k >= 0; k = k - 1) begin
+            if (!valid[k]) begin
+                free_seen  = 1'b1;
+                free_index = k[INDEX_W-1:0];
+            end
+        end
+    end
+
+    assign free_any = free_seen;
+
+    always @(*) begin
+        walk_seen  = 1'b0;
+        walk_slice = {SLICE_W{1'b0}};
+        walk_tag   = 3'd0;
+        for (k = 0; k < ENTRIES; k = k + 1) begin
+            walk_first[k] = failed[k] & valid[k] & ~walk_seen;
+            if (walk_first[k]) begin
+                walk_slice = slice[k];
+                walk_tag   = tag[k];
+            end
+            walk_seen = walk_seen | (failed[k] & valid[k]);
+        end
+    end
+
+    assign walk_valid = walk_seen;
+
+    // =========================================================================
+    // Lookup
+    // =========================================================================
+
+    // Data of a stale or failed entry is dropped
+    assign lookup_live  = valid[lookup_index] & ~stale[lookup_index] & ~failed[lookup_index];
+    assign lookup_slice = slice[lookup_index];
+    assign lookup_tag   = tag[lookup_index];
+
+    // =========================================================================
+    // Entry state
+    // =========================================================================
+
+    generate
+        for (i = 0; i < ENTRIES; i = i + 1) begin : g_entry
+            wire retire;
+            wire allocate_here;
+            wire unissued_here;
+
+            assign retire        = (data_retire & (lookup_index == i) & ~failed[i]) | (walk_take & walk_first[i]);
+            assign allocate_here = allocate & (free_index == i);
+            assign unissued_here = unissued_valid & (unissued_index == i);
+
+            // A GPU reset keeps issued reads until their data, which is then
+            // dropped. A fabric reset fails every live read.
+            always @(posedge clk) begin
+                if (hard_clear) begin
+                    valid[i]  <= 1'b0;
+                    stale[i]  <= 1'b0;
+                    failed[i] <= 1'b0;
+                end else if (!rst_n) begin
+                    if (retire | failed[i] | unissued_here) begin
+                        valid[i] <= 1'b0;
+                    end
+                    stale[i]  <= valid[i];
+                    failed[i] <= 1'b0;
+                end else if (fabric_reset) begin
+                    if (retire | stale[i]) begin
+                        valid[i] <= 1'b0;
+                    end
+                    failed[i] <= valid[i] & ~stale[i] & ~retire;
+                end else if (allocate_here) begin
+                    valid[i]  <= 1'b1;
+                    stale[i]  <= 1'b0;
+                    failed[i] <= 1'b0;
+                end else if (retire) begin
+                    valid[i]  <= 1'b0;
+                    stale[i]  <= 1'b0;
+                    failed[i] <= 1'b0;
+                end
+            end
+
+            // The lowest free entry follows the issue port
+            always @(posedge clk) begin
+                if (!valid[i] && free_index == i) begin
+                    slice[i] <= allocate_slice;
+                    tag[i]   <= allocate_tag;
+                end
+            end
+        end
+    endgenerate
+
+endmodule

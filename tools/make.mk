@@ -12,3 +12,9 @@ PNR_SCRIPT = $(PNR_EXE) -exit -no_splash
 
 # Lines of the synthesis log worth printing: layout estimate and kit cells
 SYNTH_SUMMARY = grep -E "FLOW-040|Kit cells"
+
+# Simulation: poppy in four states. Arguments: file list, top module, plusargs.
+SIMULATE       = poppy sim --threads $(THREADS) -f $(1) --top $(2) $(3)
+
+# Gate-level netlists run from unknown, without timing
+SIMULATE_GATES = poppy sim --threads $(THREADS) -nospecify -f $(1) --top $(2) $(3)

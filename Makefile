@@ -8,10 +8,13 @@ include tools/make.mk
 
 LEVELS  := l2_slice siargao_l2
 THREADS ?= 4
+
+# Clock tree and routing run on a fixed thread count, so that runs repeat
+LAYOUT_THREADS := 8
 BUILD   := $(CURDIR)/build
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all model bench signoff $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) report-$(level) check-$(level) def-$(level) abstract-$(level) early-$(level))
+.PHONY: all model bench signoff $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) report-$(level) check-$(level) def-$(level) abstract-$(level) early-$(level) cts-$(level) route-$(level) final-$(level) gds-$(level) views-$(level))
 
 all: $(foreach level,$(LEVELS),place-$(level))
 
@@ -81,10 +84,36 @@ report-$(1): place-$(1)
 check-$(1): def-$(1)
 	LEVEL=$(1) DEF=$(BUILD)/$(1)/placed.def openroad -exit -no_splash scripts/check_floorplan.tcl
 
-# Abstract of the placed block for the level above
+# Abstract for the level above, from the routed block once it exists
 abstract-$(1): place-$(1)
-	ODB=$$(call results,$(1))/3_place.odb LEF=$(BUILD)/$(1)/$(1).lef \
-		$$(PNR_SCRIPT) flow/common/write_abstract.tcl
+	ODB=$$(lastword $$(wildcard $$(call results,$(1))/3_place.odb $$(call results,$(1))/6_final.odb)) \
+		LEF=$(BUILD)/$(1)/$(1).lef $$(PNR_SCRIPT) flow/common/write_abstract.tcl
+
+# Clock tree, routing and the final database with its GDS and DEF
+cts-$(1): place-$(1)
+	$$(call flow,$(1)) NUM_CORES=$(LAYOUT_THREADS) cts
+
+route-$(1): cts-$(1)
+	$$(call flow,$(1)) NUM_CORES=$(LAYOUT_THREADS) route
+
+final-$(1): route-$(1)
+	$$(call flow,$(1)) NUM_CORES=$(LAYOUT_THREADS) finish
+	ODB=$$(call results,$(1))/6_final.odb DEF=$(BUILD)/$(1)/final.def \
+		$$(PNR_SCRIPT) flow/common/write_def.tcl
+
+gds-$(1): final-$(1)
+	$$(call flow,$(1)) gds
+
+# Timing views for the level above, one corner a session, and its abstract
+views-$(1): final-$(1)
+	mkdir -p $(BUILD)/$(1)/views
+	for corner in slow typical fast; do \
+		$$(call flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl \
+			RUN_LOG_NAME_STEM=views_$$$$corner VIEW_CORNER=$$$$corner \
+			VIEW_SDC=$(CURDIR)/constraints/$(1).func.sdc \
+			VIEW_DIR=$(BUILD)/$(1)/views || exit 1; \
+	done
+	$(MAKE) --no-print-directory abstract-$(1)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call layout_targets,$(level))))
@@ -113,3 +142,74 @@ bench:
 
 signoff:
 	@echo "signoff: the layout does not reach sign-off yet" && exit 1
+
+# -----------------------------------------------------------------------------
+# Reset and scan simulations
+# -----------------------------------------------------------------------------
+
+CHECKS    := $(BUILD)/checks
+KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+# Netlists under test: the placed databases' netlists unless given
+NETLIST_l2_slice   ?= $(CHECKS)/l2_slice.place.v
+NETLIST_siargao_l2 ?= $(CHECKS)/siargao_l2.place.v
+
+$(CHECKS)/%.place.v: $(BUILD)/%/results/3_place.odb
+	mkdir -p $(@D)
+	ODB=$< NETLIST=$@ $(PNR_SCRIPT) tests/scan_shift/write_netlist.tcl
+
+# The kit models its RVT cells only; the LVT and SLVT cells share their
+# function, so their models are renamed copies made at run time.
+KIT_MODELS  := $(wildcard $(KIT_CELLS)/asap7sc7p5t_*_RVT_*.v) $(KIT_CELLS)/empty.v
+CELL_MODELS := $(KIT_MODELS) $(CHECKS)/cells/asap7_L.v $(CHECKS)/cells/asap7_SL.v
+
+$(CHECKS)/cells/asap7_%.v: $(KIT_MODELS)
+	mkdir -p $(@D)
+	awk '/^primitive/,/^endprimitive/ { next } { print }' $(KIT_MODELS) | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+
+MACRO_MODELS := $(wildcard models/*.v)
+
+RTL_FILES_l2_slice    = +incdir+rtl $(KIT_MODELS) $(MACRO_MODELS) $(wildcard rtl/lib/*.v rtl/mem/*.v rtl/slice/*.v)
+RTL_FILES_siargao_l2  = +incdir+rtl $(KIT_MODELS) $(MACRO_MODELS) $(wildcard rtl/lib/*.v rtl/mem/*.v rtl/slice/*.v rtl/top/*.v) rtl/siargao_l2.v
+GATE_FILES_l2_slice   = +incdir+rtl $(CELL_MODELS) $(MACRO_MODELS) $(NETLIST_l2_slice)
+GATE_FILES_siargao_l2 = +incdir+rtl $(CELL_MODELS) $(MACRO_MODELS) $(NETLIST_l2_slice) $(NETLIST_siargao_l2)
+
+TB_l2_slice   = slice
+TB_siargao_l2 = top
+
+# A run passes on a clean exit with its pass line in the log
+run_check = $(1) > $(2) 2>&1; status=$$?; tail -n 20 $(2); test $$status -eq 0 && grep -q "$(3) PASS" $(2)
+
+# No unknown control output after reset, on the RTL and on a netlist
+define reset_xcheck_targets
+reset-xcheck-rtl-$(1): $$(filter-out +incdir+%,$$(RTL_FILES_$(1))) tests/reset_xcheck/$$(TB_$(1))_reset_tb.v
+	mkdir -p $(CHECKS)
+	printf '%s\n' $$(RTL_FILES_$(1)) tests/reset_xcheck/$$(TB_$(1))_reset_tb.v > $(CHECKS)/reset_rtl_$(1).f
+	@$$(call run_check,$$(call SIMULATE,$(CHECKS)/reset_rtl_$(1).f,$$(TB_$(1))_reset_tb),$(CHECKS)/reset_rtl_$(1).log,RESET XCHECK)
+
+reset-xcheck-gates-$(1): $$(filter-out +incdir+%,$$(GATE_FILES_$(1))) tests/reset_xcheck/$$(TB_$(1))_reset_tb.v
+	mkdir -p $(CHECKS)
+	printf '%s\n' $$(GATE_FILES_$(1)) tests/reset_xcheck/$$(TB_$(1))_reset_tb.v > $(CHECKS)/reset_gates_$(1).f
+	@$$(call run_check,$$(call SIMULATE_GATES,$(CHECKS)/reset_gates_$(1).f,$$(TB_$(1))_reset_tb),$(CHECKS)/reset_gates_$(1).log,RESET XCHECK)
+endef
+
+# Every chain of a scanned netlist shifts its pattern through in exactly its
+# traced length, with scan_en and scan_mode at 1. The chains are traced again
+# on every run, so that a description never outlives its netlist.
+define scan_shift_targets
+scan-shift-$(1): $$(filter-out +incdir+%,$$(GATE_FILES_$(1))) tests/scan_shift/scan_chains.tcl tests/scan_shift/$$(TB_$(1))_scan_tb.v tests/scan_shift/scan_flush.vh
+	mkdir -p $(CHECKS)
+	rm -f $(CHECKS)/$(1).chains
+	tclsh tests/scan_shift/scan_chains.tcl $(1) $(CHECKS)/$(1).chains $$(filter-out $$(CELL_MODELS) $$(MACRO_MODELS) +incdir+%,$$(GATE_FILES_$(1)))
+	printf '%s\n' +incdir+tests/scan_shift $$(GATE_FILES_$(1)) tests/scan_shift/$$(TB_$(1))_scan_tb.v > $(CHECKS)/scan_$(1).f
+	@$$(call run_check,$$(call SIMULATE_GATES,$(CHECKS)/scan_$(1).f,$$(TB_$(1))_scan_tb,+chains=$(CHECKS)/$(1).chains),$(CHECKS)/scan_$(1).log,SCAN SHIFT)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call reset_xcheck_targets,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call scan_shift_targets,$(level))))
+
+.PHONY: reset-xcheck reset-xcheck-gates scan-shift $(foreach level,$(LEVELS),reset-xcheck-rtl-$(level) reset-xcheck-gates-$(level) scan-shift-$(level))
+
+reset-xcheck: $(foreach level,$(LEVELS),reset-xcheck-rtl-$(level))
+reset-xcheck-gates: $(foreach level,$(LEVELS),reset-xcheck-gates-$(level))
+scan-shift: $(foreach level,$(LEVELS),scan-shift-$(level))

@@ -134,8 +134,9 @@ early-siargao_l2: synth-siargao_l2
 
 early: early-l2_slice early-siargao_l2
 
+# Protocol model check, outside CI
 model:
-	@echo "model: no protocol model yet" && exit 1
+	$(MAKE) -C model BUILD=$(BUILD)/model
 
 bench:
 	@echo "bench: no testbench yet" && exit 1

@@ -1,0 +1,325 @@
+=================================
+Siargao-L2 Release Protocol Model
+=================================
+
+1 Message Model
+===============
+
+The release, snoop and acknowledge protocol of the top is checked in Murphi
+before its RTL. The message model ``model/release_messages.m`` holds the
+slices, the release engine with its outstanding-write table (OWT) and read
+table, and an abstract fabric that writes and reads memory, sends snoops,
+configuration writes and resets. Each transfer between them is one atomic
+step, so every order in which messages can arrive is explored. A message that
+its receiver does not expect in its present state is an error.
+
+``make model`` generates the checker with Rumur, compiles it and runs it. It
+is not part of CI.
+
+1.1 Agents and Sizes
+--------------------
+
+The sizes are the smallest at which requests collide. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Item
+     - Size
+     - Behaviour
+   * - Clients
+     - 1
+     - Stores (write-back or write-through page, full or partial), loads,
+       releases. A release is broadcast to every slice in one step and its
+       start reaches the release engine in a later step.
+   * - Forced drain
+     - 1 source
+     - Configuration switch to write-through and power-down, each with a
+       marker of source 4.
+   * - Slices
+     - 2
+     - One sector each. Slice 0 has the bank sector, two buffer entries, one
+       miss entry, a fill queue of two and an ordered memory channel of two.
+       Slice 1 takes one full write-back store and drains its bank only.
+   * - Stores per sector
+     - 2 on slice 0, 1 on slice 1
+     - Data are tracked as version numbers.
+   * - OWT
+     - 2 entries
+     - Transaction identifier equals the entry index.
+   * - Read table
+     - 1 entry
+     -
+   * - Snoops
+     - 1 outstanding
+     - Invalidating or not, on the line of slice 0.
+   * - Faults and mode switch
+     - 1 per trace
+     - Either a GPU reset, a fabric reset, a parity error on a buffer drain
+       or a configuration switch to write-through.
+
+1.2 Properties
+--------------
+
+Each property is an invariant or an assertion at the step that could break
+it. The properties are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Class
+     - Property
+     - Checked at
+   * - Ownership
+     - At most one write per sector is in the OWT.
+     - every state
+   * - Ownership
+     - A transaction identifier is not reused while the fabric holds it, and
+       every Comp and read data flit finds its entry.
+     - write issue, Comp, read data
+   * - Data
+     - A release returns without error only when every store made before it
+       is in memory, and with error when a write it covers was poisoned or
+       lost in a fabric reset.
+     - release completion
+   * - Data
+     - A forced drain completes only when every store made before it is in
+       memory. Power-down finds no dirty sector and no store missing from
+       memory.
+     - drain completion, slices off
+   * - Data
+     - A load returns data holding every store that its slice accepted
+       before it. A partial write lands on memory that holds every older
+       store of its sector.
+     - load hit, fill, Comp
+   * - Data
+     - A snoop that finds no OWT entry of its line has no write of that line
+       between the top and memory. An invalidating snoop answered with no
+       copy leaves no clean copy, and no pending fill, older than the snoop.
+     - snoop match, answer
+   * - Order
+     - A read of a sector never overtakes a write of that sector, and no
+       write lands after a newer write of its sector.
+     - fabric read, memory write
+   * - Expected messages
+     - An acknowledge, fill, marker or ``inv_done`` arrives only where its
+       receiver waits for one. Nothing is sent to a slice that is off.
+     - each receiving step
+   * - Deadlock
+     - Once clients and fabric start nothing new, the system reaches a state
+       with empty tables, no waiting release or drain and empty slice
+       channels, and no dead end on the way.
+     - every state (stuck-state detection)
+
+1.3 What the Model Leaves Out
+-----------------------------
+
+The model ran for more than ten minutes with two clients, two data slices,
+three-deep channels and a separate snoop register stage, so it was cut down.
+The following are not covered.
+
+- A second client. The forced drain is the second release source.
+- More than one sector per slice, clean evictions (clean sectors leave
+  through snoop invalidations) and loads or snoops on slice 1.
+- More than one fault or mode switch in a trace, a GPU reset during the
+  power-down drain, and power-up. After power-up the slices start empty with
+  every store in memory, which is the start state with other versions.
+- Comp errors other than those of a fabric reset (they take the path of a
+  poisoned write), link credits and the link FIFOs.
+- The snoop register stage and the cycle in which a match meets an
+  acknowledge. These belong to the cycle model of the OWT pipeline.
+- Livelock. The deadlock check finds dead ends only.
+
+1.4 Run and Result
+------------------
+
+The run below was made with four threads, deadlock detection on stuck states
+and unpacked states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ``release_messages``
+     - 22,983,286
+     - 127,918,696
+     - 201 s
+     - no error
+
+2 Decisions
+===========
+
+The writer of the model had to take the decisions below. They bind the RTL
+and the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - ID
+     - Decision
+     - Reason
+   * - PM-1
+     - A configuration switch to write-through, or a drain request, while
+       ``slices_off`` is 1 sends no ``ctl_drain`` and leaves ``drain_done``
+       at 1.
+     - The slices hold no data and would lose the pulse, so the drain would
+       never complete (counterexample ``cfg_wt_while_off``).
+   * - PM-2
+     - A read issued before a GPU reset is stale. Its data is discarded and it
+       does not hold back later writes of its sector.
+     - The data reach no one, and holding writes would stall the slices
+       behind a read that may return late.
+   * - PM-3
+     - OWT entries issued before a GPU reset become orphans. Their Comp frees
+       the entry without an acknowledge to the slice and sets no error bit.
+       Entries not yet issued are dropped.
+     - The slice's buffer entry of that tag may already hold a new write
+       (counterexample ``orphan_ack_to_slice``).
+   * - PM-4
+     - A marker is recorded per client and slice even before ``rel_start``
+       arrives. A release completes when it has started, all markers are in
+       and no entry flagged for it remains.
+     - A slice that drains quickly puts its marker in before the crossbar has
+       seen every slice accept the release.
+   * - PM-5
+     - The crossbar sends a client's next release to the slices only after
+       ``rel_done`` of the previous one.
+     - A second marker of the same client and slice cannot be told apart
+       from the first.
+   * - PM-6
+     - A failed write (poisoned, or completed by a fabric reset) is charged
+       to each client. If that client's marker from the write's slice is
+       already in and did not flag the entry, it goes to the client's next
+       release, otherwise to the current or next one. ``rel_done_error``
+       reports the bits charged to the release.
+     - A write drained before the release (threshold drain) carries stores
+       that the release covers, but no marker flags it (counterexample
+       ``error_on_flag_only``).
+   * - PM-7
+     - A fabric reset completes every OWT entry with an error acknowledge and
+       every read with a fill error. Releases then complete normally when
+       their markers arrive, with the error bit.
+     - The slices keep running, so the markers still come, and no release
+       needs an early answer.
+   * - PM-8
+     - A snoop waiting for ``inv_done`` at a fabric reset keeps waiting and
+       then sends no answer. At a GPU reset it is answered with no copy at
+       once.
+     - After a fabric reset the partner no longer waits for the answer
+       (counterexample ``fabric_reset_drops_snoop``). After a GPU reset the
+       slices hold no copy and would never send ``inv_done``.
+   * - PM-9
+     - The configured write-through bit is cleared by a fabric reset only.
+     - It is state given by the fabric, and the link keeps running through a
+       GPU reset.
+   * - PM-10
+     - A snoop that matches an OWT entry is answered with write in flight and
+       sends no invalidation. The fabric snoops again after the Comp if it
+       needs the line invalid.
+     - The plan answers a match at once.
+   * - PM-11
+     - A drain request while a forced drain runs is held and started when the
+       running one completes.
+     - Markers of source 4 carry no sequence number.
+   * - PM-12
+     - A load that matches live buffer entries parks on the youngest one.
+     - Older entries are acknowledged first, as writes of one sector are
+       serialized.
+
+3 Counterexamples and Testbench Cases
+=====================================
+
+The first two rows below are counterexamples of the model as first written.
+The other rows are the review's cases. Each was checked by removing the rule
+that prevents it, and the model then failed as shown. Each row names the
+testbench case that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - Testbench case
+     - What it drives
+     - Failure without the rule
+     - Rule
+   * - ``cfg_wt_while_off``
+     - power down, configuration write to write-through while off, power up,
+       power down again
+     - deadlock, the forced drain never completes
+     - PM-1
+   * - ``gpu_reset_read_inflight``
+     - load miss with its read data held back, GPU reset, store and release
+       to that sector, then the old read data
+     - a write passes a read of its sector
+     - PM-2
+   * - ``gpu_reset_write_inflight``
+     - drained write issued and its Comp held back, GPU reset, new write to
+       another sector, then the old Comp
+     - Comp for an identifier not outstanding (DR-11)
+     - PM-3
+   * - ``orphan_ack``
+     - as above, with a new buffer entry of the same tag in the slice
+     - acknowledge frees the wrong buffer entry
+     - PM-3
+   * - ``same_sector_writes``
+     - two drains of one sector with the first Comp held back
+     - two writes of one sector outstanding (DR-4)
+     - one write per sector
+   * - ``victim_then_fill``
+     - dirty sector evicted with its Comp held back, load of the same sector
+     - read overtakes the victim write (DR-4)
+     - reads wait on OWT match
+   * - ``release_before_ack``
+     - release whose last write's Comp is held back
+     - release returns before its data is in memory (DR-2)
+     - flags checked at completion
+   * - ``store_closed_entry``
+     - store to a sector whose buffer entry has its drain issued, then a
+       load after the release
+     - stale data returned (DR-5)
+     - closed entries take no merge
+   * - ``wt_store_dirty``
+     - full write-back store, partial write-through store to the same
+       sector, release
+     - partial write lands without the older bytes (DR-6)
+     - dirty sector stays dirty
+   * - ``store_pending_fill``
+     - store to a sector whose fill is outstanding, then a load
+     - write passes the fill read (DR-7)
+     - stall on pending miss
+   * - ``snoop_inv_clean``
+     - invalidating snoop on a line with a clean sector and a pending fill
+     - no-copy answer with a clean or pending copy left (second review)
+     - answer after ``inv_done``
+   * - ``power_down_reads``
+     - power-down request with a fill read outstanding
+     - fill sent to a slice that is off (second review)
+     - power-down waits for reads
+   * - ``poison_before_release``
+     - parity error in a buffer entry drained by the threshold, then a
+       release (DR-19)
+     - release returns without error
+     - PM-6
+   * - ``fabric_reset_snoop``
+     - fabric reset while a snoop invalidation is in a slice
+     - ``inv_done`` not expected
+     - PM-8
+   * - ``gpu_reset_stale_fill``
+     - GPU reset with a read outstanding, new miss, old data returns
+     - fill data not expected
+     - PM-2
+   * - ``marker_before_start``
+     - release where one slice's marker arrives before ``rel_start``
+     - deadlock
+     - PM-4
+   * - ``second_release``
+     - two releases of one client back to back
+     - slice drain queue overflow
+     - PM-5

@@ -5,17 +5,22 @@
 module l2_reset_sync (
     input      clk,
     input      rst_pin_n,
-    output reg rst_n
+    output reg rst_n,
+    output     settled
 );
 
     reg stage1;
 
     // Both edges of the pin take two clock edges, because the kit has no scan flop
-    // with an asynchronous clear. Handshake outputs are forced off from the pin
-    // itself to cover those edges.
+    // with an asynchronous clear.
     always @(posedge clk) begin
         stage1 <= rst_pin_n;
         rst_n  <= stage1;
     end
+
+    // High only once the pin and both stages are high. Gating handshakes with it
+    // keeps them off until the synchronous reset has acted, even after a pulse
+    // shorter than the two stages.
+    assign settled = rst_pin_n & stage1 & rst_n;
 
 endmodule

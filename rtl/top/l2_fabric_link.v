@@ -104,7 +104,8 @@ module l2_fabric_link #(
     l2_reset_sync u_link_gpu_reset (
         .clk       (clk_gpu),
         .rst_pin_n (rst_fabric_pin_n),
-        .rst_n     (link_gpu_rst_n)
+        .rst_n     (link_gpu_rst_n),
+        .settled   ()
     );
 
     always @(posedge clk_gpu) begin

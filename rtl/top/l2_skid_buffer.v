@@ -1,0 +1,92 @@
+// =============================================================================
+// l2_skid_buffer.v : two-entry stage with a registered ready
+// =============================================================================
+
+module l2_skid_buffer #(
+    parameter WIDTH = 8
+) (
+    input              clk,
+    input              rst_n,
+    input              test_enable,
+
+    input              in_valid,
+    output             in_ready,
+    input  [WIDTH-1:0] in_data,
+
+    output             out_valid,
+    input              out_ready,
+    output [WIDTH-1:0] out_data
+);
+
+    reg              head_valid;
+    reg  [WIDTH-1:0] head_data;
+    reg              spare_valid;
+    reg  [WIDTH-1:0] spare_data;
+    reg              ready_q;
+
+    wire             accept;
+    wire             head_free;
+    wire             head_load;
+    wire             spare_load;
+    wire             head_clk;
+    wire             spare_clk;
+
+    // Ready depends on the spare entry alone, so it never waits for out_ready
+    assign in_ready   = ready_q;
+    assign out_valid  = head_valid;
+    assign out_data   = head_data;
+
+    assign accept     = in_valid & ~spare_valid;
+    assign head_free  = ~head_valid | out_ready;
+    assign head_load  = head_free & (spare_valid | accept);
+    assign spare_load = accept & ~head_free;
+
+    // Entry state
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            head_valid  <= 1'b0;
+            spare_valid <= 1'b0;
+        end else if (head_free) begin
+            head_valid  <= spare_valid | accept;
+            spare_valid <= 1'b0;
+        end else if (accept) begin
+            spare_valid <= 1'b1;
+        end
+    end
+
+    // A copy of the spare state drives in_ready, so that it can be placed
+    // beside the sender, which may be a slice across the spine.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            ready_q <= 1'b1;
+        end else if (head_free) begin
+            ready_q <= 1'b1;
+        end else if (accept) begin
+            ready_q <= 1'b0;
+        end
+    end
+
+    // Entry data on gated clocks, which saves a hold multiplexer per bit
+    l2_clock_gate u_head_gate (
+        .clk         (clk),
+        .enable      (head_load),
+        .test_enable (test_enable),
+        .gated_clk   (head_clk)
+    );
+
+    l2_clock_gate u_spare_gate (
+        .clk         (clk),
+        .enable      (spare_load),
+        .test_enable (test_enable),
+        .gated_clk   (spare_clk)
+    );
+
+    always @(posedge head_clk) begin
+        head_data <= spare_valid ? spare_data : in_data;
+    end
+
+    always @(posedge spare_clk) begin
+        spare_data <= in_data;
+    end
+
+endmodule

@@ -2,6 +2,9 @@
 # outline.tcl : die and core sized from the slice outline
 # =============================================================================
 
+# Cells barred ahead of the floorplan's sizing
+source [file join [file dirname [info script]] .. common barred_cells.tcl]
+
 # Slice outline
 set db           [ord::get_db]
 set block        [ord::get_db_block]

@@ -1,0 +1,75 @@
+# =============================================================================
+# config.mk : flow settings of the top level
+# =============================================================================
+
+TOP_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ROOT_DIR := $(abspath $(TOP_DIR)/../..)
+COMMON   := $(ROOT_DIR)/flow/common
+
+export DESIGN_NAME     = siargao_l2
+export DESIGN_NICKNAME = siargao_l2
+export PLATFORM        = asap7
+
+# -----------------------------------------------------------------------------
+# Libraries and constraints
+# -----------------------------------------------------------------------------
+
+# RVT gives the flops and clock buffers; repair may take LVT and SLVT
+export ASAP7_USE_VT    = RVT LVT SLVT
+export CORNER          = WC
+export SLICE_MASTER    = l2_slice
+export ADDITIONAL_LEFS = $(ROOT_DIR)/build/l2_slice/l2_slice.lef
+export ADDITIONAL_LIBS = $(wildcard $(ROOT_DIR)/build/l2_slice/views/l2_slice_slow.lib)
+export SDC_FILE        = $(ROOT_DIR)/constraints/siargao_l2.func.sdc
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# Outline
+# The die follows from the slice outline: two slice rows and the spine set
+# its height, the 3:2 aspect its width, and the east column takes what the
+# slice row leaves. Channels are the widest under 12 um that keep every
+# slice on the track grid.
+export SPINE_HEIGHT        = 95
+export SLICE_CHANNEL_MAX   = 12
+export CORE_MARGIN         = 2.16
+export KEEPOUT_SIZE        = 40
+
+export PRE_FLOORPLAN_TCL   = $(TOP_DIR)/outline.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export PDN_TCL             = $(TOP_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(TOP_DIR)/post_pdn.tcl
+
+# Pins
+# Client ports climb over the south row on M7; east and west ports enter
+# the east column and the spine on M4 and M6.
+export PRE_IO_PLACEMENT_TCL = $(TOP_DIR)/pins.tcl
+export IO_PLACER_H          = M4 M6
+export IO_PLACER_V          = M7
+
+# The top routes on M1 to M7 and keeps M8 and M9 for the grid
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+export POST_FLOORPLAN_TCL    = $(COMMON)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(COMMON)/scan_stitch.tcl
+export SCAN_CHAINS           = clk_gpu:scan_in_gpu:scan_out_gpu clk_fabric:scan_in_fabric:scan_out_fabric
+
+# -----------------------------------------------------------------------------
+# Placement and clock tree
+# -----------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.60
+export POST_DETAIL_PLACE_TCL  = $(COMMON)/repair_placed.tcl
+
+# Port budgets need the built tree, so repair after it waits for the SDC
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(COMMON)/post_cts.tcl
+export LEVEL_SDC              = $(SDC_FILE)

@@ -330,9 +330,10 @@ All channels use link-layer credits by the rules below.
 - A sender sends one flit per credit that it holds, by holding ``flitv`` at
   1 for one cycle with the flit on ``flit``. A sender keeps unused credits.
 - Credits are spent only by flits. No credit is returned without a flit.
-- After a reset of either domain both sides start with zero credits, and each
-  receiver grants up to its buffer depth again. Credits granted before the
-  reset are void.
+- After a ``clk_fabric`` reset both sides start with zero credits, and each
+  receiver grants up to its buffer depth again. Credits granted before that
+  reset are void. A ``clk_gpu`` reset alone leaves the link and its credits
+  as they are.
 - The design grants credits on a receive channel only while its GPU side is
   out of reset and its buffer has room.
 

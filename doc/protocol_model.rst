@@ -323,3 +323,337 @@ testbench case that covers it.
      - two releases of one client back to back
      - slice drain queue overflow
      - PM-5
+
+4 Pipeline Model
+================
+
+The pipeline model ``model/release_pipeline.m`` follows the write path of the
+release engine cycle by cycle. It was written after the release engine's RTL,
+from the plan and that RTL, and not before it as the message model was. Each
+firing of its clock rule is one GPU clock cycle. The rule computes every
+combinational signal from the registers first and then gives each register
+its next value once, in the order of the RTL. The slice channel inputs of a
+cycle are chosen in a separate step ahead of the clock rule, which keeps the
+checker fast.
+
+4.1 Registers and Sizes
+-----------------------
+
+The model holds the registers of the release engine that the protocol reads.
+They are listed below with the RTL names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Register
+     - Model
+   * - ``hold_valid``, ``hold_checked``, ``hold_blocked``, ``hold_block_at``
+     - One held entry per slice with its type, sector and marker source.
+   * - ``candidate_valid``, ``candidate_slice``, ``candidate_sector``
+     - The sector check stage. It is stalled in the snoop match cycle.
+   * - Check and issue arbiters
+     - Round-robin pointer of each, updated as in ``l2_rr_arbiter``.
+   * - ``tx_pending``, ``tx_write``, ``tx_index``
+     - The link register. The link takes a request in every cycle.
+   * - OWT ``valid``, ``orphan``, ``slice``, ``address``, ``flag``
+     - Two entries, lowest free entry first. Flags per source.
+   * - Read table ``valid``, ``stale``, ``slice``
+     - One entry.
+   * - ``snoop_state``, ``snoop_line``, ``snprsp_resp``
+     - Snoop register, match cycle, invalidation and answer.
+   * - ``release_started``, ``release_markers``, ``rel_done_valid``
+     - Release of client 0.
+   * - ``drain_active``, ``drain_again``, ``drain_markers``, ``ctl_drain``
+     - Forced drain, the second marker source.
+   * - Crossbar ``taken``, ``release_busy``, ``rel_start_valid``
+     - A release is taken by each slice in its own cycle.
+
+The sizes are the smallest at which requests collide. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Item
+     - Size
+     - Behaviour
+   * - Slices
+     - 2
+     - One line of two sectors each. Each cycle a slice with a free held
+       entry may present a read, a write or the marker it owes.
+   * - Writes
+     - 2 on slice 0, 1 on slice 1
+     - Any sector. Three writes fill the two-entry OWT.
+   * - Reads
+     - 1 on slice 0
+     -
+   * - Release sources
+     - 1 client and the forced drain
+     - One release and one forced drain per trace, in either order.
+   * - Snoops
+     - 1 per trace
+     - Invalidating, on the line of slice 0.
+   * - Fabric
+     - one Comp and one read data flit per cycle
+     - A Comp or read data may arrive in any cycle after the request left
+       the link register, in any order.
+
+4.2 Properties
+--------------
+
+Ghost variables record each write as the fabric sees it, by transaction
+identifier, and the markers that each write was queued ahead of. The
+properties are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Class
+     - Property
+     - Checked at
+   * - Ownership
+     - At most one write per sector is in the OWT or in flight. A write
+       transaction identifier is not reused while the fabric holds it, and
+       every Comp finds its entry.
+     - every state, write allocation, Comp
+   * - Data
+     - A release or forced drain completes only after every write of each
+       slice queued ahead of its marker has received its Comp.
+     - completion cycle
+   * - Data
+     - The snoop match answers write in flight exactly when a write of its
+       line is outstanding in that cycle. A write whose Comp arrives in the
+       match cycle counts as completed.
+     - match cycle
+   * - Order
+     - A read is never issued while a write of its sector is outstanding.
+     - read issue
+   * - Expected messages
+     - A marker arrives only where its source waits for one, and a release
+       completes only after it has started.
+     - marker cycle, completion cycle
+   * - Deadlock
+     - Once inputs stop, the slices send only the markers they owe and the
+       fabric answers every request at once. Every cycle must then move some
+       entry, marker, snoop or release until every table, register and
+       channel is empty.
+     - every cycle after the stop, and stuck states
+
+4.3 What the Model Leaves Out
+-----------------------------
+
+The first version also had a GPU reset, snoops of both kinds on both lines,
+two snoops, a read on each slice, back-pressure from the link and ghost
+sequence numbers for the channel order. It ran for more than ten minutes, so
+it was cut down. The following are not covered.
+
+- GPU and fabric resets, orphan and stale entries, the failed-entry walk and
+  the error bits of ``rel_done_error``. The message model covers their
+  protocol, but not their cycle timing. The GPU reset stays in the model
+  behind the size ``RESETS``, and a run with it set to 1 takes more than
+  ten minutes.
+- Poison, Comp errors and write tags. The acknowledge to the slice is not
+  modelled, because no register of the release engine reads it.
+- Back-pressure from ``fill_ready``, ``snprsp_ready`` and ``rel_done_ready``,
+  which are held at 1. The fill register is not modelled.
+- A slice's ``inv_done`` may come in any cycle after the invalidation leaves
+  the release engine, one cycle earlier than the slice can send it.
+- Non-invalidating snoops, snoops on the line of slice 1, a second snoop and
+  a read on slice 1.
+- Configuration writes and power-down. A forced drain starts from
+  ``drain_start``.
+- Back-pressure from the link. ``tx_ready`` is held at 1, so two checked
+  entries meet at the issue arbiter only while one of them waits for a free
+  OWT or read table entry.
+- Channel order into the fabric is not checked as a property. It holds by
+  construction, because each slice has one held entry and the link register
+  is a single entry.
+- Fairness and livelock. After the stop the fabric answers the lowest
+  outstanding transaction first, so the deadlock check covers one order of
+  Comps. A cycle in which only an arbiter pointer changes counts as no
+  progress.
+
+4 Testbench Runs
+================
+
+Each case of section 3 is a directed phase of one testbench run. A phase
+prints its name and start time, and fails the run with its own message when
+its check does not hold. The runs and their cases are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Testbench case
+     - Run
+     - Check
+   * - ``cfg_wt_while_off``
+     - ``+test=power``
+     - The second power-down finishes. After the first power-up, 56 stores
+       to one slice leave writes without a release (write-through), and
+       after a switch back they leave none.
+   * - ``gpu_reset_read_inflight``
+     - ``+test=reset_gpu``
+     - With the old read held back, a store and release to its sector
+       complete, and a later load returns the store.
+   * - ``gpu_reset_write_inflight``
+     - ``+test=reset_gpu``
+     - The old Comps do not complete a release whose own write is held back,
+       and no txnid is reused while the fabric holds it.
+   * - ``orphan_ack``
+     - ``+test=reset_gpu``
+     - Write-through stores made after the reset are still returned by
+       loads after the old Comps arrive.
+   * - ``same_sector_writes``
+     - ``+test=ordering``
+     - No second write of the sector while the first Comp is held back, and
+       a later load returns the second store.
+   * - ``victim_then_fill``
+     - ``+test=ordering``
+     - No read of the evicted sector and no load answer while the victim's
+       Comp is held back, then the load returns the evicted store.
+   * - ``release_before_ack``
+     - ``+test=modes``
+     - The release stays unanswered while the Comp of either of its writes
+       (buffer entry and dirty sector) is held back.
+   * - ``store_closed_entry``
+     - ``+test=ordering``
+     - Two writes reach the fabric, and loads of two clients return the
+       bytes of both stores.
+   * - ``wt_store_dirty``
+     - ``+test=modes``
+     - Exactly one WriteNoSnpFull of the sector carries both stores, also
+       across a switch to write-through.
+   * - ``store_pending_fill``
+     - ``+test=ordering``
+     - With the fill held back, no load behind the store is answered, and
+       after it the store's bytes are returned to both clients.
+   * - ``snoop_inv_clean``
+     - ``+test=ordering``
+     - The snoop is answered while the fill is held back, and afterwards
+       both sectors return the agent's new data.
+   * - ``power_down_reads``
+     - ``+test=power``
+     - With the read held back for 2 us, ``pm_off_ack`` stays low and the
+       load is answered before it rises.
+   * - ``poison_before_release``
+     - ``+test=limits``
+     - A write sent by the buffer threshold is acknowledged with an error,
+       and the client's next release returns ``rsp_error``. No port can
+       plant a parity error, so the Comp error stands in for the poison.
+   * - ``fabric_reset_snoop``
+     - ``+test=reset_fabric``
+     - Snoops in progress at a fabric reset get no answer, and four snoops
+       sent after the reset get exactly one answer each.
+   * - ``gpu_reset_stale_fill``
+     - ``+test=reset_gpu``
+     - The old read data does not answer a new miss whose own read is held
+       back, and does not answer the lost load.
+   * - ``marker_before_start``
+     - ``+test=modes``
+     - A release on an empty cache, and one with a single slice to drain,
+       are answered.
+   * - ``second_release``
+     - ``+test=modes``
+     - Neither release, nor a load behind the second, is answered while the
+       first release's Comp is held back, and the first is answered first.
+
+4.4 Run and Result
+------------------
+
+The run below was made by ``make model`` with four threads, deadlock
+detection on stuck states and unpacked states. States include the
+intermediate state in which the slice channel inputs of a cycle have been
+chosen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ``release_pipeline``
+     - 21,283,516
+     - 60,772,224
+     - 292 s
+     - no error
+
+The model found no counterexample against the RTL. Each check was seen to
+fail once on a copy of the model with one rule of the RTL removed. These
+copies are listed below with the testbench case that covers the rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 24 24
+
+   * - Testbench case
+     - What it drives
+     - Change to the model
+     - Failure
+   * - ``snoop_meets_comp``
+     - Invalidating snoop whose match cycle is the cycle in which the Comp
+       of the only write of its line arrives
+     - The match counts an entry retired by a Comp in the same cycle.
+     - Snoop answers write in flight with no write outstanding.
+   * - ``read_behind_write``
+     - Write of a sector with its Comp held back, then a read of that sector
+       on the same slice
+     - The sector check never hits.
+     - Read issued while a write of its sector is outstanding.
+   * - ``same_sector_writes``
+     - Two writes of one sector with the first Comp held back
+     - The sector check never hits, and the slice sends no read.
+     - Second write of a sector issued.
+   * - ``release_before_ack``
+     - Release behind a write whose Comp is held back
+     - Release completion ignores the flags.
+     - Release completes before a covered write is acknowledged.
+   * - ``marker_flags``
+     - As above, with the marker arriving while the write's entry is in the
+       link register
+     - Markers flag no entry.
+     - As above.
+   * - ``blocked_write_resumes``
+     - Second write of a sector, then the Comp of the first
+     - A blocked entry is never released.
+     - No progress after inputs stop.
+
+4.5 Decisions
+-------------
+
+The writer of the pipeline model had to take the decisions below. They bind
+the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - ID
+     - Decision
+     - Reason
+   * - PM-13
+     - A write is outstanding from the cycle after it enters the OWT until
+       the cycle in which its Comp arrives. A write held in the slice channel
+       or in the held entry is not outstanding, and a snoop answers no copy
+       for it.
+     - The snoop match reads only the OWT, and dirty data in a slice is not
+       snooped.
+   * - PM-14
+     - The snoop answer is fixed in the match cycle. A write of the line that
+       enters the OWT while the invalidation is in the slice does not change
+       the answer.
+     - ``snprsp_resp`` is loaded in the match cycle only.
+   * - PM-15
+     - The sector check is stalled for the match cycle of a snoop, because
+       both share the OWT compare.
+     - The check resumes in the next cycle, so a held entry waits at most
+       one more cycle.
+   * - PM-16
+     - ``drain_markers`` keep their value after a forced drain completes and
+       are cleared when the next drain begins.
+     - Completion also needs ``drain_active``, so the old value is never
+       read.

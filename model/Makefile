@@ -7,7 +7,7 @@ CC       ?= cc
 THREADS  ?= 4
 BUILD    ?= ../build/model
 
-MODELS   := release_messages
+MODELS   := release_messages release_pipeline
 CHECKS   := $(addprefix $(BUILD)/,$(addsuffix .pass,$(MODELS)))
 
 RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection stuck --pack-state off

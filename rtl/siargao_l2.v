@@ -128,8 +128,10 @@ module siargao_l2 #(
     wire                            gpu_rst_n;
     wire                            gpu_settled;
     wire                            fabric_rst_n;
+    wire                            fabric_early_n;
     wire                            fabric_settled;
     wire                            fabric_reset_gpu;
+    wire                            write_failed;
 
     // Client ports, flattened
     wire [NUM_CLIENTS-1:0]          client_req_valid;
@@ -211,9 +213,37 @@ module siargao_l2 #(
     wire [NUM_SLICES-1:0]           ctl_idle;
     wire [NUM_SLICES-1:0]           ctl_inv_done;
 
+    // Slice inputs, one copy per slice
+    wire [NUM_SLICES-1:0]           slice_fill_valid;
+    wire [NUM_SLICES-1:0]           slice_fill_type;
+    wire [NUM_SLICES*3-1:0]         slice_fill_tag;
+    wire [NUM_SLICES*SADDR_W-1:0]   slice_fill_addr;
+    wire [NUM_SLICES*DATA_W-1:0]    slice_fill_rdata;
+    wire [NUM_SLICES-1:0]           slice_fill_error;
+    wire [NUM_SLICES-1:0]           slice_ack_valid;
+    wire [NUM_SLICES*WTAG_W-1:0]    slice_ack_tag;
+    wire [NUM_SLICES-1:0]           slice_ack_error;
+    wire [NUM_SLICES-1:0]           slice_wt_mode;
+    wire [NUM_SLICES-1:0]           slice_drain;
+
+    // Release engine side of the far-slice stages
+    wire [NUM_SLICES-1:0]           engine_mem_valid;
+    wire [NUM_SLICES-1:0]           engine_mem_ready;
+    wire [NUM_SLICES*2-1:0]         engine_mem_type;
+    wire [NUM_SLICES*SADDR_W-1:0]   engine_mem_addr;
+    wire [NUM_SLICES*DATA_W-1:0]    engine_mem_wdata;
+    wire [NUM_SLICES*MASK_W-1:0]    engine_mem_wmask;
+    wire [NUM_SLICES-1:0]           engine_mem_poison;
+    wire [NUM_SLICES*WTAG_W-1:0]    engine_mem_tag;
+    wire [NUM_SLICES-1:0]           engine_fill_ready;
+    wire [NUM_SLICES-1:0]           engine_inv_done;
+    wire [NUM_SLICES-1:0]           stage_ctl_idle;
+    wire [NUM_SLICES-1:0]           stage_ctl_ready;
+
     // Releases and local answers
     wire [NUM_CLIENTS-1:0]          rel_start_valid;
     wire [NUM_CLIENTS*ID_W-1:0]     rel_start_id;
+    wire [NUM_CLIENTS-1:0]          rel_start_error;
     wire [NUM_CLIENTS-1:0]          rel_done_valid;
     wire [NUM_CLIENTS-1:0]          rel_done_ready;
     wire [NUM_CLIENTS*ID_W-1:0]     rel_done_id;
@@ -277,6 +307,7 @@ module siargao_l2 #(
         .clk       (clk_gpu),
         .rst_pin_n (rst_gpu_n),
         .rst_n     (gpu_rst_n),
+        .early_n   (),
         .settled   (gpu_settled)
     );
 
@@ -284,6 +315,7 @@ module siargao_l2 #(
         .clk       (clk_fabric),
         .rst_pin_n (rst_fabric_n),
         .rst_n     (fabric_rst_n),
+        .early_n   (fabric_early_n),
         .settled   (fabric_settled)
     );
 
@@ -321,6 +353,7 @@ module siargao_l2 #(
         .test_enable       (test_enable),
         .traffic_stop      (traffic_stop),
         .fabric_reset      (fabric_reset_gpu),
+        .write_failed      (write_failed),
         .client_req_valid  (client_req_valid),
         .client_req_ready  (client_req_ready),
         .client_req_op     (client_req_op),
@@ -340,6 +373,7 @@ module siargao_l2 #(
         .slice_req_id      (req_id),
         .rel_start_valid   (rel_start_valid),
         .rel_start_id      (rel_start_id),
+        .rel_start_error   (rel_start_error),
         .rel_done          (rel_done),
         .local_valid       (local_valid),
         .local_ready       (local_ready),
@@ -383,18 +417,18 @@ module siargao_l2 #(
                 .mem_wmask    (raw_mem_wmask[MASK_W*i +: MASK_W]),
                 .mem_poison   (raw_mem_poison[i]),
                 .mem_tag      (raw_mem_tag[WTAG_W*i +: WTAG_W]),
-                .fill_valid   (fill_valid[i]),
+                .fill_valid   (slice_fill_valid[i]),
                 .fill_ready   (raw_fill_ready[i]),
-                .fill_type    (fill_type),
-                .fill_tag     (fill_tag),
-                .fill_addr    (fill_addr),
-                .fill_rdata   (fill_rdata),
-                .fill_error   (fill_error),
-                .ack_valid    (ack_valid[i]),
-                .ack_tag      (ack_tag),
-                .ack_error    (ack_error),
-                .ctl_wt_mode  (mode_wt),
-                .ctl_drain    (ctl_drain[i]),
+                .fill_type    (slice_fill_type[i]),
+                .fill_tag     (slice_fill_tag[3*i +: 3]),
+                .fill_addr    (slice_fill_addr[SADDR_W*i +: SADDR_W]),
+                .fill_rdata   (slice_fill_rdata[DATA_W*i +: DATA_W]),
+                .fill_error   (slice_fill_error[i]),
+                .ack_valid    (slice_ack_valid[i]),
+                .ack_tag      (slice_ack_tag[WTAG_W*i +: WTAG_W]),
+                .ack_error    (slice_ack_error[i]),
+                .ctl_wt_mode  (slice_wt_mode[i]),
+                .ctl_drain    (slice_drain[i]),
                 .ctl_ready    (raw_ctl_ready[i]),
                 .ctl_idle     (raw_ctl_idle[i]),
                 .ctl_inv_done (raw_ctl_inv_done[i]),
@@ -453,6 +487,97 @@ module siargao_l2 #(
     );
 
     // =========================================================================
+    // Far-slice stages
+    // =========================================================================
+
+    // The far slices are a full cycle of wire from the release engine, so
+    // their memory, fill, acknowledge and control signals take one register
+    // beside the slice. Readies on both sides come from registers.
+    generate
+        for (i = 0; i < NUM_SLICES; i = i + 1) begin : g_stage
+            if (FAR_SLICES[i]) begin : g_far
+                l2_release_stage #(
+                    .NUM_SLICES (NUM_SLICES)
+                ) u_stage (
+                    .clk              (clk_gpu),
+                    .rst_n            (gpu_rst_n),
+                    .test_enable      (test_enable),
+                    .slice_mem_valid  (mem_valid[i]),
+                    .slice_mem_ready  (mem_ready[i]),
+                    .slice_mem_type   (mem_type[2*i +: 2]),
+                    .slice_mem_addr   (mem_addr[SADDR_W*i +: SADDR_W]),
+                    .slice_mem_wdata  (mem_wdata[DATA_W*i +: DATA_W]),
+                    .slice_mem_wmask  (mem_wmask[MASK_W*i +: MASK_W]),
+                    .slice_mem_poison (mem_poison[i]),
+                    .slice_mem_tag    (mem_tag[WTAG_W*i +: WTAG_W]),
+                    .mem_valid        (engine_mem_valid[i]),
+                    .mem_ready        (engine_mem_ready[i]),
+                    .mem_type         (engine_mem_type[2*i +: 2]),
+                    .mem_addr         (engine_mem_addr[SADDR_W*i +: SADDR_W]),
+                    .mem_wdata        (engine_mem_wdata[DATA_W*i +: DATA_W]),
+                    .mem_wmask        (engine_mem_wmask[MASK_W*i +: MASK_W]),
+                    .mem_poison       (engine_mem_poison[i]),
+                    .mem_tag          (engine_mem_tag[WTAG_W*i +: WTAG_W]),
+                    .fill_valid       (fill_valid[i]),
+                    .fill_ready       (engine_fill_ready[i]),
+                    .fill_type        (fill_type),
+                    .fill_tag         (fill_tag),
+                    .fill_addr        (fill_addr),
+                    .fill_rdata       (fill_rdata),
+                    .fill_error       (fill_error),
+                    .slice_fill_valid (slice_fill_valid[i]),
+                    .slice_fill_ready (fill_ready[i]),
+                    .slice_fill_type  (slice_fill_type[i]),
+                    .slice_fill_tag   (slice_fill_tag[3*i +: 3]),
+                    .slice_fill_addr  (slice_fill_addr[SADDR_W*i +: SADDR_W]),
+                    .slice_fill_rdata (slice_fill_rdata[DATA_W*i +: DATA_W]),
+                    .slice_fill_error (slice_fill_error[i]),
+                    .ack_valid        (ack_valid[i]),
+                    .ack_tag          (ack_tag),
+                    .ack_error        (ack_error),
+                    .slice_ack_valid  (slice_ack_valid[i]),
+                    .slice_ack_tag    (slice_ack_tag[WTAG_W*i +: WTAG_W]),
+                    .slice_ack_error  (slice_ack_error[i]),
+                    .wt_mode          (mode_wt),
+                    .drain            (ctl_drain[i]),
+                    .slice_wt_mode    (slice_wt_mode[i]),
+                    .slice_drain      (slice_drain[i]),
+                    .slice_inv_done   (ctl_inv_done[i]),
+                    .slice_ctl_idle   (ctl_idle[i]),
+                    .slice_ctl_ready  (ctl_ready[i]),
+                    .inv_done         (engine_inv_done[i]),
+                    .ctl_idle         (stage_ctl_idle[i]),
+                    .ctl_ready        (stage_ctl_ready[i])
+                );
+            end else begin : g_near
+                assign engine_mem_valid[i]                    = mem_valid[i];
+                assign mem_ready[i]                           = engine_mem_ready[i];
+                assign engine_mem_type[2*i +: 2]              = mem_type[2*i +: 2];
+                assign engine_mem_addr[SADDR_W*i +: SADDR_W]  = mem_addr[SADDR_W*i +: SADDR_W];
+                assign engine_mem_wdata[DATA_W*i +: DATA_W]   = mem_wdata[DATA_W*i +: DATA_W];
+                assign engine_mem_wmask[MASK_W*i +: MASK_W]   = mem_wmask[MASK_W*i +: MASK_W];
+                assign engine_mem_poison[i]                   = mem_poison[i];
+                assign engine_mem_tag[WTAG_W*i +: WTAG_W]     = mem_tag[WTAG_W*i +: WTAG_W];
+                assign slice_fill_valid[i]                    = fill_valid[i];
+                assign engine_fill_ready[i]                   = fill_ready[i];
+                assign slice_fill_type[i]                     = fill_type;
+                assign slice_fill_tag[3*i +: 3]               = fill_tag;
+                assign slice_fill_addr[SADDR_W*i +: SADDR_W]  = fill_addr;
+                assign slice_fill_rdata[DATA_W*i +: DATA_W]   = fill_rdata;
+                assign slice_fill_error[i]                    = fill_error;
+                assign slice_ack_valid[i]                     = ack_valid[i];
+                assign slice_ack_tag[WTAG_W*i +: WTAG_W]      = ack_tag;
+                assign slice_ack_error[i]                     = ack_error;
+                assign slice_wt_mode[i]                       = mode_wt;
+                assign slice_drain[i]                         = ctl_drain[i];
+                assign engine_inv_done[i]                     = ctl_inv_done[i];
+                assign stage_ctl_idle[i]                      = ctl_idle[i];
+                assign stage_ctl_ready[i]                     = ctl_ready[i];
+            end
+        end
+    endgenerate
+
+    // =========================================================================
     // Return paths
     // =========================================================================
 
@@ -495,16 +620,17 @@ module siargao_l2 #(
     ) u_release (
         .clk              (clk_gpu),
         .rst_n            (gpu_rst_n),
-        .mem_valid        (mem_valid),
-        .mem_ready        (mem_ready),
-        .mem_type         (mem_type),
-        .mem_addr         (mem_addr),
-        .mem_wdata        (mem_wdata),
-        .mem_wmask        (mem_wmask),
-        .mem_poison       (mem_poison),
-        .mem_tag          (mem_tag),
+        .test_enable      (test_enable),
+        .mem_valid        (engine_mem_valid),
+        .mem_ready        (engine_mem_ready),
+        .mem_type         (engine_mem_type),
+        .mem_addr         (engine_mem_addr),
+        .mem_wdata        (engine_mem_wdata),
+        .mem_wmask        (engine_mem_wmask),
+        .mem_poison       (engine_mem_poison),
+        .mem_tag          (engine_mem_tag),
         .fill_valid       (fill_valid),
-        .fill_ready       (fill_ready),
+        .fill_ready       (engine_fill_ready),
         .fill_type        (fill_type),
         .fill_tag         (fill_tag),
         .fill_addr        (fill_addr),
@@ -513,9 +639,10 @@ module siargao_l2 #(
         .ack_valid        (ack_valid),
         .ack_tag          (ack_tag),
         .ack_error        (ack_error),
-        .inv_done         (ctl_inv_done),
+        .inv_done         (engine_inv_done),
         .rel_start_valid  (rel_start_valid),
         .rel_start_id     (rel_start_id),
+        .rel_start_error  (rel_start_error),
         .rel_done_valid   (rel_done_valid),
         .rel_done_ready   (rel_done_ready),
         .rel_done_id      (rel_done_id),
@@ -549,6 +676,7 @@ module siargao_l2 #(
         .cfg_valid        (cfg_valid),
         .cfg_wt_mode      (cfg_wt_mode),
         .fabric_reset_gpu (fabric_reset_gpu),
+        .write_failed     (write_failed),
         .mode_wt          (mode_wt),
         .wt_force         (wt_force),
         .drain_start      (drain_start),
@@ -570,6 +698,7 @@ module siargao_l2 #(
         .clk_fabric          (clk_fabric),
         .rst_fabric_pin_n    (fabric_settled),
         .rst_fabric_n        (fabric_rst_n),
+        .rst_fabric_early_n  (fabric_early_n),
         .gpu_ready_for_link  (gpu_rst_n),
         .fabric_reset_gpu    (fabric_reset_gpu),
         .tx_valid            (tx_valid),
@@ -639,8 +768,8 @@ module siargao_l2 #(
         .pm_off_ack       (pm_off_ack),
         .test_enable      (test_enable),
         .scan_mode        (scan_mode),
-        .ctl_idle         (ctl_idle),
-        .ctl_ready        (ctl_ready),
+        .ctl_idle         (stage_ctl_idle),
+        .ctl_ready        (stage_ctl_ready),
         .drain_done       (drain_done),
         .release_idle     (release_idle),
         .return_idle      (return_idle),

@@ -6,6 +6,7 @@ module l2_reset_sync (
     input      clk,
     input      rst_pin_n,
     output reg rst_n,
+    output     early_n,
     output     settled
 );
 
@@ -17,6 +18,11 @@ module l2_reset_sync (
         stage1 <= rst_pin_n;
         rst_n  <= stage1;
     end
+
+    // The pin after one flop, for counters that must see a partner's first
+    // transfer after the pin rises. Only state whose inputs are all zero while
+    // the pin is low may use it, so that a late release loads the same zero.
+    assign early_n = stage1;
 
     // High only once the pin and both stages are high. Gating handshakes with it
     // keeps them off until the synchronous reset has acted, even after a pulse

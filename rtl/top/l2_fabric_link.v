@@ -11,6 +11,7 @@ module l2_fabric_link #(
     input          clk_fabric,
     input          rst_fabric_pin_n,
     input          rst_fabric_n,
+    input          rst_fabric_early_n,
     input          gpu_ready_for_link,
     output reg     fabric_reset_gpu,
 
@@ -105,6 +106,7 @@ module l2_fabric_link #(
         .clk       (clk_gpu),
         .rst_pin_n (rst_fabric_pin_n),
         .rst_n     (link_gpu_rst_n),
+        .early_n   (),
         .settled   ()
     );
 
@@ -189,11 +191,11 @@ module l2_fabric_link #(
     assign req_send = req_fifo_valid & req_credit;
 
     l2_link_credit u_txreq_credit (
-        .clk       (clk_fabric),
-        .rst_n     (rst_fabric_n),
-        .lcrdv     (fabric_txreq_lcrdv),
-        .spend     (req_send),
-        .available (req_credit)
+        .clk         (clk_fabric),
+        .rst_early_n (rst_fabric_early_n),
+        .lcrdv       (fabric_txreq_lcrdv),
+        .spend       (req_send),
+        .available   (req_credit)
     );
 
     always @(posedge clk_fabric) begin
@@ -217,11 +219,11 @@ module l2_fabric_link #(
     assign dat_send       = dat_consume & dat_head_write;
 
     l2_link_credit u_txdat_credit (
-        .clk       (clk_fabric),
-        .rst_n     (rst_fabric_n),
-        .lcrdv     (fabric_txdat_lcrdv),
-        .spend     (dat_send),
-        .available (dat_credit)
+        .clk         (clk_fabric),
+        .rst_early_n (rst_fabric_early_n),
+        .lcrdv       (fabric_txdat_lcrdv),
+        .spend       (dat_send),
+        .available   (dat_credit)
     );
 
     always @(posedge clk_fabric) begin
@@ -286,11 +288,11 @@ module l2_fabric_link #(
     assign rsp_send = rsp_fifo_valid & rsp_credit;
 
     l2_link_credit u_txrsp_credit (
-        .clk       (clk_fabric),
-        .rst_n     (rst_fabric_n),
-        .lcrdv     (fabric_txrsp_lcrdv),
-        .spend     (rsp_send),
-        .available (rsp_credit)
+        .clk         (clk_fabric),
+        .rst_early_n (rst_fabric_early_n),
+        .lcrdv       (fabric_txrsp_lcrdv),
+        .spend       (rsp_send),
+        .available   (rsp_credit)
     );
 
     always @(posedge clk_fabric) begin

@@ -65,13 +65,15 @@ module l2_power_ctl #(
     reg  [3:0]            state_after;
     reg  [6:0]            count;
     reg                   ack_hold;
+    reg                   clock_enable;
     reg  [NUM_SLICES-1:0] clock_on;
     reg  [NUM_SLICES-1:0] iso_on;
 
     wire                  off_req_gpu;
     wire                  ack_seen_gpu;
-    wire                  all_idle;
-    wire                  all_ready;
+    reg                   all_idle;
+    reg                   all_ready;
+    reg                   requests_idle;
     wire                  count_clear;
     wire                  hold_next;
 
@@ -118,8 +120,13 @@ module l2_power_ctl #(
     // Sequencer
     // =========================================================================
 
-    assign all_idle  = (&ctl_idle) & drain_done & release_idle & return_idle & request_idle;
-    assign all_ready = &ctl_ready;
+    // The status reductions span the die, so they are registered before the
+    // sequencer. Each state that waits on them holds for their extra cycle.
+    always @(posedge clk_gpu) begin
+        all_idle      <= (&ctl_idle) & drain_done & release_idle & return_idle & request_idle;
+        all_ready     <= &ctl_ready;
+        requests_idle <= request_idle;
+    end
 
     always @(*) begin
         state_after = state;
@@ -130,7 +137,7 @@ module l2_power_ctl #(
                 end
             end
             S_STOP: begin
-                if (request_idle && count == SETTLE_LAST) begin
+                if (requests_idle && count == SETTLE_LAST) begin
                     state_after = S_DRAIN;
                 end
             end
@@ -191,7 +198,7 @@ module l2_power_ctl #(
         end
     end
 
-    assign count_clear = (state_next != state) | ((state == S_STOP) & ~request_idle) | ~rst_gpu_n;
+    assign count_clear = (state_next != state) | ((state == S_STOP) & ~requests_idle) | ~rst_gpu_n;
 
     always @(posedge clk_gpu) begin
         state <= state_next;
@@ -229,11 +236,18 @@ module l2_power_ctl #(
                       | (state_next == S_WAKE_RESET) | (state_next == S_WAKE_INIT) | (state_next == S_WAKE_CHECK);
     end
 
+    // The clock enable is decoded once and copied beside each clock gate a
+    // cycle later. Slices stay in reset for that cycle on the way up, and
+    // the gate closes one cycle into the clock-off wait on the way down.
+    always @(posedge clk_gpu) begin
+        clock_enable <= (state_next != S_CLOCK_OFF) & (state_next != S_OFF);
+    end
+
     // One copy per slice, placed beside its clock gate and clamps
     generate
         for (i = 0; i < NUM_SLICES; i = i + 1) begin : g_slice_ctl
             always @(posedge clk_gpu) begin
-                clock_on[i]    <= (state_next != S_CLOCK_OFF) & (state_next != S_OFF);
+                clock_on[i]    <= clock_enable;
                 iso_on[i]      <= (state_next == S_OFF) | (state_next == S_WAKE_RESET) | (state_next == S_WAKE_INIT);
                 slice_rst_n[i] <= rst_gpu_n & (state_next != S_OFF) & (state_next != S_WAKE_RESET);
             end

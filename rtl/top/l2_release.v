@@ -5,6 +5,7 @@
 module l2_release (
     clk,
     rst_n,
+    test_enable,
     mem_valid,
     mem_ready,
     mem_type,
@@ -26,6 +27,7 @@ module l2_release (
     inv_done,
     rel_start_valid,
     rel_start_id,
+    rel_start_error,
     rel_done_valid,
     rel_done_ready,
     rel_done_id,
@@ -59,6 +61,7 @@ module l2_release (
     cfg_valid,
     cfg_wt_mode,
     fabric_reset_gpu,
+    write_failed,
     mode_wt,
     wt_force,
     drain_start,
@@ -73,6 +76,7 @@ module l2_release (
     `include "l2_defs.vh"
 
     localparam INDEX_W = 5;
+    localparam FILL_W  = NUM_SLICES + 1 + 3 + SADDR_W + DATA_W + 1;
     localparam LINE_W  = SADDR_W - 2 + SLICE_W;
     localparam SOURCES = NUM_CLIENTS + 1;
     localparam DRAIN   = NUM_CLIENTS;
@@ -87,6 +91,7 @@ module l2_release (
 
     input                                clk;
     input                                rst_n;
+    input                                test_enable;
 
     // Slice memory channels
     input      [NUM_SLICES-1:0]          mem_valid;
@@ -99,13 +104,13 @@ module l2_release (
     input      [NUM_SLICES*WTAG_W-1:0]   mem_tag;
 
     // Fills and invalidations
-    output reg [NUM_SLICES-1:0]          fill_valid;
+    output     [NUM_SLICES-1:0]          fill_valid;
     input      [NUM_SLICES-1:0]          fill_ready;
-    output reg                           fill_type;
-    output reg [2:0]                     fill_tag;
-    output reg [SADDR_W-1:0]             fill_addr;
-    output reg [DATA_W-1:0]              fill_rdata;
-    output reg                           fill_error;
+    output                               fill_type;
+    output     [2:0]                     fill_tag;
+    output     [SADDR_W-1:0]             fill_addr;
+    output     [DATA_W-1:0]              fill_rdata;
+    output                               fill_error;
 
     // Write acknowledges
     output reg [NUM_SLICES-1:0]          ack_valid;
@@ -116,6 +121,7 @@ module l2_release (
     // Releases
     input      [NUM_CLIENTS-1:0]         rel_start_valid;
     input      [NUM_CLIENTS*ID_W-1:0]    rel_start_id;
+    input      [NUM_CLIENTS-1:0]         rel_start_error;
     output reg [NUM_CLIENTS-1:0]         rel_done_valid;
     input      [NUM_CLIENTS-1:0]         rel_done_ready;
     output reg [NUM_CLIENTS*ID_W-1:0]    rel_done_id;
@@ -161,6 +167,7 @@ module l2_release (
     input                                cfg_valid;
     input                                cfg_wt_mode;
     input                                fabric_reset_gpu;
+    output reg                           write_failed;
 
     // Power control
     output                               mode_wt;
@@ -271,6 +278,10 @@ module l2_release (
     wire                         fill_from_walk;
     wire                         fill_from_rdat;
     wire                         fill_load;
+    wire                         fill_stage_valid;
+    wire                         fill_stage_ready;
+    wire [NUM_SLICES-1:0]        fill_stage_target;
+    reg  [NUM_SLICES-1:0]        fill_target;
 
     // Snoops
     reg  [2:0]                   snoop_state;
@@ -283,6 +294,7 @@ module l2_release (
     wire                         slices_live;
     wire [SLICE_W-1:0]           snoop_slice;
     wire                         snoop_inv_done;
+    wire                         snoop_inv_sent;
 
     // Releases and drains
     reg                          config_wt;
@@ -568,6 +580,16 @@ module l2_release (
 
     assign error_event = owt_retire_valid & owt_retire_report & owt_retire_error;
 
+    // Registered for the way to the client ports. A release sent from a port
+    // in the cycle between is covered here, since its error bit is kept.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            write_failed <= 1'b0;
+        end else begin
+            write_failed <= error_event;
+        end
+    end
+
     // =========================================================================
     // Read table and fills
     // =========================================================================
@@ -604,42 +626,50 @@ module l2_release (
 
     // Invalidations go first, then error fills, then read data
     assign fill_taken      = |(fill_valid & fill_ready);
-    assign fill_free       = (~(|fill_valid) | fill_taken) & rst_n;
+    assign fill_free       = fill_stage_ready & rst_n;
     assign fill_from_snoop = fill_free & (snoop_state == SNOOP_INV_SEND) & slices_live;
     assign fill_from_walk  = fill_free & ~fill_from_snoop & read_walk_valid;
     assign fill_from_rdat  = fill_free & ~fill_from_snoop & ~fill_from_walk & rdat_deliver;
     assign fill_load       = fill_from_snoop | fill_from_walk | fill_from_rdat;
     assign rdat_ready      = rdat_discard | fill_from_rdat;
 
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            fill_valid <= {NUM_SLICES{1'b0}};
-        end else if (fill_load) begin
-            for (k = 0; k < NUM_SLICES; k = k + 1) begin
-                if (fill_from_snoop) begin
-                    fill_valid[k] <= (snoop_slice == k[SLICE_W-1:0]);
-                end else if (fill_from_walk) begin
-                    fill_valid[k] <= (read_walk_slice == k[SLICE_W-1:0]);
-                end else begin
-                    fill_valid[k] <= (read_lookup_slice == k[SLICE_W-1:0]);
-                end
+    always @(*) begin
+        for (k = 0; k < NUM_SLICES; k = k + 1) begin
+            if (fill_from_snoop) begin
+                fill_target[k] = (snoop_slice == k[SLICE_W-1:0]);
+            end else if (fill_from_walk) begin
+                fill_target[k] = (read_walk_slice == k[SLICE_W-1:0]);
+            end else begin
+                fill_target[k] = (read_lookup_slice == k[SLICE_W-1:0]);
             end
-        end else if (fill_taken) begin
-            fill_valid <= {NUM_SLICES{1'b0}};
         end
     end
 
-    // Fields load whenever the register is free. Error fills carry
-    // whatever data is on the read port, which the slice ignores.
-    always @(posedge clk) begin
-        if (fill_free) begin
-            fill_type  <= fill_from_snoop ? FILL_INV : FILL_DATA;
-            fill_tag   <= fill_from_walk ? read_walk_tag : read_lookup_tag;
-            fill_addr  <= {snoop_line[LINE_W-1:SLICE_W], 2'b00};
-            fill_rdata <= rdat_data;
-            fill_error <= fill_from_walk | (rdat_error & ~fill_from_snoop);
-        end
-    end
+    // Fill output stage. Its ready is a register, so a slice's fill_ready
+    // steers only this stage and never reaches the selection above or the
+    // read data port. Error fills carry whatever data is on the read port,
+    // which the slice ignores.
+    l2_skid_buffer #(
+        .WIDTH (FILL_W)
+    ) u_fill_stage (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_enable (test_enable),
+        .in_valid    (fill_load),
+        .in_ready    (fill_stage_ready),
+        .in_data     ({fill_target,
+                       fill_from_snoop ? FILL_INV : FILL_DATA,
+                       fill_from_walk ? read_walk_tag : read_lookup_tag,
+                       snoop_line[LINE_W-1:SLICE_W],
+                       2'b00,
+                       rdat_data,
+                       fill_from_walk | (rdat_error & ~fill_from_snoop)}),
+        .out_valid   (fill_stage_valid),
+        .out_ready   (fill_taken),
+        .out_data    ({fill_stage_target, fill_type, fill_tag, fill_addr, fill_rdata, fill_error})
+    );
+
+    assign fill_valid = fill_stage_target & {NUM_SLICES{fill_stage_valid}};
 
     // =========================================================================
     // Snoops
@@ -698,10 +728,12 @@ module l2_release (
     end
 
     // A fabric reset forgets the snoop, but an invalidation already sent
-    // still has its done pulse to come.
+    // still has its done pulse to come, which may arrive during the reset.
+    assign snoop_inv_sent = (snoop_state == SNOOP_INV_WAIT) | (snoop_state == SNOOP_DROP) | fill_from_snoop;
+
     always @(posedge clk) begin
         if (fabric_reset_gpu) begin
-            if (rst_n && (snoop_state == SNOOP_INV_WAIT || snoop_state == SNOOP_DROP)) begin
+            if (slices_live && snoop_inv_sent && !snoop_inv_done) begin
                 snoop_state <= SNOOP_DROP;
             end else begin
                 snoop_state <= SNOOP_IDLE;
@@ -810,7 +842,7 @@ module l2_release (
                             release_started[c] <= 1'b1;
                         end
                         release_markers[NUM_SLICES*c +: NUM_SLICES] <= release_markers[NUM_SLICES*c +: NUM_SLICES] | marker_here;
-                        release_error[c]                            <= release_error[c] | error_now;
+                        release_error[c]                            <= release_error[c] | error_now | (rel_start_valid[c] & rel_start_error[c]);
                         if (rel_done_ready[c]) begin
                             rel_done_valid[c] <= 1'b0;
                         end
@@ -837,7 +869,7 @@ module l2_release (
     // Idle
     // =========================================================================
 
-    assign release_idle = ~(|hold_valid) & owt_empty & read_empty & ~tx_pending & ~(|fill_valid) & ~(|ack_valid)
+    assign release_idle = ~(|hold_valid) & owt_empty & read_empty & ~tx_pending & ~fill_stage_valid & fill_stage_ready & ~(|ack_valid)
                         & ((snoop_state == SNOOP_IDLE) | (snoop_state == SNOOP_RESPOND))
                         & ~(|release_active) & ~(|rel_done_valid);
 

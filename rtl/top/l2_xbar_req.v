@@ -9,6 +9,7 @@ module l2_xbar_req (
     test_enable,
     traffic_stop,
     fabric_reset,
+    write_failed,
     client_req_valid,
     client_req_ready,
     client_req_op,
@@ -28,6 +29,7 @@ module l2_xbar_req (
     slice_req_id,
     rel_start_valid,
     rel_start_id,
+    rel_start_error,
     rel_done,
     local_valid,
     local_ready,
@@ -47,6 +49,7 @@ module l2_xbar_req (
     input                                test_enable;
     input                                traffic_stop;
     input                                fabric_reset;
+    input                                write_failed;
 
     // Client ports
     input  [NUM_CLIENTS-1:0]             client_req_valid;
@@ -72,6 +75,7 @@ module l2_xbar_req (
     // Releases
     output reg [NUM_CLIENTS-1:0]         rel_start_valid;
     output reg [NUM_CLIENTS*ID_W-1:0]    rel_start_id;
+    output reg [NUM_CLIENTS-1:0]         rel_start_error;
     input  [NUM_CLIENTS-1:0]             rel_done;
 
     // Error responses for the reserved op
@@ -117,6 +121,7 @@ module l2_xbar_req (
     wire [NUM_CLIENTS*NUM_SLICES-1:0]    client_request;
     wire [NUM_SLICES*NUM_CLIENTS-1:0]    slice_grant;
     wire [NUM_SLICES-1:0]                stage_busy;
+    wire                                 release_charge;
 
     genvar c;
     genvar s;
@@ -129,6 +134,10 @@ module l2_xbar_req (
             port_open <= ~traffic_stop & ~fabric_reset;
         end
     end
+
+    // A failed write, or any write lost to a fabric reset, is covered by
+    // every release already accepted, including those still in the port.
+    assign release_charge = write_failed | fabric_reset;
 
     // =========================================================================
     // Client port registers
@@ -154,8 +163,12 @@ module l2_xbar_req (
             wire [NUM_SLICES-1:0] granted;
             wire [NUM_SLICES-1:0] taken_next;
             wire                  release_sent;
+            wire                  release_accept;
+            wire [1:0]            waiting_next;
             reg  [NUM_SLICES-1:0] taken;
             reg                   release_busy;
+            reg  [1:0]            release_waiting;
+            reg  [1:0]            release_charged;
 
             // The slice bits leave the address here, and the target slice is
             // decoded on the way in, off the arbitration path.
@@ -251,6 +264,33 @@ module l2_xbar_req (
             always @(posedge clk) begin
                 if (release_sent) begin
                     rel_start_id[ID_W*c +: ID_W] <= head[P_ID +: ID_W];
+                end
+            end
+
+            // Releases waiting in the port leave in order, so the charged
+            // ones are always the oldest and a count is enough.
+            assign release_accept = port_valid & port_ready & (port_op == OP_RELEASE);
+            assign waiting_next   = release_waiting + {1'b0, release_accept} - {1'b0, release_sent};
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    release_waiting <= 2'd0;
+                    release_charged <= 2'd0;
+                end else begin
+                    release_waiting <= waiting_next;
+                    if (release_charge) begin
+                        release_charged <= waiting_next;
+                    end else if (release_sent && release_charged != 2'd0) begin
+                        release_charged <= release_charged - 2'd1;
+                    end
+                end
+            end
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    rel_start_error[c] <= 1'b0;
+                end else begin
+                    rel_start_error[c] <= release_sent & (release_charge | (release_charged != 2'd0));
                 end
             end
 

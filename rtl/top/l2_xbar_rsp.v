@@ -229,8 +229,10 @@ module l2_xbar_rsp (
                 merged_word = merged_word | ({CLIENT_RSP_W{grant[NUM_SLICES + 1]}} & {OP_RESERVED, local_id[ID_W*c +: ID_W], 1'b1, {DATA_W{1'b0}}});
             end
 
-            // Valid drops at once with the reset pin, and nothing leaves meanwhile
-            l2_pair_fifo #(
+            // Every client output comes straight from the head register of a
+            // skid stage. Valid drops at once with the reset pin, and nothing
+            // leaves meanwhile.
+            l2_skid_buffer #(
                 .WIDTH (CLIENT_RSP_W)
             ) u_output (
                 .clk         (clk),

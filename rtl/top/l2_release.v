@@ -197,6 +197,7 @@ module l2_release (
     reg  [DATA_W-1:0]            hold_data      [0:NUM_SLICES-1];
     reg  [MASK_W-1:0]            hold_mask      [0:NUM_SLICES-1];
     reg  [NUM_SLICES-1:0]        hold_poison;
+    reg  [NUM_SLICES-1:0]        hold_error;
     reg  [WTAG_W-1:0]            hold_tag       [0:NUM_SLICES-1];
     reg  [INDEX_W-1:0]           hold_block_at  [0:NUM_SLICES-1];
 
@@ -240,6 +241,7 @@ module l2_release (
     reg  [DATA_W-1:0]            issue_data;
     reg  [MASK_W-1:0]            issue_mask;
     reg                          issue_poison;
+    reg                          issue_error;
     reg  [WTAG_W-1:0]            issue_tag;
 
     // Tables
@@ -261,6 +263,7 @@ module l2_release (
     wire                         read_lookup_live;
     wire [SLICE_W-1:0]           read_lookup_slice;
     wire [2:0]                   read_lookup_tag;
+    wire                         read_lookup_error;
     wire                         read_walk_valid;
     wire [SLICE_W-1:0]           read_walk_slice;
     wire [2:0]                   read_walk_tag;
@@ -388,6 +391,16 @@ module l2_release (
                     hold_block_at[s] <= owt_sector_index;
                 end
             end
+
+            // A read unblocked by a failed write (write_failed holds that retire) or held through
+            // a fabric reset still issues, but its fill carries the error bit, as its data may be older.
+            always @(posedge clk) begin
+                if (mem_ready[s]) begin
+                    hold_error[s] <= fabric_reset_gpu;
+                end else if (fabric_reset_gpu | (hold_unblock[s] & write_failed)) begin
+                    hold_error[s] <= 1'b1;
+                end
+            end
         end
     endgenerate
 
@@ -466,6 +479,7 @@ module l2_release (
         issue_data    = {DATA_W{1'b0}};
         issue_mask    = {MASK_W{1'b0}};
         issue_poison  = 1'b0;
+        issue_error   = 1'b0;
         issue_tag     = {WTAG_W{1'b0}};
         for (k = 0; k < NUM_SLICES; k = k + 1) begin
             issue_write   = issue_write | (issue_grant[k] & hold_write[k]);
@@ -474,6 +488,7 @@ module l2_release (
             issue_data    = issue_data | ({DATA_W{issue_grant[k]}} & hold_data[k]);
             issue_mask    = issue_mask | ({MASK_W{issue_grant[k]}} & hold_mask[k]);
             issue_poison  = issue_poison | (issue_grant[k] & hold_poison[k]);
+            issue_error   = issue_error | (issue_grant[k] & hold_error[k]);
             issue_tag     = issue_tag | ({WTAG_W{issue_grant[k]}} & hold_tag[k]);
         end
     end
@@ -605,12 +620,14 @@ module l2_release (
         .allocate       (issue_read_go),
         .allocate_slice (issue_slice),
         .allocate_tag   (issue_tag[2:0]),
+        .allocate_error (issue_error),
         .unissued_valid (tx_pending & ~tx_write),
         .unissued_index (tx_index),
         .lookup_index   (rdat_txnid[INDEX_W-1:0]),
         .lookup_live    (read_lookup_live),
         .lookup_slice   (read_lookup_slice),
         .lookup_tag     (read_lookup_tag),
+        .lookup_error   (read_lookup_error),
         .data_retire    (rdat_valid & rdat_ready & rdat_in_range),
         .walk_valid     (read_walk_valid),
         .walk_slice     (read_walk_slice),
@@ -663,7 +680,7 @@ module l2_release (
                        snoop_line[LINE_W-1:SLICE_W],
                        2'b00,
                        rdat_data,
-                       fill_from_walk | (rdat_error & ~fill_from_snoop)}),
+                       fill_from_walk | ((rdat_error | read_lookup_error) & ~fill_from_snoop)}),
         .out_valid   (fill_stage_valid),
         .out_ready   (fill_taken),
         .out_data    ({fill_stage_target, fill_type, fill_tag, fill_addr, fill_rdata, fill_error})

@@ -9,12 +9,14 @@ module l2_release_reads (
     allocate,
     allocate_slice,
     allocate_tag,
+    allocate_error,
     unissued_valid,
     unissued_index,
     lookup_index,
     lookup_live,
     lookup_slice,
     lookup_tag,
+    lookup_error,
     data_retire,
     walk_valid,
     walk_slice,
@@ -40,6 +42,7 @@ module l2_release_reads (
     input                      allocate;
     input      [SLICE_W-1:0]   allocate_slice;
     input      [2:0]           allocate_tag;
+    input                      allocate_error;
     input                      unissued_valid;
     input      [INDEX_W-1:0]   unissued_index;
 
@@ -48,6 +51,7 @@ module l2_release_reads (
     output                     lookup_live;
     output     [SLICE_W-1:0]   lookup_slice;
     output     [2:0]           lookup_tag;
+    output                     lookup_error;
     input                      data_retire;
 
     // Failed reads, answered with an error fill
@@ -66,6 +70,7 @@ module l2_release_reads (
     reg  [ENTRIES-1:0]  failed;
     reg  [SLICE_W-1:0]  slice [0:ENTRIES-1];
     reg  [2:0]          tag   [0:ENTRIES-1];
+    reg  [ENTRIES-1:0]  forced_error;
 
     reg  [ENTRIES-1:0]  walk_first;
     reg                 walk_seen;
@@ -120,6 +125,7 @@ module l2_release_reads (
     assign lookup_live  = valid[lookup_index] & ~stale[lookup_index] & ~failed[lookup_index];
     assign lookup_slice = slice[lookup_index];
     assign lookup_tag   = tag[lookup_index];
+    assign lookup_error = forced_error[lookup_index];
 
     // =========================================================================
     // Entry state
@@ -167,8 +173,9 @@ module l2_release_reads (
             // The lowest free entry follows the issue port
             always @(posedge clk) begin
                 if (!valid[i] && free_index == i) begin
-                    slice[i] <= allocate_slice;
-                    tag[i]   <= allocate_tag;
+                    slice[i]        <= allocate_slice;
+                    tag[i]          <= allocate_tag;
+                    forced_error[i] <= allocate_error;
                 end
             end
         end

@@ -18,3 +18,6 @@ SIMULATE       = poppy sim --threads $(THREADS) -f $(1) --top $(2) $(3)
 
 # Gate-level netlists run from unknown, without timing
 SIMULATE_GATES = poppy sim --threads $(THREADS) -nospecify -f $(1) --top $(2) $(3)
+
+# The place-and-route tool's tree builder spends skew on timing unless bounded
+export CTS_SKEW_BOUND = -max_skew 25

@@ -14,7 +14,7 @@ LAYOUT_THREADS := 8
 BUILD   := $(CURDIR)/build
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all model bench signoff $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) report-$(level) check-$(level) def-$(level) abstract-$(level) early-$(level) cts-$(level) route-$(level) final-$(level) gds-$(level) views-$(level))
+.PHONY: all model bench signoff $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) report-$(level) check-$(level) def-$(level) abstract-$(level) early-$(level) cts-$(level) route-$(level) final-$(level) gds-$(level) views-$(level) picture-$(level)) eco-l2_slice
 
 all: $(foreach level,$(LEVELS),place-$(level))
 
@@ -24,10 +24,18 @@ all: $(foreach level,$(LEVELS),place-$(level))
 
 RTL := $(wildcard rtl/*.v rtl/*.vh rtl/lib/*.v rtl/mem/*.v rtl/slice/*.v rtl/top/*.v)
 
+# Each level is synthesized again only when its own sources change, so that
+# an edit in the top leaves the slice's layout standing.
+SYNTH_INPUTS_l2_slice   := $(wildcard rtl/*.vh rtl/lib/*.v rtl/mem/*.v rtl/slice/*.v) \
+                           constraints/l2_slice.func.sdc constraints/clocks/gpu.sdc \
+                           constraints/ports/slice.sdc constraints/derates.sdc
+SYNTH_INPUTS_siargao_l2 := $(RTL) $(wildcard constraints/*.sdc constraints/*/*.sdc)
+
 # The top reads the slice's slow view once it exists
 BLOCK_VIEWS_siargao_l2 := $(wildcard $(BUILD)/l2_slice/views/l2_slice_slow.lib)
 
-$(BUILD)/synth/%/synth.v: $(RTL) tools/synth.tcl $(wildcard constraints/*.sdc constraints/*/*.sdc)
+.SECONDEXPANSION:
+$(BUILD)/synth/%/synth.v: $$(SYNTH_INPUTS_$$*) tools/synth.tcl
 	mkdir -p $(@D)
 	$(SYNTHESIZE) $* $(@D) $(THREADS) $(BLOCK_VIEWS_$*) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	$(SYNTH_SUMMARY) $(@D)/synth.log
@@ -114,12 +122,36 @@ views-$(1): final-$(1)
 			VIEW_DIR=$(BUILD)/$(1)/views || exit 1; \
 	done
 	$(MAKE) --no-print-directory abstract-$(1)
+
+# Small picture of the final layout, 64 colours to keep it light
+picture-$(1): final-$(1)
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen $$(call flow,$(1)) run OPENROAD_EXE=openroad \
+		RUN_SCRIPT=$(CURDIR)/flow/common/save_picture.tcl RUN_LOG_NAME_STEM=picture \
+		PICTURE_DEF=$(BUILD)/$(1)/final.def PICTURE_PNG=$(BUILD)/$(1)/picture.png PICTURE_WIDTH=640
+	convert $(BUILD)/$(1)/picture.png -colors 64 doc/images/$(1).png
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call layout_targets,$(level))))
 
 # The top floorplans against the placed slice's abstract
 floorplan-siargao_l2 place-siargao_l2: abstract-l2_slice
+
+# Timing repair on the routed slice, ahead of its final stage. The stage
+# reads the routed and filled database and its result takes the place of
+# the routed database, from which the final stage streams the GDS.
+SLICE_RESULTS := $(call results,l2_slice)
+
+$(SLICE_RESULTS)/5_4_eco.odb: $(SLICE_RESULTS)/5_3_fillcell.odb flow/l2_slice/eco.tcl
+	$(call flow,l2_slice) NUM_CORES=$(LAYOUT_THREADS) run \
+		RUN_SCRIPT=$(CURDIR)/flow/l2_slice/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(SLICE_RESULTS)/5_4_eco.odb $(SLICE_RESULTS)/5_route.odb
+	cp $(SLICE_RESULTS)/5_4_eco.sdc $(SLICE_RESULTS)/5_route.sdc
+
+eco-l2_slice: route-l2_slice
+	$(MAKE) --no-print-directory $(SLICE_RESULTS)/5_4_eco.odb
+
+final-l2_slice: eco-l2_slice
 
 # -----------------------------------------------------------------------------
 # Sign-off
@@ -138,11 +170,43 @@ early: early-l2_slice early-siargao_l2
 model:
 	$(MAKE) -C model BUILD=$(BUILD)/model
 
-bench:
-	@echo "bench: no testbench yet" && exit 1
+# Testbench, design checks and locked limits through the sign-off command
+bench: $(foreach level,$(LEVELS),bench-$(level))
+
+bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff_bench_$*
 
 signoff:
 	@echo "signoff: the layout does not reach sign-off yet" && exit 1
+
+# -----------------------------------------------------------------------------
+# Equivalence
+# -----------------------------------------------------------------------------
+
+include tools/equivalence.mk
+
+# Netlists under proof: the synthesized ones unless given, such as the
+# routed $(BUILD)/l2_slice/results/6_final.v or a placed $(BUILD)/checks/LEVEL.place.v.
+# Every netlist is checked with scan_en at 0 and without its chain outputs.
+EQUIV_NETLIST_l2_slice   ?= $(BUILD)/synth/l2_slice/synth.v
+EQUIV_NETLIST_siargao_l2 ?= $(BUILD)/synth/siargao_l2/synth.v
+
+EQUIV_CLOCKS_l2_slice      := clk_gpu
+EQUIV_CLOCKS_siargao_l2    := clk_gpu clk_fabric
+EQUIV_SCAN_OUT_l2_slice    := scan_out
+EQUIV_SCAN_OUT_siargao_l2  := scan_out_gpu scan_out_fabric
+EQUIV_BOXES_siargao_l2     := l2_slice
+
+define equivalence_targets
+equiv-$(1): $$(EQUIV_NETLIST_$(1)) $(BUILD)/synth/$(1)/synth.v
+	$$(call PROVE_EQUAL,$(1),$$(EQUIV_NETLIST_$(1)),$(BUILD)/synth/$(1)/stages,$(BUILD)/equiv/$(1),$$(EQUIV_CLOCKS_$(1)),$$(EQUIV_SCAN_OUT_$(1)),$$(EQUIV_BOXES_$(1)))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call equivalence_targets,$(level))))
+
+.PHONY: equiv $(foreach level,$(LEVELS),equiv-$(level))
+
+equiv: $(foreach level,$(LEVELS),equiv-$(level))
 
 # -----------------------------------------------------------------------------
 # Reset and scan simulations
@@ -214,3 +278,11 @@ $(foreach level,$(LEVELS),$(eval $(call scan_shift_targets,$(level))))
 reset-xcheck: $(foreach level,$(LEVELS),reset-xcheck-rtl-$(level))
 reset-xcheck-gates: $(foreach level,$(LEVELS),reset-xcheck-gates-$(level))
 scan-shift: $(foreach level,$(LEVELS),scan-shift-$(level))
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+# Locked limits, design and testbench; constraints of both levels; both
+# levels placed and held to the floorplan targets; the reset check.
+ci: bench early $(foreach level,$(LEVELS),check-$(level)) reset-xcheck

@@ -141,12 +141,40 @@ dict for {clock ports} $domains {
             set previous [scan_output_net $block $inst]
         }
 
-        # The scan output was tied off in the RTL; its tie cell goes with the
-        # old net once nothing else reads it.
-        set port [lindex $outputs $chain]
-        set old  [$port getNet]
-        $port disconnect
-        $port connect $previous
+        # The scan output was tied off in the RTL. Where the port already has
+        # its buffer, the buffer now takes the chain's end in place of the
+        # tie; else a buffer is added, so that the port never loads the last
+        # flop's own net.
+        set port   [lindex $outputs $chain]
+        set label  [regsub -all {[^A-Za-z0-9_]} [$port getName] _]
+        set old    [$port getNet]
+        set buffer ""
+        if {$old ne "NULL"} {
+            foreach iterm [$old getITerms] {
+                if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                    set buffer [$iterm getInst]
+                }
+            }
+        }
+        if {$buffer eq ""} {
+            if {$old ne "NULL"} {
+                $port disconnect
+            }
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${label}buffer]
+            set net    [odb::dbNet_create $block ${label}port]
+            [$buffer findITerm Y] connect $net
+            $port connect $net
+            $buffer setLocation {*}[[lindex $members end] getLocation]
+            $buffer setPlacementStatus PLACED
+        } else {
+            set old [[$buffer findITerm A] getNet]
+            [$buffer findITerm A] disconnect
+        }
+        [$buffer findITerm A] connect $previous
+
+        # The tie and its net go once nothing reads the net. A tie net that
+        # other logic reads keeps the port's name from the netlist, which
+        # would join it to the port again in a DEF, so it is renamed.
         if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
             set readers 0
             foreach iterm [$old getITerms] {
@@ -159,6 +187,8 @@ dict for {clock ports} $domains {
                     odb::dbInst_destroy [$iterm getInst]
                 }
                 odb::dbNet_destroy $old
+            } elseif {[$block findBTerm [$old getName]] ne "NULL"} {
+                $old rename ${label}tie
             }
         }
         puts "scan: $clock chain $chain has [llength $members] flops"

@@ -25,6 +25,16 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export SDC_FILE        = $(ROOT_DIR)/constraints/l2_slice.func.sdc
 
+# Corners
+# Repair sees setup at the slow corner and hold at the fast one. The SRAM
+# views are typical only and stand in both.
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Wire estimates, clock wires as M5
+export LAYER_PARASITICS_FILE = $(COMMON)/parasitics.tcl
+
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
@@ -67,7 +77,34 @@ export SCAN_CHAINS           = clk_gpu:scan_in:scan_out
 export PLACE_DENSITY          = 0.60
 export POST_DETAIL_PLACE_TCL  = $(COMMON)/repair_placed.tcl
 
-# Port budgets need the built tree, so repair after it waits for the SDC
+# Clock tree
+# SLVT tree buffers keep the insertion delay, and with it the 5% OCV that
+# every port path pays on it, near 220 ps. The SRAM clock pins leave the
+# net before the tree is built and get a shallower tree of their own from
+# its root afterwards, ahead of the registers (cts.tcl). A macro clock pin
+# loads as much as 50 register clock pins, hence the large buffers there.
+# The skew bound keeps port registers near the mean arrival.
+export PRE_CTS_TCL            = $(COMMON)/macro_clocks_detach.tcl
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export CTS_ARGS               = -buf_list {$(CTS_BUF_LIST)} $(CTS_SKEW_BOUND)
+export MACRO_CLOCK_BUFFERS    = BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+
+# Port budgets need the built tree, so repair after it waits for the SDC.
+# Hold repair keeps 5 ps in hand for sign-off's own extraction.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(COMMON)/post_cts.tcl
+export POST_CTS_TCL           = $(SLICE_DIR)/cts.tcl
 export LEVEL_SDC              = $(SDC_FILE)
+export HOLD_SLACK_MARGIN      = 5
+
+# -----------------------------------------------------------------------------
+# Routing and GDS
+# -----------------------------------------------------------------------------
+
+# The fakeregfile has no layout, like the fakerams
+export GDS_ALLOW_EMPTY = fake.*
+
+# Timing repair on the routed slice (eco.tcl), with margins for the gap
+# between the flow's extraction and sign-off's
+export ECO_SETUP_MARGIN     = 5
+export ECO_HOLD_MARGIN      = 5
+export ECO_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_SL

@@ -103,18 +103,22 @@ foreach tag $tags {
 }
 
 # Write-combining register files
-# One row on the port strip. Each file has a channel of equal width on its
-# pin side, and the pins face the middle, so the two files west of the
-# middle are mirrored.
-set file_gap [expr {($middle_width - 5 * $file_width) / 5.0}]
-set file_x   $middle_left
-foreach register $registers index {0 1 2 3 4} {
-    if {$index < 2} {
-        place_locked $register $file_x $column_base MY
-        set file_x [expr {$file_x + $file_width + $file_gap}]
-    } else {
-        set file_x [expr {$file_x + $file_gap}]
-        place_locked $register $file_x $column_base R0
-        set file_x [expr {$file_x + $file_width}]
-    }
-}
+# Every file sends about 150 nets to the port strip through the channel on
+# its pin side. In one row of five, the 5.7 um channels crossed the strip's
+# edge with fewer tracks than wires, worst beside the inner bank columns,
+# whose wires come down the same way. Three files now stand on the port
+# strip with 15 um channels: one at each end, facing the middle, and one in
+# the middle. The other two stand above the middle one and above the middle
+# channel, clear of the bank columns, and face each other across a channel
+# of the same width that leads straight down. A corridor of 8 um between
+# the two rows lets traffic between the slice halves pass the middle file.
+set file_gap [expr {($middle_width - 3 * $file_width) / 3.0}]
+set corridor 8.0
+set file_row [expr {$column_base + $row * ceil(($file_height + $corridor) / $row)}]
+set centre_x [expr {$middle_left + $file_width + $file_gap}]
+lassign $registers data0 data1 data2 data3 mask
+place_locked $data0 $middle_left $column_base MY
+place_locked $mask  $centre_x $column_base MY
+place_locked $data3 [expr {$middle_right - $file_width}] $column_base R0
+place_locked $data1 $centre_x $file_row MY
+place_locked $data2 [expr {$centre_x + $file_width + $file_gap}] $file_row R0

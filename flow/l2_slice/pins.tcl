@@ -12,11 +12,15 @@ set die_left  [expr {[$die xMin] / double($dbu)}]
 set die_right [expr {[$die xMax] / double($dbu)}]
 
 # Groups in order from west to east
-# The clock and reset enter between the memory and fill groups.
+# The request group takes the middle of the edge, below the tag stack and
+# S0, because its address and valid bits have only the input budget of
+# 260 ps to pass S0's arbitration and reach the tag macros and the S1
+# registers, about 100 um north. The clock and reset enter between the
+# request and fill groups.
 set groups {
-    request  {req_*}
     response {rsp_*}
     memory   {mem_*}
+    request  {req_*}
     clock    {clk_gpu rst_n}
     fill     {fill_*}
     ack      {ack_*}

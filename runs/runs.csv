@@ -1,0 +1,19 @@
+run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,commit
+001a,2026-12-20,l2_slice,cts,-43.3,-1456,5.6,,,7641,384f93b+
+001b,2026-12-20,l2_slice,cts,-53.9,-2202,7.8,,,7644,384f93b+
+001e,2026-12-20,l2_slice,cts,-47.0,-1912,8.6,,,7581,384f93b+
+001f,2026-12-20,l2_slice,cts,-40.1,-2733,5.9,,,7564,384f93b+
+002a,2026-12-20,l2_slice,global route,-39.4,,,102,,7693,384f93b+
+002b,2026-12-20,l2_slice,global route,-31.8,,,104,,7666,384f93b+
+002c,2026-12-20,l2_slice,global route,-31.3,,,29,,7669,384f93b+
+002d,2026-12-20,l2_slice,global route,-26.6,,,53,,7637,384f93b+
+002e,2026-12-20,l2_slice,global route,-48.0,,,20,,7697,384f93b+
+003,2026-12-20,l2_slice,global route,-10.7,-109,10.0,46,,7646,384f93b+
+004,2026-12-20,l2_slice,sign-off,1.5,0,5.3,46,0,7646,1e9162c+
+005,2026-12-20,l2_slice,sign-off,5.0,0,10.1,44,0,7722,1e9162c+
+006a,2026-12-20,siargao_l2,placement,-296.8,-120833,21.0,,,,ce3a876
+006b,2026-12-20,siargao_l2,placement,-212.3,-281343,27.3,65384,,21054,ce3a876+
+006c,2026-12-20,siargao_l2,placement,-267.2,,,14801,,,ce3a876+
+007a,2026-12-20,siargao_l2,placement,-233.8,,,,,,ce3a876+
+007b,2026-12-20,siargao_l2,placement,-223.9,,,15123,,,ce3a876+
+007c,2026-12-20,siargao_l2,placement,-132.4,-12028,22.7,26877,,24397,cde1dc5+

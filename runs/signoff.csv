@@ -1,0 +1,17 @@
+name,figure,value
+l2_slice,bench_bytes_per_cycle,128
+l2_slice,bench_drain_end_ns,1131.1
+l2_slice,bench_drain_start_ns,767.8
+l2_slice,bench_load_hit_cycles,9
+l2_slice,cell_area_um2,7722.15
+l2_slice,core_area_um2,31705.8
+l2_slice,die_area_um2,32483.5
+l2_slice,excepted_endpoints,0
+l2_slice,exceptions,4
+l2_slice,hold_slack_ns,0.010129
+l2_slice,period_ns,0.7407
+l2_slice,power_mw,154.161
+l2_slice,setup_slack_ns,0.004964
+l2_slice,synth_cells,41921
+l2_slice,timed_endpoints,45404
+l2_slice,wire_length_um,549798

@@ -14,8 +14,20 @@ set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_gpu]
 
 # Reset pins
 # Each raw reset is asserted at any time and released through a synchronizer
-# in its own domain; it also forces the handshake outputs off at once. Its
-# paths are bounded to one period of its clock, without a hold check.
+# in its own domain. Its paths into the domain are bounded to one period of
+# its clock, without a hold check.
 set_max_delay 740  -ignore_clock_latency -from [get_ports rst_gpu_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_fabric_n]
 set_false_path -hold -from [get_ports {rst_gpu_n rst_fabric_n}]
+
+# Reset pins to handshake outputs
+# Each pin also forces its interface's handshake outputs inactive at once,
+# because the synchronized reset takes two edges to reach the registers and
+# a transfer accepted meanwhile would be lost. The pin falls at any point of
+# a cycle, so the force has no edge to meet. It is bounded to two periods of
+# its clock, the port's output budget included, which holds the handshakes
+# off at the far side of the port before the registers take the reset.
+set gpu_handshakes    [get_ports {client*_req_ready client*_rsp_valid}]
+set fabric_handshakes [get_ports -filter "direction == output" {fabric_*_flitv fabric_*_lcrdv pm_off_ack}]
+set_max_delay [expr {2 * $gpu_period}]    -ignore_clock_latency -from [get_ports rst_gpu_n]    -to $gpu_handshakes
+set_max_delay [expr {2 * $fabric_period}] -ignore_clock_latency -from [get_ports rst_fabric_n] -to $fabric_handshakes

@@ -17,5 +17,6 @@ source /opt/signoff/sdc.tcl
 source constraints/ports/client.sdc
 source constraints/ports/fabric.sdc
 source constraints/ports/scan.sdc
+source constraints/ports/scan_functional.sdc
 source constraints/crossings.sdc
 source constraints/derates.sdc

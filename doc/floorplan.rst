@@ -14,7 +14,8 @@ droop monitor takes the northeast corner of the die.
 The outline is computed by the floorplan scripts from the slice outline, which
 they read from the slice abstract, and from three settings: the spine height,
 the largest plain channel and the margin between die and core. The regions
-for the first slice abstract (163.242 x 198.990 um) are listed below.
+for the current slice abstract (163.242 x 198.990 um) and a 190 um spine are
+listed below.
 
 .. list-table::
    :header-rows: 1
@@ -26,16 +27,16 @@ for the first slice abstract (163.242 x 198.990 um) are listed below.
      - Lower left (um)
    * - Die
      -
-     - 746.010 x 497.340
+     - 888.570 x 592.380
      - 0, 0
    * - Core
      -
-     - 741.690 x 493.020
+     - 884.250 x 588.060
      - 2.160, 2.160
    * - North slice row
      - slices 0 to 3, R0
      - 688.122 x 198.990
-     - 2.160, 296.190
+     - 2.160, 391.230
    * - South slice row
      - slices 4 to 7, MX
      - 688.122 x 198.990
@@ -45,17 +46,17 @@ for the first slice abstract (163.242 x 198.990 um) are listed below.
      - 11.718 wide
      - 165.402 and every 174.960
    * - Spine
-     - crossbar, clamps, slice clock gates
-     - 688.122 x 95.040
+     - crossbar, clamps, slice clock gates, release engine, power control
+     - 688.122 x 190.080
      - 2.160, 201.150
    * - East column
-     - release engine, fabric link, power control
-     - 53.568 x 493.020
+     - fabric link, pin side
+     - 196.128 x 588.060
      - 690.282, 2.160
    * - Keep-out
      - none, and no signal wire on M1 to M7
      - 40.000 x 40.000
-     - 706.010, 457.340
+     - 848.570, 552.380
 
 The die height is two slice heights, the spine and two margins. The width is
 then 1.5 times the height, rounded to the 0.054 um site, which keeps the
@@ -93,11 +94,11 @@ blocks access to a slice pin.
 =======
 
 The spine carries the buses between the client ports and the slices and
-between the slices and the east column. Its height is set by the wires that
-cross its middle from east to west, because the slices leave no room for them
-elsewhere. Only M2, M4 and M6 run east to west in the top, since M8 and M9 are
-kept for the grid. The tracks of those layers per micron of spine height are
-listed below.
+between the slices and the release engine. Its height is set by the wires
+that cross its middle from east to west, because the slices leave no room
+for them elsewhere. Only M2, M4 and M6 run east to west in the top, since M8
+and M9 are kept for the grid. The tracks of those layers per micron of spine
+height are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -106,92 +107,84 @@ listed below.
    * - Layer
      - Track pitch
      - Tracks per um
-     - Tracks in 95.04 um
+     - Tracks in 190.08 um
    * - M2
      - 7 tracks per 0.27 um row
      - 25.9
-     - 2,464
+     - 4,928
    * - M4
      - 0.048 um
      - 20.8
-     - 1,980
+     - 3,960
    * - M6
      - 0.064 um
      - 15.6
-     - 1,485
+     - 2,970
    * - Total
      -
      - 62.3
-     - 5,929
+     - 11,858
 
-With the buses merged along the spine, the middle of the spine is crossed by
-the bus widths listed below.
+The wires are counted in a placed netlist. A net crosses a line drawn across
+the spine when it has pins on both sides of the line, and the busiest line
+lies at the middle channel (x = 300 to 400 um). A spine of 95 um was first
+planned for about 3,050 wires there, with each return path and each memory
+channel merged as it passes the slices. The netlist keeps them apart
+instead. Each client's return path is one 8-to-1 selection at its output
+register, so every slice's 267-bit return bus runs to the middle, and each
+slice's memory channel runs to the release engine on its own. The first
+placement put about 6,200 nets across the middle.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 45 20 35
+At 55% track use, 6,200 wires need 6,200 / (0.55 x 62.3) = 181 um. The M2
+rails and the M6 straps of the grid take about 6 um more, so the spine is
+190 um, rounded up to 704 rows (190.08 um). The 3:2 die then grows from
+746 x 497 um to 889 x 592 um, and the east column from 54 to 196 um wide.
 
-   * - Bus
-     - Wires
-     - Count at the middle
-   * - Request broadcast, one per client
-     - 340
-     - 4 x 340 = 1,360
-   * - Return path, one per client
-     - 270
-     - 4 x 270 = 1,080
-   * - Memory channel, merged toward the east column
-     - 340
-     - 340
-   * - Fill and acknowledge
-     - 270
-     - 270
-   * - Total
-     -
-     - 3,050
-
-At 55% track use, 3,050 wires need 89 um. The M2 rails and the M6 straps of
-the grid take about 6 um more, so the spine is 95 um, rounded up to 352 rows
-(95.04 um).
-
-The count holds only where each return path and each memory channel is merged
-as it passes the slices. A return path that is one 8-to-1 selection at each
-client register puts every slice's 267-bit return bus across the spine, and
-memory channels that reach the east column apart put up to eight 332-bit
-channels across it. The first top netlists have that structure, and their
-trial placements gave the figures below. The 190 um trial used a stand-in for
-the release engine.
+The placements at each spine height gave the figures below, with placed
+cell counts. Overflow is counted against the derated capacity of global
+routing (25% of each layer held back).
 
 .. list-table::
    :header-rows: 1
    :widths: 22 26 22 30
 
    * - Spine height
-     - Netlist
-     - Nets across the spine at its busiest point
+     - Placement
+     - Nets across the middle channel
      - Global routing after placement
    * - 95.04 um (352 rows)
-     - top, 93,664 cells
-     - about 6,200 (x = 300 to 400 um)
+     - 123,041 cells, density 0.60
+     - about 6,200
      - 24% of the die over capacity, up to 30 times at the north slices'
        port edge
    * - 190.08 um (704 rows)
-     - top with a stand-in release engine
-     - about 7,100
-     - spine clear, overflow only along the south die margin
+     - 125,982 cells, density 0.60
+     - 6,446 (54% of the tracks)
+     - 65,384 tracks over on 56,661 gcell edges, all within 60 um of the
+       spine's south edge between x = 160 and 440 um
+   * - 190.08 um (704 rows)
+     - 145,654 cells, density 0.35, client port registers in bands
+     - 6,771 (57% of the tracks)
+     - 24,063 tracks over on 20,755 gcell edges, none short of tracks
+       before derating, in the client bands and around the middle channel
 
-About 6,200 wires at the 55% track use above need 181 um of spine. The spine
-therefore stays at 95 um only with the buses merged as planned. With the buses
-as in the first netlists it must grow to about 190 um, and the 3:2 die to
-about 889 x 592 um, with an east column of about 196 um.
+At 190 um the middle of the spine routes within its tracks. The overflow
+left lies where the client buses turn from M7 into the spine and around the
+crossbar's hub at the middle channel (section 5). The last netlist, with
+register stages for the far slices, puts 6,771 nets across the middle
+channel, 57% of its tracks, so the height leaves no room for more unmerged
+buses.
 
 4 East Column and Keep-out
 ==========================
 
-The east column spans the full core height beside the north and south rows.
-Its rows start 2 um east of the slice rows. The fabric and power-manager ports
-enter it from the east edge, and the memory channels of all eight slices enter
-it from the spine.
+The east column is what the 3:2 outline leaves beside the slice rows, and it
+spans the full core height. Its rows start 2 um east of the slice rows. The
+fabric and power-manager ports enter it from the east edge. No fence holds a
+unit there. The placer keeps the fabric link's pin-side registers in the
+column and draws the release engine, power control and the link's GPU side
+into the spine beside the slices, so only 2.4% of the column's rows are
+used. The spine's rows are 16.9% used.
 
 The keep-out is the 40 x 40 um square at the northeast corner of the die. It
 holds a placement blockage, routing obstructions on M1 to M7 and no rows, so
@@ -241,8 +234,18 @@ listed below.
 The crossbar keeps its client registers in the middle of the spine and adds a
 register stage for the outer columns (slices 0, 3, 4 and 7), so the clients
 enter under the middle columns. Client wires climb from the south edge over
-the south row to the spine on M7, which the slices leave free. No repeater can stand over a slice, so every
-client port has about 200 um of unbuffered M7 between its pin and the spine.
+the south row to the spine on M7, which the slices leave free. No repeater
+can stand over a slice, so every client port has about 200 um of unbuffered
+M7 between its pin and the spine.
+
+Each client's port registers (the request input stage and the response
+output stage, 1,220 cells) stand in a band 30 um high at the spine's south
+edge, right above that client's share of pins. Their wires then climb
+straight up and turn into the spine over the client's own 80 um of the edge.
+Placed freely, the four clients' registers gathered near the middle channel,
+where global routing overflowed, and timing repair led client wires round
+the south row through the east column, because it can place no buffer over a
+slice.
 
 6 Power Grid
 ============
@@ -309,9 +312,10 @@ spacing rules.
 
 Each rail is fed from bumps at a 50 um pitch, and supply and ground bumps are
 staggered by half a pitch in both directions. A supply column stands 15 um
-east of the slice rows, so that one supply bump fits in the east column, and a
-supply row stands 25 um from the middle of the spine, so that two supply rows
-fit in the spine. Over the slices the supply bumps are VDD_GFX, and over the
+east of the slice rows and a supply row 25 um from the middle of the spine,
+so that the supply pads over the east column and the spine clear the slices.
+With the 190 um spine, four supply rows fit in the spine and four supply
+columns in the east column. Over the slices the supply bumps are VDD_GFX, and over the
 spine and the east column they are VDD_SOC. Each bump column has three M9
 straps under its 16 um pad.
 
@@ -341,8 +345,8 @@ The drop analysis takes each bump as a pad-sized source on the M9 straps
 centre line of an M9 strap under a bump, at the bump's centre and 6 um to
 either side, and the points are named by rail as ``power.sources.VDD_GFX``,
 ``power.sources.VDD_SOC`` and ``power.sources.VSS``, each a list of
-``["M9", x, y]`` in um. The first floorplan gives 960 points for VDD_GFX, 216
-for VDD_SOC and 1,215 for VSS.
+``["M9", x, y]`` in um. The floorplan with the 190 um spine gives 960
+points for VDD_GFX, 600 for VDD_SOC and 1,782 for VSS.
 
 The drop of this grid has not been analysed yet. The specification's share
 for the top grid is 2.0% at peak power.

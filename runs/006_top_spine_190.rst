@@ -29,7 +29,7 @@ paths fell in three groups that were not logic:
 The plan sized the spine for about 3,050 wires, with each return path and
 memory channel merged as it passes the slices. The netlist keeps them
 apart, so twice as many nets cross the middle. The spine height is now
-derived from the measured count in the floorplan document (section 3):
+derived from the measured count in Siargao-L2 Top Floorplan, section 3:
 6,200 wires at 55% track use need 181 um, and the grid takes 6 um more.
 
 Outside shift every flop takes its functional input, so the scan data ports

@@ -16,4 +16,6 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,c
 006c,2026-12-20,siargao_l2,placement,-267.2,,,14801,,,ce3a876+
 007a,2026-12-20,siargao_l2,placement,-233.8,,,,,,ce3a876+
 007b,2026-12-20,siargao_l2,placement,-223.9,,,15123,,,ce3a876+
-007c,2026-12-20,siargao_l2,placement,-132.4,-12028,22.7,26877,,24397,cde1dc5+
+007c,2026-12-20,siargao_l2,placement,-132.4,-12028,22.7,26877,,24397,db86b3d+
+007d,2026-12-20,siargao_l2,placement,-154.5,-35217,22.1,116081,,,cde1dc5+
+007e,2026-12-20,siargao_l2,placement,-130.8,-52681,21.8,24063,,24335,cde1dc5+

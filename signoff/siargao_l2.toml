@@ -46,6 +46,7 @@ load_ff   = 10
 [[macro]]
 name = "l2_slice"
 lef  = "build/l2_slice/l2_slice.lef"
+lib  = { slow = "build/l2_slice/views/l2_slice_slow.lib", typical = "build/l2_slice/views/l2_slice_typical.lib", fast = "build/l2_slice/views/l2_slice_fast.lib" }
 
 [[macro]]
 name  = "fakeram7_64x28"

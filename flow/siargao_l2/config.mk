@@ -22,6 +22,9 @@ export ADDITIONAL_LEFS = $(ROOT_DIR)/build/l2_slice/l2_slice.lef
 export ADDITIONAL_LIBS = $(wildcard $(ROOT_DIR)/build/l2_slice/views/l2_slice_slow.lib)
 export SDC_FILE        = $(ROOT_DIR)/constraints/siargao_l2.func.sdc
 
+# Wire estimates by direction, with clock wires on M5
+export LAYER_PARASITICS_FILE = $(TOP_DIR)/parasitics.tcl
+
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
@@ -30,8 +33,9 @@ export SDC_FILE        = $(ROOT_DIR)/constraints/siargao_l2.func.sdc
 # The die follows from the slice outline: two slice rows and the spine set
 # its height, the 3:2 aspect its width, and the east column takes what the
 # slice row leaves. Channels are the widest under 12 um that keep every
-# slice on the track grid.
-export SPINE_HEIGHT        = 95
+# slice on the track grid. The spine is sized for the 6,200 wires measured
+# across its middle, at 55% of its M2, M4 and M6 tracks.
+export SPINE_HEIGHT        = 190
 export SLICE_CHANNEL_MAX   = 12
 export CORE_MARGIN         = 2.16
 export KEEPOUT_SIZE        = 40
@@ -66,7 +70,11 @@ export SCAN_CHAINS           = clk_gpu:scan_in_gpu:scan_out_gpu clk_fabric:scan_
 # Placement and clock tree
 # -----------------------------------------------------------------------------
 
-export PLACE_DENSITY          = 0.60
+# The top's cells fill about a sixth of the spine's rows. At a target
+# density of 0.60 the crossbar gathered at the spine's south edge, where the
+# client buses turn into the spine, and global routing overflowed there. At
+# 0.35 it spreads over the height of the spine.
+export PLACE_DENSITY          = 0.35
 export POST_DETAIL_PLACE_TCL  = $(COMMON)/repair_placed.tcl
 
 # Port budgets need the built tree, so repair after it waits for the SDC

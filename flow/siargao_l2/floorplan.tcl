@@ -74,6 +74,49 @@ for {set column 0} {$column < $columns - 1} {incr column} {
 }
 
 # -----------------------------------------------------------------------------
+# Client port registers
+# -----------------------------------------------------------------------------
+
+# Each client's port registers stand in a band at the spine's south edge,
+# right above the same share of pins as the pin placement gives it, so that
+# its wires climb straight up over the south row on M7 and turn into the
+# spine over their own stretch of its edge. Left free, the registers gather
+# at the middle of the spine, and repair leads client wires round the slices.
+set port_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_xbar_(?:req|rsp)\.g_client\\?\[([0-9]+)\\?\]\.(?:u_port|u_output)\.} \
+      [$inst getName] -> client]} {
+    dict lappend port_cells $client $inst
+  }
+}
+set clients     [lsort -integer [dict keys $port_cells]]
+set half        [expr {[llength $clients] / 2}]
+set pin_margin  2.0
+set band_height 30.0
+set band_ly     [expr {$south_uy + $::env(MACRO_ROWS_HALO_Y)}]
+
+foreach client $clients {
+  set column [expr {$client < $half ? $columns / 2 - 1 : $columns / 2}]
+  set share  [expr {$client < $half ? $client : $client - $half}]
+  set count  [expr {$client < $half ? $half : [llength $clients] - $half}]
+  set lx     [expr {$core_lx + $column * $column_pitch + $pin_margin}]
+  set width  [expr {$slice_width - 2 * $pin_margin}]
+  set start  [expr {$lx + $width * $share / $count}]
+  set end    [expr {$lx + $width * ($share + 1) / $count}]
+
+  set region [odb::dbRegion_create $block client${client}_ports]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($start * $dbu)}] [expr {round($band_ly * $dbu)}] \
+    [expr {round($end * $dbu)}] [expr {round(($band_ly + $band_height) * $dbu)}]
+  set group [odb::dbGroup_create $region client${client}_ports]
+  foreach inst [dict get $port_cells $client] {
+    $group addInst $inst
+  }
+  puts [format "Floorplan: client %d port registers, %d cells in %.3f %.3f %.3f %.3f" $client \
+    [llength [dict get $port_cells $client]] $start $band_ly $end [expr {$band_ly + $band_height}]]
+}
+
+# -----------------------------------------------------------------------------
 # Keep-out
 # -----------------------------------------------------------------------------
 

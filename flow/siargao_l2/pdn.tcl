@@ -25,9 +25,10 @@ set_voltage_domain -name CORE -power VDD_SOC -ground VSS -secondary_power VDD_GF
 # -----------------------------------------------------------------------------
 
 # Each rail has bumps at a 50 um pitch, supply and ground staggered by half
-# a pitch. A supply column stands 15 um east of the slice rows, so that one
-# pad fits in the east column, and a supply row 25 um off the spine's middle,
-# so that two fit in the spine. Three M9 straps run under each column.
+# a pitch. A supply column stands 15 um east of the slice rows and a supply
+# row 25 um off the spine's middle, so that the supply pads over the east
+# column and the spine clear the slices. Three M9 straps run under each
+# column.
 set slices {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $::env(SLICE_MASTER)} {

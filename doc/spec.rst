@@ -620,6 +620,15 @@ for about 4,070, which is 69% of the tracks of a 95 um spine. The spine height
 is therefore checked against the routing congestion of the first top
 floorplan.
 
+That check failed. The synthesized top carries about 6,200 wires across the
+middle of the spine, because every slice keeps its own return path and memory
+channel as far as the client registers and the east column. A 95 um spine
+overflowed at global routing, and the spine was raised to 190 um, which needs
+a die of 888.6 x 592.4 um to keep the 3:2 outline (run 006). The Siargao-L2
+Top Floorplan, sections 1 and 3, derives these sizes. Merging the memory
+channels along the spine would take about 1,000 wires off the middle and is
+left open.
+
 Client wires reach the spine on M7 over the south row, which the slices leave
 free. About 2,500 client wires fit in the roughly 9,000 M7 tracks over that
 row.

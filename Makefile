@@ -14,7 +14,7 @@ LAYOUT_THREADS := 8
 BUILD   := $(CURDIR)/build
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all model bench signoff $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) report-$(level) check-$(level) def-$(level) abstract-$(level) early-$(level) cts-$(level) route-$(level) final-$(level) gds-$(level) views-$(level) picture-$(level)) eco-l2_slice
+.PHONY: all ci model bench signoff $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) report-$(level) check-$(level) def-$(level) abstract-$(level) early-$(level) cts-$(level) route-$(level) final-$(level) gds-$(level) views-$(level) picture-$(level)) eco-l2_slice
 
 all: $(foreach level,$(LEVELS),place-$(level))
 
@@ -283,6 +283,11 @@ scan-shift: $(foreach level,$(LEVELS),scan-shift-$(level))
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-# Locked limits, design and testbench; constraints of both levels; both
-# levels placed and held to the floorplan targets; the reset check.
-ci: bench early $(foreach level,$(LEVELS),check-$(level)) reset-xcheck
+# Locked limits, design and testbench; constraints of both levels; the
+# slice through detailed routing and its timing repair, the top through
+# placement; both held to the floorplan targets; the reset check; and the
+# last netlist of each level proved equal to the RTL.
+ci: bench early $(foreach level,$(LEVELS),check-$(level)) final-l2_slice reset-xcheck
+	$(MAKE) --no-print-directory equiv \
+		EQUIV_NETLIST_l2_slice=$(BUILD)/l2_slice/results/6_final.v \
+		EQUIV_NETLIST_siargao_l2=$(BUILD)/synth/siargao_l2/synth.v

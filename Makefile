@@ -288,6 +288,7 @@ scan-shift: $(foreach level,$(LEVELS),scan-shift-$(level))
 # placement; both held to the floorplan targets; the reset check; and the
 # last netlist of each level proved equal to the RTL.
 ci: bench early $(foreach level,$(LEVELS),check-$(level)) final-l2_slice reset-xcheck
+	tclsh scripts/check_routed.tcl l2_slice $(BUILD)/l2_slice/logs
 	$(MAKE) --no-print-directory equiv \
 		EQUIV_NETLIST_l2_slice=$(BUILD)/l2_slice/results/6_final.v \
 		EQUIV_NETLIST_siargao_l2=$(BUILD)/synth/siargao_l2/synth.v

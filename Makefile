@@ -26,7 +26,7 @@ RTL := $(wildcard rtl/*.v rtl/*.vh rtl/lib/*.v rtl/mem/*.v rtl/slice/*.v rtl/top
 
 # Each level is synthesized again only when its own sources change, so that
 # an edit in the top leaves the slice's layout standing.
-SYNTH_INPUTS_l2_slice   := $(wildcard rtl/*.vh rtl/lib/*.v rtl/mem/*.v rtl/slice/*.v) \
+SYNTH_INPUTS_l2_slice   := $(wildcard rtl/*.vh rtl/mem/*.v rtl/slice/*.v) \
                            constraints/l2_slice.func.sdc constraints/clocks/gpu.sdc \
                            constraints/ports/slice.sdc constraints/derates.sdc
 SYNTH_INPUTS_siargao_l2 := $(RTL) $(wildcard constraints/*.sdc constraints/*/*.sdc)

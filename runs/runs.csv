@@ -19,3 +19,4 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,c
 007c,2026-12-20,siargao_l2,placement,-132.4,-12028,22.7,26877,,24397,db86b3d+
 007d,2026-12-20,siargao_l2,placement,-154.5,-35217,22.1,116081,,,cde1dc5+
 007e,2026-12-20,siargao_l2,placement,-130.8,-52681,21.8,24063,,24335,cde1dc5+
+008,2026-12-20,l2_slice,final (scratch),-0.7,,,1509 edges congested,0,,ec82828+pdn

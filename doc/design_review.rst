@@ -35,28 +35,30 @@ runs/.
      - Done is a marker on the memory channel behind the last write. The
        release returns when all markers are in the outstanding-write table
        and all older entries are acknowledged.
-     - ``+test=release``
+     - ``+test=modes`` (``release_before_ack``, ``release_each_entry``,
+       ``second_release``)
    * - DR-3
      - partial write-back store waiting for a fill became dirty after the
        release had returned
      - serious
      - Stores never wait for fills. A partial write-back miss merges into
        the buffer, and a full-sector miss allocates without a fill.
-     - ``+test=release``, ``+test=partial``
+     - ``+test=ordering`` (``partial_miss_release``)
    * - DR-4
      - fill read overtook a stalled victim write, and two writes to one
        sector landed in either order
      - serious
      - One ordered memory channel per slice, at most one write per sector
        outstanding, and a matching read waits for the write's acknowledge.
-     - ``+test=full``, ``+test=random``
+     - ``+test=ordering`` (``victim_then_fill``, ``same_sector_writes``,
+       ``read_behind_write``)
    * - DR-5
      - store merged into an entry already being drained, and its bytes were
        lost
      - serious
      - An entry closes to merges when its drain read is issued. A later
        store allocates a new entry.
-     - ``+test=random``
+     - ``+test=ordering`` (``store_closed_entry``)
    * - DR-6
      - after a switch to write-through, a store marked a dirty sector clean
        and the drain skipped it
@@ -64,20 +66,22 @@ runs/.
      - A write-through store to a dirty sector keeps it dirty with no buffer
        entry. A store matching a live entry merges into it whatever its
        policy.
-     - ``+test=config_wt``
+     - ``+test=modes`` (``wt_store_dirty``)
    * - DR-7
      - fill installed old bytes over a newer write-through store
      - serious
      - A request matching a pending miss stalls S0 until the fill completes.
        A load matching a live entry forces its drain and reads after the
        acknowledge.
-     - ``+test=random``
+     - ``+test=ordering`` (``store_pending_fill``,
+       ``load_parks_last_entry``)
    * - DR-8
      - bank macro has no write mask, so a partial store rewrote other bytes
      - serious
      - Partial stores are a read-modify-write with a bank reservation, a
        merge stage and a bypass. The interface states the extra bank cycle.
-     - ``+test=partial``
+     - ``+test=ordering`` (``partial_before_drain``,
+       ``shared_partials``)
    * - DR-9
      - power-up waited for a ready bit that was still clamped
      - serious
@@ -90,7 +94,7 @@ runs/.
      - serious
      - ``pm_off_ack`` falls last. The configured mode and the power-down
        force are separate bits, and the mode in effect is their OR.
-     - ``+test=power``, ``+test=config_wt``
+     - ``+test=power`` (``cfg_wt_while_off``)
    * - DR-11
      - GPU reset cleared the outstanding-write table, and a late Comp
        retired a new write with a reused txnid
@@ -98,14 +102,15 @@ runs/.
      - A GPU reset leaves the link running, and issued entries survive until
        their responses. A fabric reset restarts credits and completes all
        transactions with the error bit.
-     - ``+test=reset_gpu``, ``+test=reset_fabric``
+     - ``+test=reset_gpu`` (``gpu_reset_write_inflight``,
+       ``orphan_ack``), ``+test=reset_fabric``
    * - DR-12
      - full buffer blocked the release that would drain it, and no port
        carried write acknowledges to the slice
      - serious
      - The buffer drains above 48 of 64 entries and on a forced drain. The
        slice port ``ack_`` returns each acknowledge with its write tag.
-     - ``+test=full``
+     - ``+test=limits`` (``full_buffer``, ``poison_before_release``)
    * - DR-13
      - isolation enable toggled in scan shift and clamped the slice chains
      - serious
@@ -145,7 +150,8 @@ runs/.
      - minor
      - Data flits carry a poison bit, and the covering release returns with
        ``rsp_error``.
-     - ``+test=release``
+     - ``+test=limits`` (``poison_before_release``, with a Comp error,
+       because no port can plant a parity error)
 
 2 Review of the Revised Architecture
 ====================================
@@ -170,7 +176,7 @@ and the rules that fixed them are listed below.
        invalidates the clean sectors of its line in the slice, and is
        answered after ``ctl_inv_done``. A pending fill of that line is not
        installed.
-     - ``+test=snoop``
+     - ``+test=ordering`` (``snoop_new_data``, ``snoop_inv_clean``)
    * - SR-2
      - writing back a partly written sector overwrote bytes that another
        agent had written
@@ -178,19 +184,19 @@ and the rules that fixed them are listed below.
      - A partial write-back store to a clean sector updates the bank, leaves
        it clean and merges into the buffer. Only a full-sector store, or a
        store to a dirty sector, makes or keeps a sector dirty.
-     - ``+test=partial``
+     - ``+test=ordering`` (``partial_beside_agent``)
    * - SR-3
      - a drain read just behind a partial store sent the sector's old data
      - serious
      - A bank read of a sector is held at S0 while a partial store to
        it is between S1 and S4, or takes the merged bypass.
-     - ``+test=partial``
+     - ``+test=ordering`` (``partial_before_drain``)
    * - SR-4
      - power-down went ahead with loads still outstanding
      - serious
      - Power-down also waits for all slices idle, the read table empty and
        the return paths empty.
-     - ``+test=power``
+     - ``+test=power`` (``power_down_reads``)
    * - SR-5
      - a reset while the slices were off told the power manager that they
        were on
@@ -198,11 +204,11 @@ and the rules that fixed them are listed below.
      - A reset of either domain while the slices are off keeps
        ``pm_off_ack`` high, isolation on and the clocks off. Power-up starts
        only from ``pm_off_req`` low.
-     - ``+test=power``
+     - ``+test=power`` (``reset_while_off``)
    * - SR-6
      - nothing held the write data while CHI writes waited for permission
      - serious
      - Write data follows its request under a data credit with DBID equal
        to TxnID, which is a decision of the protocol subset. The fabric's
        credit guarantees a buffer, so no top buffer is needed.
-     - ``+test=full``
+     - ``+test=limits`` (``write_data_follows``)

@@ -501,8 +501,9 @@ below.
 
 The mode in effect is the OR of the configured bit and the power-down force.
 A configuration write while the slices are off updates the bit and starts no
-drain. The bit is cleared by a ``clk_gpu`` reset, and it is kept through a
-``clk_fabric`` reset and a power cycle of the slices.
+drain. The bit belongs to the fabric side of the configuration. It is
+cleared by a ``clk_fabric`` reset, and it is kept through a ``clk_gpu`` reset
+and a power cycle of the slices.
 
 7 Slice Ports
 =============
@@ -844,8 +845,8 @@ each case a port accepts no transfer while the logic behind it is in reset.
      - 0 from the pin assertion while the slices are on, kept at 1 while
        they are off
    * - Configuration bit
-     - Cleared to 0
      - Kept
+     - Cleared to 0
 
 After a reset ends, the first request offered in the first cycle in which
 ``req_ready`` is 1 is accepted and served normally. A request to a slice that

@@ -475,91 +475,6 @@ it was cut down. The following are not covered.
   Comps. A cycle in which only an arbiter pointer changes counts as no
   progress.
 
-4 Testbench Runs
-================
-
-Each case of section 3 is a directed phase of one testbench run. A phase
-prints its name and start time, and fails the run with its own message when
-its check does not hold. The runs and their cases are listed below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 20 56
-
-   * - Testbench case
-     - Run
-     - Check
-   * - ``cfg_wt_while_off``
-     - ``+test=power``
-     - The second power-down finishes. After the first power-up, 56 stores
-       to one slice leave writes without a release (write-through), and
-       after a switch back they leave none.
-   * - ``gpu_reset_read_inflight``
-     - ``+test=reset_gpu``
-     - With the old read held back, a store and release to its sector
-       complete, and a later load returns the store.
-   * - ``gpu_reset_write_inflight``
-     - ``+test=reset_gpu``
-     - The old Comps do not complete a release whose own write is held back,
-       and no txnid is reused while the fabric holds it.
-   * - ``orphan_ack``
-     - ``+test=reset_gpu``
-     - Write-through stores made after the reset are still returned by
-       loads after the old Comps arrive.
-   * - ``same_sector_writes``
-     - ``+test=ordering``
-     - No second write of the sector while the first Comp is held back, and
-       a later load returns the second store.
-   * - ``victim_then_fill``
-     - ``+test=ordering``
-     - No read of the evicted sector and no load answer while the victim's
-       Comp is held back, then the load returns the evicted store.
-   * - ``release_before_ack``
-     - ``+test=modes``
-     - The release stays unanswered while the Comp of either of its writes
-       (buffer entry and dirty sector) is held back.
-   * - ``store_closed_entry``
-     - ``+test=ordering``
-     - Two writes reach the fabric, and loads of two clients return the
-       bytes of both stores.
-   * - ``wt_store_dirty``
-     - ``+test=modes``
-     - Exactly one WriteNoSnpFull of the sector carries both stores, also
-       across a switch to write-through.
-   * - ``store_pending_fill``
-     - ``+test=ordering``
-     - With the fill held back, no load behind the store is answered, and
-       after it the store's bytes are returned to both clients.
-   * - ``snoop_inv_clean``
-     - ``+test=ordering``
-     - The snoop is answered while the fill is held back, and afterwards
-       both sectors return the agent's new data.
-   * - ``power_down_reads``
-     - ``+test=power``
-     - With the read held back for 2 us, ``pm_off_ack`` stays low and the
-       load is answered before it rises.
-   * - ``poison_before_release``
-     - ``+test=limits``
-     - A write sent by the buffer threshold is acknowledged with an error,
-       and the client's next release returns ``rsp_error``. No port can
-       plant a parity error, so the Comp error stands in for the poison.
-   * - ``fabric_reset_snoop``
-     - ``+test=reset_fabric``
-     - Snoops in progress at a fabric reset get no answer, and four snoops
-       sent after the reset get exactly one answer each.
-   * - ``gpu_reset_stale_fill``
-     - ``+test=reset_gpu``
-     - The old read data does not answer a new miss whose own read is held
-       back, and does not answer the lost load.
-   * - ``marker_before_start``
-     - ``+test=modes``
-     - A release on an empty cache, and one with a single slice to drain,
-       are answered.
-   * - ``second_release``
-     - ``+test=modes``
-     - Neither release, nor a load behind the second, is answered while the
-       first release's Comp is held back, and the first is answered first.
-
 4.4 Run and Result
 ------------------
 
@@ -657,3 +572,106 @@ the testbench.
        are cleared when the next drain begins.
      - Completion also needs ``drain_active``, so the old value is never
        read.
+
+5 Testbench Runs
+================
+
+Each case of sections 3 and 4.4 is a directed phase of one testbench run. A phase
+prints its name and start time, and fails the run with its own message when
+its check does not hold. The runs and their cases are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Testbench case
+     - Run
+     - Check
+   * - ``cfg_wt_while_off``
+     - ``+test=power``
+     - The second power-down finishes. After the first power-up, 56 stores
+       to one slice leave writes without a release (write-through), and
+       after a switch back they leave none.
+   * - ``gpu_reset_read_inflight``
+     - ``+test=reset_gpu``
+     - With the old read held back, a store and release to its sector
+       complete, and a later load returns the store.
+   * - ``gpu_reset_write_inflight``
+     - ``+test=reset_gpu``
+     - The old Comps do not complete a release whose own write is held back,
+       and no txnid is reused while the fabric holds it.
+   * - ``orphan_ack``
+     - ``+test=reset_gpu``
+     - Write-through stores made after the reset are still returned by
+       loads after the old Comps arrive.
+   * - ``same_sector_writes``
+     - ``+test=ordering``
+     - No second write of the sector while the first Comp is held back, and
+       a later load returns the second store.
+   * - ``victim_then_fill``
+     - ``+test=ordering``
+     - No read of the evicted sector and no load answer while the victim's
+       Comp is held back, then the load returns the evicted store.
+   * - ``release_before_ack``
+     - ``+test=modes``
+     - The release stays unanswered while the Comp of either of its writes
+       (buffer entry and dirty sector) is held back.
+   * - ``store_closed_entry``
+     - ``+test=ordering``
+     - Two writes reach the fabric, and loads of two clients return the
+       bytes of both stores.
+   * - ``wt_store_dirty``
+     - ``+test=modes``
+     - Exactly one WriteNoSnpFull of the sector carries both stores, also
+       across a switch to write-through.
+   * - ``store_pending_fill``
+     - ``+test=ordering``
+     - With the fill held back, no load behind the store is answered, and
+       after it the store's bytes are returned to both clients.
+   * - ``snoop_inv_clean``
+     - ``+test=ordering``
+     - The snoop is answered while the fill is held back, and afterwards
+       both sectors return the agent's new data.
+   * - ``power_down_reads``
+     - ``+test=power``
+     - With the read held back for 2 us, ``pm_off_ack`` stays low and the
+       load is answered before it rises.
+   * - ``poison_before_release``
+     - ``+test=limits``
+     - A write sent by the buffer threshold is acknowledged with an error,
+       and the client's next release returns ``rsp_error``. No port can
+       plant a parity error, so the Comp error stands in for the poison.
+   * - ``fabric_reset_snoop``
+     - ``+test=reset_fabric``
+     - Snoops in progress at a fabric reset get no answer, and four snoops
+       sent after the reset get exactly one answer each.
+   * - ``gpu_reset_stale_fill``
+     - ``+test=reset_gpu``
+     - The old read data does not answer a new miss whose own read is held
+       back, and does not answer the lost load.
+   * - ``marker_before_start``
+     - ``+test=modes``
+     - A release on an empty cache, and one with a single slice to drain,
+       are answered.
+   * - ``second_release``
+     - ``+test=modes``
+     - Neither release, nor a load behind the second, is answered while the
+       first release's Comp is held back, and the first is answered first.
+   * - ``snoop_meets_comp``
+     - ``+test=limits``
+     - In phase ``snoop_on_comp`` the fabric sends a snoop of a line in the
+       cycle of the Comp of its write. The answer is judged against the
+       writes outstanding at the fabric, with the latency of the link
+       allowed for, so the exact cycle of the match is not checked.
+   * - ``read_behind_write``
+     - ``+test=ordering``
+     - No read of the sector and no load answer while the Comp of its
+       write is held back, then the load returns the store.
+   * - ``marker_flags``
+     - ``+test=modes``
+     - In phase ``release_each_entry`` four releases of 32 writes each wait
+       for the one Comp held back, whichever table entry it holds.
+   * - ``blocked_write_resumes``
+     - ``+test=ordering``
+     - In phase ``same_sector_writes`` the second write of the sector leaves
+       after the first Comp, and both releases are answered.

@@ -34,6 +34,7 @@ module l2_client_driver #(
   int         gap_left;
   int         next_id;
   int         fabric_reset_age;
+  int         release_write_errors;
   logic       last_rsp_valid;
   logic       last_rsp_ready;
   logic [5:0] last_rsp_id;
@@ -47,6 +48,7 @@ module l2_client_driver #(
     gap_left         = 0;
     next_id          = 0;
     fabric_reset_age = 1000;
+    release_write_errors = 0;
     last_rsp_valid   = 1'b0;
     last_rsp_ready   = 1'b0;
     last_rsp_id      = '0;
@@ -142,6 +144,13 @@ module l2_client_driver #(
         if (write_errors != request.write_errors || last_write_error_ns > request.t_accept - 200.0) begin
           error_allowed = 1'b1;
         end
+
+        // A failed write is charged to every client, and to the release
+        // after the one in progress when its marker has already passed.
+        if (write_errors != release_write_errors) begin
+          error_allowed = 1'b1;
+        end
+        release_write_errors = request.write_errors;
         if (rsp_error && !error_allowed) begin
           fail($sformatf("client %0d release id %0d answered with error", CLIENT, rsp_id));
         end else if (!rsp_error) begin
@@ -156,8 +165,10 @@ module l2_client_driver #(
         end
       end
     endcase
-    request.done  = 1'b1;
-    request.error = rsp_error;
+    request.done       = 1'b1;
+    request.error      = rsp_error;
+    request.t_response = $realtime;
+    request.rdata      = rsp_rdata;
     by_id[rsp_id]   = null;
     id_busy[rsp_id] = 1'b0;
     retire(request);

@@ -95,6 +95,19 @@ package l2_fabric_pkg;
 
   FabricKnobs knobs = new();
 
+  // Directed phases hold the answer of chosen sectors back, or fail a write
+  bit       held_reads[sector_t];
+  bit       held_comps[sector_t];
+  bit       failed_writes[sector_t];
+  int       held_txnid = -1;
+
+  // Fabric traffic per sector, for directed checks
+  int       writes_to[sector_t];
+  int       reads_to[sector_t];
+  int       last_write_opcode[sector_t];
+  bit [31:0] last_write_enables[sector_t];
+  longint   data_flits_seen = 0;
+
   // Pool of lines that the agent and random snoops pick from
   line_t agent_lines[$];
   line_t snoop_lines[$];
@@ -108,6 +121,21 @@ package l2_fabric_pkg;
   longint snoops_answered = 0;
   longint in_flight_answers = 0;
   longint same_cycle_snoops = 0;
+
+  function automatic void clear_holds();
+    held_reads.delete();
+    held_comps.delete();
+    failed_writes.delete();
+    held_txnid = -1;
+  endfunction
+
+  function automatic int count_writes(sector_t sector);
+    return writes_to.exists(sector) ? writes_to[sector] : 0;
+  endfunction
+
+  function automatic int count_reads(sector_t sector);
+    return reads_to.exists(sector) ? reads_to[sector] : 0;
+  endfunction
 
   function automatic void send_config(bit write_through);
     config_queue.push_back({7'd0, write_through});
@@ -290,6 +318,7 @@ module l2_fabric_model (
       if (write_outstanding_to_sector(sector)) begin
         fail($sformatf("ReadNoSnp of %h overtakes an outstanding write to that sector", addr_of_sector(sector)));
       end
+      reads_to[sector] = count_reads(sector) + 1;
       read         = new();
       read.txnid   = txnid;
       read.sector  = sector;
@@ -316,6 +345,8 @@ module l2_fabric_model (
       if (write_outstanding_to_sector(sector)) begin
         fail($sformatf("second write to %h while the first is outstanding", addr_of_sector(sector)));
       end
+      writes_to[sector]         = count_writes(sector) + 1;
+      last_write_opcode[sector] = opcode;
       write         = new(txnid, sector, opcode, t);
       writes[txnid] = write;
       data_order.push_back(txnid);
@@ -361,7 +392,13 @@ module l2_fabric_model (
       fail($sformatf("WriteNoSnpFull to %h with byte enables %h", addr_of_sector(write.sector), enables));
     end
     write.has_data = 1'b1;
+    data_flits_seen++;
+    last_write_enables[write.sector] = enables;
     write.error    = int'(random.next() % 1000) < knobs.write_error_per_mille;
+    if (failed_writes.exists(write.sector)) begin
+      failed_writes.delete(write.sector);
+      write.error = 1'b1;
+    end
     if (write.error) begin
       write_errors++;
       last_write_error_ns = $realtime;
@@ -559,7 +596,8 @@ module l2_fabric_model (
       pick      = -1;
       if (credits_given[RXRSP] > 0 && knobs.comp_hold == 0) begin
         foreach (comp_order[i]) begin
-          if (pick < 0 && comp_order[i].t_ready <= $realtime) begin
+          if (pick < 0 && comp_order[i].t_ready <= $realtime && !held_comps.exists(comp_order[i].sector)
+              && comp_order[i].txnid != held_txnid) begin
             pick = i;
           end
         end
@@ -586,7 +624,7 @@ module l2_fabric_model (
       pick = -1;
       if (credits_given[RXDAT] > 0) begin
         for (int i = 0; i < 32; i++) begin
-          if (pick < 0 && reads[i] != null && reads[i].t_ready <= $realtime) begin
+          if (pick < 0 && reads[i] != null && reads[i].t_ready <= $realtime && !held_reads.exists(reads[i].sector)) begin
             pick = i;
           end
         end
@@ -690,6 +728,23 @@ module l2_fabric_model (
     end
     unproven.delete();
     unproven_time.delete();
+  endfunction
+
+  function automatic bit read_outstanding_to_sector(sector_t sector);
+    for (int i = 0; i < 32; i++) begin
+      if (reads[i] != null && reads[i].sector == sector) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit write_txnid_outstanding(int txnid);
+    return writes[txnid] != null;
+  endfunction
+
+  function automatic int writes_waiting_for_data();
+    return data_order.size();
   endfunction
 
   function automatic real oldest_snoop();

@@ -115,6 +115,7 @@ task automatic test_workload();
   end
 
   // Allocate the lines
+  phase("allocate_lines");
   for (int c = 0; c < NUM_CLIENTS; c++) begin
     for (int s = 0; s < NUM_SLICES; s++) begin
       for (int x = 0; x < 4; x++) begin
@@ -125,6 +126,7 @@ task automatic test_workload();
   wait_clients(20000);
 
   // Steady window
+  phase("steady_window");
   window = 512;
   for (int n = 0; n < window + 256; n++) begin
     for (int c = 0; c < NUM_CLIENTS; c++) begin
@@ -157,6 +159,7 @@ task automatic test_workload();
   wait_clients(20000);
 
   // Peak power: every slice stores while a release drains the cache
+  phase("drain_under_stores");
   drain_start = $realtime;
   push(0, make_release());
   for (int n = 0; n < 384; n++) begin
@@ -185,6 +188,7 @@ task automatic test_latency();
   sector_t sector;
   Request  request;
 
+  phase("load_hit_latency");
   fast_fabric();
   worst        = 0;
   worst_client = 0;
@@ -217,6 +221,9 @@ task automatic test_latency();
   miss = request.latency;
   $display("load hit worst %0d cycles (client %0d, slice %0d), load miss %0d cycles", worst, worst_client, worst_slice, miss);
   $display("FIGURE load_hit_cycles %0d", worst);
+  if (worst > 12) begin
+    fail($sformatf("load hit took %0d cycles from client %0d to slice %0d, above 12", worst, worst_client, worst_slice));
+  end
   settle();
 endtask
 
@@ -226,6 +233,7 @@ endtask
 
 task automatic test_reset_gpu();
   int lengths[3] = '{2, 9, 40};
+  phase("gpu_reset_rounds");
   knobs.agent_per_mille = 20;
   knobs.snoop_per_mille = 20;
   for (int round = 0; round < 3; round++) begin
@@ -240,12 +248,16 @@ task automatic test_reset_gpu();
     join
     gpu_cycles(600);
   end
+  wait_clients(40000);
+  case_gpu_reset_read_inflight();
+  case_gpu_reset_write_inflight();
   random_traffic(150);
   settle();
 endtask
 
 task automatic test_reset_fabric();
   int lengths[3] = '{3, 12, 50};
+  phase("fabric_reset_rounds");
   knobs.agent_per_mille = 20;
   knobs.snoop_per_mille = 20;
   for (int round = 0; round < 3; round++) begin
@@ -262,6 +274,8 @@ task automatic test_reset_fabric();
     send_snoop(snoop_lines[random.range(0, snoop_lines.size() - 1)], 1'b1, 1'b0, $realtime);
     gpu_cycles(600);
   end
+  wait_clients(40000);
+  case_fabric_reset_snoop();
   random_traffic(150);
   settle();
 endtask
@@ -277,6 +291,7 @@ task automatic power_cycle(bit with_resets, bit slow_acks);
   Request  miss;
 
   // A load miss still waits for its data as the power manager asks
+  phase(with_resets ? "power_cycle_resets" : "power_cycle_slow_acks");
   knobs.read_delay_min = 200;
   knobs.read_delay_max = 260;
   sector = sector_of(make_addr(4000 + 8 * int'(with_resets) + int'(slow_acks), 40, 2, 1));
@@ -334,6 +349,10 @@ task automatic test_power();
   random_traffic(150);
   gpu_cycles(500);
   power_cycle(1'b0, 1'b1);
+  case_cfg_wt_while_off();
+  case_power_down_reads();
+  case_reset_while_off();
+  knobs.snoop_per_mille = 20;
   random_traffic(150);
   sweep_loads(1);
   settle();
@@ -350,6 +369,7 @@ task automatic test_modes();
   knobs.snoop_per_mille = 10;
 
   // Switches in mid-traffic
+  phase("config_switches");
   for (int round = 0; round < 4; round++) begin
     random_traffic(150);
     gpu_cycles(random.range(100, 300));
@@ -359,6 +379,7 @@ task automatic test_modes();
   wait_clients(40000);
 
   // A switch alone drains every slice
+  phase("switch_drains");
   send_config(1'b0);
   release_percent = 0;
   random_traffic(120);
@@ -375,6 +396,7 @@ task automatic test_modes();
   default_traffic();
 
   // All four clients release together
+  phase("concurrent_releases");
   for (int round = 0; round < 4; round++) begin
     release_percent = 0;
     load_percent    = 20;
@@ -388,6 +410,12 @@ task automatic test_modes();
     end
     default_traffic();
   end
+  wait_clients(40000);
+  case_release_before_ack();
+  case_release_each_entry();
+  case_second_release();
+  case_marker_before_start();
+  case_wt_store_dirty();
   settle();
 endtask
 
@@ -400,7 +428,13 @@ task automatic test_limits();
   Request  request;
   int      tag;
 
+  case_poison_before_release();
+  case_write_data_follows();
+  case_snoop_answers_wait();
+  case_responses_held();
+
   // Full write-combining buffer in one slice
+  phase("full_buffer");
   knobs.comp_delay_min     = 150;
   knobs.comp_delay_max     = 250;
   knobs.credits[TXREQ]     = 3;
@@ -419,6 +453,7 @@ task automatic test_limits();
   knobs.credits[TXREQ] = MAX_CREDITS;
 
   // Full outstanding-write table: no acknowledge for a while
+  phase("full_write_table");
   knobs.comp_hold       = 1;
   knobs.snoop_per_mille = 80;
   write_through_percent = 80;
@@ -429,6 +464,7 @@ task automatic test_limits();
   gpu_cycles(2500);
 
   // Exhausted credits on the request and data channels
+  phase("no_credits");
   knobs.credits[TXREQ] = 0;
   knobs.credits[TXDAT] = 0;
   knobs.comp_hold      = 0;
@@ -438,6 +474,7 @@ task automatic test_limits();
   wait_clients(40000);
 
   // Write data long after its request
+  phase("slow_data_credits");
   knobs.credits[TXDAT]          = 1;
   knobs.credit_delay_min[TXDAT] = 20;
   knobs.credit_delay_max[TXDAT] = 40;
@@ -448,6 +485,7 @@ task automatic test_limits();
   knobs.credit_delay_max[TXDAT] = 3;
 
   // Snoops meeting the acknowledge of their line
+  phase("snoop_on_comp");
   knobs.snoop_on_comp_percent = 70;
   knobs.comp_delay_min        = 1;
   knobs.comp_delay_max        = 3;
@@ -471,6 +509,7 @@ task automatic test_ordering();
   Request    request;
 
   // Fabric write and invalidating snoop, then loads see the new data
+  phase("snoop_then_loads");
   for (int i = 0; i < 12 && i < agent_lines.size(); i++) begin
     line = agent_lines[i];
     for (int s = 0; s < 4; s++) begin
@@ -491,6 +530,7 @@ task automatic test_ordering();
   wait_clients(20000);
 
   // Partial write-back stores beside agent bytes, before and after the snoop
+  phase("partial_beside_snoop");
   for (int i = 0; i < agent_lines.size() && i < 24; i++) begin
     line = agent_lines[i];
     if (line_kind(line) != KIND_MIX_AGENT) begin
@@ -524,6 +564,7 @@ task automatic test_ordering();
   wait_clients(20000);
 
   // Partial stores just ahead of and behind a drain read of a dirty sector
+  phase("partial_around_drain");
   for (int round = 0; round < 16; round++) begin
     int c;
     c      = round % NUM_CLIENTS;
@@ -547,6 +588,7 @@ task automatic test_ordering();
   wait_clients(20000);
 
   // Partial stores from every client on shared sectors, loads straight after
+  phase("shared_partials");
   for (int round = 0; round < 24; round++) begin
     tag    = kind_tag(KIND_MIX_CLIENTS, round % NUM_SLICES, 34, 7000 + round * 8);
     sector = sector_of(make_addr(tag, 34, round % NUM_SLICES, round % 4));
@@ -565,7 +607,20 @@ task automatic test_ordering();
   end
   wait_clients(20000);
 
+  case_snoop_new_data();
+  case_partial_beside_agent();
+  case_partial_before_drain();
+  case_partial_miss_release();
+  case_store_closed_entry();
+  case_same_sector_writes();
+  case_read_behind_write();
+  case_victim_then_fill();
+  case_store_pending_fill();
+  case_load_parks_last_entry();
+  case_snoop_inv_clean();
+
   // Partial-heavy mix
+  phase("partial_mix");
   full_percent          = 10;
   write_through_percent = 50;
   knobs.agent_per_mille = 20;
@@ -618,11 +673,12 @@ task automatic test_random();
       set_pool(60, 5, 4);
     end
   endcase
-  for (int phase = 0; phase < 4; phase++) begin
+  phase("random_mix");
+  for (int round = 0; round < 4; round++) begin
     random_traffic(250);
     gpu_cycles(random.range(200, 500));
     if (seed % 4 == 2) begin
-      send_config(phase % 2 == 0);
+      send_config(round % 2 == 0);
     end
   end
   knobs.read_error_per_mille  = 0;

@@ -583,6 +583,7 @@ module siargao_l2_tb;
   // Tests
   // ===========================================================================
 
+  `include "l2_tb_cases.svh"
   `include "l2_tb_tests.svh"
 
   initial begin

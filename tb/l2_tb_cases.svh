@@ -1,0 +1,1079 @@
+// =============================================================================
+// l2_tb_cases.svh : directed cases on chosen sectors and sequences
+// =============================================================================
+
+// ===========================================================================
+// Steps of the directed cases
+// ===========================================================================
+
+int probes = 0;
+
+function automatic void phase(string name);
+  $display("phase %s at %0.3f ns", name, $realtime);
+endfunction
+
+function automatic void check_case(bit condition, string name, string message);
+  if (!condition) begin
+    fail({name, ": ", message});
+  end
+endfunction
+
+function automatic sector_t owned_sector(int client, int slice, int set, int start, int index);
+  return sector_of(make_addr(owned_tag(client, slice, set, start), set, slice, index));
+endfunction
+
+function automatic bit [255:0] merged(bit [255:0] old_data, Request store);
+  bit [255:0] data;
+  data = old_data;
+  for (int b = 0; b < SECTOR_BYTES; b++) begin
+    if (store.mask[b]) begin
+      data[8*b +: 8] = store.data[8*b +: 8];
+    end
+  end
+  return data;
+endfunction
+
+task automatic wait_done(Request request, int limit_cycles, string name);
+  int waited;
+  waited = 0;
+  while (!request.done && waited < limit_cycles) begin
+    @(posedge clk_gpu);
+    waited++;
+  end
+  if (!request.done) begin
+    fail($sformatf("%s: op %0d to %h not answered within %0d cycles", name, request.op, request.addr, limit_cycles));
+  end
+endtask
+
+task automatic wait_writes(sector_t sector, int count, int limit_cycles, string name);
+  int waited;
+  waited = 0;
+  while (count_writes(sector) < count && waited < limit_cycles) begin
+    @(posedge clk_gpu);
+    waited++;
+  end
+  if (count_writes(sector) < count) begin
+    fail($sformatf("%s: %0d writes to %h expected within %0d cycles, saw %0d", name, count, addr_of_sector(sector),
+                   limit_cycles, count_writes(sector)));
+  end
+endtask
+
+task automatic wait_reads(sector_t sector, int count, int limit_cycles, string name);
+  int waited;
+  waited = 0;
+  while (count_reads(sector) < count && waited < limit_cycles) begin
+    @(posedge clk_gpu);
+    waited++;
+  end
+  if (count_reads(sector) < count) begin
+    fail($sformatf("%s: %0d reads of %h expected within %0d cycles, saw %0d", name, count, addr_of_sector(sector),
+                   limit_cycles, count_reads(sector)));
+  end
+endtask
+
+// Full write-back stores to 56 fresh sectors of one slice. In write-through
+// mode the buffer passes 48 live entries and drains without a release, and in
+// write-back mode nothing leaves an empty slice.
+task automatic probe_mode(bit write_through, string name);
+  longint  writes;
+  sector_t sector;
+  writes = writes_seen;
+  probes++;
+  for (int i = 0; i < 56; i++) begin
+    sector = owned_sector(0, 7, 2 + i / 4, 11000 + 200 * probes, i % 4);
+    push(0, make_store(0, sector, '1, 1'b0));
+  end
+  wait_clients(8000);
+  gpu_cycles(400);
+  if (write_through) begin
+    check_case(writes_seen > writes, name, "56 stores to one slice left no write on the fabric, so the mode in effect is not write-through");
+  end else begin
+    check_case(writes_seen == writes, name, $sformatf("56 write-back stores to an empty slice wrote %0d sectors, so the mode in effect is not write-back",
+                                                      writes_seen - writes));
+  end
+endtask
+
+// ===========================================================================
+// Releases
+// ===========================================================================
+
+// Comps of a buffer write and of a dirty bank sector held back in turn
+task automatic case_release_before_ack();
+  string   name;
+  sector_t buffered;
+  sector_t dirty;
+  Request  release_request;
+  int      buffered_writes;
+  int      dirty_writes;
+  name            = "release_before_ack";
+  phase(name);
+  buffered        = owned_sector(1, 3, 52, 9000, 2);
+  dirty           = owned_sector(1, 5, 52, 9050, 0);
+  buffered_writes = count_writes(buffered);
+  dirty_writes    = count_writes(dirty);
+  held_comps[buffered] = 1'b1;
+  held_comps[dirty]    = 1'b1;
+  push(1, make_store(1, dirty, '1, 1'b0));
+  push(1, make_store(1, buffered, 32'h00FF_FF00, 1'b1));
+  release_request = make_release();
+  push(1, release_request);
+  wait_writes(buffered, buffered_writes + 1, 4000, name);
+  wait_writes(dirty, dirty_writes + 1, 4000, name);
+  gpu_cycles(500);
+  check_case(!release_request.done, name, "release answered while the Comps of both its writes are held back");
+  held_comps.delete(buffered);
+  gpu_cycles(500);
+  check_case(!release_request.done, name, $sformatf("release answered while the Comp of its write to %h is held back", addr_of_sector(dirty)));
+  held_comps.delete(dirty);
+  wait_done(release_request, 4000, name);
+endtask
+
+// A release of 32 writes waits for the last Comp, whichever entry it holds
+task automatic case_release_each_entry();
+  string  name;
+  Request release_request;
+  int     held;
+  int     waited;
+  name = "release_each_entry";
+  phase(name);
+  for (int round = 0; round < 4; round++) begin
+    knobs.comp_hold = 1;
+    for (int i = 0; i < 32; i++) begin
+      push(3, make_store(3, owned_sector(3, i % NUM_SLICES, 45, 12600 + 40 * round, i / NUM_SLICES), '1, 1'b1));
+    end
+    release_request = make_release();
+    push(3, release_request);
+    waited = 0;
+    while (outstanding_writes < 32 && waited < 4000) begin
+      @(posedge clk_gpu);
+      waited++;
+    end
+    held = (16 + 15 * round) % 32;
+    while (!u_fabric.write_txnid_outstanding(held % 32) && held < 63) begin
+      held++;
+    end
+    held_txnid      = held % 32;
+    knobs.comp_hold = 0;
+    gpu_cycles(400);
+    check_case(!release_request.done, name, $sformatf("release answered while the Comp of write txnid %02h is held back", held_txnid));
+    held_txnid = -1;
+    wait_done(release_request, 4000, name);
+  end
+endtask
+
+// A second release, and a load behind it, wait for the first release
+task automatic case_second_release();
+  string   name;
+  sector_t sector;
+  Request  first;
+  Request  second;
+  Request  later;
+  int      writes;
+  name   = "second_release";
+  phase(name);
+  sector = owned_sector(2, 4, 53, 9100, 1);
+  writes = count_writes(sector);
+  held_comps[sector] = 1'b1;
+  first  = make_release();
+  second = make_release();
+  later  = make_load(owned_sector(2, 0, 53, 9150, 3));
+  push(2, make_store(2, sector, '1, 1'b0));
+  push(2, first);
+  push(2, second);
+  push(2, later);
+  wait_writes(sector, writes + 1, 4000, name);
+  gpu_cycles(500);
+  check_case(!first.done, name, "first release answered while the Comp of its write is held back");
+  check_case(!second.done, name, "second release answered before the first");
+  check_case(!later.done, name, "load behind the second release answered before the first release");
+  held_comps.delete(sector);
+  wait_done(second, 4000, name);
+  wait_done(later, 4000, name);
+  check_case(first.done && first.t_response < second.t_response, name, "second release answered before the first");
+endtask
+
+// Markers that reach the release engine ahead of the release itself
+task automatic case_marker_before_start();
+  string  name;
+  Request release_request;
+  name = "marker_before_start";
+  phase(name);
+  wait_clients(20000);
+  release_request = make_release();
+  push(3, release_request);
+  wait_done(release_request, 2000, name);
+  for (int i = 0; i < 24; i++) begin
+    push(3, make_store(3, owned_sector(3, 5, 54 + i / 8, 9200, i % 4), '1, 1'b0));
+  end
+  release_request = make_release();
+  push(3, release_request);
+  wait_done(release_request, 4000, name);
+endtask
+
+// Comp error on a write that a threshold drain sent before the release
+task automatic case_poison_before_release();
+  string   name;
+  sector_t first;
+  sector_t sector;
+  Request  release_request;
+  int      writes;
+  name   = "poison_before_release";
+  phase(name);
+  first  = owned_sector(0, 7, 2, 9250, 0);
+  writes = count_writes(first);
+  failed_writes[first] = 1'b1;
+  for (int i = 0; i < 56; i++) begin
+    sector = owned_sector(0, 7, 2 + i / 4, 9250, i % 4);
+    push(0, make_store(0, sector, '1, 1'b1));
+  end
+  wait_writes(first, writes + 1, 6000, name);
+  wait_clients(6000);
+  gpu_cycles(200);
+  release_request = make_release();
+  push(0, release_request);
+  wait_done(release_request, 6000, name);
+  check_case(release_request.error, name, $sformatf("release answered without rsp_error, though its store to %h was written by a threshold drain and acknowledged with an error",
+                                            addr_of_sector(first)));
+  failed_writes.delete();
+endtask
+
+// ===========================================================================
+// Writes and reads of one sector
+// ===========================================================================
+
+// Two drains of one sector: the second write waits for the first Comp
+task automatic case_same_sector_writes();
+  string   name;
+  sector_t sector;
+  Request  first;
+  Request  second;
+  Request  load;
+  Request  last_store;
+  int      writes;
+  name   = "same_sector_writes";
+  phase(name);
+  sector = owned_sector(0, 2, 55, 9300, 0);
+  writes = count_writes(sector);
+  held_comps[sector] = 1'b1;
+  first = make_release();
+  push(0, make_store(0, sector, '1, 1'b1));
+  push(0, first);
+  wait_writes(sector, writes + 1, 4000, name);
+  last_store = make_store(0, sector, '1, 1'b1);
+  push(0, last_store);
+  wait_accepted(last_store, 2000);
+  gpu_cycles(30);
+  second = make_release();
+  push(1, second);
+  gpu_cycles(500);
+  check_case(count_writes(sector) == writes + 1, name, $sformatf("second write to %h issued while the first waits for its Comp", addr_of_sector(sector)));
+  check_case(!first.done, name, "release answered while the Comp of its write is held back");
+  held_comps.delete(sector);
+  wait_done(first, 4000, name);
+  wait_done(second, 4000, name);
+  load = make_load(sector);
+  push(0, make_release());
+  push(0, load);
+  wait_done(load, 4000, name);
+  check_case(count_writes(sector) == writes + 2, name, $sformatf("%0d writes to %h, expected 2", count_writes(sector) - writes, addr_of_sector(sector)));
+  check_case(load.rdata == last_store.data, name, "load after both writes does not return the second store");
+endtask
+
+// Load of a sector whose buffer write waits for its Comp
+task automatic case_read_behind_write();
+  string   name;
+  sector_t sector;
+  Request  store;
+  Request  load;
+  int      writes;
+  int      reads;
+  name   = "read_behind_write";
+  phase(name);
+  sector = owned_sector(2, 7, 53, 13000, 2);
+  writes = count_writes(sector);
+  reads  = count_reads(sector);
+  held_comps[sector] = 1'b1;
+  store = make_store(2, sector, '1, 1'b1);
+  load  = make_load(sector);
+  push(2, store);
+  push(2, make_release());
+  wait_writes(sector, writes + 1, 4000, name);
+  push(2, load);
+  gpu_cycles(400);
+  check_case(count_reads(sector) == reads, name, "read of the sector issued while its write waits for its Comp");
+  check_case(!load.done, name, "load answered while the write of its sector waits for its Comp");
+  held_comps.delete(sector);
+  wait_done(load, 4000, name);
+  check_case(load.rdata == store.data, name, "load after the Comp does not return the store");
+endtask
+
+// A store to an entry whose drain is issued takes a new entry
+task automatic case_store_closed_entry();
+  string   name;
+  sector_t sector;
+  Request  first_store;
+  Request  last_store;
+  Request  first;
+  Request  second;
+  Request  load;
+  Request  other;
+  int      writes;
+  bit [255:0] expected;
+  name   = "store_closed_entry";
+  phase(name);
+  sector = owned_sector(0, 6, 56, 9400, 3);
+  writes = count_writes(sector);
+  held_comps[sector] = 1'b1;
+  first_store = make_store(0, sector, 32'h0000_FFFF, 1'b1);
+  first       = make_release();
+  push(0, first_store);
+  push(0, first);
+  wait_writes(sector, writes + 1, 4000, name);
+  last_store = make_store(0, sector, 32'hFFFF_0000, 1'b1);
+  push(0, last_store);
+  wait_accepted(last_store, 2000);
+  gpu_cycles(40);
+  held_comps.delete(sector);
+  wait_done(first, 4000, name);
+  second = make_release();
+  load   = make_load(sector);
+  other  = make_load(sector);
+  push(0, second);
+  push(0, load);
+  wait_done(load, 4000, name);
+  push(2, other);
+  wait_done(other, 4000, name);
+  expected = merged(merged(model.read_fabric(sector), first_store), last_store);
+  check_case(count_writes(sector) == writes + 2, name, $sformatf("%0d writes to %h, expected 2", count_writes(sector) - writes, addr_of_sector(sector)));
+  check_case(load.rdata == expected, name, "load after the second release lost bytes of the store to the closed entry");
+  check_case(other.rdata == expected, name, "another client's load lost bytes of the store to the closed entry");
+endtask
+
+// A dirty victim with its Comp held back, then a load of that sector
+task automatic case_victim_then_fill();
+  string   name;
+  sector_t dirty;
+  Request  store;
+  Request  load;
+  int      writes;
+  int      reads;
+  name   = "victim_then_fill";
+  phase(name);
+  dirty  = owned_sector(1, 5, 57, 9500, 2);
+  writes = count_writes(dirty);
+  held_comps[dirty] = 1'b1;
+  store = make_store(1, dirty, '1, 1'b0);
+  push(1, store);
+  for (int t = 0; t < 8; t++) begin
+    push(1, make_load(sector_of(make_addr(9600 + t, 57, 5, 2))));
+  end
+  wait_writes(dirty, writes + 1, 6000, name);
+  reads = count_reads(dirty);
+  load  = make_load(dirty);
+  push(1, load);
+  gpu_cycles(500);
+  check_case(!load.done, name, $sformatf("load of %h answered while the victim write of that sector waits for its Comp", addr_of_sector(dirty)));
+  check_case(count_reads(dirty) == reads, name, "fill read issued ahead of the Comp of the victim write");
+  held_comps.delete(dirty);
+  wait_done(load, 4000, name);
+  check_case(load.rdata == store.data, name, "load after the victim write does not return the evicted store");
+endtask
+
+// Full write-back store, partial write-through store, release: one full write
+task automatic case_wt_store_dirty();
+  string   name;
+  sector_t sector;
+  Request  full;
+  Request  partial;
+  Request  release_request;
+  int      writes;
+  name    = "wt_store_dirty";
+  phase(name);
+  sector  = owned_sector(2, 6, 58, 9700, 1);
+  writes  = count_writes(sector);
+  full    = make_store(2, sector, '1, 1'b0);
+  partial = make_store(2, sector, 32'h0000_FF00, 1'b1);
+  release_request = make_release();
+  push(2, full);
+  push(2, partial);
+  push(2, release_request);
+  wait_done(release_request, 4000, name);
+  check_case(count_writes(sector) == writes + 1, name, $sformatf("%0d writes to %h, expected one write of the dirty sector",
+                                                                count_writes(sector) - writes, addr_of_sector(sector)));
+  check_case(last_write_opcode[sector] == 3, name, "the dirty sector left as a partial write");
+  check_case(model.read_fabric(sector) == merged(full.data, partial), name, "fabric memory does not hold both stores after the release");
+
+  // The same after a switch to write-through in mid-drain
+  sector  = owned_sector(2, 6, 58, 9750, 2);
+  full    = make_store(2, sector, '1, 1'b0);
+  partial = make_store(2, sector, 32'h00F0_0F00, 1'b1);
+  release_request = make_release();
+  push(2, full);
+  wait_accepted(full, 2000);
+  send_config(1'b1);
+  push(2, partial);
+  push(2, release_request);
+  wait_done(release_request, 4000, name);
+  check_case(model.read_fabric(sector) == merged(full.data, partial), name, "after a switch to write-through, fabric memory does not hold both stores");
+  send_config(1'b0);
+  fabric_cycles(50);
+endtask
+
+// Store behind a load whose fill is held back
+task automatic case_store_pending_fill();
+  string   name;
+  sector_t sector;
+  Request  first;
+  Request  store;
+  Request  second;
+  Request  release_request;
+  Request  other;
+  int      reads;
+  int      writes;
+  name   = "store_pending_fill";
+  phase(name);
+  sector = owned_sector(3, 2, 59, 9800, 0);
+  reads  = count_reads(sector);
+  writes = count_writes(sector);
+  held_reads[sector] = 1'b1;
+  first = make_load(sector);
+  push(3, first);
+  wait_reads(sector, reads + 1, 3000, name);
+  store  = make_store(3, sector, 32'h00FF_00FF, 1'b1);
+  second = make_load(sector);
+  push(3, store);
+  push(3, second);
+  gpu_cycles(300);
+  check_case(!second.done, name, "load behind a store answered while the fill of their sector is held back");
+  check_case(count_writes(sector) == writes, name, "write of the store issued while the fill of its sector is pending");
+  held_reads.delete(sector);
+  wait_done(second, 4000, name);
+  check_case(first.done, name, "load that missed not answered before a later load of its sector");
+  check_case(second.rdata == merged(first.rdata, store), name, "load after the store returned data without it, so the fill overwrote the store");
+  release_request = make_release();
+  push(3, release_request);
+  wait_done(release_request, 4000, name);
+  other = make_load(sector);
+  push(0, other);
+  wait_done(other, 4000, name);
+  check_case(other.rdata == second.rdata, name, "another client's load after the release does not see the store");
+endtask
+
+// Partial write-back store to a clean sector beside bytes of the outside agent
+task automatic case_partial_beside_agent();
+  string     name;
+  line_t     line;
+  sector_t   sector;
+  Request    load;
+  Request    store;
+  Request    release_request;
+  bit [31:0] mask;
+  int        writes;
+  name   = "partial_beside_agent";
+  phase(name);
+  line   = line_of_sector(sector_of(make_addr(kind_tag(KIND_MIX_AGENT, 3, 62, 10100), 62, 3, 0)));
+  sector = sector_in_line(line, 1);
+  mask   = owned_mask(sector, 1);
+  load   = make_load(sector);
+  push(0, load);
+  wait_done(load, 4000, name);
+  u_fabric.agent_write_line(line, 1'b0);
+  writes  = count_writes(sector);
+  store   = make_store(1, sector, mask, 1'b0);
+  release_request = make_release();
+  push(1, store);
+  push(1, release_request);
+  wait_done(release_request, 4000, name);
+  check_case(count_writes(sector) == writes + 1, name, $sformatf("%0d writes to %h, expected one", count_writes(sector) - writes, addr_of_sector(sector)));
+  check_case(last_write_enables[sector] == mask, name, $sformatf("write of a partial store to a clean sector enables bytes %h, the store wrote %h",
+                                                                 last_write_enables[sector], mask));
+  release_request = make_release();
+  push(1, release_request);
+  wait_done(release_request, 4000, name);
+  check_case(count_writes(sector) == writes + 1, name, "a partial store left the sector dirty, so a second release wrote it again");
+endtask
+
+// Partial stores just ahead of the drain walker's read of their sector
+task automatic case_partial_before_drain();
+  string   name;
+  sector_t sectors[8];
+  Request  full[8];
+  Request  partial[8];
+  Request  releases[8];
+  int      c;
+  name = "partial_before_drain";
+  phase(name);
+  for (int round = 0; round < 8; round++) begin
+    c               = round % NUM_CLIENTS;
+    sectors[round]  = owned_sector(c, round, 63, 10200 + 16 * round, round % 4);
+    full[round]     = make_store(c, sectors[round], '1, 1'b0);
+    partial[round]  = make_store(c, sectors[round], 32'h0FF0_0000 >> (3 * round), 1'b0);
+    releases[round] = make_release();
+  end
+  for (int round = 0; round < 8; round++) begin
+    c = round % NUM_CLIENTS;
+    push(c, full[round]);
+    push(c, partial[round]);
+    push(c, releases[round]);
+  end
+  for (int round = 0; round < 8; round++) begin
+    wait_done(releases[round], 4000, name);
+    check_case(model.read_fabric(sectors[round]) == merged(full[round].data, partial[round]), name,
+               $sformatf("drain of %h sent data without the partial store just ahead of it", addr_of_sector(sectors[round])));
+  end
+endtask
+
+// Partial write-back stores to absent sectors, each followed by a release
+task automatic case_partial_miss_release();
+  string      name;
+  sector_t    sectors[4];
+  Request     partial[4];
+  Request     releases[4];
+  bit [255:0] earlier[4];
+  name = "partial_miss_release";
+  phase(name);
+  for (int c = 0; c < NUM_CLIENTS; c++) begin
+    sectors[c]  = owned_sector(c, 2 * c + 1, 39, 10250, c);
+    earlier[c]   = model.read_fabric(sectors[c]);
+    partial[c]  = make_store(c, sectors[c], 32'h00FF_F000 << c, 1'b0);
+    releases[c] = make_release();
+    push(c, partial[c]);
+    push(c, releases[c]);
+  end
+  for (int c = 0; c < NUM_CLIENTS; c++) begin
+    wait_done(releases[c], 4000, name);
+    check_case(model.read_fabric(sectors[c]) == merged(earlier[c], partial[c]), name,
+               $sformatf("release returned before the partial store to the absent sector %h reached the fabric", addr_of_sector(sectors[c])));
+  end
+endtask
+
+// ===========================================================================
+// Snoops
+// ===========================================================================
+
+// Fabric write and invalidating snoop, then every sector of the line is new
+task automatic case_snoop_new_data();
+  string   name;
+  line_t   line;
+  Request  loads[4];
+  name = "snoop_new_data";
+  phase(name);
+  line = line_of_sector(sector_of(make_addr(kind_tag(KIND_AGENT, 1, 61, 10000), 61, 1, 0)));
+  for (int s = 0; s < 4; s++) begin
+    loads[s] = make_load(sector_in_line(line, s));
+    push(2, loads[s]);
+  end
+  for (int s = 0; s < 4; s++) begin
+    wait_done(loads[s], 4000, name);
+  end
+  u_fabric.agent_write_line(line, 1'b1);
+  wait_snoops(4000);
+  for (int s = 0; s < 4; s++) begin
+    loads[s] = make_load(sector_in_line(line, s));
+    push(3, loads[s]);
+  end
+  for (int s = 0; s < 4; s++) begin
+    wait_done(loads[s], 4000, name);
+    check_case(loads[s].rdata == model.read_fabric(sector_in_line(line, s)), name,
+               $sformatf("load of %h after the invalidating snoop returned the old line", addr_of_sector(sector_in_line(line, s))));
+  end
+endtask
+
+// Seven misses held in a slice, then a load parks on a buffer entry. Four
+// slices at a time, because the read table holds 32 reads.
+task automatic case_load_parks_last_entry();
+  string   name;
+  sector_t held[$];
+  sector_t sector;
+  Request  stores[NUM_SLICES];
+  Request  loads[NUM_SLICES];
+  int      client;
+  name = "load_parks_last_entry";
+  phase(name);
+  for (int half = 0; half < 2; half++) begin
+    held.delete();
+    for (int s = 4 * half; s < 4 * half + 4; s++) begin
+      for (int k = 0; k < 7; k++) begin
+        sector = sector_of(make_addr(12800 + k, 40 + k, s, k % 4));
+        held.push_back(sector);
+        held_reads[sector] = 1'b1;
+        push(s % NUM_CLIENTS, make_load(sector));
+      end
+    end
+    foreach (held[i]) begin
+      wait_reads(held[i], 1, 4000, name);
+    end
+    for (int s = 4 * half; s < 4 * half + 4; s++) begin
+      client    = (s + 1) % NUM_CLIENTS;
+      sector    = owned_sector(client, s, 47, 12900, 1);
+      stores[s] = make_store(client, sector, 32'h3C3C_3C3C, 1'b1);
+      loads[s]  = make_load(sector);
+      push(client, stores[s]);
+      push(client, loads[s]);
+    end
+    gpu_cycles(600);
+    held_reads.delete();
+    for (int s = 4 * half; s < 4 * half + 4; s++) begin
+      wait_done(loads[s], 4000, name);
+      check_case(loads[s].rdata == merged(model.read_fabric(sector_of(loads[s].addr)), stores[s]), name,
+                 $sformatf("parked load of %h does not return the store it waited for", loads[s].addr));
+    end
+    wait_clients(8000);
+  end
+endtask
+
+// Invalidating snoop on a line with a clean sector and a fill held back
+task automatic case_snoop_inv_clean();
+  string   name;
+  line_t   line;
+  sector_t clean;
+  sector_t pending;
+  Request  first;
+  Request  missing;
+  Request  after_clean;
+  Request  after_pending;
+  longint  answered;
+  int      reads;
+  int      waited;
+  name    = "snoop_inv_clean";
+  phase(name);
+  line    = line_of_sector(sector_of(make_addr(kind_tag(KIND_AGENT, 4, 60, 9900), 60, 4, 0)));
+  clean   = sector_in_line(line, 0);
+  pending = sector_in_line(line, 1);
+  first   = make_load(clean);
+  push(0, first);
+  wait_done(first, 4000, name);
+  reads = count_reads(pending);
+  held_reads[pending] = 1'b1;
+  missing = make_load(pending);
+  push(0, missing);
+  wait_reads(pending, reads + 1, 3000, name);
+  answered = snoops_answered;
+  u_fabric.agent_write_line(line, 1'b1);
+  waited = 0;
+  while (snoops_answered == answered && waited < 3000) begin
+    @(posedge clk_fabric);
+    waited++;
+  end
+  check_case(snoops_answered > answered, name, "invalidating snoop not answered while a fill of its line is pending");
+  held_reads.delete(pending);
+  wait_done(missing, 4000, name);
+  wait_snoops(4000);
+  after_clean   = make_load(clean);
+  after_pending = make_load(pending);
+  push(1, after_clean);
+  push(1, after_pending);
+  wait_done(after_clean, 4000, name);
+  wait_done(after_pending, 4000, name);
+  check_case(after_clean.rdata == model.read_fabric(clean), name, "clean sector kept its old data through the invalidating snoop");
+  check_case(after_pending.rdata == model.read_fabric(pending), name, "fill that was pending at the invalidating snoop was installed");
+endtask
+
+// ===========================================================================
+// Domain resets
+// ===========================================================================
+
+// A read from before a GPU reset neither holds back writes nor feeds a new miss
+task automatic case_gpu_reset_read_inflight();
+  string   name;
+  sector_t stale;
+  sector_t fresh;
+  Request  old_load;
+  Request  new_load;
+  Request  store;
+  Request  release_request;
+  Request  after;
+  int      stale_reads;
+  int      fresh_reads;
+  int      writes;
+  name        = "gpu_reset_read_inflight";
+  phase(name);
+  stale       = owned_sector(0, 1, 50, 10300, 2);
+  fresh       = owned_sector(0, 1, 50, 10400, 3);
+  stale_reads = count_reads(stale);
+  fresh_reads = count_reads(fresh);
+  writes      = count_writes(stale);
+  held_reads[stale] = 1'b1;
+  held_reads[fresh] = 1'b1;
+  old_load = make_load(stale);
+  push(0, old_load);
+  wait_reads(stale, stale_reads + 1, 3000, name);
+  gpu_reset_pulse(6);
+  new_load = make_load(fresh);
+  store    = make_store(0, stale, '1, 1'b1);
+  release_request  = make_release();
+  push(0, new_load);
+  push(0, store);
+  push(0, release_request);
+  wait_reads(fresh, fresh_reads + 1, 3000, name);
+  wait_done(release_request, 4000, name);
+  check_case(count_writes(stale) == writes + 1, name, "store after the GPU reset did not reach the fabric");
+
+  // The old data returns while a new miss of the same slice waits
+  name = "gpu_reset_stale_fill";
+  phase(name);
+  held_reads.delete(stale);
+  gpu_cycles(300);
+  check_case(!new_load.done, name, "new load miss answered while its own read is held back, with the data of a read from before the GPU reset");
+  check_case(!old_load.done, name, "load lost in the GPU reset was answered");
+  held_reads.delete(fresh);
+  wait_done(new_load, 4000, name);
+  after = make_load(stale);
+  push(0, after);
+  wait_done(after, 4000, name);
+  check_case(after.rdata == store.data, "gpu_reset_read_inflight", "read data from before the GPU reset was installed over a newer store");
+endtask
+
+// Comps of writes issued before a GPU reset retire nothing after it
+task automatic case_gpu_reset_write_inflight();
+  string   name;
+  sector_t old_sectors[4];
+  sector_t new_sectors[4];
+  sector_t other;
+  int      old_writes[4];
+  Request  new_stores[4];
+  Request  loads[4];
+  Request  release_request;
+  int      writes;
+  name = "gpu_reset_write_inflight";
+  phase(name);
+  gpu_reset_pulse(4);
+  gpu_cycles(150);
+  for (int i = 0; i < 4; i++) begin
+    old_sectors[i] = owned_sector(1, 6, 51, 10500, i);
+    new_sectors[i] = owned_sector(1, 6, 51, 10600, i);
+    old_writes[i]  = count_writes(old_sectors[i]);
+    held_comps[old_sectors[i]] = 1'b1;
+    push(1, make_store(1, old_sectors[i], '1, 1'b1));
+  end
+  push(1, make_release());
+  for (int i = 0; i < 4; i++) begin
+    wait_writes(old_sectors[i], old_writes[i] + 1, 4000, name);
+  end
+  gpu_reset_pulse(6);
+
+  // A new write with its own Comp held back
+  other  = owned_sector(2, 3, 51, 10700, 0);
+  writes = count_writes(other);
+  held_comps[other] = 1'b1;
+  release_request = make_release();
+  push(2, make_store(2, other, '1, 1'b1));
+  push(2, release_request);
+  wait_writes(other, writes + 1, 4000, name);
+
+  // Buffer entries that may carry the orphans' tags
+  name = "orphan_ack";
+  phase(name);
+  for (int i = 0; i < 4; i++) begin
+    new_stores[i] = make_store(1, new_sectors[i], '1, 1'b1);
+    push(1, new_stores[i]);
+  end
+  wait_accepted(new_stores[3], 2000);
+  gpu_cycles(20);
+  for (int i = 0; i < 4; i++) begin
+    held_comps.delete(old_sectors[i]);
+  end
+  gpu_cycles(300);
+  check_case(!release_request.done, "gpu_reset_write_inflight", "Comps of writes from before the GPU reset answered a release whose own write is held back");
+  for (int i = 0; i < 4; i++) begin
+    loads[i] = make_load(new_sectors[i]);
+    push(1, loads[i]);
+  end
+  for (int i = 0; i < 4; i++) begin
+    wait_done(loads[i], 4000, name);
+    check_case(loads[i].rdata == new_stores[i].data, name,
+               $sformatf("store to %h lost after the Comp of a write from before the GPU reset", addr_of_sector(new_sectors[i])));
+  end
+  held_comps.delete(other);
+  wait_done(release_request, 4000, name);
+endtask
+
+// Fabric reset with invalidating snoops in progress: they are never answered
+task automatic case_fabric_reset_snoop();
+  string  name;
+  line_t  lines[4];
+  longint answered;
+  int     waited;
+  name = "fabric_reset_snoop";
+  phase(name);
+  knobs.snoop_per_mille = 0;
+  knobs.agent_per_mille = 0;
+  wait_snoops(4000);
+  for (int round = 0; round < 3; round++) begin
+    for (int i = 0; i < 4; i++) begin
+      lines[i] = line_of_sector(sector_of(make_addr(10800 + round, 37, 2 * i + round % 2, 0)));
+      push(i, make_load(sector_in_line(lines[i], 0)));
+    end
+    wait_clients(4000);
+    for (int i = 0; i < 4; i++) begin
+      send_snoop(lines[i], 1'b1, 1'b0, $realtime);
+    end
+    waited = 0;
+    while (snoop_queue.size() > 0 && waited < 200) begin
+      @(posedge clk_fabric);
+      waited++;
+    end
+    fabric_cycles(1 + 3 * round);
+    fabric_reset_pulse(4);
+    fabric_cycles(60);
+    answered = snoops_answered;
+    for (int i = 0; i < 4; i++) begin
+      send_snoop(lines[i], 1'b1, 1'b0, $realtime);
+    end
+    wait_snoops(4000);
+    fabric_cycles(100);
+    check_case(snoops_answered == answered + 4, name, $sformatf("%0d answers to the 4 snoops sent after the fabric reset",
+                                                               snoops_answered - answered));
+  end
+endtask
+
+// ===========================================================================
+// Power
+// ===========================================================================
+
+// Configuration switch to write-through while the slices are off
+task automatic case_cfg_wt_while_off();
+  string name;
+  bit    done;
+  name = "cfg_wt_while_off";
+  phase(name);
+  knobs.agent_per_mille = 0;
+  knobs.snoop_per_mille = 0;
+  wait_clients(20000);
+  u_power.power_down(40000, done);
+  if (!done) begin
+    return;
+  end
+  send_config(1'b1);
+  fabric_cycles(300);
+  u_power.power_up(40000, done);
+  probe_mode(1'b1, name);
+  u_power.power_down(40000, done);
+  check_case(done, name, "second power-down after a switch to write-through while off did not finish");
+  if (!done) begin
+    return;
+  end
+  u_power.power_up(40000, done);
+  send_config(1'b0);
+  fabric_cycles(50);
+  probe_mode(1'b0, name);
+endtask
+
+// Power-down with a load miss held at the fabric for 2 us
+task automatic case_power_down_reads();
+  string   name;
+  sector_t sector;
+  Request  miss;
+  bit      done;
+  int      reads;
+  name   = "power_down_reads";
+  phase(name);
+  sector = sector_of(make_addr(12000, 40, 2, 1));
+  reads  = count_reads(sector);
+  held_reads[sector] = 1'b1;
+  miss = make_load(sector);
+  push(2, miss);
+  wait_reads(sector, reads + 1, 3000, name);
+  fork
+    u_power.power_down(40000, done);
+    begin
+      fabric_cycles(2000);
+      check_case(pm_off_ack === 1'b0, name, "pm_off_ack rose while a load miss waits for its data");
+      check_case(!miss.done, name, "load answered while its read is held back");
+      held_reads.delete(sector);
+    end
+  join
+  if (!done) begin
+    return;
+  end
+  check_case(miss.done, name, "load miss outstanding at power-down not answered before pm_off_ack");
+  check_nothing_outstanding(name);
+  u_power.power_up(40000, done);
+endtask
+
+// Resets of each domain, and of both, while the slices are off
+task automatic case_reset_while_off();
+  string  name;
+  bit     done;
+  Request loads[4];
+  name = "reset_while_off";
+  phase(name);
+  u_power.power_down(40000, done);
+  if (!done) begin
+    return;
+  end
+  for (int c = 0; c < NUM_CLIENTS; c++) begin
+    loads[c] = make_load(sector_of(make_addr(12100 + c, 41, 2 * c, c)));
+    push(c, loads[c]);
+  end
+  gpu_reset_pulse(10);
+  fabric_cycles(150);
+  check_case(pm_off_ack === 1'b1, name, "pm_off_ack low after a GPU reset taken while the slices are off");
+  fabric_reset_pulse(10);
+  fabric_cycles(150);
+  check_case(pm_off_ack === 1'b1, name, "pm_off_ack low after a fabric reset taken while the slices are off");
+  #(0.31);
+  rst_gpu_n    = 1'b0;
+  rst_fabric_n = 1'b0;
+  gpu_resets++;
+  fabric_resets++;
+  gpu_cycles(10);
+  rst_fabric_n = 1'b1;
+  fabric_reset_end_ns = $realtime;
+  gpu_cycles(2);
+  rst_gpu_n = 1'b1;
+  fabric_cycles(150);
+  check_case(pm_off_ack === 1'b1, name, "pm_off_ack low after a reset of both domains with pm_off_req high");
+  for (int i = 0; i < 4; i++) begin
+    send_snoop(snoop_lines[i], i % 2, 1'b0, $realtime);
+  end
+  wait_snoops(200);
+  fabric_cycles(2000);
+  check_case(pm_off_ack === 1'b1, name, "pm_off_ack fell while pm_off_req stayed high");
+  for (int c = 0; c < NUM_CLIENTS; c++) begin
+    check_case(!loads[c].accepted, name, "load accepted while the slices are off");
+  end
+  u_power.power_up(40000, done);
+  for (int c = 0; c < NUM_CLIENTS; c++) begin
+    wait_done(loads[c], 4000, name);
+  end
+endtask
+
+// ===========================================================================
+// Fabric credits
+// ===========================================================================
+
+// Write data follows its request once data credits come back
+task automatic case_write_data_follows();
+  string   name;
+  Request  release_request;
+  longint  data_flits;
+  int      waiting;
+  int      waited;
+  name = "write_data_follows";
+  phase(name);
+  knobs.credits[TXDAT] = 0;
+  for (int i = 0; i < 24; i++) begin
+    push(1, make_store(1, owned_sector(1, i % NUM_SLICES, 36, 10900, i / NUM_SLICES), '1, 1'b1));
+  end
+  release_request = make_release();
+  push(1, release_request);
+  waited = 0;
+  while (u_fabric.credits_held[TXDAT] > 0 && waited < 3000) begin
+    @(posedge clk_gpu);
+    waited++;
+  end
+  gpu_cycles(300);
+  data_flits = data_flits_seen;
+  waiting    = u_fabric.writes_waiting_for_data();
+  note($sformatf("%s: %0d write requests wait for data credits", name, waiting));
+  gpu_cycles(200);
+  check_case(data_flits_seen == data_flits, name, "data flit sent without a data credit");
+  check_case(!release_request.done, name, "release answered while its write data waits for credits");
+  knobs.credits[TXDAT] = MAX_CREDITS;
+  wait_done(release_request, 6000, name);
+  check_case(u_fabric.writes_waiting_for_data() == 0, name, "write requests still wait for their data after the release");
+endtask
+
+// Snoop answers wait for transmit credits on the response channel
+task automatic case_snoop_answers_wait();
+  string  name;
+  longint answered;
+  longint held;
+  int     waited;
+  name = "snoop_answers_wait";
+  phase(name);
+  wait_snoops(4000);
+  knobs.credits[TXRSP] = 0;
+  answered = snoops_answered;
+  for (int i = 0; i < 40; i++) begin
+    send_snoop(snoop_lines[i % snoop_lines.size()], 1'b0, 1'b0, $realtime);
+  end
+  waited = 0;
+  while (u_fabric.credits_held[TXRSP] > 0 && waited < 3000) begin
+    @(posedge clk_fabric);
+    waited++;
+  end
+  fabric_cycles(300);
+  held = snoops_answered;
+  fabric_cycles(200);
+  check_case(snoops_answered == held, name, "snoop answered without a response credit");
+  check_case(held - answered < 40, name, "all 40 snoops answered while response credits were withheld");
+  knobs.credits[TXRSP] = MAX_CREDITS;
+  wait_snoops(4000);
+  check_case(snoops_answered == answered + 40, name, $sformatf("%0d answers to 40 snoops", snoops_answered - answered));
+endtask
+
+// A client holds rsp_ready low: a release completes behind a waiting load,
+// and fills wait behind a full response queue while snoops invalidate
+task automatic case_responses_held();
+  string   name;
+  Request  hits[12];
+  Request  queued[32];
+  Request  releases[3];
+  Request  misses[6];
+  longint  answered;
+  name = "responses_held";
+  phase(name);
+  for (int i = 0; i < 32; i++) begin
+    push(0, make_load(sector_of(make_addr(12400, 44, i % NUM_SLICES, i / NUM_SLICES))));
+  end
+  for (int i = 0; i < 12; i++) begin
+    push(0, make_load(sector_of(make_addr(12400 + i / 4, 44, 3, i % 4))));
+  end
+  wait_clients(4000);
+
+  // Hits queue up in every slice, and the release completes behind them
+  clients[0].rsp_ready_percent = 0;
+  for (int i = 0; i < 32; i++) begin
+    queued[i] = make_load(sector_of(make_addr(12400, 44, i % NUM_SLICES, i / NUM_SLICES)));
+    push(0, queued[i]);
+  end
+  for (int i = 0; i < 3; i++) begin
+    releases[i] = make_release();
+    push(0, releases[i]);
+  end
+  gpu_cycles(400);
+  check_case(!queued[0].done && !releases[0].done, name, "response taken while rsp_ready is low");
+  clients[0].rsp_ready_percent = 100;
+  for (int i = 0; i < 32; i++) begin
+    wait_done(queued[i], 4000, name);
+  end
+  for (int i = 0; i < 3; i++) begin
+    wait_done(releases[i], 4000, name);
+  end
+  check_case(releases[0].t_response < releases[1].t_response && releases[1].t_response < releases[2].t_response, name,
+             "releases of one client answered out of order");
+
+  // Fills held behind a full response queue
+  knobs.read_delay_min = 100;
+  knobs.read_delay_max = 140;
+  clients[0].rsp_ready_percent = 0;
+  for (int i = 0; i < 6; i++) begin
+    misses[i] = make_load(sector_of(make_addr(12200 + i, 43, 3, i % 4)));
+    push(0, misses[i]);
+  end
+  for (int i = 0; i < 12; i++) begin
+    hits[i] = make_load(sector_of(make_addr(12400 + i / 4, 44, 3, i % 4)));
+    push(0, hits[i]);
+  end
+  gpu_cycles(400);
+  answered = snoops_answered;
+  send_snoop(line_of_sector(sector_of(make_addr(12300, 43, 3, 0))), 1'b1, 1'b0, $realtime);
+  send_snoop(line_of_sector(sector_of(make_addr(12301, 43, 3, 0))), 1'b1, 1'b0, $realtime);
+  gpu_cycles(300);
+  for (int i = 0; i < 6; i++) begin
+    check_case(!misses[i].done, name, "response taken while rsp_ready is low");
+  end
+  knobs.read_delay_min = 4;
+  knobs.read_delay_max = 20;
+  clients[0].rsp_ready_percent = 100;
+  for (int i = 0; i < 6; i++) begin
+    wait_done(misses[i], 4000, name);
+  end
+  for (int i = 0; i < 12; i++) begin
+    wait_done(hits[i], 4000, name);
+  end
+  wait_snoops(4000);
+  check_case(snoops_answered == answered + 2, name, $sformatf("%0d answers to 2 snoops", snoops_answered - answered));
+endtask

@@ -675,3 +675,11 @@ its check does not hold. The runs and their cases are listed below.
      - ``+test=ordering``
      - In phase ``same_sector_writes`` the second write of the sector leaves
        after the first Comp, and both releases are answered.
+
+The phases below pass on the design but have not yet been run against a
+broken design or fabric model, so their checks are not known to fail when
+they should: ``wt_store_dirty``, ``partial_beside_agent``,
+``partial_before_drain``, ``partial_miss_release``, ``snoop_inv_clean``,
+``reset_while_off``, ``write_data_follows``, ``snoop_answers_wait``,
+``marker_before_start``, ``responses_held``, ``release_each_entry``,
+``read_behind_write`` and ``load_parks_last_entry``.

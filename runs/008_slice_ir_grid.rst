@@ -58,3 +58,20 @@ The denser via stacks fill M3: congested global-route edges rose from 57 to
 1,509, wire length by 3.5% and vias by 6%. The flow's own setup estimate
 after the repair stage fell from +5.5 ps to -0.7 ps. Sign-off's slack,
 routing, DRC and LVS were not run on this layout.
+
+5 Timing on the New Grid (Run 009)
+==================================
+
+The slice was then rebuilt in the project's build from the grid stage and
+``signoff run --only slack,electrical,routing`` was run on it. Electrical
+and routing passed. Setup missed by 1.9 ps in ``func`` at the slow corner on
+3 of 22,092 endpoints, all from ``req_addr`` into the request buffer's write
+pointer, and hold passed with 9.9 ps. The repair stage has not yet been
+given these three paths.
+
+.. code-block:: text
+
+    OPEN  slack        35 of 36 items passed
+        fail setup/func/SS: -0.001916 ns (at least 0), req_addr[4] to
+        u_request_buffer.write_pointer$_SDFFE_PP0P_/D; 3 of 22092 endpoints
+        miss, by 0.00369 ns in all

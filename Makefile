@@ -14,7 +14,7 @@ LAYOUT_THREADS := 8
 BUILD   := $(CURDIR)/build
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all ci model bench signoff $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) report-$(level) check-$(level) def-$(level) abstract-$(level) early-$(level) cts-$(level) route-$(level) final-$(level) gds-$(level) views-$(level) picture-$(level)) eco-l2_slice
+.PHONY: all ci model bench mutants signoff $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) report-$(level) check-$(level) def-$(level) abstract-$(level) early-$(level) cts-$(level) route-$(level) final-$(level) gds-$(level) views-$(level) picture-$(level)) eco-l2_slice
 
 all: $(foreach level,$(LEVELS),place-$(level))
 
@@ -176,6 +176,10 @@ bench: $(foreach level,$(LEVELS),bench-$(level))
 bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff_bench_$*
 
+# Mutants of the whole RTL, slices included, against the top's testbench
+mutants:
+	signoff run signoff/siargao_l2.toml --only mutants --out $(BUILD)/signoff_mutants
+
 signoff:
 	@echo "signoff: the layout does not reach sign-off yet" && exit 1
 
@@ -283,11 +287,11 @@ scan-shift: $(foreach level,$(LEVELS),scan-shift-$(level))
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-# Locked limits, design and testbench; constraints of both levels; the
-# slice through detailed routing and its timing repair, the top through
+# Locked limits, design, testbench and its mutants; constraints of both
+# levels; the slice through detailed routing and its timing repair, the top through
 # placement; both held to the floorplan targets; the reset check; and the
 # last netlist of each level proved equal to the RTL.
-ci: bench early $(foreach level,$(LEVELS),check-$(level)) final-l2_slice reset-xcheck
+ci: bench mutants early $(foreach level,$(LEVELS),check-$(level)) final-l2_slice reset-xcheck
 	tclsh scripts/check_routed.tcl l2_slice $(BUILD)/l2_slice/logs
 	$(MAKE) --no-print-directory equiv \
 		EQUIV_NETLIST_l2_slice=$(BUILD)/l2_slice/results/6_final.v \

@@ -21,3 +21,6 @@ SIMULATE_GATES = poppy sim --threads $(THREADS) -nospecify -f $(1) --top $(2) $(
 
 # The place-and-route tool's tree builder spends skew on timing unless bounded
 export CTS_SKEW_BOUND = -max_skew 25
+
+# Tool settings that the repair stages source ahead of timing repair
+export REPAIR_SETTINGS = $(CURDIR)/tools/repair_settings.tcl

@@ -14,7 +14,7 @@ LAYOUT_THREADS := 8
 BUILD   := $(CURDIR)/build
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all ci model bench mutants signoff $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) report-$(level) check-$(level) def-$(level) abstract-$(level) early-$(level) cts-$(level) route-$(level) final-$(level) gds-$(level) views-$(level) picture-$(level)) eco-l2_slice
+.PHONY: all ci model bench mutants signoff signoff-l2_slice signoff-siargao_l2 sources-siargao_l2 final-checks $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) report-$(level) check-$(level) def-$(level) abstract-$(level) early-$(level) cts-$(level) route-$(level) final-$(level) gds-$(level) views-$(level) picture-$(level)) eco-l2_slice
 
 all: $(foreach level,$(LEVELS),place-$(level))
 
@@ -31,8 +31,8 @@ SYNTH_INPUTS_l2_slice   := $(wildcard rtl/*.vh rtl/mem/*.v rtl/slice/*.v) \
                            constraints/ports/slice.sdc constraints/derates.sdc
 SYNTH_INPUTS_siargao_l2 := $(RTL) $(wildcard constraints/*.sdc constraints/*/*.sdc)
 
-# The top reads the slice's slow view once it exists
-BLOCK_VIEWS_siargao_l2 := $(wildcard $(BUILD)/l2_slice/views/l2_slice_slow.lib)
+# The top is synthesized against the routed slice's slow view
+BLOCK_VIEWS_siargao_l2 := $(BUILD)/l2_slice/views/l2_slice_slow.lib
 
 .SECONDEXPANSION:
 $(BUILD)/synth/%/synth.v: $$(SYNTH_INPUTS_$$*) tools/synth.tcl
@@ -41,6 +41,8 @@ $(BUILD)/synth/%/synth.v: $$(SYNTH_INPUTS_$$*) tools/synth.tcl
 	$(SYNTH_SUMMARY) $(@D)/synth.log
 
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/synth/$(level)/synth.v))
+
+$(BUILD)/synth/siargao_l2/synth.v: $(BUILD)/l2_slice/views/views.done
 
 # -----------------------------------------------------------------------------
 # Layout
@@ -112,8 +114,11 @@ final-$(1): route-$(1)
 gds-$(1): final-$(1)
 	$$(call flow,$(1)) gds
 
-# Timing views for the level above, one corner a session, and its abstract
-views-$(1): final-$(1)
+# Timing views for the level above, one corner a session, and its abstract,
+# made again only when the final database or the constraints change
+views-$(1): $(BUILD)/$(1)/views/views.done
+
+$(BUILD)/$(1)/views/views.done: $(BUILD)/$(1)/results/6_final.odb flow/common/write_views.tcl flow/common/write_abstract.tcl $$(SYNTH_INPUTS_$(1))
 	mkdir -p $(BUILD)/$(1)/views
 	for corner in slow typical fast; do \
 		$$(call flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl \
@@ -122,6 +127,7 @@ views-$(1): final-$(1)
 			VIEW_DIR=$(BUILD)/$(1)/views || exit 1; \
 	done
 	$(MAKE) --no-print-directory abstract-$(1)
+	touch $$@
 
 # Small picture of the final layout, 64 colours to keep it light
 picture-$(1): final-$(1)
@@ -134,15 +140,24 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call layout_targets,$(level))))
 
-# The top floorplans against the placed slice's abstract
-floorplan-siargao_l2 place-siargao_l2: abstract-l2_slice
+# The final database is the flow's to keep up to date; what is built on it
+# is made again only when the flow changed it.
+$(BUILD)/%/results/6_final.odb: FORCE
+	$(MAKE) --no-print-directory final-$*
+
+.PHONY: FORCE
+FORCE:
+
+# The top floorplans against the routed slice's abstract and times it by
+# the slice's views
+floorplan-siargao_l2 place-siargao_l2: views-l2_slice
 
 # Timing repair on the routed slice, ahead of its final stage. The stage
 # reads the routed and filled database and its result takes the place of
 # the routed database, from which the final stage streams the GDS.
 SLICE_RESULTS := $(call results,l2_slice)
 
-$(SLICE_RESULTS)/5_4_eco.odb: $(SLICE_RESULTS)/5_3_fillcell.odb flow/l2_slice/eco.tcl
+$(SLICE_RESULTS)/5_4_eco.odb: $(SLICE_RESULTS)/5_3_fillcell.odb flow/l2_slice/eco.tcl $(SYNTH_INPUTS_l2_slice) tools/repair_settings.tcl
 	$(call flow,l2_slice) NUM_CORES=$(LAYOUT_THREADS) run \
 		RUN_SCRIPT=$(CURDIR)/flow/l2_slice/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(SLICE_RESULTS)/5_4_eco.odb $(SLICE_RESULTS)/5_route.odb
@@ -180,8 +195,21 @@ bench-%:
 mutants:
 	signoff run signoff/siargao_l2.toml --only mutants --out $(BUILD)/signoff_mutants
 
-signoff:
-	@echo "signoff: the layout does not reach sign-off yet" && exit 1
+# Whole sign-off run of one level on its final layout
+signoff-l2_slice: gds-l2_slice
+	signoff run signoff/l2_slice.toml --out $(BUILD)/signoff_slice
+
+signoff-siargao_l2: gds-siargao_l2 views-l2_slice
+	signoff run signoff/siargao_l2.toml --out $(BUILD)/signoff_top
+
+# Bump sources of the top's grid, copied into sign-off's configuration
+sources-siargao_l2: place-siargao_l2
+	cp $(BUILD)/siargao_l2/results/power_sources.toml signoff/siargao_l2.sources.toml
+
+# Every level from a clean checkout to GDS, each level's whole sign-off
+# run, and the project's own checks on the final netlists and layouts
+signoff: signoff-l2_slice signoff-siargao_l2
+	$(MAKE) --no-print-directory final-checks
 
 # -----------------------------------------------------------------------------
 # Equivalence

@@ -21,3 +21,4 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,c
 007e,2026-12-20,siargao_l2,placement,-130.8,-52681,21.8,24063,,24335,cde1dc5+
 008,2026-12-20,l2_slice,final (scratch),-0.7,,,1509 edges congested,0,,ec82828+pdn
 009,2026-12-20,l2_slice,sign-off slack (grid of run 008),-1.9,-3.7,9.9,,0,,f060f42
+010,2026-12-20,l2_slice,sign-off,8.9,0,9.3,,0,7737,d912632+

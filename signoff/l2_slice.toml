@@ -30,7 +30,7 @@ sdc  = ["constraints/l2_slice.scan_shift.sdc"]
 # registered slice output after a clamp and the crossbar.
 [[timing.port]]
 name      = "*"
-input_ns  = [0.0, 0.260]
+input_ns  = [0.0, 0.240]
 output_ns = [0.0, 0.440]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5

@@ -17,10 +17,13 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat [get_ports clk_gpu] 
 set_load 5 [concat $slice_outputs $scan_outputs]
 
 # Budgets against the mean clock arrival
+# The request bus feeds S0's arbitration in the cycle it arrives, so the
+# inputs get 240 ps of the period outside and the slice keeps the rest. The
+# top's registers that drive slice inputs stand beside the slice.
 source /opt/signoff/sdc.tcl
 set gpu_outside [at_mean_arrival clk_gpu]
 
-set_input_delay  {*}$gpu_outside -max 260 [concat $slice_inputs $scan_inputs]
+set_input_delay  {*}$gpu_outside -max 240 [concat $slice_inputs $scan_inputs]
 set_input_delay  {*}$gpu_outside -min 0   [concat $slice_inputs $scan_inputs]
 set_output_delay {*}$gpu_outside -max 440 [concat $slice_outputs $scan_outputs]
 set_output_delay {*}$gpu_outside -min 0   [concat $slice_outputs $scan_outputs]

@@ -27,6 +27,7 @@ report_worst_slack -min -digits 1
 # The margins cover the difference between this extraction and sign-off's.
 remove_fillers
 global_route -start_incremental
+source $::env(REPAIR_SETTINGS)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 
 # Late port registers

@@ -14,7 +14,7 @@ LAYOUT_THREADS := 8
 BUILD   := $(CURDIR)/build
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all ci model bench mutants signoff signoff-l2_slice signoff-siargao_l2 sources-siargao_l2 final-checks $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) report-$(level) check-$(level) def-$(level) abstract-$(level) early-$(level) cts-$(level) route-$(level) final-$(level) gds-$(level) views-$(level) picture-$(level)) eco-l2_slice
+.PHONY: all ci ci-flow model bench mutants signoff signoff-l2_slice signoff-siargao_l2 sources-siargao_l2 final-checks $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) report-$(level) check-$(level) def-$(level) abstract-$(level) early-$(level) cts-$(level) route-$(level) final-$(level) gds-$(level) views-$(level) picture-$(level)) eco-l2_slice
 
 all: $(foreach level,$(LEVELS),place-$(level))
 
@@ -193,7 +193,7 @@ bench-%:
 
 # Mutants of the whole RTL, slices included, against the top's testbench
 mutants:
-	signoff run signoff/siargao_l2.toml --only mutants --out $(BUILD)/signoff_mutants
+	signoff run signoff/siargao_l2.toml --only coverage,mutants --out $(BUILD)/signoff_mutants
 
 # Whole sign-off run of one level on its final layout
 signoff-l2_slice: gds-l2_slice
@@ -312,15 +312,101 @@ reset-xcheck-gates: $(foreach level,$(LEVELS),reset-xcheck-gates-$(level))
 scan-shift: $(foreach level,$(LEVELS),scan-shift-$(level))
 
 # -----------------------------------------------------------------------------
+# Flat timing
+# -----------------------------------------------------------------------------
+
+# The top timed with every slice's netlist and parasitics in place, from each
+# level's sign-off output, in every mode at the slow and fast corners. Each
+# mode and corner is a session of its own, since corners loaded together mix
+# their delays.
+FLAT_TOP      ?= $(BUILD)/signoff_top
+FLAT_SLICE    ?= $(BUILD)/signoff_slice
+FLAT_MODES    := func slices_off scan_shift
+FLAT_CORNERS  := slow fast
+FLAT_SECTIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS)/flat_timing/$(mode).$(corner).txt))
+
+$(CHECKS)/flat_timing/%.txt: scripts/flat_timing.tcl $(FLAT_TOP)/layout/final.v $(FLAT_SLICE)/layout/final.v \
+		$(wildcard constraints/siargao_l2.*.sdc constraints/*/*.sdc constraints/*.sdc)
+	mkdir -p $(@D)
+	FLAT_MODE=$(basename $*) FLAT_CORNER=$(subst .,,$(suffix $*)) FLAT_TOP=$(FLAT_TOP) FLAT_SLICE=$(FLAT_SLICE) \
+		FLAT_SECTION=$@ FLAT_DEVELOPMENT_NETLIST= $(PNR_SCRIPT) scripts/flat_timing.tcl > $(@:.txt=.log) 2>&1 \
+		|| (tail -20 $(@:.txt=.log); exit 1)
+
+$(FLAT_TOP)/layout/final.v $(FLAT_SLICE)/layout/final.v:
+	@echo "flat timing: $@ is missing, since its level has no sign-off output"; exit 1
+
+# Passes when every session has timed and met setup and hold
+flat-timing: $(FLAT_SECTIONS)
+	cat $(FLAT_SECTIONS) > $(CHECKS)/flat_timing.txt
+	grep -h "^flat timing" $(FLAT_SECTIONS)
+	test $$(grep -c "^flat timing .*: PASS$$" $(CHECKS)/flat_timing.txt) -eq $(words $(FLAT_SECTIONS))
+
+# -----------------------------------------------------------------------------
+# Power sequence
+# -----------------------------------------------------------------------------
+
+# The slices switched off and on again in the top's netlist, their outputs
+# forced unknown while off. The clamp checks are listed from the netlist on
+# every run. The synthesized netlists serve until the final ones are given
+# as NETLIST_l2_slice and NETLIST_siargao_l2.
+power-sequence: NETLIST_l2_slice   = $(BUILD)/synth/l2_slice/synth.v
+power-sequence: NETLIST_siargao_l2 = $(BUILD)/synth/siargao_l2/synth.v
+
+power-sequence: tests/power_sequence/power_sequence_tb.sv tests/power_sequence/slice_forces.vh \
+		tests/power_sequence/clamp_checks.tcl $(CELL_MODELS) $(MACRO_MODELS)
+	mkdir -p $(CHECKS)
+	rm -f $(CHECKS)/power_sequence_clamps.vh
+	tclsh tests/power_sequence/clamp_checks.tcl $(NETLIST_siargao_l2) $(CHECKS)/power_sequence_clamps.vh
+	printf '%s\n' +incdir+tests/power_sequence +incdir+$(CHECKS) $(GATE_FILES_siargao_l2) tests/power_sequence/power_sequence_tb.sv > $(CHECKS)/power_sequence.f
+	@$(call run_check,$(call SIMULATE_GATES,$(CHECKS)/power_sequence.f,power_sequence_tb),$(CHECKS)/power_sequence.log,POWER SEQUENCE)
+
+.PHONY: flat-timing power-sequence
+
+# -----------------------------------------------------------------------------
+# Checks on the final layouts
+# -----------------------------------------------------------------------------
+
+FINAL_NETLISTS := NETLIST_l2_slice=$(BUILD)/l2_slice/results/6_final.v \
+                  NETLIST_siargao_l2=$(BUILD)/siargao_l2/results/6_final.v
+
+# Clock insertion delay and skew at the registers of a final database
+define clock_report_targets
+clock-report-$(1):
+	$$(call flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/report_clocks.tcl RUN_LOG_NAME_STEM=clocks \
+		CLOCK_DB=6_final.odb CLOCK_SDC=6_final.sdc CLOCK_SPEF=$(BUILD)/$(1)/results/6_final.spef \
+		CLOCK_REPORT=$(CHECKS)/clocks_$(1).txt
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call clock_report_targets,$(level))))
+
+# Scan flush, reset and power sequence on the final netlists, flat timing on
+# both levels' sign-off outputs, and the clocks of both final databases
+final-checks: $(foreach level,$(LEVELS),clock-report-$(level))
+	$(MAKE) --no-print-directory scan-shift reset-xcheck-gates power-sequence $(FINAL_NETLISTS)
+	$(MAKE) --no-print-directory flat-timing
+
+.PHONY: final-checks $(foreach level,$(LEVELS),clock-report-$(level))
+
+# -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-# Locked limits, design, testbench and its mutants; constraints of both
-# levels; the slice through detailed routing and its timing repair, the top through
-# placement; both held to the floorplan targets; the reset check; and the
-# last netlist of each level proved equal to the RTL.
-ci: bench mutants early $(foreach level,$(LEVELS),check-$(level)) final-l2_slice reset-xcheck
+# Locked limits, design, testbench, coverage and mutants; constraints of
+# both levels; each level through detailed routing, held to the floorplan
+# targets and to the router and slack rows of the pending list; the reset
+# check; and the last netlist of each level proved equal to the RTL. The
+# mutants run beside the layout, since neither reads what the other builds.
+ci:
+	$(MAKE) --no-print-directory mutants > $(BUILD)/ci_mutants.log 2>&1 & mutants=$$!; \
+	$(MAKE) --no-print-directory ci-flow; flow=$$?; \
+	wait $$mutants; status=$$?; \
+	tail -n 40 $(BUILD)/ci_mutants.log; \
+	test $$flow -eq 0 && test $$status -eq 0
+
+ci-flow: bench early $(foreach level,$(LEVELS),check-$(level)) final-l2_slice final-siargao_l2 reset-xcheck
 	tclsh scripts/check_routed.tcl l2_slice $(BUILD)/l2_slice/logs
+	tclsh scripts/check_routed.tcl siargao_l2 $(BUILD)/siargao_l2/logs
+	$(MAKE) --no-print-directory scan-shift power-sequence $(FINAL_NETLISTS)
 	$(MAKE) --no-print-directory equiv \
 		EQUIV_NETLIST_l2_slice=$(BUILD)/l2_slice/results/6_final.v \
-		EQUIV_NETLIST_siargao_l2=$(BUILD)/synth/siargao_l2/synth.v
+		EQUIV_NETLIST_siargao_l2=$(BUILD)/siargao_l2/results/6_final.v

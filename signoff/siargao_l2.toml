@@ -2,7 +2,7 @@
 # siargao_l2.toml : sign-off configuration of the top level
 # =============================================================================
 
-include = "signoff/siargao_l2.limits.toml"
+include = ["signoff/siargao_l2.limits.toml", "signoff/siargao_l2.sources.toml"]
 design  = "designs/siargao_l2.json"
 
 [files]
@@ -46,6 +46,7 @@ load_ff   = 10
 [[macro]]
 name = "l2_slice"
 lef  = "build/l2_slice/l2_slice.lef"
+gds  = "build/l2_slice/results/6_final.gds"
 lib  = { slow = "build/l2_slice/views/l2_slice_slow.lib", typical = "build/l2_slice/views/l2_slice_typical.lib", fast = "build/l2_slice/views/l2_slice_fast.lib" }
 
 [[macro]]
@@ -69,3 +70,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in_gpu*", "scan_out_gpu*", "scan_in_fabric*", "scan_out_fabric*"]
 stage  = "layout"
 reason = "the layout swaps every flop for its mux-scan twin and stitches the GPU and fabric chains by location"
+
+# -----------------------------------------------------------------------------
+# Bump sources
+# -----------------------------------------------------------------------------
+
+# The grid script writes the bump sources of each rail; the committed copy
+# is included above and must equal the one of the last layout.
+[[rebuilt]]
+committed = "signoff/siargao_l2.sources.toml"
+built     = "build/siargao_l2/results/power_sources.toml"

@@ -20,7 +20,15 @@ export CORNER          = WC
 export SLICE_MASTER    = l2_slice
 export ADDITIONAL_LEFS = $(ROOT_DIR)/build/l2_slice/l2_slice.lef
 export ADDITIONAL_LIBS = $(wildcard $(ROOT_DIR)/build/l2_slice/views/l2_slice_slow.lib)
+export ADDITIONAL_GDS  = $(ROOT_DIR)/build/l2_slice/results/6_final.gds
 export SDC_FILE        = $(ROOT_DIR)/constraints/siargao_l2.func.sdc
+
+# Corners
+# Repair sees setup at the slow corner and hold at the fast one, each with
+# the slice's view of that corner.
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ROOT_DIR)/build/l2_slice/views/l2_slice_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ROOT_DIR)/build/l2_slice/views/l2_slice_fast.lib
 
 # Wire estimates by direction, with clock wires on M5
 export LAYER_PARASITICS_FILE = $(TOP_DIR)/parasitics.tcl
@@ -77,7 +85,26 @@ export SCAN_CHAINS           = clk_gpu:scan_in_gpu:scan_out_gpu clk_fabric:scan_
 export PLACE_DENSITY          = 0.35
 export POST_DETAIL_PLACE_TCL  = $(COMMON)/repair_placed.tcl
 
-# Port budgets need the built tree, so repair after it waits for the SDC
+# Clock tree
+# SLVT tree buffers, as in the slice. The slice clock gates leave the net
+# before the tree is built and get a shallow branch of their own from its
+# root afterwards (cts.tcl), so that each slice's registers, about 220 ps
+# behind its clock pin, stand near the top's registers.
+export PRE_CTS_TCL            = $(TOP_DIR)/gates_detach.tcl
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export CTS_ARGS               = -buf_list {$(CTS_BUF_LIST)} $(CTS_SKEW_BOUND)
+export GATE_CLOCK_BUFFERS     = BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+
+# Port budgets need the built tree, so repair after it waits for the SDC.
+# Hold repair keeps 5 ps in hand for sign-off's own extraction.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(COMMON)/post_cts.tcl
+export POST_CTS_TCL           = $(TOP_DIR)/cts.tcl
 export LEVEL_SDC              = $(SDC_FILE)
+export HOLD_SLACK_MARGIN      = 5
+
+# -----------------------------------------------------------------------------
+# Routing and GDS
+# -----------------------------------------------------------------------------
+
+# The slice's SRAMs have no layout of their own
+export GDS_ALLOW_EMPTY = fake.*

@@ -652,7 +652,10 @@ its check does not hold. The runs and their cases are listed below.
    * - ``marker_before_start``
      - ``+test=modes``
      - A release on an empty cache, and one with a single slice to drain,
-       are answered.
+       are answered. A third release reaches slice 5 late, behind loads
+       whose responses are held, so the markers of the other slices arrive
+       before it starts. It is not answered before slice 5 takes it, and
+       is answered afterwards.
    * - ``second_release``
      - ``+test=modes``
      - Neither release, nor a load behind the second, is answered while the
@@ -669,17 +672,105 @@ its check does not hold. The runs and their cases are listed below.
        write is held back, then the load returns the store.
    * - ``marker_flags``
      - ``+test=modes``
-     - In phase ``release_each_entry`` four releases of 32 writes each wait
-       for the one Comp held back, whichever table entry it holds.
+     - In phase ``release_each_entry`` 32 releases of 32 writes each wait
+       for the one Comp held back. Each round holds another table entry,
+       so every entry is the last to be acknowledged once.
    * - ``blocked_write_resumes``
      - ``+test=ordering``
      - In phase ``same_sector_writes`` the second write of the sector leaves
        after the first Comp, and both releases are answered.
 
-The phases below pass on the design but have not yet been run against a
-broken design or fabric model, so their checks are not known to fail when
-they should: ``wt_store_dirty``, ``partial_beside_agent``,
-``partial_before_drain``, ``partial_miss_release``, ``snoop_inv_clean``,
-``reset_while_off``, ``write_data_follows``, ``snoop_answers_wait``,
-``marker_before_start``, ``responses_held``, ``release_each_entry``,
-``read_behind_write`` and ``load_parks_last_entry``.
+5.1 Checks Against Broken Copies
+--------------------------------
+
+Each phase below was run once against a copy of the design or of the fabric
+model with one rule removed. The copies were built outside the repository.
+The break was switched on only while its phase ran, so that earlier phases
+could not stop the run first. The table gives the break and the failure that
+the phase's own check reported.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 34 34
+
+   * - Testbench case
+     - Run
+     - Break
+     - Result
+   * - ``wt_store_dirty``
+     - ``+test=modes``
+     - A write-through store that hits a dirty sector also takes a buffer
+       entry.
+     - Fails with two writes of the sector where one is expected.
+   * - ``partial_beside_agent``
+     - ``+test=ordering``
+     - A partial write-back store marks a clean sector dirty.
+     - Fails with two writes, a write that enables all 32 bytes, and a
+       second release that writes the sector again.
+   * - ``partial_before_drain``
+     - ``+test=ordering``
+     - The walker's bank read is not held at S0 behind a partial store at
+       S1 in the same bank.
+     - The first version of the phase passed, because each partial store
+       went ahead of its release. The phase now also sends partial stores
+       to sector 0 right behind a release over sixteen dirty lines of one
+       slice, and then fails because fabric memory lacks a partial store
+       made while the walk ran.
+   * - ``partial_miss_release``
+     - ``+test=ordering``
+     - A partial write-back store that misses is dropped instead of
+       merging into the buffer.
+     - Fails because the release returns before the partial store reaches
+       the fabric.
+   * - ``snoop_inv_clean``
+     - ``+test=ordering``
+     - An invalidating snoop leaves the clean sectors of the line valid.
+     - Fails because the clean sector keeps its old data.
+   * - ``reset_while_off``
+     - ``+test=power``
+     - A GPU reset starts a power-up even while ``pm_off_req`` is high.
+     - Fails because ``pm_off_ack`` is low after the GPU reset.
+   * - ``write_data_follows``
+     - ``+test=limits``
+     - The link sends write data without a data credit.
+     - Fails because the release is answered while its write data waits
+       for credits.
+   * - ``snoop_answers_wait``
+     - ``+test=limits``
+     - The link sends snoop responses without a response credit.
+     - Fails because all 40 snoops are answered while response credits are
+       withheld. The copy raised the run's error limit, because the fabric
+       model's own credit check fails first on every flit.
+   * - ``marker_before_start``
+     - ``+test=modes``
+     - A release marker that arrives before its release has started is
+       dropped.
+     - The first version passed, because every slice took the release in
+       the same cycle. With the third release taken late by slice 5 the
+       phase fails because the release is never answered.
+   * - ``responses_held``
+     - ``+test=limits``
+     - The read pointer of one slice's response queue skips its third
+       entry. In a second copy the fill input buffer of one slice
+       overwrites its head with the next fill.
+     - The first version passed both. The phase now backs up the return
+       path of every slice and lets held fills arrive one per slice at a
+       time. Both copies then fail with a response whose id no request
+       holds, and with a load that is never answered.
+   * - ``release_each_entry``
+     - ``+test=modes``
+     - Table entry 17 never takes the flag of a marker.
+     - The first version held entries 16, 31, 14 and 29 only. With every
+       entry held once, the round that holds entry 17 fails because the
+       release is answered while that Comp is held back.
+   * - ``read_behind_write``
+     - ``+test=ordering``
+     - A read that matches an outstanding write is issued at once.
+     - Fails because the read of the sector is issued, and the load is
+       answered, while the write waits for its Comp.
+   * - ``load_parks_last_entry``
+     - ``+test=ordering``
+     - A load that matches a live buffer entry does not park and reads at
+       once.
+     - Fails because the parked load does not return the store that it
+       waited for.

@@ -128,7 +128,8 @@ task automatic case_release_before_ack();
   wait_done(release_request, 4000, name);
 endtask
 
-// A release of 32 writes waits for the last Comp, whichever entry it holds
+// A release of 32 writes waits for the last Comp, whichever entry it holds.
+// Each round holds another table entry back, so every entry is the last once.
 task automatic case_release_each_entry();
   string  name;
   Request release_request;
@@ -136,10 +137,10 @@ task automatic case_release_each_entry();
   int     waited;
   name = "release_each_entry";
   phase(name);
-  for (int round = 0; round < 4; round++) begin
+  for (int round = 0; round < 32; round++) begin
     knobs.comp_hold = 1;
     for (int i = 0; i < 32; i++) begin
-      push(3, make_store(3, owned_sector(3, i % NUM_SLICES, 45, 12600 + 40 * round, i / NUM_SLICES), '1, 1'b1));
+      push(3, make_store(3, owned_sector(3, i % NUM_SLICES, 45, 12600 + 40 * (round % 4), i / NUM_SLICES), '1, 1'b1));
     end
     release_request = make_release();
     push(3, release_request);
@@ -154,7 +155,15 @@ task automatic case_release_each_entry();
     end
     held_txnid      = held % 32;
     knobs.comp_hold = 0;
-    gpu_cycles(400);
+
+    // Every other Comp has left the fabric, and the design had time to act on it
+    waited = 0;
+    while (outstanding_writes > 1 && waited < 4000) begin
+      @(posedge clk_gpu);
+      waited++;
+    end
+    gpu_cycles(150);
+    check_case(outstanding_writes == 1, name, $sformatf("%0d writes outstanding besides the one held back", outstanding_writes - 1));
     check_case(!release_request.done, name, $sformatf("release answered while the Comp of write txnid %02h is held back", held_txnid));
     held_txnid = -1;
     wait_done(release_request, 4000, name);
@@ -196,6 +205,7 @@ endtask
 task automatic case_marker_before_start();
   string  name;
   Request release_request;
+  Request blocking[32];
   name = "marker_before_start";
   phase(name);
   wait_clients(20000);
@@ -208,6 +218,24 @@ task automatic case_marker_before_start();
   release_request = make_release();
   push(3, release_request);
   wait_done(release_request, 4000, name);
+
+  // Slice 5 takes the release late, behind loads whose responses are held,
+  // so the markers of the other slices arrive before the release starts.
+  clients[0].rsp_ready_percent = 0;
+  for (int i = 0; i < 32; i++) begin
+    blocking[i] = make_load(owned_sector(3, 5, 54 + i / 8 % 3, 9200, i % 4));
+    push(0, blocking[i]);
+  end
+  gpu_cycles(100);
+  release_request = make_release();
+  push(3, release_request);
+  gpu_cycles(300);
+  check_case(!release_request.done, name, "release answered while slice 5 has not taken it");
+  clients[0].rsp_ready_percent = 100;
+  wait_done(release_request, 4000, name);
+  for (int i = 0; i < 32; i++) begin
+    wait_done(blocking[i], 4000, name);
+  end
 endtask
 
 // Comp error on a write that a threshold drain sent before the release
@@ -500,6 +528,9 @@ task automatic case_partial_before_drain();
   Request  full[8];
   Request  partial[8];
   Request  releases[8];
+  sector_t walked[64];
+  Request  walk_full[64];
+  Request  walk_partial[16];
   int      c;
   name = "partial_before_drain";
   phase(name);
@@ -520,6 +551,31 @@ task automatic case_partial_before_drain();
     wait_done(releases[round], 4000, name);
     check_case(model.read_fabric(sectors[round]) == merged(full[round].data, partial[round]), name,
                $sformatf("drain of %h sent data without the partial store just ahead of it", addr_of_sector(sectors[round])));
+  end
+
+  // Partial stores right behind a release run beside the walk that it
+  // starts. Every set from 0 holds a dirty line, and every partial store is
+  // to sector 0, so that the one let in between two sets meets the walk's
+  // first bank read of the next set.
+  for (int round = 0; round < 2; round++) begin
+    for (int i = 0; i < 64; i++) begin
+      walked[i]    = owned_sector(0, 2 + 4 * round, i / 4, 14000 + 64 * round, i % 4);
+      walk_full[i] = make_store(0, walked[i], '1, 1'b0);
+      push(0, walk_full[i]);
+    end
+    wait_clients(4000);
+    push(0, make_release());
+    for (int i = 0; i < 16; i++) begin
+      walk_partial[i] = make_store(0, walked[4 * i], 32'h0000_0FF0 << (i % 5), 1'b0);
+      push(0, walk_partial[i]);
+    end
+    releases[0] = make_release();
+    push(0, releases[0]);
+    wait_done(releases[0], 6000, name);
+    for (int i = 0; i < 16; i++) begin
+      check_case(model.read_fabric(walked[4 * i]) == merged(walk_full[4 * i].data, walk_partial[i]), name,
+                 $sformatf("fabric memory at %h lacks a partial store made while the walk of its release ran", addr_of_sector(walked[4 * i])));
+    end
   end
 endtask
 
@@ -1012,6 +1068,9 @@ task automatic case_responses_held();
   Request  queued[32];
   Request  releases[3];
   Request  misses[6];
+  Request  backed_misses[24];
+  Request  backed_hits[96];
+  sector_t sector;
   longint  answered;
   name = "responses_held";
   phase(name);
@@ -1076,4 +1135,44 @@ task automatic case_responses_held();
   end
   wait_snoops(4000);
   check_case(snoops_answered == answered + 2, name, $sformatf("%0d answers to 2 snoops", snoops_answered - answered));
+
+  // Every return path backs up with hits, and held fills then arrive behind
+  // them. Each client waits on two slices, so that each slice's own queue
+  // fills and wraps. The fills are let go one per slice at a time, because
+  // the fill bus is shared and one blocked slice would stop the rest.
+  for (int c = 0; c < NUM_CLIENTS; c++) begin
+    for (int k = 0; k < 6; k++) begin
+      sector = sector_of(make_addr(12500 + k, 48 + k % 3, 2 * c + k / 3, k % 4));
+      held_reads[sector] = 1'b1;
+      backed_misses[6 * c + k] = make_load(sector);
+      push(c, backed_misses[6 * c + k]);
+    end
+  end
+  for (int i = 0; i < 24; i++) begin
+    wait_reads(sector_of(backed_misses[i].addr), 1, 4000, name);
+  end
+  for (int c = 0; c < NUM_CLIENTS; c++) begin
+    clients[c].rsp_ready_percent = 0;
+    for (int k = 0; k < 24; k++) begin
+      backed_hits[24 * c + k] = make_load(sector_of(make_addr(12400, 44, 2 * c + k % 2, k % 4)));
+      push(c, backed_hits[24 * c + k]);
+    end
+  end
+  gpu_cycles(300);
+  for (int k = 0; k < 3; k++) begin
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      held_reads.delete(sector_of(backed_misses[6 * c + k].addr));
+      held_reads.delete(sector_of(backed_misses[6 * c + 3 + k].addr));
+    end
+    gpu_cycles(100);
+  end
+  for (int c = 0; c < NUM_CLIENTS; c++) begin
+    clients[c].rsp_ready_percent = 100;
+  end
+  for (int i = 0; i < 24; i++) begin
+    wait_done(backed_misses[i], 4000, name);
+  end
+  for (int i = 0; i < 96; i++) begin
+    wait_done(backed_hits[i], 4000, name);
+  end
 endtask

@@ -273,7 +273,10 @@ A load reads one sector and gets exactly one response, with ``rsp_op`` 0 and
 the sector in ``rsp_rdata``. A load that hits returns within 12 ``clk_gpu``
 cycles without contention, counted from the edge that accepts it to the edge
 that takes its response. A load that misses returns after its fill read. A
-fill that fails returns ``rsp_error`` 1, and the sector is not installed.
+fill that fails returns ``rsp_error`` 1, and the sector is not installed. A
+fill read that waited in the top for an outstanding write of its sector also
+returns ``rsp_error`` 1 when that write is acknowledged with an error, because
+memory may then lack the written bytes.
 
 4.2 Store
 ---------

@@ -362,6 +362,9 @@ They are listed below with the RTL names.
      - One entry.
    * - ``snoop_state``, ``snoop_line``, ``snprsp_resp``
      - Snoop register, match cycle, invalidation and answer.
+   * - OWT ``snoop_equal``, ``allocated``, ``allocated_line``
+     - Line compare of the snoop against the entries valid as it is
+       registered, and the line of the entry allocated in that cycle.
    * - ``release_started``, ``release_markers``, ``rel_done_valid``
      - Release of client 0.
    * - ``drain_active``, ``drain_again``, ``drain_markers``, ``ctl_drain``
@@ -456,6 +459,9 @@ it was cut down. The following are not covered.
   ten minutes.
 - Poison, Comp errors and write tags. The acknowledge to the slice is not
   modelled, because no register of the release engine reads it.
+- The memory channel merges and the queue entry in front of each held entry.
+  They are part of the slice channel, whose input the model chooses freely
+  in each cycle in which the held entry is free.
 - Back-pressure from ``fill_ready``, ``snprsp_ready`` and ``rel_done_ready``,
   which are held at 1. The fill register is not modelled.
 - A slice's ``inv_done`` may come in any cycle after the invalidation leaves
@@ -492,9 +498,9 @@ chosen.
      - Time
      - Result
    * - ``release_pipeline``
-     - 21,283,516
-     - 60,772,224
-     - 292 s
+     - 21,936,146
+     - 62,200,776
+     - 247 s
      - no error
 
 The model found no counterexample against the RTL. Each check was seen to
@@ -563,8 +569,7 @@ the testbench.
        the answer.
      - ``snprsp_resp`` is loaded in the match cycle only.
    * - PM-15
-     - The sector check is stalled for the match cycle of a snoop, because
-       both share the OWT compare.
+     - The sector check is stalled for the match cycle of a snoop.
      - The check resumes in the next cycle, so a held entry waits at most
        one more cycle.
    * - PM-16

@@ -395,12 +395,13 @@ The top units are listed below.
      - client port registers, request broadcast along the spine, one 4-to-1
        round-robin arbiter at each slice
    * - ``u_xbar_rsp``
-     - one 8-to-1 return path per client, with at most two registers between
-       any slice and the client output register
+     - a return stage beside each slice, a merge register for each client in
+       each half, and the client output register, so that exactly two
+       registers stand between any slice and the client output register
    * - ``u_release``
-     - fabric request sequencer for the eight memory channels, 32-entry
-       outstanding-write table, read table, snoop match and ack merge,
-       release completion, write-through mode
+     - fabric request sequencer for the memory channels of both halves,
+       32-entry outstanding-write table, read table, snoop match and ack
+       merge, release completion, write-through mode
    * - ``u_fabric_link``
      - CHI link layer on ``clk_fabric``, credits, asynchronous FIFOs with
        Gray pointers, configuration decode
@@ -416,8 +417,29 @@ of one client can return out of order between slices. A client has at most one
 release outstanding, and a second one waits in its request register until the
 first is answered.
 
-The release engine takes the memory channels of the slices in turn and keeps
-the order of each channel. The outstanding-write table has 32 entries and the
+The spine is split into two halves. The west half holds the slices of the two
+western columns (0, 1, 4 and 5), and the east half those of the two eastern
+columns (2, 3, 6 and 7). The return paths and the memory channels are merged
+within each half, so that one bus per client and one memory channel per half
+run along the spine instead of one per slice.
+
+Each client takes the four slices of a half through a 4-to-1 round-robin merge
+into a register in that half. The client output register then takes the two
+half registers, the release answers and the answers to the reserved operation
+through a second 4-to-1 round-robin merge. The return stage beside each slice
+gives the slice a registered ``rsp_ready``.
+
+The memory channel merge of a half grants one of its four slices a cycle ahead,
+so that ``mem_ready`` comes from a register. It passes the granted entry to the
+release engine through one register without a ready. The engine keeps a queue
+entry and a held entry for each slice, and a merge grants a slice only while
+that slice's queue entry is free, which the engine reports back with one credit
+per slice. The held entry refills from the queue entry in the cycle after it
+leaves. The merges keep the order of each slice's channel, so a slice's reads,
+writes and markers reach the engine in the order that the slice issued them.
+
+The release engine takes the held entries of the slices in turn and keeps the
+order of each channel. The outstanding-write table has 32 entries and the
 read table 32 entries, and their indices are the transaction identifiers on
 the fabric. At most one write per sector is outstanding. A second write to the
 same sector, and a read that matches an outstanding write, wait at the head of
@@ -460,7 +482,11 @@ Comp response is the write acknowledge.
 A snoop is registered and is matched against the outstanding-write table in
 the next cycle, together with the acks of that cycle, because the match cannot
 be pipelined without reordering acks. An ack in the same cycle retires its
-entry before the match. The outcome is decided as follows.
+entry before the match. The line addresses are compared as the snoop enters its
+register, against the entries valid then, because an entry's address does not
+change while it is valid. The entry allocated in that cycle is compared in the
+link register during the match. The valid and failed bits and the acks are
+taken in the match cycle. The outcome is decided as follows.
 
 - A snoop that matches an outstanding write answers that the write is in
   flight.
@@ -625,9 +651,13 @@ middle of the spine, because every slice keeps its own return path and memory
 channel as far as the client registers and the east column. A 95 um spine
 overflowed at global routing, and the spine was raised to 190 um, which needs
 a die of 888.6 x 592.4 um to keep the 3:2 outline (run 006). The Siargao-L2
-Top Floorplan, sections 1 and 3, derives these sizes. Merging the memory
-channels along the spine would take about 1,000 wires off the middle and is
-left open.
+Top Floorplan, sections 1 and 3, derives these sizes.
+
+The return paths and memory channels are now merged by halves (section 5).
+Across the middle of the spine this leaves, besides the request broadcast,
+one 263-bit return bus per client from the far half and one 330-bit memory
+channel from the west half, where every slice's return bus and each western
+memory channel crossed before. That takes about 2,000 wires off the middle.
 
 Client wires reach the spine on M7 over the south row, which the slices leave
 free. About 2,500 client wires fit in the roughly 9,000 M7 tracks over that
@@ -797,20 +827,23 @@ below.
    * - 4
      - slice output register
    * - 5
-     - return path register
+     - return stage beside the slice
    * - 6
-     - client output register
+     - half merge register
    * - 7
+     - client output register
+   * - 8
      - response taken at the port
 
 The count takes the bank data through the bypass of S3 straight into the
 slice output register. A slice that registers the data once more at S4 adds
-one cycle at every position. This gives 7 cycles for the near slices. A far
-slice adds one register on the
-request side and one on the return side, where the wire exceeds about 330 um,
-the reach of one cycle. The worst position is planned at 9 cycles against the
-limit of 12. The testbench measures each slice from each client and reports
-the largest figure.
+one cycle at every position. This gives 8 cycles for the near slices. Every
+slice has the same two return registers, because the return stage and the
+half merge also carry the far slices' responses over the length of the spine.
+A far slice adds one register on the request side only, where the wire
+exceeds about 330 um, the reach of one cycle. The worst position is 9 cycles
+against the limit of 12. The testbench measures each slice from each client
+and reports the largest figure.
 
 10.3 Ports and Placement
 ------------------------

@@ -114,6 +114,9 @@ var
   reads             : ReadEntry;
   snoop_state       : SnoopState;
   snoop_line        : Slice;
+  snoop_equal       : array [OwtIndex] of boolean;  -- line compare made as the snoop is registered
+  allocated         : boolean;           -- an OWT entry was allocated in the cycle before
+  allocated_line    : Slice;             -- its line
   snoop_inval       : boolean;
   snoop_in_flight   : boolean;
   release_started   : boolean;
@@ -322,6 +325,9 @@ begin
   read_fabric := false;
   snoop_state := SN_IDLE;
   undefine snoop_line;
+  undefine snoop_equal;
+  allocated := false;
+  undefine allocated_line;
   undefine snoop_inval;
   undefine snoop_in_flight;
   release_started := false;
@@ -391,6 +397,7 @@ ruleset comp : CompInput; rdat_valid : boolean; ev : 0 .. EV_LAST do
     compare_line     : Slice;
     sector_match     : array [OwtIndex] of boolean;
     line_live        : array [OwtIndex] of boolean;
+    capture_equal    : array [OwtIndex] of boolean;
     sector_hit       : boolean;
     sector_index     : OwtIndex;
     line_hit         : boolean;
@@ -473,15 +480,22 @@ ruleset comp : CompInput; rdat_valid : boolean; ev : 0 .. EV_LAST do
       sector_match[i] := false;
       line_live[i] := false;
     endfor;
+    -- The snoop's line was compared as it entered the snoop register. The
+    -- entry allocated in that cycle is compared through a copy of its line.
     if snoop_matching | candidate_check then
-      if snoop_matching then compare_line := snoop_line; else compare_line := candidate_slice; endif;
       for i : OwtIndex do
-        line_live[i] := owt[i].valid & !comp_select[i] & owt[i].slice = compare_line;
+        if snoop_matching then
+          line_live[i] := owt[i].valid & !comp_select[i] & snoop_equal[i];
+        else
+          compare_line := candidate_slice;
+          line_live[i] := owt[i].valid & !comp_select[i] & owt[i].slice = compare_line;
+        endif;
         sector_match[i] := line_live[i] & candidate_check & owt[i].sector = candidate_sector;
         if sector_match[i] then sector_index := i; endif;
       endfor;
       sector_hit := exists i : OwtIndex do sector_match[i] endexists;
-      line_hit := exists i : OwtIndex do line_live[i] endexists;
+      line_hit := (exists i : OwtIndex do line_live[i] endexists)
+                | (snoop_matching & allocated & allocated_line = snoop_line);
       assert !(sector_match[0] & sector_match[1]) "two entries match one sector";
     endif;
 
@@ -562,6 +576,9 @@ ruleset comp : CompInput; rdat_valid : boolean; ev : 0 .. EV_LAST do
 
     -- ---- snoop -------------------------------------------------------------
     snoop_accept := ev >= EV_SNOOP & ev < EV_DRAIN;
+    for i : OwtIndex do
+      capture_equal[i] := snoop_accept & owt[i].valid & owt[i].slice = ev - EV_SNOOP;
+    endfor;
     inv_done := ev = EV_INV_DONE & snoop_state != SN_IDLE & inv_pending[snoop_line];
     snoop_next := snoop_state;
     switch snoop_state
@@ -733,6 +750,15 @@ ruleset comp : CompInput; rdat_valid : boolean; ev : 0 .. EV_LAST do
       clear_reads();
     endif;
 
+    -- ---- copy of the allocated line ---------------------------------------
+    if rst_n & issue_write_go then
+      allocated := true;
+      allocated_line := issue_grant;
+    else
+      allocated := false;
+      undefine allocated_line;
+    endif;
+
     -- ---- link register -----------------------------------------------------
     if !rst_n then
       clear_tx();
@@ -827,6 +853,9 @@ ruleset comp : CompInput; rdat_valid : boolean; ev : 0 .. EV_LAST do
     -- ---- snoop registers ---------------------------------------------------
     if snoop_accept then
       snoop_line := ev - EV_SNOOP;
+      for i : OwtIndex do
+        snoop_equal[i] := capture_equal[i];
+      endfor;
       snoop_inval := true;
       snoops_left := snoops_left - 1;
     endif;
@@ -840,6 +869,9 @@ ruleset comp : CompInput; rdat_valid : boolean; ev : 0 .. EV_LAST do
       inv_pending[snoop_line] := false;
     endif;
     snoop_state := snoop_next;
+    if snoop_next != SN_MATCH then
+      undefine snoop_equal;
+    endif;
     if snoop_next = SN_IDLE then
       undefine snoop_line;
       undefine snoop_inval;

@@ -120,6 +120,14 @@ module siargao_l2 #(
     // Far slices sit at the ends of the two rows
     localparam [7:0] FAR_SLICES = 8'b1001_1001;
 
+    // Each half holds the west or east columns of both rows
+    localparam COLUMNS      = NUM_SLICES / 2;
+    localparam HALF_COLUMNS = COLUMNS / 2;
+    localparam HALF_SLICES  = NUM_SLICES / 2;
+
+    // Memory word {type, addr, wdata, wmask, poison, tag}
+    localparam MEM_W        = 2 + SADDR_W + DATA_W + MASK_W + 1 + WTAG_W;
+
     // =========================================================================
     // Signals
     // =========================================================================
@@ -226,15 +234,19 @@ module siargao_l2 #(
     wire [NUM_SLICES-1:0]           slice_wt_mode;
     wire [NUM_SLICES-1:0]           slice_drain;
 
-    // Release engine side of the far-slice stages
-    wire [NUM_SLICES-1:0]           engine_mem_valid;
-    wire [NUM_SLICES-1:0]           engine_mem_ready;
-    wire [NUM_SLICES*2-1:0]         engine_mem_type;
-    wire [NUM_SLICES*SADDR_W-1:0]   engine_mem_addr;
-    wire [NUM_SLICES*DATA_W-1:0]    engine_mem_wdata;
-    wire [NUM_SLICES*MASK_W-1:0]    engine_mem_wmask;
-    wire [NUM_SLICES-1:0]           engine_mem_poison;
-    wire [NUM_SLICES*WTAG_W-1:0]    engine_mem_tag;
+    // Memory channels merged by halves
+    wire [1:0]                      merge_valid;
+    wire [2*HALF_SLICES-1:0]        merge_channel;
+    wire [2*2-1:0]                  merge_type;
+    wire [2*SADDR_W-1:0]            merge_addr;
+    wire [2*DATA_W-1:0]             merge_wdata;
+    wire [2*MASK_W-1:0]             merge_wmask;
+    wire [1:0]                      merge_poison;
+    wire [2*WTAG_W-1:0]             merge_tag;
+    wire [1:0]                      merge_busy;
+    wire [NUM_SLICES-1:0]           credit_return;
+
+    // Release engine side of the slice stages
     wire [NUM_SLICES-1:0]           engine_fill_ready;
     wire [NUM_SLICES-1:0]           engine_inv_done;
     wire [NUM_SLICES-1:0]           stage_ctl_idle;
@@ -291,11 +303,13 @@ module siargao_l2 #(
     wire                            traffic_stop;
     wire                            slices_off;
     wire                            release_idle;
+    wire                            engine_idle;
     wire                            return_idle;
     wire                            request_idle;
     wire                            test_enable;
 
     genvar i;
+    genvar m;
 
     // =========================================================================
     // Resets
@@ -487,93 +501,103 @@ module siargao_l2 #(
     );
 
     // =========================================================================
-    // Far-slice stages
+    // Slice stages
     // =========================================================================
 
-    // The far slices are a full cycle of wire from the release engine, so
-    // their memory, fill, acknowledge and control signals take one register
-    // beside the slice. Readies on both sides come from registers.
+    // Every slice input that the release engine drives comes from a register
+    // beside the slice, because the slice expects its inputs early.
     generate
         for (i = 0; i < NUM_SLICES; i = i + 1) begin : g_stage
-            if (FAR_SLICES[i]) begin : g_far
-                l2_release_stage #(
-                    .NUM_SLICES (NUM_SLICES)
-                ) u_stage (
-                    .clk              (clk_gpu),
-                    .rst_n            (gpu_rst_n),
-                    .test_enable      (test_enable),
-                    .slice_mem_valid  (mem_valid[i]),
-                    .slice_mem_ready  (mem_ready[i]),
-                    .slice_mem_type   (mem_type[2*i +: 2]),
-                    .slice_mem_addr   (mem_addr[SADDR_W*i +: SADDR_W]),
-                    .slice_mem_wdata  (mem_wdata[DATA_W*i +: DATA_W]),
-                    .slice_mem_wmask  (mem_wmask[MASK_W*i +: MASK_W]),
-                    .slice_mem_poison (mem_poison[i]),
-                    .slice_mem_tag    (mem_tag[WTAG_W*i +: WTAG_W]),
-                    .mem_valid        (engine_mem_valid[i]),
-                    .mem_ready        (engine_mem_ready[i]),
-                    .mem_type         (engine_mem_type[2*i +: 2]),
-                    .mem_addr         (engine_mem_addr[SADDR_W*i +: SADDR_W]),
-                    .mem_wdata        (engine_mem_wdata[DATA_W*i +: DATA_W]),
-                    .mem_wmask        (engine_mem_wmask[MASK_W*i +: MASK_W]),
-                    .mem_poison       (engine_mem_poison[i]),
-                    .mem_tag          (engine_mem_tag[WTAG_W*i +: WTAG_W]),
-                    .fill_valid       (fill_valid[i]),
-                    .fill_ready       (engine_fill_ready[i]),
-                    .fill_type        (fill_type),
-                    .fill_tag         (fill_tag),
-                    .fill_addr        (fill_addr),
-                    .fill_rdata       (fill_rdata),
-                    .fill_error       (fill_error),
-                    .slice_fill_valid (slice_fill_valid[i]),
-                    .slice_fill_ready (fill_ready[i]),
-                    .slice_fill_type  (slice_fill_type[i]),
-                    .slice_fill_tag   (slice_fill_tag[3*i +: 3]),
-                    .slice_fill_addr  (slice_fill_addr[SADDR_W*i +: SADDR_W]),
-                    .slice_fill_rdata (slice_fill_rdata[DATA_W*i +: DATA_W]),
-                    .slice_fill_error (slice_fill_error[i]),
-                    .ack_valid        (ack_valid[i]),
-                    .ack_tag          (ack_tag),
-                    .ack_error        (ack_error),
-                    .slice_ack_valid  (slice_ack_valid[i]),
-                    .slice_ack_tag    (slice_ack_tag[WTAG_W*i +: WTAG_W]),
-                    .slice_ack_error  (slice_ack_error[i]),
-                    .wt_mode          (mode_wt),
-                    .drain            (ctl_drain[i]),
-                    .slice_wt_mode    (slice_wt_mode[i]),
-                    .slice_drain      (slice_drain[i]),
-                    .slice_inv_done   (ctl_inv_done[i]),
-                    .slice_ctl_idle   (ctl_idle[i]),
-                    .slice_ctl_ready  (ctl_ready[i]),
-                    .inv_done         (engine_inv_done[i]),
-                    .ctl_idle         (stage_ctl_idle[i]),
-                    .ctl_ready        (stage_ctl_ready[i])
-                );
-            end else begin : g_near
-                assign engine_mem_valid[i]                    = mem_valid[i];
-                assign mem_ready[i]                           = engine_mem_ready[i];
-                assign engine_mem_type[2*i +: 2]              = mem_type[2*i +: 2];
-                assign engine_mem_addr[SADDR_W*i +: SADDR_W]  = mem_addr[SADDR_W*i +: SADDR_W];
-                assign engine_mem_wdata[DATA_W*i +: DATA_W]   = mem_wdata[DATA_W*i +: DATA_W];
-                assign engine_mem_wmask[MASK_W*i +: MASK_W]   = mem_wmask[MASK_W*i +: MASK_W];
-                assign engine_mem_poison[i]                   = mem_poison[i];
-                assign engine_mem_tag[WTAG_W*i +: WTAG_W]     = mem_tag[WTAG_W*i +: WTAG_W];
-                assign slice_fill_valid[i]                    = fill_valid[i];
-                assign engine_fill_ready[i]                   = fill_ready[i];
-                assign slice_fill_type[i]                     = fill_type;
-                assign slice_fill_tag[3*i +: 3]               = fill_tag;
-                assign slice_fill_addr[SADDR_W*i +: SADDR_W]  = fill_addr;
-                assign slice_fill_rdata[DATA_W*i +: DATA_W]   = fill_rdata;
-                assign slice_fill_error[i]                    = fill_error;
-                assign slice_ack_valid[i]                     = ack_valid[i];
-                assign slice_ack_tag[WTAG_W*i +: WTAG_W]      = ack_tag;
-                assign slice_ack_error[i]                     = ack_error;
-                assign slice_wt_mode[i]                       = mode_wt;
-                assign slice_drain[i]                         = ctl_drain[i];
-                assign engine_inv_done[i]                     = ctl_inv_done[i];
-                assign stage_ctl_idle[i]                      = ctl_idle[i];
-                assign stage_ctl_ready[i]                     = ctl_ready[i];
+            l2_release_stage #(
+                .NUM_SLICES (NUM_SLICES)
+            ) u_stage (
+                .clk              (clk_gpu),
+                .rst_n            (gpu_rst_n),
+                .test_enable      (test_enable),
+                .fill_valid       (fill_valid[i]),
+                .fill_ready       (engine_fill_ready[i]),
+                .fill_type        (fill_type),
+                .fill_tag         (fill_tag),
+                .fill_addr        (fill_addr),
+                .fill_rdata       (fill_rdata),
+                .fill_error       (fill_error),
+                .slice_fill_valid (slice_fill_valid[i]),
+                .slice_fill_ready (fill_ready[i]),
+                .slice_fill_type  (slice_fill_type[i]),
+                .slice_fill_tag   (slice_fill_tag[3*i +: 3]),
+                .slice_fill_addr  (slice_fill_addr[SADDR_W*i +: SADDR_W]),
+                .slice_fill_rdata (slice_fill_rdata[DATA_W*i +: DATA_W]),
+                .slice_fill_error (slice_fill_error[i]),
+                .ack_valid        (ack_valid[i]),
+                .ack_tag          (ack_tag),
+                .ack_error        (ack_error),
+                .slice_ack_valid  (slice_ack_valid[i]),
+                .slice_ack_tag    (slice_ack_tag[WTAG_W*i +: WTAG_W]),
+                .slice_ack_error  (slice_ack_error[i]),
+                .wt_mode          (mode_wt),
+                .drain            (ctl_drain[i]),
+                .slice_wt_mode    (slice_wt_mode[i]),
+                .slice_drain      (slice_drain[i]),
+                .slice_inv_done   (ctl_inv_done[i]),
+                .slice_ctl_idle   (ctl_idle[i]),
+                .slice_ctl_ready  (ctl_ready[i]),
+                .inv_done         (engine_inv_done[i]),
+                .ctl_idle         (stage_ctl_idle[i]),
+                .ctl_ready        (stage_ctl_ready[i])
+            );
+        end
+    endgenerate
+
+    // =========================================================================
+    // Memory channel merges
+    // =========================================================================
+
+    // The four channels of a half share one bus to the release engine, so
+    // one channel per half runs along the spine instead of one per slice.
+    generate
+        for (i = 0; i < 2; i = i + 1) begin : g_mem_merge
+            wire [HALF_SLICES-1:0]       channel_valid;
+            wire [HALF_SLICES-1:0]       channel_ready;
+            wire [HALF_SLICES*MEM_W-1:0] channel_word;
+            wire [HALF_SLICES-1:0]       channel_credit;
+            wire [MEM_W-1:0]             merged_word;
+
+            for (m = 0; m < HALF_SLICES; m = m + 1) begin : g_channel
+                localparam SLICE = (m / HALF_COLUMNS) * COLUMNS + i * HALF_COLUMNS + (m % HALF_COLUMNS);
+
+                assign channel_valid[m]                = mem_valid[SLICE];
+                assign mem_ready[SLICE]                = channel_ready[m];
+                assign channel_word[MEM_W*m +: MEM_W]  = {mem_type[2*SLICE +: 2],
+                                                          mem_addr[SADDR_W*SLICE +: SADDR_W],
+                                                          mem_wdata[DATA_W*SLICE +: DATA_W],
+                                                          mem_wmask[MASK_W*SLICE +: MASK_W],
+                                                          mem_poison[SLICE],
+                                                          mem_tag[WTAG_W*SLICE +: WTAG_W]};
+                assign channel_credit[m]               = credit_return[SLICE];
             end
+
+            l2_mem_merge #(
+                .CHANNELS (HALF_SLICES),
+                .WIDTH    (MEM_W)
+            ) u_merge (
+                .clk           (clk_gpu),
+                .rst_n         (gpu_rst_n),
+                .in_valid      (channel_valid),
+                .in_ready      (channel_ready),
+                .in_data       (channel_word),
+                .credit_return (channel_credit),
+                .out_valid     (merge_valid[i]),
+                .out_channel   (merge_channel[HALF_SLICES*i +: HALF_SLICES]),
+                .out_data      (merged_word),
+                .busy          (merge_busy[i])
+            );
+
+            assign {merge_type[2*i +: 2],
+                    merge_addr[SADDR_W*i +: SADDR_W],
+                    merge_wdata[DATA_W*i +: DATA_W],
+                    merge_wmask[MASK_W*i +: MASK_W],
+                    merge_poison[i],
+                    merge_tag[WTAG_W*i +: WTAG_W]} = merged_word;
         end
     endgenerate
 
@@ -582,8 +606,7 @@ module siargao_l2 #(
     // =========================================================================
 
     l2_xbar_rsp #(
-        .NUM_SLICES (NUM_SLICES),
-        .FAR_SLICES (FAR_SLICES)
+        .NUM_SLICES (NUM_SLICES)
     ) u_xbar_rsp (
         .clk              (clk_gpu),
         .rst_n            (gpu_rst_n),
@@ -621,14 +644,15 @@ module siargao_l2 #(
         .clk              (clk_gpu),
         .rst_n            (gpu_rst_n),
         .test_enable      (test_enable),
-        .mem_valid        (engine_mem_valid),
-        .mem_ready        (engine_mem_ready),
-        .mem_type         (engine_mem_type),
-        .mem_addr         (engine_mem_addr),
-        .mem_wdata        (engine_mem_wdata),
-        .mem_wmask        (engine_mem_wmask),
-        .mem_poison       (engine_mem_poison),
-        .mem_tag          (engine_mem_tag),
+        .merge_valid      (merge_valid),
+        .merge_channel    (merge_channel),
+        .merge_type       (merge_type),
+        .merge_addr       (merge_addr),
+        .merge_wdata      (merge_wdata),
+        .merge_wmask      (merge_wmask),
+        .merge_poison     (merge_poison),
+        .merge_tag        (merge_tag),
+        .credit_return    (credit_return),
         .fill_valid       (fill_valid),
         .fill_ready       (engine_fill_ready),
         .fill_type        (fill_type),
@@ -756,6 +780,8 @@ module siargao_l2 #(
     // Power control
     // =========================================================================
 
+    assign engine_idle = release_idle & ~(|merge_busy);
+
     l2_power_ctl #(
         .NUM_SLICES (NUM_SLICES)
     ) u_power_ctl (
@@ -771,7 +797,7 @@ module siargao_l2 #(
         .ctl_idle         (stage_ctl_idle),
         .ctl_ready        (stage_ctl_ready),
         .drain_done       (drain_done),
-        .release_idle     (release_idle),
+        .release_idle     (engine_idle),
         .return_idle      (return_idle),
         .request_idle     (request_idle),
         .slice_clk        (slice_clk),

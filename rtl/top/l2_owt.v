@@ -17,16 +17,18 @@ module l2_owt (
     compare_sector,
     sector_hit,
     sector_index,
+    snoop_capture,
+    snoop_capture_line,
+    snoop_line,
     line_hit,
     comp_valid,
     comp_index,
     comp_error,
     marker_source,
-    retire_valid,
-    retire_report,
-    retire_slice,
-    retire_tag,
-    retire_error,
+    ack_slices,
+    ack_tag,
+    ack_error,
+    ack_pending,
     free_any,
     free_index,
     entry_valid,
@@ -56,11 +58,16 @@ module l2_owt (
     input                               unissued_valid;
     input      [INDEX_W-1:0]            unissued_index;
 
-    // Line and sector match
+    // Sector match of a held entry
     input      [LINE_W-1:0]             compare_line;
     input      [1:0]                    compare_sector;
     output                              sector_hit;
     output reg [INDEX_W-1:0]            sector_index;
+
+    // Line match of a snoop
+    input                               snoop_capture;
+    input      [LINE_W-1:0]             snoop_capture_line;
+    input      [LINE_W-1:0]             snoop_line;
     output                              line_hit;
 
     // Completions
@@ -71,12 +78,11 @@ module l2_owt (
     // Release markers, one source vector per slice
     input      [NUM_SLICES*SOURCES-1:0] marker_source;
 
-    // Retirement
-    output                              retire_valid;
-    output                              retire_report;
-    output     [SLICE_W-1:0]            retire_slice;
-    output     [WTAG_W-1:0]             retire_tag;
-    output                              retire_error;
+    // Acknowledge of the entry retired in the cycle before
+    output reg [NUM_SLICES-1:0]         ack_slices;
+    output reg [WTAG_W-1:0]             ack_tag;
+    output                              ack_error;
+    output                              ack_pending;
 
     // Status
     output                              free_any;
@@ -105,17 +111,22 @@ module l2_owt (
     wire [ENTRIES-1:0]          unissued_select;
     wire [ENTRIES-1:0]          line_equal;
     wire [ENTRIES-1:0]          sector_match;
+    wire [ENTRIES-1:0]          capture_equal;
     wire [ENTRIES-1:0]          line_live;
+    wire                        allocated_hit;
+    reg  [ENTRIES-1:0]          snoop_equal;
+    reg                         allocated;
+    reg  [LINE_W-1:0]           allocated_line;
     wire [ENTRIES*SOURCES-1:0]  flag_flat;
 
     reg  [ENTRIES-1:0]          walk_first;
     reg                         walk_seen;
     reg                         free_seen;
-    reg                         walk_any;
-    reg  [INDEX_W-1:0]          retire_index;
     reg  [SOURCES-1:0]          pending;
+    reg  [ENTRIES-1:0]          report_select;
+    reg  [ENTRIES-1:0]          report_fault;
+    reg                         report_comp_error;
 
-    wire                        comp_hit;
     wire                        hard_clear;
 
     integer k;
@@ -155,23 +166,36 @@ module l2_owt (
     // Retirement
     // =========================================================================
 
-    assign comp_hit = comp_valid & valid[comp_index];
-
-    always @(*) begin
-        walk_any     = walk_seen & ~comp_valid;
-        retire_index = comp_index;
-        for (k = 0; k < ENTRIES; k = k + 1) begin
-            if (!comp_valid && walk_first[k]) begin
-                retire_index = k[INDEX_W-1:0];
-            end
+    // The retiring entry stays one-hot from the Comp decode or the walk, so
+    // that no index is encoded and decoded again on the way to the slice.
+    // The acknowledge reads the entry's slice and tag in the next cycle.
+    // A freed entry takes new fields at the end of that cycle at the earliest.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            report_select <= {ENTRIES{1'b0}};
+        end else begin
+            report_select <= retire_select & ~orphan;
         end
     end
 
-    assign retire_valid  = comp_hit | walk_any;
-    assign retire_report = retire_valid & ~orphan[retire_index];
-    assign retire_slice  = slice[retire_index];
-    assign retire_tag    = tag[retire_index];
-    assign retire_error  = (comp_valid & comp_error) | poison[retire_index] | failed[retire_index];
+    // The error bits of the entry are taken with it and reduced in the next
+    // cycle
+    always @(posedge clk) begin
+        report_fault      <= retire_select & (poison | failed);
+        report_comp_error <= comp_valid & comp_error;
+    end
+
+    always @(*) begin
+        ack_slices = {NUM_SLICES{1'b0}};
+        ack_tag    = {WTAG_W{1'b0}};
+        for (k = 0; k < ENTRIES; k = k + 1) begin
+            ack_slices = ack_slices | ({NUM_SLICES{report_select[k]}} & ({{(NUM_SLICES-1){1'b0}}, 1'b1} << slice[k]));
+            ack_tag    = ack_tag | ({WTAG_W{report_select[k]}} & tag[k]);
+        end
+    end
+
+    assign ack_error   = report_comp_error | (|report_fault);
+    assign ack_pending = |report_select;
 
     generate
         for (i = 0; i < ENTRIES; i = i + 1) begin : g_select
@@ -187,17 +211,43 @@ module l2_owt (
     // Match
     // =========================================================================
 
-    // A Comp in the match cycle retires its entry first, so the snoop misses
+    // The snoop's line is compared as it enters the snoop register, against
+    // the entries valid then, because an entry's address stays fixed while
+    // it is valid. The entry allocated in that cycle is compared through a
+    // copy of its line. Valid, failed and the match cycle's Comp still act
+    // in the match cycle, and a Comp there retires its entry first, so the
+    // snoop misses. An entry allocated in the cycle before can have no Comp.
+    assign allocated_hit = allocated & (allocated_line == snoop_line);
+
     generate
         for (i = 0; i < ENTRIES; i = i + 1) begin : g_match
-            assign line_equal[i]   = ({address[i][SADDR_W-1:2], slice[i]} == compare_line);
-            assign sector_match[i] = valid[i] & ~comp_select[i] & line_equal[i] & (address[i][1:0] == compare_sector);
-            assign line_live[i]    = valid[i] & ~failed[i] & ~comp_select[i] & line_equal[i];
+            assign line_equal[i]    = ({address[i][SADDR_W-1:2], slice[i]} == compare_line);
+            assign sector_match[i]  = valid[i] & ~comp_select[i] & line_equal[i] & (address[i][1:0] == compare_sector);
+            assign capture_equal[i] = valid[i] & ({address[i][SADDR_W-1:2], slice[i]} == snoop_capture_line);
+            assign line_live[i]     = valid[i] & ~failed[i] & ~comp_select[i] & snoop_equal[i];
         end
     endgenerate
 
+    always @(posedge clk) begin
+        if (snoop_capture) begin
+            snoop_equal <= capture_equal;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            allocated <= 1'b0;
+        end else begin
+            allocated <= allocate & ~fabric_reset;
+        end
+    end
+
+    always @(posedge clk) begin
+        allocated_line <= {allocate_address[SADDR_W-1:2], allocate_slice};
+    end
+
     assign sector_hit = |sector_match;
-    assign line_hit   = |line_live;
+    assign line_hit   = (|line_live) | allocated_hit;
 
     // At most one entry holds a sector, so an OR of indices encodes it
     always @(*) begin

@@ -66,6 +66,8 @@ module l2_power_ctl #(
     reg  [6:0]            count;
     reg                   ack_hold;
     reg                   clock_enable;
+    reg                   isolate;
+    reg                   slice_run;
     reg  [NUM_SLICES-1:0] clock_on;
     reg  [NUM_SLICES-1:0] iso_on;
 
@@ -236,11 +238,14 @@ module l2_power_ctl #(
                       | (state_next == S_WAKE_RESET) | (state_next == S_WAKE_INIT) | (state_next == S_WAKE_CHECK);
     end
 
-    // The clock enable is decoded once and copied beside each clock gate a
-    // cycle later. Slices stay in reset for that cycle on the way up, and
-    // the gate closes one cycle into the clock-off wait on the way down.
+    // The clock enable, isolation and slice reset are decoded once and
+    // copied beside each slice a cycle later, so they keep their order. The
+    // gate closes one cycle into the clock-off wait on the way down. The
+    // synchronized GPU reset still reaches the slice resets in one cycle.
     always @(posedge clk_gpu) begin
         clock_enable <= (state_next != S_CLOCK_OFF) & (state_next != S_OFF);
+        isolate      <= (state_next == S_OFF) | (state_next == S_WAKE_RESET) | (state_next == S_WAKE_INIT);
+        slice_run    <= (state_next != S_OFF) & (state_next != S_WAKE_RESET);
     end
 
     // One copy per slice, placed beside its clock gate and clamps
@@ -248,8 +253,8 @@ module l2_power_ctl #(
         for (i = 0; i < NUM_SLICES; i = i + 1) begin : g_slice_ctl
             always @(posedge clk_gpu) begin
                 clock_on[i]    <= clock_enable;
-                iso_on[i]      <= (state_next == S_OFF) | (state_next == S_WAKE_RESET) | (state_next == S_WAKE_INIT);
-                slice_rst_n[i] <= rst_gpu_n & (state_next != S_OFF) & (state_next != S_WAKE_RESET);
+                iso_on[i]      <= isolate;
+                slice_rst_n[i] <= rst_gpu_n & slice_run;
             end
 
             l2_clock_gate u_clock_gate (

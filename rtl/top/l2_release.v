@@ -6,14 +6,15 @@ module l2_release (
     clk,
     rst_n,
     test_enable,
-    mem_valid,
-    mem_ready,
-    mem_type,
-    mem_addr,
-    mem_wdata,
-    mem_wmask,
-    mem_poison,
-    mem_tag,
+    merge_valid,
+    merge_channel,
+    merge_type,
+    merge_addr,
+    merge_wdata,
+    merge_wmask,
+    merge_poison,
+    merge_tag,
+    credit_return,
     fill_valid,
     fill_ready,
     fill_type,
@@ -76,10 +77,15 @@ module l2_release (
     `include "l2_defs.vh"
 
     localparam INDEX_W = 5;
-    localparam FILL_W  = NUM_SLICES + 1 + 3 + SADDR_W + DATA_W + 1;
+    localparam FILL_W  = SLICE_W + 1 + 3 + SADDR_W + DATA_W + 1;
     localparam LINE_W  = SADDR_W - 2 + SLICE_W;
     localparam SOURCES = NUM_CLIENTS + 1;
     localparam DRAIN   = NUM_CLIENTS;
+
+    // Each half holds the west or east columns of both rows
+    localparam COLUMNS      = NUM_SLICES / 2;
+    localparam HALF_COLUMNS = COLUMNS / 2;
+    localparam HALF_SLICES  = NUM_SLICES / 2;
 
     // Snoop states
     localparam [2:0] SNOOP_IDLE     = 3'd0;
@@ -93,15 +99,16 @@ module l2_release (
     input                                rst_n;
     input                                test_enable;
 
-    // Slice memory channels
-    input      [NUM_SLICES-1:0]          mem_valid;
-    output     [NUM_SLICES-1:0]          mem_ready;
-    input      [NUM_SLICES*2-1:0]        mem_type;
-    input      [NUM_SLICES*SADDR_W-1:0]  mem_addr;
-    input      [NUM_SLICES*DATA_W-1:0]   mem_wdata;
-    input      [NUM_SLICES*MASK_W-1:0]   mem_wmask;
-    input      [NUM_SLICES-1:0]          mem_poison;
-    input      [NUM_SLICES*WTAG_W-1:0]   mem_tag;
+    // Slice memory channels, merged by halves
+    input      [1:0]                     merge_valid;
+    input      [2*HALF_SLICES-1:0]       merge_channel;
+    input      [2*2-1:0]                 merge_type;
+    input      [2*SADDR_W-1:0]           merge_addr;
+    input      [2*DATA_W-1:0]            merge_wdata;
+    input      [2*MASK_W-1:0]            merge_wmask;
+    input      [1:0]                     merge_poison;
+    input      [2*WTAG_W-1:0]            merge_tag;
+    output reg [NUM_SLICES-1:0]          credit_return;
 
     // Fills and invalidations
     output     [NUM_SLICES-1:0]          fill_valid;
@@ -174,9 +181,9 @@ module l2_release (
     input                                wt_force;
     input                                drain_start;
     output                               drain_done;
-    output                               release_idle;
+    output reg                           release_idle;
     input                                slices_off;
-    output reg [NUM_SLICES-1:0]          ctl_drain;
+    output     [NUM_SLICES-1:0]          ctl_drain;
 
     genvar  s;
     genvar  c;
@@ -186,9 +193,21 @@ module l2_release (
     // Memory channel intake
     // =========================================================================
 
-    // One held entry per slice. Ready is a register so that the slice sees
-    // no path through the match and issue logic.
+    // Each slice has a queue entry and a held entry. A merge sends an entry
+    // only against the queue entry's credit, so the queue entry is free
+    // whenever one arrives. The held entry refills from the queue as it did
+    // from the slice's own channel, and its ready stays local.
     reg                          intake_open;
+    reg  [NUM_SLICES-1:0]        queue_valid;
+    reg  [1:0]                   queue_type     [0:NUM_SLICES-1];
+    reg  [SADDR_W-1:0]           queue_address  [0:NUM_SLICES-1];
+    reg  [DATA_W-1:0]            queue_data     [0:NUM_SLICES-1];
+    reg  [MASK_W-1:0]            queue_mask     [0:NUM_SLICES-1];
+    reg  [NUM_SLICES-1:0]        queue_poison;
+    reg  [WTAG_W-1:0]            queue_tag      [0:NUM_SLICES-1];
+    wire [NUM_SLICES-1:0]        queue_load;
+    wire [NUM_SLICES-1:0]        mem_ready;
+
     reg  [NUM_SLICES-1:0]        hold_valid;
     reg  [NUM_SLICES-1:0]        hold_checked;
     reg  [NUM_SLICES-1:0]        hold_blocked;
@@ -197,6 +216,7 @@ module l2_release (
     reg  [DATA_W-1:0]            hold_data      [0:NUM_SLICES-1];
     reg  [MASK_W-1:0]            hold_mask      [0:NUM_SLICES-1];
     reg  [NUM_SLICES-1:0]        hold_poison;
+    reg  [NUM_SLICES-1:0]        hold_full;
     reg  [NUM_SLICES-1:0]        hold_error;
     reg  [WTAG_W-1:0]            hold_tag       [0:NUM_SLICES-1];
     reg  [INDEX_W-1:0]           hold_block_at  [0:NUM_SLICES-1];
@@ -241,6 +261,7 @@ module l2_release (
     reg  [DATA_W-1:0]            issue_data;
     reg  [MASK_W-1:0]            issue_mask;
     reg                          issue_poison;
+    reg                          issue_full;
     reg                          issue_error;
     reg  [WTAG_W-1:0]            issue_tag;
 
@@ -248,11 +269,10 @@ module l2_release (
     wire                         owt_sector_hit;
     wire [INDEX_W-1:0]           owt_sector_index;
     wire                         owt_line_hit;
-    wire                         owt_retire_valid;
-    wire                         owt_retire_report;
-    wire [SLICE_W-1:0]           owt_retire_slice;
-    wire [WTAG_W-1:0]            owt_retire_tag;
-    wire                         owt_retire_error;
+    wire [NUM_SLICES-1:0]        owt_ack_slices;
+    wire [WTAG_W-1:0]            owt_ack_tag;
+    wire                         owt_ack_error;
+    wire                         owt_ack_pending;
     wire                         owt_free_any;
     wire [INDEX_W-1:0]           owt_free_index;
     wire [31:0]                  owt_entry_valid;
@@ -277,14 +297,16 @@ module l2_release (
     // Fill register
     wire                         fill_taken;
     wire                         fill_free;
+    wire                         fill_pick_snoop;
+    wire                         fill_pick_walk;
     wire                         fill_from_snoop;
     wire                         fill_from_walk;
     wire                         fill_from_rdat;
     wire                         fill_load;
     wire                         fill_stage_valid;
     wire                         fill_stage_ready;
-    wire [NUM_SLICES-1:0]        fill_stage_target;
-    reg  [NUM_SLICES-1:0]        fill_target;
+    wire [SLICE_W-1:0]           fill_stage_target;
+    wire [SLICE_W-1:0]           fill_target;
 
     // Snoops
     reg  [2:0]                   snoop_state;
@@ -307,6 +329,7 @@ module l2_release (
     reg  [NUM_CLIENTS-1:0]       release_error;
     reg                          drain_active;
     reg                          drain_again;
+    reg                          drain_pulse;
     reg  [NUM_SLICES-1:0]        drain_markers;
 
     wire                         error_event;
@@ -329,21 +352,50 @@ module l2_release (
     end
 
     assign mem_ready = {NUM_SLICES{intake_open & rst_n}} & ~hold_valid;
-    assign hold_load = mem_valid & mem_ready;
+    assign hold_load = queue_valid & mem_ready;
 
     generate
         for (s = 0; s < NUM_SLICES; s = s + 1) begin : g_hold
+            localparam COLUMN = s % COLUMNS;
+            localparam HALF   = COLUMN / HALF_COLUMNS;
+            localparam MEMBER = (s / COLUMNS) * HALF_COLUMNS + COLUMN % HALF_COLUMNS;
+
             wire [2:0] source;
+
+            // Queue entry
+            assign queue_load[s] = merge_valid[HALF] & merge_channel[HALF_SLICES*HALF + MEMBER];
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    queue_valid[s] <= 1'b0;
+                end else if (queue_load[s]) begin
+                    queue_valid[s] <= 1'b1;
+                end else if (hold_load[s]) begin
+                    queue_valid[s] <= 1'b0;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (queue_load[s]) begin
+                    queue_type[s]    <= merge_type[2*HALF +: 2];
+                    queue_address[s] <= merge_addr[SADDR_W*HALF +: SADDR_W];
+                    queue_data[s]    <= merge_wdata[DATA_W*HALF +: DATA_W];
+                    queue_mask[s]    <= merge_wmask[MASK_W*HALF +: MASK_W];
+                    queue_poison[s]  <= merge_poison[HALF];
+                    queue_tag[s]     <= merge_tag[WTAG_W*HALF +: WTAG_W];
+                end
+            end
 
             // Data is taken whenever the entry is free, valid or not
             always @(posedge clk) begin
                 if (mem_ready[s]) begin
-                    hold_type[s]    <= mem_type[2*s +: 2];
-                    hold_address[s] <= mem_addr[SADDR_W*s +: SADDR_W];
-                    hold_data[s]    <= mem_wdata[DATA_W*s +: DATA_W];
-                    hold_mask[s]    <= mem_wmask[MASK_W*s +: MASK_W];
-                    hold_poison[s]  <= mem_poison[s];
-                    hold_tag[s]     <= mem_tag[WTAG_W*s +: WTAG_W];
+                    hold_type[s]    <= queue_type[s];
+                    hold_address[s] <= queue_address[s];
+                    hold_data[s]    <= queue_data[s];
+                    hold_mask[s]    <= queue_mask[s];
+                    hold_poison[s]  <= queue_poison[s];
+                    hold_full[s]    <= &queue_mask[s];
+                    hold_tag[s]     <= queue_tag[s];
                 end
             end
 
@@ -386,23 +438,35 @@ module l2_release (
                 end
             end
 
+            // The index is taken at every check of the entry and used only
+            // while the entry is blocked, which keeps the hit off its enable
             always @(posedge clk) begin
-                if (check_fail[s]) begin
+                if (candidate_check & candidate_slice[s]) begin
                     hold_block_at[s] <= owt_sector_index;
                 end
             end
 
-            // A read unblocked by a failed write (write_failed holds that retire) or held through
+            // A read unblocked by a failed write (error_event holds that retire) or held through
             // a fabric reset still issues, but its fill carries the error bit, as its data may be older.
             always @(posedge clk) begin
                 if (mem_ready[s]) begin
                     hold_error[s] <= fabric_reset_gpu;
-                end else if (fabric_reset_gpu | (hold_unblock[s] & write_failed)) begin
+                end else if (fabric_reset_gpu | (hold_unblock[s] & error_event)) begin
                     hold_error[s] <= 1'b1;
                 end
             end
         end
     endgenerate
+
+    // A queue entry's credit goes back to its merge in the cycle after the
+    // entry moves on
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            credit_return <= {NUM_SLICES{1'b0}};
+        end else begin
+            credit_return <= hold_load;
+        end
+    end
 
     // =========================================================================
     // Sector match
@@ -479,6 +543,7 @@ module l2_release (
         issue_data    = {DATA_W{1'b0}};
         issue_mask    = {MASK_W{1'b0}};
         issue_poison  = 1'b0;
+        issue_full    = 1'b0;
         issue_error   = 1'b0;
         issue_tag     = {WTAG_W{1'b0}};
         for (k = 0; k < NUM_SLICES; k = k + 1) begin
@@ -488,6 +553,7 @@ module l2_release (
             issue_data    = issue_data | ({DATA_W{issue_grant[k]}} & hold_data[k]);
             issue_mask    = issue_mask | ({MASK_W{issue_grant[k]}} & hold_mask[k]);
             issue_poison  = issue_poison | (issue_grant[k] & hold_poison[k]);
+            issue_full    = issue_full | (issue_grant[k] & hold_full[k]);
             issue_error   = issue_error | (issue_grant[k] & hold_error[k]);
             issue_tag     = issue_tag | ({WTAG_W{issue_grant[k]}} & hold_tag[k]);
         end
@@ -519,7 +585,7 @@ module l2_release (
         if (issue_enable) begin
             tx_write  <= issue_write;
             tx_index  <= issue_write ? owt_free_index : read_free_index;
-            tx_opcode <= issue_write ? ((&issue_mask) ? REQ_WRITE_NO_SNP_FULL : REQ_WRITE_NO_SNP_PTL) : REQ_READ_NO_SNP;
+            tx_opcode <= issue_write ? (issue_full ? REQ_WRITE_NO_SNP_FULL : REQ_WRITE_NO_SNP_PTL) : REQ_READ_NO_SNP;
             tx_txnid  <= issue_write ? {3'b000, owt_free_index} : {3'b001, read_free_index};
             tx_addr   <= {issue_address[SADDR_W-1:2], issue_slice, issue_address[1:0], 5'd0};
             tx_poison <= issue_write & issue_poison;
@@ -554,20 +620,22 @@ module l2_release (
         .allocate_poison  (issue_poison),
         .unissued_valid   (tx_pending & tx_write),
         .unissued_index   (tx_index),
-        .compare_line     (snoop_matching ? snoop_line : candidate_line),
+        .compare_line     (candidate_line),
         .compare_sector   (candidate_sector),
         .sector_hit       (owt_sector_hit),
         .sector_index     (owt_sector_index),
+        .snoop_capture    (snoop_accept),
+        .snoop_capture_line (snp_addr[ADDR_W-1:7]),
+        .snoop_line       (snoop_line),
         .line_hit         (owt_line_hit),
         .comp_valid       (comp_valid & comp_in_range),
         .comp_index       (comp_txnid[INDEX_W-1:0]),
         .comp_error       (comp_error),
         .marker_source    (marker_source),
-        .retire_valid     (owt_retire_valid),
-        .retire_report    (owt_retire_report),
-        .retire_slice     (owt_retire_slice),
-        .retire_tag       (owt_retire_tag),
-        .retire_error     (owt_retire_error),
+        .ack_slices       (owt_ack_slices),
+        .ack_tag          (owt_ack_tag),
+        .ack_error        (owt_ack_error),
+        .ack_pending      (owt_ack_pending),
         .free_any         (owt_free_any),
         .free_index       (owt_free_index),
         .entry_valid      (owt_entry_valid),
@@ -580,23 +648,24 @@ module l2_release (
         if (!rst_n) begin
             ack_valid <= {NUM_SLICES{1'b0}};
         end else begin
-            for (k = 0; k < NUM_SLICES; k = k + 1) begin
-                ack_valid[k] <= owt_retire_report & (owt_retire_slice == k[SLICE_W-1:0]);
-            end
+            ack_valid <= owt_ack_slices;
         end
     end
 
     always @(posedge clk) begin
-        if (owt_retire_report) begin
-            ack_tag   <= owt_retire_tag;
-            ack_error <= owt_retire_error;
+        if (owt_ack_pending) begin
+            ack_tag   <= owt_ack_tag;
+            ack_error <= owt_ack_error;
         end
     end
 
-    assign error_event = owt_retire_valid & owt_retire_report & owt_retire_error;
+    // Failed writes are seen one cycle after their retirement, from the
+    // acknowledge register, in the cycle in which a read that waited for
+    // the write is unblocked.
+    assign error_event = owt_ack_pending & owt_ack_error;
 
     // Registered for the way to the client ports. A release sent from a port
-    // in the cycle between is covered here, since its error bit is kept.
+    // in the cycles between is covered here, since its error bit is kept.
     always @(posedge clk) begin
         if (!rst_n) begin
             write_failed <= 1'b0;
@@ -643,24 +712,19 @@ module l2_release (
 
     // Invalidations go first, then error fills, then read data
     assign fill_taken      = |(fill_valid & fill_ready);
+    // The word is chosen without the stage's ready and the reset, which only
+    // decide whether it is taken.
+    assign fill_pick_snoop = (snoop_state == SNOOP_INV_SEND) & ~slices_off;
+    assign fill_pick_walk  = ~fill_pick_snoop & read_walk_valid;
     assign fill_free       = fill_stage_ready & rst_n;
-    assign fill_from_snoop = fill_free & (snoop_state == SNOOP_INV_SEND) & slices_live;
-    assign fill_from_walk  = fill_free & ~fill_from_snoop & read_walk_valid;
-    assign fill_from_rdat  = fill_free & ~fill_from_snoop & ~fill_from_walk & rdat_deliver;
+    assign fill_from_snoop = fill_free & fill_pick_snoop;
+    assign fill_from_walk  = fill_free & fill_pick_walk;
+    assign fill_from_rdat  = fill_free & ~fill_pick_snoop & ~fill_pick_walk & rdat_deliver;
     assign fill_load       = fill_from_snoop | fill_from_walk | fill_from_rdat;
     assign rdat_ready      = rdat_discard | fill_from_rdat;
 
-    always @(*) begin
-        for (k = 0; k < NUM_SLICES; k = k + 1) begin
-            if (fill_from_snoop) begin
-                fill_target[k] = (snoop_slice == k[SLICE_W-1:0]);
-            end else if (fill_from_walk) begin
-                fill_target[k] = (read_walk_slice == k[SLICE_W-1:0]);
-            end else begin
-                fill_target[k] = (read_lookup_slice == k[SLICE_W-1:0]);
-            end
-        end
-    end
+    // The target slice is decoded after the stage register
+    assign fill_target = fill_pick_snoop ? snoop_slice : (fill_pick_walk ? read_walk_slice : read_lookup_slice);
 
     // Fill output stage. Its ready is a register, so a slice's fill_ready
     // steers only this stage and never reaches the selection above or the
@@ -675,18 +739,18 @@ module l2_release (
         .in_valid    (fill_load),
         .in_ready    (fill_stage_ready),
         .in_data     ({fill_target,
-                       fill_from_snoop ? FILL_INV : FILL_DATA,
-                       fill_from_walk ? read_walk_tag : read_lookup_tag,
+                       fill_pick_snoop ? FILL_INV : FILL_DATA,
+                       fill_pick_walk ? read_walk_tag : read_lookup_tag,
                        snoop_line[LINE_W-1:SLICE_W],
                        2'b00,
                        rdat_data,
-                       fill_from_walk | ((rdat_error | read_lookup_error) & ~fill_from_snoop)}),
+                       fill_pick_walk | ((rdat_error | read_lookup_error) & ~fill_pick_snoop)}),
         .out_valid   (fill_stage_valid),
         .out_ready   (fill_taken),
         .out_data    ({fill_stage_target, fill_type, fill_tag, fill_addr, fill_rdata, fill_error})
     );
 
-    assign fill_valid = fill_stage_target & {NUM_SLICES{fill_stage_valid}};
+    assign fill_valid = ({{(NUM_SLICES-1){1'b0}}, 1'b1} << fill_stage_target) & {NUM_SLICES{fill_stage_valid}};
 
     // =========================================================================
     // Snoops
@@ -805,11 +869,11 @@ module l2_release (
             drain_active  <= 1'b0;
             drain_again   <= 1'b0;
             drain_markers <= {NUM_SLICES{1'b0}};
-            ctl_drain     <= {NUM_SLICES{1'b0}};
+            drain_pulse   <= 1'b0;
         end else begin
             drain_active <= drain_begin | (drain_active & ~drain_complete);
             drain_again  <= drain_want & ~drain_begin;
-            ctl_drain    <= {NUM_SLICES{drain_begin}};
+            drain_pulse  <= drain_begin;
             for (k = 0; k < NUM_SLICES; k = k + 1) begin
                 if (drain_begin) begin
                     drain_markers[k] <= 1'b0;
@@ -821,6 +885,9 @@ module l2_release (
     end
 
     assign drain_done = ~drain_active & ~drain_again;
+
+    // One pulse for all slices, copied by each slice stage
+    assign ctl_drain = {NUM_SLICES{drain_pulse}};
 
     // =========================================================================
     // Client releases
@@ -886,8 +953,16 @@ module l2_release (
     // Idle
     // =========================================================================
 
-    assign release_idle = ~(|hold_valid) & owt_empty & read_empty & ~tx_pending & ~fill_stage_valid & fill_stage_ready & ~(|ack_valid)
-                        & ((snoop_state == SNOOP_IDLE) | (snoop_state == SNOOP_RESPOND))
-                        & ~(|release_active) & ~(|rel_done_valid);
+    // Registered, because power control sits away from the engine and waits
+    // for idle over many cycles
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            release_idle <= 1'b0;
+        end else begin
+            release_idle <= ~(|hold_valid) & ~(|queue_valid) & owt_empty & read_empty & ~tx_pending & ~fill_stage_valid & fill_stage_ready & ~owt_ack_pending & ~(|ack_valid)
+                          & ((snoop_state == SNOOP_IDLE) | (snoop_state == SNOOP_RESPOND))
+                          & ~(|release_active) & ~(|rel_done_valid);
+        end
+    end
 
 endmodule

@@ -73,6 +73,7 @@ module l2_release_reads (
     reg  [ENTRIES-1:0]  forced_error;
 
     reg  [ENTRIES-1:0]  walk_first;
+    reg  [ENTRIES-1:0]  walk_next;
     reg                 walk_seen;
     reg                 free_seen;
 
@@ -101,21 +102,36 @@ module l2_release_reads (
 
     assign free_any = free_seen;
 
+    // The walk's entry is chosen a cycle ahead, leaving out the entry that
+    // it takes now, so that the fill selection reads it from a register. A
+    // reset of either domain clears the choice, and the walk resumes a cycle
+    // after the reset.
     always @(*) begin
-        walk_seen  = 1'b0;
-        walk_slice = {SLICE_W{1'b0}};
-        walk_tag   = 3'd0;
+        walk_seen = 1'b0;
         for (k = 0; k < ENTRIES; k = k + 1) begin
-            walk_first[k] = failed[k] & valid[k] & ~walk_seen;
-            if (walk_first[k]) begin
-                walk_slice = slice[k];
-                walk_tag   = tag[k];
-            end
-            walk_seen = walk_seen | (failed[k] & valid[k]);
+            walk_next[k] = failed[k] & valid[k] & ~(walk_take & walk_first[k]) & ~walk_seen;
+            walk_seen    = walk_seen | (failed[k] & valid[k] & ~(walk_take & walk_first[k]));
         end
     end
 
-    assign walk_valid = walk_seen;
+    always @(posedge clk) begin
+        if (!rst_n || fabric_reset) begin
+            walk_first <= {ENTRIES{1'b0}};
+        end else begin
+            walk_first <= walk_next;
+        end
+    end
+
+    always @(*) begin
+        walk_slice = {SLICE_W{1'b0}};
+        walk_tag   = 3'd0;
+        for (k = 0; k < ENTRIES; k = k + 1) begin
+            walk_slice = walk_slice | ({SLICE_W{walk_first[k]}} & slice[k]);
+            walk_tag   = walk_tag | ({3{walk_first[k]}} & tag[k]);
+        end
+    end
+
+    assign walk_valid = |walk_first;
 
     // =========================================================================
     // Lookup

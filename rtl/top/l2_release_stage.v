@@ -1,27 +1,11 @@
 // =============================================================================
-// l2_release_stage.v : registers between a far slice and the release engine
+// l2_release_stage.v : registers beside a slice for the release engine
 // =============================================================================
 
 module l2_release_stage (
     clk,
     rst_n,
     test_enable,
-    slice_mem_valid,
-    slice_mem_ready,
-    slice_mem_type,
-    slice_mem_addr,
-    slice_mem_wdata,
-    slice_mem_wmask,
-    slice_mem_poison,
-    slice_mem_tag,
-    mem_valid,
-    mem_ready,
-    mem_type,
-    mem_addr,
-    mem_wdata,
-    mem_wmask,
-    mem_poison,
-    mem_tag,
     fill_valid,
     fill_ready,
     fill_type,
@@ -58,35 +42,12 @@ module l2_release_stage (
 
     `include "l2_defs.vh"
 
-    // Memory word {type, addr, wdata, wmask, poison, tag}
-    localparam MEM_W  = 2 + SADDR_W + DATA_W + MASK_W + 1 + WTAG_W;
-
     // Fill word {type, tag, addr, rdata, error}
     localparam FILL_W = 1 + 3 + SADDR_W + DATA_W + 1;
 
     input                  clk;
     input                  rst_n;
     input                  test_enable;
-
-    // Memory channel from the slice
-    input                  slice_mem_valid;
-    output                 slice_mem_ready;
-    input  [1:0]           slice_mem_type;
-    input  [SADDR_W-1:0]   slice_mem_addr;
-    input  [DATA_W-1:0]    slice_mem_wdata;
-    input  [MASK_W-1:0]    slice_mem_wmask;
-    input                  slice_mem_poison;
-    input  [WTAG_W-1:0]    slice_mem_tag;
-
-    // Memory channel to the release engine
-    output                 mem_valid;
-    input                  mem_ready;
-    output [1:0]           mem_type;
-    output [SADDR_W-1:0]   mem_addr;
-    output [DATA_W-1:0]    mem_wdata;
-    output [MASK_W-1:0]    mem_wmask;
-    output                 mem_poison;
-    output [WTAG_W-1:0]    mem_tag;
 
     // Fills from the release engine
     input                  fill_valid;
@@ -131,25 +92,6 @@ module l2_release_stage (
     wire [FILL_W-1:0]      slice_fill_word;
     wire                   busy;
     reg                    busy_q;
-
-    // =========================================================================
-    // Memory channel
-    // =========================================================================
-
-    // Ready towards the slice is a register beside it
-    l2_skid_buffer #(
-        .WIDTH (MEM_W)
-    ) u_mem_stage (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .test_enable (test_enable),
-        .in_valid    (slice_mem_valid),
-        .in_ready    (slice_mem_ready),
-        .in_data     ({slice_mem_type, slice_mem_addr, slice_mem_wdata, slice_mem_wmask, slice_mem_poison, slice_mem_tag}),
-        .out_valid   (mem_valid),
-        .out_ready   (mem_ready),
-        .out_data    ({mem_type, mem_addr, mem_wdata, mem_wmask, mem_poison, mem_tag})
-    );
 
     // =========================================================================
     // Fills
@@ -206,7 +148,7 @@ module l2_release_stage (
     // Idle stays low for two cycles after the stage empties, which covers the
     // slice's own registered idle until it shows a fill or an acknowledge
     // that it has just taken.
-    assign busy = mem_valid | slice_fill_valid | slice_ack_valid;
+    assign busy = slice_fill_valid | slice_ack_valid;
 
     always @(posedge clk) begin
         if (!rst_n) begin

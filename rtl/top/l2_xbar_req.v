@@ -340,7 +340,9 @@ module l2_xbar_req (
                 end
             end
 
-            l2_pair_fifo #(
+            // The stage's head is a register, so the slice or the far stage
+            // takes its request without a multiplexer after the register
+            l2_skid_buffer #(
                 .WIDTH (REQUEST_W)
             ) u_stage (
                 .clk         (clk),

@@ -30,7 +30,6 @@ module l2_xbar_rsp (
 );
 
     parameter NUM_SLICES = 8;
-    parameter FAR_SLICES = 8'b1001_1001;
 
     `include "l2_defs.vh"
 
@@ -71,7 +70,6 @@ module l2_xbar_rsp (
     output                               return_idle;
 
     // Slice word {client, id, error, rdata}
-    localparam SLICE_RSP_W  = CLIENT_W + ID_W + 1 + DATA_W;
     localparam R_DATA       = 0;
     localparam R_ERROR      = R_DATA + DATA_W;
     localparam R_ID         = R_ERROR + 1;
@@ -80,89 +78,133 @@ module l2_xbar_rsp (
     // Stage word {client one-hot, id, error, rdata}
     localparam STAGE_W      = NUM_CLIENTS + R_CLIENT;
 
+    // Half word {id, error, rdata}
+    localparam HALF_W       = R_CLIENT;
+
     // Client word {op, id, error, rdata}
-    localparam CLIENT_RSP_W = 2 + ID_W + 1 + DATA_W;
-    localparam SOURCES      = NUM_SLICES + 2;
+    localparam CLIENT_RSP_W = 2 + HALF_W;
+
+    // Each half holds the west or east columns of both rows
+    localparam COLUMNS      = NUM_SLICES / 2;
+    localparam HALF_COLUMNS = COLUMNS / 2;
+    localparam HALF_SLICES  = NUM_SLICES / 2;
+
+    // Output sources: west half, east half, release, reserved op
+    localparam SOURCES      = 4;
+    localparam S_RELEASE    = 2;
+    localparam S_LOCAL      = 3;
 
     localparam [1:0] OP_RESERVED = 2'd3;
 
     wire [NUM_SLICES-1:0]               head_valid;
     wire [NUM_SLICES*STAGE_W-1:0]       head_word;
-    wire [NUM_CLIENTS*NUM_SLICES-1:0]   client_grant;
-    wire [NUM_SLICES-1:0]               slice_busy;
+    wire [NUM_SLICES-1:0]               head_ready;
+    wire [NUM_CLIENTS*NUM_SLICES-1:0]   slice_grant;
+    wire [NUM_CLIENTS*2-1:0]            half_valid;
+    wire [NUM_CLIENTS*2-1:0]            half_ready;
+    wire [NUM_CLIENTS*2*HALF_W-1:0]     half_word;
     wire [NUM_CLIENTS-1:0]              client_busy;
 
     genvar c;
+    genvar h;
+    genvar m;
     genvar s;
 
     // =========================================================================
     // Slice return stages
     // =========================================================================
 
+    // One stage beside each slice gives the slice a registered ready and
+    // puts the response word on a register for the half merges.
     generate
         for (s = 0; s < NUM_SLICES; s = s + 1) begin : g_slice
-            wire                   stage_valid;
-            wire                   stage_ready;
-            wire [SLICE_RSP_W-1:0] stage_word;
-            wire [SLICE_RSP_W-1:0] slice_word;
-            wire [CLIENT_W-1:0]    stage_client;
+            wire [CLIENT_W-1:0]    slice_client;
             wire [STAGE_W-1:0]     decoded_word;
             wire [NUM_CLIENTS-1:0] grant;
 
-            assign slice_word = {slice_rsp_client[CLIENT_W*s +: CLIENT_W],
-                                 slice_rsp_id[ID_W*s +: ID_W],
-                                 slice_rsp_error[s],
-                                 slice_rsp_rdata[DATA_W*s +: DATA_W]};
-
-            // Far slices take one more register for the length of the spine
-            if (FAR_SLICES[s]) begin : g_far
-                wire far_valid;
-                wire far_ready;
-
-                l2_pair_fifo #(
-                    .WIDTH (SLICE_RSP_W)
-                ) u_far_stage (
-                    .clk         (clk),
-                    .rst_n       (rst_n),
-                    .test_enable (test_enable),
-                    .in_valid    (slice_rsp_valid[s]),
-                    .in_ready    (slice_rsp_ready[s]),
-                    .in_data     (slice_word),
-                    .out_valid   (far_valid),
-                    .out_ready   (far_ready),
-                    .out_data    (stage_word)
-                );
-
-                assign stage_valid   = far_valid;
-                assign far_ready     = stage_ready;
-                assign slice_busy[s] = far_valid | head_valid[s];
-            end else begin : g_near
-                assign stage_valid        = slice_rsp_valid[s];
-                assign stage_word         = slice_word;
-                assign slice_rsp_ready[s] = stage_ready;
-                assign slice_busy[s]      = head_valid[s];
-            end
-
             // The client is decoded on the way in, off the merge path
-            assign stage_client = stage_word[R_CLIENT +: CLIENT_W];
-            assign decoded_word = {{{(NUM_CLIENTS-1){1'b0}}, 1'b1} << stage_client, stage_word[R_CLIENT-1:0]};
+            assign slice_client = slice_rsp_client[CLIENT_W*s +: CLIENT_W];
+            assign decoded_word = {{{(NUM_CLIENTS-1){1'b0}}, 1'b1} << slice_client,
+                                   slice_rsp_id[ID_W*s +: ID_W],
+                                   slice_rsp_error[s],
+                                   slice_rsp_rdata[DATA_W*s +: DATA_W]};
 
-            l2_pair_fifo #(
+            l2_skid_buffer #(
                 .WIDTH (STAGE_W)
             ) u_stage (
                 .clk         (clk),
                 .rst_n       (rst_n),
                 .test_enable (test_enable),
-                .in_valid    (stage_valid),
-                .in_ready    (stage_ready),
+                .in_valid    (slice_rsp_valid[s]),
+                .in_ready    (slice_rsp_ready[s]),
                 .in_data     (decoded_word),
                 .out_valid   (head_valid[s]),
-                .out_ready   (|grant),
+                .out_ready   (head_ready[s]),
                 .out_data    (head_word[STAGE_W*s +: STAGE_W])
             );
 
             for (c = 0; c < NUM_CLIENTS; c = c + 1) begin : g_grant
-                assign grant[c] = client_grant[NUM_SLICES*c + s];
+                assign grant[c] = slice_grant[NUM_SLICES*c + s];
+            end
+
+            assign head_ready[s] = |grant;
+        end
+    endgenerate
+
+    // =========================================================================
+    // Half merges
+    // =========================================================================
+
+    // Each client takes the four slices of a half through one merge register
+    // in that half, so only one return bus per client and half runs along
+    // the spine to the client's output register.
+    generate
+        for (c = 0; c < NUM_CLIENTS; c = c + 1) begin : g_merge
+            for (h = 0; h < 2; h = h + 1) begin : g_half
+                wire [HALF_SLICES-1:0] request;
+                wire [HALF_SLICES-1:0] grant;
+                wire                   merge_ready;
+                reg  [HALF_W-1:0]      merged_word;
+                integer                k;
+
+                for (m = 0; m < HALF_SLICES; m = m + 1) begin : g_member
+                    localparam SLICE = (m / HALF_COLUMNS) * COLUMNS + h * HALF_COLUMNS + (m % HALF_COLUMNS);
+
+                    assign request[m] = head_valid[SLICE] & head_word[STAGE_W*SLICE + R_CLIENT + c];
+                    assign slice_grant[NUM_SLICES*c + SLICE] = grant[m];
+                end
+
+                l2_rr_arbiter #(
+                    .SIZE (HALF_SLICES)
+                ) u_arbiter (
+                    .clk     (clk),
+                    .rst_n   (rst_n),
+                    .request (request),
+                    .enable  (merge_ready),
+                    .grant   (grant)
+                );
+
+                always @(*) begin
+                    merged_word = {HALF_W{1'b0}};
+                    for (k = 0; k < HALF_SLICES; k = k + 1) begin
+                        merged_word = merged_word
+                                    | ({HALF_W{grant[k]}} & head_word[STAGE_W*((k / HALF_COLUMNS) * COLUMNS + h * HALF_COLUMNS + (k % HALF_COLUMNS)) +: HALF_W]);
+                    end
+                end
+
+                l2_skid_buffer #(
+                    .WIDTH (HALF_W)
+                ) u_merge (
+                    .clk         (clk),
+                    .rst_n       (rst_n),
+                    .test_enable (test_enable),
+                    .in_valid    (|grant),
+                    .in_ready    (merge_ready),
+                    .in_data     (merged_word),
+                    .out_valid   (half_valid[2*c + h]),
+                    .out_ready   (half_ready[2*c + h]),
+                    .out_data    (half_word[HALF_W*(2*c + h) +: HALF_W])
+                );
             end
         end
     endgenerate
@@ -181,8 +223,7 @@ module l2_xbar_rsp (
             wire                    output_ready;
             wire                    output_valid;
             wire [CLIENT_RSP_W-1:0] output_word;
-            reg  [CLIENT_RSP_W-1:0] merged_word;
-            integer                 k;
+            wire [CLIENT_RSP_W-1:0] merged_word;
 
             // Release answers come from the east column and land here first
             l2_skid_buffer #(
@@ -199,12 +240,7 @@ module l2_xbar_rsp (
                 .out_data    (release_word)
             );
 
-            for (s = 0; s < NUM_SLICES; s = s + 1) begin : g_request
-                assign request[s] = head_valid[s] & head_word[STAGE_W*s + R_CLIENT + c];
-            end
-
-            assign request[NUM_SLICES]     = release_valid;
-            assign request[NUM_SLICES + 1] = local_valid[c];
+            assign request = {local_valid[c], release_valid, half_valid[2*c +: 2]};
 
             l2_rr_arbiter #(
                 .SIZE (SOURCES)
@@ -216,18 +252,14 @@ module l2_xbar_rsp (
                 .grant   (grant)
             );
 
-            assign client_grant[NUM_SLICES*c +: NUM_SLICES] = grant[NUM_SLICES-1:0];
-            assign release_ready                            = grant[NUM_SLICES];
-            assign local_ready[c]                           = grant[NUM_SLICES + 1];
+            assign half_ready[2*c +: 2] = grant[1:0];
+            assign release_ready        = grant[S_RELEASE];
+            assign local_ready[c]       = grant[S_LOCAL];
 
-            always @(*) begin
-                merged_word = {CLIENT_RSP_W{1'b0}};
-                for (k = 0; k < NUM_SLICES; k = k + 1) begin
-                    merged_word = merged_word | ({CLIENT_RSP_W{grant[k]}} & {OP_LOAD, head_word[STAGE_W*k +: R_CLIENT]});
-                end
-                merged_word = merged_word | ({CLIENT_RSP_W{grant[NUM_SLICES]}} & {OP_RELEASE, release_word, {DATA_W{1'b0}}});
-                merged_word = merged_word | ({CLIENT_RSP_W{grant[NUM_SLICES + 1]}} & {OP_RESERVED, local_id[ID_W*c +: ID_W], 1'b1, {DATA_W{1'b0}}});
-            end
+            assign merged_word = ({CLIENT_RSP_W{grant[0]}} & {OP_LOAD, half_word[HALF_W*2*c +: HALF_W]})
+                               | ({CLIENT_RSP_W{grant[1]}} & {OP_LOAD, half_word[HALF_W*(2*c + 1) +: HALF_W]})
+                               | ({CLIENT_RSP_W{grant[S_RELEASE]}} & {OP_RELEASE, release_word, {DATA_W{1'b0}}})
+                               | ({CLIENT_RSP_W{grant[S_LOCAL]}} & {OP_RESERVED, local_id[ID_W*c +: ID_W], 1'b1, {DATA_W{1'b0}}});
 
             // Every client output comes straight from the head register of a
             // skid stage. Valid drops at once with the reset pin, and nothing
@@ -251,10 +283,10 @@ module l2_xbar_rsp (
             assign client_rsp_id[ID_W*c +: ID_W]        = output_word[DATA_W + 1 +: ID_W];
             assign client_rsp_error[c]                  = output_word[DATA_W];
             assign client_rsp_rdata[DATA_W*c +: DATA_W] = output_word[DATA_W-1:0];
-            assign client_busy[c]                       = release_valid | output_valid;
+            assign client_busy[c]                       = release_valid | output_valid | (|half_valid[2*c +: 2]);
         end
     endgenerate
 
-    assign return_idle = ~(|slice_busy) & ~(|client_busy);
+    assign return_idle = ~(|head_valid) & ~(|client_busy);
 
 endmodule

@@ -8,10 +8,10 @@ l2_slice,core_area_um2,31705.8
 l2_slice,die_area_um2,32483.5
 l2_slice,excepted_endpoints,0
 l2_slice,exceptions,4
-l2_slice,hold_slack_ns,0.010129
+l2_slice,hold_slack_ns,0.009264
 l2_slice,period_ns,0.7407
-l2_slice,power_mw,154.161
-l2_slice,setup_slack_ns,0.004964
-l2_slice,synth_cells,41921
+l2_slice,power_mw,154.106
+l2_slice,setup_slack_ns,0.00894
+l2_slice,synth_cells,43055
 l2_slice,timed_endpoints,45404
-l2_slice,wire_length_um,549798
+l2_slice,wire_length_um,554558

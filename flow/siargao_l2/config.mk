@@ -108,3 +108,8 @@ export HOLD_SLACK_MARGIN      = 5
 
 # The slice's SRAMs have no layout of their own
 export GDS_ALLOW_EMPTY = fake.*
+
+# The flow's own drop analysis would feed each rail from every top strap.
+# The drop is judged at sign-off from the bump sources instead.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

@@ -212,3 +212,78 @@ and the rules that fixed them are listed below.
        to TxnID, which is a decision of the protocol subset. The fabric's
        credit guarantees a buffer, so no top buffer is needed.
      - ``+test=limits`` (``write_data_follows``)
+
+3 Review of the Spine, the Half Merges and the Clock Plan
+=========================================================
+
+Three later changes were reviewed by the same method, by a reviewer who had
+no part in them: the spine raised from 95 to 190 um, the return stages and
+half merges of run 011, and the slice input budget of 240 ps with the slice
+clock gates on an early branch of the top's tree. The reviewer worked from
+the documents, the RTL and the run records, and ran neither the testbench
+nor the models. The findings are listed below. None is fixed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 27 9 37 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - AR-1
+     - After the half merges about 3,100 nets need to cross the middle
+       channel (requests 4 x 340, returns 4 x 265, one memory channel,
+       fills and control), which 97 um of spine would hold. Run 011e
+       measured 5,738, because nothing keeps the return stages, merge
+       registers and queue entries in their own half, so the die is about
+       39% larger than the merges need and the top's clock insertion is
+       605 ps.
+     - serious
+     - Open. Fence each half's stages and merges into placement regions,
+       count the nets again and derive the spine from that count before
+       the outline is frozen.
+     - run 011e, run 012
+   * - AR-2
+     - The top synthesizes to 128,613 cells, beyond the 110,000 that one
+       sign-off level fits on this machine and the 102,000 of the size
+       check. About 16,500 new flops are two-entry stages.
+     - serious
+     - Open. Single-entry credit-based stages for returns and fills, and
+       one fill data register per half, would remove 9,000 to 10,000
+       flops.
+     - run 011e, ``siargao_l2:size``
+   * - AR-3
+     - One slice draining alone sends one sector every four GPU cycles,
+       because both the merge's credit loop and the held entry's loop are
+       four cycles long.
+     - minor
+     - Open. Three credits a slice, or the drain rate stated as met across
+       slices only.
+     - README, known weaknesses
+   * - AR-4
+     - A read waiting in the new queue entry during a fabric reset issues
+       after it without the error bit, so a load can return data without
+       the bytes of a write that the reset failed.
+     - minor
+     - Open. A flag per slice set by the fabric reset, which marks the
+       reads that enter the held entry until the slice's channel is seen
+       empty.
+     - none yet
+   * - AR-5
+     - A snoop matched in the cycle of a GPU reset is answered "write in
+       flight" for an unissued write that the reset drops. This predates
+       the change.
+     - minor
+     - Open. Qualify the match of unissued entries with the reset, and add
+       a testbench case.
+     - none yet
+
+The reviewer also checked the outline arithmetic, the spine's tracks, the
+pins on the south and east edges, the load-hit count, return throughput, the
+memory merge's credits and order, the power-down idle, the ack a cycle
+later, the snoop compare at the register's input, the order of the power
+control's copies and the budgets across the slice boundary at the slow
+corner, and found them to hold. Fast-corner arrivals of the slice clock
+branch and the hold buffers the new stages need were not checked.

@@ -170,10 +170,17 @@ routing (25% of each layer held back).
 
 At 190 um the middle of the spine routes within its tracks. The overflow
 left lies where the client buses turn from M7 into the spine and around the
-crossbar's hub at the middle channel (section 5). The last netlist, with
-register stages for the far slices, puts 6,771 nets across the middle
-channel, 57% of its tracks, so the height leaves no room for more unmerged
-buses.
+crossbar's hub at the middle channel (section 5). The netlist with register
+stages for the far slices put 6,771 nets across the middle channel, 57% of
+its tracks.
+
+The returns and the memory channels were then merged per half of the spine
+as the plan first intended (run 011). Each client merges the returns of
+the west slices (0, 1, 4 and 5) in one register and those of the east
+slices in another, and the four memory channels of each half share one
+bus. That netlist puts 5,738 nets across the middle channel, 48% of its
+tracks (run 011e). The spine stays at 190 um. At 95 um those 5,738 nets
+would still need 167 um at 55% track use.
 
 4 East Column and Keep-out
 ==========================

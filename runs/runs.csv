@@ -22,3 +22,9 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,c
 008,2026-12-20,l2_slice,final (scratch),-0.7,,,1509 edges congested,0,,ec82828+pdn
 009,2026-12-20,l2_slice,sign-off slack (grid of run 008),-1.9,-3.7,9.9,,0,,f060f42
 010,2026-12-20,l2_slice,sign-off,8.9,0,9.3,,0,7737,d912632+
+011a,2026-12-20,siargao_l2,placement,-50.5,-3304,,,,,2bfdc3f+
+011b,2026-12-20,siargao_l2,placement,-89.5,-893,,,,,2bfdc3f+
+011c,2026-12-20,siargao_l2,placement,-63.4,-464,,,,,2bfdc3f+
+011d,2026-12-20,siargao_l2,placement,-92.1,-491,,,,,2bfdc3f+
+011e,2026-12-20,siargao_l2,placement,-75.0,-1325,21.8,,,,668d853
+012,2026-12-21,siargao_l2,routed (trial netlist of 007e),-385.4,,,27225,0,,82fb752+

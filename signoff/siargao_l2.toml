@@ -62,6 +62,34 @@ name  = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
 
 # -----------------------------------------------------------------------------
+# Ports without logic
+# -----------------------------------------------------------------------------
+
+# Requests to the fabric are for whole sectors, with opcodes 1 to 3 and
+# transaction identifiers 0x00 to 0x3F (doc/interface.rst, flit formats).
+[[allow]]
+what   = "constant_output"
+names  = ["fabric_txreq_flit[0]", "fabric_txreq_flit[1]", "fabric_txreq_flit[2]", "fabric_txreq_flit[3]", "fabric_txreq_flit[4]", "fabric_txreq_flit[46]", "fabric_txreq_flit[47]", "fabric_txreq_flit[50]", "fabric_txreq_flit[51]"]
+reason = "the sector address has bits 4 to 0 at zero, the txnid stays below 0x40 and the opcode below 4"
+
+# Clients access whole 32-byte sectors under a byte mask, configuration
+# packets carry one bit, and snoops name a 128-byte line.
+[[allow]]
+what   = "unread_input"
+names  = ["client*_req_addr[0]", "client*_req_addr[1]", "client*_req_addr[2]", "client*_req_addr[3]", "client*_req_addr[4]"]
+reason = "the byte within a sector is given by req_wmask, not by the address"
+
+[[allow]]
+what   = "unread_input"
+names  = ["fabric_rxreq_flit[1]", "fabric_rxreq_flit[2]", "fabric_rxreq_flit[3]", "fabric_rxreq_flit[4]", "fabric_rxreq_flit[5]", "fabric_rxreq_flit[6]", "fabric_rxreq_flit[7]", "fabric_rxreq_flit[8]", "fabric_rxreq_flit[9]", "fabric_rxreq_flit[10]", "fabric_rxreq_flit[11]", "fabric_rxreq_flit[12]", "fabric_rxreq_flit[13]", "fabric_rxreq_flit[14]", "fabric_rxreq_flit[15]"]
+reason = "a configuration write carries only bit 0, and its txnid is never answered"
+
+[[allow]]
+what   = "unread_input"
+names  = ["fabric_rxsnp_flit[0]", "fabric_rxsnp_flit[1]", "fabric_rxsnp_flit[2]", "fabric_rxsnp_flit[3]", "fabric_rxsnp_flit[4]", "fabric_rxsnp_flit[5]", "fabric_rxsnp_flit[6]"]
+reason = "a snoop is matched by its 128-byte line, so the offset within the line is not read"
+
+# -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
 

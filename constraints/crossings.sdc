@@ -12,15 +12,6 @@ set_max_delay 740 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_c
 set_false_path -hold -from [get_clocks clk_gpu] -to [get_clocks clk_fabric]
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_gpu]
 
-# Power-manager request into the GPU clock
-# pm_off_req is a level of a four-phase handshake, held until pm_off_ack
-# answers it, and the power control synchronizes it straight from the pin.
-# Its budget stands against the fabric clock's mean arrival, which the bound
-# above would count again into a GPU period, so the path into the
-# synchronizer is not timed. Its delay moves the handshake by a cycle at
-# most. The fabric clock's own register on the pin stays timed.
-set_false_path -setup -from [get_ports pm_off_req] -to [get_clocks clk_gpu]
-
 # Reset pins
 # Each raw reset is asserted at any time and released through a synchronizer
 # in its own domain. Its paths into the domain are bounded to one period of

@@ -91,12 +91,14 @@ module l2_power_ctl #(
 
     // None of these three synchronizers is reset. The power state has to come
     // through a reset of either domain, and after one it is rebuilt from them.
+    // The request crosses from the fabric clock's register on the pin, so
+    // that the crossing starts at a register of its own domain.
     l2_sync #(
         .RESET_VALUE (1'b0)
     ) u_off_req_sync (
         .clk   (clk_gpu),
         .rst_n (1'b1),
-        .d     (pm_off_req),
+        .d     (off_req_fabric),
         .q     (off_req_gpu)
     );
 

@@ -195,12 +195,15 @@ bench-%:
 mutants:
 	signoff run signoff/siargao_l2.toml --only coverage,mutants --out $(BUILD)/signoff_mutants
 
-# Whole sign-off run of one level on its final layout
+# Whole sign-off run of one level on its final layout. The top's timing
+# runs its modes and corners side by side, each in about 4 GB.
+SIGNOFF_JOBS ?= 6
+
 signoff-l2_slice: gds-l2_slice
-	signoff run signoff/l2_slice.toml --out $(BUILD)/signoff_slice
+	signoff run signoff/l2_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_slice
 
 signoff-siargao_l2: gds-siargao_l2 views-l2_slice
-	signoff run signoff/siargao_l2.toml --out $(BUILD)/signoff_top
+	signoff run signoff/siargao_l2.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_top
 
 # Bump sources of the top's grid, copied into sign-off's configuration
 sources-siargao_l2: place-siargao_l2

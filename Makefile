@@ -195,15 +195,16 @@ bench-%:
 mutants:
 	signoff run signoff/siargao_l2.toml --only coverage,mutants --out $(BUILD)/signoff_mutants
 
-# Whole sign-off run of one level on its final layout. The top's timing
-# runs its modes and corners side by side, each in about 4 GB.
+# Whole sign-off run of one level on its final layout, in the command's own
+# folder build/signoff/LEVEL, where the top's run finds the slice's. The
+# top's timing runs its modes and corners side by side, each in about 4 GB.
 SIGNOFF_JOBS ?= 6
 
 signoff-l2_slice: gds-l2_slice
-	signoff run signoff/l2_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_slice
+	signoff run signoff/l2_slice.toml -j $(SIGNOFF_JOBS)
 
 signoff-siargao_l2: gds-siargao_l2 views-l2_slice
-	signoff run signoff/siargao_l2.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_top
+	signoff run signoff/siargao_l2.toml -j $(SIGNOFF_JOBS)
 
 # Bump sources of the top's grid, copied into sign-off's configuration
 sources-siargao_l2: place-siargao_l2
@@ -322,8 +323,8 @@ scan-shift: $(foreach level,$(LEVELS),scan-shift-$(level))
 # level's sign-off output, in every mode at the slow and fast corners. Each
 # mode and corner is a session of its own, since corners loaded together mix
 # their delays.
-FLAT_TOP      ?= $(BUILD)/signoff_top
-FLAT_SLICE    ?= $(BUILD)/signoff_slice
+FLAT_TOP      ?= $(BUILD)/signoff/siargao_l2
+FLAT_SLICE    ?= $(BUILD)/signoff/l2_slice
 FLAT_MODES    := func slices_off scan_shift
 FLAT_CORNERS  := slow fast
 FLAT_SECTIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS)/flat_timing/$(mode).$(corner).txt))

@@ -106,6 +106,12 @@ export HOLD_SLACK_MARGIN      = 5
 # Routing and GDS
 # -----------------------------------------------------------------------------
 
+# The router's passes on this netlist took about 6 minutes each and left
+# about 4,600 violations from the eighth on (run 013), so more passes cost
+# CI its time limit without clearing them. The top stops after six, and
+# what is left stands in the pending list.
+export DETAILED_ROUTE_END_ITERATION = 6
+
 # The slice's SRAMs have no layout of their own
 export GDS_ALLOW_EMPTY = fake.*
 

@@ -685,6 +685,42 @@ its check does not hold. The runs and their cases are listed below.
      - In phase ``same_sector_writes`` the second write of the sector leaves
        after the first Comp, and both releases are answered.
 
+The runs also hold slice cases that sweep every set and every buffer entry
+of all eight slices. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Testbench case
+     - Run
+     - Check
+   * - ``reset_drops_dirty``
+     - ``+test=reset_gpu``
+     - A full write-back store leaves one dirty sector in every set. After a
+       GPU reset, releases of all four clients write nothing.
+   * - ``every_set_replacement``
+     - ``+test=reset_gpu``
+     - Right after that reset, the dirty sector of every set is written
+       exactly once by a release. Three more lines fill each set, and loads
+       of all four lines then read nothing from the fabric. In four rounds
+       each set uses one of its lines and then misses a new line. The line
+       used last is never evicted, which holds for every pseudo-LRU choice.
+       Neighbouring sets use different lines, so their states differ.
+   * - ``merge_every_entry``
+     - ``+test=limits``
+     - A partial write-through store opens a buffer entry for each of 64
+       fresh sectors of every slice, in two batches of 32. A partial
+       write-back store to each sector then meets its open entry. Each
+       sector leaves as exactly one write at the release, so every entry
+       takes a merge once.
+   * - ``set_full_of_misses``
+     - ``+test=limits``
+     - Four lines fill a set. Loads of another sector of each line miss
+       with their fills held back, so every way waits for a fill. A load of
+       a fifth line of the set follows right behind them. Once the fills
+       are let go, loads of all five lines return their own data.
+
 5.1 Checks Against Broken Copies
 --------------------------------
 
@@ -779,3 +815,40 @@ the phase's own check reported.
        once.
      - Fails because the parked load does not return the store that it
        waited for.
+   * - ``reset_drops_dirty``
+     - ``+test=reset_gpu``
+     - The GPU reset leaves the dirty bits as they were.
+     - Fails because the releases after the reset write 512 sectors. The
+       copy raised the run's error limit, because the fabric model's own
+       write check fails first on the writes under cleared tags.
+   * - ``every_set_replacement``
+     - ``+test=reset_gpu``
+     - The valid bits of one set are cleared in every cycle. In a second
+       copy the dirty bits of one set are never written, in a third the
+       pseudo-LRU bits of one set are cleared in every cycle, and in a
+       fourth those bits take the update of whichever other set is written.
+     - The copies fail in turn because a load of one of four lines of the
+       set reads the fabric again, because the release leaves no write of
+       the dirty sector, and twice because a miss evicts the line that the
+       set used last. The first version used the lines of every set in the
+       same order and passed the fourth copy, because neighbouring sets then
+       hold the same state.
+   * - ``merge_every_entry``
+     - ``+test=limits``
+     - Buffer entry 13 never matches a store while it is open. In a second
+       copy the same holds for entry 49.
+     - Both fail with two writes of a sector where one is expected.
+   * - ``set_full_of_misses``
+     - ``+test=limits``
+     - The set count of the miss check leaves out a load miss in S2 whose
+       set index is 32 or more.
+     - The first version sent five misses of new lines and passed. A load
+       that takes a new line writes its tag in S2, and that holds the next
+       request at S0 in exactly the cycle that the broken count affects.
+       With sector misses of resident lines the phase fails because the
+       load of the fifth line returns the data of the line whose way it
+       took.
+
+The copies of the last three rows are mutants of the sign-off mutant
+analysis. A mutant is on for the whole run, and each failed first in the
+phase of its row.

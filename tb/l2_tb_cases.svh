@@ -1176,3 +1176,219 @@ task automatic case_responses_held();
     wait_done(backed_hits[i], 4000, name);
   end
 endtask
+
+// ===========================================================================
+// Every set and every buffer entry
+// ===========================================================================
+
+// The sweeps below take their sizes as arguments, so that the simulator
+// keeps their loops as loops instead of unrolling them.
+
+// Quiet cache: every client has released, and nothing is left at the fabric
+task automatic quiet_cache(string name);
+  Request releases[NUM_CLIENTS];
+  knobs.agent_per_mille = 0;
+  knobs.snoop_per_mille = 0;
+  wait_clients(40000);
+  wait_snoops(4000);
+  for (int c = 0; c < NUM_CLIENTS; c++) begin
+    releases[c] = make_release();
+    push(c, releases[c]);
+  end
+  for (int c = 0; c < NUM_CLIENTS; c++) begin
+    wait_done(releases[c], 20000, name);
+  end
+  wait_fabric_idle(20000);
+endtask
+
+// Line n of a sweep is in set n / NUM_SLICES of slice n % NUM_SLICES and is
+// used by client n % NUM_CLIENTS. Member 0 is a line that this client owns,
+// and the other members are further lines of the same set.
+function automatic int sweep_client(int n);
+  return n % NUM_CLIENTS;
+endfunction
+
+function automatic sector_t sweep_sector(int n, int base, int member);
+  int slice;
+  int set;
+  slice = n % NUM_SLICES;
+  set   = n / NUM_SLICES;
+  if (member == 0) begin
+    return owned_sector(sweep_client(n), slice, set, base, set % 4);
+  end
+  return sector_of(make_addr(base + 100 + member, set, slice, set % 4));
+endfunction
+
+// A dirty sector in every set of every slice, then a GPU reset. The reset
+// loses dirty data, so releases after it write nothing.
+task automatic case_reset_drops_dirty(int lines);
+  string  name;
+  Request releases[NUM_CLIENTS];
+  longint writes;
+  name = "reset_drops_dirty";
+  phase(name);
+  quiet_cache(name);
+  for (int n = 0; n < lines; n++) begin
+    push(sweep_client(n), make_store(sweep_client(n), sweep_sector(n, 20000, 0), '1, 1'b0));
+  end
+  wait_clients(8000);
+  gpu_cycles(40);
+  writes = writes_seen;
+  gpu_reset_pulse(8);
+  for (int c = 0; c < NUM_CLIENTS; c++) begin
+    releases[c] = make_release();
+    push(c, releases[c]);
+  end
+  for (int c = 0; c < NUM_CLIENTS; c++) begin
+    wait_done(releases[c], 4000, name);
+  end
+  gpu_cycles(100);
+  check_case(writes_seen == writes, name, $sformatf("releases after a GPU reset wrote %0d sectors, though the reset loses all dirty data",
+                                                    writes_seen - writes));
+endtask
+
+// Replacement in every set of every slice, right after a GPU reset. Four
+// lines of one set stay resident together, and a miss never evicts the line
+// that its set used last, which no pseudo-LRU choice does. A line counts as
+// resident when its load sends no read to the fabric.
+task automatic case_every_set_replacement(int lines);
+  string   name;
+  sector_t sector;
+  int      reads[$];
+  name = "every_set_replacement";
+  phase(name);
+  quiet_cache(name);
+  fast_fabric();
+
+  // A dirty sector in every set, written once by the release
+  for (int n = 0; n < lines; n++) begin
+    push(sweep_client(n), make_store(sweep_client(n), sweep_sector(n, 21000, 0), '1, 1'b0));
+  end
+  quiet_cache(name);
+  for (int n = 0; n < lines; n++) begin
+    sector = sweep_sector(n, 21000, 0);
+    check_case(count_writes(sector) == 1, name, $sformatf("%0d writes of the dirty sector %h at the release, expected one",
+                                                          count_writes(sector), addr_of_sector(sector)));
+  end
+
+  // Three more lines fill every set, and all four then hit
+  for (int member = 1; member < 4; member++) begin
+    for (int n = 0; n < lines; n++) begin
+      push(sweep_client(n), make_load(sweep_sector(n, 21000, member)));
+    end
+  end
+  wait_clients(20000);
+  for (int member = 0; member < 4; member++) begin
+    for (int n = 0; n < lines; n++) begin
+      push(sweep_client(n), make_load(sweep_sector(n, 21000, member)));
+    end
+  end
+  wait_clients(20000);
+  for (int member = 0; member < 4; member++) begin
+    for (int n = 0; n < lines; n++) begin
+      sector = sweep_sector(n, 21000, member);
+      check_case(count_reads(sector) == (member == 0 ? 0 : 1), name,
+                 $sformatf("load of %h, one of four lines of its set, read the fabric again", addr_of_sector(sector)));
+    end
+  end
+
+  // Each round uses one line of every set, then misses a new line in it.
+  // Neighbouring sets use different lines, so that their states differ.
+  for (int round = 0; round < 4; round++) begin
+    for (int n = 0; n < lines; n++) begin
+      push(sweep_client(n), make_load(sweep_sector(n, 21000, (round + n / NUM_SLICES) % 4)));
+    end
+    wait_clients(20000);
+    reads.delete();
+    for (int n = 0; n < lines; n++) begin
+      sector = sweep_sector(n, 21000, (round + n / NUM_SLICES) % 4);
+      reads.push_back(count_reads(sector));
+      push(sweep_client(n), make_load(sweep_sector(n, 21000, 4 + round)));
+      push(sweep_client(n), make_load(sector));
+    end
+    wait_clients(20000);
+    for (int n = 0; n < lines; n++) begin
+      sector = sweep_sector(n, 21000, (round + n / NUM_SLICES) % 4);
+      check_case(count_reads(sector) == reads[n], name,
+                 $sformatf("a miss in set %0d of slice %0d evicted %h, the line that the set used last",
+                           n / NUM_SLICES, n % NUM_SLICES, addr_of_sector(sector)));
+    end
+  end
+  knobs.read_delay_min = 4;
+  knobs.read_delay_max = 20;
+  knobs.comp_delay_min = 2;
+  knobs.comp_delay_max = 12;
+  for (int ch = 0; ch < 3; ch++) begin
+    knobs.credit_delay_max[ch] = 3;
+  end
+endtask
+
+// Partial stores to fresh sectors, then a second store to each while its
+// entry is open. With 64 sectors in each slice every entry takes a merge
+// once, and each sector leaves as one write at the release.
+task automatic case_merge_every_entry(int lines);
+  string   name;
+  sector_t sector;
+  name = "merge_every_entry";
+  phase(name);
+  quiet_cache(name);
+  for (int batch = 0; batch < 2; batch++) begin
+    for (int n = 0; n < lines; n++) begin
+      push(sweep_client(n), make_store(sweep_client(n), sweep_sector(n, 22000 + 1000 * batch, 0), 32'h0000_FFFF >> (n % 8), 1'b1));
+    end
+    for (int n = 0; n < lines; n++) begin
+      push(sweep_client(n), make_store(sweep_client(n), sweep_sector(n, 22000 + 1000 * batch, 0), 32'hFFF0_0000 << (n % 4), 1'b0));
+    end
+    quiet_cache(name);
+    for (int n = 0; n < lines; n++) begin
+      sector = sweep_sector(n, 22000 + 1000 * batch, 0);
+      check_case(count_writes(sector) == 1, name, $sformatf("%0d writes of %h, whose second store met its open buffer entry, expected one",
+                                                            count_writes(sector), addr_of_sector(sector)));
+    end
+  end
+endtask
+
+// Four lines fill a set, and loads of another sector of each miss with
+// their fills held back, so that every way waits for a fill. A fifth line of
+// the set follows right behind them. It finds no way without a fill on its
+// way, so it must not take one: loads of all five lines afterwards return
+// their own data. Four slices at a time, one client each, so that the loads
+// reach a slice back to back.
+task automatic case_set_full_of_misses();
+  string   name;
+  sector_t sector;
+  sector_t sectors[NUM_CLIENTS][5];
+  int      slice;
+  name = "set_full_of_misses";
+  phase(name);
+  quiet_cache(name);
+  for (int half = 0; half < 2; half++) begin
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      slice = c + 4 * half;
+      for (int k = 0; k < 4; k++) begin
+        push(c, make_load(sector_of(make_addr(23000 + k, 32 + 5 * slice, slice, 0))));
+      end
+    end
+    wait_clients(8000);
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      slice = c + 4 * half;
+      for (int k = 0; k < 5; k++) begin
+        sector = sector_of(make_addr(23000 + k, 32 + 5 * slice, slice, 1 + slice % 3));
+        if (k < 4) begin
+          held_reads[sector] = 1'b1;
+        end
+        sectors[c][k] = sector;
+        push(c, make_load(sector));
+      end
+    end
+    gpu_cycles(400);
+    held_reads.delete();
+    wait_clients(8000);
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      for (int k = 4; k >= 0; k--) begin
+        push(c, make_load(sectors[c][k]));
+      end
+    end
+    wait_clients(8000);
+  end
+endtask

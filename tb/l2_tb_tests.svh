@@ -251,6 +251,10 @@ task automatic test_reset_gpu();
   wait_clients(40000);
   case_gpu_reset_read_inflight();
   case_gpu_reset_write_inflight();
+  case_reset_drops_dirty(NUM_SLICES * NUM_SETS);
+  case_every_set_replacement(NUM_SLICES * NUM_SETS);
+  knobs.agent_per_mille = 20;
+  knobs.snoop_per_mille = 20;
   random_traffic(150);
   settle();
 endtask
@@ -428,6 +432,8 @@ task automatic test_limits();
   Request  request;
   int      tag;
 
+  case_merge_every_entry(NUM_SLICES * 32);
+  case_set_full_of_misses();
   case_poison_before_release();
   case_write_data_follows();
   case_snoop_answers_wait();

@@ -684,6 +684,23 @@ its check does not hold. The runs and their cases are listed below.
      - ``+test=ordering``
      - In phase ``same_sector_writes`` the second write of the sector leaves
        after the first Comp, and both releases are answered.
+   * - ``buffer_neighbours``
+     - ``+test=limits``
+     - A partial write-through store opens its own buffer entry while the
+       entry of a sector one address bit away is live and open. Each round
+       stores a base sector, then the 32 sectors that differ from it in one
+       bit of the tag, set or sector field, then releases. Slice 3 runs 64
+       rounds of 33 entries, so its base takes every buffer entry once, and
+       every other slice runs one round. Each write is checked against the
+       stores as it reaches the fabric, fabric memory holds every store
+       after the last release, and loads of all sectors return it.
+   * - ``power_down_buffers``
+     - ``+test=power``
+     - Every slice takes 70 partial write-through stores just before
+       ``pm_off_req`` rises, with Comps delayed by 150 to 250 cycles, so
+       that its buffer is full and the last stores wait in front of it.
+       Fabric memory holds every store when ``pm_off_ack`` rises, and after
+       the power-up each writer's loads return its stores.
 
 The runs also hold slice cases that sweep every set and every buffer entry
 of all eight slices. They are listed below.
@@ -849,6 +866,23 @@ the phase's own check reported.
        load of the fifth line returns the data of the line whose way it
        took.
 
-The copies of the last three rows are mutants of the sign-off mutant
-analysis. A mutant is on for the whole run, and each failed first in the
+   * - ``buffer_neighbours``
+     - ``+test=limits``
+     - Buffer entry 14 of slice 3 compares its address with tag bit 14
+       inverted.
+     - Fails because a store merges into the entry of a sector one tag bit
+       away. The write of that entry carries bytes that no store of its
+       sector holds, and a release then finds fabric memory without the
+       other store.
+   * - ``power_down_buffers``
+     - ``+test=power``
+     - The forced drain of a slice does not wait for the client requests
+       held in front of its buffer.
+     - The earlier phases of the run pass. This phase fails because
+       ``pm_off_ack`` never rises, since the stores left behind the drain
+       keep their slice busy.
+
+The copies of ``every_set_replacement``, ``merge_every_entry``,
+``set_full_of_misses`` and ``buffer_neighbours`` are mutants of the sign-off
+mutant analysis. A mutant is on for the whole run, and each failed first in the
 phase of its row.

@@ -356,6 +356,7 @@ task automatic test_power();
   case_cfg_wt_while_off();
   case_power_down_reads();
   case_reset_while_off();
+  case_power_down_buffers(70);
   knobs.snoop_per_mille = 20;
   random_traffic(150);
   sweep_loads(1);
@@ -438,6 +439,7 @@ task automatic test_limits();
   case_write_data_follows();
   case_snoop_answers_wait();
   case_responses_held();
+  case_buffer_neighbours(3, 64, 32);
 
   // Full write-combining buffer in one slice
   phase("full_buffer");

@@ -584,6 +584,7 @@ module siargao_l2_tb;
   // ===========================================================================
 
   `include "l2_tb_cases.svh"
+  `include "l2_tb_cases_drain.svh"
   `include "l2_tb_tests.svh"
 
   initial begin

@@ -106,11 +106,12 @@ export HOLD_SLACK_MARGIN      = 5
 # Routing and GDS
 # -----------------------------------------------------------------------------
 
-# The router's passes on this netlist took about 6 minutes each and left
-# about 4,600 violations from the eighth on (run 013), so more passes cost
-# CI its time limit without clearing them. The top stops after six, and
-# what is left stands in the pending list.
-export DETAILED_ROUTE_END_ITERATION = 6
+# No repair at global routing. There it inserted 15,412 hold buffers,
+# most of them on scan shift paths between the subtrees of different clock
+# gates, and the router then stalled at about 5,700 violations with nets
+# left open (run 013). The netlist of run 012, routed without that repair,
+# reached no violation in 31 minutes.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # The slice's SRAMs have no layout of their own
 export GDS_ALLOW_EMPTY = fake.*

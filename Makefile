@@ -262,10 +262,6 @@ $(CHECKS)/%.place.v: $(BUILD)/%/results/3_place.odb
 	mkdir -p $(@D)
 	ODB=$< NETLIST=$@ $(PNR_SCRIPT) tests/scan_shift/write_netlist.tcl
 
-$(CHECKS)/%.grt.v: $(BUILD)/%/results/5_1_grt.odb
-	mkdir -p $(@D)
-	ODB=$< NETLIST=$@ $(PNR_SCRIPT) tests/scan_shift/write_netlist.tcl
-
 # The kit models its RVT cells only; the LVT and SLVT cells share their
 # function, so their models are renamed copies made at run time.
 KIT_MODELS  := $(wildcard $(KIT_CELLS)/asap7sc7p5t_*_RVT_*.v) $(KIT_CELLS)/empty.v
@@ -403,16 +399,12 @@ final-checks: $(foreach level,$(LEVELS),clock-report-$(level))
 # -----------------------------------------------------------------------------
 
 # Locked limits, design, testbench, coverage and mutants; constraints of
-# both levels; the slice through detailed routing and the top through
-# global routing, the furthest stage it passes in CI's time (run 013), both
-# held to the floorplan targets and the slice to the router and slack rows
-# of the pending list; the reset check; the scan flush and power sequence
-# on those netlists; and each level's last netlist proved equal to the RTL.
-# The mutants run beside the layout, since neither reads what the other
-# builds.
-CI_NETLISTS := NETLIST_l2_slice=$(BUILD)/l2_slice/results/6_final.v \
-               NETLIST_siargao_l2=$(CHECKS)/siargao_l2.grt.v
-
+# both levels; each level through detailed routing, held to the floorplan
+# targets and to the router and slack rows of the pending list; the reset
+# check; the scan flush and power sequence on the final netlists; and the
+# slice's final netlist and the top's synthesized netlist proved equal to
+# the RTL. The mutants run beside the layout, since neither reads what the
+# other builds.
 ci:
 	$(MAKE) --no-print-directory mutants > $(BUILD)/ci_mutants.log 2>&1 & mutants=$$!; \
 	$(MAKE) --no-print-directory ci-flow; flow=$$?; \
@@ -420,10 +412,10 @@ ci:
 	tail -n 40 $(BUILD)/ci_mutants.log; \
 	test $$flow -eq 0 && test $$status -eq 0
 
-ci-flow: bench early $(foreach level,$(LEVELS),check-$(level)) final-l2_slice grt-siargao_l2 reset-xcheck
+ci-flow: bench early $(foreach level,$(LEVELS),check-$(level)) final-l2_slice final-siargao_l2 reset-xcheck
 	tclsh scripts/check_routed.tcl l2_slice $(BUILD)/l2_slice/logs
-	$(MAKE) --no-print-directory $(CHECKS)/siargao_l2.grt.v
-	$(MAKE) --no-print-directory scan-shift power-sequence $(CI_NETLISTS)
+	tclsh scripts/check_routed.tcl siargao_l2 $(BUILD)/siargao_l2/logs
+	$(MAKE) --no-print-directory scan-shift power-sequence $(FINAL_NETLISTS)
 	$(MAKE) --no-print-directory equiv \
 		EQUIV_NETLIST_l2_slice=$(BUILD)/l2_slice/results/6_final.v \
-		EQUIV_NETLIST_siargao_l2=$(CHECKS)/siargao_l2.grt.v
+		EQUIV_NETLIST_siargao_l2=$(BUILD)/synth/siargao_l2/synth.v

@@ -65,12 +65,17 @@ model = ["models/fakeregfile_64x64.v"]
 # Ports without logic
 # -----------------------------------------------------------------------------
 
-# Requests to the fabric are for whole sectors, with opcodes 1 to 3 and
-# transaction identifiers 0x00 to 0x3F (doc/interface.rst, flit formats).
+# Requests to the fabric are for whole sectors, and the only response the
+# top sends is SnpResp (doc/interface.rst, flit formats).
 [[allow]]
 what   = "constant_output"
-names  = ["fabric_txreq_flit[0]", "fabric_txreq_flit[1]", "fabric_txreq_flit[2]", "fabric_txreq_flit[3]", "fabric_txreq_flit[4]", "fabric_txreq_flit[46]", "fabric_txreq_flit[47]", "fabric_txreq_flit[50]", "fabric_txreq_flit[51]"]
-reason = "the sector address has bits 4 to 0 at zero, the txnid stays below 0x40 and the opcode below 4"
+names  = ["fabric_txreq_flit[0]", "fabric_txreq_flit[1]", "fabric_txreq_flit[2]", "fabric_txreq_flit[3]", "fabric_txreq_flit[4]"]
+reason = "a sector address has bits 4 to 0 at zero"
+
+[[allow]]
+what   = "constant_output"
+names  = ["fabric_txrsp_flit[10]", "fabric_txrsp_flit[11]", "fabric_txrsp_flit[12]", "fabric_txrsp_flit[13]"]
+reason = "the response opcode is always 2, SnpResp"
 
 # Clients access whole 32-byte sectors under a byte mask, configuration
 # packets carry one bit, and snoops name a 128-byte line.

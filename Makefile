@@ -403,14 +403,9 @@ final-checks: $(foreach level,$(LEVELS),clock-report-$(level))
 # targets and to the router and slack rows of the pending list; the reset
 # check; the scan flush and power sequence on the final netlists; and the
 # slice's final netlist and the top's synthesized netlist proved equal to
-# the RTL. The mutants run beside the layout, since neither reads what the
-# other builds.
-ci:
-	$(MAKE) --no-print-directory mutants > $(BUILD)/ci_mutants.log 2>&1 & mutants=$$!; \
-	$(MAKE) --no-print-directory ci-flow; flow=$$?; \
-	wait $$mutants; status=$$?; \
-	tail -n 40 $(BUILD)/ci_mutants.log; \
-	test $$flow -eq 0 && test $$status -eq 0
+# the RTL. The mutants run after the layout: beside it, the mutant analysis
+# of the whole design (about 30 GB) and the top's stages ran out of memory.
+ci: ci-flow mutants
 
 ci-flow: bench early $(foreach level,$(LEVELS),check-$(level)) final-l2_slice final-siargao_l2 reset-xcheck
 	tclsh scripts/check_routed.tcl l2_slice $(BUILD)/l2_slice/logs

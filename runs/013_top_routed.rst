@@ -81,7 +81,52 @@ after its budget of 546 s, with 47 registers of the reference unpaired.
 6 Sign-off
 ==========
 
-SIGNOFF_RESULT
+The slice's whole sign-off run in the same checkout (commit 223cb7e, with
+the testbench cases for the slice's mutants) gave SIGNOFF PASS:
+
+.. code-block:: text
+
+    PASS  mutants      2 of 2 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS l2_slice: 27 passed; not applicable: lock, frozen, antenna,
+    rebuilt, levels, goals, faults
+
+The top's whole run (``signoff run signoff/siargao_l2.toml -j 6``) was
+started at 03:26 and had finished the checks below when the session ended.
+Its timing ran one mode and corner at a time, about 15 minutes each, and
+had reached ``func`` at the slow corner. Timing, the drop, DRC, LVS and the
+rest were not reached.
+
+.. code-block:: text
+
+    OPEN  size       fail cells: 1.283e+05 cells (at most 1.02e+05)
+    OPEN  structure  fail constant_output: fabric_txrsp_flit[10] ... [13]
+                     fail listed: fabric_txreq_flit[46], [47], [50], [51]
+    PASS  design, bench, coverage, gatesim (24 of 24)
+    PASS  equiv, rtl, placement (the pending rows under them are removed)
+    OPEN  mutants    fail all: 25 of 30 caught (at least 85%)
+    N/A   antenna    the kit has no antenna rules
+
+The structure findings are corrected in the configuration: the SnpResp
+opcode bits are listed and the request-flit bits that are not constant are
+not. Flat timing (``make flat-timing``) read the sign-off outputs of both
+levels, and gave these figures for the top with every slice in place.
+
+==========  ======  ==============  =============
+Mode        Corner  Setup WNS (ps)  Hold WNS (ps)
+==========  ======  ==============  =============
+func        slow    -138.7          +21.0
+func        fast    +51.5           +1.7
+slices_off  slow    -122.3          +21.0
+slices_off  fast    +66.0           +1.7
+scan_shift  slow    +6.5            +21.0
+scan_shift  fast    +286.5          +1.7
+==========  ======  ==============  =============
+
+The worst setup paths across a slice boundary are a slice's ``in_ready``
+into the clock-gate enable of its far request stage (-105.4 ps) and a far
+request stage's register into slice 7's S0 logic (-90.7 ps), whose input
+budget is 240 ps.
 
 7 Diagnosis and Next Steps
 ==========================

@@ -28,3 +28,6 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,c
 011d,2026-12-20,siargao_l2,placement,-92.1,-491,,,,,2bfdc3f+
 011e,2026-12-20,siargao_l2,placement,-75.0,-1325,21.8,,,,668d853
 012,2026-12-21,siargao_l2,routed (trial netlist of 007e),-385.4,,,27225,0,,82fb752+
+013a,2026-12-21,siargao_l2,detailed route stopped after 6 passes,-310.0,-172937,,25296,5729,,be348c1
+013b,2026-12-21,siargao_l2,routed and GDS,-139.4,-38661,1.1,25296,0,,4caba89
+013c,2026-12-21,l2_slice,sign-off PASS (clean checkout),8.9,0,9.3,,0,7737,223cb7e

@@ -134,7 +134,7 @@ module siargao_l2 #(
 
     // Resets
     wire                            gpu_rst_n;
-    wire                            gpu_settled;
+    wire [NUM_CLIENTS-1:0]          client_settled;
     wire                            fabric_rst_n;
     wire                            fabric_early_n;
     wire                            fabric_settled;
@@ -322,8 +322,22 @@ module siargao_l2 #(
         .rst_pin_n (rst_gpu_n),
         .rst_n     (gpu_rst_n),
         .early_n   (),
-        .settled   (gpu_settled)
+        .settled   ()
     );
+
+    // Each client's handshakes take a synchronizer of their own, in the
+    // client's port band, so the force never crosses the spine.
+    generate
+        for (i = 0; i < NUM_CLIENTS; i = i + 1) begin : g_client_reset
+            l2_reset_sync u_sync (
+                .clk       (clk_gpu),
+                .rst_pin_n (rst_gpu_n),
+                .rst_n     (),
+                .early_n   (),
+                .settled   (client_settled[i])
+            );
+        end
+    endgenerate
 
     l2_reset_sync u_fabric_reset_sync (
         .clk       (clk_fabric),
@@ -363,7 +377,7 @@ module siargao_l2 #(
     ) u_xbar_req (
         .clk               (clk_gpu),
         .rst_n             (gpu_rst_n),
-        .reset_settled     (gpu_settled),
+        .reset_settled     (client_settled),
         .test_enable       (test_enable),
         .traffic_stop      (traffic_stop),
         .fabric_reset      (fabric_reset_gpu),
@@ -610,7 +624,7 @@ module siargao_l2 #(
     ) u_xbar_rsp (
         .clk              (clk_gpu),
         .rst_n            (gpu_rst_n),
-        .reset_settled    (gpu_settled),
+        .reset_settled    (client_settled),
         .test_enable      (test_enable),
         .slice_rsp_valid  (rsp_valid),
         .slice_rsp_ready  (rsp_ready),

@@ -5,6 +5,34 @@
 # carries it. Hold waits for the clock tree.
 
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Outputs wired straight over a block
+# Each output that DIRECT_OUTPUTS names keeps the driver beside its register
+# and no repeater. Repair can place no repeater over a hardened block, and
+# the chains it built led those wires round the block row. The nets are
+# kept from later repair, which sizes their drivers instead.
+if {[info exists ::env(DIRECT_OUTPUTS)] && $::env(DIRECT_OUTPUTS) ne ""} {
+  set direct_ports [get_ports -filter "direction == output" $::env(DIRECT_OUTPUTS)]
+  set repeaters {}
+  foreach port $direct_ports {
+    set driver [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+    while {[llength $driver] == 1} {
+      set cell [get_cells -of_objects $driver]
+      if {![string match BUF* [get_property $cell ref_name]]} {
+        break
+      }
+      lappend repeaters $cell
+      set input  [get_pins -of_objects $cell -filter "direction == input"]
+      set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+    }
+  }
+  if {[llength $repeaters]} {
+    remove_buffers $repeaters
+  }
+  set_dont_touch [get_nets -of_objects $direct_ports]
+  puts "Direct outputs: [llength $direct_ports] ports, [llength $repeaters] repeaters removed"
+}
+
 estimate_parasitics -placement
 repair_timing_helper -setup
 detailed_placement

@@ -40,3 +40,43 @@ foreach inst [$block getInsts] {
 }
 puts [format "utilization_pct %.1f core_area_um2 %.0f" [expr {100.0 * $used / $core_area}] $core_area]
 puts [format "cells %d slvt %d slvt_pct %.1f" $cells $slvt [expr {100.0 * $slvt / $cells}]]
+
+# Nets across the middle
+# Signal nets whose pins lie on both sides of the vertical line through the
+# middle of the block's macros, which sizes the top's spine.
+set macro_lx {}
+set macro_ux {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+        continue
+    }
+    set box [$inst getBBox]
+    lappend macro_lx [$box xMin]
+    lappend macro_ux [$box xMax]
+}
+if {[llength $macro_lx]} {
+    set middle [expr {([tcl::mathfunc::min {*}$macro_lx] + [tcl::mathfunc::max {*}$macro_ux]) / 2}]
+    set crossing 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set west 0
+        set east 0
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                set x [[[$iterm getInst] getBBox] xMin]
+            }
+            if {$x < $middle} { set west 1 } else { set east 1 }
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            if {[$box xMin] < $middle} { set west 1 } else { set east 1 }
+        }
+        if {$west && $east} {
+            incr crossing
+        }
+    }
+    puts [format "nets_across_middle %d at x %.1f" $crossing [expr {double($middle) / $dbu}]]
+}

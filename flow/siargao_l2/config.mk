@@ -45,6 +45,7 @@ export LAYER_PARASITICS_FILE = $(TOP_DIR)/parasitics.tcl
 # across its middle, at 55% of its M2, M4 and M6 tracks.
 export SPINE_HEIGHT        = 190
 export SLICE_CHANNEL_MAX   = 12
+export FAR_BAND_DEPTH      = 12
 export CORE_MARGIN         = 2.16
 export KEEPOUT_SIZE        = 40
 
@@ -84,6 +85,10 @@ export SCAN_CHAINS           = clk_gpu:scan_in_gpu:scan_out_gpu clk_fabric:scan_
 # 0.35 it spreads over the height of the spine.
 export PLACE_DENSITY          = 0.35
 export POST_DETAIL_PLACE_TCL  = $(COMMON)/repair_placed.tcl
+
+# Client responses climb 200 um over the south row from their output
+# registers in the port bands, unbuffered on M7 (repair_placed.tcl).
+export DIRECT_OUTPUTS         = client*_rsp_*
 
 # Clock tree
 # SLVT tree buffers, as in the slice. The slice clock gates leave the net

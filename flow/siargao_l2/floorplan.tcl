@@ -84,8 +84,10 @@ for {set column 0} {$column < $columns - 1} {incr column} {
 # at the middle of the spine, and repair leads client wires round the slices.
 set port_cells [dict create]
 foreach inst [$block getInsts] {
-  if {[regexp {^u_xbar_(?:req|rsp)\.g_client\\?\[([0-9]+)\\?\]\.(?:u_port|u_output)\.} \
-      [$inst getName] -> client]} {
+  set name [$inst getName]
+  if {[regexp {^u_xbar_(?:req|rsp)\.g_client\\?\[([0-9]+)\\?\]\.(?:u_port|u_output)\.} $name -> client]
+      || [regexp {^g_client_reset\\?\[([0-9]+)\\?\]\.} $name -> client]
+      || [regexp {^u_xbar_req\.port_open\\?\[([0-9]+)\\?\]} $name -> client]} {
     dict lappend port_cells $client $inst
   }
 }
@@ -114,6 +116,47 @@ foreach client $clients {
   }
   puts [format "Floorplan: client %d port registers, %d cells in %.3f %.3f %.3f %.3f" $client \
     [llength [dict get $port_cells $client]] $start $band_ly $end [expr {$band_ly + $band_height}]]
+}
+
+# -----------------------------------------------------------------------------
+# Far request stages
+# -----------------------------------------------------------------------------
+
+# The last request register of an outer slice stands in a narrow band along
+# that slice's port edge. Left free, it settled halfway along the spine
+# between the arbitration stage and the slice, and the slice's input budget
+# was missed on the remaining wire. Only these registers are fenced, because
+# a fenced band is closed to every other cell.
+set far_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_xbar_req\.g_slice\\?\[([0-9]+)\\?\]\.g_far\.} [$inst getName] -> slice]} {
+    dict lappend far_cells $slice $inst
+  }
+}
+set far_depth $::env(FAR_BAND_DEPTH)
+
+foreach slice [lsort -integer [dict keys $far_cells]] {
+  set column [expr {$slice % $columns}]
+  set lx     [expr {$core_lx + $column * $column_pitch + $pin_margin}]
+  set ux     [expr {$lx + $slice_width - 2 * $pin_margin}]
+  if {$slice < $columns} {
+    set uy [expr {$north_ly - $::env(MACRO_ROWS_HALO_Y)}]
+    set ly [expr {$uy - $far_depth}]
+  } else {
+    set ly $band_ly
+    set uy [expr {$ly + $far_depth}]
+  }
+
+  set region [odb::dbRegion_create $block slice${slice}_far_stage]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($lx * $dbu)}] [expr {round($ly * $dbu)}] \
+    [expr {round($ux * $dbu)}] [expr {round($uy * $dbu)}]
+  set group [odb::dbGroup_create $region slice${slice}_far_stage]
+  foreach inst [dict get $far_cells $slice] {
+    $group addInst $inst
+  }
+  puts [format "Floorplan: slice %d far stage, %d cells in %.3f %.3f %.3f %.3f" $slice \
+    [llength [dict get $far_cells $slice]] $lx $ly $ux $uy]
 }
 
 # -----------------------------------------------------------------------------

@@ -45,7 +45,7 @@ module l2_xbar_req (
     // Clock and reset
     input                                clk;
     input                                rst_n;
-    input                                reset_settled;
+    input  [NUM_CLIENTS-1:0]             reset_settled;
     input                                test_enable;
     input                                traffic_stop;
     input                                fabric_reset;
@@ -114,7 +114,7 @@ module l2_xbar_req (
     localparam Q_ADDR    = Q_DATA + DATA_W;
     localparam Q_OP      = Q_ADDR + SADDR_W;
 
-    reg                                  port_open;
+    reg  [NUM_CLIENTS-1:0]               port_open;
 
     wire [NUM_CLIENTS-1:0]               head_valid;
     wire [NUM_CLIENTS*REQUEST_W-1:0]     head_word;
@@ -126,12 +126,13 @@ module l2_xbar_req (
     genvar c;
     genvar s;
 
-    // Ports open one cycle after traffic, the GPU reset and the fabric reset allow it
+    // Ports open one cycle after traffic, the GPU reset and the fabric reset
+    // allow it. Each client has its own copy, beside its port registers.
     always @(posedge clk) begin
         if (!rst_n) begin
-            port_open <= 1'b0;
+            port_open <= {NUM_CLIENTS{1'b0}};
         end else begin
-            port_open <= ~traffic_stop & ~fabric_reset;
+            port_open <= {NUM_CLIENTS{~traffic_stop & ~fabric_reset}};
         end
     end
 
@@ -189,8 +190,8 @@ module l2_xbar_req (
                                 client_req_id[ID_W*c +: ID_W]};
 
             // Ready drops at once with the reset pin and stays low until the reset has acted
-            assign port_valid          = client_req_valid[c] & port_open & reset_settled;
-            assign client_req_ready[c] = port_ready & port_open & reset_settled;
+            assign port_valid          = client_req_valid[c] & port_open[c] & reset_settled[c];
+            assign client_req_ready[c] = port_ready & port_open[c] & reset_settled[c];
 
             l2_skid_buffer #(
                 .WIDTH (HEAD_W)

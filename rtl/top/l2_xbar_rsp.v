@@ -36,7 +36,7 @@ module l2_xbar_rsp (
     // Clock and reset
     input                                clk;
     input                                rst_n;
-    input                                reset_settled;
+    input  [NUM_CLIENTS-1:0]             reset_settled;
     input                                test_enable;
 
     // Slice responses
@@ -274,11 +274,11 @@ module l2_xbar_rsp (
                 .in_ready    (output_ready),
                 .in_data     (merged_word),
                 .out_valid   (output_valid),
-                .out_ready   (client_rsp_ready[c] & reset_settled),
+                .out_ready   (client_rsp_ready[c] & reset_settled[c]),
                 .out_data    (output_word)
             );
 
-            assign client_rsp_valid[c]                  = output_valid & reset_settled;
+            assign client_rsp_valid[c]                  = output_valid & reset_settled[c];
             assign client_rsp_op[2*c +: 2]              = output_word[CLIENT_RSP_W-1 -: 2];
             assign client_rsp_id[ID_W*c +: ID_W]        = output_word[DATA_W + 1 +: ID_W];
             assign client_rsp_error[c]                  = output_word[DATA_W];

@@ -221,7 +221,8 @@ no part in them: the spine raised from 95 to 190 um, the return stages and
 half merges of run 011, and the slice input budget of 240 ps with the slice
 clock gates on an early branch of the top's tree. The reviewer worked from
 the documents, the RTL and the run records, and ran neither the testbench
-nor the models. The findings are listed below. None is fixed yet.
+nor the models. The findings are listed below. AR-2, AR-4 and AR-5 are
+fixed, and the others are open.
 
 .. list-table::
    :header-rows: 1
@@ -250,14 +251,18 @@ nor the models. The findings are listed below. None is fixed yet.
        sign-off level fits on this machine and the 102,000 of the size
        check. About 16,500 new flops are two-entry stages.
      - serious
-     - Open. Single-entry credit-based stages for returns and fills, and
-       one fill data register per half, would remove 9,000 to 10,000
-       flops.
-     - run 011e, ``siargao_l2:size``
+     - Fixed. The fill stage beside each slice holds one entry, the half
+       merge loads each slice's held entry in the release engine directly
+       without a queue entry, and the link's read data FIFO holds four flits.
+       Wide registers that load on an enable wait on gated clocks, and the
+       fill stage and the far request register hold their words inverted,
+       which spares the inverter of the kit's inverting flop on both sides.
+       Synthesis gives 96,874 cells, with 35,019 flops.
+     - ``siargao_l2:size``, ``+test=workload``
    * - AR-3
-     - One slice draining alone sends one sector every four GPU cycles,
-       because both the merge's credit loop and the held entry's loop are
-       four cycles long.
+     - One slice draining alone sends one sector every five GPU cycles,
+       because the credit loop through the merge and the held entry is five
+       cycles long.
      - minor
      - Open. Three credits a slice, or the drain rate stated as met across
        slices only.
@@ -267,17 +272,20 @@ nor the models. The findings are listed below. None is fixed yet.
        after it without the error bit, so a load can return data without
        the bytes of a write that the reset failed.
      - minor
-     - Open. A flag per slice set by the fabric reset, which marks the
-       reads that enter the held entry until the slice's channel is seen
-       empty.
+     - Fixed. The queue entry is gone. A read that the merge takes from a
+       slice during the reset carries the error bit. A flag per slice, set
+       by the reset, marks the reads among the first five entries that
+       reach the slice's held entry after it, as many as the slice's memory
+       queue and the merge hold, unless the slice's channel is seen empty
+       first.
      - none yet
    * - AR-5
      - A snoop matched in the cycle of a GPU reset is answered "write in
        flight" for an unissued write that the reset drops. This predates
        the change.
      - minor
-     - Open. Qualify the match of unissued entries with the reset, and add
-       a testbench case.
+     - Fixed. In a GPU reset cycle the snoop match leaves out the write
+       still waiting in the link register, which the reset drops.
      - none yet
 
 The reviewer also checked the outline arithmetic, the spine's tracks, the

@@ -337,6 +337,8 @@ All channels use link-layer credits by the rules below.
   receiver grants up to its buffer depth again. Credits granted before that
   reset are void. A ``clk_gpu`` reset alone leaves the link and its credits
   as they are.
+- The design's receive buffers hold 4 ``rxreq``, 16 ``rxrsp``, 4 ``rxdat``
+  and 4 ``rxsnp`` flits, which are the credits that it grants after a reset.
 - The design grants credits on a receive channel only while its GPU side is
   out of reset and its buffer has room.
 
@@ -819,7 +821,9 @@ each case a port accepts no transfer while the logic behind it is in reset.
      - 0 from the pin assertion. Requests accepted before the reset are
        lost and get no response.
      - Responses continue. Waiting misses answer with ``rsp_error`` 1, and
-       waiting releases answer with ``rsp_error`` 1.
+       waiting releases answer with ``rsp_error`` 1. A waiting miss includes
+       one whose fill read was still queued for the fabric, in the slice or
+       in the top, during the reset.
    * - Slices
      - Reset with the top. Lines, dirty data and buffer entries are lost,
        and the tags are cleared in 64 cycles after the reset ends.
@@ -838,7 +842,9 @@ each case a port accepts no transfer while the logic behind it is in reset.
        ends.
    * - Outstanding writes and reads
      - Entries issued to the fabric survive until their Comp or data. Snoops
-       still match those writes. Their read data is discarded.
+       still match those writes. Their read data is discarded. A write not
+       yet handed to the link is dropped, and a snoop matched as the reset
+       takes effect answers no copy for it.
      - All outstanding transactions complete at once with the error bit.
    * - Snoops
      - Snoops wait in the link and are answered after the reset ends.

@@ -431,12 +431,20 @@ gives the slice a registered ``rsp_ready``.
 
 The memory channel merge of a half grants one of its four slices a cycle ahead,
 so that ``mem_ready`` comes from a register. It passes the granted entry to the
-release engine through one register without a ready. The engine keeps a queue
-entry and a held entry for each slice, and a merge grants a slice only while
-that slice's queue entry is free, which the engine reports back with one credit
-per slice. The held entry refills from the queue entry in the cycle after it
-leaves. The merges keep the order of each slice's channel, so a slice's reads,
+release engine through one register without a ready, and that register loads
+the slice's held entry in the engine directly. The engine keeps one held entry
+for each slice, and a merge grants a slice only while that slice's held entry
+is free, which the engine reports back with one credit per slice in the cycle
+after the entry leaves. A slice therefore passes at most one entry every five
+cycles, and four or more slices together keep up with one sector per fabric
+cycle. The merges keep the order of each slice's channel, so a slice's reads,
 writes and markers reach the engine in the order that the slice issued them.
+
+Fills and snoop invalidations reach each slice through a one-entry stage
+beside it. The stage's ready to the release engine is a register that shows
+the stage empty, so a slice takes at most one fill every two cycles. The
+link's read data FIFO holds four flits, since fills have no rate target. Its
+write request and write data FIFOs hold eight, for the drain rate.
 
 The release engine takes the held entries of the slices in turn and keeps the
 order of each channel. The outstanding-write table has 32 entries and the

@@ -245,6 +245,7 @@ module siargao_l2 #(
     wire [2*WTAG_W-1:0]             merge_tag;
     wire [1:0]                      merge_busy;
     wire [NUM_SLICES-1:0]           credit_return;
+    wire [NUM_SLICES-1:0]           channel_idle;
 
     // Release engine side of the slice stages
     wire [NUM_SLICES-1:0]           engine_fill_ready;
@@ -574,6 +575,7 @@ module siargao_l2 #(
             wire [HALF_SLICES-1:0]       channel_ready;
             wire [HALF_SLICES*MEM_W-1:0] channel_word;
             wire [HALF_SLICES-1:0]       channel_credit;
+            wire [HALF_SLICES-1:0]       channel_empty;
             wire [MEM_W-1:0]             merged_word;
 
             for (m = 0; m < HALF_SLICES; m = m + 1) begin : g_channel
@@ -588,6 +590,7 @@ module siargao_l2 #(
                                                           mem_poison[SLICE],
                                                           mem_tag[WTAG_W*SLICE +: WTAG_W]};
                 assign channel_credit[m]               = credit_return[SLICE];
+                assign channel_idle[SLICE]             = channel_empty[m];
             end
 
             l2_mem_merge #(
@@ -603,6 +606,7 @@ module siargao_l2 #(
                 .out_valid     (merge_valid[i]),
                 .out_channel   (merge_channel[HALF_SLICES*i +: HALF_SLICES]),
                 .out_data      (merged_word),
+                .idle          (channel_empty),
                 .busy          (merge_busy[i])
             );
 
@@ -667,6 +671,7 @@ module siargao_l2 #(
         .merge_poison     (merge_poison),
         .merge_tag        (merge_tag),
         .credit_return    (credit_return),
+        .channel_idle     (channel_idle),
         .fill_valid       (fill_valid),
         .fill_ready       (engine_fill_ready),
         .fill_type        (fill_type),
@@ -738,6 +743,7 @@ module siargao_l2 #(
         .rst_fabric_n        (fabric_rst_n),
         .rst_fabric_early_n  (fabric_early_n),
         .gpu_ready_for_link  (gpu_rst_n),
+        .test_enable         (test_enable),
         .fabric_reset_gpu    (fabric_reset_gpu),
         .tx_valid            (tx_valid),
         .tx_ready            (tx_ready),

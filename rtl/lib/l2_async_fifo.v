@@ -6,6 +6,9 @@ module l2_async_fifo #(
     parameter WIDTH  = 8,
     parameter ADDR_W = 3
 ) (
+    // Clock gates pass the clock in scan tests
+    input                   test_enable,
+
     // Write side
     input                   wr_clk,
     input                   wr_rst_n,
@@ -70,11 +73,23 @@ module l2_async_fifo #(
         end
     end
 
-    always @(posedge wr_clk) begin
-        if (wr_valid) begin
-            entry[wr_bin[ADDR_W-1:0]] <= wr_data;
+    // Entries on gated clocks, which saves a hold multiplexer per bit
+    generate
+        for (i = 0; i < DEPTH; i = i + 1) begin : g_entry
+            wire entry_clk;
+
+            l2_clock_gate u_entry_gate (
+                .clk         (wr_clk),
+                .enable      (wr_valid & (wr_bin[ADDR_W-1:0] == i)),
+                .test_enable (test_enable),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                entry[i] <= wr_data;
+            end
         end
-    end
+    endgenerate
 
     // Read count seen from the write side, never ahead of the true count
     generate

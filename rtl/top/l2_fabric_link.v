@@ -14,6 +14,7 @@ module l2_fabric_link #(
     input          rst_fabric_early_n,
     input          gpu_ready_for_link,
     output reg     fabric_reset_gpu,
+    input          test_enable,
 
     // Requests and write data
     input          tx_valid,
@@ -146,6 +147,7 @@ module l2_fabric_link #(
     reg  [3:0]             dat_pending;
     reg                    dat_flitv_q;
     reg  [TXDAT_W-1:0]     dat_flit_q;
+    wire                   dat_flit_clk;
 
     assign tx_write = (tx_opcode == REQ_WRITE_NO_SNP_PTL) | (tx_opcode == REQ_WRITE_NO_SNP_FULL);
     assign tx_push  = tx_valid & tx_ready;
@@ -157,6 +159,7 @@ module l2_fabric_link #(
         .WIDTH  (REQ_WORD_W),
         .ADDR_W (3)
     ) u_req_fifo (
+        .test_enable   (test_enable),
         .wr_clk        (clk_gpu),
         .wr_rst_n      (link_gpu_rst_n),
         .wr_valid      (tx_push),
@@ -174,6 +177,7 @@ module l2_fabric_link #(
         .WIDTH  (DAT_WORD_W),
         .ADDR_W (3)
     ) u_dat_fifo (
+        .test_enable   (test_enable),
         .wr_clk        (clk_gpu),
         .wr_rst_n      (link_gpu_rst_n),
         .wr_valid      (tx_push),
@@ -244,10 +248,16 @@ module l2_fabric_link #(
         end
     end
 
-    always @(posedge clk_fabric) begin
-        if (dat_send) begin
-            dat_flit_q <= dat_fifo_word[TXDAT_W-1:0];
-        end
+    // Flit register on a gated clock, which saves a hold multiplexer per bit
+    l2_clock_gate u_dat_flit_gate (
+        .clk         (clk_fabric),
+        .enable      (dat_send),
+        .test_enable (test_enable),
+        .gated_clk   (dat_flit_clk)
+    );
+
+    always @(posedge dat_flit_clk) begin
+        dat_flit_q <= dat_fifo_word[TXDAT_W-1:0];
     end
 
     // Valids are cleared from the raw pin, because the synchronized reset
@@ -272,6 +282,7 @@ module l2_fabric_link #(
         .WIDTH  (RSP_WORD_W),
         .ADDR_W (2)
     ) u_rsp_fifo (
+        .test_enable   (test_enable),
         .wr_clk        (clk_gpu),
         .wr_rst_n      (link_gpu_rst_n),
         .wr_valid      (snprsp_valid & snprsp_ready),
@@ -376,6 +387,7 @@ module l2_fabric_link #(
         .WIDTH  (1),
         .ADDR_W (2)
     ) u_rxreq (
+        .test_enable    (test_enable),
         .clk_fabric     (clk_fabric),
         .rst_fabric_n   (rst_fabric_n),
         .flit_received  (cfg_received),
@@ -395,6 +407,7 @@ module l2_fabric_link #(
         .WIDTH  (COMP_WORD_W),
         .ADDR_W (4)
     ) u_rxrsp (
+        .test_enable    (test_enable),
         .clk_fabric     (clk_fabric),
         .rst_fabric_n   (rst_fabric_n),
         .flit_received  (comp_received),
@@ -409,11 +422,13 @@ module l2_fabric_link #(
         .out_word       ({comp_txnid, comp_error})
     );
 
-    // Read data
+    // Read data. Fills have no rate target, so four entries are enough.
     l2_link_rx #(
         .WIDTH  (RDAT_WORD_W),
-        .ADDR_W (3)
+        .ADDR_W (2),
+        .DATA_W (DATA_W)
     ) u_rxdat (
+        .test_enable    (test_enable),
         .clk_fabric     (clk_fabric),
         .rst_fabric_n   (rst_fabric_n),
         .flit_received  (rdat_received),
@@ -433,6 +448,7 @@ module l2_fabric_link #(
         .WIDTH  (SNP_WORD_W),
         .ADDR_W (2)
     ) u_rxsnp (
+        .test_enable    (test_enable),
         .clk_fabric     (clk_fabric),
         .rst_fabric_n   (rst_fabric_n),
         .flit_received  (snp_received),

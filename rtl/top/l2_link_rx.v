@@ -4,8 +4,12 @@
 
 module l2_link_rx #(
     parameter WIDTH  = 8,
-    parameter ADDR_W = 3
+    parameter ADDR_W = 3,
+    parameter DATA_W = 0
 ) (
+    // Clock gates pass the clock in scan tests
+    input                   test_enable,
+
     // Fabric side
     input                   clk_fabric,
     input                   rst_fabric_n,
@@ -83,6 +87,7 @@ module l2_link_rx #(
         .WIDTH  (WIDTH),
         .ADDR_W (ADDR_W)
     ) u_fifo (
+        .test_enable   (test_enable),
         .wr_clk        (clk_fabric),
         .wr_rst_n      (rst_fabric_n),
         .wr_valid      (word_valid),
@@ -110,10 +115,30 @@ module l2_link_rx #(
         end
     end
 
+    // The low DATA_W bits are payload that steers nothing, and wait on a
+    // gated clock. The fields above them start the receiver's own logic and
+    // stay on the clock itself, away from the gate's delay.
     always @(posedge clk_gpu) begin
         if (pop) begin
-            out_word <= fifo_word;
+            out_word[WIDTH-1:DATA_W] <= fifo_word[WIDTH-1:DATA_W];
         end
     end
+
+    generate
+        if (DATA_W > 0) begin : g_data
+            wire data_clk;
+
+            l2_clock_gate u_data_gate (
+                .clk         (clk_gpu),
+                .enable      (pop),
+                .test_enable (test_enable),
+                .gated_clk   (data_clk)
+            );
+
+            always @(posedge data_clk) begin
+                out_word[DATA_W-1:0] <= fifo_word[DATA_W-1:0];
+            end
+        end
+    endgenerate
 
 endmodule

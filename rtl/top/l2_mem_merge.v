@@ -14,11 +14,12 @@ module l2_mem_merge #(
     output [CHANNELS-1:0]       in_ready,
     input  [CHANNELS*WIDTH-1:0] in_data,
 
-    // Engine side, one credit per channel for its queue entry
+    // Engine side, one credit per channel for its held entry
     input  [CHANNELS-1:0]       credit_return,
     output reg                  out_valid,
     output reg [CHANNELS-1:0]   out_channel,
     output reg [WIDTH-1:0]      out_data,
+    output reg [CHANNELS-1:0]   idle,
     output                      busy
 );
 
@@ -88,5 +89,16 @@ module l2_mem_merge #(
     end
 
     assign busy = out_valid | (|transfer);
+
+    // A channel is idle when its slice offers nothing and its credit is
+    // home, so that none of its entries waits in the slice, here or in the
+    // engine's held entry.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            idle <= {CHANNELS{1'b0}};
+        end else begin
+            idle <= credit & ~in_valid;
+        end
+    end
 
 endmodule

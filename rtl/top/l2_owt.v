@@ -217,14 +217,17 @@ module l2_owt (
     // copy of its line. Valid, failed and the match cycle's Comp still act
     // in the match cycle, and a Comp there retires its entry first, so the
     // snoop misses. An entry allocated in the cycle before can have no Comp.
-    assign allocated_hit = allocated & (allocated_line == snoop_line);
+    // A GPU reset in the match cycle drops the write still waiting in the
+    // link register, so that entry is not matched then. It is the entry
+    // allocated in the cycle before, or one unissued since.
+    assign allocated_hit = allocated & rst_n & (allocated_line == snoop_line);
 
     generate
         for (i = 0; i < ENTRIES; i = i + 1) begin : g_match
             assign line_equal[i]    = ({address[i][SADDR_W-1:2], slice[i]} == compare_line);
             assign sector_match[i]  = valid[i] & ~comp_select[i] & line_equal[i] & (address[i][1:0] == compare_sector);
             assign capture_equal[i] = valid[i] & ({address[i][SADDR_W-1:2], slice[i]} == snoop_capture_line);
-            assign line_live[i]     = valid[i] & ~failed[i] & ~comp_select[i] & snoop_equal[i];
+            assign line_live[i]     = valid[i] & ~failed[i] & ~comp_select[i] & ~(unissued_select[i] & ~rst_n) & snoop_equal[i];
         end
     endgenerate
 

@@ -3,7 +3,8 @@
 // =============================================================================
 
 module l2_pipe_register #(
-    parameter WIDTH = 8
+    parameter WIDTH    = 8,
+    parameter INVERTED = 0
 ) (
     input              clk,
     input              rst_n,
@@ -26,7 +27,7 @@ module l2_pipe_register #(
 
     assign in_ready  = ~valid_q | out_ready;
     assign out_valid = valid_q;
-    assign out_data  = data_q;
+    assign out_data  = INVERTED ? ~data_q : data_q;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -38,7 +39,10 @@ module l2_pipe_register #(
 
     assign load      = in_valid & in_ready;
 
-    // Data on a gated clock, which saves a hold multiplexer per bit
+    // Data on a gated clock, which saves a hold multiplexer per bit. INVERTED
+    // holds the word inverted between two registers, or between a register
+    // and a hardened block. The kit's flops have an inverted output only, so
+    // neither side then needs an inverter.
     l2_clock_gate u_data_gate (
         .clk         (clk),
         .enable      (load),
@@ -47,7 +51,7 @@ module l2_pipe_register #(
     );
 
     always @(posedge data_clk) begin
-        data_q <= in_data;
+        data_q <= INVERTED ? ~in_data : in_data;
     end
 
 endmodule

@@ -15,6 +15,7 @@ module l2_release (
     merge_poison,
     merge_tag,
     credit_return,
+    channel_idle,
     fill_valid,
     fill_ready,
     fill_type,
@@ -82,6 +83,11 @@ module l2_release (
     localparam SOURCES = NUM_CLIENTS + 1;
     localparam DRAIN   = NUM_CLIENTS;
 
+    // Entries that a slice's channel holds at most: four in the slice's
+    // memory queue, its pipeline's reservations included, and one in the
+    // merge
+    localparam [2:0] CHANNEL_ENTRIES = 3'd5;
+
     // Each half holds the west or east columns of both rows
     localparam COLUMNS      = NUM_SLICES / 2;
     localparam HALF_COLUMNS = COLUMNS / 2;
@@ -109,6 +115,7 @@ module l2_release (
     input      [1:0]                     merge_poison;
     input      [2*WTAG_W-1:0]            merge_tag;
     output reg [NUM_SLICES-1:0]          credit_return;
+    input      [NUM_SLICES-1:0]          channel_idle;
 
     // Fills and invalidations
     output     [NUM_SLICES-1:0]          fill_valid;
@@ -193,20 +200,11 @@ module l2_release (
     // Memory channel intake
     // =========================================================================
 
-    // Each slice has a queue entry and a held entry. A merge sends an entry
-    // only against the queue entry's credit, so the queue entry is free
-    // whenever one arrives. The held entry refills from the queue as it did
-    // from the slice's own channel, and its ready stays local.
-    reg                          intake_open;
-    reg  [NUM_SLICES-1:0]        queue_valid;
-    reg  [1:0]                   queue_type     [0:NUM_SLICES-1];
-    reg  [SADDR_W-1:0]           queue_address  [0:NUM_SLICES-1];
-    reg  [DATA_W-1:0]            queue_data     [0:NUM_SLICES-1];
-    reg  [MASK_W-1:0]            queue_mask     [0:NUM_SLICES-1];
-    reg  [NUM_SLICES-1:0]        queue_poison;
-    reg  [WTAG_W-1:0]            queue_tag      [0:NUM_SLICES-1];
-    wire [NUM_SLICES-1:0]        queue_load;
-    wire [NUM_SLICES-1:0]        mem_ready;
+    // Each slice has one held entry. A merge sends an entry only against
+    // the held entry's credit, so the entry is free whenever one arrives.
+    reg                          resets_ended;
+    reg  [NUM_SLICES-1:0]        read_fail;
+    reg  [2:0]                   fail_count     [0:NUM_SLICES-1];
 
     reg  [NUM_SLICES-1:0]        hold_valid;
     reg  [NUM_SLICES-1:0]        hold_checked;
@@ -235,6 +233,8 @@ module l2_release (
     reg  [1:0]                   candidate_sector;
 
     wire [NUM_SLICES-1:0]        check_request;
+    wire [NUM_SLICES-1:0]        arrive_check;
+    wire [NUM_SLICES*SADDR_W-1:0] check_address;
     wire [NUM_SLICES-1:0]        check_grant;
     wire                         candidate_free;
     wire                         candidate_check;
@@ -250,11 +250,13 @@ module l2_release (
 
     wire [NUM_SLICES-1:0]        issue_request;
     wire [NUM_SLICES-1:0]        issue_grant;
+    wire [NUM_SLICES-1:0]        data_grant;
     wire                         issue_enable;
     wire                         issue_go;
     wire                         issue_write_go;
     wire                         issue_read_go;
     wire [NUM_SLICES-1:0]        issue_take;
+    wire                         tx_clk;
     reg                          issue_write;
     reg  [SLICE_W-1:0]           issue_slice;
     reg  [SADDR_W-1:0]           issue_address;
@@ -342,17 +344,14 @@ module l2_release (
 
     assign comp_ready = 1'b1;
 
-    // Ports open one cycle after both resets end
+    // Both resets had ended in the cycle before
     always @(posedge clk) begin
         if (!rst_n) begin
-            intake_open <= 1'b0;
+            resets_ended <= 1'b0;
         end else begin
-            intake_open <= ~fabric_reset_gpu;
+            resets_ended <= ~fabric_reset_gpu;
         end
     end
-
-    assign mem_ready = {NUM_SLICES{intake_open & rst_n}} & ~hold_valid;
-    assign hold_load = queue_valid & mem_ready;
 
     generate
         for (s = 0; s < NUM_SLICES; s = s + 1) begin : g_hold
@@ -361,43 +360,42 @@ module l2_release (
             localparam MEMBER = (s / COLUMNS) * HALF_COLUMNS + COLUMN % HALF_COLUMNS;
 
             wire [2:0] source;
+            wire       hold_clk;
 
-            // Queue entry
-            assign queue_load[s] = merge_valid[HALF] & merge_channel[HALF_SLICES*HALF + MEMBER];
+            // The merge register loads the held entry directly
+            assign hold_load[s] = merge_valid[HALF] & merge_channel[HALF_SLICES*HALF + MEMBER];
 
             always @(posedge clk) begin
-                if (!rst_n) begin
-                    queue_valid[s] <= 1'b0;
-                end else if (queue_load[s]) begin
-                    queue_valid[s] <= 1'b1;
-                end else if (hold_load[s]) begin
-                    queue_valid[s] <= 1'b0;
+                if (hold_load[s]) begin
+                    hold_type[s]    <= merge_type[2*HALF +: 2];
+                    hold_address[s] <= merge_addr[SADDR_W*HALF +: SADDR_W];
+                    hold_poison[s]  <= merge_poison[HALF];
+                    hold_full[s]    <= &merge_wmask[MASK_W*HALF +: MASK_W];
+                    hold_tag[s]     <= merge_tag[WTAG_W*HALF +: WTAG_W];
                 end
             end
 
-            always @(posedge clk) begin
-                if (queue_load[s]) begin
-                    queue_type[s]    <= merge_type[2*HALF +: 2];
-                    queue_address[s] <= merge_addr[SADDR_W*HALF +: SADDR_W];
-                    queue_data[s]    <= merge_wdata[DATA_W*HALF +: DATA_W];
-                    queue_mask[s]    <= merge_wmask[MASK_W*HALF +: MASK_W];
-                    queue_poison[s]  <= merge_poison[HALF];
-                    queue_tag[s]     <= merge_tag[WTAG_W*HALF +: WTAG_W];
-                end
+            // Write data and byte enables on a gated clock, which saves a
+            // hold multiplexer per bit. They feed only the link register,
+            // while the fields above also steer the tables and stay on the
+            // clock itself.
+            l2_clock_gate u_hold_gate (
+                .clk         (clk),
+                .enable      (hold_load[s]),
+                .test_enable (test_enable),
+                .gated_clk   (hold_clk)
+            );
+
+            always @(posedge hold_clk) begin
+                hold_data[s] <= merge_wdata[DATA_W*HALF +: DATA_W];
+                hold_mask[s] <= merge_wmask[MASK_W*HALF +: MASK_W];
             end
 
-            // Data is taken whenever the entry is free, valid or not
-            always @(posedge clk) begin
-                if (mem_ready[s]) begin
-                    hold_type[s]    <= queue_type[s];
-                    hold_address[s] <= queue_address[s];
-                    hold_data[s]    <= queue_data[s];
-                    hold_mask[s]    <= queue_mask[s];
-                    hold_poison[s]  <= queue_poison[s];
-                    hold_full[s]    <= &queue_mask[s];
-                    hold_tag[s]     <= queue_tag[s];
-                end
-            end
+            // An entry may be matched in the cycle in which it arrives. The
+            // address is chosen by the entry's own valid bit, since an
+            // arriving entry always finds it clear.
+            assign arrive_check[s] = hold_load[s] & (merge_type[2*HALF +: 2] != MEM_MARKER);
+            assign check_address[SADDR_W*s +: SADDR_W] = hold_valid[s] ? hold_address[s] : merge_addr[SADDR_W*HALF +: SADDR_W];
 
             assign hold_marker[s] = hold_valid[s] & (hold_type[s] == MEM_MARKER);
             assign hold_write[s]  = (hold_type[s] == MEM_WRITE);
@@ -446,11 +444,35 @@ module l2_release (
                 end
             end
 
-            // A read unblocked by a failed write (error_event holds that retire) or held through
-            // a fabric reset still issues, but its fill carries the error bit, as its data may be older.
+            // A read still on the slice's channel at a fabric reset may sit
+            // behind a write that the reset failed. The flag marks the
+            // entries that reach the held entry after the reset, until as
+            // many have arrived as the channel holds, or until the channel
+            // has been seen empty.
             always @(posedge clk) begin
-                if (mem_ready[s]) begin
-                    hold_error[s] <= fabric_reset_gpu;
+                if (!rst_n) begin
+                    read_fail[s]  <= 1'b0;
+                    fail_count[s] <= 3'd0;
+                end else if (fabric_reset_gpu) begin
+                    read_fail[s]  <= 1'b1;
+                    fail_count[s] <= 3'd0;
+                end else if (read_fail[s]) begin
+                    if ((resets_ended & channel_idle[s]) | (hold_load[s] & (fail_count[s] == CHANNEL_ENTRIES - 3'd1))) begin
+                        read_fail[s] <= 1'b0;
+                    end
+                    if (hold_load[s]) begin
+                        fail_count[s] <= fail_count[s] + 3'd1;
+                    end
+                end
+            end
+
+            // A read unblocked by a failed write (error_event holds that
+            // retire), or held or flagged through a fabric reset, still
+            // issues, but its fill carries the error bit, as its data may be
+            // older.
+            always @(posedge clk) begin
+                if (hold_load[s]) begin
+                    hold_error[s] <= read_fail[s] | fabric_reset_gpu;
                 end else if (fabric_reset_gpu | (hold_unblock[s] & error_event)) begin
                     hold_error[s] <= 1'b1;
                 end
@@ -458,13 +480,13 @@ module l2_release (
         end
     endgenerate
 
-    // A queue entry's credit goes back to its merge in the cycle after the
-    // entry moves on
+    // A held entry's credit goes back to its merge in the cycle after the
+    // entry leaves
     always @(posedge clk) begin
         if (!rst_n) begin
             credit_return <= {NUM_SLICES{1'b0}};
         end else begin
-            credit_return <= hold_load;
+            credit_return <= hold_leave;
         end
     end
 
@@ -475,7 +497,7 @@ module l2_release (
     // A held entry is matched once. Only its own slice can add an entry on
     // its sector, so a clear result stays valid until the entry issues. A
     // matching entry waits for that write's Comp and is matched again.
-    assign check_request   = hold_valid & ~hold_marker & ~hold_checked & ~hold_blocked
+    assign check_request   = ((hold_valid & ~hold_marker & ~hold_checked & ~hold_blocked) | arrive_check)
                            & ~(candidate_slice & {NUM_SLICES{candidate_valid}});
     assign snoop_matching  = (snoop_state == SNOOP_MATCH);
     assign candidate_check = candidate_valid & ~snoop_matching;
@@ -503,8 +525,8 @@ module l2_release (
         check_line   = {LINE_W{1'b0}};
         check_sector = 2'd0;
         for (k = 0; k < NUM_SLICES; k = k + 1) begin
-            check_line   = check_line | ({LINE_W{check_grant[k]}} & {hold_address[k][SADDR_W-1:2], k[SLICE_W-1:0]});
-            check_sector = check_sector | ({2{check_grant[k]}} & hold_address[k][1:0]);
+            check_line   = check_line | ({LINE_W{check_grant[k]}} & {check_address[SADDR_W*k + 2 +: SADDR_W - 2], k[SLICE_W-1:0]});
+            check_sector = check_sector | ({2{check_grant[k]}} & check_address[SADDR_W*k +: 2]);
         end
     end
 
@@ -523,8 +545,11 @@ module l2_release (
     // Issue to the link
     // =========================================================================
 
+    // The GPU reset is left out of the enable, which keeps its wide net off
+    // the allocation path. Every register that an issue would change takes
+    // the reset first, and tx_valid stays low in a reset cycle.
     assign issue_request = hold_valid & hold_checked;
-    assign issue_enable  = (~tx_pending | tx_ready) & rst_n & ~fabric_reset_gpu;
+    assign issue_enable  = (~tx_pending | tx_ready) & ~fabric_reset_gpu;
 
     l2_rr_arbiter #(
         .SIZE (NUM_SLICES)
@@ -534,6 +559,19 @@ module l2_release (
         .request (issue_request),
         .enable  (issue_enable),
         .grant   (issue_grant)
+    );
+
+    // A copy of the arbiter selects the write data and byte enables, so the
+    // 288 loads of that multiplexer stay off the grant that allocates the
+    // tables. Both copies see the same requests and always agree.
+    l2_rr_arbiter #(
+        .SIZE (NUM_SLICES)
+    ) u_data_arbiter (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .request (issue_request),
+        .enable  (issue_enable),
+        .grant   (data_grant)
     );
 
     always @(*) begin
@@ -550,8 +588,8 @@ module l2_release (
             issue_write   = issue_write | (issue_grant[k] & hold_write[k]);
             issue_slice   = issue_slice | ({SLICE_W{issue_grant[k]}} & k[SLICE_W-1:0]);
             issue_address = issue_address | ({SADDR_W{issue_grant[k]}} & hold_address[k]);
-            issue_data    = issue_data | ({DATA_W{issue_grant[k]}} & hold_data[k]);
-            issue_mask    = issue_mask | ({MASK_W{issue_grant[k]}} & hold_mask[k]);
+            issue_data    = issue_data | ({DATA_W{data_grant[k]}} & hold_data[k]);
+            issue_mask    = issue_mask | ({MASK_W{data_grant[k]}} & hold_mask[k]);
             issue_poison  = issue_poison | (issue_grant[k] & hold_poison[k]);
             issue_full    = issue_full | (issue_grant[k] & hold_full[k]);
             issue_error   = issue_error | (issue_grant[k] & hold_error[k]);
@@ -589,9 +627,21 @@ module l2_release (
             tx_txnid  <= issue_write ? {3'b000, owt_free_index} : {3'b001, read_free_index};
             tx_addr   <= {issue_address[SADDR_W-1:2], issue_slice, issue_address[1:0], 5'd0};
             tx_poison <= issue_write & issue_poison;
-            tx_be     <= issue_write ? issue_mask : {MASK_W{1'b0}};
-            tx_data   <= issue_data;
         end
+    end
+
+    // Data and byte enables on a gated clock, which saves a hold multiplexer
+    // per bit
+    l2_clock_gate u_tx_gate (
+        .clk         (clk),
+        .enable      (issue_enable),
+        .test_enable (test_enable),
+        .gated_clk   (tx_clk)
+    );
+
+    always @(posedge tx_clk) begin
+        tx_be   <= issue_write ? issue_mask : {MASK_W{1'b0}};
+        tx_data <= issue_data;
     end
 
     // =========================================================================
@@ -726,9 +776,9 @@ module l2_release (
     // The target slice is decoded after the stage register
     assign fill_target = fill_pick_snoop ? snoop_slice : (fill_pick_walk ? read_walk_slice : read_lookup_slice);
 
-    // Fill output stage. Its ready is a register, so a slice's fill_ready
-    // steers only this stage and never reaches the selection above or the
-    // read data port. Error fills carry whatever data is on the read port,
+    // Fill output stage. Its ready is a register, so the ready of a slice's
+    // stage steers only this stage and never reaches the selection above or
+    // the read data port. Error fills carry whatever data is on the read port,
     // which the slice ignores.
     l2_skid_buffer #(
         .WIDTH (FILL_W)
@@ -959,7 +1009,7 @@ module l2_release (
         if (!rst_n) begin
             release_idle <= 1'b0;
         end else begin
-            release_idle <= ~(|hold_valid) & ~(|queue_valid) & owt_empty & read_empty & ~tx_pending & ~fill_stage_valid & fill_stage_ready & ~owt_ack_pending & ~(|ack_valid)
+            release_idle <= ~(|hold_valid) & owt_empty & read_empty & ~tx_pending & ~fill_stage_valid & fill_stage_ready & ~owt_ack_pending & ~(|ack_valid)
                           & ((snoop_state == SNOOP_IDLE) | (snoop_state == SNOOP_RESPOND))
                           & ~(|release_active) & ~(|rel_done_valid);
         end

@@ -89,7 +89,11 @@ module l2_release_stage (
     output reg             ctl_idle;
     output reg             ctl_ready;
 
-    wire [FILL_W-1:0]      slice_fill_word;
+    reg                    fill_full;
+    reg                    ready_q;
+    reg  [FILL_W-1:0]      fill_word_n;
+    wire                   fill_load;
+    wire                   fill_clk;
     wire                   busy;
     reg                    busy_q;
 
@@ -97,23 +101,50 @@ module l2_release_stage (
     // Fills
     // =========================================================================
 
-    // Ready towards the release engine is a register, so the slice's
-    // fill_ready ends here and never crosses the spine.
-    l2_skid_buffer #(
-        .WIDTH (FILL_W)
-    ) u_fill_stage (
+    // One entry, ready while it is empty. Ready is a register, so the
+    // slice's fill_ready ends here and never crosses the spine, and a slice
+    // takes at most one fill every two cycles.
+    assign fill_ready       = ready_q;
+    assign fill_load        = fill_valid & ready_q;
+    assign slice_fill_valid = fill_full;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            fill_full <= 1'b0;
+        end else if (fill_load) begin
+            fill_full <= 1'b1;
+        end else if (slice_fill_ready) begin
+            fill_full <= 1'b0;
+        end
+    end
+
+    // A copy of the empty state for the engine, placed beside the stage
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            ready_q <= 1'b1;
+        end else if (fill_load) begin
+            ready_q <= 1'b0;
+        end else if (slice_fill_ready) begin
+            ready_q <= 1'b1;
+        end
+    end
+
+    // Entry data on a gated clock, which saves a hold multiplexer per bit.
+    // The data is held inverted. The kit's flops have an inverted output
+    // only, so the engine's register drives this one, and this one the
+    // slice, without an inverter.
+    l2_clock_gate u_fill_gate (
         .clk         (clk),
-        .rst_n       (rst_n),
+        .enable      (fill_load),
         .test_enable (test_enable),
-        .in_valid    (fill_valid),
-        .in_ready    (fill_ready),
-        .in_data     ({fill_type, fill_tag, fill_addr, fill_rdata, fill_error}),
-        .out_valid   (slice_fill_valid),
-        .out_ready   (slice_fill_ready),
-        .out_data    (slice_fill_word)
+        .gated_clk   (fill_clk)
     );
 
-    assign {slice_fill_type, slice_fill_tag, slice_fill_addr, slice_fill_rdata, slice_fill_error} = slice_fill_word;
+    always @(posedge fill_clk) begin
+        fill_word_n <= ~{fill_type, fill_tag, fill_addr, fill_rdata, fill_error};
+    end
+
+    assign {slice_fill_type, slice_fill_tag, slice_fill_addr, slice_fill_rdata, slice_fill_error} = ~fill_word_n;
 
     // =========================================================================
     // Acknowledges, mode and drain

@@ -357,12 +357,14 @@ module l2_xbar_req (
                 .out_data    (stage_word)
             );
 
-            // Far slices take one more register for the length of the spine
+            // Far slices take one more register for the length of the spine,
+            // held inverted between the stage's head and the slice
             if (FAR_SLICES[s]) begin : g_far
                 wire far_valid;
 
                 l2_pipe_register #(
-                    .WIDTH (REQUEST_W)
+                    .WIDTH    (REQUEST_W),
+                    .INVERTED (1)
                 ) u_far_stage (
                     .clk         (clk),
                     .rst_n       (rst_n),

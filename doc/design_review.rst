@@ -242,10 +242,12 @@ fixed, and the others are open.
        39% larger than the merges need and the top's clock insertion is
        605 ps.
      - serious
-     - Open. Fence each half's stages and merges into placement regions,
-       count the nets again and derive the spine from that count before
-       the outline is frozen.
-     - run 011e, run 012
+     - Open. Fences for each half's stages and merges (run 014) raised the
+       count to 7,782 and the worst setup slack to -365 ps, because the
+       logic joining the fenced bands found no room in the spine, and were
+       dropped. The smaller top of run 014f has 5,009 nets across the
+       middle.
+     - run 011e, run 014
    * - AR-2
      - The top synthesizes to 128,613 cells, beyond the 110,000 that one
        sign-off level fits on this machine and the 102,000 of the size
@@ -257,7 +259,7 @@ fixed, and the others are open.
        Wide registers that load on an enable wait on gated clocks, and the
        fill stage and the far request register hold their words inverted,
        which spares the inverter of the kit's inverting flop on both sides.
-       Synthesis gives 96,874 cells, with 35,019 flops.
+       Synthesis gives 97,001 cells, with 35,019 flops (run 014f).
      - ``siargao_l2:size``, ``+test=workload``
    * - AR-3
      - One slice draining alone sends one sector every five GPU cycles,

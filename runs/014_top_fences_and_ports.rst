@@ -106,7 +106,14 @@ repeaters. With a sized driver the same path has 168 ps of slack.
      - -35.0
      - -0.17
      - ``u_xbar_req.g_client[3].release_charged[1]``
+   * - 014f, smaller top (commit 35c8305)
+     - -24.9
+     - -0.05
+     - ``u_xbar_req.g_client[3].release_charged[1]``
 
-Run 014e is within 5% of the period (37 ps). Its worst paths run from the
-``rst_gpu_n`` pin, under its one-period bound, into the release bookkeeping
-of the client ports.
+Runs 014e and 014f are within 5% of the period (37 ps). Their worst paths
+run from the ``rst_gpu_n`` pin, under its one-period bound, into the release
+bookkeeping of the client ports. Run 014f places the top of 97,001
+synthesized cells (single-entry fill stages, no engine queue entries, a
+4-deep receive data FIFO), which has 131,182 cells after repair against
+163,516 in run 014e and 5,009 nets across the middle.

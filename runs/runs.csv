@@ -31,3 +31,8 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,c
 013a,2026-12-21,siargao_l2,detailed route stopped after 6 passes,-310.0,-172937,,25296,5729,,be348c1
 013b,2026-12-21,siargao_l2,routed and GDS,-139.4,-38661,1.1,25296,0,,4caba89
 013c,2026-12-21,l2_slice,sign-off PASS (clean checkout),8.9,0,9.3,,0,7737,223cb7e
+014a,2026-12-21,siargao_l2,placement,-90.7,-766,5.8,,,,c1bb2c0
+014c,2026-12-21,siargao_l2,placement (fences for each half),-365.0,-95429,,,,,c1bb2c0+
+014d,2026-12-21,siargao_l2,placement,-49.6,-77,6.0,,,,c1bb2c0+
+014e,2026-12-21,siargao_l2,placement,-35.0,-170,6.0,,,,23237e2
+014f,2026-12-21,siargao_l2,placement,-24.9,-53,13.9,,,,35c8305

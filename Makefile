@@ -14,7 +14,7 @@ LAYOUT_THREADS := 8
 BUILD   := $(CURDIR)/build
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all ci ci-flow model bench mutants signoff signoff-l2_slice signoff-siargao_l2 sources-siargao_l2 final-checks $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) report-$(level) check-$(level) def-$(level) abstract-$(level) early-$(level) cts-$(level) grt-$(level) route-$(level) final-$(level) gds-$(level) views-$(level) picture-$(level)) eco-l2_slice
+.PHONY: all ci ci-flow model bench mutants signoff signoff-l2_slice signoff-siargao_l2 sources-siargao_l2 final-checks $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) report-$(level) check-$(level) def-$(level) abstract-$(level) early-$(level) cts-$(level) grt-$(level) route-$(level) final-$(level) gds-$(level) views-$(level) picture-$(level)) eco-l2_slice eco-siargao_l2
 
 all: $(foreach level,$(LEVELS),place-$(level))
 
@@ -170,6 +170,20 @@ eco-l2_slice: route-l2_slice
 	$(MAKE) --no-print-directory $(SLICE_RESULTS)/5_4_eco.odb
 
 final-l2_slice: eco-l2_slice
+
+# The same on the routed top
+TOP_RESULTS := $(call results,siargao_l2)
+
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/siargao_l2/eco.tcl $(SYNTH_INPUTS_siargao_l2) tools/repair_settings.tcl
+	$(call flow,siargao_l2) NUM_CORES=$(LAYOUT_THREADS) run \
+		RUN_SCRIPT=$(CURDIR)/flow/siargao_l2/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc
+
+eco-siargao_l2: route-siargao_l2
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_4_eco.odb
+
+final-siargao_l2: eco-siargao_l2
 
 # -----------------------------------------------------------------------------
 # Sign-off

@@ -118,6 +118,11 @@ export HOLD_SLACK_MARGIN      = 5
 # 7 minutes, and hold is met by the repair after the clock tree.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# Timing repair on the routed top (eco.tcl), with margins for the gap
+# between the flow's extraction and sign-off's
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN  = 5
+
 # The slice's SRAMs have no layout of their own
 export GDS_ALLOW_EMPTY = fake.*
 

@@ -1,0 +1,61 @@
+# =============================================================================
+# eco.tcl : timing repair on the routed top
+# =============================================================================
+# Runs on the routed and filled database and writes its successor, which
+# the final stage takes in its place. The top is timed on extracted wires
+# with the slice's views, and only the nets that the repair touches are
+# routed again.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+
+# Constraints on the built tree
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Extracted wires
+set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef $spef
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Repair
+# Hold first: the client port registers sit behind their stages' clock
+# gates, later than the mean arrival that the port budgets count from, and
+# the routed tree left their inputs short of hold.
+remove_fillers
+global_route -start_incremental
+source $::env(REPAIR_SETTINGS)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+detailed_placement
+check_placement
+global_route -end_incremental
+
+# Routing of the touched nets
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+
+# Fillers back, supplies joined
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Timing after the repair
+set spef $::env(RESULTS_DIR)/5_4_eco.spef
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef $spef
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 10 -format end -digits 1
+report_checks -path_delay min -group_path_count 10 -format end -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc

@@ -738,6 +738,66 @@ of all eight slices. They are listed below.
        a fifth line of the set follows right behind them. Once the fills
        are let go, loads of all five lines return their own data.
 
+The runs also hold cases for the findings AR-4 and AR-5 of the Siargao-L2
+Design Review, section 3, and for resources that several requests share.
+They are listed below. A load after a fabric reset whose data could depend
+on a write that the reset failed must return ``rsp_error``. For these cases
+the fabric model commits write data to memory only with its Comp, so that a
+reset loses the data of every write that it fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Testbench case
+     - Run
+     - Check
+   * - ``fabric_reset_reads``
+     - ``+test=reset_fabric``
+     - Two dirty sectors of one line are evicted with their Comps held
+       back, and loads of both miss. The read of the first waits for its
+       write at the head of the slice's memory channel, and the read of the
+       second waits behind it. A load of another client parks on a buffer
+       entry whose write is held back. After a fabric reset each of the
+       three loads returns its store or ``rsp_error``.
+   * - ``release_across_fabric_reset``
+     - ``+test=reset_fabric``
+     - A write of client 3 leaves early through a parked load, with its
+       Comp held back. A release of client 3 is taken, and a fabric reset
+       follows 0 to 7 GPU cycles later in eight rounds. Every release
+       returns ``rsp_error``.
+   * - ``gpu_reset_snoop_match``
+     - ``+test=reset_gpu``
+     - With no request credit at the fabric, a write waits to be handed to
+       the link. A snoop of its line is sent at a fixed phase of the GPU
+       clock, and a GPU reset that drops the write begins in the middle of
+       a GPU cycle, in twelve rounds one cycle apart, from 1.4 ns before the
+       snoop is sent to 6.8 ns after it.
+       Snoops that reach the design during the reset are answered after it
+       ends. The first round whose answer leaves during the reset had its
+       snoop taken in the last cycle before the reset, so the snoop was
+       matched in the reset's cycle, and it answers no copy.
+   * - ``bank_contention``
+     - ``+test=ordering``
+     - Partial write-back stores of one client hold bank 1 of slice 6,
+       while the other clients bring load hits, full stores, fills, victim
+       reads and a drain walk to the same bank, and releases whose
+       addresses name that bank follow partial stores by 0 to 3 cycles.
+       Every load and write is checked against the stores.
+   * - ``return_merge_turns``
+     - ``+test=latency``
+     - One client at a time loads from all eight slices with ``rsp_ready``
+       held low until every slice has answers queued. In any four answers
+       in a row from one half, given while all four of its slices still
+       have at least four answers waiting, each slice answers once.
+   * - ``power_down_last_busy``
+     - ``+test=power``
+     - In turn for every slice, the read of a load miss is held until the
+       rest of the power-down has finished, with a second load and a store
+       of the same sector waiting behind it in the slice. Both loads are
+       answered and the store is in fabric memory when ``pm_off_ack``
+       rises.
+
 5.1 Checks Against Broken Copies
 --------------------------------
 
@@ -881,6 +941,26 @@ the phase's own check reported.
      - The earlier phases of the run pass. This phase fails because
        ``pm_off_ack`` never rises, since the stores left behind the drain
        keep their slice busy.
+
+   * - ``bank_contention``
+     - ``+test=ordering``
+     - The bank enable of slice stage S1 leaves out one kind of access:
+       loads, stores, fills, victim reads or the drain walk, one copy each.
+     - Run alone, the phase fails on each copy, with a load or a write
+       that carries bytes no store holds.
+   * - ``return_merge_turns``
+     - ``+test=latency``
+     - One bit of the round-robin pointer is held at 0 or at 1, or
+       inverted, in every 4-to-1 arbiter, one copy for each bit and change.
+     - Every copy fails with a slice answering twice among four answers
+       of its half, except the one that holds bit 0 at 0, which does not
+       change the arbiter. No other phase of any run fails on these copies.
+   * - ``release_across_fabric_reset``
+     - ``+test=reset_fabric``
+     - A fabric reset leaves the outstanding writes in the table without
+       failing them.
+     - Run alone, the phase fails because the release is not answered, and
+       so not with ``rsp_error``.
 
 The copies of ``every_set_replacement``, ``merge_every_entry``,
 ``set_full_of_misses`` and ``buffer_neighbours`` are mutants of the sign-off

@@ -35,6 +35,7 @@ module l2_client_driver #(
   int         next_id;
   int         fabric_reset_age;
   int         release_write_errors;
+  int         release_fabric_resets;
   logic       last_rsp_valid;
   logic       last_rsp_ready;
   logic [5:0] last_rsp_id;
@@ -49,6 +50,7 @@ module l2_client_driver #(
     next_id          = 0;
     fabric_reset_age = 1000;
     release_write_errors = 0;
+    release_fabric_resets = 0;
     last_rsp_valid   = 1'b0;
     last_rsp_ready   = 1'b0;
     last_rsp_id      = '0;
@@ -145,12 +147,14 @@ module l2_client_driver #(
           error_allowed = 1'b1;
         end
 
-        // A failed write is charged to every client, and to the release
-        // after the one in progress when its marker has already passed.
-        if (write_errors != release_write_errors) begin
+        // A write failed by a Comp error or by a fabric reset is charged to
+        // every client, and to the release after the one in progress when
+        // its marker has already passed.
+        if (write_errors != release_write_errors || fabric_resets != release_fabric_resets) begin
           error_allowed = 1'b1;
         end
-        release_write_errors = request.write_errors;
+        release_write_errors  = request.write_errors;
+        release_fabric_resets = request.fabric_resets;
         if (rsp_error && !error_allowed) begin
           fail($sformatf("client %0d release id %0d answered with error", CLIENT, rsp_id));
         end else if (!rsp_error) begin

@@ -26,6 +26,9 @@ package l2_fabric_pkg;
     real        t_ready;
     bit         has_data;
     bit         error;
+    bit         deferred;
+    bit [31:0]  enables;
+    bit [255:0] data;
 
     function new(int txnid_value, sector_t sector_value, int opcode_value, real t);
       txnid     = txnid_value;
@@ -36,6 +39,9 @@ package l2_fabric_pkg;
       t_ready   = FOREVER_NS;
       has_data  = 1'b0;
       error     = 1'b0;
+      deferred  = 1'b0;
+      enables   = '0;
+      data      = '0;
     endfunction
   endclass
 
@@ -54,6 +60,8 @@ package l2_fabric_pkg;
     bit         from_agent;
     real        t_sent;
     real        t_ready;
+    real        t_answer;
+    int         resp;
   endclass
 
   // Knobs of the partner, changed by tests between phases
@@ -73,6 +81,10 @@ package l2_fabric_pkg;
     int  write_error_per_mille;
     int  retry_delay;
 
+    // Write data reaches memory with its Comp, so that a fabric reset loses
+    // the data of every write that it fails
+    bit  commit_at_comp;
+
     function new();
       for (int ch = 0; ch < 3; ch++) begin
         credits[ch]          = MAX_CREDITS;
@@ -90,6 +102,7 @@ package l2_fabric_pkg;
       read_error_per_mille  = 0;
       write_error_per_mille = 0;
       retry_delay           = 40;
+      commit_at_comp        = 1'b0;
     endfunction
   endclass
 
@@ -141,7 +154,7 @@ package l2_fabric_pkg;
     config_queue.push_back({7'd0, write_through});
   endfunction
 
-  function automatic void send_snoop(line_t line, bit invalidating, bit from_agent, real t_ready);
+  function automatic Snoop queue_snoop(line_t line, bit invalidating, bit from_agent, real t_ready);
     Snoop snoop;
     snoop              = new();
     snoop.line         = line;
@@ -149,8 +162,15 @@ package l2_fabric_pkg;
     snoop.from_agent   = from_agent;
     snoop.t_ready      = t_ready;
     snoop.t_sent       = 0.0;
+    snoop.t_answer     = FOREVER_NS;
+    snoop.resp         = -1;
     snoop.txnid        = 0;
     snoop_queue.push_back(snoop);
+    return snoop;
+  endfunction
+
+  function automatic void send_snoop(line_t line, bit invalidating, bit from_agent, real t_ready);
+    void'(queue_snoop(line, invalidating, from_agent, t_ready));
   endfunction
 
 endpackage
@@ -403,6 +423,13 @@ module l2_fabric_model (
       write_errors++;
       last_write_error_ns = $realtime;
       epoch++;
+    end else if (knobs.commit_at_comp) begin
+      if (!model.check_write(write.sector, enables, data, message)) begin
+        fail(message);
+      end
+      write.deferred = 1'b1;
+      write.enables  = enables;
+      write.data     = data;
     end else if (!model.dut_write(write.sector, enables, data, message)) begin
       fail(message);
     end
@@ -433,6 +460,8 @@ module l2_fabric_model (
     snoops[txnid] = null;
     outstanding_snoops--;
     snoops_answered++;
+    snoop.resp     = int'(flit[1:0]);
+    snoop.t_answer = $realtime;
     if (resp > 1) begin
       fail($sformatf("SnpResp resp %0d is not 0 or 1", resp));
     end
@@ -610,6 +639,9 @@ module l2_fabric_model (
         rxrsp_flit  <= {4'd1, write.txnid[7:0], write.error ? 2'd2 : 2'd0};
         credits_given[RXRSP]--;
         write.t_comp = $realtime;
+        if (write.deferred) begin
+          model.commit_write(write.sector, write.enables, write.data);
+        end
         if (verbose) note($sformatf("Comp txnid %h addr %h", write.txnid, addr_of_sector(write.sector)));
         comp_line    = line_of_sector(write.sector);
         last_comp[comp_line] = $realtime;

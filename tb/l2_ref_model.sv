@@ -276,6 +276,15 @@ package l2_ref_model_pkg;
 
     // A write that reached fabric memory
     function bit dut_write(sector_t sector, bit [31:0] enables, bit [255:0] data, output string message);
+      if (!check_write(sector, enables, data, message)) begin
+        return 1'b0;
+      end
+      commit_write(sector, enables, data);
+      return 1'b1;
+    endfunction
+
+    // Every enabled byte comes from a store of its owner since its last release
+    function bit check_write(sector_t sector, bit [31:0] enables, bit [255:0] data, output string message);
       SectorState state;
       bit         found;
       int         owner;
@@ -300,10 +309,19 @@ package l2_ref_model_pkg;
                                 addr_of_sector(sector), b, data[8*b +: 8], owner);
             return 1'b0;
           end
-          state.fabric[8*b +: 8] = data[8*b +: 8];
         end
       end
       return 1'b1;
+    endfunction
+
+    function void commit_write(sector_t sector, bit [31:0] enables, bit [255:0] data);
+      SectorState state;
+      state = get(sector);
+      for (int b = 0; b < SECTOR_BYTES; b++) begin
+        if (enables[b]) begin
+          state.fabric[8*b +: 8] = data[8*b +: 8];
+        end
+      end
     endfunction
 
     // A release returned without error: every earlier store of the client is in fabric memory

@@ -224,6 +224,7 @@ task automatic test_latency();
   if (worst > 12) begin
     fail($sformatf("load hit took %0d cycles from client %0d to slice %0d, above 12", worst, worst_client, worst_slice));
   end
+  case_return_merge_turns();
   settle();
 endtask
 
@@ -251,6 +252,7 @@ task automatic test_reset_gpu();
   wait_clients(40000);
   case_gpu_reset_read_inflight();
   case_gpu_reset_write_inflight();
+  case_gpu_reset_snoop_match(-3, 12);
   case_reset_drops_dirty(NUM_SLICES * NUM_SETS);
   case_every_set_replacement(NUM_SLICES * NUM_SETS);
   knobs.agent_per_mille = 20;
@@ -280,6 +282,8 @@ task automatic test_reset_fabric();
   end
   wait_clients(40000);
   case_fabric_reset_snoop();
+  case_fabric_reset_reads();
+  case_release_across_fabric_reset();
   random_traffic(150);
   settle();
 endtask
@@ -355,6 +359,7 @@ task automatic test_power();
   power_cycle(1'b0, 1'b1);
   case_cfg_wt_while_off();
   case_power_down_reads();
+  case_power_down_last_busy();
   case_reset_while_off();
   case_power_down_buffers(70);
   knobs.snoop_per_mille = 20;
@@ -626,6 +631,7 @@ task automatic test_ordering();
   case_store_pending_fill();
   case_load_parks_last_entry();
   case_snoop_inv_clean();
+  case_bank_contention();
 
   // Partial-heavy mix
   phase("partial_mix");

@@ -104,6 +104,22 @@ module siargao_l2_tb;
     fabric_cycle++;
   end
 
+  // Rising edges as simulated, for cases that place an event between them
+  real gpu_edge_ns           = 0.0;
+  real gpu_edge_period_ns    = 0.0;
+  real fabric_edge_ns        = 0.0;
+  real fabric_edge_period_ns = 0.0;
+
+  always @(posedge clk_gpu) begin
+    gpu_edge_period_ns = $realtime - gpu_edge_ns;
+    gpu_edge_ns        = $realtime;
+  end
+
+  always @(posedge clk_fabric) begin
+    fabric_edge_period_ns = $realtime - fabric_edge_ns;
+    fabric_edge_ns        = $realtime;
+  end
+
   // ===========================================================================
   // Design
   // ===========================================================================
@@ -494,6 +510,10 @@ module siargao_l2_tb;
 
   task automatic gpu_reset_pulse(int cycles);
     #(random.range(1, 600) * 0.001);
+    gpu_reset_now(cycles);
+  endtask
+
+  task automatic gpu_reset_now(int cycles);
     rst_gpu_n = 1'b0;
     gpu_resets++;
     if (!slices_off) begin
@@ -506,6 +526,10 @@ module siargao_l2_tb;
 
   task automatic fabric_reset_pulse(int cycles);
     #(random.range(1, 900) * 0.001);
+    fabric_reset_now(cycles);
+  endtask
+
+  task automatic fabric_reset_now(int cycles);
     rst_fabric_n = 1'b0;
     fabric_resets++;
     if (!slices_off) begin
@@ -585,6 +609,8 @@ module siargao_l2_tb;
 
   `include "l2_tb_cases.svh"
   `include "l2_tb_cases_drain.svh"
+  `include "l2_tb_cases_reset.svh"
+  `include "l2_tb_cases_contention.svh"
   `include "l2_tb_tests.svh"
 
   initial begin

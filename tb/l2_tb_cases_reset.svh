@@ -1,0 +1,319 @@
+// =============================================================================
+// l2_tb_cases_reset.svh : reads, releases and snoops at a domain reset
+// =============================================================================
+
+// ===========================================================================
+// Reads behind writes that a fabric reset fails
+// ===========================================================================
+
+// Two dirty sectors of one line are evicted with their Comps held back, and
+// loads of both then miss. The read of the first waits at the head of the
+// slice's memory channel for its write, and the read of the second waits
+// behind it. A buffered store then meets a load of another client, which
+// parks on its entry while the entry's write waits for its Comp. A fabric
+// reset fails all three writes, and the partner keeps none of their data,
+// so each load returns its store or rsp_error.
+task automatic case_fabric_reset_reads();
+  string      name;
+  sector_t    sectors[2];
+  Request     stores[2];
+  Request     loads[2];
+  int         writes[2];
+  int         reads[2];
+  sector_t    buffered;
+  Request     partial;
+  Request     parked;
+  bit [255:0] memory;
+  int         buffered_writes;
+  name = "fabric_reset_reads";
+  phase(name);
+  knobs.agent_per_mille = 0;
+  knobs.snoop_per_mille = 0;
+  wait_clients(20000);
+  wait_snoops(4000);
+  knobs.commit_at_comp = 1'b1;
+
+  // Evicted dirty sectors and their loads
+  sectors[0] = owned_sector(1, 5, 57, 19000, 0);
+  sectors[1] = sector_in_line(line_of_sector(sectors[0]), 1);
+  for (int i = 0; i < 2; i++) begin
+    writes[i] = count_writes(sectors[i]);
+    held_comps[sectors[i]] = 1'b1;
+    stores[i] = make_store(1, sectors[i], '1, 1'b0);
+    push(1, stores[i]);
+  end
+  for (int t = 0; t < 8; t++) begin
+    push(1, make_load(sector_of(make_addr(19100 + t, 57, 5, 2))));
+  end
+  for (int i = 0; i < 2; i++) begin
+    wait_writes(sectors[i], writes[i] + 1, 6000, name);
+  end
+  wait_clients(6000);
+  for (int i = 0; i < 2; i++) begin
+    reads[i] = count_reads(sectors[i]);
+    loads[i] = make_load(sectors[i]);
+    push(1, loads[i]);
+  end
+
+  // Buffered store and the parked load
+  buffered        = owned_sector(2, 3, 58, 19200, 1);
+  buffered_writes = count_writes(buffered);
+  memory          = model.read_fabric(buffered);
+  held_comps[buffered] = 1'b1;
+  partial = make_store(2, buffered, 32'h0FF0_0FF0, 1'b1);
+  parked  = make_load(buffered);
+  push(2, partial);
+  wait_accepted(partial, 2000);
+  push(0, parked);
+  wait_writes(buffered, buffered_writes + 1, 4000, name);
+  gpu_cycles(300);
+  for (int i = 0; i < 2; i++) begin
+    check_case(!loads[i].done && count_reads(sectors[i]) == reads[i], name,
+               $sformatf("load of %h answered or read while the evicted write of its sector waits for its Comp", addr_of_sector(sectors[i])));
+  end
+  check_case(!parked.done, name, "parked load answered while the write of its buffer entry waits for its Comp");
+
+  fabric_reset_pulse(10);
+  held_comps.delete(sectors[0]);
+  held_comps.delete(sectors[1]);
+  held_comps.delete(buffered);
+  for (int i = 0; i < 2; i++) begin
+    wait_done(loads[i], 4000, name);
+    check_case(loads[i].error || loads[i].rdata == stores[i].data, name,
+               $sformatf("load of %h, %s at the fabric reset, returned data without the bytes of the evicted write that the reset failed, and without rsp_error",
+                         addr_of_sector(sectors[i]), i == 0 ? "whose read waited for that write" : "whose read waited behind another read"));
+  end
+  wait_done(parked, 4000, name);
+  check_case(parked.error || parked.rdata == merged(memory, partial), name,
+             $sformatf("load of %h parked on a buffer entry returned data without the bytes of the entry's write, which the fabric reset failed, and without rsp_error",
+                       addr_of_sector(buffered)));
+  knobs.commit_at_comp = 1'b0;
+endtask
+
+// ===========================================================================
+// Release taken as a fabric reset begins
+// ===========================================================================
+
+// A write-through store of client 3 leaves early through a load of client 0
+// that parks on its buffer entry, and its Comp is held back. A release of
+// client 3 is then taken, and the fabric reset follows 0 to 7 GPU cycles
+// later, so that the release's markers reach the table at different points
+// around the moment the reset is seen. The write was outstanding at the
+// reset, so the release returns rsp_error in every round.
+task automatic case_release_across_fabric_reset();
+  string   name;
+  sector_t sector;
+  Request  store;
+  Request  load;
+  Request  release_request;
+  int      writes;
+  int      waited;
+  name = "release_across_fabric_reset";
+  phase(name);
+  wait_clients(20000);
+  for (int round = 0; round < 8; round++) begin
+    sector = owned_sector(3, round, 46, 19500 + 16 * round, round % 4);
+    writes = count_writes(sector);
+    held_comps[sector] = 1'b1;
+    store = make_store(3, sector, 32'h00FF_FF00, 1'b1);
+    load  = make_load(sector);
+    push(3, store);
+    wait_accepted(store, 2000);
+    push(0, load);
+    wait_writes(sector, writes + 1, 4000, name);
+    gpu_cycles(20);
+    release_request = make_release();
+    push(3, release_request);
+    waited = 0;
+    while (!release_request.accepted && waited < 2000) begin
+      @(negedge clk_gpu);
+      waited++;
+    end
+    check_case(release_request.accepted, name, "release not accepted");
+    gpu_cycles(round);
+    #(0.1);
+    fabric_reset_now(10);
+    held_comps.delete(sector);
+    wait_done(release_request, 4000, name);
+    wait_done(load, 4000, name);
+    check_case(release_request.error, name,
+               $sformatf("release taken %0d cycles before a fabric reset returned without rsp_error, though its store to %h was outstanding at the reset",
+                         round, addr_of_sector(sector)));
+    gpu_cycles(100);
+  end
+endtask
+
+// ===========================================================================
+// Snoop matched in the cycle of a GPU reset
+// ===========================================================================
+
+// The first fabric edge, at least lead cycles ahead, that comes a given time
+// after a GPU edge
+function automatic real fabric_edge_after_gpu(int lead, real phase_ns);
+  real t;
+  real phase;
+  t = fabric_edge_ns + real'(lead) * fabric_edge_period_ns;
+  for (int j = 0; j < 400; j++) begin
+    phase = t - gpu_edge_ns;
+    phase = phase - $floor(phase / gpu_edge_period_ns) * gpu_edge_period_ns;
+    if (phase >= phase_ns && phase < phase_ns + 0.05) begin
+      return t;
+    end
+    t = t + fabric_edge_period_ns;
+  end
+  return -1.0;
+endfunction
+
+// Full write-through stores of client 2 to fresh lines of slice 6 and a
+// release, with no request credit at the fabric. The first writes use the
+// credits that the link holds, the next wait in the link, and one more is
+// taken into the table while it waits to be handed to the link.
+task automatic back_up_link(int count, int tag, output sector_t sectors[$]);
+  Request last;
+  int     waited;
+  waited = 0;
+  while (u_fabric.credits_held[TXREQ] < MAX_CREDITS && waited < 4000) begin
+    @(posedge clk_fabric);
+    waited++;
+  end
+  knobs.credits[TXREQ] = 0;
+  sectors.delete();
+  for (int i = 0; i < count; i++) begin
+    sectors.push_back(owned_sector(2, 6, i, tag, 0));
+    last = make_store(2, sectors[i], '1, 1'b1);
+    push(2, last);
+  end
+  push(2, make_release());
+  wait_accepted(last, 4000);
+  gpu_cycles(200);
+endtask
+
+// A snoop of the write that waits to be handed to the link is sent at a
+// fixed phase of the GPU clock, and a GPU reset begins in the middle of a
+// GPU cycle, a whole number of cycles before or after it. The reset drops
+// that write. A snoop that reaches the design while the reset is held waits
+// in the link until the reset ends. Rounds whose answer leaves before the
+// reset ends therefore had the snoop taken before the reset. The first of
+// them, one cycle later than a round whose snoop waited, had the snoop taken
+// in the last cycle before the reset, and so matched in the reset's own
+// cycle. It must answer no copy.
+task automatic case_gpu_reset_snoop_match(int first_cycle, int rounds);
+  string   name;
+  sector_t sectors[$];
+  Snoop    probes[$];
+  Snoop    snoop;
+  int      target;
+  int      writes;
+  real     send_ns;
+  real     offset;
+  real     fraction;
+  real     released;
+  int      answers[$];
+  bit      early[$];
+  int      boundary;
+  int      unwaited;
+  string   first_unwaited;
+  name = "gpu_reset_snoop_match";
+  phase(name);
+  knobs.agent_per_mille = 0;
+  knobs.snoop_per_mille = 0;
+  wait_clients(20000);
+  wait_snoops(4000);
+  wait_fabric_idle(4000);
+
+  // The write that waits to be handed to the link is the last one that a
+  // snoop finds in the table
+  back_up_link(44, 24000, sectors);
+  check_case(u_fabric.credits_held[TXREQ] == 0, name, "the link kept request credits");
+  foreach (sectors[i]) begin
+    probes.push_back(queue_snoop(line_of_sector(sectors[i]), 1'b0, 1'b0, $realtime));
+  end
+  wait_snoops(4000);
+  target = -1;
+  foreach (probes[i]) begin
+    if (probes[i].resp == 1) begin
+      target = i;
+    end
+  end
+  knobs.credits[TXREQ] = MAX_CREDITS;
+  wait_clients(8000);
+  wait_fabric_idle(4000);
+  if (target < 0 || target == sectors.size() - 1) begin
+    fail($sformatf("%s: %0d of %0d stores stood in the table, so no write waited to be handed to the link",
+                   name, target + 1, sectors.size()));
+    return;
+  end
+  note($sformatf("%s: write %0d of %0d waits to be handed to the link", name, target, sectors.size()));
+  unwaited = 0;
+
+  for (int round = 0; round < rounds; round++) begin
+    back_up_link(target + 3, 24100 + 64 * round, sectors);
+    writes  = count_writes(sectors[target]);
+    send_ns = fabric_edge_after_gpu(20, 0.25);
+    offset  = 1.5 * gpu_edge_period_ns - 0.25 + real'(first_cycle + round) * gpu_edge_period_ns;
+
+    // Kept clear of fabric edges, so that the reset and an edge never race
+    fraction = offset - $floor(offset / fabric_edge_period_ns) * fabric_edge_period_ns;
+    if (fraction < 0.05) begin
+      offset = offset + 0.06;
+    end else if (fraction > fabric_edge_period_ns - 0.05) begin
+      offset = offset - 0.06;
+    end
+    snoop = queue_snoop(line_of_sector(sectors[target]), 1'b0, 1'b0, send_ns - 0.05);
+    #(send_ns + offset - $realtime);
+    rst_gpu_n = 1'b0;
+    gpu_resets++;
+    epoch++;
+    gpu_cycles(40);
+    #(0.5 * gpu_edge_period_ns);
+    rst_gpu_n = 1'b1;
+    released = $realtime;
+    knobs.credits[TXREQ] = MAX_CREDITS;
+    wait_snoops(4000);
+    wait_fabric_idle(4000);
+    gpu_cycles(150);
+    check_case(send_ns > 0.0 && snoop.t_sent > send_ns - 0.002 && snoop.t_sent < send_ns + 0.002, name,
+               $sformatf("round %0d: snoop sent at %0.3f ns instead of %0.3f ns", round, snoop.t_sent, send_ns));
+    check_case(count_writes(sectors[target]) == writes, name,
+               $sformatf("round %0d: the write to %h was issued before the GPU reset", round, addr_of_sector(sectors[target])));
+    answers.push_back(snoop.resp);
+    early.push_back(snoop.t_answer < released);
+    note($sformatf("%s: reset %0.3f ns after the snoop, answer %0d %0.3f ns after the snoop, %s the reset ended", name, offset,
+                   snoop.resp, snoop.t_answer - snoop.t_sent, snoop.t_answer < released ? "before" : "after"));
+
+    // The design samples the flit one fabric cycle after it is sent
+    if (offset < fabric_edge_period_ns && snoop.t_answer < released) begin
+      if (unwaited == 0) begin
+        first_unwaited = $sformatf("The first reached the link %0.3f ns after rst_gpu_n fell and was answered %0.3f ns after it was sent.",
+                                   fabric_edge_period_ns - offset, snoop.t_answer - snoop.t_sent);
+      end
+      unwaited++;
+    end
+  end
+  check_case(unwaited == 0, name,
+             $sformatf("%0d snoops that reached the design during a GPU reset were answered before it ended, though they wait in the link until then. %s",
+                       unwaited, first_unwaited));
+
+  // The rounds split where the snoop is first taken before the reset
+  boundary = -1;
+  foreach (early[i]) begin
+    if (early[i] && boundary < 0) begin
+      boundary = i;
+    end
+    if (!early[i] && boundary >= 0) begin
+      fail($sformatf("%s: the snoop of round %0d was answered after the reset, though an earlier reset let it in", name, i));
+    end
+    if (!early[i] && answers[i] != 0) begin
+      fail($sformatf("%s: round %0d answered write in flight after the GPU reset dropped the write", name, i));
+    end
+  end
+  check_case(answers[rounds - 1] == 1, name, "no round found the write in the table, so the case tested nothing");
+  if (boundary <= 0) begin
+    fail($sformatf("%s: no round split snoops that waited for the end of the reset from snoops taken before it, so the cycle of the match is not known",
+                   name));
+    return;
+  end
+  check_case(answers[boundary] == 0, name,
+             $sformatf("snoop taken in the last cycle before a GPU reset answered write in flight for a write that the reset dropped before it was issued (round %0d)",
+                       boundary));
+endtask

@@ -807,8 +807,9 @@ module l2_release (
     // =========================================================================
 
     // The snoop state follows the fabric reset only, so a snoop taken before
-    // a GPU reset is still answered.
-    assign snp_ready      = (snoop_state == SNOOP_IDLE);
+    // a GPU reset is still answered. A new snoop waits in the link while the
+    // GPU domain is in reset.
+    assign snp_ready      = (snoop_state == SNOOP_IDLE) & rst_n;
     assign snoop_accept   = snp_valid & snp_ready;
     assign slices_live    = rst_n & ~slices_off;
     assign snoop_slice    = snoop_line[SLICE_W-1:0];

@@ -280,15 +280,17 @@ fixed, and the others are open.
        reach the slice's held entry after it, as many as the slice's memory
        queue and the merge hold, unless the slice's channel is seen empty
        first.
-     - none yet
+     - ``+test=reset_fabric`` (``fabric_reset_reads``)
    * - AR-5
      - A snoop matched in the cycle of a GPU reset is answered "write in
        flight" for an unissued write that the reset drops. This predates
        the change.
      - minor
      - Fixed. In a GPU reset cycle the snoop match leaves out the write
-       still waiting in the link register, which the reset drops.
-     - none yet
+       still waiting in the link register, which the reset drops, and a new
+       snoop waits in the link while the GPU domain is in reset, as the
+       interface requires.
+     - ``+test=reset_gpu`` (``gpu_reset_snoop_match``)
 
 The reviewer also checked the outline arithmetic, the spine's tracks, the
 pins on the south and east edges, the load-hit count, return throughput, the
@@ -297,3 +299,69 @@ later, the snoop compare at the register's input, the order of the power
 control's copies and the budgets across the slice boundary at the slow
 corner, and found them to hold. Fast-corner arrivals of the slice clock
 branch and the hold buffers the new stages need were not checked.
+
+4 Review of the Smaller Top and the Port Paths
+==============================================
+
+The changes of run 014 and the fixes of AR-4 and AR-5 were reviewed by the
+same method, by a reviewer who had no part in them: the clients' own reset
+synchronizers and port-open registers, the single-entry fill stages, the
+release engine without queue entries, the 4-deep receive data FIFO, the
+inverted storage, the snoop gating in a GPU reset, and the unbuffered client
+responses and fenced far stages of the layout. The reviewer read the RTL,
+the documents and the run records, and ran the testbench's reset run and
+cases of its own in a copy. RV-3 and RV-4 are fixed in the documents, and
+RV-1 and RV-2 are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 27 9 37 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-1
+     - Each client's synchronizer samples ``rst_gpu_n`` apart from the
+       crossbar's. A pin pulse shorter than a period, or an edge at which
+       the flops resolve differently, can reset the crossbar while a
+       client's ``settled`` stays 1. With client 0's first stage held at
+       its old value, stores accepted at 175.76 ns and 176.49 ns were lost
+       in the reset, which DR-18 forbids.
+     - minor
+     - Open. Feed each client's copies from the crossbar synchronizer's
+       first stage through two local flops, so that every client term is a
+       register behind the one synchronizer.
+     - none yet
+   * - RV-2
+     - The snoop gate and the AR-5 exclusion follow the synchronized reset,
+       two edges after the pin. A snoop taken in that window is matched
+       with the write still in the link register, answered "write in
+       flight" during the reset, and the reset drops the write.
+     - minor
+     - Open. Gate snoops, the hand-over to the link and the AR-5 exclusion
+       with the synchronizer's first stage as well.
+     - none yet
+   * - RV-3
+     - The interface gave 16 ``rxrsp`` credits after a reset, against its
+       own limit of 15 outstanding. The design grants 15.
+     - minor
+     - Fixed in the interface, section 5.1.
+     - reading
+   * - RV-4
+     - The README still listed the top at 129,056 cells, the single-slice
+       drain at four cycles a sector, and AR-4 and AR-5 as open.
+     - minor
+     - Fixed in the README.
+     - reading
+
+The reviewer also checked, and found to hold: the load hit and the
+throughput (no register added on either path), the drain rate across
+slices (one data flit per fabric cycle with four, five and eight slices
+draining), the five-cycle credit loop of a slice's held entry, the bound of
+five entries of the AR-4 flag, the credits against every receive FIFO's
+depth, the enables and test pins of the new clock gates, the power-down
+idle terms, and the fenced far stages and unbuffered client outputs of the
+layout. Hold of the new gated clocks, the drop and the slice's input budget
+after routing were not checked.

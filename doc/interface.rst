@@ -338,7 +338,9 @@ All channels use link-layer credits by the rules below.
   reset are void. A ``clk_gpu`` reset alone leaves the link and its credits
   as they are.
 - The design's receive buffers hold 4 ``rxreq``, 16 ``rxrsp``, 4 ``rxdat``
-  and 4 ``rxsnp`` flits, which are the credits that it grants after a reset.
+  and 4 ``rxsnp`` flits. After a reset it grants 4 ``rxreq``, 15 ``rxrsp``
+  (the most a receiver may have outstanding), 4 ``rxdat`` and 4 ``rxsnp``
+  credits.
 - The design grants credits on a receive channel only while its GPU side is
   out of reset and its buffer has room.
 

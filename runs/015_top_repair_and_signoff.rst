@@ -1,0 +1,121 @@
+.. =============================================================================
+.. 015_top_repair_and_signoff.rst : routed top, repair stage and sign-off
+.. =============================================================================
+
+=====================================================
+Run 015: Routed Top, Repair Stage and Whole Sign-off
+=====================================================
+
+1 Slice
+=======
+
+The slice's whole sign-off run (``signoff run signoff/l2_slice.toml -j 4``)
+was made again on a clean checkout of c1bb2c0, whose slice RTL and flow are
+those of the later commits, and gave SIGNOFF PASS in 5,551 s:
+
+.. code-block:: text
+
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS l2_slice: 27 passed; not applicable: lock, frozen, antenna,
+    rebuilt, levels, goals, faults
+
+The lock was not compared, because the checkout stood outside the
+project's own folder. Its folder ``build/signoff/l2_slice`` served the top's
+level check below.
+
+2 Top Through Routing
+=====================
+
+The top of run 014f (commit 35c8305) was taken through its clock tree,
+global and detailed routing and GDS at 8 threads in 25 minutes. The router
+ended with no violation. The flow's report on the routed top gave
+-165.5 ps setup (TNS -91.7 ns) at the slow corner and -46.9 ps hold at the
+fast corner. The worst setup paths ran from the ``rst_gpu_n`` pin into the
+client ports' release counters, and the worst hold paths from the client
+request pins into the port registers, whose clock comes through their
+stages' clock gates about 110 ps after the mean arrival that the port
+budgets count from.
+
+A whole sign-off run was started on that database and stopped after its
+first checks, when the repair stage below was ready. It had passed design
+and coverage, and found the top's size (97,001 cells against 102,000) and
+structure clean, which left their pending rows to be removed.
+
+3 Repair Stage
+==============
+
+``flow/siargao_l2/eco.tcl`` times the routed top on the flow's extraction,
+repairs hold and then setup with 5 ps in hand, and routes the touched nets
+again, as the slice's repair stage does.
+
+.. list-table:: Routed top before and after the repair stage (flow's extraction)
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - Routed
+     - Repaired
+   * - Setup WNS, slow corner (ps)
+     - -165.5
+     - -73.4
+   * - Setup TNS (ns)
+     - -90.4
+     - -63.4
+   * - Hold WNS, fast corner (ps)
+     - -30.5
+     - +1.9
+   * - Hold buffers inserted
+     -
+     - 10,206
+   * - Router violations
+     - 0
+     - 0
+
+The setup repair changed few cells. A second pass on the repaired
+database, in TNS mode as well, was taken back by the tool because no step
+paid for its area. The 2,954 violating endpoints group as follows.
+
+.. list-table:: Violating endpoints after the repair stage, by start and end
+   :header-rows: 1
+   :widths: 56 14 14
+
+   * - Start and end
+     - Endpoints
+     - Worst (ps)
+   * - client port head register to slice arbitration stage
+     - 1,630
+     - -67.4
+   * - memory merge register to the engine's held data
+     - 169
+     - -52.8
+   * - client release state to slice arbitration stage
+     - 115
+     - -58.4
+   * - return half merge to half merge
+     - 102
+     - -63.8
+   * - client port to client output stage
+     - 66
+     - -48.0
+   * - slice arbitration stage to slice request pins
+     - 62
+     - -55.2
+   * - slice grants to the client port stages' clock-gate enables
+     - 5
+     - -73.4
+
+The request broadcast dominates: each client's port registers, under the
+two middle columns, reach the arbitration stages of all eight slices
+through up to 400 um of wire, and the repeaters on those wires are small.
+The client port's clock-gate enables wait for the grants of the slice
+arbiters and return across the same distance. Both call for an RTL
+change, a copy of each client's request in each half or a registered
+grant, which would add one cycle to the load hit (9 to 10 of 12).
+
+4 Whole Sign-off
+================
+
+The whole run (``signoff run signoff/siargao_l2.toml -j 4 --record``) ran
+on the repaired top, at the content of commit 4f96816.

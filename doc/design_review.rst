@@ -330,10 +330,13 @@ RV-1 and RV-2 are open.
        its old value, stores accepted at 175.76 ns and 176.49 ns were lost
        in the reset, which DR-18 forbids.
      - minor
-     - Open. Feed each client's copies from the crossbar synchronizer's
-       first stage through two local flops, so that every client term is a
-       register behind the one synchronizer.
-     - none yet
+     - Open. Feeding each client's copies from the crossbar synchronizer's
+       first stage through two local flops was tried and hung
+       ``+test=reset_gpu`` with two requests unanswered: the copies keep the
+       port open for the cycle after the pin is sampled low, and the reset
+       then drops what it accepted. The port's gate and the reset of the
+       logic behind it must come from one flop.
+     - ``+test=reset_gpu`` (for the tried fix)
    * - RV-2
      - The snoop gate and the AR-5 exclusion follow the synchronized reset,
        two edges after the pin. A snoop taken in that window is matched

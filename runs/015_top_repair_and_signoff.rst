@@ -118,4 +118,42 @@ grant, which would add one cycle to the load hit (9 to 10 of 12).
 ================
 
 The whole run (``signoff run signoff/siargao_l2.toml -j 4 --record``) ran
-on the repaired top, at the content of commit 4f96816.
+on the repaired top, at the content of commit 4f96816, from 07:00. It
+passed the checks below and was then killed by the machine running out of
+memory at about 08:23, in its timing, while the CI run of 180e52a analysed
+its mutants beside it. The sign-off command's own process held 18.8 GB when
+it was killed, so the top's whole run needs the machine to itself. No row
+reached ``runs/signoff.csv``.
+
+.. code-block:: text
+
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  gatesim      24 of 24 items passed
+    OPEN  mutants      1 of 2 items passed (25 of 30 caught)
+
+Its timing had finished ``func`` at the typical and slow corners when it
+was killed. Flat timing (``make flat-timing``) read that run's extraction
+and the slice's sign-off output and gave the figures below.
+
+==========  ======  ==============  =============
+Mode        Corner  Setup WNS (ps)  Hold WNS (ps)
+==========  ======  ==============  =============
+func        slow    -100.9          -7.3
+func        fast    +65.4           -6.4
+slices_off  slow    -115.5          -4.3
+slices_off  fast    +73.8           -6.2
+scan_shift  slow    +59.2           -7.3
+scan_shift  fast    +358.8          -6.4
+==========  ======  ==============  =============
+
+The hold misses lie inside the top, where the flow's extraction had shown
++1.9 ps. The worst setup paths across a slice boundary start at the
+arbitration stages of slices 1 and 5 (-48.5 ps into slice 1's request
+buffer).

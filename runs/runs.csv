@@ -36,3 +36,6 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,c
 014d,2026-12-21,siargao_l2,placement,-49.6,-77,6.0,,,,c1bb2c0+
 014e,2026-12-21,siargao_l2,placement,-35.0,-170,6.0,,,,23237e2
 014f,2026-12-21,siargao_l2,placement,-24.9,-53,13.9,,,,35c8305
+015a,2026-12-21,siargao_l2,routed and GDS,-165.5,-91665,-46.9,24304,0,,35c8305
+015b,2026-12-21,siargao_l2,repair stage on the routed top and GDS,-73.4,-63391,1.9,24304,0,,4f96816
+015c,2026-12-21,l2_slice,sign-off PASS (clean checkout),8.9,0,9.3,,0,7737,c1bb2c0

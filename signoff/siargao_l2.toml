@@ -113,3 +113,48 @@ reason = "the layout swaps every flop for its mux-scan twin and stitches the GPU
 [[rebuilt]]
 committed = "signoff/siargao_l2.sources.toml"
 built     = "build/siargao_l2/results/power_sources.toml"
+
+# -----------------------------------------------------------------------------
+# Clock-domain crossings
+# -----------------------------------------------------------------------------
+
+# FIFO pointers cross in Gray code, and the power handshake as levels,
+# each through two flops of the receiving clock.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fabric_link.*.rd_gray", "u_fabric_link.*.wr_gray", "u_power_ctl.ack_fabric", "u_power_ctl.ack_hold", "u_power_ctl.off_req_fabric"]
+reason = "Gray-coded FIFO pointers and power handshake levels, two flops in the receiving domain"
+
+# Each reset pin enters its domain through the first stage of its own
+# synchronizers, and the fabric reset also through the GPU side's.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_fabric_n", "rst_gpu_n"]
+to     = ["*.stage1"]
+reason = "asynchronous reset pins into the first stage of a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_fabric_reset_sync.rst_n", "u_fabric_reset_sync.stage1", "u_gpu_reset_sync.rst_n"]
+reason = "a synchronized reset of one domain enters the other only through that domain's synchronizer"
+
+# The GPU reset pin also forces the client handshakes inactive at once, so
+# that no port accepts a transfer while the logic behind it is in reset.
+[[crossing]]
+scheme = "other"
+from   = ["rst_gpu_n"]
+modes  = ["func", "slices_off"]
+reason = "the raw pin gates the client ports' ready and valid; every register it reaches is reset by the synchronized reset two edges after the pin falls, and it reaches none when the pin rises, because the synchronizer's flops still hold the ports closed"
+
+# FIFO words are read only after their write pointer has crossed.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fabric_link.*.entry"]
+reason = "FIFO words, read only once the Gray write pointer has passed the receiving domain's synchronizer"
+
+# Scan inputs of the slices are quiet in function, where scan_en is 0.
+[[crossing]]
+scheme = "static"
+from   = ["scan_in_slice"]
+modes  = ["func", "slices_off"]
+reason = "scan input, shifted only in scan_shift; scan_en is held at 0 in function"

@@ -157,3 +157,27 @@ The hold misses lie inside the top, where the flow's extraction had shown
 +1.9 ps. The worst setup paths across a slice boundary start at the
 arbitration stages of slices 1 and 5 (-48.5 ps into slice 1's request
 buffer).
+
+5 Crossings
+===========
+
+The crossings check, first reached at the top in this run (``--only``,
+after the whole run was killed), found 4,491 crossings in ``func`` and
+4,427 in ``slices_off`` without an entry. With the entries now in
+``signoff/siargao_l2.toml`` it passes 9 of 10 items:
+
+.. code-block:: text
+
+    OPEN  crossings    9 of 10 items passed, 734 s
+          fail synchroniser/rst_fabric_n: rst_fabric_n to
+          u_fabric_reset_sync.stage1: stage 1 of 2 must feed one flip-flop
+          of its own clock and nothing else, and feeds fabric_rxdat_lcrdv,
+          fabric_rxreq_lcrdv, fabric_rxrsp_lcrdv and 19 more
+
+The first stage of each reset synchronizer also feeds the handshake force,
+which holds the ports closed from the first edge that samples the pin low.
+The force could take the second stage and the pin alone if the ports close
+a cycle later, which needs the logic behind them to be reset a cycle later
+too (review finding RV-1). The remaining checks of the top (macros, grid,
+power, drop, DRC, LVS, the timing checks, levels and record) were not run
+in this session.

@@ -323,10 +323,18 @@ scan-shift-$(1): $$(filter-out +incdir+%,$$(GATE_FILES_$(1))) tests/scan_shift/s
 	@$$(call run_check,$$(call SIMULATE_GATES,$(CHECKS)/scan_$(1).f,$$(TB_$(1))_scan_tb,+chains=$(CHECKS)/$(1).chains),$(CHECKS)/scan_$(1).log,SCAN SHIFT)
 endef
 
+# A GPU reset pulse that some client synchronizers miss resets nothing, and
+# no port takes a transfer before a reset that they all caught has acted.
+# The test forces one synchronizer's first stage, so it runs on the RTL only.
+reset-pulse: $(filter-out +incdir+%,$(RTL_FILES_siargao_l2)) tests/reset_pulse/reset_pulse_tb.sv
+	mkdir -p $(CHECKS)
+	printf '%s\n' $(RTL_FILES_siargao_l2) tests/reset_pulse/reset_pulse_tb.sv > $(CHECKS)/reset_pulse.f
+	@$(call run_check,$(call SIMULATE,$(CHECKS)/reset_pulse.f,reset_pulse_tb),$(CHECKS)/reset_pulse.log,RESET PULSE)
+
 $(foreach level,$(LEVELS),$(eval $(call reset_xcheck_targets,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call scan_shift_targets,$(level))))
 
-.PHONY: reset-xcheck reset-xcheck-gates scan-shift $(foreach level,$(LEVELS),reset-xcheck-rtl-$(level) reset-xcheck-gates-$(level) scan-shift-$(level))
+.PHONY: reset-xcheck reset-xcheck-gates reset-pulse scan-shift $(foreach level,$(LEVELS),reset-xcheck-rtl-$(level) reset-xcheck-gates-$(level) scan-shift-$(level))
 
 reset-xcheck: $(foreach level,$(LEVELS),reset-xcheck-rtl-$(level))
 reset-xcheck-gates: $(foreach level,$(LEVELS),reset-xcheck-gates-$(level))
@@ -421,7 +429,7 @@ final-checks: $(foreach level,$(LEVELS),clock-report-$(level))
 # of the whole design (about 30 GB) and the top's stages ran out of memory.
 ci: ci-flow mutants
 
-ci-flow: bench early $(foreach level,$(LEVELS),check-$(level)) final-l2_slice final-siargao_l2 reset-xcheck
+ci-flow: bench early $(foreach level,$(LEVELS),check-$(level)) final-l2_slice final-siargao_l2 reset-xcheck reset-pulse
 	tclsh scripts/check_routed.tcl l2_slice $(BUILD)/l2_slice/logs
 	tclsh scripts/check_routed.tcl siargao_l2 $(BUILD)/siargao_l2/logs
 	$(MAKE) --no-print-directory scan-shift power-sequence $(FINAL_NETLISTS)

@@ -286,10 +286,11 @@ fixed, and the others are open.
        flight" for an unissued write that the reset drops. This predates
        the change.
      - minor
-     - Fixed. In a GPU reset cycle the snoop match leaves out the write
-       still waiting in the link register, which the reset drops, and a new
-       snoop waits in the link while the GPU domain is in reset, as the
-       interface requires.
+     - Fixed, first by leaving that write out of the match in the reset
+       cycle, and since RV-2 by keeping the write. A GPU reset no longer
+       drops the request in the link register, so the answer "write in
+       flight" holds. A new snoop waits in the link while the GPU domain is
+       in reset, as the interface requires.
      - ``+test=reset_gpu`` (``gpu_reset_snoop_match``)
 
 The reviewer also checked the outline arithmetic, the spine's tracks, the
@@ -311,7 +312,7 @@ inverted storage, the snoop gating in a GPU reset, and the unbuffered client
 responses and fenced far stages of the layout. The reviewer read the RTL,
 the documents and the run records, and ran the testbench's reset run and
 cases of its own in a copy. RV-3 and RV-4 are fixed in the documents, and
-RV-1 and RV-2 are open.
+RV-1 and RV-2 in the RTL, as the table below gives.
 
 .. list-table::
    :header-rows: 1
@@ -330,22 +331,31 @@ RV-1 and RV-2 are open.
        its old value, stores accepted at 175.76 ns and 176.49 ns were lost
        in the reset, which DR-18 forbids.
      - minor
-     - Open. Feeding each client's copies from the crossbar synchronizer's
-       first stage through two local flops was tried and hung
-       ``+test=reset_gpu`` with two requests unanswered: the copies keep the
-       port open for the cycle after the pin is sampled low, and the reset
-       then drops what it accepted. The port's gate and the reset of the
-       logic behind it must come from one flop.
-     - ``+test=reset_gpu`` (for the tried fix)
+     - Fixed. The crossbar's own synchronizer is gone. The GPU domain's
+       reset is a register that falls only when the second stage of every
+       client synchronizer is low, and each client holds its handshakes off
+       for one cycle after its second stage. A pulse that one client misses
+       resets nothing, and every client that saw it is closed until the
+       reset has acted. An earlier try, copies fed from the crossbar
+       synchronizer's first stage, hung ``+test=reset_gpu`` because the
+       copies left the port open in the cycle after the pin was sampled.
+     - ``make reset-pulse`` (client 0's first stage forced; fails on the
+       earlier RTL), ``+test=reset_gpu``
    * - RV-2
      - The snoop gate and the AR-5 exclusion follow the synchronized reset,
        two edges after the pin. A snoop taken in that window is matched
        with the write still in the link register, answered "write in
        flight" during the reset, and the reset drops the write.
      - minor
-     - Open. Gate snoops, the hand-over to the link and the AR-5 exclusion
-       with the synchronizer's first stage as well.
-     - none yet
+     - Fixed otherwise than proposed. Gating from the first stage would
+       still answer "write in flight" for a write that sits behind a
+       back-pressured link for any number of cycles before the pin falls.
+       The request in the link register and its table entry now outlive a
+       GPU reset, as issued entries do, and the request is sent during or
+       after the reset, so every such answer holds.
+     - ``+test=reset_gpu`` (``gpu_reset_snoop_match``: the write reaches
+       the fabric once in each of 12 rounds; fails on the earlier RTL),
+       ``make model``
    * - RV-3
      - The interface gave 16 ``rxrsp`` credits after a reset, against its
        own limit of 15 outstanding. The design grants 15.

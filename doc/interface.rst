@@ -834,8 +834,8 @@ each case a port accepts no transfer while the logic behind it is in reset.
        installed.
    * - ``fabric_*_flitv`` (tx)
      - The link keeps running. Flits already handed to the link are sent,
-       including the data of issued writes. No new request starts until the
-       reset ends.
+       including the data of issued writes, and so is the request waiting in
+       the link register. No other request starts until the reset ends.
      - 0 from the pin assertion. Nothing is sent until new credits arrive.
    * - ``fabric_*_lcrdv`` (rx)
      - No new credits until the reset ends. Flits arriving under earlier
@@ -843,10 +843,11 @@ each case a port accepts no transfer while the logic behind it is in reset.
      - 0 from the pin assertion. Credits are granted again after the reset
        ends.
    * - Outstanding writes and reads
-     - Entries issued to the fabric survive until their Comp or data. Snoops
-       still match those writes. Their read data is discarded. A write not
-       yet handed to the link is dropped, and a snoop matched as the reset
-       takes effect answers no copy for it.
+     - Entries issued to the fabric, and the one waiting in the link
+       register, survive until their Comp or data. The waiting request is
+       sent during or after the reset. Snoops still match those writes, and
+       their read data is discarded. Writes still in the slices or in the
+       top's hold stages are dropped.
      - All outstanding transactions complete at once with the error bit.
    * - Snoops
      - Snoops wait in the link and are answered after the reset ends.

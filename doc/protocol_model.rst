@@ -147,9 +147,9 @@ and unpacked states.
      - Time
      - Result
    * - ``release_messages``
-     - 22,983,286
-     - 127,918,696
-     - 201 s
+     - 23,554,776
+     - 131,314,157
+     - 153 s
      - no error
 
 2 Decisions
@@ -177,9 +177,10 @@ and the testbench.
      - The data reach no one, and holding writes would stall the slices
        behind a read that may return late.
    * - PM-3
-     - OWT entries issued before a GPU reset become orphans. Their Comp frees
-       the entry without an acknowledge to the slice and sets no error bit.
-       Entries not yet issued are dropped.
+     - OWT entries allocated before a GPU reset become orphans, the one whose
+       request still waits for the link too, and that request is still sent.
+       Their Comp frees the entry without an acknowledge to the slice and
+       sets no error bit.
      - The slice's buffer entry of that tag may already hold a new write
        (counterexample ``orphan_ack_to_slice``).
    * - PM-4
@@ -500,7 +501,7 @@ chosen.
    * - ``release_pipeline``
      - 21,936,146
      - 62,200,776
-     - 247 s
+     - 259 s
      - no error
 
 The model found no counterexample against the RTL. Each check was seen to
@@ -768,15 +769,17 @@ reset loses the data of every write that it fails.
        returns ``rsp_error``.
    * - ``gpu_reset_snoop_match``
      - ``+test=reset_gpu``
-     - With no request credit at the fabric, a write waits to be handed to
-       the link. A snoop of its line is sent at a fixed phase of the GPU
-       clock, and a GPU reset that drops the write begins in the middle of
-       a GPU cycle, in twelve rounds one cycle apart, from 1.4 ns before the
-       snoop is sent to 6.8 ns after it.
-       Snoops that reach the design during the reset are answered after it
-       ends. The first round whose answer leaves during the reset had its
-       snoop taken in the last cycle before the reset, so the snoop was
-       matched in the reset's cycle, and it answers no copy.
+     - With no request credit at the fabric, a write waits in the link
+       register. A snoop of its line is sent at a fixed phase of the GPU
+       clock, and a GPU reset begins in the middle of a GPU cycle, in twelve
+       rounds one cycle apart, from 1.4 ns before the snoop is sent to
+       6.8 ns after it. Odd rounds return the request credits during the
+       reset. In every round the write reaches the fabric exactly once with
+       its store's data, and the write behind it is dropped. Snoops that
+       reach the design during the reset are answered after it ends. Every
+       snoop taken before the reset answers write in flight, including the
+       first round whose answer leaves during the reset, whose snoop was
+       matched in the reset's cycle.
    * - ``bank_contention``
      - ``+test=ordering``
      - Partial write-back stores of one client hold bank 1 of slice 6,

@@ -137,12 +137,22 @@ interface are forced inactive directly by the raw reset pin, so that no
 port accepts a transfer during the edges that the synchronous reset needs to
 act.
 
+Each client port samples ``rst_gpu_n`` in a synchronizer of its own, beside
+the port, and holds its handshakes off for one cycle after the second stage.
+The GPU domain's reset is a register that falls only when the second stages of
+every client synchronizer are low, one edge after them, so the logic takes the
+reset at the fourth edge after the pin falls. It rises one edge after the first
+second stage rises. A pin pulse that some first stages miss therefore resets
+nothing, and no port is open while the logic behind it takes the reset.
+
 A reset of ``clk_gpu`` alone clears the crossbar, the slices and the release
 sequencing, and leaves the link layer running. Entries of the outstanding-write
-table and the read table that were already issued to the fabric survive it
-until their responses arrive. Their transaction identifiers are therefore not
-reused early, snoops still match those writes, and their read data is
-discarded.
+table and the read table survive it until their responses arrive, the one
+whose request still waits in the link register too. Their transaction
+identifiers are therefore not reused early, snoops still match those writes,
+and their read data is discarded. The request in the link register is sent
+during or after the reset, so a snoop that found its write in flight was
+answered truly.
 
 A reset of ``clk_fabric`` alone is taken to reset the fabric partner as well.
 It restarts the link credits, and all outstanding transactions, waiting

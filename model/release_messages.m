@@ -993,19 +993,15 @@ begin
     reset_slice(s);
     lost_ver[s] := last_ver[s];
   endfor;
+  -- every table entry outlives the reset, issued or still waiting for the link
   for i : OwtIndex do
-    if owt[i].valid & !owt[i].issued then
-      top_writes[owt[i].slice] := top_writes[owt[i].slice] - 1;
-      clear_owt(i);
-    elsif owt[i].valid then
+    if owt[i].valid then
       owt[i].orphan := true;
       for c : Client do owt[i].flag[c] := false; endfor;
       owt[i].dflag := false;
     endif;
   endfor;
-  if read_table.valid & !read_table.issued then
-    clear_read();
-  elsif read_table.valid then
+  if read_table.valid then
     read_table.stale := true;
   endif;
   for c : Client do

@@ -418,10 +418,8 @@ ruleset comp : CompInput; rdat_valid : boolean; ev : 0 .. EV_LAST do
     comp_valid       : boolean;
     comp_select      : array [OwtIndex] of boolean;
     retire_select    : array [OwtIndex] of boolean;
-    unissued_select  : array [OwtIndex] of boolean;
     allocate_select  : array [OwtIndex] of boolean;
     flag_pending     : array [Source] of boolean;
-    read_unissued    : boolean;
     rdat_deliver     : boolean;
     rdat_discard     : boolean;
     rdat_retire      : boolean;
@@ -547,7 +545,7 @@ ruleset comp : CompInput; rdat_valid : boolean; ev : 0 .. EV_LAST do
       issue_take[g] := issue_write_go | issue_read_go;
     endif;
 
-    tx_taken := tx.pending & rst_n & tx_ready;
+    tx_taken := tx.pending & tx_ready;
 
     for s : Slice do
       hold_leave[s] := issue_take[s] | (hold_marker[s] & rst_n);
@@ -556,9 +554,7 @@ ruleset comp : CompInput; rdat_valid : boolean; ev : 0 .. EV_LAST do
 
     for i : OwtIndex do
       allocate_select[i] := issue_write_go & owt_free_index = i;
-      unissued_select[i] := tx.pending & tx.write & tx.index = i;
     endfor;
-    read_unissued := tx.pending & !tx.write;
 
     for x : Source do
       flag_pending[x] := exists i : OwtIndex do owt[i].valid & owt[i].flag[x] endexists;
@@ -704,9 +700,8 @@ ruleset comp : CompInput; rdat_valid : boolean; ev : 0 .. EV_LAST do
     -- ---- OWT entries -------------------------------------------------------
     for i : OwtIndex do
       if !rst_n then
-        if retire_select[i] | unissued_select[i] then
+        if retire_select[i] then
           clear_owt(i);
-          if unissued_select[i] then clear_write(i); endif;
         elsif owt[i].valid then
           owt[i].orphan := true;
           for x : Source do owt[i].flag[x] := false; endfor;
@@ -737,7 +732,7 @@ ruleset comp : CompInput; rdat_valid : boolean; ev : 0 .. EV_LAST do
 
     -- ---- read table --------------------------------------------------------
     if !rst_n then
-      if (rdat_valid & rdat_retire) | read_unissued then
+      if rdat_valid & rdat_retire then
         clear_reads();
       elsif reads.valid then
         reads.stale := true;
@@ -761,7 +756,7 @@ ruleset comp : CompInput; rdat_valid : boolean; ev : 0 .. EV_LAST do
 
     -- ---- link register -----------------------------------------------------
     if !rst_n then
-      clear_tx();
+      if tx_ready then clear_tx(); endif;
     elsif issue_write_go | issue_read_go then
       g := issue_grant;
       tx.pending := true;

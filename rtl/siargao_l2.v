@@ -133,7 +133,8 @@ module siargao_l2 #(
     // =========================================================================
 
     // Resets
-    wire                            gpu_rst_n;
+    reg                             gpu_rst_n;
+    wire [NUM_CLIENTS-1:0]          client_rst_n;
     wire [NUM_CLIENTS-1:0]          client_settled;
     wire                            fabric_rst_n;
     wire                            fabric_early_n;
@@ -316,29 +317,27 @@ module siargao_l2 #(
     // Resets
     // =========================================================================
 
-    // Handshake outputs are held off from the pin until the synchronous reset
-    // has acted, so a port never accepts a transfer that the reset then drops.
-    l2_reset_sync u_gpu_reset_sync (
-        .clk       (clk_gpu),
-        .rst_pin_n (rst_gpu_n),
-        .rst_n     (gpu_rst_n),
-        .early_n   (),
-        .settled   ()
-    );
-
     // Each client's handshakes take a synchronizer of their own, in the
-    // client's port band, so the force never crosses the spine.
+    // client's port band, so the force never crosses the spine. They are held
+    // off from the pin until the synchronous reset has acted, so a port never
+    // accepts a transfer that the reset then drops.
     generate
         for (i = 0; i < NUM_CLIENTS; i = i + 1) begin : g_client_reset
-            l2_reset_sync u_sync (
+            l2_port_reset u_port_reset (
                 .clk       (clk_gpu),
                 .rst_pin_n (rst_gpu_n),
-                .rst_n     (),
-                .early_n   (),
+                .rst_n     (client_rst_n[i]),
                 .settled   (client_settled[i])
             );
         end
     endgenerate
+
+    // The GPU domain is reset only when every client synchronizer took the
+    // pin low. A pulse that some first stages miss then resets nothing, and
+    // every port that saw it stays closed until this register has acted.
+    always @(posedge clk_gpu) begin
+        gpu_rst_n <= |client_rst_n;
+    end
 
     l2_reset_sync u_fabric_reset_sync (
         .clk       (clk_fabric),

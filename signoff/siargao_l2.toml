@@ -125,6 +125,14 @@ scheme = "synchroniser"
 from   = ["u_fabric_link.*.rd_gray", "u_fabric_link.*.wr_gray", "u_power_ctl.ack_fabric", "u_power_ctl.ack_hold", "u_power_ctl.off_req_fabric"]
 reason = "Gray-coded FIFO pointers and power handshake levels, two flops in the receiving domain"
 
+# The synchronizers that guard handshakes also close their ports from the
+# first stage, so their first stages are listed on their own.
+[[crossing]]
+scheme = "other"
+from   = ["rst_fabric_n", "rst_gpu_n"]
+to     = ["g_client_reset*.stage1", "u_fabric_reset_sync.stage1"]
+reason = "the first stage of each client's and of the fabric's reset synchronizer also holds that interface's handshakes off, with the pin, in the cycle after it samples the pin low; the registers take no asynchronous clear, so the synchronous reset acts two edges later and a transfer accepted in that cycle would be lost; the logic behind those ports is reset only from the same synchronizers, so a first stage that resolves late delays its port's close and the reset together"
+
 # Each reset pin enters its domain through the first stage of its own
 # synchronizers, and the fabric reset also through the GPU side's.
 [[crossing]]
@@ -135,7 +143,7 @@ reason = "asynchronous reset pins into the first stage of a two-flop synchronize
 
 [[crossing]]
 scheme = "reset"
-from   = ["u_fabric_reset_sync.rst_n", "u_fabric_reset_sync.stage1", "u_gpu_reset_sync.rst_n"]
+from   = ["u_fabric_reset_sync.rst_n", "u_fabric_reset_sync.stage1", "gpu_rst_n"]
 reason = "a synchronized reset of one domain enters the other only through that domain's synchronizer"
 
 # The GPU reset pin also forces the client handshakes inactive at once, so
@@ -144,7 +152,7 @@ reason = "a synchronized reset of one domain enters the other only through that 
 scheme = "other"
 from   = ["rst_gpu_n"]
 modes  = ["func", "slices_off"]
-reason = "the raw pin gates the client ports' ready and valid; every register it reaches is reset by the synchronized reset two edges after the pin falls, and it reaches none when the pin rises, because the synchronizer's flops still hold the ports closed"
+reason = "the raw pin gates the client ports' ready and valid; every register it reaches is reset by the synchronized reset three edges after the pin falls, and it reaches none when the pin rises, because the synchronizers' flops still hold the ports closed"
 
 # FIFO words are read only after their write pointer has crossed.
 [[crossing]]

@@ -587,13 +587,6 @@ module l2_fabric_model (
 
       // Credits granted by the design, none while its GPU side is in reset
       gpu_reset_age = gpu_rst_pin_n ? 0 : gpu_reset_age + 1;
-
-      // A write-in-flight answer can stand for a table entry that a GPU reset
-      // removed before its request left, so such answers are not followed up.
-      if (!gpu_rst_pin_n) begin
-        unproven.delete();
-        unproven_time.delete();
-      end
       if (started && gpu_reset_age > 6 && (rxreq_lcrdv || rxrsp_lcrdv || rxdat_lcrdv || rxsnp_lcrdv)) begin
         fail("a receive channel granted a credit while rst_gpu_n is low");
       end

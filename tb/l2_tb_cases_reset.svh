@@ -168,9 +168,8 @@ endfunction
 // release, with no request credit at the fabric. The first writes use the
 // credits that the link holds, the next wait in the link, and one more is
 // taken into the table while it waits to be handed to the link.
-task automatic back_up_link(int count, int tag, output sector_t sectors[$]);
-  Request last;
-  int     waited;
+task automatic back_up_link(int count, int tag, output sector_t sectors[$], output Request stores[$]);
+  int waited;
   waited = 0;
   while (u_fabric.credits_held[TXREQ] < MAX_CREDITS && waited < 4000) begin
     @(posedge clk_fabric);
@@ -178,38 +177,46 @@ task automatic back_up_link(int count, int tag, output sector_t sectors[$]);
   end
   knobs.credits[TXREQ] = 0;
   sectors.delete();
+  stores.delete();
   for (int i = 0; i < count; i++) begin
     sectors.push_back(owned_sector(2, 6, i, tag, 0));
-    last = make_store(2, sectors[i], '1, 1'b1);
-    push(2, last);
+    stores.push_back(make_store(2, sectors[i], '1, 1'b1));
+    push(2, stores[i]);
   end
   push(2, make_release());
-  wait_accepted(last, 4000);
+  wait_accepted(stores[count - 1], 4000);
   gpu_cycles(200);
 endtask
 
-// A snoop of the write that waits to be handed to the link is sent at a
-// fixed phase of the GPU clock, and a GPU reset begins in the middle of a
-// GPU cycle, a whole number of cycles before or after it. The reset drops
-// that write. A snoop that reaches the design while the reset is held waits
-// in the link until the reset ends. Rounds whose answer leaves before the
-// reset ends therefore had the snoop taken before the reset. The first of
-// them, one cycle later than a round whose snoop waited, had the snoop taken
-// in the last cycle before the reset, and so matched in the reset's own
-// cycle. It must answer no copy.
+// A snoop of the write that waits in the link register is sent at a fixed
+// phase of the GPU clock, and a GPU reset begins in the middle of a GPU
+// cycle, a whole number of cycles before or after it. The write and its
+// table entry survive the reset, and the write reaches the fabric exactly
+// once when request credits return. Odd rounds return them while the reset
+// is held, so that the write may leave during it. The write behind it, still
+// in the slice or a hold stage, is dropped. A snoop that reaches the design
+// while the reset is held waits in the link until the reset ends. Rounds
+// whose answer leaves before the reset ends therefore had the snoop taken
+// before the reset, and must answer write in flight. The first of them, one
+// cycle later than a round whose snoop waited, had the snoop taken in the
+// last cycle before the reset, and so matched in the reset's own cycle.
 task automatic case_gpu_reset_snoop_match(int first_cycle, int rounds);
   string   name;
   sector_t sectors[$];
+  Request  stores[$];
   Snoop    probes[$];
   Snoop    snoop;
   int      target;
   int      writes;
+  int      behind;
   real     send_ns;
   real     offset;
   real     fraction;
   real     released;
   int      answers[$];
   bit      early[$];
+  int      sent[$];
+  int      during;
   int      boundary;
   int      unwaited;
   string   first_unwaited;
@@ -223,7 +230,7 @@ task automatic case_gpu_reset_snoop_match(int first_cycle, int rounds);
 
   // The write that waits to be handed to the link is the last one that a
   // snoop finds in the table
-  back_up_link(44, 24000, sectors);
+  back_up_link(44, 24000, sectors, stores);
   check_case(u_fabric.credits_held[TXREQ] == 0, name, "the link kept request credits");
   foreach (sectors[i]) begin
     probes.push_back(queue_snoop(line_of_sector(sectors[i]), 1'b0, 1'b0, $realtime));
@@ -245,10 +252,12 @@ task automatic case_gpu_reset_snoop_match(int first_cycle, int rounds);
   end
   note($sformatf("%s: write %0d of %0d waits to be handed to the link", name, target, sectors.size()));
   unwaited = 0;
+  during   = 0;
 
   for (int round = 0; round < rounds; round++) begin
-    back_up_link(target + 3, 24100 + 64 * round, sectors);
+    back_up_link(target + 3, 24100 + 64 * round, sectors, stores);
     writes  = count_writes(sectors[target]);
+    behind  = count_writes(sectors[target + 1]);
     send_ns = fabric_edge_after_gpu(20, 0.25);
     offset  = 1.5 * gpu_edge_period_ns - 0.25 + real'(first_cycle + round) * gpu_edge_period_ns;
 
@@ -261,11 +270,23 @@ task automatic case_gpu_reset_snoop_match(int first_cycle, int rounds);
     end
     snoop = queue_snoop(line_of_sector(sectors[target]), 1'b0, 1'b0, send_ns - 0.05);
     #(send_ns + offset - $realtime);
+    check_case(count_writes(sectors[target]) == writes && u_fabric.credits_held[TXREQ] == 0, name,
+               $sformatf("round %0d: the write to %h left before the GPU reset, so none waited in the link register",
+                         round, addr_of_sector(sectors[target])));
     rst_gpu_n = 1'b0;
     gpu_resets++;
     epoch++;
-    gpu_cycles(40);
+    if (round % 2 == 1) begin
+      gpu_cycles(10);
+      knobs.credits[TXREQ] = MAX_CREDITS;
+      gpu_cycles(30);
+    end else begin
+      gpu_cycles(40);
+    end
     #(0.5 * gpu_edge_period_ns);
+    if (count_writes(sectors[target]) > writes) begin
+      during++;
+    end
     rst_gpu_n = 1'b1;
     released = $realtime;
     knobs.credits[TXREQ] = MAX_CREDITS;
@@ -274,8 +295,18 @@ task automatic case_gpu_reset_snoop_match(int first_cycle, int rounds);
     gpu_cycles(150);
     check_case(send_ns > 0.0 && snoop.t_sent > send_ns - 0.002 && snoop.t_sent < send_ns + 0.002, name,
                $sformatf("round %0d: snoop sent at %0.3f ns instead of %0.3f ns", round, snoop.t_sent, send_ns));
-    check_case(count_writes(sectors[target]) == writes, name,
-               $sformatf("round %0d: the write to %h was issued before the GPU reset", round, addr_of_sector(sectors[target])));
+
+    // The surviving write carries its own store, and the one behind it is lost
+    sent.push_back(count_writes(sectors[target]) - writes);
+    check_case(sent[round] == 1, name,
+               $sformatf("round %0d: the write to %h that waited in the link register at the GPU reset reached the fabric %0d times",
+                         round, addr_of_sector(sectors[target]), sent[round]));
+    check_case(sent[round] != 1 || model.read_fabric(sectors[target]) == stores[target].data, name,
+               $sformatf("round %0d: the write to %h that survived the GPU reset did not carry its store's data",
+                         round, addr_of_sector(sectors[target])));
+    check_case(count_writes(sectors[target + 1]) == behind, name,
+               $sformatf("round %0d: the write to %h, behind the link register, reached the fabric though the GPU reset caught it before the table",
+                         round, addr_of_sector(sectors[target + 1])));
     answers.push_back(snoop.resp);
     early.push_back(snoop.t_answer < released);
     note($sformatf("%s: reset %0.3f ns after the snoop, answer %0d %0.3f ns after the snoop, %s the reset ended", name, offset,
@@ -303,9 +334,6 @@ task automatic case_gpu_reset_snoop_match(int first_cycle, int rounds);
     if (!early[i] && boundary >= 0) begin
       fail($sformatf("%s: the snoop of round %0d was answered after the reset, though an earlier reset let it in", name, i));
     end
-    if (!early[i] && answers[i] != 0) begin
-      fail($sformatf("%s: round %0d answered write in flight after the GPU reset dropped the write", name, i));
-    end
   end
   check_case(answers[rounds - 1] == 1, name, "no round found the write in the table, so the case tested nothing");
   if (boundary <= 0) begin
@@ -313,7 +341,14 @@ task automatic case_gpu_reset_snoop_match(int first_cycle, int rounds);
                    name));
     return;
   end
-  check_case(answers[boundary] == 0, name,
-             $sformatf("snoop taken in the last cycle before a GPU reset answered write in flight for a write that the reset dropped before it was issued (round %0d)",
-                       boundary));
+  $display("%s: snoop first taken before the reset in round %0d of %0d, write sent during the reset in %0d rounds",
+           name, boundary, rounds, during);
+  for (int i = boundary + 1; i < rounds; i++) begin
+    check_case(answers[i] == 1, name,
+               $sformatf("round %0d: snoop taken before the GPU reset answered no copy, though the write waiting in the link register survives the reset",
+                         i));
+  end
+  check_case(answers[boundary] == 1 && sent[boundary] == 1, name,
+             $sformatf("snoop taken in the last cycle before a GPU reset answered %0d, and the write waiting in the link register reached the fabric %0d times, where the snoop answers write in flight and the write survives the reset and is sent once (round %0d)",
+                       answers[boundary], sent[boundary], boundary));
 endtask

@@ -11,8 +11,6 @@ module l2_owt (
     allocate_address,
     allocate_tag,
     allocate_poison,
-    unissued_valid,
-    unissued_index,
     compare_line,
     compare_sector,
     sector_hit,
@@ -55,8 +53,6 @@ module l2_owt (
     input      [SADDR_W-1:0]            allocate_address;
     input      [WTAG_W-1:0]             allocate_tag;
     input                               allocate_poison;
-    input                               unissued_valid;
-    input      [INDEX_W-1:0]            unissued_index;
 
     // Sector match of a held entry
     input      [LINE_W-1:0]             compare_line;
@@ -108,7 +104,6 @@ module l2_owt (
     wire [ENTRIES-1:0]          walk_select;
     wire [ENTRIES-1:0]          retire_select;
     wire [ENTRIES-1:0]          allocate_select;
-    wire [ENTRIES-1:0]          unissued_select;
     wire [ENTRIES-1:0]          line_equal;
     wire [ENTRIES-1:0]          sector_match;
     wire [ENTRIES-1:0]          capture_equal;
@@ -203,7 +198,6 @@ module l2_owt (
             assign walk_select[i]     = walk_first[i] & ~comp_valid;
             assign retire_select[i]   = (comp_select[i] | walk_select[i]) & valid[i];
             assign allocate_select[i] = allocate & (free_index == i);
-            assign unissued_select[i] = unissued_valid & (unissued_index == i);
         end
     endgenerate
 
@@ -217,17 +211,14 @@ module l2_owt (
     // copy of its line. Valid, failed and the match cycle's Comp still act
     // in the match cycle, and a Comp there retires its entry first, so the
     // snoop misses. An entry allocated in the cycle before can have no Comp.
-    // A GPU reset in the match cycle drops the write still waiting in the
-    // link register, so that entry is not matched then. It is the entry
-    // allocated in the cycle before, or one unissued since.
-    assign allocated_hit = allocated & rst_n & (allocated_line == snoop_line);
+    assign allocated_hit = allocated & (allocated_line == snoop_line);
 
     generate
         for (i = 0; i < ENTRIES; i = i + 1) begin : g_match
             assign line_equal[i]    = ({address[i][SADDR_W-1:2], slice[i]} == compare_line);
             assign sector_match[i]  = valid[i] & ~comp_select[i] & line_equal[i] & (address[i][1:0] == compare_sector);
             assign capture_equal[i] = valid[i] & ({address[i][SADDR_W-1:2], slice[i]} == snoop_capture_line);
-            assign line_live[i]     = valid[i] & ~failed[i] & ~comp_select[i] & ~(unissued_select[i] & ~rst_n) & snoop_equal[i];
+            assign line_live[i]     = valid[i] & ~failed[i] & ~comp_select[i] & snoop_equal[i];
         end
     endgenerate
 
@@ -299,9 +290,9 @@ module l2_owt (
 
             assign marked = marked_any & {SOURCES{valid[i]}};
 
-            // A GPU reset drops entries that never reached the link and keeps
-            // the others as orphans until their Comp, so that no txnid is
-            // reused while the fabric may still answer it. A fabric reset
+            // A GPU reset keeps every entry as an orphan until its Comp, the
+            // one still in the link register too, so that no txnid is reused
+            // while the fabric may still answer it. A fabric reset
             // fails every live entry, and the walk acknowledges each with an
             // error.
             always @(posedge clk) begin
@@ -311,7 +302,7 @@ module l2_owt (
                     orphan[i] <= 1'b0;
                     flag[i]   <= {SOURCES{1'b0}};
                 end else if (!rst_n) begin
-                    if (retire_select[i] | failed[i] | unissued_select[i]) begin
+                    if (retire_select[i] | failed[i]) begin
                         valid[i] <= 1'b0;
                     end
                     failed[i] <= 1'b0;

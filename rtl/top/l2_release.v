@@ -546,8 +546,8 @@ module l2_release (
     // =========================================================================
 
     // The GPU reset is left out of the enable, which keeps its wide net off
-    // the allocation path. Every register that an issue would change takes
-    // the reset first, and tx_valid stays low in a reset cycle.
+    // the allocation path. The tables take the reset ahead of an allocation,
+    // and the link register sets its request only outside a reset cycle.
     assign issue_request = hold_valid & hold_checked;
     assign issue_enable  = (~tx_pending | tx_ready) & ~fabric_reset_gpu;
 
@@ -604,18 +604,19 @@ module l2_release (
     assign issue_take     = issue_grant & {NUM_SLICES{issue_go}};
 
     always @(posedge clk) begin
-        if (!rst_n || fabric_reset_gpu) begin
+        if (fabric_reset_gpu) begin
             tx_pending <= 1'b0;
-        end else if (issue_go) begin
+        end else if (issue_go && rst_n) begin
             tx_pending <= 1'b1;
         end else if (tx_ready) begin
             tx_pending <= 1'b0;
         end
     end
 
-    // The link sees no request in a GPU reset cycle, so that a request
-    // dropped here is never sent.
-    assign tx_valid = tx_pending & rst_n;
+    // A request in the link register outlives a GPU reset, as its table
+    // entry does, so a snoop that matched its write before the reset has
+    // answered truly.
+    assign tx_valid = tx_pending;
 
     // Fabric address with the slice bits put back. The register loads
     // whenever it is free, and tx_pending says whether it holds a request.
@@ -668,8 +669,6 @@ module l2_release (
         .allocate_address (issue_address),
         .allocate_tag     (issue_tag),
         .allocate_poison  (issue_poison),
-        .unissued_valid   (tx_pending & tx_write),
-        .unissued_index   (tx_index),
         .compare_line     (candidate_line),
         .compare_sector   (candidate_sector),
         .sector_hit       (owt_sector_hit),
@@ -740,8 +739,6 @@ module l2_release (
         .allocate_slice (issue_slice),
         .allocate_tag   (issue_tag[2:0]),
         .allocate_error (issue_error),
-        .unissued_valid (tx_pending & ~tx_write),
-        .unissued_index (tx_index),
         .lookup_index   (rdat_txnid[INDEX_W-1:0]),
         .lookup_live    (read_lookup_live),
         .lookup_slice   (read_lookup_slice),

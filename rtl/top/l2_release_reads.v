@@ -10,8 +10,6 @@ module l2_release_reads (
     allocate_slice,
     allocate_tag,
     allocate_error,
-    unissued_valid,
-    unissued_index,
     lookup_index,
     lookup_live,
     lookup_slice,
@@ -43,8 +41,6 @@ module l2_release_reads (
     input      [SLICE_W-1:0]   allocate_slice;
     input      [2:0]           allocate_tag;
     input                      allocate_error;
-    input                      unissued_valid;
-    input      [INDEX_W-1:0]   unissued_index;
 
     // Read data lookup
     input      [INDEX_W-1:0]   lookup_index;
@@ -151,11 +147,9 @@ module l2_release_reads (
         for (i = 0; i < ENTRIES; i = i + 1) begin : g_entry
             wire retire;
             wire allocate_here;
-            wire unissued_here;
 
             assign retire        = (data_retire & (lookup_index == i) & ~failed[i]) | (walk_take & walk_first[i]);
             assign allocate_here = allocate & (free_index == i);
-            assign unissued_here = unissued_valid & (unissued_index == i);
 
             // A GPU reset keeps issued reads until their data, which is then
             // dropped. A fabric reset fails every live read.
@@ -165,7 +159,7 @@ module l2_release_reads (
                     stale[i]  <= 1'b0;
                     failed[i] <= 1'b0;
                 end else if (!rst_n) begin
-                    if (retire | failed[i] | unissued_here) begin
+                    if (retire | failed[i]) begin
                         valid[i] <= 1'b0;
                     end
                     stale[i]  <= valid[i];

@@ -22,11 +22,12 @@ set_false_path -hold -from [get_ports {rst_gpu_n rst_fabric_n}]
 
 # Reset pins to handshake outputs
 # Each pin also forces its interface's handshake outputs inactive at once,
-# because the synchronized reset takes two edges to reach the registers and
-# a transfer accepted meanwhile would be lost. The pin falls at any point of
-# a cycle, so the force has no edge to meet. It is bounded to two periods of
-# its clock, the port's output budget included, which holds the handshakes
-# off at the far side of the port before the registers take the reset.
+# because the synchronized reset takes two edges (fabric) or three (GPU) to
+# reach the registers and a transfer accepted meanwhile would be lost. The
+# pin falls at any point of a cycle, so the force has no edge to meet. It is
+# bounded to two periods of its clock, the port's output budget included,
+# which holds the handshakes off at the far side of the port before the
+# registers take the reset.
 set gpu_handshakes    [get_ports {client*_req_ready client*_rsp_valid}]
 set fabric_handshakes [get_ports -filter "direction == output" {fabric_*_flitv fabric_*_lcrdv pm_off_ack}]
 set_max_delay [expr {2 * $gpu_period}]    -ignore_clock_latency -from [get_ports rst_gpu_n]    -to $gpu_handshakes

@@ -378,3 +378,71 @@ depth, the enables and test pins of the new clock gates, the power-down
 idle terms, and the fenced far stages and unbuffered client outputs of the
 layout. Hold of the new gated clocks, the drop and the slice's input budget
 after routing were not checked.
+
+5 Review of the Reset Changes
+=============================
+
+The fixes of RV-1 and RV-2 were reviewed by the same method, by a reviewer
+who had no part in them. The reviewer read the RTL, the documents and both
+models, and ran the testbench and probe cases of its own in copies of the
+RTL before and after the change. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 27 9 37 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-5
+     - A ``rst_gpu_n`` pulse across one clock edge, or a two-edge pulse that
+       one client samples an edge late, reset the GPU domain for one cycle.
+       Each slice takes its reset a cycle after the top, so the top's return
+       stages left reset while a slice's output register still held a
+       response from before the reset, and a client received a response
+       that no request held (6 of 12 rounds). The earlier RTL showed it in
+       2 of 12.
+     - serious
+     - Fixed. The GPU reset register stays low for two cycles at least.
+       The reviewer's probes gave no error with the fix.
+     - ``+test=reset_gpu`` (``gpu_reset_one_edge``, 8 rounds; fails on the
+       earlier RTL)
+   * - RV-6
+     - A GPU reset during the power-down drain wait takes the power control
+       to the off state and raises ``pm_off_ack`` while orphaned writes are
+       still outstanding. They leave on ``txreq`` after the acknowledge and
+       are answered "write in flight" to snoops while the slices are off.
+       The earlier RTL does the same.
+     - minor
+     - Open. The power control should wait for the release engine to be
+       idle before the off state after such a reset.
+     - none yet
+   * - RV-7
+     - The interface did not say what a pulse that some synchronizers miss
+       does, and its table gave two rules for the request in the link
+       register during a GPU reset.
+     - minor
+     - Fixed in the interface, section 9.
+     - reading
+   * - RV-8
+     - The message model and its decision PM-3 still dropped unissued
+       writes at a GPU reset. The pipeline model has no GPU reset and no
+       link back-pressure in its run, so its changed lines are not reached.
+     - minor
+     - Fixed in the message model and PM-3, whose run passes with the new
+       rule. The pipeline model's limit is stated in its section 4.3.
+     - ``make model``
+
+The reviewer also checked, and found to hold: no port accepts a transfer
+while the GPU reset register is low, whatever the skew between the clients'
+synchronizers; a write or read held in the link register by a
+back-pressured link across a GPU reset alone, with credits returned during
+it, with a fabric reset inside it or two cycles after it, and inside a
+fabric reset; that snoop answers of "write in flight" are now followed by
+the write; that orphans send no acknowledge to the slices; and that the
+only new single-cycle path is from the four client synchronizers, about
+314 um apart, into the GPU reset register. Not checked: timing of the new
+register, the crossings check with the new entry, equivalence, gate-level
+runs, scan and mutants.

@@ -817,7 +817,9 @@ each case a port accepts no transfer while the logic behind it is in reset.
      - Reset of ``clk_gpu`` alone
      - Reset of ``clk_fabric`` alone
    * - Client ``req_ready``
-     - 0 from the pin assertion until both domains have seen the reset end
+     - 0 from the pin assertion until both domains have seen the reset end,
+       and then until the power-up sequence of section 10 opens client
+       traffic, at least 112 cycles after the reset
      - 0 once the reset is seen in ``clk_gpu``, until its end is seen there
    * - Client ``rsp_valid``
      - 0 from the pin assertion. Requests accepted before the reset are
@@ -859,6 +861,12 @@ each case a port accepts no transfer while the logic behind it is in reset.
    * - Configuration bit
      - Kept
      - Cleared to 0
+
+A ``rst_gpu_n`` pulse that spans a single clock edge can be sampled low by
+some client synchronizers and not by others. It then resets nothing. The ports
+of the clients that sampled it have ``req_ready`` and ``rsp_valid`` at 0 for up
+to three cycles, and no transfer is lost. A pulse that every synchronizer
+samples is a reset as above, and lasts two cycles at least inside the design.
 
 After a reset ends, the first request offered in the first cycle in which
 ``req_ready`` is 1 is accepted and served normally. A request to a slice that

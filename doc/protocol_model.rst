@@ -457,7 +457,9 @@ it was cut down. The following are not covered.
   the error bits of ``rel_done_error``. The message model covers their
   protocol, but not their cycle timing. The GPU reset stays in the model
   behind the size ``RESETS``, and a run with it set to 1 takes more than
-  ten minutes.
+  ten minutes. That a request waiting in the link register outlives a GPU
+  reset is therefore checked by the message model and the testbench only,
+  because this model's link takes a request in every cycle.
 - Poison, Comp errors and write tags. The acknowledge to the slice is not
   modelled, because no register of the release engine reads it.
 - The memory channel merges and the queue entry in front of each held entry.
@@ -780,6 +782,18 @@ reset loses the data of every write that it fails.
        snoop taken before the reset answers write in flight, including the
        first round whose answer leaves during the reset, whose snoop was
        matched in the reset's cycle.
+   * - ``gpu_reset_one_edge``
+     - ``+test=reset_gpu``
+     - All four clients stream hit loads and full stores, one request per
+       cycle, to lines of their own on every slice. In each of 8 rounds
+       ``rst_gpu_n`` is low across exactly one rising edge of ``clk_gpu``,
+       from 0.10 to 0.85 of a cycle before it and 0.10 to 0.80 after it,
+       16 + 5 x round cycles into the stream. No response of a request
+       accepted before the pulse reaches a client after it, every port
+       takes a request within 400 cycles, and every request offered after
+       the pulse is served with its data checked. The case fails itself if
+       the pulse saw other than one edge or a client had no loads, stores
+       and responses in flight.
    * - ``bank_contention``
      - ``+test=ordering``
      - Partial write-back stores of one client hold bank 1 of slice 6,

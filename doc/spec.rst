@@ -141,9 +141,11 @@ Each client port samples ``rst_gpu_n`` in a synchronizer of its own, beside
 the port, and holds its handshakes off for one cycle after the second stage.
 The GPU domain's reset is a register that falls only when the second stages of
 every client synchronizer are low, one edge after them, so the logic takes the
-reset at the fourth edge after the pin falls. It rises one edge after the first
-second stage rises. A pin pulse that some first stages miss therefore resets
-nothing, and no port is open while the logic behind it takes the reset.
+reset at the fourth edge after the pin falls. It stays low for two cycles at
+least, because each slice takes its reset one cycle after the top, and it rises
+one edge after the first second stage rises once those two cycles are over. A
+pin pulse that some first stages miss therefore resets nothing, and no port is
+open while the logic behind it takes the reset.
 
 A reset of ``clk_gpu`` alone clears the crossbar, the slices and the release
 sequencing, and leaves the link layer running. Entries of the outstanding-write

@@ -133,6 +133,7 @@ module siargao_l2 #(
     // =========================================================================
 
     // Resets
+    reg                             gpu_rst_seen_n;
     reg                             gpu_rst_n;
     wire [NUM_CLIENTS-1:0]          client_rst_n;
     wire [NUM_CLIENTS-1:0]          client_settled;
@@ -335,8 +336,12 @@ module siargao_l2 #(
     // The GPU domain is reset only when every client synchronizer took the
     // pin low. A pulse that some first stages miss then resets nothing, and
     // every port that saw it stays closed until this register has acted.
+    // The reset lasts two cycles at least, because each slice takes it one
+    // cycle after the top and must be in reset while the top's return
+    // stages still are.
     always @(posedge clk_gpu) begin
-        gpu_rst_n <= |client_rst_n;
+        gpu_rst_seen_n <= |client_rst_n;
+        gpu_rst_n      <= (|client_rst_n) & gpu_rst_seen_n;
     end
 
     l2_reset_sync u_fabric_reset_sync (

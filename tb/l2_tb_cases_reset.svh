@@ -352,3 +352,159 @@ task automatic case_gpu_reset_snoop_match(int first_cycle, int rounds);
              $sformatf("snoop taken in the last cycle before a GPU reset answered %0d, and the write waiting in the link register reached the fabric %0d times, where the snoop answers write in flight and the write survives the reset and is sent once (round %0d)",
                        answers[boundary], sent[boundary], boundary));
 endtask
+
+// ===========================================================================
+// GPU reset across one clock edge
+// ===========================================================================
+
+// Every client streams loads and full stores to lines of its own on every
+// slice, one request per cycle with rsp_ready held high, so that responses
+// leave the slices in most cycles. In each round rst_gpu_n is pulled low
+// across exactly one rising edge of clk_gpu, a different number of cycles
+// into the stream and at a different point of the cycle. The requests
+// accepted before the pulse are lost, and the client driver fails any
+// response that reaches a port after it. Fresh accesses wait at every port
+// as the pulse ends, and they and the rest of the stream must be accepted
+// once the ports reopen and be served.
+task automatic case_gpu_reset_one_edge(int rounds);
+  string  name;
+  real    before_fraction[4] = '{0.10, 0.35, 0.60, 0.85};
+  real    after_fraction[4]  = '{0.80, 0.55, 0.30, 0.10};
+  int     tags[NUM_CLIENTS][NUM_SLICES];
+  int     ready_percent[NUM_CLIENTS];
+  longint accepted[NUM_CLIENTS];
+  Request stream[NUM_CLIENTS][$];
+  Request request;
+  int     set;
+  int     slice;
+  int     index;
+  int     delay;
+  int     waited;
+  int     open;
+  int     lost;
+  int     lost_total;
+  int     slowest;
+  int     edges;
+  bit     stored;
+  bit     answered;
+  real    fall_ns;
+  real    rise_ns;
+  name = "gpu_reset_one_edge";
+  phase(name);
+  knobs.agent_per_mille = 0;
+  knobs.snoop_per_mille = 0;
+  wait_clients(20000);
+  for (int c = 0; c < NUM_CLIENTS; c++) begin
+    ready_percent[c] = clients[c].rsp_ready_percent;
+    clients[c].rsp_ready_percent = 100;
+  end
+  lost_total = 0;
+  slowest    = 0;
+
+  for (int round = 0; round < rounds; round++) begin
+    set = 36 + round % 8;
+
+    // Lines of every client on every slice
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        tags[c][s] = owned_tag(c, s, set, 27000 + 64 * round);
+        for (int x = 0; x < 4; x++) begin
+          push(c, make_store(c, sector_of(make_addr(tags[c][s], set, s, x)), '1, 1'b0));
+        end
+      end
+    end
+    wait_clients(4000);
+
+    // Stream of hits, two loads to a store
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      stream[c].delete();
+      for (int n = 0; n < 96; n++) begin
+        slice = (n + 2 * c) % NUM_SLICES;
+        index = (n / NUM_SLICES + c) % 4;
+        if (n % 3 == 2) begin
+          request = make_store(c, sector_of(make_addr(tags[c][slice], set, slice, index)), '1, 1'b0);
+        end else begin
+          request = make_load(sector_of(make_addr(tags[c][slice], set, slice, index)));
+        end
+        stream[c].push_back(request);
+        push(c, request);
+      end
+    end
+    wait_accepted(stream[0][0], 200);
+    delay = 16 + 5 * round;
+    gpu_cycles(delay);
+
+
+    // Edges that see the pin low, counted apart from the pulse
+    fork
+      gpu_reset_one_edge(before_fraction[round % 4] * gpu_period_ns, after_fraction[round % 4] * gpu_period_ns);
+      begin
+        edges = 0;
+        @(negedge rst_gpu_n);
+        fall_ns = $realtime;
+        while (!rst_gpu_n) begin
+          @(posedge clk_gpu or posedge rst_gpu_n);
+          edges += !rst_gpu_n;
+        end
+        rise_ns = $realtime;
+      end
+    join
+    check_case(edges == 1, name,
+               $sformatf("round %0d: pulse from %0.3f ns to %0.3f ns spanned %0d rising edges of clk_gpu", round, fall_ns, rise_ns, edges));
+    queue_first_accesses(27600 + 16 * round);
+
+    // Every port reopens and takes a request
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      accepted[c] = clients[c].accepted;
+    end
+    open   = 0;
+    waited = 0;
+    while (open < NUM_CLIENTS && waited < 400) begin
+      @(posedge clk_gpu);
+      waited++;
+      open = 0;
+      for (int c = 0; c < NUM_CLIENTS; c++) begin
+        open += clients[c].accepted > accepted[c];
+      end
+    end
+    check_case(open == NUM_CLIENTS, name,
+               $sformatf("round %0d: %0d of %0d ports took no request within %0d cycles of the pulse's end",
+                         round, NUM_CLIENTS - open, NUM_CLIENTS, waited));
+    slowest = waited > slowest ? waited : slowest;
+    wait_clients(8000);
+
+    // Loads and stores in flight at the pulse, and responses on their way
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      lost     = 0;
+      stored   = 1'b0;
+      answered = 1'b0;
+      foreach (stream[c][i]) begin
+        if (stream[c][i].accepted && stream[c][i].t_accept < fall_ns) begin
+          if (stream[c][i].op == OP_LOAD && !stream[c][i].done) begin
+            lost++;
+          end
+          if (stream[c][i].op == OP_STORE && stream[c][i].t_accept > fall_ns - 6.0 * gpu_period_ns) begin
+            stored = 1'b1;
+          end
+          if (stream[c][i].op == OP_LOAD && stream[c][i].done && stream[c][i].t_response > fall_ns - 3.0 * gpu_period_ns) begin
+            answered = 1'b1;
+          end
+        end else if (stream[c][i].op == OP_LOAD) begin
+          check_case(stream[c][i].done, name,
+                     $sformatf("round %0d: client %0d load of %h offered after the pulse was not answered",
+                               round, c, stream[c][i].addr));
+        end
+      end
+      check_case(lost > 0 && stored && answered, name,
+                 $sformatf("round %0d: client %0d had %0d loads outstanding, %s store in its last 6 cycles and %s response in its last 3 cycles at the pulse, so the pulse missed the traffic",
+                           round, c, lost, stored ? "a" : "no", answered ? "a" : "no"));
+      lost_total += lost;
+    end
+  end
+
+  for (int c = 0; c < NUM_CLIENTS; c++) begin
+    clients[c].rsp_ready_percent = ready_percent[c];
+  end
+  $display("%s: %0d rounds, %0d loads lost at the pulses, every port took a request within %0d cycles of a pulse's end",
+           name, rounds, lost_total, slowest);
+endtask

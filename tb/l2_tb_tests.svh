@@ -250,6 +250,7 @@ task automatic test_reset_gpu();
     gpu_cycles(600);
   end
   wait_clients(40000);
+  case_gpu_reset_one_edge(8);
   case_gpu_reset_read_inflight();
   case_gpu_reset_write_inflight();
   case_gpu_reset_snoop_match(-3, 12);

@@ -524,6 +524,21 @@ module siargao_l2_tb;
     rst_gpu_n = 1'b1;
   endtask
 
+  // Pin low from before_ns ahead of the next rising edge of clk_gpu to
+  // after_ns past it, so that exactly one edge sees it low
+  task automatic gpu_reset_one_edge(real before_ns, real after_ns);
+    @(posedge clk_gpu);
+    #(gpu_period_ns - before_ns);
+    rst_gpu_n = 1'b0;
+    gpu_resets++;
+    if (!slices_off) begin
+      epoch++;
+    end
+    @(posedge clk_gpu);
+    #(after_ns);
+    rst_gpu_n = 1'b1;
+  endtask
+
   task automatic fabric_reset_pulse(int cycles);
     #(random.range(1, 900) * 0.001);
     fabric_reset_now(cycles);

@@ -32,13 +32,32 @@ remove_fillers
 global_route -start_incremental
 source $::env(REPAIR_SETTINGS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+# Setup by sizing alone: a buffering step on the routed top once added
+# 13,867 buffers for TNS, and the router could not close the 10,816 nets
+# it had to wire again.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering
 detailed_placement
 check_placement
 global_route -end_incremental
 
 # Routing of the touched nets
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+# A further call goes on from the wires that the last one left, so the
+# route is called again while violations remain, three times at most.
+proc route_violations {report} {
+    set channel [open $report]
+    set count [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    return $count
+}
+
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+set calls 1
+while {[route_violations $drc_report] > 0 && $calls < 3} {
+    detailed_route -output_drc $drc_report -verbose 1
+    incr calls
+}
+puts "eco: [route_violations $drc_report] router violations after $calls calls"
 
 # Fillers back, supplies joined
 filler_placement $::env(FILL_CELLS)

@@ -38,8 +38,11 @@ module l2_skid_buffer #(
 
     assign accept     = in_valid & ~spare_valid;
     assign head_free  = ~head_valid | out_ready;
-    assign head_load  = head_free & (spare_valid | accept);
-    assign spare_load = accept & ~head_free;
+    // Each entry loads whenever it could take a word, valid or not, so that
+    // no clock-gate enable waits for in_valid, which comes late from the
+    // client ports. The valid bits say what the entries hold.
+    assign head_load  = head_free;
+    assign spare_load = ~head_free & ~spare_valid;
 
     // Entry state
     always @(posedge clk) begin

@@ -65,8 +65,9 @@ widths and three channels, and the east column takes what is left of the core
 width. The floorplan stops with an error when the keep-out would reach the
 slice rows.
 
-The outline is fixed at RTL freeze. A new slice abstract changes every figure
-above without a change to the scripts.
+The outline is frozen at RTL freeze with the figures above, and so is the
+slice outline (163.242 x 198.990 um), from which the scripts would compute
+every figure anew.
 
 2 Slice Rows
 ============

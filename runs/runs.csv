@@ -39,3 +39,9 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,c
 015a,2026-12-21,siargao_l2,routed and GDS,-165.5,-91665,-46.9,24304,0,,35c8305
 015b,2026-12-21,siargao_l2,repair stage on the routed top and GDS,-73.4,-63391,1.9,24304,0,,4f96816
 015c,2026-12-21,l2_slice,sign-off PASS (clean checkout),8.9,0,9.3,,0,7737,c1bb2c0
+016a,2026-12-21,siargao_l2,repair stage on the routed top and GDS (reset fixes RV-1 RV-2),-40.5,-6617,5.9,17662,0,,2198d2a
+016b,2026-12-21,siargao_l2,repair stage with clock gates cloned into groups of 64 (not kept),-42.2,-6594,5.2,19661,0,,2198d2a+
+016c,2026-12-21,siargao_l2,repair stage failed: router left 26 violations on 10816 rerouted nets,-84.3,-4764,,,26,,f6af127
+016d,2026-12-21,siargao_l2,repair stage by sizing only and GDS,-85.6,-18055,7.8,,0,,f6af127+
+016e,2026-12-21,l2_slice,sign-off PASS,8.9,0,9.3,,0,7737,2198d2a
+016f,2026-12-21,siargao_l2,repair stage by sizing only and GDS (stage loads whenever free),-76.8,-3415,5.3,23128,0,,661775d

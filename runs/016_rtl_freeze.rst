@@ -241,6 +241,27 @@ whole DRC would have taken about five and a half hours at four jobs, and
 the other checks waited behind it. No whole run of the top is therefore
 recorded. At 12 jobs the DRC alone would take about two hours.
 
+The checks that the whole run had not reached were then run on the same
+layout with ``--only`` and their own output folder, from 17:27, at eight
+jobs. By the time the work was landed, at 18:45, two had reported, and its
+timing sessions, which run one after another, had not finished:
+
+.. code-block:: text
+
+    FAIL  grid         9 of 10 items passed, 2674 s
+          fail pending/*: nothing fails under the pending row
+          siargao_l2:grid: remove the row
+    FAIL  macros       7 of 8 items passed, 3171 s
+          fail pending/*: nothing fails under the pending row
+          siargao_l2:macros: remove the row
+
+The grid and the macros pass, and their pending rows are removed. Read
+before its check, the ``func`` setup report of that run at the slow
+corner shows -87.0 ps, against -76.8 ps by the flow's extraction, and its
+slew report lists 306 pins over the limit, the worst a repair buffer's
+input at 548 ps against 320 ps. Routing, power, drop, crossings, levels
+and the timing checks were not judged on 661775d.
+
 The five mutant survivors were studied in copies of the testbench. The
 flag of write-table entry 14 (l2_owt.v:317) and the return merge
 arbiter's pointer bit 0 (l2_rr_arbiter.v:54) change no output: in the

@@ -133,13 +133,14 @@ from   = ["rst_fabric_n", "rst_gpu_n"]
 to     = ["g_client_reset*.stage1", "u_fabric_reset_sync.stage1"]
 reason = "the first stage of each client's and of the fabric's reset synchronizer also holds that interface's handshakes off, with the pin, in the cycle after it samples the pin low; the registers take no asynchronous clear, so the synchronous reset acts two edges later in the fabric domain and three in the GPU domain, and a transfer accepted in that cycle would be lost; the logic behind those ports is reset only from the same synchronizers, so a first stage that resolves late delays its port's close and the reset together"
 
-# Each reset pin enters its domain through the first stage of its own
-# synchronizers, and the fabric reset also through the GPU side's.
+# The fabric reset also enters the GPU domain, through the first stage of
+# the link's own synchronizer, which closes no port. Every first stage that
+# the GPU reset reaches has the entry above.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["rst_fabric_n", "rst_gpu_n"]
+from   = ["rst_fabric_n"]
 to     = ["*.stage1"]
-reason = "asynchronous reset pins into the first stage of a two-flop synchronizer"
+reason = "asynchronous reset pin into the first stage of a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"

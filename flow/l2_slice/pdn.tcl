@@ -42,14 +42,22 @@ add_pdn_connect -grid slice -layers {M5 M6}
 # tags are stacked 0.2 um apart, so their halo is kept to the sides: a 1 um
 # halo above and below kept each tag's straps out of its neighbours' bands
 # and left each tag on a single M6 strap of either net.
+# Left to itself, pdngen joins a 0.216 um strap to a bar with a via whose
+# M4 plate covers the whole crossing, 0.216 x 0.096 um. At four times the
+# M4 width, that breaks the deck's M4.W.3 (no even multiple of the minimum
+# width across the layer). Two of the kit's own M4-M5 cuts leave a plate
+# one width tall, as on the banks' narrower straps. With those in place of
+# the wide plate, the tags' static drop rose from 0.34% to 0.49% at a
+# 1.35 um pitch (run 017c), so the straps stand twice as dense, which gave
+# 0.32% (run 017d).
 set dbu          [[ord::get_db_block] getDefUnits]
-set dense_pitch  1.35
+set dense_pitch  0.675
 foreach master {fakeram7_64x28 fakeregfile_64x64} {
     set width  [expr {[[[ord::get_db] findMaster $master] getWidth] / double($dbu)}]
     set offset [expr {fmod($width / 2.0 - $dense_pitch / 4.0, $dense_pitch)}]
     define_pdn_grid -name $master -voltage_domains CORE -macro -cells $master -halo {1.0 0.0}
     add_pdn_stripe -grid $master -layer M5 -width 0.216 -pitch $dense_pitch -offset $offset
-    add_pdn_connect -grid $master -layers {M4 M5}
+    add_pdn_connect -grid $master -layers {M4 M5} -fixed_vias {VIA45} -max_columns 2
     add_pdn_connect -grid $master -layers {M5 M6}
 }
 

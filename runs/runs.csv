@@ -45,3 +45,10 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,c
 016d,2026-12-21,siargao_l2,repair stage by sizing only and GDS,-85.6,-18055,7.8,,0,,f6af127+
 016e,2026-12-21,l2_slice,sign-off PASS,8.9,0,9.3,,0,7737,2198d2a
 016f,2026-12-21,siargao_l2,repair stage by sizing only and GDS (stage loads whenever free),-76.8,-3415,5.3,23128,0,,661775d
+017a,2026-12-21,l2_slice,sign-off PASS (GDS written again),8.9,0,9.3,,0,7737,9105cdc
+017b,2026-12-21,siargao_l2,whole sign-off run stopped at the landing in its port audits,-87.0,-1787,4.6,,1832,,9105cdc
+017c,2026-12-21,l2_slice,sign-off FAIL: grid with two-cut vias at 1.35 um (drop 0.49%; not kept),15.7,0,9.6,,0,7733,9105cdc+
+017d,2026-12-21,l2_slice,sign-off checks with --only: two-cut vias at 0.675 um,16.5,0,9.8,,0,,9105cdc+
+017e,2026-12-21,l2_slice,sign-off PASS (two-cut grid at 0.675 um),16.5,0,9.8,,0,7755,12fa020
+017f,2026-12-21,siargao_l2,repair stage and GDS on the slice of run 017e,-74.6,-52537,-1.6,23122,0,,12fa020
+017g,2026-12-21,siargao_l2,crossings with --only on the top of run 017f (pass),,,,,,,12fa020

@@ -1,17 +1,17 @@
 name,figure,value
 l2_slice,bench_bytes_per_cycle,128
 l2_slice,bench_drain_end_ns,1137.8
-l2_slice,bench_drain_start_ns,769.2
+l2_slice,bench_drain_start_ns,770
 l2_slice,bench_load_hit_cycles,9
-l2_slice,cell_area_um2,7736.77
+l2_slice,cell_area_um2,7754.58
 l2_slice,core_area_um2,31705.8
 l2_slice,die_area_um2,32483.5
 l2_slice,excepted_endpoints,0
 l2_slice,exceptions,4
-l2_slice,hold_slack_ns,0.009264
+l2_slice,hold_slack_ns,0.009803
 l2_slice,period_ns,0.7407
-l2_slice,power_mw,154.051
-l2_slice,setup_slack_ns,0.00894
+l2_slice,power_mw,154.296
+l2_slice,setup_slack_ns,0.016536
 l2_slice,synth_cells,43055
 l2_slice,timed_endpoints,45404
-l2_slice,wire_length_um,554558
+l2_slice,wire_length_um,568844

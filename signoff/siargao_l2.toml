@@ -5,6 +5,11 @@
 include = ["signoff/siargao_l2.limits.toml", "signoff/siargao_l2.sources.toml"]
 design  = "designs/siargao_l2.json"
 
+# Each timing session's port audit walks the top's 3,244 ports, about 49 a
+# minute, so it needs close to two hours; the stock time-out of 60 minutes
+# stopped all three in run 017b.
+patience = 3
+
 [files]
 synth = "build/synth/siargao_l2/synth.v"
 def   = "build/siargao_l2/final.def"

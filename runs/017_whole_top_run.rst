@@ -24,10 +24,15 @@ The top's whole run (``signoff run signoff/siargao_l2.toml -j 12
 --record``, run 017b) started at 19:56 and ran alone until 21:45, then
 beside the slice builds and runs of sections 2 and 3. The checks below
 had reported when it was stopped at the landing, after 5 hours 20
-minutes, in the port audits of its timing sessions, which take about an
-hour for each mode (``func`` from 21:59 to 22:59, ``scan_shift`` to
-23:59, then ``slices_off``). Clocks, routing, the drop, levels and the
-record had not reported, so no whole run of the top is recorded.
+minutes. Its port audits, one timing session for each mode run one after
+another (``func`` from 21:59, ``scan_shift`` from 23:00, ``slices_off``
+from 00:00), each ended at the command's 60-minute time-out: the ``func``
+audit had walked all 3,244 ports once and 927 of them a second time, about
+49 a minute. ``sdc``, ``exceptions`` and ``constrained`` then reported
+ERROR and ``clocks`` OPEN, each for that time-out. Routing, the drop,
+levels and the record had not reported, so no whole run of the top is
+recorded. The top's configuration now sets ``patience = 3``, three hours
+for each audit (commit cc21225).
 
 .. code-block:: text
 
@@ -247,6 +252,7 @@ builds above at both levels (slice +9.7 ps setup and +10.1 ps hold, top
 - Port buffers on the four response valid outputs, which the repair
   removed or never placed.
 - The top's ``VDD_GFX`` grid: 4.02% against 2.0%.
-- A whole run of the top: with the port audits the run takes about six
-  hours at 12 jobs, so it has to start at the beginning of a session,
-  after the slice's whole run.
+- A whole run of the top: its DRC takes about 1.5 hours at 12 jobs and
+  each of the three port audits close to two, run one after another, so
+  the run takes about seven hours and has to start at the beginning of a
+  session, after the slice's whole run.

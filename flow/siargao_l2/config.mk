@@ -123,6 +123,18 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN  = 5
 
+# Fill only beside the cells. The spine's rows are about a sixth full and
+# the east column north and south of the spine holds no cells, so filling
+# every free site put 842,748 fill and decap cells into the top (84% of its
+# instances), and the database that every later step reads grew from 269 MB
+# to 426 MB (run 017b). Runs of fill of at least 1 um between two cells
+# are taken out, which leaves gaps of at least 1 um: the kit's gate pitch
+# rule needs 108 nm or more, and each remaining fill cell abuts a cell or
+# tap. Taps stay where they are.
+export FILL_THIN_TCL = $(COMMON)/thin_fill.tcl
+export FILL_KEEP_UM  = 0
+export FILL_GAP_UM   = 1.0
+
 # The slice's SRAMs have no layout of their own
 export GDS_ALLOW_EMPTY = fake.*
 

@@ -59,8 +59,10 @@ while {[route_violations $drc_report] > 0 && $calls < 3} {
 }
 puts "eco: [route_violations $drc_report] router violations after $calls calls"
 
-# Fillers back, supplies joined
+# Fillers back, then only beside the cells (thin_fill.tcl), supplies joined
 filler_placement $::env(FILL_CELLS)
+source $::env(FILL_THIN_TCL)
+thin_fill $::env(FILL_KEEP_UM) $::env(FILL_GAP_UM)
 global_connect
 check_placement
 

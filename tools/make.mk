@@ -16,6 +16,9 @@ SYNTH_SUMMARY = grep -E "FLOW-040|Kit cells"
 # Simulation: poppy in four states. Arguments: file list, top module, plusargs.
 SIMULATE       = poppy sim --threads $(THREADS) -f $(1) --top $(2) $(3)
 
+# The top-level testbench's files set no timescale of their own
+BENCH_TIMESCALE = --timescale 1ns/1ps
+
 # Gate-level netlists run from unknown, without timing
 SIMULATE_GATES = poppy sim --threads $(THREADS) -nospecify -f $(1) --top $(2) $(3)
 
@@ -24,3 +27,7 @@ export CTS_SKEW_BOUND = -max_skew 25
 
 # Tool settings that the repair stages source ahead of timing repair
 export REPAIR_SETTINGS = $(CURDIR)/tools/repair_settings.tcl
+
+# Design-rule repair of the nets of ports under case analysis, sourced by
+# the placement repair of a level that asks for it
+export CASE_PORT_REPAIR = $(CURDIR)/tools/case_ports.tcl

@@ -7,10 +7,11 @@
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Outputs wired straight over a block
-# Each output that DIRECT_OUTPUTS names keeps the driver beside its register
-# and no repeater. Repair can place no repeater over a hardened block, and
-# the chains it built led those wires round the block row. The nets are
-# kept from later repair, which sizes their drivers instead.
+# Each output that DIRECT_OUTPUTS names keeps its logic beside its register,
+# and one buffer there drives the wire. Repair can place no repeater over a
+# hardened block, and the chains it built led those wires round the block
+# row. The nets are kept from later repair, which sizes their drivers
+# instead.
 if {[info exists ::env(DIRECT_OUTPUTS)] && $::env(DIRECT_OUTPUTS) ne ""} {
   set direct_ports [get_ports -filter "direction == output" $::env(DIRECT_OUTPUTS)]
   set repeaters {}
@@ -29,8 +30,23 @@ if {[info exists ::env(DIRECT_OUTPUTS)] && $::env(DIRECT_OUTPUTS) ne ""} {
   if {[llength $repeaters]} {
     remove_buffers $repeaters
   }
+
+  # One strong buffer beside each driver drives the wire over the blocks
+  set port_buffers 0
+  foreach port $direct_ports {
+    insert_buffer -buffer_cell $::env(DIRECT_OUTPUT_BUFFER) -net [get_nets -of_objects $port] \
+      -buffer_name port_buffer
+    incr port_buffers
+  }
   set_dont_touch [get_nets -of_objects $direct_ports]
-  puts "Direct outputs: [llength $direct_ports] ports, [llength $repeaters] repeaters removed"
+  puts "Direct outputs: [llength $direct_ports] ports, [llength $repeaters] repeaters removed, $port_buffers port buffers"
+}
+
+# Design rules once more, on request with the nets of ports that the flow's
+# constraints hold by case analysis (scan_en, scan_mode)
+if {[info exists ::env(REPAIR_CASE_PORTS)] && $::env(REPAIR_CASE_PORTS)} {
+  estimate_parasitics -placement
+  source $::env(CASE_PORT_REPAIR)
 }
 
 estimate_parasitics -placement

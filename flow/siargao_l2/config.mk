@@ -87,8 +87,14 @@ export PLACE_DENSITY          = 0.35
 export POST_DETAIL_PLACE_TCL  = $(COMMON)/repair_placed.tcl
 
 # Client responses climb 200 um over the south row from their output
-# registers in the port bands, unbuffered on M7 (repair_placed.tcl).
+# registers in the port bands, on M7 with no repeater, each driven by one
+# buffer beside its register, which repair sizes (repair_placed.tcl).
 export DIRECT_OUTPUTS         = client*_rsp_*
+export DIRECT_OUTPUT_BUFFER   = BUFx12f_ASAP7_75t_L
+
+# Design rules are repaired once more after placement, with the nets of
+# scan_en and scan_mode, which the flow's constraints hold by case analysis
+export REPAIR_CASE_PORTS      = 1
 
 # Clock tree
 # SLVT tree buffers, as in the slice. The slice clock gates leave the net
@@ -123,16 +129,15 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN  = 5
 
-# Fill only beside the cells. The spine's rows are about a sixth full and
-# the east column north and south of the spine holds no cells, so filling
-# every free site put 842,748 fill and decap cells into the top (84% of its
-# instances), and the database that every later step reads grew from 269 MB
-# to 426 MB (run 017b). Runs of fill of at least 1 um between two cells
-# are taken out, which leaves gaps of at least 1 um: the kit's gate pitch
-# rule needs 108 nm or more, and each remaining fill cell abuts a cell or
-# tap. Taps stay where they are.
+# Fill only where wells need it. The spine's rows are about a sixth full
+# and the east column north and south of the spine holds no cells, so
+# filling every free site put 842,748 fill and decap cells into the top
+# (84% of its instances), and the database that every later step reads grew
+# from 269 MB to 426 MB (run 017b). Between two taps with no logic all fill
+# goes; between two taps with logic, the fill on one side of the logic goes
+# and the other side joins its wells to a tap. Taking out every run of fill
+# left 28,285 n-wells with no tap (run 018c). Stretches under 1 um stay.
 export FILL_THIN_TCL = $(COMMON)/thin_fill.tcl
-export FILL_KEEP_UM  = 0
 export FILL_GAP_UM   = 1.0
 
 # The slice's SRAMs have no layout of their own

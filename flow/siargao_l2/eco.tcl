@@ -36,6 +36,8 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 # 13,867 buffers for TNS, and the router could not close the 10,816 nets
 # it had to wire again.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering
+# Hold again, where the sizing for setup took some back (run 018c: -2.5 ps)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement
 check_placement
 global_route -end_incremental
@@ -59,10 +61,10 @@ while {[route_violations $drc_report] > 0 && $calls < 3} {
 }
 puts "eco: [route_violations $drc_report] router violations after $calls calls"
 
-# Fillers back, then only beside the cells (thin_fill.tcl), supplies joined
+# Fillers back, then only where wells need them (thin_fill.tcl), supplies joined
 filler_placement $::env(FILL_CELLS)
 source $::env(FILL_THIN_TCL)
-thin_fill $::env(FILL_KEEP_UM) $::env(FILL_GAP_UM)
+thin_fill $::env(FILL_GAP_UM)
 global_connect
 check_placement
 

@@ -331,10 +331,23 @@ reset-pulse: $(filter-out +incdir+%,$(RTL_FILES_siargao_l2)) tests/reset_pulse/r
 	printf '%s\n' $(RTL_FILES_siargao_l2) tests/reset_pulse/reset_pulse_tb.sv > $(CHECKS)/reset_pulse.f
 	@$(call run_check,$(call SIMULATE,$(CHECKS)/reset_pulse.f,reset_pulse_tb),$(CHECKS)/reset_pulse.log,RESET PULSE)
 
+# Every slice clock stays still at the slice's clock pin from pm_off_ack
+# rising until pm_off_req falls, through the top testbench's power test. The
+# sign-off bench may not look inside the design, so a second top wraps it
+# and reaches the pins by their RTL names, on the RTL only.
+BENCH_FILES_siargao_l2 := tb/l2_tb_pkg.sv tb/l2_ref_model.sv tb/l2_fabric_model.sv \
+                          tb/l2_client_driver.sv tb/l2_power_driver.sv tb/siargao_l2_tb.sv
+
+slice-clocks: $(filter-out +incdir+%,$(RTL_FILES_siargao_l2)) $(BENCH_FILES_siargao_l2) $(wildcard tb/*.svh) \
+		tests/slice_clocks/slice_clocks_tb.sv
+	mkdir -p $(CHECKS)
+	printf '%s\n' $(RTL_FILES_siargao_l2) +incdir+tb $(BENCH_FILES_siargao_l2) tests/slice_clocks/slice_clocks_tb.sv > $(CHECKS)/slice_clocks.f
+	@$(call run_check,$(call SIMULATE,$(CHECKS)/slice_clocks.f,slice_clocks_tb,$(BENCH_TIMESCALE) +test=power),$(CHECKS)/slice_clocks.log,SLICE CLOCKS)
+
 $(foreach level,$(LEVELS),$(eval $(call reset_xcheck_targets,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call scan_shift_targets,$(level))))
 
-.PHONY: reset-xcheck reset-xcheck-gates reset-pulse scan-shift $(foreach level,$(LEVELS),reset-xcheck-rtl-$(level) reset-xcheck-gates-$(level) scan-shift-$(level))
+.PHONY: reset-xcheck reset-xcheck-gates reset-pulse slice-clocks scan-shift $(foreach level,$(LEVELS),reset-xcheck-rtl-$(level) reset-xcheck-gates-$(level) scan-shift-$(level))
 
 reset-xcheck: $(foreach level,$(LEVELS),reset-xcheck-rtl-$(level))
 reset-xcheck-gates: $(foreach level,$(LEVELS),reset-xcheck-gates-$(level))
@@ -423,13 +436,14 @@ final-checks: $(foreach level,$(LEVELS),clock-report-$(level))
 # Locked limits, design, testbench, coverage and mutants; constraints of
 # both levels; each level through detailed routing, held to the floorplan
 # targets and to the router and slack rows of the pending list; the reset
-# check; the scan flush and power sequence on the final netlists; and the
-# slice's final netlist and the top's synthesized netlist proved equal to
-# the RTL. The mutants run after the layout: beside it, the mutant analysis
-# of the whole design (about 30 GB) and the top's stages ran out of memory.
+# and slice clock checks; the scan flush and power sequence on the final
+# netlists; and the slice's final netlist and the top's synthesized netlist
+# proved equal to the RTL. The mutants run after the layout: beside it, the
+# mutant analysis of the whole design (about 30 GB) and the top's stages ran
+# out of memory.
 ci: ci-flow mutants
 
-ci-flow: bench early $(foreach level,$(LEVELS),check-$(level)) final-l2_slice final-siargao_l2 reset-xcheck reset-pulse
+ci-flow: bench early $(foreach level,$(LEVELS),check-$(level)) final-l2_slice final-siargao_l2 reset-xcheck reset-pulse slice-clocks
 	tclsh scripts/check_routed.tcl l2_slice $(BUILD)/l2_slice/logs
 	tclsh scripts/check_routed.tcl siargao_l2 $(BUILD)/siargao_l2/logs
 	$(MAKE) --no-print-directory scan-shift power-sequence $(FINAL_NETLISTS)

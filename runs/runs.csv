@@ -52,3 +52,8 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,c
 017e,2026-12-21,l2_slice,sign-off PASS (two-cut grid at 0.675 um),16.5,0,9.8,,0,7755,12fa020
 017f,2026-12-21,siargao_l2,repair stage and GDS on the slice of run 017e,-74.6,-52537,-1.6,23122,0,,12fa020
 017g,2026-12-21,siargao_l2,crossings with --only on the top of run 017f (pass),,,,,,,12fa020
+018a,2026-12-22,l2_slice,sign-off PASS (built again from its floorplan),16.5,0,9.8,,0,7755,d3ce3ea
+018b,2026-12-22,siargao_l2,repair stage and GDS with fill beside the cells only,-74.2,-51578,-1.6,24162,0,,ca81d8c
+018c,2026-12-22,siargao_l2,whole sign-off run FAIL (n-wells with no tap; stale clocks row),-113.6,-20590,-2.5,,0,,d3ce3ea
+018d,2026-12-22,siargao_l2,trial: design-rule repair after timing repair in the repair stage (not kept),-402.8,-139815,-19.7,,0,,d3ce3ea+
+018e,2026-12-22,siargao_l2,trial: design-rule repair before timing repair in the repair stage (not kept),-197.0,-14111,3.5,,0,,d3ce3ea+

@@ -57,3 +57,5 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,c
 018c,2026-12-22,siargao_l2,whole sign-off run FAIL (n-wells with no tap; stale clocks row),-113.6,-20590,-2.5,,0,,d3ce3ea
 018d,2026-12-22,siargao_l2,trial: design-rule repair after timing repair in the repair stage (not kept),-402.8,-139815,-19.7,,0,,d3ce3ea+
 018e,2026-12-22,siargao_l2,trial: design-rule repair before timing repair in the repair stage (not kept),-197.0,-14111,3.5,,0,,d3ce3ea+
+019a,2026-12-22,siargao_l2,repair stage and GDS with output buffers and repair after placement; fill joined to taps,-62.2,-1101,6.2,24965,0,,433eef2
+019b,2026-12-22,siargao_l2,whole sign-off run FAIL on a stale routing row alone,-58.9,-2054,2.7,,0,,8271f28

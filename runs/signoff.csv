@@ -19,16 +19,16 @@ siargao_l2,bench_bytes_per_cycle,128
 siargao_l2,bench_drain_end_ns,1137.8
 siargao_l2,bench_drain_start_ns,770
 siargao_l2,bench_load_hit_cycles,9
-siargao_l2,cell_area_um2,23339.1
+siargao_l2,cell_area_um2,23675.9
 siargao_l2,core_area_um2,519992
 siargao_l2,die_area_um2,526371
 siargao_l2,excepted_endpoints,5060
 siargao_l2,exceptions,20
-siargao_l2,hold_slack_ns,-0.002469
+siargao_l2,hold_slack_ns,0.002734
 siargao_l2,max_delays_ns,25.2214
 siargao_l2,period_ns,0.7407
-siargao_l2,power_mw,1328.76
-siargao_l2,setup_slack_ns,-0.113578
+siargao_l2,power_mw,1335.31
+siargao_l2,setup_slack_ns,-0.058933
 siargao_l2,synth_cells,96683
 siargao_l2,timed_endpoints,222411
-siargao_l2,wire_length_um,4.99767e+06
+siargao_l2,wire_length_um,5.02697e+06

@@ -2,9 +2,9 @@
 .. 018_whole_top_run.rst : fill beside the cells, and the top's whole run
 .. =============================================================================
 
-=====================================================
+======================================================
 Run 018: Fill Beside the Cells and the Top's Whole Run
-=====================================================
+======================================================
 
 1 Why the Top's Run Took Seven Hours
 ====================================

@@ -416,8 +416,10 @@ RTL before and after the change. The findings are listed below.
        are answered "write in flight" to snoops while the slices are off.
        The earlier RTL does the same.
      - minor
-     - Open. The power control should wait for the release engine to be
-       idle before the off state after such a reset.
+     - Fixed. In the off state ``pm_off_ack`` rises only once the top's
+       registered idle term is set, which needs the outstanding-write and
+       read tables empty and the link register free. A GPU reset alone no
+       longer raises it.
      - none yet
    * - RV-7
      - The interface did not say what a pulse that some synchronizers miss

@@ -855,7 +855,8 @@ each case a port accepts no transfer while the logic behind it is in reset.
      - Snoops wait in the link and are answered after the reset ends.
      - Snoops in progress are dropped, because the partner is reset too.
    * - ``pm_off_ack``
-     - Kept at its level (section 10)
+     - Kept at its level. A reset during power-down delays its rise until
+       the writes and reads issued before the reset have ended (section 10).
      - 0 from the pin assertion while the slices are on, kept at 1 while
        they are off
    * - Configuration bit
@@ -955,3 +956,13 @@ The power-up sequence is listed below.
 A reset of either domain taken while the slices are off keeps ``pm_off_ack``
 at 1, isolation on and the slice clocks off. Power-up then starts only when
 ``pm_off_req`` is 0.
+
+A ``clk_gpu`` reset alone taken during power-down, before ``pm_off_ack``
+rises, stops the slice clocks and raises isolation at once. The writes and
+reads already issued to the fabric, and the request waiting in the link
+register, survive it (section 9). ``pm_off_ack`` rises only after each of
+them has its Comp or data. No request is sent on ``txreq`` after
+``pm_off_ack`` rises, and snoops that meet one of these writes before then
+are answered write in flight. A reset of both domains with ``pm_off_req`` at
+1 raises ``pm_off_ack`` without this wait, because the fabric reset ends
+every outstanding transaction.

@@ -11,6 +11,7 @@ module l2_power_ctl #(
     input                       clk_fabric,
     input                       rst_fabric_n,
     input                       rst_fabric_pin_n,
+    input                       fabric_reset_gpu,
 
     // Power manager
     input                       pm_off_req,
@@ -216,13 +217,17 @@ module l2_power_ctl #(
         end
     end
 
-    // The acknowledge stays up from the off state until traffic opens again
-    assign hold_next = (state_next == S_OFF) | (ack_hold & (state_next != S_RUN));
+    // The acknowledge stays up from the off state until traffic opens again.
+    // It rises only once the top is idle. A GPU reset in the drain wait jumps
+    // to the off state while writes issued before it are still outstanding,
+    // and they stay visible to snoops until their Comps.
+    assign hold_next = ((state_next == S_OFF) & all_idle) | (ack_hold & (state_next != S_RUN));
 
-    // A reset keeps a standing acknowledge, and raises one only on request
+    // A reset keeps a standing acknowledge. Only a reset that also takes the
+    // fabric, which ends every outstanding transaction, raises one at once.
     always @(posedge clk_gpu) begin
         if (!rst_gpu_n) begin
-            ack_hold <= off_req_gpu | (ack_hold & ack_seen_gpu);
+            ack_hold <= (ack_hold & (off_req_gpu | ack_seen_gpu)) | (off_req_gpu & fabric_reset_gpu);
         end else begin
             ack_hold <= hold_next;
         end

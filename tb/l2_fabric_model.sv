@@ -114,6 +114,10 @@ package l2_fabric_pkg;
   bit       failed_writes[sector_t];
   int       held_txnid = -1;
 
+  // Sectors whose buffer entry a check outside the bench gave a parity error
+  bit       poison_expected[sector_t];
+  int       poison_seen[sector_t];
+
   // Fabric traffic per sector, for directed checks
   int       writes_to[sector_t];
   int       reads_to[sector_t];
@@ -405,8 +409,14 @@ module l2_fabric_model (
     void'(data_order.pop_front());
     write = writes[txnid];
     if (verbose) note($sformatf("txdat txnid %h addr %h be %h data %h", txnid, addr_of_sector(write.sector), enables, data));
-    if (poison) begin
-      fail($sformatf("write to %h poisoned, though no buffer entry can hold a parity error", addr_of_sector(write.sector)));
+    if (poison && poison_expected.exists(write.sector)) begin
+      poison_seen[write.sector] = poison_seen.exists(write.sector) ? poison_seen[write.sector] + 1 : 1;
+
+      // The design marks the next release of every client, as for a Comp error
+      write_errors++;
+      last_write_error_ns = $realtime;
+    end else if (poison) begin
+      fail($sformatf("write to %h poisoned, though no parity error was planted in its buffer entry", addr_of_sector(write.sector)));
     end
     if (write.opcode == 3 && enables != '1) begin
       fail($sformatf("WriteNoSnpFull to %h with byte enables %h", addr_of_sector(write.sector), enables));

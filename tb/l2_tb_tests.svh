@@ -172,6 +172,7 @@ task automatic test_workload();
   wait_clients(20000);
   $display("FIGURE drain_start_ns %0.1f", drain_start);
   $display("FIGURE drain_end_ns %0.1f", $realtime);
+  case_drain_rate();
   settle();
 endtask
 
@@ -225,6 +226,7 @@ task automatic test_latency();
     fail($sformatf("load hit took %0d cycles from client %0d to slice %0d, above 12", worst, worst_client, worst_slice));
   end
   case_return_merge_turns();
+  case_return_client_turns();
   settle();
 endtask
 
@@ -256,6 +258,7 @@ task automatic test_reset_gpu();
   case_gpu_reset_snoop_match(-3, 12);
   case_reset_drops_dirty(NUM_SLICES * NUM_SETS);
   case_every_set_replacement(NUM_SLICES * NUM_SETS);
+  case_gpu_reset_read_in_link();
   knobs.agent_per_mille = 20;
   knobs.snoop_per_mille = 20;
   random_traffic(150);
@@ -363,6 +366,8 @@ task automatic test_power();
   case_power_down_last_busy();
   case_reset_while_off();
   case_power_down_buffers(70);
+  case_power_down_last_answer(4);
+  case_gpu_reset_drain_wait();
   knobs.snoop_per_mille = 20;
   random_traffic(150);
   sweep_loads(1);
@@ -424,6 +429,7 @@ task automatic test_modes();
   wait_clients(40000);
   case_release_before_ack();
   case_release_each_entry();
+  case_release_entry_flags(14);
   case_second_release();
   case_marker_before_start();
   case_wt_store_dirty();

@@ -626,6 +626,7 @@ module siargao_l2_tb;
   `include "l2_tb_cases_drain.svh"
   `include "l2_tb_cases_reset.svh"
   `include "l2_tb_cases_contention.svh"
+  `include "l2_tb_cases_review.svh"
   `include "l2_tb_tests.svh"
 
   initial begin
@@ -670,6 +671,34 @@ module siargao_l2_tb;
       "limits":   test_limits();
       "ordering": test_ordering();
       "random":   test_random();
+      "return_client_turns": begin
+        case_return_client_turns();
+        settle();
+      end
+      "power_down_last_answer": begin
+        case_power_down_last_answer(4);
+        settle();
+      end
+      "release_entry_flags": begin
+        case_release_entry_flags(14);
+        settle();
+      end
+      "gpu_reset_drain_wait": begin
+        case_gpu_reset_drain_wait();
+        settle();
+      end
+      "drain_rate": begin
+        case_drain_rate();
+        settle();
+      end
+      "gpu_reset_read_link": begin
+        case_gpu_reset_read_in_link();
+        settle();
+      end
+      "poison": begin
+        case_poison_flit();
+        settle();
+      end
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -344,10 +344,29 @@ slice-clocks: $(filter-out +incdir+%,$(RTL_FILES_siargao_l2)) $(BENCH_FILES_siar
 	printf '%s\n' $(RTL_FILES_siargao_l2) +incdir+tb $(BENCH_FILES_siargao_l2) tests/slice_clocks/slice_clocks_tb.sv > $(CHECKS)/slice_clocks.f
 	@$(call run_check,$(call SIMULATE,$(CHECKS)/slice_clocks.f,slice_clocks_tb,$(BENCH_TIMESCALE) +test=power),$(CHECKS)/slice_clocks.log,SLICE CLOCKS)
 
+# A parity error in one buffer entry leaves as a poisoned data flit, and the
+# covering release returns rsp_error. No port can plant the error, so a
+# second top wraps the testbench's poison case and inverts a parity bit in
+# the entry's mask memory by its RTL name, on the RTL only.
+poison: $(filter-out +incdir+%,$(RTL_FILES_siargao_l2)) $(BENCH_FILES_siargao_l2) $(wildcard tb/*.svh) \
+		tests/poison/poison_tb.sv
+	mkdir -p $(CHECKS)
+	printf '%s\n' $(RTL_FILES_siargao_l2) +incdir+tb $(BENCH_FILES_siargao_l2) tests/poison/poison_tb.sv > $(CHECKS)/poison.f
+	@$(call run_check,$(call SIMULATE,$(CHECKS)/poison.f,poison_tb,$(BENCH_TIMESCALE) +test=poison),$(CHECKS)/poison.log,POISON)
+
+# Snoop match and ack merge in one GPU cycle from the snoop register,
+# measured at the release engine's registers by their RTL names over a
+# random run with snoops beside Comps, on the RTL only
+snoop-match: $(filter-out +incdir+%,$(RTL_FILES_siargao_l2)) $(BENCH_FILES_siargao_l2) $(wildcard tb/*.svh) \
+		tests/snoop_match/snoop_match_tb.sv
+	mkdir -p $(CHECKS)
+	printf '%s\n' $(RTL_FILES_siargao_l2) +incdir+tb $(BENCH_FILES_siargao_l2) tests/snoop_match/snoop_match_tb.sv > $(CHECKS)/snoop_match.f
+	@$(call run_check,$(call SIMULATE,$(CHECKS)/snoop_match.f,snoop_match_tb,$(BENCH_TIMESCALE) +test=random +seed=3),$(CHECKS)/snoop_match.log,SNOOP MATCH)
+
 $(foreach level,$(LEVELS),$(eval $(call reset_xcheck_targets,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call scan_shift_targets,$(level))))
 
-.PHONY: reset-xcheck reset-xcheck-gates reset-pulse slice-clocks scan-shift $(foreach level,$(LEVELS),reset-xcheck-rtl-$(level) reset-xcheck-gates-$(level) scan-shift-$(level))
+.PHONY: reset-xcheck reset-xcheck-gates reset-pulse slice-clocks poison snoop-match scan-shift $(foreach level,$(LEVELS),reset-xcheck-rtl-$(level) reset-xcheck-gates-$(level) scan-shift-$(level))
 
 reset-xcheck: $(foreach level,$(LEVELS),reset-xcheck-rtl-$(level))
 reset-xcheck-gates: $(foreach level,$(LEVELS),reset-xcheck-gates-$(level))
@@ -443,7 +462,7 @@ final-checks: $(foreach level,$(LEVELS),clock-report-$(level))
 # out of memory.
 ci: ci-flow mutants
 
-ci-flow: bench early $(foreach level,$(LEVELS),check-$(level)) final-l2_slice final-siargao_l2 reset-xcheck reset-pulse slice-clocks
+ci-flow: bench early $(foreach level,$(LEVELS),check-$(level)) final-l2_slice final-siargao_l2 reset-xcheck reset-pulse slice-clocks poison snoop-match
 	tclsh scripts/check_routed.tcl l2_slice $(BUILD)/l2_slice/logs
 	tclsh scripts/check_routed.tcl siargao_l2 $(BUILD)/siargao_l2/logs
 	$(MAKE) --no-print-directory scan-shift power-sequence $(FINAL_NETLISTS)

@@ -268,7 +268,7 @@ fixed, and the others are open.
      - minor
      - Open. Three credits a slice, or the drain rate stated as met across
        slices only.
-     - README, known weaknesses
+     - README, known weaknesses; ``+test=workload`` (``drain_rate``)
    * - AR-4
      - A read waiting in the new queue entry during a fabric reset issues
        after it without the error bit, so a load can return data without
@@ -420,7 +420,7 @@ RTL before and after the change. The findings are listed below.
        registered idle term is set, which needs the outstanding-write and
        read tables empty and the link register free. A GPU reset alone no
        longer raises it.
-     - none yet
+     - ``+test=power`` (``gpu_reset_drain_wait``; fails on the earlier RTL)
    * - RV-7
      - The interface did not say what a pulse that some synchronizers miss
        does, and its table gave two rules for the request in the link

@@ -440,13 +440,27 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call clock_report_targets,$(level))))
 
+# The power intent held to the top's final layout: a clamp of the stated
+# kind on every slice output, enabled by that slice's isolation register,
+# and every cell on its domain's supply, clamps and slice clock gates on
+# VDD_SOC. UPF_LAYOUT may name another DEF of the top.
+UPF           := power/siargao_l2.upf
+UPF_LAYOUT    ?= $(BUILD)/siargao_l2/final.def
+UPF_SLICE_LEF ?= $(BUILD)/l2_slice/l2_slice.lef
+
+upf-check: $(UPF) scripts/check_upf.tcl
+	mkdir -p $(CHECKS)
+	@$(call run_check,UPF=$(UPF) LAYOUT=$(UPF_LAYOUT) SLICE_LEF=$(UPF_SLICE_LEF) \
+		$(PNR_SCRIPT) scripts/check_upf.tcl,$(CHECKS)/upf_check.log,UPF CHECK)
+
 # Scan flush, reset and power sequence on the final netlists, flat timing on
-# both levels' sign-off outputs, and the clocks of both final databases
+# both levels' sign-off outputs, the power intent, and the clocks of both
+# final databases
 final-checks: $(foreach level,$(LEVELS),clock-report-$(level))
 	$(MAKE) --no-print-directory scan-shift reset-xcheck-gates power-sequence $(FINAL_NETLISTS)
-	$(MAKE) --no-print-directory flat-timing
+	$(MAKE) --no-print-directory flat-timing upf-check
 
-.PHONY: final-checks $(foreach level,$(LEVELS),clock-report-$(level))
+.PHONY: final-checks upf-check $(foreach level,$(LEVELS),clock-report-$(level))
 
 # -----------------------------------------------------------------------------
 # Continuous integration

@@ -453,14 +453,24 @@ upf-check: $(UPF) scripts/check_upf.tcl
 	@$(call run_check,UPF=$(UPF) LAYOUT=$(UPF_LAYOUT) SLICE_LEF=$(UPF_SLICE_LEF) \
 		$(PNR_SCRIPT) scripts/check_upf.tcl,$(CHECKS)/upf_check.log,UPF CHECK)
 
+# SLVT share of the slice, the top and the whole design, on the final layouts
+SLVT_SLICE_DEF ?= $(BUILD)/l2_slice/final.def
+SLVT_SLICE_LEF ?= $(BUILD)/l2_slice/l2_slice.lef
+SLVT_TOP_DEF   ?= $(BUILD)/siargao_l2/final.def
+
+slvt-check: scripts/check_slvt.tcl scripts/vt_mix.tcl
+	mkdir -p $(CHECKS)
+	@$(call run_check,SLICE_DEF=$(SLVT_SLICE_DEF) SLICE_LEF=$(SLVT_SLICE_LEF) TOP_DEF=$(SLVT_TOP_DEF) \
+		openroad -exit -no_splash scripts/check_slvt.tcl,$(CHECKS)/slvt_check.log,SLVT CHECK)
+
 # Scan flush, reset and power sequence on the final netlists, flat timing on
-# both levels' sign-off outputs, the power intent, and the clocks of both
-# final databases
+# both levels' sign-off outputs, the power intent, the SLVT share, and the
+# clocks of both final databases
 final-checks: $(foreach level,$(LEVELS),clock-report-$(level))
 	$(MAKE) --no-print-directory scan-shift reset-xcheck-gates power-sequence $(FINAL_NETLISTS)
-	$(MAKE) --no-print-directory flat-timing upf-check
+	$(MAKE) --no-print-directory flat-timing upf-check slvt-check
 
-.PHONY: final-checks upf-check $(foreach level,$(LEVELS),clock-report-$(level))
+.PHONY: final-checks upf-check slvt-check $(foreach level,$(LEVELS),clock-report-$(level))
 
 # -----------------------------------------------------------------------------
 # Continuous integration

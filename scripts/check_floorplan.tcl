@@ -114,18 +114,8 @@ if {[llength $band] && ($utilization < [lindex $band 0] || $utilization > [linde
 # -----------------------------------------------------------------------------
 
 # The specification caps SLVT at 32% of the standard cells
-set cells 0
-set slvt  0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] ne "CORE" || [string match TAPCELL* [$master getName]]} {
-        continue
-    }
-    incr cells
-    if {[string match *_ASAP7_75t_SL [$master getName]]} {
-        incr slvt
-    }
-}
+source [file join [file dirname [info script]] vt_mix.tcl]
+lassign [threshold_mix $block] cells slvt
 set share [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]
 puts [format "slvt %.1f%% of %d cells" $share $cells]
 if {$share > 32.0} {

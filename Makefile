@@ -493,3 +493,9 @@ ci-flow: bench early $(foreach level,$(LEVELS),check-$(level)) final-l2_slice fi
 	$(MAKE) --no-print-directory equiv \
 		EQUIV_NETLIST_l2_slice=$(BUILD)/l2_slice/results/6_final.v \
 		EQUIV_NETLIST_siargao_l2=$(BUILD)/synth/siargao_l2/synth.v
+
+# -----------------------------------------------------------------------------
+# Hand-off
+# -----------------------------------------------------------------------------
+
+include handoff.mk

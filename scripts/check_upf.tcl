@@ -248,11 +248,13 @@ proc sources {iterm depth} {
         } elseif {$depth > 8} {
             lappend found "deep [plain [$inst getName]]"
         } else {
+            # Buffers and inverters of a tree do not count as logic levels
+            set step [expr {[regexp {^(BUF|HB|INV)} [$master getName]] ? 0 : 1}]
             set inputs 0
             foreach input [$inst getITerms] {
                 if {[$input isInputSignal]} {
                     incr inputs
-                    lappend found {*}[sources $input [expr {$depth + 1}]]
+                    lappend found {*}[sources $input [expr {$depth + $step}]]
                 }
             }
             if {$inputs == 0} {
@@ -264,9 +266,31 @@ proc sources {iterm depth} {
     return $source_cache($name)
 }
 
-set clamps      {}
-set counts      [dict create and 0 or 0 unloaded 0]
+# Receivers of a net, through buffers, each with the buffers before it
+proc receivers {net driver path} {
+    set found {}
+    foreach load [$net getITerms] {
+        if {$load eq $driver || ![$load isInputSignal]} {
+            continue
+        }
+        set cell [$load getInst]
+        if {[regexp {^(BUF|HB)} [[$cell getMaster] getName]] && [llength $path] < 16} {
+            foreach output [$cell getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[receivers [$output getNet] $output [concat $path [list $cell]]]
+                }
+            }
+        } else {
+            lappend found [list $load $path]
+        }
+    }
+    return $found
+}
+
+set clamps       {}
+set counts       [dict create and 0 or 0 unloaded 0]
 set slice_enable {}
+set buffered     {}
 
 dict for {element slice} $slices {
     set inst   [dict get $slice inst]
@@ -292,10 +316,8 @@ dict for {element slice} $slices {
         if {[llength [$net getBTerms]] > 0} {
             miss "$element/$port reaches a port of the top without a clamp"
         }
-        foreach load [$net getITerms] {
-            if {$load eq $iterm} {
-                continue
-            }
+        foreach receiver [receivers $net $iterm {}] {
+            lassign $receiver load path
             set cell   [$load getInst]
             set master [[$cell getMaster] getName]
             if {![regexp "^${clamp_kind}x\[0-9\]+_ASAP7_75t_(R|L|SL)\$" $master]} {
@@ -304,6 +326,12 @@ dict for {element slice} $slices {
             }
             dict incr counts [string tolower [string range $clamp_kind 0 end-1]]
             lappend clamps $cell
+
+            # A buffer ahead of the clamp is on VDD_SOC with its input
+            # floating while the slice is off.
+            if {[llength $path] > 0} {
+                lappend buffered "$element/$port through [join [lmap buffer $path {plain [$buffer getName]}] {, }]"
+            }
 
             # The clamp's other input is its enable
             set enables {}
@@ -341,6 +369,12 @@ dict for {element registers} $slice_enable {
     }
     lappend enable_registers {*}$registers
     puts "enable: $element from [join $registers {, }]"
+}
+if {[llength $buffered] > 0} {
+    miss "[llength $buffered] slice outputs reach their clamp through buffers, first ones below"
+    foreach line [lrange $buffered 0 9] {
+        puts "    $line"
+    }
 }
 puts "clamps: [dict get $counts and] AND and [dict get $counts or] OR clamps behind [dict size $slices] slices,\
     [dict get $counts unloaded] slice outputs drive nothing"

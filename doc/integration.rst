@@ -445,6 +445,20 @@ closed.
   the rate.
 - No port can plant a parity error, so the poison bit of a data flit is
   never exercised.
-- The SLVT share of the whole design, the power intent check and the
-  hand-off views have not yet been run on a final top. The slice's own
-  share was 16.9% routed (run 010).
+- The top's timing repair places buffers between slice outputs and their
+  clamps. Such a buffer is on ``VDD_SOC`` and its input floats while the
+  slices are off. On a top built at cbfba37 with grid changes in progress,
+  not recorded as a run, ``make upf-check`` found 1,850 of the 4,880
+  slice outputs behind one or two repair buffers, about 600 each at
+  slices 0 and 4. Every clamp there was of the right kind, on
+  ``VDD_SOC`` and enabled from its own slice's register.
+- The isolation enable of the UPF, ``u_power_ctl/iso_enable[i]``, is an
+  RTL name. The netlists are flat and keep no net of that name, so a
+  netlist-level reading of the UPF has to map it to the register
+  ``u_power_ctl.iso_on[i]`` and ``scan_mode``, as ``make upf-check``
+  does.
+- The clamps are plain AND and OR cells, since the kit has no isolation
+  cell. Their inputs from a slice float while it is off.
+- The hand-off views have not yet been written for a final top. On the
+  top built at cbfba37 named above, the SLVT share was 16.5% in the
+  slice, 15.2% in the top and 16.2% in the whole design.

@@ -11,8 +11,14 @@ source $::env(SCRIPTS_DIR)/util.tcl
 set corner  $::env(VIEW_CORNER)
 set library [dict get {slow WC typical TC fast BC} $corner]
 source_env_var_if_exists PLATFORM_TCL
-foreach file [concat $::env(${library}_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+foreach file $::env(${library}_NLDM_LIB_FILES) {
     read_liberty $file
+}
+
+# A hardened block is named by its slow view, and read at the view's corner
+foreach file $::env(ADDITIONAL_LIBS) {
+    set own [string map [list _slow.lib _$corner.lib] $file]
+    read_liberty [expr {[file exists $own] ? $own : $file}]
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
 

@@ -27,8 +27,8 @@ set_voltage_domain -name CORE -power VDD_SOC -ground VSS -secondary_power VDD_GF
 # Each rail has bumps at a 50 um pitch, supply and ground staggered by half
 # a pitch. A supply column stands 15 um east of the slice rows and a supply
 # row 25 um off the spine's middle, so that the supply pads over the east
-# column and the spine clear the slices. Three M9 straps run under each
-# column.
+# column and the spine clear the slices. Three M9 straps of 3.2 um run
+# under the 16 um pad of each column, 2 um apart.
 set slices {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $::env(SLICE_MASTER)} {
@@ -43,8 +43,8 @@ set bump_pitch   50.0
 set bump_pad     16.0
 set bump_phase   [expr {fmod($row_ux / double($dbu) + 15.0, $bump_pitch)}]
 set bump_row     [expr {fmod(($spine_ly + $spine_uy) / 2.0 / $dbu - $bump_pitch / 2, $bump_pitch)}]
-set strap_offset {-5.0 0.0 5.0}
-set m9_width     1.6
+set strap_offset {-5.2 0.0 5.2}
+set m9_width     3.2
 
 # The spine's M8 straps leave a gap centred 11.7 um above the core edge and
 # every 10.8 um above that; the VDD_GFX link takes the one nearest the middle.
@@ -93,7 +93,13 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # One grid a slice, so that its straps keep the die's bump phase. The
 # channels stay with the spine's grid. pdngen reads instance names as
-# regular expressions, so each name is quoted.
+# regular expressions, so each name is quoted. M8 carries straps at twice
+# the spine's density over the slices, 5.4 um a net, because a slice draws
+# about 6 W/mm2 at 1.25 times peak power and the path from the bumps to its
+# M6 pins sets the drop. M7 does the same over the north row. Over the
+# south row it keeps the spine's 10.8 um, because the client pins on the
+# south edge and their wires climb over that row on M7, and at 5.4 um the
+# pins crowded the edge to three times its capacity at global routing.
 foreach inst $slices {
   set box     [$inst getBBox]
   set name    [$inst getName]
@@ -104,9 +110,10 @@ foreach inst $slices {
   define_pdn_grid -macro -name $grid -instances [list $pattern] -grid_over_boundary \
     -voltage_domains CORE -halo {0 0 0 0}
 
-  add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.700 \
-    -nets {VDD_GFX VSS}
-  add_pdn_stripe -grid $grid -layer M8 -width 1.600 -spacing 3.800 -pitch 10.8 -offset 3.600 \
+  set m7_pitch [expr {[$inst getOrient] eq "MX" ? 10.8 : 5.4}]
+  add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing [expr {$m7_pitch / 2 - 0.544}] \
+    -pitch $m7_pitch -offset 2.700 -nets {VDD_GFX VSS}
+  add_pdn_stripe -grid $grid -layer M8 -width 1.600 -spacing 1.100 -pitch  5.4 -offset 3.600 \
     -nets {VDD_GFX VSS}
   foreach offset $strap_offset {
     set supply_x [expr {fmod($bump_phase + $offset - $lx + 4 * $bump_pitch, $bump_pitch)}]

@@ -70,10 +70,10 @@ foreach net_name {VSS VDD_GFX} {
   }
 }
 
-# One M8 strap along the middle of the spine, in a gap of the spine's own
-# M8 pattern, ties the VDD_GFX columns of all slices together.
+# One M8 strap of 1.6 um along the middle of the spine, in a gap of the
+# spine's own M8 pattern, ties the VDD_GFX columns of all slices together.
 set link_y   [expr {round(($::core_ly + $::link) * $dbu)}]
-set half     [expr {round($::m9_width / 2 * $dbu)}]
+set half     [expr {round(0.8 * $dbu)}]
 set link_lx  [tcl::mathfunc::min {*}[lmap column $through {lindex $column 0}]]
 set link_ux  [tcl::mathfunc::max {*}[lmap column $through {lindex $column 1}]]
 set link_net [$block findNet VDD_GFX]

@@ -42,6 +42,11 @@ if {[info exists ::env(DIRECT_OUTPUTS)] && $::env(DIRECT_OUTPUTS) ne ""} {
   puts "Direct outputs: [llength $direct_ports] ports, [llength $repeaters] repeaters removed, $port_buffers port buffers"
 }
 
+# Buffer trees of the ports that case analysis hides from repair
+if {[info exists ::env(PORT_TREE_PORTS)]} {
+  source $::env(PORT_TREES_TCL)
+}
+
 # Design rules once more, on request with the nets of ports that the flow's
 # constraints hold by case analysis (scan_en, scan_mode)
 if {[info exists ::env(REPAIR_CASE_PORTS)] && $::env(REPAIR_CASE_PORTS)} {

@@ -92,9 +92,10 @@ export POST_DETAIL_PLACE_TCL  = $(COMMON)/repair_placed.tcl
 export DIRECT_OUTPUTS         = client*_rsp_*
 export DIRECT_OUTPUT_BUFFER   = BUFx12f_ASAP7_75t_L
 
-# Design rules are repaired once more after placement, with the nets of
-# scan_en and scan_mode, which the flow's constraints hold by case analysis
-export REPAIR_CASE_PORTS      = 1
+# scan_en and scan_mode are held by case analysis, so repair leaves their
+# nets alone: each gets a buffer tree of its own after placement
+export PORT_TREE_PORTS        = scan_en scan_mode
+export PORT_TREES_TCL         = $(COMMON)/port_trees.tcl
 
 # Clock tree
 # SLVT tree buffers, as in the slice. The slice clock gates leave the net

@@ -206,3 +206,26 @@ foreach row [$block getRows] {
   odb::dbRow_create $block $name $site $lx [$box yMin] $orient HORIZONTAL \
     [expr {($ux - $lx) / $width}] $width
 }
+
+# -----------------------------------------------------------------------------
+# Clamp inputs
+# -----------------------------------------------------------------------------
+
+# Each slice output drives its isolation clamp and nothing else. A buffer
+# on that net would stand on VDD_SOC with its input floating while the
+# slices are off, so repair keeps out of these nets.
+set clamp_nets 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    $net setDoNotTouch 1
+    incr clamp_nets
+  }
+}
+puts "Floorplan: $clamp_nets slice output nets kept from repair"

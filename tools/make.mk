@@ -27,7 +27,3 @@ export CTS_SKEW_BOUND = -max_skew 25
 
 # Tool settings that the repair stages source ahead of timing repair
 export REPAIR_SETTINGS = $(CURDIR)/tools/repair_settings.tcl
-
-# Design-rule repair of the nets of ports under case analysis, sourced by
-# the placement repair of a level that asks for it
-export CASE_PORT_REPAIR = $(CURDIR)/tools/case_ports.tcl

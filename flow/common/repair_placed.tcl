@@ -47,13 +47,6 @@ if {[info exists ::env(PORT_TREE_PORTS)]} {
   source $::env(PORT_TREES_TCL)
 }
 
-# Design rules once more, on request with the nets of ports that the flow's
-# constraints hold by case analysis (scan_en, scan_mode)
-if {[info exists ::env(REPAIR_CASE_PORTS)] && $::env(REPAIR_CASE_PORTS)} {
-  estimate_parasitics -placement
-  source $::env(CASE_PORT_REPAIR)
-}
-
 estimate_parasitics -placement
 repair_timing_helper -setup
 detailed_placement

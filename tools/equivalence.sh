@@ -146,9 +146,17 @@ for port in $scan_outputs; do
     fi
 done
 
-# The top's stages instantiate the slice without defining it, so eqcheck
-# leaves them out there; the top is proved without them.
+# Synthesis stages as hints
+# The top's stages instantiate the slice without defining it, and eqcheck
+# leaves out a stage that it cannot read. Without them its search pairs no
+# registers of the routed top within the budget, so every stage gets the
+# black boxes of the reference appended.
 cp -r "$stages" "$inputs/stages"
+if [ -n "$black_boxes" ]; then
+    for stage in "$inputs"/stages/*.v; do
+        cat "$inputs/reference.v.boxes" >> "$stage"
+    done
+fi
 
 # -----------------------------------------------------------------------------
 # Job
@@ -195,6 +203,6 @@ EOF
 cd "$work"
 status=0
 eqcheck --config job.yaml > run.log 2>&1 || status=$?
-grep -E "Verdict|differ|\[(error|warning)\]" run.log | tail -20
+grep -E "Verdict|differ|ladder left out|\[(error|warning)\]" run.log | tail -20
 echo "equivalence: $level $(basename "$netlist") exit $status"
 exit $status

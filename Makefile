@@ -492,7 +492,7 @@ ci-flow: bench early $(foreach level,$(LEVELS),check-$(level)) final-l2_slice fi
 	$(MAKE) --no-print-directory scan-shift power-sequence $(FINAL_NETLISTS)
 	$(MAKE) --no-print-directory equiv \
 		EQUIV_NETLIST_l2_slice=$(BUILD)/l2_slice/results/6_final.v \
-		EQUIV_NETLIST_siargao_l2=$(BUILD)/synth/siargao_l2/synth.v
+		EQUIV_NETLIST_siargao_l2=$(BUILD)/siargao_l2/results/6_final.v
 
 # -----------------------------------------------------------------------------
 # Hand-off

@@ -84,7 +84,10 @@ export SCAN_CHAINS           = clk_gpu:scan_in_gpu:scan_out_gpu clk_fabric:scan_
 # client buses turn into the spine, and global routing overflowed there. At
 # 0.35 it spreads over the height of the spine.
 export PLACE_DENSITY          = 0.35
-export POST_DETAIL_PLACE_TCL  = $(COMMON)/repair_placed.tcl
+
+# The isolation clamps move beside their slice pins ahead of the placement
+# repair, since the nets into them take no buffer
+export POST_DETAIL_PLACE_TCL  = $(TOP_DIR)/place_clamps.tcl
 
 # Client responses climb 200 um over the south row from their output
 # registers in the port bands, on M7 with no repeater, each driven by one

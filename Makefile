@@ -202,20 +202,22 @@ early: early-l2_slice early-siargao_l2
 model:
 	$(MAKE) -C model BUILD=$(BUILD)/model
 
+# Cores of each sign-off run
+SIGNOFF_JOBS ?= 6
+
 # Testbench, design checks and locked limits through the sign-off command
 bench: $(foreach level,$(LEVELS),bench-$(level))
 
 bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff_bench_$*
+	signoff run signoff/$*.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_bench_$*
 
 # Mutants of the whole RTL, slices included, against the top's testbench
 mutants:
-	signoff run signoff/siargao_l2.toml --only coverage,mutants --out $(BUILD)/signoff_mutants
+	signoff run signoff/siargao_l2.toml --only coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_mutants
 
 # Whole sign-off run of one level on its final layout, in the command's own
 # folder build/signoff/LEVEL, where the top's run finds the slice's. The
 # top's timing runs its modes and corners side by side, each in about 4 GB.
-SIGNOFF_JOBS ?= 6
 
 signoff-l2_slice: gds-l2_slice
 	signoff run signoff/l2_slice.toml -j $(SIGNOFF_JOBS)

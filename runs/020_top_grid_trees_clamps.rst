@@ -113,5 +113,59 @@ bookkeeping logic, and ``client1_rsp_ready`` reaches its output stage's
 clock-gate enable, whose clock arrives 200 ps before the registers' mean.
 The slew failures are inputs of setup repair buffers, at up to 0.62 ns in
 sign-off's extraction, on nets that the flow's own extraction gave at the
-limit. The drop on ``VDD_SOC`` was 1.41%; the run was stopped before the
-other two rails, whose figures come from the whole run below.
+limit. The drop analysis gave 1.41% on ``VDD_SOC`` and 1.37% on ``VSS``
+against 2.0% (4.20% on ``VSS`` in run 019b), and stopped on ``VDD_GFX``:
+
+.. code-block:: text
+
+    OPEN  ir           2 of 3 items passed, 7053 s
+          error drop/VDD_GFX: VDD_GFX is not in one piece; see the check grid
+
+With M9 straps of 3.2 um, 2 um apart, the grid generator had left out the
+middle strap of every bump column, in the slices and in the spine alike.
+The spine's VDD_GFX passages ride on that strap, so VDD_GFX crossed the
+spine in one column instead of 14, and the link strap that ties the
+columns together joined only slices 0 and 4. The same grid stood in 020c
+and 020d. A try with 2.2 um straps 1.2 um apart had lost two straps of
+five the same way, while 1.6 um straps 3.4 um apart (runs 018 and 019)
+had all stood. The grid of 9b6387a takes three straps of 2.8 um, 3.4 um
+apart: its floorplan stage, rebuilt on the placement inputs of 020d,
+gives 14 passages and 960 ``VDD_GFX`` source points again, as before the
+change. No layout has been routed or judged with it yet.
+
+4 Slice Sign-off
+================
+
+``signoff run signoff/l2_slice.toml -j 6 --record`` ran on the slice built
+again in this run (run 020e) and gave SIGNOFF PASS, with the figures of
+run 018a: setup +16.5 ps, hold +9.8 ps, 0.32% drop on each rail. Power is
+151.9 mW against 154.3 mW, from the activity of the extended testbench.
+
+.. code-block:: text
+
+    PASS  drc          3 of 3 items passed, 3240 s
+    PASS  gatesim      24 of 24 items passed, 3247 s
+    PASS  mutants      2 of 2 items passed, 3413 s
+    SIGNOFF PASS l2_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+5 Not Run
+=========
+
+A whole run of the top was started on the layout of 020d and stopped
+within its first minutes, once the drop analysis of run 020b had shown
+the split ``VDD_GFX`` grid, which that layout shares; a run with the
+checks ``coverage``, ``mutants``, ``grid``, ``drc``, ``slack``,
+``electrical``, ``placement`` and ``routing`` on the same layout was
+stopped after placement and coverage had passed, to leave the machine to
+continuous integration. So the top's DRC with the wider M8 and M9 straps,
+its mutants with the new directed cases, and its timing after the clamp
+placement have not been judged by sign-off. Flat timing was not run.
+
+6 Next
+======
+
+- Route the top with the grid of 9b6387a and run its whole sign-off.
+- Setup: the release bookkeeping beside the client port registers, and the
+  clock of the output stages' gates against the ``rsp_ready`` inputs.
+- Slew: a design-rule margin in the repairs, for the gap between the
+  flow's extraction and sign-off's.

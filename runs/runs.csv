@@ -59,3 +59,8 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,c
 018e,2026-12-22,siargao_l2,trial: design-rule repair before timing repair in the repair stage (not kept),-197.0,-14111,3.5,,0,,d3ce3ea+
 019a,2026-12-22,siargao_l2,repair stage and GDS with output buffers and repair after placement; fill joined to taps,-62.2,-1101,6.2,24965,0,,433eef2
 019b,2026-12-22,siargao_l2,whole sign-off run FAIL on a stale routing row alone,-58.9,-2054,2.7,,0,,8271f28
+020a,2026-12-22,siargao_l2,repair stage and GDS with the new grid and scan port trees,-27.4,-710,5.3,14327,0,,cbfba37+
+020b,2026-12-22,siargao_l2,sign-off checks slack/electrical/ir on 020a (VDD_GFX grid in pieces),-82.2,-1196,2.8,,,,cbfba37+
+020c,2026-12-22,siargao_l2,repair stage with the clamp nets kept from repair (not kept alone),-70.9,-24628,6.1,8890,0,,a2bed63
+020d,2026-12-22,siargao_l2,repair stage and GDS with the clamps at their slice pins,-23.5,-303,5.1,17855,0,,d08fc96
+020e,2026-12-22,l2_slice,sign-off PASS (built again from a clean build folder),16.5,0,9.8,,0,7755,d08fc96

@@ -314,18 +314,20 @@ top grid is the interface to the package. Its straps are listed below.
      - Width, pitch
      - Placement
    * - M9
-     - 1.6 um, 50 um
-     - three straps for each bump column, 5 um apart, centred on the
-       column; in a supply column over the slices the middle strap carries
-       ``VDD_GFX`` across the spine from one slice row to the other
+     - 2.8 um, 50 um
+     - three straps for each bump column, 6.2 um apart, centred on the
+       column; in a supply column the middle strap carries ``VDD_GFX``
+       across the spine from one slice row to the other
    * - M8
-     - 1.6 um, 10.8 um
+     - 1.6 um, 10.8 um a net over the spine and east column; 5.4 um a net
+       over the slices
      - ``VDD_SOC`` and ``VSS`` over the spine and east column, ``VDD_GFX``
        and ``VSS`` over the slices, one ``VDD_GFX`` strap along the middle
        of the spine tying all slice columns
    * - M7
-     - 0.544 um, 10.8 um
-     - as M8, and down to the slices' M6 supply pins
+     - 0.544 um, 10.8 um a net; 5.4 um a net over the north slice row
+     - as M8, and down to the slices' M6 supply pins; the south row keeps
+       10.8 um for the client wires that cross it on M7
 
 The grid figures are those of the grid script at the commit of this note.
 A change of the grid changes the strap rows above but not the bump

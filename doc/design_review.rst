@@ -266,8 +266,10 @@ fixed, and the others are open.
        because the credit loop through the merge and the held entry is five
        cycles long.
      - minor
-     - Open. Three credits a slice, or the drain rate stated as met across
-       slices only.
+     - Open. One slice alone drains 0.271 sectors per fabric cycle, all
+       eight 1.000. More credits need a full held entry each, about 330
+       flops a slice by a count of the RTL, so three would take the top
+       beyond its size bar; the rate is met across slices only.
      - README, known weaknesses; ``+test=workload`` (``drain_rate``)
    * - AR-4
      - A read waiting in the new queue entry during a fabric reset issues

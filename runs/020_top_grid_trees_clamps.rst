@@ -161,7 +161,25 @@ continuous integration. So the top's DRC with the wider M8 and M9 straps,
 its mutants with the new directed cases, and its timing after the clamp
 placement have not been judged by sign-off. Flat timing was not run.
 
-6 Next
+6 Continuous Integration
+========================
+
+``.ci/run`` on a clean clone of 5b817c4 with an empty home passed in
+113 minutes. The top was built with the grid of 9b6387a: its floorplan,
+placement and global routing equal those of 020d (overflow 17,855, placed
+setup -74.3 ps), and after the routed repair it gave -23.6 ps setup and
++3.9 ps hold with no router violation. Both final netlists were proved
+equal to the RTL. The mutant check passed with the new directed cases:
+
+.. code-block:: text
+
+    PASS  mutants      2 of 2 items passed, 1465 s
+          survivor 0 (all): rtl/slice/l2_slice.v:778 ... s1_bank_use
+          survivor 2 (all): rtl/top/l2_owt.v:317 ... u_release.u_owt.flag
+          survivor 8 (all): rtl/top/l2_rr_arbiter.v:54 ... after_last[0] stuck at 0
+          survivor 24 (all): rtl/lib/l2_clock_gate.v:12 ... test_enable inverted
+
+7 Next
 ======
 
 - Route the top with the grid of 9b6387a and run its whole sign-off.

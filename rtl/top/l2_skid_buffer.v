@@ -40,9 +40,11 @@ module l2_skid_buffer #(
     assign head_free  = ~head_valid | out_ready;
     // Each entry loads whenever it could take a word, valid or not, so that
     // no clock-gate enable waits for in_valid, which comes late from the
-    // client ports. The valid bits say what the entries hold.
+    // client ports. The spare also loads while the head moves on, so that
+    // its enable does not wait for out_ready, which comes late from a
+    // client's rsp_ready. The valid bits say what the entries hold.
     assign head_load  = head_free;
-    assign spare_load = ~head_free & ~spare_valid;
+    assign spare_load = ~spare_valid;
 
     // Entry state
     always @(posedge clk) begin

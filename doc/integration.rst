@@ -440,20 +440,13 @@ closed.
 - The clamps beside the slices hang off a thin always-on grid, because the
   ``VDD_SOC`` bumps cover only the spine and the east column. Its drop at
   the clamps has not been reported apart from the rail's worst figure.
-- A GPU reset during the power-down drain wait can raise ``pm_off_ack``
-  while orphaned writes are still outstanding.
 - One slice draining alone sends one sector every five GPU cycles, below
   one sector per fabric cycle. Four or more slices draining together reach
   the rate.
 - No port can plant a parity error, so the poison bit of a data flit is
   never exercised.
-- The top's timing repair places buffers between slice outputs and their
-  clamps. Such a buffer is on ``VDD_SOC`` and its input floats while the
-  slices are off. On a top built at cbfba37 with grid changes in progress,
-  not recorded as a run, ``make upf-check`` found 1,850 of the 4,880
-  slice outputs behind one or two repair buffers, about 600 each at
-  slices 0 and 4. Every clamp there was of the right kind, on
-  ``VDD_SOC`` and enabled from its own slice's register.
+- A failed write marks the next release of every client with
+  ``rsp_error``, which is broader than the writes that a release covers.
 - The isolation enable of the UPF, ``u_power_ctl/iso_enable[i]``, is an
   RTL name. The netlists are flat and keep no net of that name, so a
   netlist-level reading of the UPF has to map it to the register
@@ -462,5 +455,5 @@ closed.
 - The clamps are plain AND and OR cells, since the kit has no isolation
   cell. Their inputs from a slice float while it is off.
 - The hand-off views have not yet been written for a final top. On the
-  top built at cbfba37 named above, the SLVT share was 16.5% in the
-  slice, 15.2% in the top and 16.2% in the whole design.
+  final layouts of runs 020d and 020e, the SLVT share was 16.5% in the
+  slice, 15.5% in the top and 16.2% in the whole design.

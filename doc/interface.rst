@@ -283,7 +283,8 @@ memory may then lack the written bytes.
 
 Stores are posted and get no response. A store is visible to all later loads
 of the same client to the same sector. A slice accepts one load or full-sector
-store per cycle without bank conflict. A partial store is a
+store per cycle without bank conflict, that is, without a request that
+meets a partial store's merged write in the same bank. A partial store is a
 read-modify-write of its bank and costs one extra bank cycle. A later request
 to the same bank that meets the merged write is held one cycle at the slice's
 first stage. This limits the cost of a partial store to one cycle of the
@@ -302,8 +303,8 @@ release, and all dirty data that the cache held when the release reached each
 slice, has been acknowledged by the fabric. ``rsp_error`` is 1 if any covered
 write was poisoned or was acknowledged with an error. A client has at most
 one release outstanding. A second release waits in the client's request
-register until the first has been answered, and the client's later requests
-wait behind it.
+register until the first has completed, which can be before its response is
+taken, and the port accepts one more request behind it.
 
 4.4 Reserved Operation
 ----------------------
@@ -314,10 +315,11 @@ A request with ``req_op`` 3 reaches no slice. It gets one response with
 4.5 Order
 ---------
 
-The requests of one client to one slice are served in the order of
-acceptance. Responses of one client can return out of order between slices,
-and ``rsp_id`` identifies them. Requests of different clients to one slice are
-ordered by that slice's round-robin arbiter.
+The requests of one client to one slice take effect in the order of
+acceptance. The responses of a client can return in any order, also from one
+slice, where a hit can pass an earlier miss, and ``rsp_id`` identifies them.
+Requests of different clients to one slice are ordered by that slice's
+round-robin arbiter.
 
 5 Fabric Link
 =============
@@ -473,8 +475,10 @@ The data flit of a write goes out in the same cycle as its request or later.
 Data flits leave in the order of their write requests, under ``txdat``
 credits. The data buffer identifier of a write equals its txnid. No DBID
 response is used, because the fabric's data credit guarantees a buffer. This
-is a decision of the protocol subset. A write from a buffer entry uses the
-entry's merged byte mask. A write of a dirty sector from a bank is always a
+is a decision of the protocol subset. The fabric sends a write's Comp only
+after it has taken the write's data flit. A write from a buffer entry uses the
+entry's merged byte mask. It is a WriteNoSnpFull when that mask is full, and a
+WriteNoSnpPtl otherwise. A write of a dirty sector from a bank is always a
 WriteNoSnpFull. Snoop responses can leave in any order.
 
 5.4 Transaction Identifiers
@@ -762,8 +766,8 @@ testbench accepts both.
      - A store that reached a slice before the release reached that slice is
        covered. For a store arriving later, coverage is free.
    * - Two releases of one client
-     - The second waits in the client's request register until the first is
-       answered.
+     - The second waits in the client's request register until the first has
+       completed.
    * - Releases of different clients
      - They proceed independently, and the order of their responses is free.
    * - Load matching a live buffer entry
@@ -824,10 +828,10 @@ each case a port accepts no transfer while the logic behind it is in reset.
    * - Client ``rsp_valid``
      - 0 from the pin assertion. Requests accepted before the reset are
        lost and get no response.
-     - Responses continue. Waiting misses answer with ``rsp_error`` 1, and
-       waiting releases answer with ``rsp_error`` 1. A waiting miss includes
-       one whose fill read was still queued for the fabric, in the slice or
-       in the top, during the reset.
+     - Responses continue. Waiting misses answer with ``rsp_error`` 1 once
+       the reset has ended, and waiting releases answer with
+       ``rsp_error`` 1. A waiting miss includes one whose fill read was still
+       queued for the fabric, in the slice or in the top, during the reset.
    * - Slices
      - Reset with the top. Lines, dirty data and buffer entries are lost,
        and the tags are cleared in 64 cycles after the reset ends.
@@ -850,7 +854,8 @@ each case a port accepts no transfer while the logic behind it is in reset.
        sent during or after the reset. Snoops still match those writes, and
        their read data is discarded. Writes still in the slices or in the
        top's hold stages are dropped.
-     - All outstanding transactions complete at once with the error bit.
+     - Outstanding writes complete at once with the error bit, and
+       outstanding reads once the reset has ended.
    * - Snoops
      - Snoops wait in the link and are answered after the reset ends.
      - Snoops in progress are dropped, because the partner is reset too.

@@ -226,8 +226,9 @@ are full 40-bit addresses with bits [4:0] at zero.
 4 Slice
 =======
 
-A slice accepts one 32-byte access per cycle without bank conflict. Each slice
-is 32 KB, organized as 4 ways of 64 sets of 128-byte lines.
+A slice accepts one 32-byte access per cycle without bank conflict, that is,
+without a request that meets a partial store's merged write in the same bank.
+Each slice is 32 KB, organized as 4 ways of 64 sets of 128-byte lines.
 
 4.1 Memories
 ------------
@@ -333,8 +334,10 @@ Stores never wait for a fill. The rules below decide where a store goes.
   no buffer entry, so that the dirty bytes leave together. One that misses
   merges into the buffer only.
 - A store that matches a live buffer entry merges into it, whatever its
-  policy. An entry closes to merges when its drain read is issued, and a store
-  to a closed entry allocates a new entry.
+  policy. A full-sector write-back store that misses and matches a live entry
+  does both. It allocates the sector dirty and merges into the entry. An entry
+  closes to merges when its drain read is issued, and a store to a closed
+  entry allocates a new entry.
 - While the mode in effect is write-through, all stores follow the
   write-through rules, whatever their page policy bit.
 
@@ -425,9 +428,9 @@ The top units are listed below.
        1) on all slice outputs, in the spine beside each slice
 
 The crossbar keeps the requests of one client to one slice in order. Responses
-of one client can return out of order between slices. A client has at most one
-release outstanding, and a second one waits in its request register until the
-first is answered.
+of one client can return in any order, also from one slice. A client has at
+most one release outstanding, and a second one waits in its request register
+until the first has completed.
 
 The spine is split into two halves. The west half holds the slices of the two
 western columns (0, 1, 4 and 5), and the east half those of the two eastern

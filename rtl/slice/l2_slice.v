@@ -460,7 +460,8 @@ module l2_slice (
     assign s2_load_miss     = s2_valid & s2_load & ~s2_hit;
 
     // A sector with a fill on its way is not touched until the fill is installed.
-    assign client_pending   = miss_check_pending | (s1_valid & s1_load & (s1_address == client_address)) | (s2_load_miss & (s2_address == client_address));
+    // A load ahead in S1 that misses the same sector kills the request at S0.
+    assign client_pending   = miss_check_pending | (s2_load_miss & (s2_address == client_address));
 
     assign loads_in_flight  = {1'b0, s1_valid & s1_load} + {1'b0, s2_load_miss};
     assign stores_in_flight = {1'b0, s1_valid & s1_store} + {1'b0, s2_valid & buffer_allocate};
@@ -688,6 +689,7 @@ module l2_slice (
     wire                  s1_line_hit;
     wire                  s1_hit;
     wire                  s1_hit_dirty;
+    wire                  s1_load_miss;
     wire [3:0]            s1_lock;
     wire [3:0]            candidate;
     wire [3:0]            empty_candidate;
@@ -729,6 +731,7 @@ module l2_slice (
     assign s1_line_hit  = |tag_match;
     assign s1_hit       = |(tag_match & s1_sector_valid);
     assign s1_hit_dirty = |(tag_match & s1_sector_dirty);
+    assign s1_load_miss = s1_load & ~s1_hit;
 
     // Victim: an empty way, else the pseudo-LRU way, never a way with a fill on its way
     assign s1_lock         = s1_base_lock | ((s2_load_miss & (s2_set == s1_set)) ? (4'd1 << s2_way) : 4'd0);
@@ -768,8 +771,10 @@ module l2_slice (
     assign load_allocate  = s1_load & ~s1_line_hit;
     assign s1_allocate    = load_allocate | store_allocate;
 
-    // The op behind a new line in the same set read stale tags, so it is taken again.
-    assign s0_kill = s1_valid & s1_allocate & (s0_set == s1_set);
+    // The op behind a new line in the same set read stale tags, and the op
+    // behind a load miss could miss the same sector again, so either is taken
+    // again.
+    assign s0_kill = s1_valid & (s1_load_miss | store_allocate) & (s0_set == s1_set);
 
     // Way and bank controls
     assign way_select    = s1_line_hit ? tag_match : victim;

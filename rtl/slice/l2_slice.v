@@ -253,6 +253,7 @@ module l2_slice (
     reg                   s2_tag_error;
     reg                   s2_line_hit;
     reg                   s2_allocate;
+    reg                   s2_retry;
     reg  [3:0]            s2_victim_dirty;
     reg  [TAG_W-1:0]      s2_victim_tag;
     reg  [15:0]           s2_state_valid;
@@ -382,6 +383,40 @@ module l2_slice (
     wire [MEMORY_W-1:0]   memory_head;
 
     // =========================================================================
+    // Store retry
+    // =========================================================================
+
+    // A full write-back store that misses over a dirty victim waits here. The
+    // victim's dirty sectors leave as walk ops, then the store passes S0 again.
+    reg                   retry_valid;
+    reg  [SADDR_W-1:0]    retry_address;
+    reg  [DATA_W-1:0]     retry_data;
+    reg  [1:0]            retry_way;
+    reg  [3:0]            retry_dirty;
+    reg  [1:0]            retry_sector;
+    wire                  retry_hold;
+    wire                  retry_evict;
+    wire [1:0]            retry_bank;
+    wire [5:0]            retry_set;
+
+    always @(*) begin
+        if (retry_dirty[0]) begin
+            retry_sector = 2'd0;
+        end else if (retry_dirty[1]) begin
+            retry_sector = 2'd1;
+        end else if (retry_dirty[2]) begin
+            retry_sector = 2'd2;
+        end else begin
+            retry_sector = 2'd3;
+        end
+    end
+
+    assign retry_hold  = retry_valid | (s2_valid & s2_retry);
+    assign retry_evict = (retry_dirty != 4'd0);
+    assign retry_bank  = retry_evict ? retry_sector : retry_address[1:0];
+    assign retry_set   = retry_address[7:2];
+
+    // =========================================================================
     // S0 arbitration
     // =========================================================================
 
@@ -412,6 +447,7 @@ module l2_slice (
     wire                  request_marker;
     wire                  request_trigger;
     wire                  request_client;
+    wire                  request_retry;
 
     assign request_fill    = fill_head_valid;
     assign request_evict   = miss_evict_request;
@@ -422,6 +458,10 @@ module l2_slice (
     assign request_trigger = trigger_pending & ~trigger_arm & (trigger_ahead == 2'd0);
     assign request_client  = client_valid;
 
+    // The retry comes after the walker's ops and ahead of every later client
+    // request and forced drain, from the cycle in which the store reaches S2.
+    assign request_retry   = retry_hold;
+
     wire                  grant_fill;
     wire                  grant_evict;
     wire                  grant_read;
@@ -430,6 +470,7 @@ module l2_slice (
     wire                  grant_marker;
     wire                  grant_trigger;
     wire                  grant_client;
+    wire                  grant_retry;
 
     assign grant_fill    = request_fill;
     assign grant_evict   = ~request_fill & request_evict;
@@ -437,8 +478,9 @@ module l2_slice (
     assign grant_drain   = ~request_fill & ~request_evict & ~request_read & request_drain;
     assign grant_walk    = ~request_fill & ~request_evict & ~request_read & ~request_drain & request_walk;
     assign grant_marker  = ~request_fill & ~request_evict & ~request_read & ~request_drain & ~request_walk & request_marker;
-    assign grant_trigger = ~request_fill & ~request_evict & ~request_read & ~request_drain & ~request_walk & ~request_marker & request_trigger;
-    assign grant_client  = ~request_fill & ~request_evict & ~request_read & ~request_drain & ~request_walk & ~request_marker & ~request_trigger & request_client;
+    assign grant_trigger = ~request_fill & ~request_evict & ~request_read & ~request_drain & ~request_walk & ~request_marker & ~request_retry & request_trigger;
+    assign grant_client  = ~request_fill & ~request_evict & ~request_read & ~request_drain & ~request_walk & ~request_marker & ~request_retry & ~request_trigger & request_client;
+    assign grant_retry   = ~request_fill & ~request_evict & ~request_read & ~request_drain & ~request_walk & ~request_marker & request_retry;
 
     // Client request checks
     wire                  client_load;
@@ -478,6 +520,7 @@ module l2_slice (
     wire                  fill_ok;
     wire                  evict_ok;
     wire                  walk_ok;
+    wire                  retry_ok;
     wire                  grant_ok;
 
     assign fill_sector = miss_lookup_address[1:0];
@@ -485,12 +528,17 @@ module l2_slice (
     assign evict_ok    = ~(partial_s1 & (s1_sector == miss_evict_address[1:0])) & memory_room;
     assign walk_ok     = ~tag_busy & ~(partial_s1 & (s1_sector == walker_sector)) & memory_room;
 
+    // A waiting store matches no miss entry: it passed that check when it was
+    // taken, and no load has been taken since.
+    assign retry_ok    = retry_valid & ~tag_busy & ~(partial_s1 & (s1_sector == retry_bank)) & (retry_evict ? memory_room : buffer_room);
+
     assign grant_ok = (grant_fill & fill_ok)
                     | (grant_evict & evict_ok)
                     | ((grant_read | grant_drain | grant_marker) & memory_room)
                     | (grant_walk & walk_ok)
                     | grant_trigger
-                    | (grant_client & client_ok);
+                    | (grant_client & client_ok)
+                    | (grant_retry & retry_ok);
 
     assign s0_go = init_done & grant_ok & ~s0_kill;
 
@@ -502,6 +550,7 @@ module l2_slice (
     wire                  go_walk;
     wire                  go_marker;
     wire                  go_trigger;
+    wire                  go_retry;
 
     assign go_fill     = s0_go & grant_fill;
     assign go_evict    = s0_go & grant_evict;
@@ -510,6 +559,7 @@ module l2_slice (
     assign go_walk     = s0_go & grant_walk;
     assign go_marker   = s0_go & grant_marker;
     assign go_trigger  = s0_go & grant_trigger;
+    assign go_retry    = s0_go & grant_retry;
     assign client_take = s0_go & grant_client;
     assign fill_take   = go_fill;
 
@@ -562,6 +612,10 @@ module l2_slice (
             s0_way     = walker_way;
         end else if (grant_marker) begin
             s0_index   = {3'd0, walker_marker_source};
+        end else if (grant_retry) begin
+            s0_store   = ~retry_evict;
+            s0_address = {retry_address[SADDR_W-1:2], retry_bank};
+            s0_way     = retry_way;
         end else if (grant_client) begin
             s0_load    = client_load;
             s0_store   = client_store;
@@ -582,11 +636,11 @@ module l2_slice (
     assign s0_state_lru   = s0_forward ? state_new_lru : state_read_lru;
     assign s0_lock        = miss_lock_mask | ((s2_load_miss & (s2_set == s0_set)) ? (4'd1 << s2_way) : 4'd0);
 
-    assign s0_data       = grant_fill ? fill_head_data : client_data;
+    assign s0_data       = grant_fill ? fill_head_data : (grant_retry ? retry_data : client_data);
     // Only fills and tag lookups use the set state, so the set is chosen
     // from those sources alone to keep the state read short.
-    assign s0_set        = request_fill ? (fill_head_type ? fill_head_address[7:2] : miss_lookup_address[7:2]) : (request_walk ? walk_set : client_set);
-    assign s0_tag_lookup = (grant_fill & fill_head_type) | grant_walk | (grant_client & (client_load | client_store));
+    assign s0_set        = request_fill ? (fill_head_type ? fill_head_address[7:2] : miss_lookup_address[7:2]) : ((request_walk | retry_hold) ? (request_walk ? walk_set : retry_set) : client_set);
+    assign s0_tag_lookup = (grant_fill & fill_head_type) | grant_walk | grant_retry | (grant_client & (client_load | client_store));
 
     // Forced drain trigger
     // The trigger waits for the client requests that were buffered when the
@@ -615,7 +669,7 @@ module l2_slice (
 
     assign reserve_response = (s0_go & grant_client & client_load) | (go_fill & ~fill_head_type);
     assign release_response = s2_load_miss;
-    assign reserve_memory   = go_evict | go_read | go_drain | go_walk | go_marker;
+    assign reserve_memory   = go_evict | go_read | go_drain | go_walk | go_marker | (go_retry & retry_evict);
     assign release_memory   = s2_valid & s2_walk & ~s2_walk_dirty;
 
     // The late reservation only selects between two sums formed early.
@@ -653,15 +707,15 @@ module l2_slice (
         s1_evict   <= grant_evict;
         s1_read    <= grant_read;
         s1_drain   <= grant_drain;
-        s1_walk    <= grant_walk;
+        s1_walk    <= grant_walk | (grant_retry & retry_evict);
         s1_marker  <= grant_marker;
         s1_trigger <= grant_trigger;
         s1_address <= s0_address;
         s1_data    <= s0_data;
-        s1_mask    <= client_mask;
-        s1_full    <= &client_mask;
-        s1_through <= client_policy | ctl_wt_mode;
-        s1_policy  <= client_policy;
+        s1_mask    <= client_mask | {MASK_W{grant_retry}};
+        s1_full    <= (&client_mask) | grant_retry;
+        s1_through <= (client_policy & ~grant_retry) | ctl_wt_mode;
+        s1_policy  <= client_policy & ~grant_retry;
         s1_client  <= s0_client;
         s1_id      <= s0_id;
         s1_way     <= s0_way;
@@ -699,7 +753,9 @@ module l2_slice (
     wire                  victim_ok;
     wire                  victim_clean;
     wire [3:0]            victim_dirty;
+    wire                  store_new_line;
     wire                  store_allocate;
+    wire                  store_retry;
     wire                  load_allocate;
     wire                  s1_allocate;
     wire [3:0]            way_select;
@@ -767,14 +823,17 @@ module l2_slice (
     assign victim_dirty = s1_state_dirty[4*victim_code +: 4];
 
     // Allocation of a new line
-    assign store_allocate = s1_store & s1_full & ~s1_through & ~s1_line_hit & victim_ok & victim_clean;
+    assign store_new_line = s1_store & s1_full & ~s1_through & ~s1_line_hit & victim_ok;
+    assign store_allocate = store_new_line & victim_clean;
+    assign store_retry    = store_new_line & ~victim_clean;
     assign load_allocate  = s1_load & ~s1_line_hit;
     assign s1_allocate    = load_allocate | store_allocate;
 
     // The op behind a new line in the same set read stale tags, and the op
     // behind a load miss could miss the same sector again, so either is taken
-    // again.
-    assign s0_kill = s1_valid & (s1_load_miss | store_allocate) & (s0_set == s1_set);
+    // again. Every op behind a store that goes to the retry register is taken
+    // again, so that none passes it.
+    assign s0_kill = s1_valid & (((s1_load_miss | store_allocate) & (s0_set == s1_set)) | store_retry);
 
     // Way and bank controls
     assign way_select    = s1_line_hit ? tag_match : victim;
@@ -848,7 +907,7 @@ module l2_slice (
     // Buffer merge
     assign s2_buffer_need     = (s2_through | ~s2_full) ? ~s2_dirty_hit : ~s2_bank_written;
     assign s2_forward_merge   = s3_valid & s3_buffer_allocate & s2_same_as_s3;
-    assign buffer_write       = s2_valid & s2_store & (s2_open_hit | s2_forward_merge | s2_buffer_need);
+    assign buffer_write       = s2_valid & s2_store & ~s2_retry & (s2_open_hit | s2_forward_merge | s2_buffer_need);
     assign buffer_allocate    = buffer_write & ~s2_open_hit & ~s2_forward_merge;
     assign buffer_write_index = s2_open_hit ? s2_open_index : s3_buffer_index;
     assign s2_park            = s2_load_miss & s2_live_any;
@@ -877,6 +936,29 @@ module l2_slice (
     assign response_push = s2_valid & ((s2_load & s2_hit) | s2_fill);
     // A hit on a tag word with bad parity answers with the error bit.
     assign response_word = {s2_client, s2_id, s2_fill ? s2_error : s2_tag_error, s2_fill ? s2_data : s2_bank_data};
+
+    // Retry register
+    always @(posedge clk_gpu) begin
+        if (!rst_n) begin
+            retry_valid <= 1'b0;
+            retry_dirty <= 4'd0;
+        end else if (s2_valid & s2_retry) begin
+            retry_valid <= 1'b1;
+            retry_dirty <= s2_victim_dirty;
+        end else if (go_retry & retry_evict) begin
+            retry_dirty[retry_sector] <= 1'b0;
+        end else if (go_retry) begin
+            retry_valid <= 1'b0;
+        end
+    end
+
+    always @(posedge clk_gpu) begin
+        if (s2_valid & s2_retry) begin
+            retry_address <= s2_address;
+            retry_data    <= s2_data;
+            retry_way     <= s2_way;
+        end
+    end
 
     // =========================================================================
     // Bank port
@@ -942,6 +1024,7 @@ module l2_slice (
         s2_tag_error    <= |(tag_match & tag_parity_error);
         s2_line_hit     <= s1_line_hit;
         s2_allocate     <= s1_valid & s1_allocate;
+        s2_retry        <= s1_valid & store_retry;
         s2_victim_dirty <= victim_dirty;
         s2_victim_tag   <= tag_way_tag[TAG_W*victim_code +: TAG_W];
         s2_state_valid  <= s1_state_valid;
@@ -1199,7 +1282,7 @@ module l2_slice (
             ctl_inv_done <= 1'b0;
         end else begin
             ctl_ready    <= init_done;
-            ctl_idle     <= init_done & client_empty & fill_empty & ~s1_valid & ~s2_valid & ~s3_valid & miss_empty & buffer_empty & response_empty & memory_empty & walker_idle & ~trigger_pending & ~trigger_arm & ~ctl_drain;
+            ctl_idle     <= init_done & client_empty & fill_empty & ~s1_valid & ~s2_valid & ~s3_valid & miss_empty & buffer_empty & response_empty & memory_empty & walker_idle & ~retry_valid & ~trigger_pending & ~trigger_arm & ~ctl_drain;
             ctl_inv_done <= s2_valid & s2_snoop;
         end
     end

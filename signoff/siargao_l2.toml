@@ -136,21 +136,16 @@ reason = "Gray-coded FIFO pointers and power handshake levels, two flops in the 
 scheme = "other"
 from   = ["rst_fabric_n", "rst_gpu_n"]
 to     = ["g_client_reset*.stage1", "u_fabric_reset_sync.stage1"]
-reason = "the first stage of each client's and of the fabric's reset synchronizer also holds that interface's handshakes off, with the pin, in the cycle after it samples the pin low; the registers take no asynchronous clear, so the synchronous reset acts two edges later in the fabric domain and three in the GPU domain, and a transfer accepted in that cycle would be lost; the logic behind those ports is reset only from the same synchronizers, so a first stage that resolves late delays its port's close and the reset together"
+reason = "the first stage of each client's and of the fabric's reset synchronizer also holds that interface's handshakes off, with the pin, in the cycle after it samples the pin low; the registers take no asynchronous clear, so the synchronous reset acts two edges later in the fabric domain and three in the GPU domain, and a transfer accepted in that cycle would be lost; the logic behind those ports is reset only from the same synchronizers, so a first stage that resolves late delays its port's close and the reset together; the fabric's first stage also clears the outgoing credit counts, whose inputs are zero while the pin is low, and feeds the link's reset register, which samples it at the same edge as the second stage, so both take the reset together"
 
-# The fabric reset also enters the GPU domain, through the first stage of
-# the link's own synchronizer, which closes no port. Every first stage that
-# the GPU reset reaches has the entry above.
-[[crossing]]
-scheme = "synchroniser"
-from   = ["rst_fabric_n"]
-to     = ["*.stage1"]
-reason = "asynchronous reset pin into the first stage of a two-flop synchronizer"
-
+# Each domain's own synchronized reset enters the other domain only through
+# a synchronizer there: the link's fabric reset register into the GPU side's
+# reset synchronizer, and the GPU reset into the fabric side's credit enable.
+# No reset pin reaches a register of the other domain.
 [[crossing]]
 scheme = "reset"
-from   = ["u_fabric_reset_sync.rst_n", "u_fabric_reset_sync.stage1", "gpu_rst_n"]
-reason = "a synchronized reset of one domain enters the other only through that domain's synchronizer"
+from   = ["u_fabric_link.link_fabric_rst_n", "gpu_rst_n"]
+reason = "a reset that one domain took enters the other only through a two-flop synchronizer of the receiving domain"
 
 # The GPU reset pin also forces the client handshakes inactive at once, so
 # that no port accepts a transfer while the logic behind it is in reset.

@@ -98,14 +98,24 @@ module l2_fabric_link #(
 
     wire link_gpu_rst_n;
     wire gpu_ready_fabric;
+    reg  link_fabric_rst_n;
 
-    // The GPU-side halves of the crossings follow the fabric reset only, so a
-    // GPU reset alone leaves every queued flit and credit in place. They take
-    // it from the pin rather than from rst_fabric_n so that they are in reset
-    // before a fabric pointer that falls back to zero can reach them.
+    // The fabric halves of the crossings leave reset one cycle after the rest
+    // of the domain. Their pointer synchronizers then sample the GPU halves
+    // only once those have taken the reset below and cleared their pointers.
+    always @(posedge clk_fabric) begin
+        link_fabric_rst_n <= rst_fabric_early_n & rst_fabric_n;
+    end
+
+    // The GPU halves of the crossings take the reset that the fabric domain
+    // took, from the register above, so a pin pulse that no fabric edge
+    // samples resets neither half, and a GPU reset alone leaves every queued
+    // flit and credit in place. The register falls with the fabric's own
+    // synchronized reset, which clears the fabric pointers one edge later,
+    // and the GPU side is in reset before that change has crossed.
     l2_reset_sync u_link_gpu_reset (
         .clk       (clk_gpu),
-        .rst_pin_n (rst_fabric_pin_n),
+        .rst_pin_n (link_fabric_rst_n),
         .rst_n     (link_gpu_rst_n),
         .early_n   (),
         .settled   ()
@@ -167,7 +177,7 @@ module l2_fabric_link #(
         .wr_data       ({tx_opcode, tx_txnid, tx_addr[39:5]}),
         .wr_reads_seen (),
         .rd_clk        (clk_fabric),
-        .rd_rst_n      (rst_fabric_n),
+        .rd_rst_n      (link_fabric_rst_n),
         .rd_valid      (req_fifo_valid),
         .rd_pop        (req_send),
         .rd_data       (req_fifo_word)
@@ -185,7 +195,7 @@ module l2_fabric_link #(
         .wr_data       ({tx_write, tx_txnid, tx_poison, tx_be, tx_data}),
         .wr_reads_seen (),
         .rd_clk        (clk_fabric),
-        .rd_rst_n      (rst_fabric_n),
+        .rd_rst_n      (link_fabric_rst_n),
         .rd_valid      (dat_fifo_valid),
         .rd_pop        (dat_consume),
         .rd_data       (dat_fifo_word)
@@ -290,7 +300,7 @@ module l2_fabric_link #(
         .wr_data       ({snprsp_txnid, snprsp_resp}),
         .wr_reads_seen (),
         .rd_clk        (clk_fabric),
-        .rd_rst_n      (rst_fabric_n),
+        .rd_rst_n      (link_fabric_rst_n),
         .rd_valid      (rsp_fifo_valid),
         .rd_pop        (rsp_send),
         .rd_data       (rsp_fifo_word)
@@ -389,7 +399,7 @@ module l2_fabric_link #(
     ) u_rxreq (
         .test_enable    (test_enable),
         .clk_fabric     (clk_fabric),
-        .rst_fabric_n   (rst_fabric_n),
+        .rst_fabric_n   (link_fabric_rst_n),
         .flit_received  (cfg_received),
         .word_valid     (cfg_keep),
         .word           (cfg_mode),
@@ -409,7 +419,7 @@ module l2_fabric_link #(
     ) u_rxrsp (
         .test_enable    (test_enable),
         .clk_fabric     (clk_fabric),
-        .rst_fabric_n   (rst_fabric_n),
+        .rst_fabric_n   (link_fabric_rst_n),
         .flit_received  (comp_received),
         .word_valid     (comp_keep),
         .word           ({comp_txnid_in, comp_error_in}),
@@ -430,7 +440,7 @@ module l2_fabric_link #(
     ) u_rxdat (
         .test_enable    (test_enable),
         .clk_fabric     (clk_fabric),
-        .rst_fabric_n   (rst_fabric_n),
+        .rst_fabric_n   (link_fabric_rst_n),
         .flit_received  (rdat_received),
         .word_valid     (rdat_received),
         .word           ({rdat_txnid_in, rdat_error_in, rdat_data_in}),
@@ -450,7 +460,7 @@ module l2_fabric_link #(
     ) u_rxsnp (
         .test_enable    (test_enable),
         .clk_fabric     (clk_fabric),
-        .rst_fabric_n   (rst_fabric_n),
+        .rst_fabric_n   (link_fabric_rst_n),
         .flit_received  (snp_received),
         .word_valid     (snp_received),
         .word           ({snp_invalidating_in, snp_txnid_in, snp_addr_in}),

@@ -812,8 +812,6 @@ module siargao_l2 #(
         .clk_gpu          (clk_gpu),
         .rst_gpu_n        (gpu_rst_n),
         .clk_fabric       (clk_fabric),
-        .rst_fabric_n     (fabric_rst_n),
-        .rst_fabric_pin_n (fabric_settled),
         .fabric_reset_gpu (fabric_reset_gpu),
         .pm_off_req       (pm_off_req),
         .pm_off_ack       (pm_off_ack),

@@ -127,7 +127,7 @@ built     = "build/siargao_l2/results/power_sources.toml"
 # each through two flops of the receiving clock.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_fabric_link.*.rd_gray", "u_fabric_link.*.wr_gray", "u_power_ctl.ack_fabric", "u_power_ctl.ack_hold", "u_power_ctl.off_req_fabric"]
+from   = ["u_fabric_link.*.rd_gray", "u_fabric_link.*.wr_gray", "u_power_ctl.ack_hold", "u_power_ctl.off_req_fabric"]
 reason = "Gray-coded FIFO pointers and power handshake levels, two flops in the receiving domain"
 
 # The synchronizers that guard handshakes also close their ports from the

@@ -9,8 +9,6 @@ module l2_power_ctl #(
     input                       clk_gpu,
     input                       rst_gpu_n,
     input                       clk_fabric,
-    input                       rst_fabric_n,
-    input                       rst_fabric_pin_n,
     input                       fabric_reset_gpu,
 
     // Power manager
@@ -73,7 +71,6 @@ module l2_power_ctl #(
     reg  [NUM_SLICES-1:0] iso_on;
 
     wire                  off_req_gpu;
-    wire                  ack_seen_gpu;
     reg                   all_idle;
     reg                   all_ready;
     reg                   requests_idle;
@@ -90,10 +87,10 @@ module l2_power_ctl #(
     // Crossings
     // =========================================================================
 
-    // None of these three synchronizers is reset. The power state has to come
-    // through a reset of either domain, and after one it is rebuilt from them.
-    // The request crosses from the fabric clock's register on the pin, so
-    // that the crossing starts at a register of its own domain.
+    // Neither synchronizer is reset, because the request and the power state
+    // have to come through a reset of either domain. The request crosses from
+    // the fabric clock's register on the pin, so that the crossing starts at
+    // a register of its own domain.
     l2_sync #(
         .RESET_VALUE (1'b0)
     ) u_off_req_sync (
@@ -101,15 +98,6 @@ module l2_power_ctl #(
         .rst_n (1'b1),
         .d     (off_req_fabric),
         .q     (off_req_gpu)
-    );
-
-    l2_sync #(
-        .RESET_VALUE (1'b0)
-    ) u_ack_seen_sync (
-        .clk   (clk_gpu),
-        .rst_n (1'b1),
-        .d     (ack_fabric),
-        .q     (ack_seen_gpu)
     );
 
     l2_sync #(
@@ -223,11 +211,13 @@ module l2_power_ctl #(
     // and they stay visible to snoops until their Comps.
     assign hold_next = ((state_next == S_OFF) & all_idle) | (ack_hold & (state_next != S_RUN));
 
-    // A reset keeps a standing acknowledge. Only a reset that also takes the
-    // fabric, which ends every outstanding transaction, raises one at once.
+    // A GPU reset alone keeps the acknowledge, and a fabric reset alone never
+    // reaches it. A reset of both domains starts it from the request, since
+    // the fabric reset ends every outstanding transaction. That is also what
+    // gives the register its first value after power-on.
     always @(posedge clk_gpu) begin
         if (!rst_gpu_n) begin
-            ack_hold <= (ack_hold & (off_req_gpu | ack_seen_gpu)) | (off_req_gpu & fabric_reset_gpu);
+            ack_hold <= fabric_reset_gpu ? off_req_gpu : ack_hold;
         end else begin
             ack_hold <= hold_next;
         end
@@ -284,12 +274,13 @@ module l2_power_ctl #(
         off_req_fabric <= pm_off_req;
     end
 
-    // The acknowledge rises only on a standing request and falls with the
-    // GPU side. A fabric reset keeps it only while the request stands.
+    // The acknowledge shows the power state alone, from the end of power-down
+    // until power-up has opened client traffic. The port register keeps its
+    // fall more than a fabric cycle behind the opening of the client ports.
     always @(posedge clk_fabric) begin
-        ack_fabric <= ack_hold_fabric & (off_req_fabric | (ack_fabric & rst_fabric_n));
+        ack_fabric <= ack_hold_fabric;
     end
 
-    assign pm_off_ack = ack_fabric & (rst_fabric_pin_n | off_req_fabric);
+    assign pm_off_ack = ack_fabric;
 
 endmodule

@@ -101,6 +101,22 @@ file mkdir $output
 synthesize -stages $output/stages
 
 write_netlist $output/synth.v
+
+# Slice instances without parameters
+# The slice is hardened in its own run at its default NUM_SLICES, which is
+# also the top's default, and the layout tools read no parameters on an
+# instance, so the top's netlist names the slice as the macro alone.
+if {$level eq "siargao_l2"} {
+    set file [open $output/synth.v]
+    set netlist [read $file]
+    close $file
+    set count [regsub -all {l2_slice #\(\.NUM_SLICES\([^()]*\)\)} $netlist {l2_slice} netlist]
+    set file [open $output/synth.v w]
+    puts -nonewline $file $netlist
+    close $file
+    puts "Slice instances written without parameters: $count"
+}
+
 report_results                > $output/results.txt
 report_cell_usage             > $output/cells.txt
 report_estimate -path_count 4 > $output/estimate.txt

@@ -422,9 +422,9 @@ module siargao_l2 #(
 
     generate
         for (i = 0; i < NUM_SLICES; i = i + 1) begin : g_slice
-            // The slice is hardened with its own NUM_SLICES, so it takes no
-            // override here; a build at another slice count hardens it again.
-            l2_slice u_slice (
+            l2_slice #(
+                .NUM_SLICES (NUM_SLICES)
+            ) u_slice (
                 .clk_gpu      (slice_clk[i]),
                 .rst_n        (slice_rst_n[i]),
                 .req_valid    (req_valid[i]),

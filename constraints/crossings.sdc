@@ -29,6 +29,6 @@ set_false_path -hold -from [get_ports {rst_gpu_n rst_fabric_n}]
 # which holds the handshakes off at the far side of the port before the
 # registers take the reset.
 set gpu_handshakes    [get_ports {client*_req_ready client*_rsp_valid}]
-set fabric_handshakes [get_ports -filter "direction == output" {fabric_*_flitv fabric_*_lcrdv pm_off_ack}]
+set fabric_handshakes [get_ports -filter "direction == output" {fabric_*_flitv fabric_*_lcrdv}]
 set_max_delay [expr {2 * $gpu_period}]    -ignore_clock_latency -from [get_ports rst_gpu_n]    -to $gpu_handshakes
 set_max_delay [expr {2 * $fabric_period}] -ignore_clock_latency -from [get_ports rst_fabric_n] -to $fabric_handshakes

@@ -248,6 +248,7 @@ module siargao_l2 #(
     wire [1:0]                      merge_busy;
     wire [NUM_SLICES-1:0]           credit_return;
     wire [NUM_SLICES-1:0]           channel_idle;
+    wire [NUM_SLICES-1:0]           slice_hold;
 
     // Release engine side of the slice stages
     wire [NUM_SLICES-1:0]           engine_fill_ready;
@@ -404,6 +405,7 @@ module siargao_l2 #(
         .slice_req_policy  (req_policy),
         .slice_req_client  (req_client),
         .slice_req_id      (req_id),
+        .slice_hold        (slice_hold),
         .rel_start_valid   (rel_start_valid),
         .rel_start_id      (rel_start_id),
         .rel_start_error   (rel_start_error),
@@ -676,6 +678,7 @@ module siargao_l2 #(
         .merge_tag        (merge_tag),
         .credit_return    (credit_return),
         .channel_idle     (channel_idle),
+        .slice_hold       (slice_hold),
         .fill_valid       (fill_valid),
         .fill_ready       (engine_fill_ready),
         .fill_type        (fill_type),

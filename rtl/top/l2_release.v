@@ -16,6 +16,7 @@ module l2_release (
     merge_tag,
     credit_return,
     channel_idle,
+    slice_hold,
     fill_valid,
     fill_ready,
     fill_type,
@@ -88,6 +89,10 @@ module l2_release (
     // merge
     localparam [2:0] CHANNEL_ENTRIES = 3'd5;
 
+    // Cycles from a slice's S0 to its channel's idle bit, which covers an
+    // entry reserved in the last cycle of a reset
+    localparam [2:0] SETTLE_CYCLES   = 3'd4;
+
     // Each half holds the west or east columns of both rows
     localparam COLUMNS      = NUM_SLICES / 2;
     localparam HALF_COLUMNS = COLUMNS / 2;
@@ -116,6 +121,7 @@ module l2_release (
     input      [2*WTAG_W-1:0]            merge_tag;
     output reg [NUM_SLICES-1:0]          credit_return;
     input      [NUM_SLICES-1:0]          channel_idle;
+    output     [NUM_SLICES-1:0]          slice_hold;
 
     // Fills and invalidations
     output     [NUM_SLICES-1:0]          fill_valid;
@@ -202,7 +208,8 @@ module l2_release (
 
     // Each slice has one held entry. A merge sends an entry only against
     // the held entry's credit, so the entry is free whenever one arrives.
-    reg                          resets_ended;
+    reg  [2:0]                   settle_count;
+    wire                         reads_settled;
     reg  [NUM_SLICES-1:0]        read_fail;
     reg  [2:0]                   fail_count     [0:NUM_SLICES-1];
 
@@ -344,14 +351,16 @@ module l2_release (
 
     assign comp_ready = 1'b1;
 
-    // Both resets had ended in the cycle before
+    // Cycles since both resets ended
     always @(posedge clk) begin
-        if (!rst_n) begin
-            resets_ended <= 1'b0;
-        end else begin
-            resets_ended <= ~fabric_reset_gpu;
+        if (!rst_n || fabric_reset_gpu) begin
+            settle_count <= 3'd0;
+        end else if (!reads_settled) begin
+            settle_count <= settle_count + 3'd1;
         end
     end
+
+    assign reads_settled = (settle_count == SETTLE_CYCLES);
 
     generate
         for (s = 0; s < NUM_SLICES; s = s + 1) begin : g_hold
@@ -448,7 +457,8 @@ module l2_release (
             // behind a write that the reset failed. The flag marks the
             // entries that reach the held entry after the reset, until as
             // many have arrived as the channel holds, or until the channel
-            // has been seen empty.
+            // has been seen empty. Requests to the slice wait in the
+            // crossbar meanwhile, so no read of a later load is marked.
             always @(posedge clk) begin
                 if (!rst_n) begin
                     read_fail[s]  <= 1'b0;
@@ -457,7 +467,7 @@ module l2_release (
                     read_fail[s]  <= 1'b1;
                     fail_count[s] <= 3'd0;
                 end else if (read_fail[s]) begin
-                    if ((resets_ended & channel_idle[s]) | (hold_load[s] & (fail_count[s] == CHANNEL_ENTRIES - 3'd1))) begin
+                    if ((reads_settled & channel_idle[s]) | (hold_load[s] & (fail_count[s] == CHANNEL_ENTRIES - 3'd1))) begin
                         read_fail[s] <= 1'b0;
                     end
                     if (hold_load[s]) begin
@@ -479,6 +489,8 @@ module l2_release (
             end
         end
     endgenerate
+
+    assign slice_hold = read_fail;
 
     // A held entry's credit goes back to its merge in the cycle after the
     // entry leaves

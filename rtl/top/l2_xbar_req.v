@@ -27,6 +27,7 @@ module l2_xbar_req (
     slice_req_policy,
     slice_req_client,
     slice_req_id,
+    slice_hold,
     rel_start_valid,
     rel_start_id,
     rel_start_error,
@@ -71,6 +72,7 @@ module l2_xbar_req (
     output [NUM_SLICES-1:0]              slice_req_policy;
     output [NUM_SLICES*CLIENT_W-1:0]     slice_req_client;
     output [NUM_SLICES*ID_W-1:0]         slice_req_id;
+    input  [NUM_SLICES-1:0]              slice_hold;
 
     // Releases
     output reg [NUM_CLIENTS-1:0]         rel_start_valid;
@@ -315,6 +317,7 @@ module l2_xbar_req (
             wire [REQUEST_W-1:0]   stage_word;
             wire [REQUEST_W-1:0]   slice_word;
             reg  [REQUEST_W-1:0]   granted_word;
+            reg                    hold;
             integer                k;
 
             for (c = 0; c < NUM_CLIENTS; c = c + 1) begin : g_request
@@ -323,6 +326,16 @@ module l2_xbar_req (
 
             assign slice_grant[NUM_CLIENTS*s +: NUM_CLIENTS] = grant;
 
+            // The engine's hold after a fabric reset, copied beside the
+            // stage. Requests already in the stage still go to the slice.
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    hold <= 1'b0;
+                end else begin
+                    hold <= slice_hold[s];
+                end
+            end
+
             // The stage's ready is a register, so the arbiter never waits on the slice
             l2_rr_arbiter #(
                 .SIZE (NUM_CLIENTS)
@@ -330,7 +343,7 @@ module l2_xbar_req (
                 .clk     (clk),
                 .rst_n   (rst_n),
                 .request (request),
-                .enable  (stage_ready),
+                .enable  (stage_ready & ~hold),
                 .grant   (grant)
             );
 

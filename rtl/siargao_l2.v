@@ -141,7 +141,7 @@ module siargao_l2 #(
     wire                            fabric_early_n;
     wire                            fabric_settled;
     wire                            fabric_reset_gpu;
-    wire                            write_failed;
+    wire [NUM_CLIENTS-1:0]          write_failed;
 
     // Client ports, flattened
     wire [NUM_CLIENTS-1:0]          client_req_valid;
@@ -257,6 +257,9 @@ module siargao_l2 #(
     wire [NUM_SLICES-1:0]           stage_ctl_ready;
 
     // Releases and local answers
+    wire [NUM_SLICES-1:0]           taken_store;
+    wire [NUM_SLICES-1:0]           taken_release;
+    wire [NUM_SLICES*CLIENT_W-1:0]  taken_client;
     wire [NUM_CLIENTS-1:0]          rel_start_valid;
     wire [NUM_CLIENTS*ID_W-1:0]     rel_start_id;
     wire [NUM_CLIENTS-1:0]          rel_start_error;
@@ -406,6 +409,9 @@ module siargao_l2 #(
         .slice_req_client  (req_client),
         .slice_req_id      (req_id),
         .slice_hold        (slice_hold),
+        .taken_store       (taken_store),
+        .taken_release     (taken_release),
+        .taken_client      (taken_client),
         .rel_start_valid   (rel_start_valid),
         .rel_start_id      (rel_start_id),
         .rel_start_error   (rel_start_error),
@@ -690,6 +696,9 @@ module siargao_l2 #(
         .ack_tag          (ack_tag),
         .ack_error        (ack_error),
         .inv_done         (engine_inv_done),
+        .taken_store      (taken_store),
+        .taken_release    (taken_release),
+        .taken_client     (taken_client),
         .rel_start_valid  (rel_start_valid),
         .rel_start_id     (rel_start_id),
         .rel_start_error  (rel_start_error),

@@ -11,6 +11,7 @@ module l2_owt (
     allocate_address,
     allocate_tag,
     allocate_poison,
+    allocate_clients,
     compare_line,
     compare_sector,
     sector_hit,
@@ -26,6 +27,7 @@ module l2_owt (
     ack_slices,
     ack_tag,
     ack_error,
+    ack_clients,
     ack_pending,
     free_any,
     free_index,
@@ -53,6 +55,7 @@ module l2_owt (
     input      [SADDR_W-1:0]            allocate_address;
     input      [WTAG_W-1:0]             allocate_tag;
     input                               allocate_poison;
+    input      [NUM_CLIENTS-1:0]        allocate_clients;
 
     // Sector match of a held entry
     input      [LINE_W-1:0]             compare_line;
@@ -78,6 +81,7 @@ module l2_owt (
     output reg [NUM_SLICES-1:0]         ack_slices;
     output reg [WTAG_W-1:0]             ack_tag;
     output                              ack_error;
+    output reg [NUM_CLIENTS-1:0]        ack_clients;
     output                              ack_pending;
 
     // Status
@@ -99,6 +103,7 @@ module l2_owt (
     reg  [SADDR_W-1:0]          address [0:ENTRIES-1];
     reg  [WTAG_W-1:0]           tag     [0:ENTRIES-1];
     reg  [SOURCES-1:0]          flag    [0:ENTRIES-1];
+    reg  [NUM_CLIENTS-1:0]      clients [0:ENTRIES-1];
 
     wire [ENTRIES-1:0]          comp_select;
     wire [ENTRIES-1:0]          walk_select;
@@ -112,6 +117,8 @@ module l2_owt (
     reg  [ENTRIES-1:0]          snoop_equal;
     reg                         allocated;
     reg  [LINE_W-1:0]           allocated_line;
+    reg  [INDEX_W-1:0]          allocated_index;
+    reg  [NUM_CLIENTS-1:0]      allocated_clients;
     wire [ENTRIES*SOURCES-1:0]  flag_flat;
 
     reg  [ENTRIES-1:0]          walk_first;
@@ -181,11 +188,13 @@ module l2_owt (
     end
 
     always @(*) begin
-        ack_slices = {NUM_SLICES{1'b0}};
-        ack_tag    = {WTAG_W{1'b0}};
+        ack_slices  = {NUM_SLICES{1'b0}};
+        ack_tag     = {WTAG_W{1'b0}};
+        ack_clients = {NUM_CLIENTS{1'b0}};
         for (k = 0; k < ENTRIES; k = k + 1) begin
-            ack_slices = ack_slices | ({NUM_SLICES{report_select[k]}} & ({{(NUM_SLICES-1){1'b0}}, 1'b1} << slice[k]));
-            ack_tag    = ack_tag | ({WTAG_W{report_select[k]}} & tag[k]);
+            ack_slices  = ack_slices | ({NUM_SLICES{report_select[k]}} & ({{(NUM_SLICES-1){1'b0}}, 1'b1} << slice[k]));
+            ack_tag     = ack_tag | ({WTAG_W{report_select[k]}} & tag[k]);
+            ack_clients = ack_clients | ({NUM_CLIENTS{report_select[k]}} & clients[k]);
         end
     end
 
@@ -238,6 +247,14 @@ module l2_owt (
 
     always @(posedge clk) begin
         allocated_line <= {allocate_address[SADDR_W-1:2], allocate_slice};
+    end
+
+    // The clients of an entry are written in the cycle after its
+    // allocation, from these registers, which keeps them off the field
+    // enables. No entry retires that early.
+    always @(posedge clk) begin
+        allocated_index   <= free_index;
+        allocated_clients <= allocate_clients;
     end
 
     assign sector_hit = |sector_match;
@@ -337,6 +354,12 @@ module l2_owt (
                     address[i] <= allocate_address;
                     tag[i]     <= allocate_tag;
                     poison[i]  <= allocate_poison;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (allocated && allocated_index == i) begin
+                    clients[i] <= allocated_clients;
                 end
             end
         end

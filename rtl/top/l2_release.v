@@ -28,6 +28,9 @@ module l2_release (
     ack_tag,
     ack_error,
     inv_done,
+    taken_store,
+    taken_release,
+    taken_client,
     rel_start_valid,
     rel_start_id,
     rel_start_error,
@@ -138,6 +141,11 @@ module l2_release (
     output reg                           ack_error;
     input      [NUM_SLICES-1:0]          inv_done;
 
+    // Stores and releases as each slice takes them
+    input      [NUM_SLICES-1:0]          taken_store;
+    input      [NUM_SLICES-1:0]          taken_release;
+    input      [NUM_SLICES*CLIENT_W-1:0] taken_client;
+
     // Releases
     input      [NUM_CLIENTS-1:0]         rel_start_valid;
     input      [NUM_CLIENTS*ID_W-1:0]    rel_start_id;
@@ -187,7 +195,7 @@ module l2_release (
     input                                cfg_valid;
     input                                cfg_wt_mode;
     input                                fabric_reset_gpu;
-    output reg                           write_failed;
+    output reg [NUM_CLIENTS-1:0]         write_failed;
 
     // Power control
     output                               mode_wt;
@@ -273,6 +281,7 @@ module l2_release (
     reg                          issue_full;
     reg                          issue_error;
     reg  [WTAG_W-1:0]            issue_tag;
+    reg  [NUM_CLIENTS-1:0]       issue_clients;
 
     // Tables
     wire                         owt_sector_hit;
@@ -281,6 +290,7 @@ module l2_release (
     wire [NUM_SLICES-1:0]        owt_ack_slices;
     wire [WTAG_W-1:0]            owt_ack_tag;
     wire                         owt_ack_error;
+    wire [NUM_CLIENTS-1:0]       owt_ack_clients;
     wire                         owt_ack_pending;
     wire                         owt_free_any;
     wire [INDEX_W-1:0]           owt_free_index;
@@ -341,7 +351,13 @@ module l2_release (
     reg                          drain_pulse;
     reg  [NUM_SLICES-1:0]        drain_markers;
 
-    wire                         error_event;
+    reg  [NUM_SLICES*NUM_CLIENTS-1:0]             store_clients;
+    reg  [NUM_CLIENTS*NUM_SLICES*NUM_CLIENTS-1:0] store_after;
+    reg  [NUM_CLIENTS*NUM_SLICES-1:0]             release_open;
+    wire [NUM_SLICES*NUM_CLIENTS-1:0]             cover_clients;
+
+    wire                         write_error;
+    wire [NUM_CLIENTS-1:0]       error_charge;
     wire                         drain_request;
     wire                         drain_complete;
     wire                         drain_want;
@@ -476,14 +492,14 @@ module l2_release (
                 end
             end
 
-            // A read unblocked by a failed write (error_event holds that
+            // A read unblocked by a failed write (write_error holds that
             // retire), or held or flagged through a fabric reset, still
             // issues, but its fill carries the error bit, as its data may be
             // older.
             always @(posedge clk) begin
                 if (hold_load[s]) begin
                     hold_error[s] <= read_fail[s] | fabric_reset_gpu;
-                end else if (fabric_reset_gpu | (hold_unblock[s] & error_event)) begin
+                end else if (fabric_reset_gpu | (hold_unblock[s] & write_error)) begin
                     hold_error[s] <= 1'b1;
                 end
             end
@@ -573,9 +589,10 @@ module l2_release (
         .grant   (issue_grant)
     );
 
-    // A copy of the arbiter selects the write data and byte enables, so the
-    // 288 loads of that multiplexer stay off the grant that allocates the
-    // tables. Both copies see the same requests and always agree.
+    // A copy of the arbiter selects the write data, byte enables and
+    // covering clients, so the 292 loads of that multiplexer stay off the
+    // grant that allocates the tables. Both copies see the same requests and
+    // always agree.
     l2_rr_arbiter #(
         .SIZE (NUM_SLICES)
     ) u_data_arbiter (
@@ -596,6 +613,7 @@ module l2_release (
         issue_full    = 1'b0;
         issue_error   = 1'b0;
         issue_tag     = {WTAG_W{1'b0}};
+        issue_clients = {NUM_CLIENTS{1'b0}};
         for (k = 0; k < NUM_SLICES; k = k + 1) begin
             issue_write   = issue_write | (issue_grant[k] & hold_write[k]);
             issue_slice   = issue_slice | ({SLICE_W{issue_grant[k]}} & k[SLICE_W-1:0]);
@@ -606,6 +624,7 @@ module l2_release (
             issue_full    = issue_full | (issue_grant[k] & hold_full[k]);
             issue_error   = issue_error | (issue_grant[k] & hold_error[k]);
             issue_tag     = issue_tag | ({WTAG_W{issue_grant[k]}} & hold_tag[k]);
+            issue_clients = issue_clients | ({NUM_CLIENTS{data_grant[k]}} & cover_clients[NUM_CLIENTS*k +: NUM_CLIENTS]);
         end
     end
 
@@ -681,6 +700,7 @@ module l2_release (
         .allocate_address (issue_address),
         .allocate_tag     (issue_tag),
         .allocate_poison  (issue_poison),
+        .allocate_clients (issue_clients),
         .compare_line     (candidate_line),
         .compare_sector   (candidate_sector),
         .sector_hit       (owt_sector_hit),
@@ -696,6 +716,7 @@ module l2_release (
         .ack_slices       (owt_ack_slices),
         .ack_tag          (owt_ack_tag),
         .ack_error        (owt_ack_error),
+        .ack_clients      (owt_ack_clients),
         .ack_pending      (owt_ack_pending),
         .free_any         (owt_free_any),
         .free_index       (owt_free_index),
@@ -722,16 +743,18 @@ module l2_release (
 
     // Failed writes are seen one cycle after their retirement, from the
     // acknowledge register, in the cycle in which a read that waited for
-    // the write is unblocked.
-    assign error_event = owt_ack_pending & owt_ack_error;
+    // the write is unblocked. Each is charged to the clients that the
+    // entry took at issue.
+    assign write_error  = owt_ack_pending & owt_ack_error;
+    assign error_charge = owt_ack_clients & {NUM_CLIENTS{write_error}};
 
     // Registered for the way to the client ports. A release sent from a port
     // in the cycles between is covered here, since its error bit is kept.
     always @(posedge clk) begin
         if (!rst_n) begin
-            write_failed <= 1'b0;
+            write_failed <= {NUM_CLIENTS{1'b0}};
         end else begin
-            write_failed <= error_event;
+            write_failed <= error_charge;
         end
     end
 
@@ -950,11 +973,92 @@ module l2_release (
     assign ctl_drain = {NUM_SLICES{drain_pulse}};
 
     // =========================================================================
+    // Release coverage
+    // =========================================================================
+
+    // A write leaving a slice is covered by the clients that may have a
+    // store in it and by the releases open in that slice. Stores and
+    // releases are seen as the slice takes them, in the slice's own order.
+    // A release's marker follows the writes of every store that the slice
+    // took before the release, so it clears each client that has stored
+    // nothing there since. Forced drains clear nothing.
+    generate
+        for (s = 0; s < NUM_SLICES; s = s + 1) begin : g_cover
+            wire [NUM_CLIENTS-1:0] client_one;
+            wire [NUM_CLIENTS-1:0] store_in;
+            wire [NUM_CLIENTS-1:0] release_in;
+            wire [NUM_CLIENTS-1:0] marker_here;
+            reg  [NUM_CLIENTS-1:0] marker_in;
+            wire [NUM_CLIENTS-1:0] open_here;
+            wire [NUM_CLIENTS-1:0] kept;
+            reg  [NUM_CLIENTS-1:0] stored_since;
+            integer                r;
+
+            assign client_one = {{(NUM_CLIENTS-1){1'b0}}, 1'b1} << taken_client[CLIENT_W*s +: CLIENT_W];
+            assign store_in   = client_one & {NUM_CLIENTS{taken_store[s]}};
+            assign release_in = client_one & {NUM_CLIENTS{taken_release[s]}};
+
+            for (c = 0; c < NUM_CLIENTS; c = c + 1) begin : g_source
+                assign marker_here[c] = marker_source[SOURCES*s + c];
+                assign open_here[c]   = release_open[NUM_SLICES*c + s];
+            end
+
+            // Markers act a cycle late, from a register, which keeps this
+            // logic off the table's flag path. The slice's next entry
+            // issues several cycles after its marker.
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    marker_in <= {NUM_CLIENTS{1'b0}};
+                end else begin
+                    marker_in <= marker_here;
+                end
+            end
+
+            // A slice passes one marker at a time
+            always @(*) begin
+                stored_since = {NUM_CLIENTS{1'b0}};
+                for (r = 0; r < NUM_CLIENTS; r = r + 1) begin
+                    stored_since = stored_since | ({NUM_CLIENTS{marker_in[r]}} & store_after[NUM_CLIENTS*(NUM_SLICES*r + s) +: NUM_CLIENTS]);
+                end
+            end
+
+            assign kept = (|marker_in) ? stored_since : {NUM_CLIENTS{1'b1}};
+
+            always @(posedge clk) begin
+                if (!rst_n || slices_off) begin
+                    store_clients[NUM_CLIENTS*s +: NUM_CLIENTS] <= {NUM_CLIENTS{1'b0}};
+                end else begin
+                    store_clients[NUM_CLIENTS*s +: NUM_CLIENTS] <= (store_clients[NUM_CLIENTS*s +: NUM_CLIENTS] & kept) | store_in;
+                end
+            end
+
+            for (c = 0; c < NUM_CLIENTS; c = c + 1) begin : g_open
+                always @(posedge clk) begin
+                    if (!rst_n) begin
+                        release_open[NUM_SLICES*c + s]                            <= 1'b0;
+                        store_after[NUM_CLIENTS*(NUM_SLICES*c + s) +: NUM_CLIENTS] <= {NUM_CLIENTS{1'b0}};
+                    end else begin
+                        release_open[NUM_SLICES*c + s] <= release_in[c] | (release_open[NUM_SLICES*c + s] & ~marker_in[c]);
+                        if (release_in[c]) begin
+                            store_after[NUM_CLIENTS*(NUM_SLICES*c + s) +: NUM_CLIENTS] <= {NUM_CLIENTS{1'b0}};
+                        end else begin
+                            store_after[NUM_CLIENTS*(NUM_SLICES*c + s) +: NUM_CLIENTS] <= store_after[NUM_CLIENTS*(NUM_SLICES*c + s) +: NUM_CLIENTS] | store_in;
+                        end
+                    end
+                end
+            end
+
+            assign cover_clients[NUM_CLIENTS*s +: NUM_CLIENTS] = store_clients[NUM_CLIENTS*s +: NUM_CLIENTS] | open_here;
+        end
+    endgenerate
+
+    // =========================================================================
     // Client releases
     // =========================================================================
 
-    // A write poisoned or failed marks every client's next release, because
-    // a covered write can be acknowledged before its release is seen here.
+    // A write poisoned or failed marks the releases of the clients that it
+    // covers, each client's next release if none is open, because a covered
+    // write can be acknowledged before its release is seen here.
     generate
         for (c = 0; c < NUM_CLIENTS; c = c + 1) begin : g_release
             wire [NUM_SLICES-1:0] marker_here;
@@ -967,7 +1071,7 @@ module l2_release (
             assign release_active[c]   = release_started[c] | (|release_markers[NUM_SLICES*c +: NUM_SLICES]);
             assign release_complete[c] = release_started[c] & (&release_markers[NUM_SLICES*c +: NUM_SLICES])
                                        & ~owt_flag_pending[c] & ~rel_done_valid[c];
-            assign error_now           = error_event | (fabric_reset_gpu & release_active[c]);
+            assign error_now           = error_charge[c] | (fabric_reset_gpu & release_active[c]);
 
             always @(posedge clk) begin
                 if (!rst_n) begin

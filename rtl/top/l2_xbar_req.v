@@ -28,6 +28,9 @@ module l2_xbar_req (
     slice_req_client,
     slice_req_id,
     slice_hold,
+    taken_store,
+    taken_release,
+    taken_client,
     rel_start_valid,
     rel_start_id,
     rel_start_error,
@@ -50,7 +53,7 @@ module l2_xbar_req (
     input                                test_enable;
     input                                traffic_stop;
     input                                fabric_reset;
-    input                                write_failed;
+    input  [NUM_CLIENTS-1:0]             write_failed;
 
     // Client ports
     input  [NUM_CLIENTS-1:0]             client_req_valid;
@@ -73,6 +76,11 @@ module l2_xbar_req (
     output [NUM_SLICES*CLIENT_W-1:0]     slice_req_client;
     output [NUM_SLICES*ID_W-1:0]         slice_req_id;
     input  [NUM_SLICES-1:0]              slice_hold;
+
+    // Stores and releases taken by each slice
+    output reg [NUM_SLICES-1:0]          taken_store;
+    output reg [NUM_SLICES-1:0]          taken_release;
+    output reg [NUM_SLICES*CLIENT_W-1:0] taken_client;
 
     // Releases
     output reg [NUM_CLIENTS-1:0]         rel_start_valid;
@@ -123,7 +131,6 @@ module l2_xbar_req (
     wire [NUM_CLIENTS*NUM_SLICES-1:0]    client_request;
     wire [NUM_SLICES*NUM_CLIENTS-1:0]    slice_grant;
     wire [NUM_SLICES-1:0]                stage_busy;
-    wire                                 release_charge;
 
     genvar c;
     genvar s;
@@ -137,10 +144,6 @@ module l2_xbar_req (
             port_open <= {NUM_CLIENTS{~traffic_stop & ~fabric_reset}};
         end
     end
-
-    // A failed write, or any write lost to a fabric reset, is covered by
-    // every release already accepted, including those still in the port.
-    assign release_charge = write_failed | fabric_reset;
 
     // =========================================================================
     // Client port registers
@@ -167,6 +170,7 @@ module l2_xbar_req (
             wire [NUM_SLICES-1:0] taken_next;
             wire                  release_sent;
             wire                  release_accept;
+            wire                  release_charge;
             wire [1:0]            waiting_next;
             reg  [NUM_SLICES-1:0] taken;
             reg                   release_busy;
@@ -270,6 +274,11 @@ module l2_xbar_req (
                 end
             end
 
+            // A write failed for this client, or any write lost to a fabric
+            // reset, is covered by every release of the client already
+            // accepted, including those still in the port.
+            assign release_charge = write_failed[c] | fabric_reset;
+
             // Releases waiting in the port leave in order, so the charged
             // ones are always the oldest and a count is enough.
             assign release_accept = port_valid & port_ready & (port_op == OP_RELEASE);
@@ -316,6 +325,7 @@ module l2_xbar_req (
             wire                   stage_valid;
             wire [REQUEST_W-1:0]   stage_word;
             wire [REQUEST_W-1:0]   slice_word;
+            wire                   slice_take;
             reg  [REQUEST_W-1:0]   granted_word;
             reg                    hold;
             integer                k;
@@ -397,6 +407,23 @@ module l2_xbar_req (
                 assign slice_word         = stage_word;
                 assign slice_req_valid[s] = stage_valid;
                 assign stage_busy[s]      = stage_valid;
+            end
+
+            // Stores and releases for the engine's release coverage
+            assign slice_take = slice_req_valid[s] & slice_req_ready[s];
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    taken_store[s]   <= 1'b0;
+                    taken_release[s] <= 1'b0;
+                end else begin
+                    taken_store[s]   <= slice_take & (slice_word[Q_OP +: 2] == OP_STORE);
+                    taken_release[s] <= slice_take & (slice_word[Q_OP +: 2] == OP_RELEASE);
+                end
+            end
+
+            always @(posedge clk) begin
+                taken_client[CLIENT_W*s +: CLIENT_W] <= slice_word[Q_CLIENT +: CLIENT_W];
             end
 
             assign slice_req_op[2*s +: 2]                   = slice_word[Q_OP +: 2];

@@ -365,10 +365,23 @@ snoop-match: $(filter-out +incdir+%,$(RTL_FILES_siargao_l2)) $(BENCH_FILES_siarg
 	printf '%s\n' $(RTL_FILES_siargao_l2) +incdir+tb $(BENCH_FILES_siargao_l2) tests/snoop_match/snoop_match_tb.sv > $(CHECKS)/snoop_match.f
 	@$(call run_check,$(call SIMULATE,$(CHECKS)/snoop_match.f,snoop_match_tb,$(BENCH_TIMESCALE) +test=random +seed=3),$(CHECKS)/snoop_match.log,SNOOP MATCH)
 
+# The testbench at 4 slices, the other legal slice count: a load and two
+# stores whose addresses use the tag bit that only 4 slices have, a random
+# run, and fabric reset pin pulses between two fabric clock edges
+SLICES4_TESTS := top_address_bit random fabric_reset_glitch
+
+slices4: $(filter-out +incdir+%,$(RTL_FILES_siargao_l2)) $(BENCH_FILES_siargao_l2) $(wildcard tb/*.svh)
+	mkdir -p $(CHECKS)
+	printf '%s\n' +define+L2_TB_SLICES=4 $(RTL_FILES_siargao_l2) +incdir+tb $(BENCH_FILES_siargao_l2) > $(CHECKS)/slices4.f
+	@failed=0; for test in $(SLICES4_TESTS); do \
+		echo "slices4: $$test"; \
+		( $(call run_check,$(call SIMULATE,$(CHECKS)/slices4.f,siargao_l2_tb,$(BENCH_TIMESCALE) +test=$$test +seed=1),$(CHECKS)/slices4_$$test.log,BENCH) ) || failed=1; \
+	done; test $$failed -eq 0
+
 $(foreach level,$(LEVELS),$(eval $(call reset_xcheck_targets,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call scan_shift_targets,$(level))))
 
-.PHONY: reset-xcheck reset-xcheck-gates reset-pulse slice-clocks poison snoop-match scan-shift $(foreach level,$(LEVELS),reset-xcheck-rtl-$(level) reset-xcheck-gates-$(level) scan-shift-$(level))
+.PHONY: reset-xcheck reset-xcheck-gates reset-pulse slice-clocks poison snoop-match slices4 scan-shift $(foreach level,$(LEVELS),reset-xcheck-rtl-$(level) reset-xcheck-gates-$(level) scan-shift-$(level))
 
 reset-xcheck: $(foreach level,$(LEVELS),reset-xcheck-rtl-$(level))
 reset-xcheck-gates: $(foreach level,$(LEVELS),reset-xcheck-gates-$(level))
@@ -488,7 +501,7 @@ final-checks: $(foreach level,$(LEVELS),clock-report-$(level))
 # out of memory.
 ci: ci-flow mutants
 
-ci-flow: bench early $(foreach level,$(LEVELS),check-$(level)) final-l2_slice final-siargao_l2 reset-xcheck reset-pulse slice-clocks poison snoop-match
+ci-flow: bench early $(foreach level,$(LEVELS),check-$(level)) final-l2_slice final-siargao_l2 reset-xcheck reset-pulse slice-clocks poison snoop-match slices4
 	tclsh scripts/check_routed.tcl l2_slice $(BUILD)/l2_slice/logs
 	tclsh scripts/check_routed.tcl siargao_l2 $(BUILD)/siargao_l2/logs
 	$(MAKE) --no-print-directory scan-shift power-sequence $(FINAL_NETLISTS)

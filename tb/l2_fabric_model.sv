@@ -17,6 +17,14 @@ package l2_fabric_pkg;
 
   localparam int MAX_CREDITS = 15;
 
+  // Credits that the design may have outstanding on a receive channel
+  function automatic int rx_buffer_credits(int channel);
+    case (channel)
+      RXRSP:   return MAX_CREDITS;
+      default: return 4;
+    endcase
+  endfunction
+
   class FabricWrite;
     int         txnid;
     sector_t    sector;
@@ -605,9 +613,10 @@ module l2_fabric_model (
       if (rxdat_lcrdv) credits_given[RXDAT]++;
       if (rxsnp_lcrdv) credits_given[RXSNP]++;
       for (int ch = 0; ch < 4; ch++) begin
-        if (credits_given[ch] > MAX_CREDITS) begin
-          fail($sformatf("receive channel %0d holds %0d credits, above 15", ch, credits_given[ch]));
-          credits_given[ch] = MAX_CREDITS;
+        if (credits_given[ch] > rx_buffer_credits(ch)) begin
+          fail($sformatf("receive channel %0d holds %0d credits, above the %0d that its buffer allows",
+                         ch, credits_given[ch], rx_buffer_credits(ch)));
+          credits_given[ch] = rx_buffer_credits(ch);
         end
       end
 

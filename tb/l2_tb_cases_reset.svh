@@ -508,3 +508,465 @@ task automatic case_gpu_reset_one_edge(int rounds);
   $display("%s: %0d rounds, %0d loads lost at the pulses, every port took a request within %0d cycles of a pulse's end",
            name, rounds, lost_total, slowest);
 endtask
+
+// ===========================================================================
+// Fabric reset pin pulse between two clk_fabric edges
+// ===========================================================================
+
+// rst_fabric_n low from before_ns ahead of a clk_gpu edge to after_ns past
+// it, at least 25 ps clear of the clk_fabric edges on both sides, so that
+// no fabric edge and exactly one GPU edge see the pin low
+task automatic fabric_pin_pulse(real before_ns, real after_ns, output real fall_ns, output real rise_ns);
+  real fabric_ns;
+  real gpu_ns;
+  fall_ns = -1.0;
+  rise_ns = -1.0;
+  for (int tries = 0; tries < 64 && fall_ns < 0.0; tries++) begin
+    @(posedge clk_fabric);
+    fabric_ns = $realtime;
+    gpu_ns    = gpu_edge_ns;
+    while (gpu_ns < fabric_ns + 0.025 + before_ns) begin
+      gpu_ns = gpu_ns + gpu_edge_period_ns;
+    end
+    if (gpu_ns + after_ns < fabric_ns + fabric_edge_period_ns - 0.025) begin
+      fall_ns = gpu_ns - before_ns;
+      rise_ns = gpu_ns + after_ns;
+    end
+  end
+  if (fall_ns < 0.0) begin
+    fail($sformatf("no clk_gpu edge fits a %0.3f ns pulse between two clk_fabric edges", before_ns + after_ns));
+    return;
+  end
+  #(fall_ns - $realtime);
+  rst_fabric_n = 1'b0;
+  #(rise_ns - $realtime);
+  rst_fabric_n = 1'b1;
+endtask
+
+// All four clients load, store and release while Comps and read data come
+// back 1 to 120 fabric cycles late. In each round rst_fabric_n is pulsed
+// between two fabric edges, across one GPU edge, with writes, reads, loads
+// and releases outstanding. The fabric domain never sees the pulse, so it
+// resets nothing: no txnid is reused early, no credit passes a buffer, no
+// snoop is dropped and no waiting load or release returns rsp_error.
+task automatic case_fabric_reset_glitch(int rounds);
+  string  name;
+  real    leads[4]  = '{0.15, 0.30, 0.05, 0.22};
+  real    trails[4] = '{0.25, 0.08, 0.38, 0.20};
+  int     delays[4];
+  Request issued[$];
+  Request request;
+  real    fall_ns;
+  real    rise_ns;
+  int     gpu_edges;
+  int     fabric_edges;
+  int     loads;
+  int     releases;
+  int     release_rounds;
+  int     failed;
+  name = "fabric_reset_glitch";
+  phase(name);
+  wait_clients(20000);
+  delays = '{knobs.read_delay_min, knobs.read_delay_max, knobs.comp_delay_min, knobs.comp_delay_max};
+  knobs.read_delay_min  = 1;
+  knobs.read_delay_max  = 120;
+  knobs.comp_delay_min  = 1;
+  knobs.comp_delay_max  = 120;
+  knobs.agent_per_mille = 10;
+  knobs.snoop_per_mille = 20;
+  for (int ch = 0; ch < 3; ch++) begin
+    knobs.credits[ch] = MAX_CREDITS;
+  end
+  load_percent    = 42;
+  store_percent   = 48;
+  release_percent = 9;
+  release_rounds  = 0;
+
+  for (int round = 0; round < rounds; round++) begin
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      for (int i = 0; i < 48; i++) begin
+        request = random_request(c);
+        push(c, request);
+        issued.push_back(request);
+      end
+    end
+    gpu_cycles(random.range(150, 260));
+
+    // Traffic in flight at the pulse
+    loads    = 0;
+    releases = 0;
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      foreach (clients[c].outstanding[i]) begin
+        loads    += clients[c].outstanding[i].op == OP_LOAD;
+        releases += clients[c].outstanding[i].op == OP_RELEASE;
+      end
+    end
+    check_case(outstanding_writes > 0 && outstanding_reads > 0 && loads > 0, name,
+               $sformatf("round %0d: %0d writes, %0d reads and %0d loads outstanding at the pulse, so it missed the traffic",
+                         round, outstanding_writes, outstanding_reads, loads));
+    release_rounds += releases > 0;
+    note($sformatf("%s: round %0d pulse with %0d writes, %0d reads, %0d loads and %0d releases outstanding",
+                   name, round, outstanding_writes, outstanding_reads, loads, releases));
+
+    fork
+      fabric_pin_pulse(leads[round % 4], trails[round % 4], fall_ns, rise_ns);
+      begin
+        gpu_edges    = 0;
+        fabric_edges = 0;
+        @(negedge rst_fabric_n);
+        fork
+          while (!rst_fabric_n) begin
+            @(posedge clk_gpu or posedge rst_fabric_n);
+            gpu_edges += !rst_fabric_n;
+          end
+          while (!rst_fabric_n) begin
+            @(posedge clk_fabric or posedge rst_fabric_n);
+            fabric_edges += !rst_fabric_n;
+          end
+        join
+      end
+    join
+    check_case(gpu_edges == 1 && fabric_edges == 0, name,
+               $sformatf("round %0d: pulse from %0.3f ns to %0.3f ns spanned %0d clk_gpu and %0d clk_fabric rising edges",
+                         round, fall_ns, rise_ns, gpu_edges, fabric_edges));
+    gpu_cycles(random.range(40, 120));
+  end
+  check_case(release_rounds > 0, name, "no release was outstanding at any pulse");
+
+  wait_clients(20000);
+  wait_snoops(4000);
+  failed = 0;
+  foreach (issued[i]) begin
+    if (issued[i].accepted && issued[i].done && issued[i].error && issued[i].op != OP_RESERVED) begin
+      if (failed < 4) begin
+        fail($sformatf("%s: %s of %h accepted at %0.3f ns returned rsp_error, though no reset was taken",
+                       name, issued[i].op == OP_LOAD ? "load" : "release", issued[i].addr, issued[i].t_accept));
+      end
+      failed++;
+    end
+  end
+  check_case(failed == 0, name, $sformatf("%0d loads and releases returned rsp_error across the pulses", failed));
+  knobs.read_delay_min = delays[0];
+  knobs.read_delay_max = delays[1];
+  knobs.comp_delay_min = delays[2];
+  knobs.comp_delay_max = delays[3];
+  default_traffic();
+endtask
+
+// ===========================================================================
+// Loads accepted after a fabric reset
+// ===========================================================================
+
+// 24 load misses wait for fill data that comes 30 to 150 fabric cycles
+// late, and a fabric reset of 4 to 20 cycles fails them. 40 more load misses
+// are offered from the pin's fall. The reset is long enough for the GPU side
+// to close the ports before the pin rises, so loads taken after the rise
+// were taken after the reset ended. They send their reads after the reset
+// and return their data without rsp_error.
+task automatic case_loads_after_fabric_reset();
+  string  name;
+  int     lengths[3] = '{4, 9, 20};
+  int     delays[2];
+  Request early[$];
+  Request late[$];
+  Request request;
+  real    rise_ns;
+  int     checked;
+  int     failed;
+  int     tag;
+  name = "loads_after_fabric_reset";
+  phase(name);
+  knobs.agent_per_mille = 0;
+  knobs.snoop_per_mille = 0;
+  wait_clients(20000);
+  wait_snoops(4000);
+  delays = '{knobs.read_delay_min, knobs.read_delay_max};
+  knobs.read_delay_min = 30;
+  knobs.read_delay_max = 150;
+
+  for (int round = 0; round < 3; round++) begin
+    early.delete();
+    late.delete();
+    tag = 33000 + 200 * round;
+    for (int i = 0; i < 24; i++) begin
+      request = make_load(sector_of(make_addr(tag + i, (7 * i + round) % NUM_SETS, i % NUM_SLICES, i % 4)));
+      early.push_back(request);
+      push(i % NUM_CLIENTS, request);
+    end
+    foreach (early[i]) begin
+      wait_accepted(early[i], 2000);
+    end
+    gpu_cycles(random.range(10, 40));
+
+    fork
+      fabric_reset_pulse(lengths[round]);
+      begin
+        @(negedge rst_fabric_n);
+        for (int i = 0; i < 40; i++) begin
+          request = make_load(sector_of(make_addr(tag + 100 + i, (5 * i + round) % NUM_SETS, (i + 3) % NUM_SLICES, (i + 1) % 4)));
+          late.push_back(request);
+          push(i % NUM_CLIENTS, request);
+        end
+      end
+    join
+    rise_ns = fabric_reset_end_ns;
+    wait_clients(8000);
+
+    checked = 0;
+    failed  = 0;
+    foreach (late[i]) begin
+      if (late[i].accepted && late[i].t_accept > rise_ns) begin
+        checked++;
+        if (late[i].error) begin
+          if (failed < 3) begin
+            fail($sformatf("%s: round %0d: load of %h accepted %0.3f ns after a %0d-cycle fabric reset ended returned rsp_error",
+                           name, round, late[i].addr, late[i].t_accept - rise_ns, lengths[round]));
+          end
+          failed++;
+        end
+      end
+    end
+    check_case(failed == 0, name,
+               $sformatf("round %0d: %0d of the %0d loads accepted after the fabric reset ended returned rsp_error",
+                         round, failed, checked));
+    check_case(checked >= 24, name,
+               $sformatf("round %0d: only %0d of 40 loads waited at the ports until the fabric reset ended", round, checked));
+  end
+  knobs.read_delay_min = delays[0];
+  knobs.read_delay_max = delays[1];
+endtask
+
+// ===========================================================================
+// pm_off_ack through a fabric reset
+// ===========================================================================
+
+// Time at which pm_off_ack falls, and the first clk_gpu edge before it at
+// which a port is ready
+task automatic watch_ack_fall(int limit_cycles, output real fall_ns, output real open_ns);
+  int waited;
+  fall_ns = -1.0;
+  open_ns = -1.0;
+  waited  = 0;
+  while (pm_off_ack === 1'b1 && waited < limit_cycles) begin
+    @(posedge clk_gpu or negedge pm_off_ack);
+    if (pm_off_ack === 1'b1) begin
+      waited++;
+      for (int c = 0; c < NUM_CLIENTS; c++) begin
+        if (open_ns < 0.0 && req_ready[c] === 1'b1) begin
+          open_ns = $realtime;
+        end
+      end
+    end
+  end
+  if (pm_off_ack !== 1'b1) begin
+    fall_ns = $realtime;
+  end
+endtask
+
+task automatic drive_off_request(bit value);
+  @(posedge clk_fabric);
+  u_power.pm_off_req <= value;
+  if (!value) begin
+    power_up_ns = $realtime;
+  end
+endtask
+
+// A request at every port while the slices are off: a load of client 0 and
+// full write-back stores of the others
+function automatic void queue_off_requests(int tag, output Request requests[NUM_CLIENTS]);
+  requests[0] = make_load(owned_sector(0, 1, 50, tag, 0));
+  for (int c = 1; c < NUM_CLIENTS; c++) begin
+    requests[c] = make_store(c, owned_sector(c, 2 * c, 50, tag, c), '1, 1'b0);
+  end
+  for (int c = 0; c < NUM_CLIENTS; c++) begin
+    push(c, requests[c]);
+  end
+endfunction
+
+// Case A: the slices are off, and a fabric reset comes with the power
+// manager, which drops pm_off_req eight fabric cycles into the reset.
+// pm_off_ack stays 1 through the reset and falls only after power-up has
+// opened client traffic.
+task automatic case_ack_fabric_reset_off();
+  string  name;
+  bit     done;
+  Request requests[NUM_CLIENTS];
+  real    fall_ns;
+  real    open_ns;
+  real    reset_ns;
+  real    rise_ns;
+  name = "ack_fabric_reset_off";
+  phase(name);
+  knobs.agent_per_mille = 0;
+  knobs.snoop_per_mille = 0;
+  wait_clients(20000);
+  wait_snoops(4000);
+  u_power.power_down(40000, done);
+  if (!done) begin
+    return;
+  end
+  queue_off_requests(33800, requests);
+  fabric_cycles(40);
+  #(0.37);
+
+  fork
+    watch_ack_fall(8000, fall_ns, open_ns);
+    begin
+      rst_fabric_n = 1'b0;
+      reset_ns     = $realtime;
+      fabric_resets++;
+      fabric_cycles(7);
+      drive_off_request(1'b0);
+      fabric_cycles(6);
+      #(0.41);
+      rst_fabric_n = 1'b1;
+      rise_ns      = $realtime;
+      fabric_reset_end_ns = rise_ns;
+      slices_off   = 1'b0;
+      off_since_ns = FOREVER_NS;
+    end
+  join
+  power_sequence = 1'b0;
+  check_case(fall_ns > 0.0, name, "pm_off_ack did not fall after pm_off_req fell");
+  check_case(fall_ns < 0.0 || fall_ns > rise_ns, name,
+             $sformatf("pm_off_ack fell at %0.3f ns, %0.3f ns after pm_off_req fell, inside the fabric reset from %0.3f ns to %0.3f ns, with the slices off and no power-up run",
+                       fall_ns, fall_ns - power_up_ns, reset_ns, rise_ns));
+  check_case(open_ns > 0.0, name, "pm_off_ack fell before any port was ready, so power-up had not opened client traffic");
+  for (int c = 0; c < NUM_CLIENTS; c++) begin
+    wait_accepted(requests[c], 4000);
+  end
+  wait_clients(8000);
+endtask
+
+// Case B: pm_off_req falls, and 21 GPU cycles into power-up a fabric reset
+// of 9 cycles comes. pm_off_ack stays 1 until power-up has opened client
+// traffic. The power manager then asks for power-down again, three fabric
+// cycles after the reset ends or once pm_off_ack has fallen, whichever is
+// later. pm_off_ack rises only once that power-down is complete, and no port
+// is ready while pm_off_req and pm_off_ack are both 1.
+task automatic case_ack_fabric_reset_power_up();
+  string  name;
+  bit     done;
+  Request requests[NUM_CLIENTS];
+  string  message;
+  real    fall_ns;
+  real    open_ns;
+  real    reset_ns;
+  real    rise_ns;
+  real    request_ns;
+  int     waited;
+  name = "ack_fabric_reset_power_up";
+  phase(name);
+  knobs.agent_per_mille = 0;
+  knobs.snoop_per_mille = 0;
+  wait_clients(20000);
+  wait_snoops(4000);
+  u_power.power_down(40000, done);
+  if (!done) begin
+    return;
+  end
+  queue_off_requests(33900, requests);
+  fabric_cycles(40);
+  drive_off_request(1'b0);
+
+  fork
+    watch_ack_fall(8000, fall_ns, open_ns);
+    begin
+      gpu_cycles(21);
+      #(0.29);
+      rst_fabric_n = 1'b0;
+      reset_ns     = $realtime;
+      fabric_resets++;
+      fabric_cycles(9);
+      #(0.33);
+      rst_fabric_n = 1'b1;
+      rise_ns      = $realtime;
+      fabric_reset_end_ns = rise_ns;
+      slices_off   = 1'b0;
+      off_since_ns = FOREVER_NS;
+    end
+  join
+  check_case(fall_ns > 0.0, name, "pm_off_ack did not fall after pm_off_req fell");
+  check_case(fall_ns < 0.0 || fall_ns > rise_ns, name,
+             $sformatf("pm_off_ack fell at %0.3f ns, inside a fabric reset from %0.3f ns to %0.3f ns taken during power-up",
+                       fall_ns, reset_ns, rise_ns));
+  check_case(open_ns > 0.0, name, "pm_off_ack fell before any port was ready, so power-up had not opened client traffic");
+  if (fall_ns < 0.0) begin
+    return;
+  end
+
+  // New power-down request
+  while ($realtime < rise_ns + 3.0 * fabric_period_ns) begin
+    @(posedge clk_fabric);
+  end
+  drive_off_request(1'b1);
+  request_ns = $realtime;
+  waited     = 0;
+  while (pm_off_ack !== 1'b1 && waited < 40000) begin
+    @(posedge clk_fabric);
+    waited++;
+  end
+  slices_off   = 1'b1;
+  off_since_ns = $realtime;
+  check_case(pm_off_ack === 1'b1, name, "pm_off_ack did not rise for the second power-down request");
+  note($sformatf("%s: pm_off_ack rose %0.3f ns after the second request", name, $realtime - request_ns));
+  check_nothing_outstanding({name, ": pm_off_ack rose"});
+  if (!model.all_in_fabric(message)) begin
+    fail({name, ": pm_off_ack rose before a power-down had drained the slices: ", message});
+  end
+  fabric_cycles(100);
+  u_power.power_up(40000, done);
+  wait_clients(8000);
+endtask
+
+// ===========================================================================
+// Address bit 39
+// ===========================================================================
+
+// A fresh cache: a load miss with bit 39 set reads its own address, and two
+// full write-back stores whose addresses differ only in bit 39 allocate two
+// sectors
+task automatic case_top_address_bit();
+  string   name;
+  sector_t sector;
+  sector_t cleared;
+  sector_t first;
+  sector_t second;
+  Request  load;
+  Request  stores[2];
+  int      reads;
+  int      cleared_reads;
+  name = "top_address_bit";
+  phase(name);
+  sector      = sector_of(40'ha1_e411_3460);
+  cleared       = sector_of(40'h21_e411_3460);
+  reads       = count_reads(sector);
+  cleared_reads = count_reads(cleared);
+  load        = make_load(sector);
+  push(0, load);
+  wait_done(load, 4000, name);
+  check_case(count_reads(sector) == reads + 1, name,
+             $sformatf("a load miss of a1e4113460 sent %0d ReadNoSnp of a1e4113460 and %0d of 21e4113460",
+                       count_reads(sector) - reads, count_reads(cleared) - cleared_reads));
+  check_case(!load.error, name, "load of a1e4113460 returned rsp_error");
+
+  first  = sector_of(40'h00_091a_0ac0);
+  second = sector_of(40'h80_091a_0ac0);
+  check_case(line_kind(line_of_sector(first)) < NUM_CLIENTS && line_kind(line_of_sector(second)) < NUM_CLIENTS, name,
+             "the two sectors are not each owned by one client");
+  stores[0] = make_store(line_kind(line_of_sector(first)), first, '1, 1'b0);
+  stores[1] = make_store(line_kind(line_of_sector(second)), second, '1, 1'b0);
+  push(line_kind(line_of_sector(first)), stores[0]);
+  wait_accepted(stores[0], 2000);
+  gpu_cycles(8);
+  push(line_kind(line_of_sector(second)), stores[1]);
+  wait_accepted(stores[1], 2000);
+  gpu_cycles(20);
+  load = make_load(first);
+  load.policy = 1'b0;
+  push(line_kind(line_of_sector(first)), load);
+  wait_done(load, 4000, name);
+  check_case(!load.error && load.rdata == stores[0].data, name,
+             $sformatf("load of 00091a0ac0 after full write-back stores to 00091a0ac0 and 80091a0ac0 returned %s",
+                       load.rdata == stores[1].data ? "the data of the store to 80091a0ac0" : "other data than its store"));
+endtask

@@ -5,11 +5,18 @@
 package l2_tb_pkg;
 
   // ===========================================================================
-  // Address fields at eight slices
+  // Address fields
   // ===========================================================================
 
+  // Slice count of the design under test, 8 unless the simulator defines
+  // L2_TB_SLICES (4 is the only other legal value)
+`ifndef L2_TB_SLICES
+`define L2_TB_SLICES 8
+`endif
+
   localparam int NUM_CLIENTS  = 4;
-  localparam int NUM_SLICES   = 8;
+  localparam int NUM_SLICES   = `L2_TB_SLICES;
+  localparam int SLICE_BITS   = $clog2(NUM_SLICES);
   localparam int NUM_SETS     = 64;
   localparam int SECTOR_BYTES = 32;
 
@@ -27,16 +34,14 @@ package l2_tb_pkg;
   typedef bit [34:0] sector_t;
   typedef bit [32:0] line_t;
 
+  // Sector [6:5], slice from bit 7, set above it, tag in the rest
   function automatic bit [39:0] make_addr(int tag, int set, int slice, int sector);
-    bit [23:0] tag_bits;
-    bit [5:0]  set_bits;
-    bit [2:0]  slice_bits;
-    bit [1:0]  sector_bits;
-    tag_bits    = tag[23:0];
-    set_bits    = set[5:0];
-    slice_bits  = slice[2:0];
-    sector_bits = sector[1:0];
-    return {tag_bits, set_bits, slice_bits, sector_bits, 5'b0};
+    bit [39:0] addr;
+    addr = 40'(tag) << (13 + SLICE_BITS);
+    addr = addr | (40'(set % NUM_SETS) << (7 + SLICE_BITS));
+    addr = addr | (40'(slice % NUM_SLICES) << 7);
+    addr = addr | (40'(sector % 4) << 5);
+    return addr;
   endfunction
 
   function automatic sector_t sector_of(bit [39:0] addr);
@@ -48,11 +53,11 @@ package l2_tb_pkg;
   endfunction
 
   function automatic int slice_of(sector_t sector);
-    return int'(sector[4:2]);
+    return int'((sector >> 2) % NUM_SLICES);
   endfunction
 
   function automatic int set_of(sector_t sector);
-    return int'(sector[10:5]);
+    return int'((sector >> (2 + SLICE_BITS)) % NUM_SETS);
   endfunction
 
   function automatic int index_in_line(sector_t sector);

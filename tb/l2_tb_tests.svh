@@ -288,6 +288,8 @@ task automatic test_reset_fabric();
   case_fabric_reset_snoop();
   case_fabric_reset_reads();
   case_release_across_fabric_reset();
+  case_loads_after_fabric_reset();
+  case_fabric_reset_glitch(4);
   random_traffic(150);
   settle();
 endtask
@@ -365,6 +367,8 @@ task automatic test_power();
   case_power_down_reads();
   case_power_down_last_busy();
   case_reset_while_off();
+  case_ack_fabric_reset_off();
+  case_ack_fabric_reset_power_up();
   case_power_down_buffers(70);
   case_power_down_last_answer(4);
   case_gpu_reset_drain_wait();

@@ -75,7 +75,7 @@ module siargao_l2_tb;
 
   logic [3:0]   scan_out_gpu;
   logic [1:0]   scan_out_fabric;
-  logic [63:0]  scan_out_slice;
+  logic [NUM_SLICES*8-1:0] scan_out_slice;
 
   real gpu_half_ns    = 0.37035;
   real fabric_half_ns = 0.5;
@@ -124,7 +124,9 @@ module siargao_l2_tb;
   // Design
   // ===========================================================================
 
-  siargao_l2 dut (
+  siargao_l2 #(
+    .NUM_SLICES           (NUM_SLICES)
+  ) dut (
     .clk_gpu              (clk_gpu),
     .rst_gpu_n            (rst_gpu_n),
     .clk_fabric           (clk_fabric),
@@ -162,7 +164,7 @@ module siargao_l2_tb;
     .scan_out_gpu         (scan_out_gpu),
     .scan_in_fabric       (2'b0),
     .scan_out_fabric      (scan_out_fabric),
-    .scan_in_slice        (64'b0),
+    .scan_in_slice        ('0),
     .scan_out_slice       (scan_out_slice)
   );
 
@@ -260,6 +262,20 @@ module siargao_l2_tb;
   always @(negedge pm_off_ack) begin
     if (pm_off_req && slices_off) begin
       fail("pm_off_ack fell while pm_off_req is high");
+    end
+  end
+
+  // No port open while off is both asked for and acknowledged
+  bit open_while_off[NUM_CLIENTS];
+
+  always @(posedge clk_gpu) begin
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      if (!(started && pm_off_req && pm_off_ack)) begin
+        open_while_off[c] = 1'b0;
+      end else if (req_ready[c] === 1'b1 && !open_while_off[c]) begin
+        open_while_off[c] = 1'b1;
+        fail($sformatf("client %0d req_ready high while pm_off_req and pm_off_ack are high", c));
+      end
     end
   end
 
@@ -656,7 +672,7 @@ module siargao_l2_tb;
     random = new(seed_bits);
     u_fabric.reseed(seed_bits ^ 64'hF00D);
     set_pool(16, 6, 3);
-    $display("test %s seed %0d clk_gpu %0.4f ns clk_fabric %0.4f ns", test_name, seed, gpu_period_ns, fabric_period_ns);
+    $display("test %s seed %0d slices %0d clk_gpu %0.4f ns clk_fabric %0.4f ns", test_name, seed, NUM_SLICES, gpu_period_ns, fabric_period_ns);
     clocks_on = 1'b1;
     reset_both();
     gpu_cycles(4);
@@ -697,6 +713,14 @@ module siargao_l2_tb;
       end
       "poison": begin
         case_poison_flit();
+        settle();
+      end
+      "top_address_bit": begin
+        case_top_address_bit();
+        settle();
+      end
+      "fabric_reset_glitch": begin
+        case_fabric_reset_glitch(4);
         settle();
       end
       default:    fail($sformatf("unknown test %s", test_name));

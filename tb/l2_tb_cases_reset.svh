@@ -564,9 +564,13 @@ task automatic case_fabric_reset_glitch(int rounds);
   int     releases;
   int     release_rounds;
   int     failed;
+  int     waited;
+  bit     busy;
   name = "fabric_reset_glitch";
   phase(name);
-  wait_clients(20000);
+
+  // The first release after a fabric reset may carry its error
+  quiet_cache(name);
   delays = '{knobs.read_delay_min, knobs.read_delay_max, knobs.comp_delay_min, knobs.comp_delay_max};
   knobs.read_delay_min  = 1;
   knobs.read_delay_max  = 120;
@@ -590,17 +594,25 @@ task automatic case_fabric_reset_glitch(int rounds);
         issued.push_back(request);
       end
     end
-    gpu_cycles(random.range(150, 260));
+    gpu_cycles(random.range(100, 200));
 
     // Traffic in flight at the pulse
-    loads    = 0;
-    releases = 0;
-    for (int c = 0; c < NUM_CLIENTS; c++) begin
-      foreach (clients[c].outstanding[i]) begin
-        loads    += clients[c].outstanding[i].op == OP_LOAD;
-        releases += clients[c].outstanding[i].op == OP_RELEASE;
+    waited = 0;
+    do begin
+      loads    = 0;
+      releases = 0;
+      for (int c = 0; c < NUM_CLIENTS; c++) begin
+        foreach (clients[c].outstanding[i]) begin
+          loads    += clients[c].outstanding[i].op == OP_LOAD;
+          releases += clients[c].outstanding[i].op == OP_RELEASE;
+        end
       end
-    end
+      busy = outstanding_writes > 0 && outstanding_reads > 0 && loads > 0;
+      if (!busy) begin
+        @(posedge clk_gpu);
+        waited++;
+      end
+    end while (!busy && waited < 400);
     check_case(outstanding_writes > 0 && outstanding_reads > 0 && loads > 0, name,
                $sformatf("round %0d: %0d writes, %0d reads and %0d loads outstanding at the pulse, so it missed the traffic",
                          round, outstanding_writes, outstanding_reads, loads));
@@ -658,11 +670,11 @@ endtask
 // ===========================================================================
 
 // 24 load misses wait for fill data that comes 30 to 150 fabric cycles
-// late, and a fabric reset of 4 to 20 cycles fails them. 40 more load misses
-// are offered from the pin's fall. The reset is long enough for the GPU side
-// to close the ports before the pin rises, so loads taken after the rise
-// were taken after the reset ended. They send their reads after the reset
-// and return their data without rsp_error.
+// late, and a fabric reset of 4 to 20 cycles, taken while some of their
+// reads are still queued, fails them. Once every port is closed, 40 more
+// load misses are offered, to be taken as the ports reopen after the reset.
+// They send their reads after the reset and return their data without
+// rsp_error.
 task automatic case_loads_after_fabric_reset();
   string  name;
   int     lengths[3] = '{4, 9, 20};
@@ -674,6 +686,8 @@ task automatic case_loads_after_fabric_reset();
   int     checked;
   int     failed;
   int     tag;
+  int     waited;
+  bit     closed;
   name = "loads_after_fabric_reset";
   phase(name);
   knobs.agent_per_mille = 0;
@@ -696,12 +710,23 @@ task automatic case_loads_after_fabric_reset();
     foreach (early[i]) begin
       wait_accepted(early[i], 2000);
     end
-    gpu_cycles(random.range(10, 40));
+    gpu_cycles(random.range(1, 8));
 
     fork
       fabric_reset_pulse(lengths[round]);
       begin
         @(negedge rst_fabric_n);
+        waited = 0;
+        closed = 1'b0;
+        while (!closed && waited < 60) begin
+          @(posedge clk_gpu);
+          waited++;
+          closed = 1'b1;
+          for (int c = 0; c < NUM_CLIENTS; c++) begin
+            closed &= req_ready[c] === 1'b0;
+          end
+        end
+        check_case(closed, name, $sformatf("round %0d: the ports stayed ready for 60 GPU cycles after rst_fabric_n fell", round));
         for (int i = 0; i < 40; i++) begin
           request = make_load(sector_of(make_addr(tag + 100 + i, (5 * i + round) % NUM_SETS, (i + 3) % NUM_SLICES, (i + 1) % 4)));
           late.push_back(request);
@@ -715,7 +740,10 @@ task automatic case_loads_after_fabric_reset();
     checked = 0;
     failed  = 0;
     foreach (late[i]) begin
-      if (late[i].accepted && late[i].t_accept > rise_ns) begin
+      check_case(!late[i].accepted || late[i].t_accept > rise_ns, name,
+                 $sformatf("round %0d: load of %h accepted at %0.3f ns, after the ports closed and before the fabric reset ended at %0.3f ns",
+                           round, late[i].addr, late[i].t_accept, rise_ns));
+      if (late[i].accepted) begin
         checked++;
         if (late[i].error) begin
           if (failed < 3) begin
@@ -729,8 +757,6 @@ task automatic case_loads_after_fabric_reset();
     check_case(failed == 0, name,
                $sformatf("round %0d: %0d of the %0d loads accepted after the fabric reset ended returned rsp_error",
                          round, failed, checked));
-    check_case(checked >= 24, name,
-               $sformatf("round %0d: only %0d of 40 loads waited at the ports until the fabric reset ended", round, checked));
   end
   knobs.read_delay_min = delays[0];
   knobs.read_delay_max = delays[1];

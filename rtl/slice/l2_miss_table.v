@@ -30,6 +30,8 @@ module l2_miss_table #(
     input      [3:0]              allocate_evict,
     input      [TAG_BITS-1:0]     allocate_victim_tag,
     input                         allocate_park,
+    input                         allocate_again,
+    input      [2:0]              again_index,
     input      [6:0]              buffer_allocate_pointer,
     input      [6:0]              buffer_drain_pointer,
 
@@ -43,6 +45,19 @@ module l2_miss_table #(
     output                        status_no_install,
     input                         free_enable,
     input      [2:0]              free_index,
+
+    // Fills taken without response room, answered later by a replay
+    input                         filled_enable,
+    input      [2:0]              filled_index,
+    input                         filled_error,
+    output reg                    replay_request,
+    output reg [2:0]              replay_index,
+    output     [ADDRESS_BITS-1:0] replay_address,
+    output     [1:0]              replay_client,
+    output     [5:0]              replay_id,
+    output                        replay_failed,
+    input                         replay_grant,
+    input                         replay_take,
 
     // Snoop invalidation
     input                         mark_enable,
@@ -77,17 +92,23 @@ module l2_miss_table #(
     reg  [6:0]              park_target [0:7];
     reg  [7:0]              read_sent;
     reg  [7:0]              no_install;
+    reg  [7:0]              filled;
+    reg  [7:0]              failed;
 
     reg  [2:0]              allocate_index;
     reg  [3:0]              set_count;
     reg  [3:0]              free_total;
     reg  [3:0]              lock_bits;
     reg  [1:0]              evict_sector;
+    reg                     replay_seen;
+    reg  [2:0]              replay_first;
 
     wire [7:0]              pending_match;
     wire [7:0]              buffer_wait;
     wire [7:0]              evict_ready;
     wire [7:0]              read_ready;
+    wire [7:0]              replay_ready;
+    wire [2:0]              allocate_slot;
     wire [6:0]              window;
     wire [3:0]              evict_bits;
 
@@ -106,6 +127,7 @@ module l2_miss_table #(
             assign buffer_wait[entry]   = park[entry] & (distance < window);
             assign evict_ready[entry]   = valid[entry] & (evict[entry] != 4'd0);
             assign read_ready[entry]    = valid[entry] & ~read_sent[entry] & (evict[entry] == 4'd0) & ~buffer_wait[entry];
+            assign replay_ready[entry]  = valid[entry] & filled[entry] & ~(replay_grant & (replay_index == entry));
         end
     endgenerate
 
@@ -143,6 +165,9 @@ module l2_miss_table #(
         end
     end
 
+    // A replay that misses takes its own entry again
+    assign allocate_slot  = allocate_again ? again_index : allocate_index;
+
     assign check_set_busy = (set_count >= 4'd4);
     assign free_count     = free_total;
     assign lock_mask      = lock_bits;
@@ -173,15 +198,44 @@ module l2_miss_table #(
     assign lookup_id         = id[lookup_index];
     assign status_no_install = no_install[status_index];
 
+    // Next replay, chosen a cycle ahead so that S0 reads a register. The
+    // entry granted now is passed over, whether or not it leaves S0, which
+    // keeps the late S0 decision off this choice.
+    always @(*) begin
+        replay_seen  = 1'b0;
+        replay_first = 3'd0;
+        for (slot = 7; slot >= 0; slot = slot - 1) begin
+            if (replay_ready[slot]) begin
+                replay_seen  = 1'b1;
+                replay_first = slot[2:0];
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            replay_request <= 1'b0;
+            replay_index   <= 3'd0;
+        end else begin
+            replay_request <= replay_seen;
+            replay_index   <= replay_first;
+        end
+    end
+
+    assign replay_address = address[replay_index];
+    assign replay_client  = client[replay_index];
+    assign replay_id      = id[replay_index];
+    assign replay_failed  = failed[replay_index];
+
     // Entry fields
     always @(posedge clk) begin
         if (allocate_enable) begin
-            address[allocate_index]     <= allocate_address;
-            way[allocate_index]         <= allocate_way;
-            client[allocate_index]      <= allocate_client;
-            id[allocate_index]          <= allocate_id;
-            victim_tag[allocate_index]  <= allocate_victim_tag;
-            park_target[allocate_index] <= buffer_allocate_pointer - 7'd1;
+            address[allocate_slot]     <= allocate_address;
+            way[allocate_slot]         <= allocate_way;
+            client[allocate_slot]      <= allocate_client;
+            id[allocate_slot]          <= allocate_id;
+            victim_tag[allocate_slot]  <= allocate_victim_tag;
+            park_target[allocate_slot] <= buffer_allocate_pointer - 7'd1;
         end
     end
 
@@ -192,16 +246,20 @@ module l2_miss_table #(
             park       <= 8'd0;
             read_sent  <= 8'd0;
             no_install <= 8'd0;
+            filled     <= 8'd0;
+            failed     <= 8'd0;
             for (slot = 0; slot < 8; slot = slot + 1) begin
                 evict[slot] <= 4'd0;
             end
         end else begin
             for (slot = 0; slot < 8; slot = slot + 1) begin
-                if (allocate_enable & (allocate_index == slot[2:0])) begin
+                if (allocate_enable & (allocate_slot == slot[2:0])) begin
                     valid[slot]      <= 1'b1;
                     park[slot]       <= allocate_park;
                     read_sent[slot]  <= 1'b0;
                     no_install[slot] <= 1'b0;
+                    filled[slot]     <= 1'b0;
+                    failed[slot]     <= 1'b0;
                     evict[slot]      <= allocate_evict;
                 end else begin
                     if (free_enable & (free_index == slot[2:0])) begin
@@ -215,6 +273,13 @@ module l2_miss_table #(
                     end
                     if (mark_enable & valid[slot] & (address[slot][ADDRESS_BITS-1:2] == mark_line)) begin
                         no_install[slot] <= 1'b1;
+                    end
+                    if (filled_enable & (filled_index == slot[2:0])) begin
+                        filled[slot] <= 1'b1;
+                        failed[slot] <= filled_error;
+                    end
+                    if (replay_take & (replay_index == slot[2:0])) begin
+                        filled[slot] <= 1'b0;
                     end
                 end
             end

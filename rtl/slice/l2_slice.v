@@ -201,6 +201,8 @@ module l2_slice (
     reg                   s1_store;
     reg                   s1_release;
     reg                   s1_fill;
+    reg                   s1_respond;
+    reg                   s1_replay;
     reg                   s1_snoop;
     reg                   s1_evict;
     reg                   s1_read;
@@ -230,6 +232,8 @@ module l2_slice (
     reg                   s2_store;
     reg                   s2_release;
     reg                   s2_fill;
+    reg                   s2_respond;
+    reg                   s2_replay;
     reg                   s2_snoop;
     reg                   s2_evict;
     reg                   s2_read;
@@ -358,6 +362,12 @@ module l2_slice (
     wire                  miss_read_request;
     wire [2:0]            miss_read_index;
     wire [SADDR_W-1:0]    miss_read_address;
+    wire                  miss_replay_request;
+    wire [2:0]            miss_replay_index;
+    wire [SADDR_W-1:0]    miss_replay_address;
+    wire [CLIENT_W-1:0]   miss_replay_client;
+    wire [ID_W-1:0]       miss_replay_id;
+    wire                  miss_replay_failed;
     wire                  miss_park_wait;
     wire                  miss_empty;
 
@@ -431,6 +441,7 @@ module l2_slice (
     wire                  response_room;
     wire                  memory_room;
     wire                  s0_kill;
+    wire                  s0_retake;
     wire                  s0_go;
 
     assign tag_busy      = s2_valid & s2_allocate;
@@ -446,6 +457,7 @@ module l2_slice (
     wire                  request_walk;
     wire                  request_marker;
     wire                  request_trigger;
+    wire                  request_replay;
     wire                  request_client;
     wire                  request_retry;
 
@@ -456,11 +468,38 @@ module l2_slice (
     assign request_walk    = walker_op_request;
     assign request_marker  = walker_marker_request;
     assign request_trigger = trigger_pending & ~trigger_arm & (trigger_ahead == 2'd0);
+    assign request_replay  = miss_replay_request;
     assign request_client  = client_valid;
 
     // The retry comes after the walker's ops and ahead of every later client
-    // request and forced drain, from the cycle in which the store reaches S2.
+    // request, replay and forced drain, from the cycle in which the store
+    // reaches S2.
     assign request_retry   = retry_hold;
+
+    // A source that waits for queue room leaves S0 to the sources below it.
+    // Every other hold lasts one cycle at most. Victim reads and the store
+    // retry are the exception and hold every later source, because a full
+    // store to the new line could otherwise overwrite a victim sector in its
+    // bank.
+    wire                  ready_fill;
+    wire                  ready_evict;
+    wire                  ready_read;
+    wire                  ready_drain;
+    wire                  ready_walk;
+    wire                  ready_marker;
+    wire                  ready_retry;
+    wire                  ready_trigger;
+    wire                  ready_replay;
+
+    assign ready_fill    = request_fill;
+    assign ready_evict   = request_evict;
+    assign ready_read    = request_read & memory_room;
+    assign ready_drain   = request_drain & memory_room;
+    assign ready_walk    = request_walk & memory_room;
+    assign ready_marker  = request_marker & memory_room;
+    assign ready_retry   = request_retry;
+    assign ready_trigger = request_trigger;
+    assign ready_replay  = request_replay & response_room;
 
     wire                  grant_fill;
     wire                  grant_evict;
@@ -469,24 +508,27 @@ module l2_slice (
     wire                  grant_walk;
     wire                  grant_marker;
     wire                  grant_trigger;
+    wire                  grant_replay;
     wire                  grant_client;
     wire                  grant_retry;
 
-    assign grant_fill    = request_fill;
-    assign grant_evict   = ~request_fill & request_evict;
-    assign grant_read    = ~request_fill & ~request_evict & request_read;
-    assign grant_drain   = ~request_fill & ~request_evict & ~request_read & request_drain;
-    assign grant_walk    = ~request_fill & ~request_evict & ~request_read & ~request_drain & request_walk;
-    assign grant_marker  = ~request_fill & ~request_evict & ~request_read & ~request_drain & ~request_walk & request_marker;
-    assign grant_trigger = ~request_fill & ~request_evict & ~request_read & ~request_drain & ~request_walk & ~request_marker & ~request_retry & request_trigger;
-    assign grant_client  = ~request_fill & ~request_evict & ~request_read & ~request_drain & ~request_walk & ~request_marker & ~request_retry & ~request_trigger & request_client;
-    assign grant_retry   = ~request_fill & ~request_evict & ~request_read & ~request_drain & ~request_walk & ~request_marker & request_retry;
+    assign grant_fill    = ready_fill;
+    assign grant_evict   = ~ready_fill & ready_evict;
+    assign grant_read    = ~ready_fill & ~ready_evict & ready_read;
+    assign grant_drain   = ~ready_fill & ~ready_evict & ~ready_read & ready_drain;
+    assign grant_walk    = ~ready_fill & ~ready_evict & ~ready_read & ~ready_drain & ready_walk;
+    assign grant_marker  = ~ready_fill & ~ready_evict & ~ready_read & ~ready_drain & ~ready_walk & ready_marker;
+    assign grant_retry   = ~ready_fill & ~ready_evict & ~ready_read & ~ready_drain & ~ready_walk & ~ready_marker & ready_retry;
+    assign grant_trigger = ~ready_fill & ~ready_evict & ~ready_read & ~ready_drain & ~ready_walk & ~ready_marker & ~ready_retry & ready_trigger;
+    assign grant_replay  = ~ready_fill & ~ready_evict & ~ready_read & ~ready_drain & ~ready_walk & ~ready_marker & ~ready_retry & ~ready_trigger & ready_replay;
+    assign grant_client  = ~ready_fill & ~ready_evict & ~ready_read & ~ready_drain & ~ready_walk & ~ready_marker & ~ready_retry & ~ready_trigger & ~ready_replay & request_client;
 
     // Client request checks
     wire                  client_load;
     wire                  client_store;
     wire [1:0]            client_sector;
     wire [5:0]            client_set;
+    wire                  s2_failed;
     wire                  s2_load_miss;
     wire                  client_pending;
     wire [1:0]            loads_in_flight;
@@ -499,9 +541,10 @@ module l2_slice (
     assign client_store     = (client_op == OP_STORE);
     assign client_sector    = client_address[1:0];
     assign client_set       = client_address[7:2];
-    assign s2_load_miss     = s2_valid & s2_load & ~s2_hit;
+    assign s2_failed        = s2_replay & s2_error;
+    assign s2_load_miss     = s2_valid & s2_load & ~s2_hit & ~s2_failed;
 
-    // A sector with a fill on its way is not touched until the fill is installed.
+    // A sector with a pending miss is not touched until its load is answered.
     // A load ahead in S1 that misses the same sector kills the request at S0.
     assign client_pending   = miss_check_pending | (s2_load_miss & (s2_address == client_address));
 
@@ -521,26 +564,37 @@ module l2_slice (
     wire                  evict_ok;
     wire                  walk_ok;
     wire                  retry_ok;
+    wire                  replay_ok;
     wire                  grant_ok;
 
+    // A data fill never waits for response room. Without it the sector is
+    // installed and the miss entry replays its load later.
     assign fill_sector = miss_lookup_address[1:0];
-    assign fill_ok     = fill_head_type ? ~tag_busy : (~(partial_s1 & (s1_sector == fill_sector)) & response_room);
+    assign fill_ok     = fill_head_type ? ~tag_busy : ~(partial_s1 & (s1_sector == fill_sector));
     assign evict_ok    = ~(partial_s1 & (s1_sector == miss_evict_address[1:0])) & memory_room;
-    assign walk_ok     = ~tag_busy & ~(partial_s1 & (s1_sector == walker_sector)) & memory_room;
+    assign walk_ok     = ~tag_busy & ~(partial_s1 & (s1_sector == walker_sector));
+    assign replay_ok   = ~tag_busy & ~(partial_s1 & (s1_sector == miss_replay_address[1:0]));
 
     // A waiting store matches no miss entry: it passed that check when it was
-    // taken, and no load has been taken since.
+    // taken, and no load or replay has been taken since.
     assign retry_ok    = retry_valid & ~tag_busy & ~(partial_s1 & (s1_sector == retry_bank)) & (retry_evict ? memory_room : buffer_room);
 
     assign grant_ok = (grant_fill & fill_ok)
                     | (grant_evict & evict_ok)
-                    | ((grant_read | grant_drain | grant_marker) & memory_room)
+                    | grant_read
+                    | grant_drain
+                    | grant_marker
                     | (grant_walk & walk_ok)
                     | grant_trigger
-                    | (grant_client & client_ok)
-                    | (grant_retry & retry_ok);
+                    | (grant_retry & retry_ok)
+                    | (grant_replay & replay_ok)
+                    | (grant_client & client_ok);
 
-    assign s0_go = init_done & grant_ok & ~s0_kill;
+    // The kill retakes only sources that read tags or set state, and the
+    // forced drain trigger behind a store retry. A granted drain therefore
+    // always leaves S0, and the buffer's merge exclusion, which is taken from
+    // the grant, is exact.
+    assign s0_go = init_done & grant_ok & ~(s0_kill & (grant_fill | grant_walk | grant_retry | grant_replay | grant_client)) & ~(s0_retake & grant_trigger);
 
     // Source takes
     wire                  go_fill;
@@ -551,6 +605,7 @@ module l2_slice (
     wire                  go_marker;
     wire                  go_trigger;
     wire                  go_retry;
+    wire                  go_replay;
 
     assign go_fill     = s0_go & grant_fill;
     assign go_evict    = s0_go & grant_evict;
@@ -560,6 +615,7 @@ module l2_slice (
     assign go_marker   = s0_go & grant_marker;
     assign go_trigger  = s0_go & grant_trigger;
     assign go_retry    = s0_go & grant_retry;
+    assign go_replay   = s0_go & grant_replay;
     assign client_take = s0_go & grant_client;
     assign fill_take   = go_fill;
 
@@ -576,6 +632,8 @@ module l2_slice (
     reg  [5:0]            s0_index;
     wire [DATA_W-1:0]     s0_data;
     wire [5:0]            s0_set;
+    wire                  s0_other_set;
+    wire [5:0]            s0_source_set;
     wire                  s0_tag_lookup;
 
     always @(*) begin
@@ -616,6 +674,12 @@ module l2_slice (
             s0_store   = ~retry_evict;
             s0_address = {retry_address[SADDR_W-1:2], retry_bank};
             s0_way     = retry_way;
+        end else if (grant_replay) begin
+            s0_load    = 1'b1;
+            s0_address = miss_replay_address;
+            s0_client  = miss_replay_client;
+            s0_id      = miss_replay_id;
+            s0_index   = {3'd0, miss_replay_index};
         end else if (grant_client) begin
             s0_load    = client_load;
             s0_store   = client_store;
@@ -638,9 +702,13 @@ module l2_slice (
 
     assign s0_data       = grant_fill ? fill_head_data : (grant_retry ? retry_data : client_data);
     // Only fills and tag lookups use the set state, so the set is chosen
-    // from those sources alone to keep the state read short.
-    assign s0_set        = request_fill ? (fill_head_type ? fill_head_address[7:2] : miss_lookup_address[7:2]) : ((request_walk | retry_hold) ? (request_walk ? walk_set : retry_set) : client_set);
-    assign s0_tag_lookup = (grant_fill & fill_head_type) | grant_walk | grant_retry | (grant_client & (client_load | client_store));
+    // from those sources alone to keep the state read short. The client set
+    // comes late from the port and enters last.
+    assign s0_other_set  = request_fill | ready_walk | retry_hold | ready_replay;
+    assign s0_source_set = request_fill ? (fill_head_type ? fill_head_address[7:2] : miss_lookup_address[7:2])
+                         : (ready_walk ? walk_set : (retry_hold ? retry_set : miss_replay_address[7:2]));
+    assign s0_set        = s0_other_set ? s0_source_set : client_set;
+    assign s0_tag_lookup = (grant_fill & fill_head_type) | grant_walk | grant_retry | grant_replay | (grant_client & (client_load | client_store));
 
     // Forced drain trigger
     // The trigger waits for the client requests that were buffered when the
@@ -667,7 +735,7 @@ module l2_slice (
     wire                  reserve_memory;
     wire                  release_memory;
 
-    assign reserve_response = (s0_go & grant_client & client_load) | (go_fill & ~fill_head_type);
+    assign reserve_response = (s0_go & grant_client & client_load) | go_replay | (go_fill & ~fill_head_type & response_room);
     assign release_response = s2_load_miss;
     assign reserve_memory   = go_evict | go_read | go_drain | go_walk | go_marker | (go_retry & retry_evict);
     assign release_memory   = s2_valid & s2_walk & ~s2_walk_dirty;
@@ -703,6 +771,8 @@ module l2_slice (
         s1_store   <= s0_store;
         s1_release <= s0_release;
         s1_fill    <= s0_fill;
+        s1_respond <= response_room;
+        s1_replay  <= grant_replay;
         s1_snoop   <= s0_snoop;
         s1_evict   <= grant_evict;
         s1_read    <= grant_read;
@@ -720,7 +790,7 @@ module l2_slice (
         s1_id      <= s0_id;
         s1_way     <= s0_way;
         s1_index   <= s0_index;
-        s1_error   <= fill_head_error;
+        s1_error   <= grant_replay ? miss_replay_failed : fill_head_error;
         s1_base_valid <= s0_state_valid;
         s1_base_dirty <= s0_state_dirty;
         s1_base_lru   <= s0_state_lru;
@@ -831,9 +901,10 @@ module l2_slice (
 
     // The op behind a new line in the same set read stale tags, and the op
     // behind a load miss could miss the same sector again, so either is taken
-    // again. Every op behind a store that goes to the retry register is taken
-    // again, so that none passes it.
-    assign s0_kill = s1_valid & (((s1_load_miss | store_allocate) & (s0_set == s1_set)) | store_retry);
+    // again. The requests and the trigger behind a store that goes to the
+    // retry register are taken again, so that none passes it.
+    assign s0_kill   = s1_valid & (((s1_load_miss | store_allocate) & (s0_set == s1_set)) | store_retry);
+    assign s0_retake = s1_valid & store_retry;
 
     // Way and bank controls
     assign way_select    = s1_line_hit ? tag_match : victim;
@@ -933,9 +1004,10 @@ module l2_slice (
     assign walker_trigger_source = s2_release ? {1'b0, s2_client} : SRC_DRAIN;
 
     // Response
-    assign response_push = s2_valid & ((s2_load & s2_hit) | s2_fill);
-    // A hit on a tag word with bad parity answers with the error bit.
-    assign response_word = {s2_client, s2_id, s2_fill ? s2_error : s2_tag_error, s2_fill ? s2_data : s2_bank_data};
+    // A hit on a tag word with bad parity answers with the error bit, and so
+    // does the replay of a failed fill.
+    assign response_push = s2_valid & ((s2_load & (s2_hit | s2_failed)) | (s2_fill & s2_respond));
+    assign response_word = {s2_client, s2_id, s2_fill ? s2_error : (s2_tag_error | s2_failed), s2_fill ? s2_data : s2_bank_data};
 
     // Retry register
     always @(posedge clk_gpu) begin
@@ -1001,6 +1073,8 @@ module l2_slice (
         s2_store        <= s1_store;
         s2_release      <= s1_release;
         s2_fill         <= s1_fill;
+        s2_respond      <= s1_respond;
+        s2_replay       <= s1_replay;
         s2_snoop        <= s1_snoop;
         s2_evict        <= s1_evict;
         s2_read         <= s1_read;
@@ -1195,6 +1269,8 @@ module l2_slice (
         .allocate_evict          (s2_allocate ? s2_victim_dirty : 4'd0),
         .allocate_victim_tag     (s2_victim_tag),
         .allocate_park           (s2_live_any),
+        .allocate_again          (s2_replay),
+        .again_index             (s2_index[2:0]),
         .buffer_allocate_pointer (buffer_allocate_pointer),
         .buffer_drain_pointer    (buffer_drain_pointer),
         .lookup_index            (fill_head_tag),
@@ -1204,8 +1280,19 @@ module l2_slice (
         .lookup_id               (miss_lookup_id),
         .status_index            (s2_index[2:0]),
         .status_no_install       (miss_no_install),
-        .free_enable             (s2_valid & s2_fill),
+        .free_enable             (s2_valid & ((s2_fill & s2_respond) | (s2_replay & ~s2_load_miss))),
         .free_index              (s2_index[2:0]),
+        .filled_enable           (s2_valid & s2_fill & ~s2_respond),
+        .filled_index            (s2_index[2:0]),
+        .filled_error            (s2_error),
+        .replay_request          (miss_replay_request),
+        .replay_index            (miss_replay_index),
+        .replay_address          (miss_replay_address),
+        .replay_client           (miss_replay_client),
+        .replay_id               (miss_replay_id),
+        .replay_failed           (miss_replay_failed),
+        .replay_grant            (grant_replay),
+        .replay_take             (go_replay),
         .mark_enable             (s2_valid & s2_snoop),
         .mark_line               (s2_address[SADDR_W-1:2]),
         .evict_request           (miss_evict_request),

@@ -202,6 +202,8 @@ module siargao_l2 #(
     wire [NUM_SLICES-1:0]           raw_ctl_ready;
     wire [NUM_SLICES-1:0]           raw_ctl_idle;
     wire [NUM_SLICES-1:0]           raw_ctl_inv_done;
+    wire [NUM_SLICES*NUM_CLIENTS-1:0] raw_ctl_client_hold;
+    wire [NUM_SLICES-1:0]           raw_ctl_load_hold;
     wire [NUM_SLICES*8-1:0]         raw_scan_out;
 
     // Slice outputs after the clamps
@@ -222,6 +224,8 @@ module siargao_l2 #(
     wire [NUM_SLICES-1:0]           ctl_ready;
     wire [NUM_SLICES-1:0]           ctl_idle;
     wire [NUM_SLICES-1:0]           ctl_inv_done;
+    wire [NUM_SLICES*NUM_CLIENTS-1:0] ctl_client_hold;
+    wire [NUM_SLICES-1:0]           ctl_load_hold;
 
     // Slice inputs, one copy per slice
     wire [NUM_SLICES-1:0]           slice_fill_valid;
@@ -419,6 +423,8 @@ module siargao_l2 #(
         .local_valid       (local_valid),
         .local_ready       (local_ready),
         .local_id          (local_id),
+        .slice_client_hold (ctl_client_hold),
+        .slice_load_hold   (ctl_load_hold),
         .request_idle      (request_idle)
     );
 
@@ -473,6 +479,8 @@ module siargao_l2 #(
                 .ctl_ready    (raw_ctl_ready[i]),
                 .ctl_idle     (raw_ctl_idle[i]),
                 .ctl_inv_done (raw_ctl_inv_done[i]),
+                .ctl_client_hold (raw_ctl_client_hold[NUM_CLIENTS*i +: NUM_CLIENTS]),
+                .ctl_load_hold   (raw_ctl_load_hold[i]),
                 .scan_en      (scan_en),
                 .scan_mode    (scan_mode),
                 .scan_in      (scan_in_slice[SLICE_CHAINS*i +: SLICE_CHAINS]),
@@ -506,6 +514,8 @@ module siargao_l2 #(
         .raw_ctl_ready    (raw_ctl_ready),
         .raw_ctl_idle     (raw_ctl_idle),
         .raw_ctl_inv_done (raw_ctl_inv_done),
+        .raw_ctl_client_hold (raw_ctl_client_hold),
+        .raw_ctl_load_hold   (raw_ctl_load_hold),
         .raw_scan_out     (raw_scan_out),
         .req_ready        (req_ready),
         .rsp_valid        (rsp_valid),
@@ -524,6 +534,8 @@ module siargao_l2 #(
         .ctl_ready        (ctl_ready),
         .ctl_idle         (ctl_idle),
         .ctl_inv_done     (ctl_inv_done),
+        .ctl_client_hold  (ctl_client_hold),
+        .ctl_load_hold    (ctl_load_hold),
         .scan_out         (scan_out_slice)
     );
 

@@ -14,6 +14,7 @@ module l2_request_buffer #(
     input  [WIDTH-1:0] in_data,
     output             out_valid,
     output [WIDTH-1:0] out_data,
+    output [WIDTH-1:0] stored_data,
     input              out_take,
     output             empty,
     output reg [1:0]   count
@@ -32,9 +33,10 @@ module l2_request_buffer #(
     wire [WIDTH-1:0] head_data;
 
     // Head selection
-    assign head_data = read_pointer ? entry_1 : entry_0;
-    assign accept    = in_valid & in_ready;
-    assign empty     = (count == 2'd0);
+    assign head_data   = read_pointer ? entry_1 : entry_0;
+    assign stored_data = head_data;
+    assign accept      = in_valid & in_ready;
+    assign empty       = (count == 2'd0);
 
     generate
         if (BYPASS != 0) begin : g_bypass

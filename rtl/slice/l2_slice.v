@@ -43,6 +43,8 @@ module l2_slice (
     ctl_ready,
     ctl_idle,
     ctl_inv_done,
+    ctl_client_hold,
+    ctl_load_hold,
     scan_en,
     scan_mode,
     scan_in,
@@ -103,6 +105,8 @@ module l2_slice (
     output reg             ctl_ready;
     output reg             ctl_idle;
     output reg             ctl_inv_done;
+    output reg [NUM_CLIENTS-1:0] ctl_client_hold;
+    output reg             ctl_load_hold;
 
     input                  scan_en;
     input                  scan_mode;
@@ -140,6 +144,10 @@ module l2_slice (
     wire                  client_policy;
     wire [CLIENT_W-1:0]   client_source;
     wire [ID_W-1:0]       client_id;
+    wire [REQUEST_W-1:0]  client_stored;
+    wire [SADDR_W-1:0]    stored_address;
+    wire [CLIENT_W-1:0]   stored_source;
+    wire [ID_W-1:0]       stored_id;
 
     wire                  fill_head_valid;
     wire [FILL_W-1:0]     fill_word;
@@ -157,36 +165,45 @@ module l2_slice (
         .WIDTH  (REQUEST_W),
         .BYPASS (1)
     ) u_request_buffer (
-        .clk       (clk_gpu),
-        .rst_n     (rst_n),
-        .enable    (init_done),
-        .in_valid  (req_valid),
-        .in_ready  (req_ready),
-        .in_data   ({req_op, req_addr, req_wdata, req_wmask, req_policy, req_client, req_id}),
-        .out_valid (client_valid),
-        .out_data  (client_word),
-        .out_take  (client_take),
-        .empty     (client_empty),
-        .count     (client_count)
+        .clk         (clk_gpu),
+        .rst_n       (rst_n),
+        .enable      (init_done),
+        .in_valid    (req_valid),
+        .in_ready    (req_ready),
+        .in_data     ({req_op, req_addr, req_wdata, req_wmask, req_policy, req_client, req_id}),
+        .out_valid   (client_valid),
+        .out_data    (client_word),
+        .stored_data (client_stored),
+        .out_take    (client_take),
+        .empty       (client_empty),
+        .count       (client_count)
     );
 
     assign {client_op, client_address, client_data, client_mask, client_policy, client_source, client_id} = client_word;
+
+    // Deferral and the store check against deferred loads read the stored
+    // entry rather than the port, to keep them off the late port path. A
+    // load is deferred only after a cycle in the buffer.
+    assign stored_address = client_stored[REQUEST_W-3 -: SADDR_W];
+    assign stored_source  = client_stored[ID_W +: CLIENT_W];
+    assign stored_id      = client_stored[ID_W-1:0];
 
     l2_request_buffer #(
         .WIDTH  (FILL_W),
         .BYPASS (0)
     ) u_fill_buffer (
-        .clk       (clk_gpu),
-        .rst_n     (rst_n),
-        .enable    (init_done),
-        .in_valid  (fill_valid),
-        .in_ready  (fill_ready),
-        .in_data   ({fill_type, fill_tag, fill_addr, fill_rdata, fill_error}),
-        .out_valid (fill_head_valid),
-        .out_data  (fill_word),
-        .out_take  (fill_take),
-        .empty     (fill_empty),
-        .count     ()
+        .clk         (clk_gpu),
+        .rst_n       (rst_n),
+        .enable      (init_done),
+        .in_valid    (fill_valid),
+        .in_ready    (fill_ready),
+        .in_data     ({fill_type, fill_tag, fill_addr, fill_rdata, fill_error}),
+        .out_valid   (fill_head_valid),
+        .out_data    (fill_word),
+        .stored_data (),
+        .out_take    (fill_take),
+        .empty       (fill_empty),
+        .count       ()
     );
 
     assign {fill_head_type, fill_head_tag, fill_head_address, fill_head_data, fill_head_error} = fill_word;
@@ -370,6 +387,22 @@ module l2_slice (
     wire                  miss_replay_failed;
     wire                  miss_park_wait;
     wire                  miss_empty;
+    wire                  miss_check_pending_open;
+    wire                  miss_defer_pending;
+    wire                  miss_defer_set_busy;
+    wire [1:0]            miss_defer_extra;
+
+    // Defer queue
+    wire                  defer_push;
+    wire                  defer_now;
+    wire                  go_defer;
+    wire                  defer_room;
+    wire                  defer_valid;
+    wire [SADDR_W-1:0]    defer_address;
+    wire [CLIENT_W-1:0]   defer_client;
+    wire [ID_W-1:0]       defer_id;
+    wire                  defer_store_match;
+    wire                  defer_empty;
 
     // Drain walker
     wire                  walker_buffer_request;
@@ -458,6 +491,7 @@ module l2_slice (
     wire                  request_marker;
     wire                  request_trigger;
     wire                  request_replay;
+    wire                  request_defer;
     wire                  request_client;
     wire                  request_retry;
 
@@ -469,7 +503,8 @@ module l2_slice (
     assign request_marker  = walker_marker_request;
     assign request_trigger = trigger_pending & ~trigger_arm & (trigger_ahead == 2'd0);
     assign request_replay  = miss_replay_request;
-    assign request_client  = client_valid;
+    assign request_defer   = defer_valid;
+    assign request_client  = client_valid & ~defer_now;
 
     // The retry comes after the walker's ops and ahead of every later client
     // request, replay and forced drain, from the cycle in which the store
@@ -490,6 +525,8 @@ module l2_slice (
     wire                  ready_retry;
     wire                  ready_trigger;
     wire                  ready_replay;
+    wire                  ready_defer;
+    reg                   defer_go;
 
     assign ready_fill    = request_fill;
     assign ready_evict   = request_evict;
@@ -500,6 +537,7 @@ module l2_slice (
     assign ready_retry   = request_retry;
     assign ready_trigger = request_trigger;
     assign ready_replay  = request_replay & response_room;
+    assign ready_defer   = request_defer & defer_go & response_room;
 
     wire                  grant_fill;
     wire                  grant_evict;
@@ -509,6 +547,7 @@ module l2_slice (
     wire                  grant_marker;
     wire                  grant_trigger;
     wire                  grant_replay;
+    wire                  grant_defer;
     wire                  grant_client;
     wire                  grant_retry;
 
@@ -521,7 +560,8 @@ module l2_slice (
     assign grant_retry   = ~ready_fill & ~ready_evict & ~ready_read & ~ready_drain & ~ready_walk & ~ready_marker & ready_retry;
     assign grant_trigger = ~ready_fill & ~ready_evict & ~ready_read & ~ready_drain & ~ready_walk & ~ready_marker & ~ready_retry & ready_trigger;
     assign grant_replay  = ~ready_fill & ~ready_evict & ~ready_read & ~ready_drain & ~ready_walk & ~ready_marker & ~ready_retry & ~ready_trigger & ready_replay;
-    assign grant_client  = ~ready_fill & ~ready_evict & ~ready_read & ~ready_drain & ~ready_walk & ~ready_marker & ~ready_retry & ~ready_trigger & ~ready_replay & request_client;
+    assign grant_defer   = ~ready_fill & ~ready_evict & ~ready_read & ~ready_drain & ~ready_walk & ~ready_marker & ~ready_retry & ~ready_trigger & ~ready_replay & ready_defer;
+    assign grant_client  = ~ready_fill & ~ready_evict & ~ready_read & ~ready_drain & ~ready_walk & ~ready_marker & ~ready_retry & ~ready_trigger & ~ready_replay & ~ready_defer & request_client;
 
     // Client request checks
     wire                  client_load;
@@ -530,11 +570,15 @@ module l2_slice (
     wire [5:0]            client_set;
     wire                  s2_failed;
     wire                  s2_load_miss;
-    wire                  client_pending;
+    wire                  s2_miss_match;
+    wire                  load_pending;
+    wire                  store_pending;
+    wire                  load_hazard;
     wire [1:0]            loads_in_flight;
     wire [1:0]            stores_in_flight;
     wire                  miss_room;
     wire                  buffer_room;
+    wire                  load_room;
     wire                  client_ok;
 
     assign client_load      = (client_op == OP_LOAD);
@@ -544,19 +588,89 @@ module l2_slice (
     assign s2_failed        = s2_replay & s2_error;
     assign s2_load_miss     = s2_valid & s2_load & ~s2_hit & ~s2_failed;
 
-    // A sector with a pending miss is not touched until its load is answered.
-    // A load ahead in S1 that misses the same sector kills the request at S0.
-    assign client_pending   = miss_check_pending | (s2_load_miss & (s2_address == client_address));
+    // A store is not taken while its sector has a miss entry or a deferred
+    // load, until that load is answered. A load waits only for a fill still on
+    // its way. A load ahead in S1 that misses the same sector kills the
+    // request at S0. Deferred loads are matched against the stored request
+    // only, so a store that comes straight from the port waits one cycle
+    // while loads are deferred.
+    assign s2_miss_match    = s2_load_miss & (s2_address == client_address);
+    assign load_pending     = miss_check_pending_open | s2_miss_match;
+    assign store_pending    = miss_check_pending | s2_miss_match | (~defer_empty & (client_empty | defer_store_match));
+    assign load_hazard      = tag_busy | (partial_s1 & (s1_sector == client_sector));
 
     assign loads_in_flight  = {1'b0, s1_valid & s1_load} + {1'b0, s2_load_miss};
     assign stores_in_flight = {1'b0, s1_valid & s1_store} + {1'b0, s2_valid & buffer_allocate};
     assign miss_check_extra = {1'b0, s1_valid & s1_load & (s1_set == client_set)} + {1'b0, s2_load_miss & (s2_set == client_set)};
     assign miss_room        = (miss_free_count > {2'b00, loads_in_flight});
     assign buffer_room      = (stores_in_flight == 2'd0) ? buffer_free_ahead[0] : ((stores_in_flight == 2'd1) ? (&buffer_free_ahead[1:0]) : (&buffer_free_ahead));
+    assign load_room        = response_room & miss_room & ~miss_check_set_busy;
 
-    assign client_ok = client_load ? (~tag_busy & ~(partial_s1 & (s1_sector == client_sector)) & response_room & ~client_pending & miss_room & ~miss_check_set_busy)
-                     : client_store ? (~tag_busy & ~(partial_s1 & (s1_sector == client_sector)) & ~client_pending & buffer_room)
+    assign client_ok = client_load ? (~load_hazard & ~load_pending & load_room)
+                     : client_store ? (~tag_busy & ~(partial_s1 & (s1_sector == client_sector)) & ~store_pending & buffer_room)
                      : 1'b1;
+
+    // Deferred loads
+    // A load that lacks response room, a free miss entry or a free way in its
+    // set can wait on a client that holds its responses, so after 16 cycles
+    // it leaves S0 for the defer queue instead. The choice is made a cycle
+    // ahead into a register, which keeps it off the late request checks, and
+    // the load then leaves without a pipeline slot. While a load is deferred
+    // the top grants no load to this slice, and the eight entries hold every
+    // load that can still arrive: one at S0, one behind it in the request
+    // buffer, three in the top's request stages and three granted in the
+    // cycles that the hold takes to reach the arbiter through two registers.
+    localparam [3:0] DEFER_DELAY = 4'd15;
+
+    reg  [3:0]            defer_wait;
+    reg                   defer_armed;
+    reg                   defer_took;
+    wire                  defer_due;
+    wire [5:0]            defer_set;
+    wire                  defer_s1_set;
+    wire                  defer_s2_set;
+    wire                  defer_entry;
+    wire                  defer_check;
+
+    assign defer_due  = (defer_wait == DEFER_DELAY) | ~defer_empty;
+    assign defer_now  = defer_armed & ~defer_took & defer_room;
+    assign defer_push = defer_now;
+
+    always @(posedge clk_gpu) begin
+        if (!rst_n) begin
+            defer_wait  <= 4'd0;
+            defer_armed <= 1'b0;
+            defer_took  <= 1'b0;
+        end else begin
+            if (client_take | ~(client_valid & client_load)) begin
+                defer_wait <= 4'd0;
+            end else if (defer_wait != DEFER_DELAY) begin
+                defer_wait <= defer_wait + 4'd1;
+            end
+            defer_armed <= init_done & client_valid & client_load & defer_due & ~load_pending & ~load_room;
+            defer_took  <= client_take;
+        end
+    end
+
+    // The head of the queue is checked a cycle ahead into a register, with
+    // one miss entry and one way of its set to spare for the load that S0
+    // takes meanwhile. A load of its set in S1 or a load miss of its set in
+    // S2 holds it too, and a new head is checked afresh. Sets alone are
+    // compared, to keep load off the S1 and S2 addresses.
+    assign defer_set        = defer_address[7:2];
+    assign defer_s1_set     = s1_valid & s1_load & (s1_set == defer_set);
+    assign defer_s2_set     = s2_load_miss & (s2_set == defer_set);
+    assign defer_entry      = (miss_free_count > ({2'b00, loads_in_flight} + 4'd1));
+    assign miss_defer_extra = {1'b0, defer_s1_set} + {1'b0, defer_s2_set};
+    assign defer_check      = defer_valid & ~go_defer & defer_entry & ~miss_defer_set_busy & ~miss_defer_pending & ~defer_s1_set & ~defer_s2_set;
+
+    always @(posedge clk_gpu) begin
+        if (!rst_n) begin
+            defer_go <= 1'b0;
+        end else begin
+            defer_go <= defer_check;
+        end
+    end
 
     // Other source checks
     wire [1:0]            fill_sector;
@@ -565,6 +679,7 @@ module l2_slice (
     wire                  walk_ok;
     wire                  retry_ok;
     wire                  replay_ok;
+    wire                  defer_ok;
     wire                  grant_ok;
 
     // A data fill never waits for response room. Without it the sector is
@@ -574,6 +689,7 @@ module l2_slice (
     assign evict_ok    = ~(partial_s1 & (s1_sector == miss_evict_address[1:0])) & memory_room;
     assign walk_ok     = ~tag_busy & ~(partial_s1 & (s1_sector == walker_sector));
     assign replay_ok   = ~tag_busy & ~(partial_s1 & (s1_sector == miss_replay_address[1:0]));
+    assign defer_ok    = ~tag_busy & ~(partial_s1 & (s1_sector == defer_address[1:0]));
 
     // A waiting store matches no miss entry: it passed that check when it was
     // taken, and no load or replay has been taken since.
@@ -588,13 +704,14 @@ module l2_slice (
                     | grant_trigger
                     | (grant_retry & retry_ok)
                     | (grant_replay & replay_ok)
+                    | (grant_defer & defer_ok)
                     | (grant_client & client_ok);
 
     // The kill retakes only sources that read tags or set state, and the
     // forced drain trigger behind a store retry. A granted drain therefore
     // always leaves S0, and the buffer's merge exclusion, which is taken from
     // the grant, is exact.
-    assign s0_go = init_done & grant_ok & ~(s0_kill & (grant_fill | grant_walk | grant_retry | grant_replay | grant_client)) & ~(s0_retake & grant_trigger);
+    assign s0_go = init_done & grant_ok & ~(s0_kill & (grant_fill | grant_walk | grant_retry | grant_replay | grant_defer | grant_client)) & ~(s0_retake & grant_trigger);
 
     // Source takes
     wire                  go_fill;
@@ -616,7 +733,8 @@ module l2_slice (
     assign go_trigger  = s0_go & grant_trigger;
     assign go_retry    = s0_go & grant_retry;
     assign go_replay   = s0_go & grant_replay;
-    assign client_take = s0_go & grant_client;
+    assign go_defer    = s0_go & grant_defer;
+    assign client_take = (s0_go & grant_client) | defer_now;
     assign fill_take   = go_fill;
 
     // S0 operation
@@ -680,6 +798,11 @@ module l2_slice (
             s0_client  = miss_replay_client;
             s0_id      = miss_replay_id;
             s0_index   = {3'd0, miss_replay_index};
+        end else if (grant_defer) begin
+            s0_load    = 1'b1;
+            s0_address = defer_address;
+            s0_client  = defer_client;
+            s0_id      = defer_id;
         end else if (grant_client) begin
             s0_load    = client_load;
             s0_store   = client_store;
@@ -704,11 +827,11 @@ module l2_slice (
     // Only fills and tag lookups use the set state, so the set is chosen
     // from those sources alone to keep the state read short. The client set
     // comes late from the port and enters last.
-    assign s0_other_set  = request_fill | ready_walk | retry_hold | ready_replay;
+    assign s0_other_set  = request_fill | ready_walk | retry_hold | ready_replay | ready_defer;
     assign s0_source_set = request_fill ? (fill_head_type ? fill_head_address[7:2] : miss_lookup_address[7:2])
-                         : (ready_walk ? walk_set : (retry_hold ? retry_set : miss_replay_address[7:2]));
+                         : (ready_walk ? walk_set : (retry_hold ? retry_set : (ready_replay ? miss_replay_address[7:2] : defer_set)));
     assign s0_set        = s0_other_set ? s0_source_set : client_set;
-    assign s0_tag_lookup = (grant_fill & fill_head_type) | grant_walk | grant_retry | grant_replay | (grant_client & (client_load | client_store));
+    assign s0_tag_lookup = (grant_fill & fill_head_type) | grant_walk | grant_retry | grant_replay | grant_defer | (grant_client & (client_load | client_store));
 
     // Forced drain trigger
     // The trigger waits for the client requests that were buffered when the
@@ -735,7 +858,7 @@ module l2_slice (
     wire                  reserve_memory;
     wire                  release_memory;
 
-    assign reserve_response = (s0_go & grant_client & client_load) | go_replay | (go_fill & ~fill_head_type & response_room);
+    assign reserve_response = (s0_go & grant_client & client_load) | go_replay | go_defer | (go_fill & ~fill_head_type & response_room);
     assign release_response = s2_load_miss;
     assign reserve_memory   = go_evict | go_read | go_drain | go_walk | go_marker | (go_retry & retry_evict);
     assign release_memory   = s2_valid & s2_walk & ~s2_walk_dirty;
@@ -1255,10 +1378,15 @@ module l2_slice (
         .rst_n                   (rst_n),
         .check_address           (client_address),
         .check_pending           (miss_check_pending),
+        .check_pending_open      (miss_check_pending_open),
         .check_set               (client_set),
         .check_extra             (miss_check_extra),
         .check_set_busy          (miss_check_set_busy),
         .free_count              (miss_free_count),
+        .defer_address           (defer_address),
+        .defer_extra             (miss_defer_extra),
+        .defer_pending           (miss_defer_pending),
+        .defer_set_busy          (miss_defer_set_busy),
         .lock_set                (s0_set),
         .lock_mask               (miss_lock_mask),
         .allocate_enable         (miss_allocate),
@@ -1306,6 +1434,26 @@ module l2_slice (
         .read_take               (go_read),
         .park_wait               (miss_park_wait),
         .empty                   (miss_empty)
+    );
+
+    l2_defer_queue #(
+        .ADDRESS_BITS (SADDR_W)
+    ) u_defer_queue (
+        .clk           (clk_gpu),
+        .rst_n         (rst_n),
+        .push          (defer_push),
+        .push_address  (stored_address),
+        .push_client   (stored_source),
+        .push_id       (stored_id),
+        .room          (defer_room),
+        .head_valid    (defer_valid),
+        .head_address  (defer_address),
+        .head_client   (defer_client),
+        .head_id       (defer_id),
+        .pop           (go_defer),
+        .check_address (stored_address),
+        .check_match   (defer_store_match),
+        .empty         (defer_empty)
     );
 
     l2_drain_walker u_drain_walker (
@@ -1369,8 +1517,44 @@ module l2_slice (
             ctl_inv_done <= 1'b0;
         end else begin
             ctl_ready    <= init_done;
-            ctl_idle     <= init_done & client_empty & fill_empty & ~s1_valid & ~s2_valid & ~s3_valid & miss_empty & buffer_empty & response_empty & memory_empty & walker_idle & ~retry_valid & ~trigger_pending & ~trigger_arm & ~ctl_drain;
+            ctl_idle     <= init_done & client_empty & fill_empty & ~s1_valid & ~s2_valid & ~s3_valid & miss_empty & buffer_empty & response_empty & memory_empty & walker_idle & ~retry_valid & defer_empty & ~trigger_pending & ~trigger_arm & ~ctl_drain;
             ctl_inv_done <= s2_valid & s2_snoop;
+        end
+    end
+
+    // Request holds for the top's arbiter
+    // A client whose response has headed a full response queue for 16 cycles
+    // without being taken gets no request into this slice. That is longer
+    // than the return merge makes a slice wait for its turn, so only a
+    // client that holds rsp_ready is stopped. No client gets a load in while
+    // a load is deferred.
+    localparam [3:0] STALL_LIMIT = 4'd15;
+
+    reg  [3:0]            response_stall;
+    wire                  response_stuck;
+    integer               hold_client;
+
+    assign response_stuck = rsp_valid & ~rsp_ready & ~response_room;
+
+    always @(posedge clk_gpu) begin
+        if (!rst_n) begin
+            response_stall <= 4'd0;
+        end else if (~response_stuck) begin
+            response_stall <= 4'd0;
+        end else if (response_stall != STALL_LIMIT) begin
+            response_stall <= response_stall + 4'd1;
+        end
+    end
+
+    always @(posedge clk_gpu) begin
+        if (!rst_n) begin
+            ctl_client_hold <= {NUM_CLIENTS{1'b0}};
+            ctl_load_hold   <= 1'b0;
+        end else begin
+            for (hold_client = 0; hold_client < NUM_CLIENTS; hold_client = hold_client + 1) begin
+                ctl_client_hold[hold_client] <= response_stuck & (response_stall == STALL_LIMIT) & (rsp_client == hold_client[CLIENT_W-1:0]);
+            end
+            ctl_load_hold <= ~defer_empty;
         end
     end
 

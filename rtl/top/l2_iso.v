@@ -21,6 +21,8 @@ module l2_iso (
     raw_ctl_ready,
     raw_ctl_idle,
     raw_ctl_inv_done,
+    raw_ctl_client_hold,
+    raw_ctl_load_hold,
     raw_scan_out,
     req_ready,
     rsp_valid,
@@ -39,6 +41,8 @@ module l2_iso (
     ctl_ready,
     ctl_idle,
     ctl_inv_done,
+    ctl_client_hold,
+    ctl_load_hold,
     scan_out
 );
 
@@ -66,6 +70,8 @@ module l2_iso (
     input  [NUM_SLICES-1:0]              raw_ctl_ready;
     input  [NUM_SLICES-1:0]              raw_ctl_idle;
     input  [NUM_SLICES-1:0]              raw_ctl_inv_done;
+    input  [NUM_SLICES*NUM_CLIENTS-1:0]  raw_ctl_client_hold;
+    input  [NUM_SLICES-1:0]              raw_ctl_load_hold;
     input  [NUM_SLICES*SLICE_CHAINS-1:0] raw_scan_out;
 
     // Clamped copies
@@ -86,12 +92,15 @@ module l2_iso (
     output [NUM_SLICES-1:0]              ctl_ready;
     output [NUM_SLICES-1:0]              ctl_idle;
     output [NUM_SLICES-1:0]              ctl_inv_done;
+    output [NUM_SLICES*NUM_CLIENTS-1:0]  ctl_client_hold;
+    output [NUM_SLICES-1:0]              ctl_load_hold;
     output [NUM_SLICES*SLICE_CHAINS-1:0] scan_out;
 
-    // Every output but ctl_idle rests at 0
+    // Every output but ctl_idle rests at 0. The request holds rest free,
+    // because no request reaches a slice while it is off.
     localparam AND_W = 1 + 1 + CLIENT_W + ID_W + DATA_W + 1
                      + 1 + 2 + SADDR_W + DATA_W + MASK_W + 1 + WTAG_W
-                     + 1 + 1 + 1 + SLICE_CHAINS;
+                     + 1 + 1 + 1 + NUM_CLIENTS + 1 + SLICE_CHAINS;
 
     genvar s;
     genvar b;
@@ -120,6 +129,8 @@ module l2_iso (
                              raw_fill_ready[s],
                              raw_ctl_ready[s],
                              raw_ctl_inv_done[s],
+                             raw_ctl_client_hold[NUM_CLIENTS*s +: NUM_CLIENTS],
+                             raw_ctl_load_hold[s],
                              raw_scan_out[SLICE_CHAINS*s +: SLICE_CHAINS]};
 
             for (b = 0; b < AND_W; b = b + 1) begin : g_and
@@ -146,6 +157,8 @@ module l2_iso (
                     fill_ready[s],
                     ctl_ready[s],
                     ctl_inv_done[s],
+                    ctl_client_hold[NUM_CLIENTS*s +: NUM_CLIENTS],
+                    ctl_load_hold[s],
                     scan_out[SLICE_CHAINS*s +: SLICE_CHAINS]} = and_out;
 
             l2_clamp_or u_idle_clamp (

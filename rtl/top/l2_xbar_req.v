@@ -38,6 +38,8 @@ module l2_xbar_req (
     local_valid,
     local_ready,
     local_id,
+    slice_client_hold,
+    slice_load_hold,
     request_idle
 );
 
@@ -92,6 +94,10 @@ module l2_xbar_req (
     output [NUM_CLIENTS-1:0]             local_valid;
     input  [NUM_CLIENTS-1:0]             local_ready;
     output [NUM_CLIENTS*ID_W-1:0]        local_id;
+
+    // Request holds from the slices
+    input  [NUM_SLICES*NUM_CLIENTS-1:0]  slice_client_hold;
+    input  [NUM_SLICES-1:0]              slice_load_hold;
 
     // Power control
     output                               request_idle;
@@ -330,8 +336,29 @@ module l2_xbar_req (
             reg                    hold;
             integer                k;
 
+            reg  [NUM_CLIENTS-1:0] client_held;
+            reg                    load_held;
+
+            // The slice's holds are registered once more beside the arbiter,
+            // and the slice sizes its queue of deferred loads for that delay.
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    client_held <= {NUM_CLIENTS{1'b0}};
+                    load_held   <= 1'b0;
+                end else begin
+                    client_held <= slice_client_hold[NUM_CLIENTS*s +: NUM_CLIENTS];
+                    load_held   <= slice_load_hold[s];
+                end
+            end
+
+            // A held client gets nothing into this slice, and while loads are
+            // held only stores and releases get in. A release waits here for
+            // this slice alone, because each slice takes it separately.
             for (c = 0; c < NUM_CLIENTS; c = c + 1) begin : g_request
-                assign request[c] = client_request[NUM_SLICES*c + s];
+                wire head_load;
+
+                assign head_load  = (head_word[REQUEST_W*c + Q_OP +: 2] == OP_LOAD);
+                assign request[c] = client_request[NUM_SLICES*c + s] & ~client_held[c] & ~(load_held & head_load);
             end
 
             assign slice_grant[NUM_CLIENTS*s +: NUM_CLIENTS] = grant;

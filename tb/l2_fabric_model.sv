@@ -88,6 +88,7 @@ package l2_fabric_pkg;
     int  read_error_per_mille;
     int  write_error_per_mille;
     int  retry_delay;
+    int  comp_error_resp;
 
     // Write data reaches memory with its Comp, so that a fabric reset loses
     // the data of every write that it fails
@@ -110,6 +111,7 @@ package l2_fabric_pkg;
       read_error_per_mille  = 0;
       write_error_per_mille = 0;
       retry_delay           = 40;
+      comp_error_resp       = 2;
       commit_at_comp        = 1'b0;
     endfunction
   endclass
@@ -648,7 +650,7 @@ module l2_fabric_model (
         write = comp_order[pick];
         comp_order.delete(pick);
         rxrsp_flitv <= 1'b1;
-        rxrsp_flit  <= {4'd1, write.txnid[7:0], write.error ? 2'd2 : 2'd0};
+        rxrsp_flit  <= {4'd1, write.txnid[7:0], write.error ? 2'(knobs.comp_error_resp) : 2'd0};
         credits_given[RXRSP]--;
         write.t_comp = $realtime;
         if (write.deferred) begin

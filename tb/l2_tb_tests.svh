@@ -227,6 +227,7 @@ task automatic test_latency();
   end
   case_return_merge_turns();
   case_return_client_turns();
+  case_load_stream();
   settle();
 endtask
 
@@ -437,6 +438,7 @@ task automatic test_modes();
   case_second_release();
   case_marker_before_start();
   case_wt_store_dirty();
+  case_release_error_owner();
   settle();
 endtask
 
@@ -455,6 +457,8 @@ task automatic test_limits();
   case_write_data_follows();
   case_snoop_answers_wait();
   case_responses_held();
+  case_held_responses_snoops();
+  case_held_responses_release();
   case_buffer_neighbours(3, 64, 32);
 
   // Full write-combining buffer in one slice
@@ -643,6 +647,7 @@ task automatic test_ordering();
   case_load_parks_last_entry();
   case_snoop_inv_clean();
   case_bank_contention();
+  case_store_allocates_dirty_set();
 
   // Partial-heavy mix
   phase("partial_mix");

@@ -643,6 +643,7 @@ module siargao_l2_tb;
   `include "l2_tb_cases_reset.svh"
   `include "l2_tb_cases_contention.svh"
   `include "l2_tb_cases_review.svh"
+  `include "l2_tb_cases_traffic.svh"
   `include "l2_tb_tests.svh"
 
   initial begin
@@ -721,6 +722,23 @@ module siargao_l2_tb;
       end
       "fabric_reset_glitch": begin
         case_fabric_reset_glitch(4);
+        settle();
+      end
+      "held_responses": begin
+        case_held_responses_snoops();
+        case_held_responses_release();
+        settle();
+      end
+      "release_error_owner": begin
+        case_release_error_owner();
+        settle();
+      end
+      "store_allocates_dirty_set": begin
+        case_store_allocates_dirty_set();
+        settle();
+      end
+      "load_stream": begin
+        case_load_stream();
         settle();
       end
       default:    fail($sformatf("unknown test %s", test_name));

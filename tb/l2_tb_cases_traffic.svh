@@ -1,0 +1,409 @@
+// =============================================================================
+// l2_tb_cases_traffic.svh : held responses, release errors, allocation, rate
+// =============================================================================
+
+// ===========================================================================
+// One client holds its responses
+// ===========================================================================
+
+// Bounds of the answers that a held response channel must not delay. An idle
+// line's SnpShared crosses into clk_gpu, is matched and answered, and crosses
+// back, which takes about ten fabric cycles. A SnpInvalid also passes the
+// fill stage and S0 of its slice. A miss and a one-sector release come back
+// in well under a hundred GPU cycles with the fabric's default delays.
+localparam int SHARED_ANSWER_BOUND  = 30;
+localparam int INVALID_ANSWER_BOUND = 60;
+localparam int MISS_ANSWER_BOUND    = 300;
+localparam int RELEASE_ANSWER_BOUND = 600;
+
+task automatic wait_snoop_answer(Snoop snoop, int limit_cycles);
+  int waited;
+  waited = 0;
+  while (snoop.t_answer >= FOREVER_NS && waited < limit_cycles) begin
+    @(posedge clk_fabric);
+    waited++;
+  end
+endtask
+
+// Fabric cycles from a snoop to its answer, -1 while unanswered
+function automatic int answer_cycles(Snoop snoop);
+  if (snoop.t_answer >= FOREVER_NS) begin
+    return -1;
+  end
+  return int'((snoop.t_answer - snoop.t_sent) / fabric_period_ns + 0.5);
+endfunction
+
+// Client 3 stops taking responses after 20 load misses of slice 0, so the
+// return path of slice 0 and its fills back up behind it
+task automatic hold_client3_slice0(int tag, output Request loads[$]);
+  Request request;
+  loads.delete();
+  clients[3].rsp_ready_percent = 0;
+  for (int i = 0; i < 20; i++) begin
+    request = make_load(sector_of(make_addr(tag + i, (40 + i) % NUM_SETS, 0, i % 4)));
+    push(3, request);
+    loads.push_back(request);
+  end
+  gpu_cycles(600);
+endtask
+
+task automatic free_client3(Request loads[$], string name);
+  clients[3].rsp_ready_percent = 100;
+  foreach (loads[i]) begin
+    wait_done(loads[i], 4000, name);
+  end
+  foreach (loads[i]) begin
+    check_case(!loads[i].error, name, $sformatf("held load of %h answered with rsp_error", loads[i].addr));
+  end
+endtask
+
+task automatic case_held_responses_snoops();
+  string  name;
+  Request loads[$];
+  Snoop   invalid;
+  Snoop   shared;
+  int     cycles;
+  name = "held_responses_snoops";
+  phase(name);
+  quiet_cache(name);
+  hold_client3_slice0(40000, loads);
+  check_case(!loads[0].done, name, "load answered while rsp_ready is low");
+
+  invalid = queue_snoop(line_of_sector(sector_of(make_addr(40100, 30, 0, 0))), 1'b1, 1'b0, $realtime);
+  shared  = queue_snoop(line_of_sector(sector_of(make_addr(40101, 30, 1, 0))), 1'b0, 1'b0, $realtime);
+  wait_snoop_answer(shared, 200);
+  wait_snoop_answer(invalid, 200);
+  cycles = answer_cycles(shared);
+  $display("%s: SnpShared answered in %0d fabric cycles", name, cycles);
+  check_case(cycles >= 0 && cycles <= SHARED_ANSWER_BOUND, name,
+             $sformatf("SnpShared of an idle line of slice 1 not answered within %0d fabric cycles while client 3 holds rsp_ready low",
+                       SHARED_ANSWER_BOUND));
+  cycles = answer_cycles(invalid);
+  $display("%s: SnpInvalid answered in %0d fabric cycles", name, cycles);
+  check_case(cycles >= 0 && cycles <= INVALID_ANSWER_BOUND, name,
+             $sformatf("SnpInvalid of an idle line of slice 0 not answered within %0d fabric cycles while client 3 holds rsp_ready low",
+                       INVALID_ANSWER_BOUND));
+  check_case(!loads[0].done, name, "load answered while rsp_ready is low");
+
+  free_client3(loads, name);
+  wait_snoops(4000);
+  check_case(shared.resp == 0 && invalid.resp == 0, name, "snoop of an idle line not answered no copy");
+endtask
+
+task automatic case_held_responses_release();
+  string   name;
+  Request  loads[$];
+  Request  store;
+  Request  miss;
+  Request  release_request;
+  sector_t stored;
+  name = "held_responses_release";
+  phase(name);
+  quiet_cache(name);
+  hold_client3_slice0(40200, loads);
+
+  stored          = owned_sector(2, 1, 31, 40300, 2);
+  store           = make_store(2, stored, '1, 1'b0);
+  miss            = make_load(sector_of(make_addr(40400, 32, 1, 1)));
+  release_request = make_release();
+  push(2, store);
+  push(2, miss);
+  push(2, release_request);
+  wait_done(miss, MISS_ANSWER_BOUND, name);
+  if (miss.done) begin
+    $display("%s: client 2 load miss answered in %0d cycles", name, miss.latency);
+  end
+  wait_done(release_request, RELEASE_ANSWER_BOUND, name);
+  if (release_request.done) begin
+    $display("%s: client 2 release answered in %0d cycles", name, release_request.latency);
+    check_case(count_writes(stored) == 1, name, $sformatf("release answered with %0d writes of the stored sector %h",
+                                                          count_writes(stored), addr_of_sector(stored)));
+  end
+  check_case(!loads[0].done, name, "load answered while rsp_ready is low");
+
+  free_client3(loads, name);
+  wait_done(miss, 4000, name);
+  wait_done(release_request, 4000, name);
+  check_case(!release_request.error, name, "release of client 2 answered with rsp_error");
+endtask
+
+// ===========================================================================
+// Release errors charged to their own clients
+// ===========================================================================
+
+task automatic release_all(int clients_mask, output Request releases[NUM_CLIENTS], input string name);
+  for (int c = 0; c < NUM_CLIENTS; c++) begin
+    releases[c] = null;
+    if (clients_mask[c]) begin
+      releases[c] = make_release();
+      push(c, releases[c]);
+    end
+  end
+  for (int c = 0; c < NUM_CLIENTS; c++) begin
+    if (releases[c] != null) begin
+      wait_done(releases[c], 4000, name);
+    end
+  end
+endtask
+
+// Comps with resp_err 3 on writes that hold one client's store
+task automatic case_release_error_owner();
+  string   name;
+  sector_t sector;
+  Request  first;
+  Request  second;
+  Request  releases[NUM_CLIENTS];
+  int      writes;
+  name = "release_error_owner";
+  phase(name);
+  quiet_cache(name);
+  knobs.comp_error_resp = 3;
+
+  // Dirty bank sector of client 0, drained by its own release
+  sector = owned_sector(0, 2, 59, 41000, 1);
+  writes = count_writes(sector);
+  failed_writes[sector] = 1'b1;
+  push(0, make_store(0, sector, '1, 1'b0));
+  release_all(4'b0001, releases, name);
+  check_case(count_writes(sector) == writes + 1, name, "release of client 0 did not write its dirty sector");
+  check_case(releases[0].error, name, "release of client 0 answered without rsp_error, though its write was acknowledged with resp_err 3");
+  release_all(4'b1110, releases, name);
+  for (int c = 1; c < NUM_CLIENTS; c++) begin
+    check_case(!releases[c].error, name, $sformatf("release of client %0d answered with rsp_error, though it covers no write", c));
+  end
+
+  // Buffer write of client 1 failed while its release waits and a second
+  // one waits in the port: both are charged, and the next one is not
+  sector = owned_sector(1, 4, 59, 41100, 3);
+  writes = count_writes(sector);
+  failed_writes[sector] = 1'b1;
+  held_comps[sector]    = 1'b1;
+  first  = make_release();
+  second = make_release();
+  push(1, make_store(1, sector, 32'h0FF0_00FF, 1'b1));
+  push(1, first);
+  push(1, second);
+  wait_writes(sector, writes + 1, 4000, name);
+  wait_accepted(second, 1000);
+  gpu_cycles(100);
+  check_case(!first.done, name, "release of client 1 answered while the Comp of its write is held back");
+  held_comps.delete(sector);
+  wait_done(first, 4000, name);
+  wait_done(second, 4000, name);
+  check_case(first.error, name, "release of client 1 in progress at the failed Comp answered without rsp_error");
+  check_case(second.error, name, "release of client 1 accepted before the failed Comp answered without rsp_error");
+  release_all(4'b0010, releases, name);
+  check_case(!releases[1].error, name, "release of client 1 accepted after the failed Comp answered with rsp_error");
+
+  // Buffer write of client 2 failed in a forced drain, with no release
+  // accepted: the next release of client 2 alone carries the error
+  sector = owned_sector(2, 6, 59, 41200, 0);
+  writes = count_writes(sector);
+  failed_writes[sector] = 1'b1;
+  push(2, make_store(2, sector, 32'hF0F0_0F0F, 1'b1));
+  wait_clients(4000);
+  gpu_cycles(50);
+  send_config(1'b1);
+  wait_writes(sector, writes + 1, 4000, name);
+  wait_fabric_idle(4000);
+  send_config(1'b0);
+  gpu_cycles(100);
+  release_all(4'b1101, releases, name);
+  check_case(releases[2].error, name, "release of client 2 after its write failed in a forced drain answered without rsp_error");
+  check_case(!releases[0].error, name, "release of client 0 answered with rsp_error for a write of client 2");
+  check_case(!releases[3].error, name, "release of client 3 answered with rsp_error for a write of client 2");
+  release_all(4'b0100, releases, name);
+  check_case(!releases[2].error, name, "second release of client 2 after the forced drain answered with rsp_error");
+
+  // Dirty bank sector of client 1, drained by a release of client 3
+  sector = owned_sector(1, 7, 59, 41300, 2);
+  writes = count_writes(sector);
+  failed_writes[sector] = 1'b1;
+  push(1, make_store(1, sector, '1, 1'b0));
+  wait_clients(4000);
+  release_all(4'b1000, releases, name);
+  check_case(count_writes(sector) == writes + 1, name, "release of client 3 did not write the dirty sector of client 1");
+  check_case(releases[3].error, name, "release of client 3 that wrote a failed dirty sector answered without rsp_error");
+  release_all(4'b0111, releases, name);
+  check_case(releases[1].error, name, "release of client 1 after its stored sector failed answered without rsp_error");
+  check_case(!releases[0].error, name, "release of client 0 answered with rsp_error for a write of client 1");
+  check_case(!releases[2].error, name, "release of client 2 answered with rsp_error for a write of client 1");
+
+  failed_writes.delete();
+  knobs.comp_error_resp = 2;
+endtask
+
+// ===========================================================================
+// Full write-back store into a set of dirty lines
+// ===========================================================================
+
+// Four lines of one set, line k with dirty sectors below its count and the
+// others loaded clean, then a full write-back store to a fifth line and a
+// load of that sector. The store evicts one line, whose dirty sectors are
+// written, and allocates the sector dirty, so the load hits. In the second
+// round the load comes once the victim is written and is held to the hit
+// latency.
+task automatic case_store_allocates_dirty_set();
+  string   name;
+  int      tags[5];
+  int      dirty[4];
+  int      slice;
+  int      set;
+  int      victims;
+  int      written;
+  sector_t sector;
+  sector_t stored;
+  Request  store;
+  Request  load;
+  Request  check;
+  name = "store_allocates_dirty_set";
+  phase(name);
+  quiet_cache(name);
+  for (int round = 0; round < 2; round++) begin
+    slice = 5 + round;
+    set   = 60 + round;
+    tags[0] = owned_tag(1, slice, set, 42000 + 1000 * round);
+    for (int k = 1; k < 5; k++) begin
+      tags[k] = owned_tag(1, slice, set, tags[k - 1] + 1);
+    end
+    for (int k = 0; k < 4; k++) begin
+      dirty[k] = (k + round) % 4 + 1;
+      for (int x = dirty[k]; x < 4; x++) begin
+        push(1, make_load(sector_of(make_addr(tags[k], set, slice, x))));
+      end
+      for (int x = 0; x < dirty[k]; x++) begin
+        push(1, make_store(1, sector_of(make_addr(tags[k], set, slice, x)), '1, 1'b0));
+      end
+    end
+    wait_clients(4000);
+
+    // All four lines resident, nothing written yet
+    for (int k = 0; k < 4; k++) begin
+      for (int x = dirty[k]; x < 4; x++) begin
+        push(1, make_load(sector_of(make_addr(tags[k], set, slice, x))));
+      end
+    end
+    wait_clients(4000);
+    for (int k = 0; k < 4; k++) begin
+      for (int x = 0; x < 4; x++) begin
+        sector = sector_of(make_addr(tags[k], set, slice, x));
+        check_case(count_reads(sector) == (x < dirty[k] ? 0 : 1), name, $sformatf("set-up: %h read %0d times", addr_of_sector(sector),
+                                                                                   count_reads(sector)));
+        check_case(count_writes(sector) == 0, name, $sformatf("set-up: %h written before the store", addr_of_sector(sector)));
+      end
+    end
+
+    stored = sector_of(make_addr(tags[4], set, slice, 2));
+    store  = make_store(1, stored, '1, 1'b0);
+    load   = make_load(stored);
+    load.policy = 1'b0;
+    push(1, store);
+    if (round == 1) begin
+      wait_accepted(store, 1000);
+      gpu_cycles(200);
+    end
+    push(1, load);
+    wait_done(load, 4000, name);
+    gpu_cycles(200);
+    $display("%s: round %0d load of the stored sector took %0d cycles, %0d reads and %0d writes of it", name, round,
+             load.latency, count_reads(stored), count_writes(stored));
+
+    // The sector stays in the cache, and exactly one line is written back
+    check_case(count_reads(stored) == 0, name, $sformatf("load of %h, just stored in full, read the fabric", addr_of_sector(stored)));
+    check_case(count_writes(stored) == 0, name, $sformatf("%h, stored in full in write-back mode, written before any release",
+                                                          addr_of_sector(stored)));
+    check_case(load.rdata == store.data, name, "load does not return the full store");
+    victims = 0;
+    for (int k = 0; k < 4; k++) begin
+      written = 0;
+      for (int x = 0; x < 4; x++) begin
+        written += count_writes(sector_of(make_addr(tags[k], set, slice, x)));
+      end
+      if (written > 0) begin
+        victims++;
+        check_case(written == dirty[k], name, $sformatf("victim %h written %0d sectors, it held %0d dirty",
+                                                        make_addr(tags[k], set, slice, 0), written, dirty[k]));
+        for (int x = 0; x < dirty[k]; x++) begin
+          sector = sector_of(make_addr(tags[k], set, slice, x));
+          check_case(count_writes(sector) == 1, name, $sformatf("dirty sector %h of the victim not written", addr_of_sector(sector)));
+        end
+      end
+    end
+    check_case(victims == 1, name, $sformatf("%0d of the four lines written back for one allocation", victims));
+    if (round == 1) begin
+      check_case(load.latency <= 12, name, $sformatf("load of the allocated sector took %0d cycles, above the hit limit of 12", load.latency));
+    end
+
+    // The release writes the sector once, and every dirty sector reads back
+    push(1, make_release());
+    wait_clients(4000);
+    check_case(count_writes(stored) == 1, name, $sformatf("%0d writes of %h at the release, expected one", count_writes(stored),
+                                                          addr_of_sector(stored)));
+    for (int k = 0; k < 5; k++) begin
+      for (int x = 0; x < 4; x++) begin
+        check = make_load(sector_of(make_addr(tags[k], set, slice, x)));
+        push(3, check);
+      end
+    end
+    wait_clients(4000);
+  end
+endtask
+
+// ===========================================================================
+// Back-to-back loads of one sector
+// ===========================================================================
+
+// Cycles in which a stream of requests, presented back to back, was not
+// accepted, from the acceptance of its first request to its last
+function automatic int stream_stalls(Request stream[$]);
+  longint cycles;
+  cycles = stream[stream.size() - 1].cycle_accept - stream[0].cycle_accept;
+  return int'(cycles) - (stream.size() - 1);
+endfunction
+
+// 1200 loads of a hitting sector, measured from the 17th, then a full store
+// and 300 loads, measured from the store. One stall is allowed in each.
+task automatic case_load_stream();
+  string   name;
+  string   figure;
+  sector_t sector;
+  Request  stream[$];
+  Request  request;
+  Request  store;
+  int      stalls;
+  real     rate;
+  name = "load_stream";
+  phase(name);
+  wait_clients(20000);
+  sector = owned_sector(0, 3, 62, 44000, 1);
+  push(0, make_load(sector));
+  wait_clients(4000);
+  gpu_cycles(20);
+
+  for (int round = 0; round < 2; round++) begin
+    stream.delete();
+    if (round == 1) begin
+      store = make_store(0, sector, '1, 1'b0);
+      push(0, store);
+      stream.push_back(store);
+    end
+    for (int i = 0; i < (round == 1 ? 300 : 1200); i++) begin
+      request = make_load(sector);
+      push(0, request);
+      if (round == 1 || i >= 16) begin
+        stream.push_back(request);
+      end
+    end
+    wait_clients(8000);
+    stalls = stream_stalls(stream);
+    rate   = real'(stream.size() - 1) / real'(stream.size() - 1 + stalls);
+    figure = round == 1 ? "loads_per_cycle_after_store" : "loads_per_cycle_one_sector";
+    $display("%s: %0d requests accepted with %0d stalls", name, stream.size(), stalls);
+    $display("FIGURE %s %0.3f", figure, rate);
+    check_case(stalls <= 1, name, $sformatf("back-to-back loads of one hitting sector%0s accepted at %0.3f per cycle, expected 1.000",
+                                            round == 1 ? " after a full store" : "", rate));
+    if (round == 1) begin
+      check_case(request.rdata == store.data, name, "load stream does not return the full store");
+    end
+  end
+endtask

@@ -164,8 +164,8 @@ the top's registers.
 
 Each clock has its own active-low reset pin, asserted asynchronously and
 released through a synchronizer in its own domain. The handshake outputs of
-each interface are forced inactive by the raw pin at once. A port stays
-not ready until both domains have seen their resets end.
+each interface, except ``pm_off_ack``, are forced inactive by the raw pin at
+once. A port stays not ready until both domains have seen their resets end.
 
 Because a port waits for both domains, the two resets may end in either
 order. After a reset of
@@ -445,8 +445,6 @@ closed.
   the rate.
 - No port can plant a parity error, so the poison bit of a data flit is
   never exercised.
-- A failed write marks the next release of every client with
-  ``rsp_error``, which is broader than the writes that a release covers.
 - The isolation enable of the UPF, ``u_power_ctl/iso_enable[i]``, is an
   RTL name. The netlists are flat and keep no net of that name, so a
   netlist-level reading of the UPF has to map it to the register

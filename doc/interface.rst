@@ -301,7 +301,10 @@ A release gets one response, with ``rsp_op`` 2 and the release's ``req_id``.
 The response is sent when every store that the client issued before the
 release, and all dirty data that the cache held when the release reached each
 slice, has been acknowledged by the fabric. ``rsp_error`` is 1 if any covered
-write was poisoned or was acknowledged with an error. A client has at most
+write was poisoned or was acknowledged with an error. Such a write is charged
+only to the clients with a store in it and the clients whose release in
+progress covers it as dirty data, and within such a client to every release
+already accepted, or to its next release if none is. A client has at most
 one release outstanding. A second release waits in the client's request
 register until the first has completed, which can be before its response is
 taken, and the port accepts one more request behind it.
@@ -320,6 +323,11 @@ acceptance. The responses of a client can return in any order, also from one
 slice, where a hit can pass an earlier miss, and ``rsp_id`` identifies them.
 Requests of different clients to one slice are ordered by that slice's
 round-robin arbiter.
+
+The clients share each slice's response queue, so a client that holds
+``rsp_ready`` at 0 can delay other clients' load responses from the slices
+that hold its responses. It delays no snoop answer, no fill of another slice
+and no release of another client.
 
 5 Fabric Link
 =============
@@ -862,8 +870,9 @@ each case a port accepts no transfer while the logic behind it is in reset.
    * - ``pm_off_ack``
      - Kept at its level. A reset during power-down delays its rise until
        the writes and reads issued before the reset have ended (section 10).
-     - 0 from the pin assertion while the slices are on, kept at 1 while
-       they are off
+     - Not changed by a reset of either domain. ``pm_off_ack`` is 1 from
+       the end of power-down until power-up has opened client traffic, and
+       0 otherwise.
    * - Configuration bit
      - Kept
      - Cleared to 0
@@ -873,6 +882,7 @@ some client synchronizers and not by others. It then resets nothing. The ports
 of the clients that sampled it have ``req_ready`` and ``rsp_valid`` at 0 for up
 to three cycles, and no transfer is lost. A pulse that every synchronizer
 samples is a reset as above, and lasts two cycles at least inside the design.
+A ``rst_fabric_n`` pulse that no ``clk_fabric`` edge samples resets nothing.
 
 After a reset ends, the first request offered in the first cycle in which
 ``req_ready`` is 1 is accepted and served normally. A request to a slice that
@@ -958,9 +968,9 @@ The power-up sequence is listed below.
      - ``pm_off_ack`` falls last
      - a new power-down can be asked for
 
-A reset of either domain taken while the slices are off keeps ``pm_off_ack``
-at 1, isolation on and the slice clocks off. Power-up then starts only when
-``pm_off_req`` is 0.
+A reset of either domain taken while the slices are off or powering up keeps
+``pm_off_ack`` at 1. One taken while they are off also keeps isolation on and
+the slice clocks off, and power-up then starts only when ``pm_off_req`` is 0.
 
 A ``clk_gpu`` reset alone taken during power-down, before ``pm_off_ack``
 rises, stops the slice clocks and raises isolation at once. The writes and

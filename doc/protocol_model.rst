@@ -196,10 +196,13 @@ and the testbench.
        from the first.
    * - PM-6
      - A failed write (poisoned, or completed by a fabric reset) is charged
-       to each client. If that client's marker from the write's slice is
-       already in and did not flag the entry, it goes to the client's next
-       release, otherwise to the current or next one. ``rel_done_error``
-       reports the bits charged to the release.
+       only to the clients whose releases cover it, which are the clients
+       with a store in that write and the clients whose release in progress
+       covers it as dirty data. If such a client's marker from the write's
+       slice is already in and did not flag the entry, it goes to the
+       client's next release, otherwise to every release of that client
+       already accepted, or to its next release if none is.
+       ``rel_done_error`` reports the bits charged to the release.
      - A write drained before the release (threshold drain) carries stores
        that the release covers, but no marker flags it (counterexample
        ``error_on_flag_only``).

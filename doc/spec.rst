@@ -133,9 +133,9 @@ Assertion at the pin is asynchronous, and the release passes through a
 synchronizer built from plain flops in the domain of the pin. All flops have
 a synchronous reset taken from the synchronized reset, because the kit has no
 scan flop with an asynchronous reset. The handshake outputs of each
-interface are forced inactive directly by the raw reset pin, so that no
-port accepts a transfer during the edges that the synchronous reset needs to
-act.
+interface, except ``pm_off_ack``, are forced inactive directly by the raw
+reset pin, so that no port accepts a transfer during the edges that the
+synchronous reset needs to act.
 
 Each client port samples ``rst_gpu_n`` in a synchronizer of its own, beside
 the port, and holds its handshakes off for one cycle after the second stage.

@@ -394,9 +394,11 @@ an estimate.
 11 Known Misses and Weaknesses
 ==============================
 
-The slice gave SIGNOFF PASS (runs 017e and 018a). The top's last whole
-run (run 019b) gave SIGNOFF FAIL, and the items below stand in
-``signoff/pending``.
+The slice gave SIGNOFF PASS (runs 018a and 020e). The top's last whole
+run (run 019b) gave SIGNOFF FAIL. The items below stand in
+``signoff/pending``, each with the figure of the latest run that judged
+it. Every run in the table was made on earlier RTL, and the present RTL
+has not been through layout or sign-off in a recorded run.
 
 .. list-table::
    :header-rows: 1
@@ -406,33 +408,25 @@ run (run 019b) gave SIGNOFF FAIL, and the items below stand in
      - Figure
      - Run
    * - Top setup, slow corner
-     - -58.9 ps on 100 endpoints in ``func`` (slice 0's ``mem_type[1]``
-       through its clamp into the memory merge), -58.4 ps in
-       ``slices_off``
-     - 019b
+     - -82.2 ps on 85 endpoints in ``func`` and 52 in ``slices_off``, from
+       client inputs over the south row into the release bookkeeping, and
+       from ``client1_rsp_ready`` into an output stage's clock-gate enable
+     - 020b
    * - Slew
-     - 383 pins at the slow corner, the worst the slices' ``scan_mode``
-       pins at 4.07 ns
-     - 019b
+     - 534 pins at the slow corner, the worst the inputs of setup repair
+       buffers at 0.62 ns against 0.32 ns
+     - 020b
    * - Static drop of the top
-     - 4.03% (28.2 mV) on ``VDD_GFX`` at slice 2 and 4.20% (29.4 mV) on
-       ``VSS`` at slice 5, against 2.0%; ``VDD_SOC`` within 2.0%
-     - 018c, 019b
-   * - Static drop summed over both levels
-     - at most 4.35% on ``VDD_GFX`` and 4.52% on ``VSS`` at the workload's
-       power, adding the slice's worst net (0.32%) to the top's figures,
-       against 2.4%; not yet written by ``make drop-maps`` from one pair
-       of runs
-     - 018a, 019b
+     - 1.37% on ``VSS`` and 1.41% on ``VDD_SOC`` against 2.0%.
+       ``VDD_GFX`` was not analysed, because its grid was not in one piece.
+       The grid of 9b6387a joins it again and has not been analysed.
+     - 020b
    * - Flat timing across the hierarchy
      - setup -139.3 ps in ``func`` and -90.9 ps in ``slices_off``, hold met
      - 016
-   * - Top mutants
-     - 25 of 30 caught against a bar of 26
-     - 019b
    * - Size
-     - 441,123 synthesized cells against the estimate of about 320,000
-     - 017e, 017f
+     - 441,196 synthesized cells against the estimate of about 320,000
+     - 020a, 020e
 
 The weaknesses below are known from reading and probing and are not yet
 closed.
@@ -445,6 +439,19 @@ closed.
   the rate.
 - No port can plant a parity error, so the poison bit of a data flit is
   never exercised.
+- A failed write is charged to releases by slice, not by the data that it
+  carries (Siargao-L2 Interface Specification, section 4.3). A client that
+  has stored into a slice since the last release marker there gets
+  ``rsp_error`` on its release for any failed write of that slice, also one
+  that holds none of its bytes.
+- A store of any client to a sector whose load waits for response room of
+  a client that holds ``rsp_ready`` at 0 waits at the slice's first stage
+  until that load is answered. The requests behind it in that slice wait
+  too, other clients' releases included, so one client that holds its
+  responses can delay another client's release this way.
+- A load parked on a buffer entry whose write a fabric reset fails can
+  return data without that write's bytes and without ``rsp_error``. This
+  was found by reading the RTL and has not been shown by a test.
 - The isolation enable of the UPF, ``u_power_ctl/iso_enable[i]``, is an
   RTL name. The netlists are flat and keep no net of that name, so a
   netlist-level reading of the UPF has to map it to the register

@@ -300,14 +300,24 @@ as write-through.
 A release gets one response, with ``rsp_op`` 2 and the release's ``req_id``.
 The response is sent when every store that the client issued before the
 release, and all dirty data that the cache held when the release reached each
-slice, has been acknowledged by the fabric. ``rsp_error`` is 1 if any covered
-write was poisoned or was acknowledged with an error. Such a write is charged
-only to the clients with a store in it and the clients whose release in
-progress covers it as dirty data, and within such a client to every release
-already accepted, or to its next release if none is. A client has at most
-one release outstanding. A second release waits in the client's request
-register until the first has completed, which can be before its response is
-taken, and the port accepts one more request behind it.
+slice, has been acknowledged by the fabric. ``rsp_error`` is 1 if a write
+charged to the release was poisoned or was acknowledged with an error. Failed
+writes are charged by slice, not by the data that they carry. A failed write
+from a slice is charged to two sets of clients:
+
+- Every client from which that slice has taken a store since it took the
+  last release, of any client, whose done marker went out ahead of the write,
+  or since the slice's last reset or power-up if there is no such release.
+- Every client whose release that slice has taken and not yet marked done.
+
+A client can therefore be charged for a write that holds none of its bytes.
+Within a charged client the write is charged to every release already
+accepted, the one waiting in the request register included, or to its next
+release if none is. A forced drain's marker clears no client.
+
+A client has at most one release outstanding. A second release waits in the
+client's request register until the first has completed, which can be before
+its response is taken, and the port accepts one more request behind it.
 
 4.4 Reserved Operation
 ----------------------
@@ -326,8 +336,15 @@ round-robin arbiter.
 
 The clients share each slice's response queue, so a client that holds
 ``rsp_ready`` at 0 can delay other clients' load responses from the slices
-that hold its responses. It delays no snoop answer, no fill of another slice
-and no release of another client.
+that hold its responses, and their loads to such a slice while a load is
+deferred there (Siargao-L2 Specification, section 4.4). Once its response has
+headed a full response queue for 16 cycles, its own requests to that slice
+wait in the crossbar. It delays no snoop answer, no fill of another slice and
+no release of another client, except in one case. A store of any client to a
+sector whose load waits for the holding client's response room, as a filled
+miss or a deferred load, waits at the slice's first stage until that load is
+answered, and the requests behind it in that slice wait too, releases of other
+clients included.
 
 5 Fabric Link
 =============
@@ -671,13 +688,25 @@ registers. ``SADDR_W`` is 32 at 8 slices. The ports are listed below.
      - ``ctl_idle``
      - out
      - 1
-     - pipeline, miss entries, buffer, response queue and memory channel
-       empty, and no fill pending
+     - pipeline, miss entries, defer queue, store retry register, buffer,
+       response queue and memory channel empty, and no fill pending
    * -
      - ``ctl_inv_done``
      - out
      - 1
      - pulse, a snoop invalidation has taken effect
+   * -
+     - ``ctl_load_hold``
+     - out
+     - 1
+     - the defer queue holds a load, the top grants the slice no load
+   * -
+     - ``ctl_client_hold``
+     - out
+     - 4
+     - bit c: a response of client c has headed a full response queue for
+       16 cycles without being taken, the top grants the slice no request of
+       client c
    * - scan
      - ``scan_en``, ``scan_mode``
      - in
@@ -730,8 +759,9 @@ The slice ports follow the rules below.
   ``ctl_ready``.
 - A ``ctl_drain`` pulse is followed by exactly one marker with source 4.
 - During reset ``req_ready``, ``rsp_valid``, ``mem_valid``, ``fill_ready``,
-  ``ctl_ready``, ``ctl_idle`` and ``ctl_inv_done`` are 0. ``ctl_idle`` rises
-  only after the tags are cleared.
+  ``ctl_ready``, ``ctl_idle``, ``ctl_inv_done``, ``ctl_load_hold`` and
+  ``ctl_client_hold`` are 0. ``ctl_idle`` rises only after the tags are
+  cleared.
 
 7.4 Isolation
 -------------
@@ -781,8 +811,10 @@ testbench accepts both.
    * - Load matching a live buffer entry
      - The load forces that entry to drain, and reads from the fabric after
        the write's Comp. It returns the written data.
-   * - Request to a sector with a pending miss
-     - The request waits until the fill has completed.
+   * - Request to a sector with a pending miss or a deferred load
+     - A load waits until the fill has arrived. A store waits until
+       that load has been answered, so the load returns the data from before
+       the store.
    * - Store when 64 buffer entries are live
      - The store waits until an entry has been freed by its acknowledge.
    * - Write and read to one sector at the fabric
@@ -840,6 +872,9 @@ each case a port accepts no transfer while the logic behind it is in reset.
        the reset has ended, and waiting releases answer with
        ``rsp_error`` 1. A waiting miss includes one whose fill read was still
        queued for the fabric, in the slice or in the top, during the reset.
+       Only the reads queued or outstanding for the loads that the slices
+       held when the reset came fail. A load accepted after the reset gets
+       no ``rsp_error`` from it.
    * - Slices
      - Reset with the top. Lines, dirty data and buffer entries are lost,
        and the tags are cleared in 64 cycles after the reset ends.
@@ -887,8 +922,12 @@ A ``rst_fabric_n`` pulse that no ``clk_fabric`` edge samples resets nothing.
 After a reset ends, the first request offered in the first cycle in which
 ``req_ready`` is 1 is accepted and served normally. A request to a slice that
 is still clearing its tags waits in the crossbar until the 64-cycle clear is
-done. The
-first flit that the fabric sends under a new credit is taken normally.
+done. After a ``clk_fabric`` reset, a request to a slice also waits in the
+crossbar while the reads that the slice held at the reset are still being
+failed, for at least 4 ``clk_gpu`` cycles after the end of the reset is seen
+in ``clk_gpu``, and longer while older entries drain from the slice's memory
+channel. The first flit that the fabric sends under a new credit is taken
+normally.
 
 A reset of both domains together starts in the state that ``pm_off_req``
 gives. With ``pm_off_req`` at 1 the slices stay off and ``pm_off_ack`` rises,

@@ -120,7 +120,8 @@ The model ran for more than ten minutes with two clients, two data slices,
 three-deep channels and a separate snoop register stage, so it was cut down.
 The following are not covered.
 
-- A second client. The forced drain is the second release source.
+- A second client, and with it the choice of the clients that a failed
+  write is charged to (PM-6). The forced drain is the second release source.
 - More than one sector per slice, clean evictions (clean sectors leave
   through snoop invalidations) and loads or snoops on slice 1.
 - More than one fault or mode switch in a trace, a GPU reset during the
@@ -196,16 +197,19 @@ and the testbench.
        from the first.
    * - PM-6
      - A failed write (poisoned, or completed by a fabric reset) is charged
-       only to the clients whose releases cover it, which are the clients
-       with a store in that write and the clients whose release in progress
-       covers it as dirty data. If such a client's marker from the write's
-       slice is already in and did not flag the entry, it goes to the
-       client's next release, otherwise to every release of that client
-       already accepted, or to its next release if none is.
-       ``rel_done_error`` reports the bits charged to the release.
+       by slice. It goes to the clients that have a store taken by the
+       write's slice since that slice took the last release, of any client,
+       whose marker came in ahead of the write, and to the clients whose
+       release that slice has taken and whose marker from it is not yet in.
+       If such a client's marker from the write's slice is already in and
+       did not flag the entry, it goes to the client's next release,
+       otherwise to every release of that client already accepted, or to its
+       next release if none is. ``rel_done_error`` reports the bits charged
+       to the release.
      - A write drained before the release (threshold drain) carries stores
        that the release covers, but no marker flags it (counterexample
-       ``error_on_flag_only``).
+       ``error_on_flag_only``). Charging by slice needs no change at the
+       slice ports.
    * - PM-7
      - A fabric reset completes every OWT entry with an error acknowledge and
        every read with a fill error. Releases then complete normally when

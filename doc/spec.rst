@@ -49,8 +49,11 @@ The design has two levels, which are listed in the table below.
 The sizing parameter ``NUM_SLICES`` is 8 by default. The slice select is a
 field of address bits, so 4 is the only other legal value. At 4 slices the tag
 grows to 25 bits, and the 25th bit is held in a 64-entry flop column beside the
-tag macros, because no 64x29 macro exists. The 4-slice build is kept
-elaborating but is not verified.
+tag macros, because no 64x29 macro exists. At 4 slices, ``make slices4`` runs
+the testbench on three cases: ``top_address_bit`` (address bit 39 reaches the
+fabric, and two sectors that differ only in it stay apart), one random run and
+``fabric_reset_glitch`` (``rst_fabric_n`` pulses that no ``clk_fabric`` edge
+samples). Synthesis, layout and sign-off run at 8 slices only.
 
 The targets of the design are those of the Siargao-L2 Block Implementation
 Specification, section Targets, and are listed below. Timing figures hold at
@@ -275,7 +278,8 @@ mask, and the register files have a per-bit write mask.
 
 The sector valid and dirty bits (4 ways x 64 sets x 4 sectors x 2) and the
 pseudo-LRU state are flops. The write-combining buffer holds 64 sector entries
-and matches their addresses in flops.
+and matches their addresses in flops. The 8 miss entries, the 8-entry defer
+queue of loads and the one-entry store retry register are flops.
 
 4.2 Pipeline
 ------------
@@ -290,8 +294,9 @@ are listed below.
    * - Stage
      - Work
    * - S0
-     - arbitration between the client request, fills, the drain walker and
-       the buffer drain, bank reservation, tag and sector-bit address
+     - arbitration between fills, the miss entries, the buffer drain, the
+       drain walker, the store retry, deferred loads and the client request,
+       bank reservation, tag and sector-bit address
    * - S1
      - tag read of all four ways, 4-way compare, hit, way select and bank
        address driven straight into the bank macro's input register,
@@ -305,6 +310,28 @@ are listed below.
      - bank write of the merged sector, read data register and response
        queue
 
+S0 grants its sources in the order below, highest first.
+
+1. Fill data or snoop invalidation
+2. Victim read of a miss entry
+3. Fill read of a miss entry
+4. Buffer drain
+5. Drain-walker op
+6. Release or forced drain marker
+7. Store retry
+8. Forced drain trigger
+9. Load replay of a filled miss entry
+10. Deferred load
+11. Client request
+
+A fill read, buffer drain, walker op or marker is granted only when a
+memory-channel entry is free, and a replay or deferred load only when a
+response entry is free, so a source that waits for room leaves S0 to the
+sources below it. A data fill needs no room (section 4.4). Victim reads and
+the store retry are the exception and hold every later source while they wait
+for room, because a full store to the new line could otherwise overwrite a
+victim sector in its bank.
+
 The throughput of 32 bytes per cycle holds for loads and full-sector stores. A
 partial store is a read-modify-write of one bank, reserved at S0, and holds its
 bank for one extra cycle.
@@ -315,10 +342,17 @@ the merged bypass. This covers loads, drain-walker reads, victim reads and the
 read of a second partial store. No read returns the old data of a sector that
 a partial store is merging.
 
+A load is not held behind a load of the same sector in S1, so loads of one
+hitting sector are taken at one per cycle. A load that misses in S1, and a
+store that allocates a new line in S1, retake the operation behind them at S0
+when it is in the same set. A retaken load then meets the miss in S2 or its
+miss entry, so a second load of a missing sector allocates no second miss
+entry.
+
 4.3 Store Rules
 ---------------
 
-Stores never wait for a fill. The rules below decide where a store goes.
+A store never sends a fill read. The rules below decide where a store goes.
 
 - A write-back store that hits goes to the bank. It marks the sector dirty if
   it is a full-sector store or if the sector is already dirty.
@@ -329,6 +363,13 @@ Stores never wait for a fill. The rules below decide where a store goes.
 - A full-sector write-back store that misses allocates the sector as valid
   and dirty without a fill. A partial write-back store that misses merges into
   the buffer, as a write-through store does.
+- A full-sector write-back store that misses over a victim with dirty
+  sectors goes from S2 into the store retry register, and the requests,
+  replays and forced drain trigger behind it at S0 are taken again. The
+  victim's dirty sectors are written on the memory channel first, each read
+  from its bank and marked clean. The store then passes S0 again, finds a
+  clean victim and allocates. No later request passes it, and no load is
+  taken while it waits.
 - A write-through store that hits a clean sector updates it and merges into
   the buffer. One that hits a dirty sector updates it and leaves it dirty with
   no buffer entry, so that the dirty bytes leave together. One that misses
@@ -350,13 +391,31 @@ Misses use 8 miss entries, matched in flops, which serve loads only.
 - A load that misses allocates a miss entry and sends a fill read on the
   memory channel. The dirty sectors of a victim leave on the memory channel
   before the fill read of the new line.
-- A request whose sector matches a pending miss entry stalls S0 until that
-  entry's fill has completed.
+- A data fill never waits for response room. With room it answers its load.
+  Without room it installs the sector and keeps its miss entry, which replays
+  the load through S0 once there is room. A replay that misses, after an
+  invalidation or a fill that was not installed, allocates a miss entry again
+  as a load miss.
+- A load whose sector matches a miss entry waits at S0 until that entry's
+  fill has arrived, and then hits or misses as usual. A store whose
+  sector matches a miss entry or a deferred load waits at S0 until that load
+  has been answered.
 - A load that misses the banks and matches a live buffer entry parks in a miss
   entry, forces the buffer to drain up to that entry, and sends its read only
   after that write has been acknowledged.
-- A fill that arrives with an error returns the error to the load and is not
-  installed.
+- A fill that arrives with an error returns the error to the load, directly
+  or through its replay, and is not installed.
+
+A load that has lacked response room, a free miss entry or a free way in its
+set for 16 cycles leaves S0 for the defer queue (address, client and id)
+without a pipeline slot. While the queue holds a load, later loads that cannot
+go move there at once, and the slice asserts ``ctl_load_hold``, so that the
+top grants it no load. The queue's 8 entries hold every load that can still
+arrive: one at S0, one behind it in the request buffer, three in the top's
+request stage and far register, and three granted while the hold passes its
+two registers. The head of the queue passes S0 as a load when response room
+is free, a miss entry and a way of its set are free with one to spare, no fill
+of its sector is on its way and no load of its set is in S1 or S2.
 
 4.5 Write-Combining Buffer and Drains
 -------------------------------------
@@ -387,13 +446,19 @@ Slice outputs are registered. The slice ports, by prefix, are ``req_``
 (request in, with ready), ``rsp_`` (load data out), ``mem_`` (one ordered
 channel out for fill reads, sector writes and release-done markers),
 ``fill_`` (fill data and snoop invalidations in), ``ack_`` (write acknowledge
-in, with the write tag), ``ctl_`` (mode, drain, ready, idle and invalidation
-done) and ``scan_``. They are defined in the Siargao-L2 Interface
+in, with the write tag), ``ctl_`` (mode, drain, ready, idle, invalidation done
+and request holds) and ``scan_``. They are defined in the Siargao-L2 Interface
 Specification, section 7.
 
-``ctl_idle`` is 1 only when the pipeline, the miss entries, the buffer, the
-response queue and the memory channel are empty and no fill is pending.
-``ctl_ready`` rises when the 64-cycle tag invalidation after reset is done.
+``ctl_idle`` is 1 only when the pipeline, the miss entries, the defer queue,
+the store retry register, the buffer, the response queue and the memory
+channel are empty and no fill is pending. ``ctl_ready`` rises when the
+64-cycle tag invalidation after reset is done.
+
+``ctl_load_hold`` is 1 while the defer queue holds a load.
+``ctl_client_hold[c]`` is 1 while a response of client c has headed a full
+response queue for 16 cycles without being taken, which is longer than the
+top's return merge makes a slice wait for its turn.
 
 5 Top Units
 ===========
@@ -408,7 +473,8 @@ The top units are listed below.
      - Function
    * - ``u_xbar_req``
      - client port registers, request broadcast along the spine, one 4-to-1
-       round-robin arbiter at each slice
+       round-robin arbiter at each slice that follows the slice's request
+       holds
    * - ``u_xbar_rsp``
      - a return stage beside each slice, a merge register for each client in
        each half, and the client output register, so that exactly two
@@ -431,6 +497,15 @@ The crossbar keeps the requests of one client to one slice in order. Responses
 of one client can return in any order, also from one slice. A client has at
 most one release outstanding, and a second one waits in its request register
 until the first has completed.
+
+Each slice arbiter registers the slice's ``ctl_load_hold`` and
+``ctl_client_hold`` once more. While ``ctl_load_hold`` is 1 it grants the slice
+no load, and stores and releases still go in. While ``ctl_client_hold[c]`` is 1
+it grants the slice no request of client c. Each slice takes a release
+separately, so a release of a held client waits for that slice alone. After a
+fabric reset the arbiter also grants a slice nothing while the release engine
+is still failing the reads that the slice held at the reset (Siargao-L2
+Interface Specification, section 9).
 
 The spine is split into two halves. The west half holds the slices of the two
 western columns (0, 1, 4 and 5), and the east half those of the two eastern
@@ -470,7 +545,9 @@ their slice's memory channel until that write is acknowledged.
 
 The isolation clamps are kit AND2 and OR2 cells behind wrappers, one cell per
 bit, and are kept through synthesis. ``ctl_idle`` has an OR clamp and rests
-at 1. The other slice outputs have AND clamps and rest at 0.
+at 1. The other slice outputs have AND clamps and rest at 0, so
+``ctl_load_hold`` and ``ctl_client_hold`` hold no request while a slice is off,
+when none reaches it.
 
 6 Release and Snoop Protocol
 ============================
@@ -483,8 +560,9 @@ earlier requests. Each slice drains its buffer entries in order and its dirty
 sectors, and then puts a done marker on its memory channel behind its last
 write. The top returns the release when the markers of all slices have entered
 the outstanding-write table and all entries allocated before them have been
-acknowledged. The release returns with the error bit if any covered write was
-poisoned or was acknowledged with an error.
+acknowledged. The release returns with the error bit if a write charged to it
+was poisoned or was acknowledged with an error. Failed writes are charged by
+slice, as the Siargao-L2 Interface Specification, section 4.3, gives.
 
 6.2 Writes and Reads at the Fabric
 ----------------------------------

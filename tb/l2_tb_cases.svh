@@ -203,9 +203,11 @@ endtask
 
 // Markers that reach the release engine ahead of the release itself
 task automatic case_marker_before_start();
-  string  name;
-  Request release_request;
-  Request blocking[32];
+  string   name;
+  sector_t pending;
+  Request  release_request;
+  Request  load;
+  int      reads;
   name = "marker_before_start";
   phase(name);
   wait_clients(20000);
@@ -219,23 +221,27 @@ task automatic case_marker_before_start();
   push(3, release_request);
   wait_done(release_request, 4000, name);
 
-  // Slice 5 takes the release late, behind loads whose responses are held,
+  // Slice 5 takes the release late. A store waits at its S0 for a fill that
+  // the fabric holds back, and six stores behind it fill the request stages,
   // so the markers of the other slices arrive before the release starts.
-  clients[0].rsp_ready_percent = 0;
-  for (int i = 0; i < 32; i++) begin
-    blocking[i] = make_load(owned_sector(3, 5, 54 + i / 8 % 3, 9200, i % 4));
-    push(0, blocking[i]);
+  pending = owned_sector(0, 5, 57, 46000, 0);
+  reads   = count_reads(pending);
+  load    = make_load(pending);
+  held_reads[pending] = 1'b1;
+  push(0, load);
+  wait_reads(pending, reads + 1, 2000, name);
+  push(0, make_store(0, pending, '1, 1'b0));
+  for (int i = 0; i < 6; i++) begin
+    push(0, make_store(0, owned_sector(0, 5, 58 + i / 4, 46000, i % 4), '1, 1'b0));
   end
-  gpu_cycles(100);
+  gpu_cycles(50);
   release_request = make_release();
   push(3, release_request);
   gpu_cycles(300);
   check_case(!release_request.done, name, "release answered while slice 5 has not taken it");
-  clients[0].rsp_ready_percent = 100;
+  held_reads.delete(pending);
   wait_done(release_request, 4000, name);
-  for (int i = 0; i < 32; i++) begin
-    wait_done(blocking[i], 4000, name);
-  end
+  wait_done(load, 4000, name);
 endtask
 
 // Comp error on a write that a threshold drain sent before the release

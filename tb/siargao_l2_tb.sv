@@ -741,6 +741,10 @@ module siargao_l2_tb;
         case_load_stream();
         settle();
       end
+      "marker_before_start": begin
+        case_marker_before_start();
+        settle();
+      end
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -407,3 +407,155 @@ task automatic case_load_stream();
     end
   end
 endtask
+
+// ===========================================================================
+// Traffic beside a held client
+// ===========================================================================
+
+// Client 3 holds its responses over 20 load misses of slice 0. Clients 0 to
+// 2 each store in full and in part to slice 0 and in part to slice 2, load
+// their slice 2 sector back and a missing one, and release. All of that is
+// answered while client 3 still holds, and the releases have written the
+// stores. Each client's load of its slice 0 sector comes last, since its
+// response may wait behind client 3's in slice 0's queue.
+task automatic case_held_client_traffic();
+  string   name;
+  Request  loads[$];
+  Request  stores[NUM_CLIENTS][3];
+  Request  near_loads[NUM_CLIENTS];
+  Request  misses[NUM_CLIENTS];
+  Request  releases[NUM_CLIENTS];
+  Request  held_loads[NUM_CLIENTS];
+  sector_t sector;
+  name = "held_client_traffic";
+  phase(name);
+  quiet_cache(name);
+  hold_client3_slice0(46100, loads);
+
+  for (int c = 0; c < 3; c++) begin
+    stores[c][0] = make_store(c, owned_sector(c, 0, 20, 46200, c), '1, 1'b0);
+    stores[c][1] = make_store(c, owned_sector(c, 0, 21, 46200, c), 32'h00FF_F00F, 1'b1);
+    stores[c][2] = make_store(c, owned_sector(c, 2, 20, 46200, c), 32'hF00F_0FF0, 1'b0);
+    near_loads[c] = make_load(sector_of(stores[c][2].addr));
+    misses[c]     = make_load(sector_of(make_addr(46300 + c, 22, 2, c)));
+    releases[c]   = make_release();
+    held_loads[c] = make_load(sector_of(stores[c][0].addr));
+    for (int k = 0; k < 3; k++) begin
+      push(c, stores[c][k]);
+    end
+    push(c, near_loads[c]);
+    push(c, misses[c]);
+    push(c, releases[c]);
+    push(c, held_loads[c]);
+  end
+  for (int c = 0; c < 3; c++) begin
+    wait_done(releases[c], RELEASE_ANSWER_BOUND, name);
+    wait_done(near_loads[c], MISS_ANSWER_BOUND, name);
+    wait_done(misses[c], MISS_ANSWER_BOUND, name);
+  end
+  for (int c = 0; c < 3; c++) begin
+    if (releases[c].done) begin
+      $display("%s: client %0d release answered in %0d cycles", name, c, releases[c].latency);
+      check_case(!releases[c].error, name, $sformatf("release of client %0d answered with rsp_error", c));
+      for (int k = 0; k < 3; k++) begin
+        sector = sector_of(stores[c][k].addr);
+        check_case(count_writes(sector) == 1, name, $sformatf("client %0d release answered with %0d writes of its stored sector %h",
+                                                              c, count_writes(sector), addr_of_sector(sector)));
+      end
+    end
+    if (near_loads[c].done) begin
+      check_case(near_loads[c].rdata == merged(initial_data(sector_of(near_loads[c].addr)), stores[c][2]), name,
+                 $sformatf("client %0d load of %h does not return its partial store", c, near_loads[c].addr));
+    end
+  end
+  check_case(!loads[0].done, name, "load answered while rsp_ready is low");
+
+  free_client3(loads, name);
+  for (int c = 0; c < 3; c++) begin
+    wait_done(held_loads[c], 4000, name);
+    check_case(held_loads[c].rdata == stores[c][0].data, name, $sformatf("client %0d load of %h does not return its full store",
+                                                                         c, held_loads[c].addr));
+  end
+endtask
+
+// All four clients hold their responses. Client c loads, stores and misses
+// only in its own slices c and c + 4 (c alone at 4 slices), stores in full
+// to slice c + 1 of the next client and releases, then loads that sector
+// last. The clients then take their responses in turn. Each must get
+// everything but that last load while the later clients still hold, since
+// a release and the loads of slices that hold no other client's responses
+// wait for no other client.
+task automatic case_held_all_clients();
+  string   name;
+  Request  first_store[NUM_CLIENTS];
+  Request  second_store[NUM_CLIENTS];
+  Request  next_store[NUM_CLIENTS];
+  Request  first_load[NUM_CLIENTS];
+  Request  second_load[NUM_CLIENTS];
+  Request  next_load[NUM_CLIENTS];
+  Request  releases[NUM_CLIENTS];
+  Request  answered[NUM_CLIENTS][$];
+  Request  request;
+  sector_t home;
+  longint  freed;
+  name = "held_all_clients";
+  phase(name);
+  quiet_cache(name);
+  for (int c = 0; c < NUM_CLIENTS; c++) begin
+    clients[c].rsp_ready_percent = 0;
+  end
+
+  for (int c = 0; c < NUM_CLIENTS; c++) begin
+    home            = owned_sector(c, c, 24, 46400, c);
+    first_store[c]  = make_store(c, home, '1, 1'b0);
+    first_load[c]   = make_load(home);
+    second_store[c] = make_store(c, home, 32'h0FF0_F00F, 1'b1);
+    second_load[c]  = make_load(home);
+    next_store[c]   = make_store(c, owned_sector(c, (c + 1) % 4, 25, 46400, c), '1, 1'b0);
+    next_load[c]    = make_load(sector_of(next_store[c].addr));
+    releases[c]     = make_release();
+    push(c, first_store[c]);
+    push(c, first_load[c]);
+    answered[c].push_back(first_load[c]);
+    for (int i = 0; i < 20; i++) begin
+      request = make_load(sector_of(make_addr(46500 + i, 26 + i % 3, i % 5 == 4 ? (c + 4) % NUM_SLICES : c, i % 4)));
+      push(c, request);
+      answered[c].push_back(request);
+    end
+    push(c, second_store[c]);
+    push(c, second_load[c]);
+    answered[c].push_back(second_load[c]);
+    push(c, next_store[c]);
+    push(c, releases[c]);
+    answered[c].push_back(releases[c]);
+    push(c, next_load[c]);
+  end
+  gpu_cycles(400);
+  for (int c = 0; c < NUM_CLIENTS; c++) begin
+    check_case(!first_load[c].done, name, "load answered while rsp_ready is low");
+  end
+
+  // Clients take their responses in turn
+  for (int c = 0; c < NUM_CLIENTS; c++) begin
+    freed = gpu_cycle;
+    clients[c].rsp_ready_percent = 100;
+    foreach (answered[c][i]) begin
+      wait_done(answered[c][i], RELEASE_ANSWER_BOUND, name);
+    end
+    if (answered[c][$].done) begin
+      $display("%s: client %0d answered within %0d cycles of taking its responses", name, c, int'(gpu_cycle - freed));
+    end
+    if (releases[c].done) begin
+      check_case(!releases[c].error, name, $sformatf("release of client %0d answered with rsp_error", c));
+      check_case(count_writes(sector_of(next_store[c].addr)) == 1, name,
+                 $sformatf("release of client %0d answered before its store to %h of slice %0d was written", c, next_store[c].addr, (c + 1) % 4));
+    end
+  end
+  for (int c = 0; c < NUM_CLIENTS; c++) begin
+    wait_done(next_load[c], 4000, name);
+    check_case(first_load[c].rdata == first_store[c].data, name, $sformatf("client %0d first load of %h does not return its full store", c, first_load[c].addr));
+    check_case(second_load[c].rdata == merged(first_store[c].data, second_store[c]), name,
+               $sformatf("client %0d second load of %h does not return its partial store over the full one", c, second_load[c].addr));
+    check_case(next_load[c].rdata == next_store[c].data, name, $sformatf("client %0d load of %h does not return its full store", c, next_load[c].addr));
+  end
+endtask

@@ -459,6 +459,8 @@ task automatic test_limits();
   case_responses_held();
   case_held_responses_snoops();
   case_held_responses_release();
+  case_held_client_traffic();
+  case_held_all_clients();
   case_buffer_neighbours(3, 64, 32);
 
   // Full write-combining buffer in one slice

@@ -741,6 +741,14 @@ module siargao_l2_tb;
         case_load_stream();
         settle();
       end
+      "held_client_traffic": begin
+        case_held_client_traffic();
+        settle();
+      end
+      "held_all_clients": begin
+        case_held_all_clients();
+        settle();
+      end
       "marker_before_start": begin
         case_marker_before_start();
         settle();

@@ -559,3 +559,51 @@ task automatic case_held_all_clients();
     check_case(next_load[c].rdata == next_store[c].data, name, $sformatf("client %0d load of %h does not return its full store", c, next_load[c].addr));
   end
 endtask
+
+// ===========================================================================
+// Store to a sector whose load waits on a held client
+// ===========================================================================
+
+// Client 3 holds its responses over 20 load misses of slice 0 in lines of
+// client 2. Client 2 then stores in full to the sector of one of these
+// loads, and client 1 releases. The release covers nothing of client 3 and
+// must be answered while client 3 still holds. After 600 cycles load 12
+// waits in a filled miss entry and load 17 in the defer queue.
+task automatic case_held_store(int place);
+  string   name;
+  Request  loads[$];
+  Request  request;
+  Request  store;
+  Request  release_request;
+  Request  check;
+  sector_t sectors[$];
+  name = $sformatf("held_store_%0d", place);
+  phase(name);
+  quiet_cache(name);
+  clients[3].rsp_ready_percent = 0;
+  for (int i = 0; i < 20; i++) begin
+    sectors.push_back(owned_sector(2, 0, (40 + i) % NUM_SETS, 47000 + 100 * place, i % 4));
+    request = make_load(sectors[i]);
+    push(3, request);
+    loads.push_back(request);
+  end
+  gpu_cycles(600);
+
+  store           = make_store(2, sectors[place], '1, 1'b0);
+  release_request = make_release();
+  push(2, store);
+  gpu_cycles(20);
+  push(1, release_request);
+  wait_done(release_request, RELEASE_ANSWER_BOUND, name);
+  if (release_request.done) begin
+    $display("%s: client 1 release answered in %0d cycles", name, release_request.latency);
+  end
+  check_case(!loads[0].done, name, "load answered while rsp_ready is low");
+
+  free_client3(loads, name);
+  wait_done(release_request, 4000, name);
+  check = make_load(sectors[place]);
+  push(2, check);
+  wait_done(check, 4000, name);
+  check_case(check.rdata == store.data, name, $sformatf("load of %h after the store does not return it", check.addr));
+endtask

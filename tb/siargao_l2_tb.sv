@@ -749,6 +749,11 @@ module siargao_l2_tb;
         case_held_all_clients();
         settle();
       end
+      "held_store": begin
+        case_held_store(12);
+        case_held_store(17);
+        settle();
+      end
       "marker_before_start": begin
         case_marker_before_start();
         settle();

@@ -375,6 +375,16 @@ held-store: $(filter-out +incdir+%,$(RTL_FILES_siargao_l2)) $(BENCH_FILES_siarga
 	printf '%s\n' $(RTL_FILES_siargao_l2) +incdir+tb $(BENCH_FILES_siargao_l2) > $(CHECKS)/held_store.f
 	@$(call run_check,$(call SIMULATE,$(CHECKS)/held_store.f,siargao_l2_tb,$(BENCH_TIMESCALE) +test=held_store +seed=1),$(CHECKS)/held_store.log,BENCH)
 
+# While a slice defers loads, the top lets no load into it, so another
+# client's load to that slice waits in its port and holds the client's
+# later release. The top testbench's held_load test shows it. The test
+# fails on the present RTL and stays out of the sign-off bench and of
+# ci-flow.
+held-load: $(filter-out +incdir+%,$(RTL_FILES_siargao_l2)) $(BENCH_FILES_siargao_l2) $(wildcard tb/*.svh)
+	mkdir -p $(CHECKS)
+	printf '%s\n' $(RTL_FILES_siargao_l2) +incdir+tb $(BENCH_FILES_siargao_l2) > $(CHECKS)/held_load.f
+	@$(call run_check,$(call SIMULATE,$(CHECKS)/held_load.f,siargao_l2_tb,$(BENCH_TIMESCALE) +test=held_load +seed=1),$(CHECKS)/held_load.log,BENCH)
+
 # The testbench at 4 slices, the other legal slice count: a load and two
 # stores whose addresses use the tag bit that only 4 slices have, a random
 # run, and fabric reset pin pulses between two fabric clock edges
@@ -391,7 +401,7 @@ slices4: $(filter-out +incdir+%,$(RTL_FILES_siargao_l2)) $(BENCH_FILES_siargao_l
 $(foreach level,$(LEVELS),$(eval $(call reset_xcheck_targets,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call scan_shift_targets,$(level))))
 
-.PHONY: reset-xcheck reset-xcheck-gates reset-pulse slice-clocks poison snoop-match held-store slices4 scan-shift $(foreach level,$(LEVELS),reset-xcheck-rtl-$(level) reset-xcheck-gates-$(level) scan-shift-$(level))
+.PHONY: reset-xcheck reset-xcheck-gates reset-pulse slice-clocks poison snoop-match held-store held-load slices4 scan-shift $(foreach level,$(LEVELS),reset-xcheck-rtl-$(level) reset-xcheck-gates-$(level) scan-shift-$(level))
 
 reset-xcheck: $(foreach level,$(LEVELS),reset-xcheck-rtl-$(level))
 reset-xcheck-gates: $(foreach level,$(LEVELS),reset-xcheck-gates-$(level))

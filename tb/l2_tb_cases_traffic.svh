@@ -607,3 +607,40 @@ task automatic case_held_store(int place);
   wait_done(check, 4000, name);
   check_case(check.rdata == store.data, name, $sformatf("load of %h after the store does not return it", check.addr));
 endtask
+
+// ===========================================================================
+// Release behind a load to a held client's slice
+// ===========================================================================
+
+// Client 3 holds its responses over 20 load misses of slice 0. Client 0
+// loads a sector of slice 0, whose answer may wait for client 3, then
+// stores to slice 2 and releases. The release must be answered while
+// client 3 still holds.
+task automatic case_held_load_release();
+  string   name;
+  Request  loads[$];
+  Request  load;
+  Request  store;
+  Request  release_request;
+  name = "held_load_release";
+  phase(name);
+  quiet_cache(name);
+  hold_client3_slice0(47500, loads);
+
+  load            = make_load(sector_of(make_addr(47600, 33, 0, 1)));
+  store           = make_store(0, owned_sector(0, 2, 33, 47600, 2), '1, 1'b0);
+  release_request = make_release();
+  push(0, load);
+  push(0, store);
+  push(0, release_request);
+  wait_done(release_request, RELEASE_ANSWER_BOUND, name);
+  if (release_request.done) begin
+    $display("%s: client 0 release answered in %0d cycles", name, release_request.latency);
+    check_case(count_writes(sector_of(store.addr)) == 1, name, "release answered before its store was written");
+  end
+  check_case(!loads[0].done, name, "load answered while rsp_ready is low");
+
+  free_client3(loads, name);
+  wait_done(load, 4000, name);
+  wait_done(release_request, 4000, name);
+endtask

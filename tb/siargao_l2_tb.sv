@@ -754,6 +754,10 @@ module siargao_l2_tb;
         case_held_store(17);
         settle();
       end
+      "held_load": begin
+        case_held_load_release();
+        settle();
+      end
       "marker_before_start": begin
         case_marker_before_start();
         settle();

@@ -132,6 +132,11 @@ module l2_client_driver #(
         if (read_errors != request.read_errors || last_read_error_ns > request.t_accept - 100.0) begin
           error_allowed = 1'b1;
         end
+
+        // A fill read that waited for a write of its sector fails with it
+        if (write_errors != request.write_errors || last_write_error_ns > request.t_accept - 200.0) begin
+          error_allowed = 1'b1;
+        end
         if (rsp_error && !error_allowed) begin
           fail($sformatf("client %0d load of %h answered with error", CLIENT, request.addr));
         end else if (!rsp_error && $isunknown(rsp_rdata)) begin

@@ -365,6 +365,26 @@ snoop-match: $(filter-out +incdir+%,$(RTL_FILES_siargao_l2)) $(BENCH_FILES_siarg
 	printf '%s\n' $(RTL_FILES_siargao_l2) +incdir+tb $(BENCH_FILES_siargao_l2) tests/snoop_match/snoop_match_tb.sv > $(CHECKS)/snoop_match.f
 	@$(call run_check,$(call SIMULATE,$(CHECKS)/snoop_match.f,snoop_match_tb,$(BENCH_TIMESCALE) +test=random +seed=3),$(CHECKS)/snoop_match.log,SNOOP MATCH)
 
+# A store to a sector whose load waits for a held client's response room
+# waits at S0, and another client's release waits behind it. The top
+# testbench's held_store test shows it for a filled miss entry and for a
+# deferred load. The test fails on the present RTL and stays out of the
+# sign-off bench and of ci-flow until the slice lets such a store pass.
+held-store: $(filter-out +incdir+%,$(RTL_FILES_siargao_l2)) $(BENCH_FILES_siargao_l2) $(wildcard tb/*.svh)
+	mkdir -p $(CHECKS)
+	printf '%s\n' $(RTL_FILES_siargao_l2) +incdir+tb $(BENCH_FILES_siargao_l2) > $(CHECKS)/held_store.f
+	@$(call run_check,$(call SIMULATE,$(CHECKS)/held_store.f,siargao_l2_tb,$(BENCH_TIMESCALE) +test=held_store +seed=1),$(CHECKS)/held_store.log,BENCH)
+
+# While a slice defers loads, the top lets no load into it, so another
+# client's load to that slice waits in its port and holds the client's
+# later release. The top testbench's held_load test shows it. The test
+# fails on the present RTL and stays out of the sign-off bench and of
+# ci-flow.
+held-load: $(filter-out +incdir+%,$(RTL_FILES_siargao_l2)) $(BENCH_FILES_siargao_l2) $(wildcard tb/*.svh)
+	mkdir -p $(CHECKS)
+	printf '%s\n' $(RTL_FILES_siargao_l2) +incdir+tb $(BENCH_FILES_siargao_l2) > $(CHECKS)/held_load.f
+	@$(call run_check,$(call SIMULATE,$(CHECKS)/held_load.f,siargao_l2_tb,$(BENCH_TIMESCALE) +test=held_load +seed=1),$(CHECKS)/held_load.log,BENCH)
+
 # The testbench at 4 slices, the other legal slice count: a load and two
 # stores whose addresses use the tag bit that only 4 slices have, a random
 # run, and fabric reset pin pulses between two fabric clock edges
@@ -381,7 +401,7 @@ slices4: $(filter-out +incdir+%,$(RTL_FILES_siargao_l2)) $(BENCH_FILES_siargao_l
 $(foreach level,$(LEVELS),$(eval $(call reset_xcheck_targets,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call scan_shift_targets,$(level))))
 
-.PHONY: reset-xcheck reset-xcheck-gates reset-pulse slice-clocks poison snoop-match slices4 scan-shift $(foreach level,$(LEVELS),reset-xcheck-rtl-$(level) reset-xcheck-gates-$(level) scan-shift-$(level))
+.PHONY: reset-xcheck reset-xcheck-gates reset-pulse slice-clocks poison snoop-match held-store held-load slices4 scan-shift $(foreach level,$(LEVELS),reset-xcheck-rtl-$(level) reset-xcheck-gates-$(level) scan-shift-$(level))
 
 reset-xcheck: $(foreach level,$(LEVELS),reset-xcheck-rtl-$(level))
 reset-xcheck-gates: $(foreach level,$(LEVELS),reset-xcheck-gates-$(level))

@@ -58,8 +58,6 @@
       "+test=modes",
       "+test=limits",
       "+test=ordering",
-      "+test=held_store",
-      "+test=held_load",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",

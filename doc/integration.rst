@@ -444,14 +444,11 @@ closed.
   has stored into a slice since the last release marker there gets
   ``rsp_error`` on its release for any failed write of that slice, also one
   that holds none of its bytes.
-- A client that holds ``rsp_ready`` at 0 can still delay other clients'
-  requests at one slice in a narrow case. Its own requests that reach the
-  slice's first stage within a few cycles of the load that starts its hold
-  wait there until that load is answered when they are a load of the
-  sector of its own parked store, or a store to the sector of its own
-  waiting load while the slice's one retry register is busy. The requests
-  behind them in that slice wait too, other clients' releases included. No
-  test reaches this case.
+- A store of any client to a sector whose load waits for response room of
+  a client that holds ``rsp_ready`` at 0 waits at the slice's first stage
+  until that load is answered. The requests behind it in that slice wait
+  too, other clients' releases included, so one client that holds its
+  responses can delay another client's release this way.
 - A load parked on a buffer entry whose write a fabric reset fails can
   return data without that write's bytes and without ``rsp_error``. This
   was found by reading the RTL and has not been shown by a test.

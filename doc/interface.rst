@@ -328,33 +328,23 @@ A request with ``req_op`` 3 reaches no slice. It gets one response with
 4.5 Order
 ---------
 
-The requests of one client to one sector take effect in the order of
-acceptance, and a release covers every store that the client issued before
-it. The responses of a client can return in any order, also from one
+The requests of one client to one slice take effect in the order of
+acceptance. The responses of a client can return in any order, also from one
 slice, where a hit can pass an earlier miss, and ``rsp_id`` identifies them.
 Requests of different clients to one slice are ordered by that slice's
 round-robin arbiter.
 
 The clients share each slice's response queue, so a client that holds
 ``rsp_ready`` at 0 can delay other clients' load responses from the slices
-that hold its responses (Siargao-L2 Specification, section 4.4). A client
-whose load waits in a slice for response room, deferred or filled and waiting
-to replay, gets no further load or store into that slice until the load is
-answered, and while loads are deferred in a slice each client gets one more
-load into it. Such a request waits in the crossbar, and the client's later
-requests wait behind it. Releases are never held there.
-
-A client that holds ``rsp_ready`` at 0 delays no snoop answer, no fill of
-another slice and no release of another client, except in the cases below. In
-each, a request of a client whose load waits for response room reaches the
-slice's first stage before the crossbar holds that client, waits there until
-the load is answered, and holds the requests behind it in that slice,
-releases of other clients included.
-
-- A load of the client to the sector of its own parked store (Siargao-L2
-  Specification, section 4.4).
-- A store of the client to the sector of its own waiting load while the
-  slice's store retry register is in use.
+that hold its responses, and their loads to such a slice while a load is
+deferred there (Siargao-L2 Specification, section 4.4). Once its response has
+headed a full response queue for 16 cycles, its own requests to that slice
+wait in the crossbar. It delays no snoop answer, no fill of another slice and
+no release of another client, except in one case. A store of any client to a
+sector whose load waits for the holding client's response room, as a filled
+miss or a deferred load, waits at the slice's first stage until that load is
+answered, and the requests behind it in that slice wait too, releases of other
+clients included.
 
 5 Fabric Link
 =============
@@ -709,15 +699,14 @@ registers. ``SADDR_W`` is 32 at 8 slices. The ports are listed below.
      - ``ctl_load_hold``
      - out
      - 1
-     - the defer queue holds a load, the top grants the slice one more load
-       of each client
+     - the defer queue holds a load, the top grants the slice no load
    * -
      - ``ctl_client_hold``
      - out
      - 4
-     - bit c: client c has a load deferred or waiting to replay, or a
-       parked store, in the slice, the top grants the slice no load or store
-       of client c
+     - bit c: a response of client c has headed a full response queue for
+       16 cycles without being taken, the top grants the slice no request of
+       client c
    * - scan
      - ``scan_en``, ``scan_mode``
      - in
@@ -813,8 +802,7 @@ testbench accepts both.
        accepted after the release is covered is free.
    * - Store of another client and a release
      - A store that reached a slice before the release reached that slice is
-       covered, unless it is parked there behind a load of its own client.
-       For a store arriving later, coverage is free.
+       covered. For a store arriving later, coverage is free.
    * - Two releases of one client
      - The second waits in the client's request register until the first has
        completed.
@@ -823,14 +811,10 @@ testbench accepts both.
    * - Load matching a live buffer entry
      - The load forces that entry to drain, and reads from the fabric after
        the write's Comp. It returns the written data.
-   * - Request to a sector with a pending miss
-     - A load or store waits until the fill has arrived.
-   * - Store to a sector with a deferred load, or a filled miss waiting to
-       replay
-     - A store of the load's client waits until that load has been answered,
-       so the load returns the data from before the store. A store of
-       another client is ordered before the load's replay, which returns the
-       stored bytes.
+   * - Request to a sector with a pending miss or a deferred load
+     - A load waits until the fill has arrived. A store waits until
+       that load has been answered, so the load returns the data from before
+       the store.
    * - Store when 64 buffer entries are live
      - The store waits until an entry has been freed by its acknowledge.
    * - Write and read to one sector at the fabric

@@ -278,7 +278,7 @@ mask, and the register files have a per-bit write mask.
 
 The sector valid and dirty bits (4 ways x 64 sets x 4 sectors x 2) and the
 pseudo-LRU state are flops. The write-combining buffer holds 64 sector entries
-and matches their addresses in flops. The 8 miss entries, the 11-entry defer
+and matches their addresses in flops. The 8 miss entries, the 8-entry defer
 queue of loads and the one-entry store retry register are flops.
 
 4.2 Pipeline
@@ -295,8 +295,7 @@ are listed below.
      - Work
    * - S0
      - arbitration between fills, the miss entries, the buffer drain, the
-       drain walker, the store retry, a release set aside, deferred loads and
-       the client request,
+       drain walker, the store retry, deferred loads and the client request,
        bank reservation, tag and sector-bit address
    * - S1
      - tag read of all four ways, 4-way compare, hit, way select and bank
@@ -320,11 +319,10 @@ S0 grants its sources in the order below, highest first.
 5. Drain-walker op
 6. Release or forced drain marker
 7. Store retry
-8. Release set aside behind a parked store
-9. Forced drain trigger
-10. Load replay of a filled miss entry
-11. Deferred load
-12. Client request
+8. Forced drain trigger
+9. Load replay of a filled miss entry
+10. Deferred load
+11. Client request
 
 A fill read, buffer drain, walker op or marker is granted only when a
 memory-channel entry is free, and a replay or deferred load only when a
@@ -332,8 +330,7 @@ response entry is free, so a source that waits for room leaves S0 to the
 sources below it. A data fill needs no room (section 4.4). Victim reads and
 the store retry are the exception and hold every later source while they wait
 for room, because a full store to the new line could otherwise overwrite a
-victim sector in its bank. A parked store (section 4.4) requests S0 only once
-its checks have passed, and holds nothing while it waits.
+victim sector in its bank.
 
 The throughput of 32 bytes per cycle holds for loads and full-sector stores. A
 partial store is a read-modify-write of one bank, reserved at S0, and holds its
@@ -372,8 +369,7 @@ A store never sends a fill read. The rules below decide where a store goes.
   victim's dirty sectors are written on the memory channel first, each read
   from its bank and marked clean. The store then passes S0 again, finds a
   clean victim and allocates. No later request passes it, and no load is
-  taken while it waits. While the register holds a parked store (section
-  4.4), such a store merges into the buffer instead.
+  taken while it waits.
 - A write-through store that hits a clean sector updates it and merges into
   the buffer. One that hits a dirty sector updates it and leaves it dirty with
   no buffer entry, so that the dirty bytes leave together. One that misses
@@ -400,12 +396,10 @@ Misses use 8 miss entries, matched in flops, which serve loads only.
   the load through S0 once there is room. A replay that misses, after an
   invalidation or a fill that was not installed, allocates a miss entry again
   as a load miss.
-- A load or store whose sector matches a miss entry waits at S0 until that
-  entry's fill has arrived. A load then hits or misses as usual.
-- A store whose sector matches a load of the same client that is deferred or
-  filled and waiting to replay is parked in the store retry register, so that
-  the load returns the data from before it. Loads of other clients are
-  passed, and their replays may return the store's data.
+- A load whose sector matches a miss entry waits at S0 until that entry's
+  fill has arrived, and then hits or misses as usual. A store whose
+  sector matches a miss entry or a deferred load waits at S0 until that load
+  has been answered.
 - A load that misses the banks and matches a live buffer entry parks in a miss
   entry, forces the buffer to drain up to that entry, and sends its read only
   after that write has been acknowledged.
@@ -416,22 +410,12 @@ A load that has lacked response room, a free miss entry or a free way in its
 set for 16 cycles leaves S0 for the defer queue (address, client and id)
 without a pipeline slot. While the queue holds a load, later loads that cannot
 go move there at once, and the slice asserts ``ctl_load_hold``, so that the
-top grants each client at most one more load into the slice. The queue's 11
-entries hold every load that can still arrive. Seven come from the shared
-request path: one at S0, one behind it in the request buffer, three in the
-top's request stage and far register, and two granted while the hold passes
-its two registers. One more comes from each client. The head of the queue
-passes S0 as a load when response room is free, a miss entry and a way of its
-set are free with one to spare, no fill of its sector is on its way and no
-load of its set is in S1 or S2.
-
-A parked store passes S0 again as a store once its client has no load
-deferred or waiting to replay in the slice. It takes the checks of the head
-of the defer queue in its place, so that it waits only for a fill of its
-sector on its way. Until then a load of its client to its sector waits at S0,
-a store of its client to its sector merges into it, and a release of its
-client is set aside and passes S0 right after it. Other requests of its
-client, and those of other clients, pass it.
+top grants it no load. The queue's 8 entries hold every load that can still
+arrive: one at S0, one behind it in the request buffer, three in the top's
+request stage and far register, and three granted while the hold passes its
+two registers. The head of the queue passes S0 as a load when response room
+is free, a miss entry and a way of its set are free with one to spare, no fill
+of its sector is on its way and no load of its set is in S1 or S2.
 
 4.5 Write-Combining Buffer and Drains
 -------------------------------------
@@ -472,8 +456,9 @@ channel are empty and no fill is pending. ``ctl_ready`` rises when the
 64-cycle tag invalidation after reset is done.
 
 ``ctl_load_hold`` is 1 while the defer queue holds a load.
-``ctl_client_hold[c]`` is 1 while client c has a load deferred or filled and
-waiting to replay in the slice, or a parked store.
+``ctl_client_hold[c]`` is 1 while a response of client c has headed a full
+response queue for 16 cycles without being taken, which is longer than the
+top's return merge makes a slice wait for its turn.
 
 5 Top Units
 ===========
@@ -515,10 +500,9 @@ until the first has completed.
 
 Each slice arbiter registers the slice's ``ctl_load_hold`` and
 ``ctl_client_hold`` once more. While ``ctl_load_hold`` is 1 it grants the slice
-one load of each client, and the client's later loads to the slice wait until
-``ctl_load_hold`` falls. While ``ctl_client_hold[c]`` is 1 it grants the slice
-no load or store of client c. Releases are never held, because a release
-waits at the slice for no response room. After a
+no load, and stores and releases still go in. While ``ctl_client_hold[c]`` is 1
+it grants the slice no request of client c. Each slice takes a release
+separately, so a release of a held client waits for that slice alone. After a
 fabric reset the arbiter also grants a slice nothing while the release engine
 is still failing the reads that the slice held at the reset (Siargao-L2
 Interface Specification, section 9).

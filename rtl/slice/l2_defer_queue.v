@@ -3,8 +3,7 @@
 // =============================================================================
 
 module l2_defer_queue #(
-    parameter ADDRESS_BITS = 32,
-    parameter DEPTH        = 11
+    parameter ADDRESS_BITS = 32
 ) (
     input                         clk,
     input                         rst_n,
@@ -23,90 +22,46 @@ module l2_defer_queue #(
     output reg [5:0]              head_id,
     input                         pop,
 
-    // Store check against loads of the same client
+    // Store check
     input      [ADDRESS_BITS-1:0] check_address,
-    input      [1:0]              check_client,
     output                        check_match,
 
     // Status
-    output reg [3:0]              client_waiting,
     output                        empty
 );
 
-    reg  [DEPTH-1:0]        valid;
-    reg  [ADDRESS_BITS-1:0] address [0:DEPTH-1];
-    reg  [1:0]              client  [0:DEPTH-1];
-    reg  [5:0]              id      [0:DEPTH-1];
-    reg  [3:0]              head;
-    reg  [3:0]              tail;
+    reg  [7:0]              valid;
+    reg  [ADDRESS_BITS-1:0] address [0:7];
+    reg  [1:0]              client  [0:7];
+    reg  [5:0]              id      [0:7];
+    reg  [2:0]              head;
+    reg  [2:0]              tail;
 
-    wire [DEPTH-1:0]        match;
-    wire [3:0]              next;
-    wire [3:0]              tail_next;
-    reg                     tail_valid;
-    reg                     next_valid;
-    reg                     head_held;
-    reg  [ADDRESS_BITS-1:0] next_address;
-    reg  [1:0]              next_client;
-    reg  [5:0]              next_id;
+    wire [7:0]              match;
+    wire [2:0]              next;
 
     integer slot;
 
-    // Entry reads by pointer. The loops read no index past the last entry.
-    always @(*) begin
-        tail_valid   = 1'b0;
-        head_held    = 1'b0;
-        next_valid   = 1'b0;
-        next_address = {ADDRESS_BITS{1'b0}};
-        next_client  = 2'd0;
-        next_id      = 6'd0;
-        for (slot = 0; slot < DEPTH; slot = slot + 1) begin
-            if (tail == slot) begin
-                tail_valid = valid[slot];
-            end
-            if (head == slot) begin
-                head_held = valid[slot];
-            end
-            if (next == slot) begin
-                next_valid   = valid[slot];
-                next_address = address[slot];
-                next_client  = client[slot];
-                next_id      = id[slot];
-            end
-        end
-    end
+    assign room       = ~valid[tail];
+    assign head_valid = valid[head];
+    assign empty      = (valid == 8'd0);
+    assign next       = head + 3'd1;
 
-    assign room       = ~tail_valid;
-    assign head_valid = head_held;
-    assign empty      = (valid == {DEPTH{1'b0}});
-    assign next       = (head == DEPTH - 1) ? 4'd0 : head + 4'd1;
-    assign tail_next  = (tail == DEPTH - 1) ? 4'd0 : tail + 4'd1;
-
-    // Address and client match for stores
+    // Address match for stores
     genvar entry;
     generate
-        for (entry = 0; entry < DEPTH; entry = entry + 1) begin : g_entry
-            assign match[entry] = valid[entry] & (client[entry] == check_client) & (address[entry] == check_address);
+        for (entry = 0; entry < 8; entry = entry + 1) begin : g_entry
+            assign match[entry] = valid[entry] & (address[entry] == check_address);
         end
     endgenerate
 
     assign check_match = |match;
 
-    // Clients with a deferred load
-    always @(*) begin
-        client_waiting = 4'd0;
-        for (slot = 0; slot < DEPTH; slot = slot + 1) begin
-            if (valid[slot]) begin
-                client_waiting[client[slot]] = 1'b1;
-            end
-        end
-    end
-
     // The free tail entry is written every cycle, so that its enable does not
     // wait for the late push.
     always @(posedge clk) begin
-        for (slot = 0; slot < DEPTH; slot = slot + 1) begin
-            if ((tail == slot) & ~valid[slot]) begin
+        for (slot = 0; slot < 8; slot = slot + 1) begin
+            if ((tail == slot[2:0]) & ~valid[slot]) begin
                 address[slot] <= push_address;
                 client[slot]  <= push_client;
                 id[slot]      <= push_id;
@@ -117,36 +72,36 @@ module l2_defer_queue #(
     // The head entry is copied into registers, so that S0 reads no
     // multiplexer. A free entry holds what is written into it this cycle.
     always @(posedge clk) begin
-        if (~head_held | (pop & ~next_valid)) begin
+        if (~valid[head] | (pop & ~valid[next])) begin
             head_address <= push_address;
             head_client  <= push_client;
             head_id      <= push_id;
         end else if (pop) begin
-            head_address <= next_address;
-            head_client  <= next_client;
-            head_id      <= next_id;
+            head_address <= address[next];
+            head_client  <= client[next];
+            head_id      <= id[next];
         end
     end
 
     // Pointers and entry state
     always @(posedge clk) begin
         if (!rst_n) begin
-            valid <= {DEPTH{1'b0}};
-            head  <= 4'd0;
-            tail  <= 4'd0;
+            valid <= 8'd0;
+            head  <= 3'd0;
+            tail  <= 3'd0;
         end else begin
-            for (slot = 0; slot < DEPTH; slot = slot + 1) begin
-                if (push & (tail == slot)) begin
+            for (slot = 0; slot < 8; slot = slot + 1) begin
+                if (push & (tail == slot[2:0])) begin
                     valid[slot] <= 1'b1;
-                end else if (pop & (head == slot)) begin
+                end else if (pop & (head == slot[2:0])) begin
                     valid[slot] <= 1'b0;
                 end
             end
             if (push) begin
-                tail <= tail_next;
+                tail <= tail + 3'd1;
             end
             if (pop) begin
-                head <= next;
+                head <= head + 3'd1;
             end
         end
     end

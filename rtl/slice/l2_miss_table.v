@@ -11,19 +11,18 @@ module l2_miss_table #(
 
     // Request checks
     input      [ADDRESS_BITS-1:0] check_address,
-    input      [1:0]              check_client,
+    output                        check_pending,
     output                        check_pending_open,
-    output                        check_own_filled,
     input      [5:0]              check_set,
     input      [1:0]              check_extra,
     output                        check_set_busy,
     output     [3:0]              free_count,
 
-    // Checks of the deferred load at the head or the parked store
-    input      [ADDRESS_BITS-1:0] queued_address,
-    input      [1:0]              queued_extra,
-    output                        queued_pending,
-    output                        queued_set_busy,
+    // Checks of the deferred load at the head
+    input      [ADDRESS_BITS-1:0] defer_address,
+    input      [1:0]              defer_extra,
+    output                        defer_pending,
+    output                        defer_set_busy,
 
     // Victim locks
     input      [5:0]              lock_set,
@@ -86,7 +85,6 @@ module l2_miss_table #(
 
     // Status
     output                        park_wait,
-    output reg [3:0]              client_filled,
     output                        empty
 );
 
@@ -106,7 +104,7 @@ module l2_miss_table #(
 
     reg  [2:0]              allocate_index;
     reg  [3:0]              set_count;
-    reg  [3:0]              queued_count;
+    reg  [3:0]              defer_count;
     reg  [3:0]              free_total;
     reg  [3:0]              lock_bits;
     reg  [1:0]              evict_sector;
@@ -114,8 +112,7 @@ module l2_miss_table #(
     reg  [2:0]              replay_first;
 
     wire [7:0]              pending_match;
-    wire [7:0]              queued_match;
-    wire [7:0]              own_client;
+    wire [7:0]              defer_match;
     wire [7:0]              buffer_wait;
     wire [7:0]              evict_ready;
     wire [7:0]              read_ready;
@@ -136,8 +133,7 @@ module l2_miss_table #(
 
             assign distance             = park_target[entry] - buffer_drain_pointer;
             assign pending_match[entry] = valid[entry] & (address[entry] == check_address);
-            assign queued_match[entry]  = valid[entry] & ~filled[entry] & (address[entry] == queued_address);
-            assign own_client[entry]    = (client[entry] == check_client);
+            assign defer_match[entry]   = valid[entry] & ~filled[entry] & (address[entry] == defer_address);
             assign buffer_wait[entry]   = park[entry] & (distance < window);
             assign evict_ready[entry]   = valid[entry] & (evict[entry] != 4'd0);
             assign read_ready[entry]    = valid[entry] & ~read_sent[entry] & (evict[entry] == 4'd0) & ~buffer_wait[entry];
@@ -147,9 +143,9 @@ module l2_miss_table #(
 
     // A load passes an entry whose fill is installed, and waits only for a
     // fill still on its way.
+    assign check_pending      = |pending_match;
     assign check_pending_open = |(pending_match & ~filled);
-    assign check_own_filled   = |(pending_match & filled & own_client);
-    assign queued_pending     = |queued_match;
+    assign defer_pending      = |defer_match;
 
     assign park_wait     = |buffer_wait;
     assign empty         = (valid == 8'd0);
@@ -160,8 +156,7 @@ module l2_miss_table #(
     always @(*) begin
         allocate_index = 3'd0;
         set_count      = {2'd0, check_extra};
-        queued_count   = {2'd0, queued_extra};
-        client_filled  = 4'd0;
+        defer_count    = {2'd0, defer_extra};
         free_total     = 4'd0;
         lock_bits      = 4'd0;
         evict_index    = 3'd0;
@@ -174,11 +169,8 @@ module l2_miss_table #(
             if (valid[slot] & (address[slot][7:2] == check_set)) begin
                 set_count = set_count + 4'd1;
             end
-            if (valid[slot] & (address[slot][7:2] == queued_address[7:2])) begin
-                queued_count = queued_count + 4'd1;
-            end
-            if (valid[slot] & filled[slot]) begin
-                client_filled[client[slot]] = 1'b1;
+            if (valid[slot] & (address[slot][7:2] == defer_address[7:2])) begin
+                defer_count = defer_count + 4'd1;
             end
             if (valid[slot] & (address[slot][7:2] == lock_set)) begin
                 lock_bits[way[slot]] = 1'b1;
@@ -196,7 +188,7 @@ module l2_miss_table #(
     assign allocate_slot  = allocate_again ? again_index : allocate_index;
 
     assign check_set_busy = (set_count >= 4'd4);
-    assign queued_set_busy = (queued_count >= 4'd3);
+    assign defer_set_busy = (defer_count >= 4'd3);
     assign free_count     = free_total;
     assign lock_mask      = lock_bits;
 

@@ -145,7 +145,6 @@ module l2_slice (
     wire [CLIENT_W-1:0]   client_source;
     wire [ID_W-1:0]       client_id;
     wire [REQUEST_W-1:0]  client_stored;
-    wire [1:0]            stored_op;
     wire [SADDR_W-1:0]    stored_address;
     wire [CLIENT_W-1:0]   stored_source;
     wire [ID_W-1:0]       stored_id;
@@ -185,7 +184,6 @@ module l2_slice (
     // Deferral and the store check against deferred loads read the stored
     // entry rather than the port, to keep them off the late port path. A
     // load is deferred only after a cycle in the buffer.
-    assign stored_op      = client_stored[REQUEST_W-1 -: 2];
     assign stored_address = client_stored[REQUEST_W-3 -: SADDR_W];
     assign stored_source  = client_stored[ID_W +: CLIENT_W];
     assign stored_id      = client_stored[ID_W-1:0];
@@ -229,7 +227,6 @@ module l2_slice (
     reg                   s1_walk;
     reg                   s1_marker;
     reg                   s1_trigger;
-    reg                   s1_park_store;
     reg  [SADDR_W-1:0]    s1_address;
     reg  [DATA_W-1:0]     s1_data;
     reg  [MASK_W-1:0]     s1_mask;
@@ -261,7 +258,6 @@ module l2_slice (
     reg                   s2_walk;
     reg                   s2_marker;
     reg                   s2_trigger;
-    reg                   s2_park_store;
     reg  [SADDR_W-1:0]    s2_address;
     reg  [DATA_W-1:0]     s2_data;
     reg  [MASK_W-1:0]     s2_mask;
@@ -365,6 +361,7 @@ module l2_slice (
     wire                  buffer_empty;
 
     // Miss table
+    wire                  miss_check_pending;
     wire                  miss_check_set_busy;
     wire [1:0]            miss_check_extra;
     wire [3:0]            miss_free_count;
@@ -391,11 +388,9 @@ module l2_slice (
     wire                  miss_park_wait;
     wire                  miss_empty;
     wire                  miss_check_pending_open;
-    wire                  miss_check_own_filled;
-    wire                  miss_queued_pending;
-    wire                  miss_queued_set_busy;
-    wire [1:0]            miss_queued_extra;
-    wire [3:0]            miss_client_filled;
+    wire                  miss_defer_pending;
+    wire                  miss_defer_set_busy;
+    wire [1:0]            miss_defer_extra;
 
     // Defer queue
     wire                  defer_push;
@@ -407,7 +402,6 @@ module l2_slice (
     wire [CLIENT_W-1:0]   defer_client;
     wire [ID_W-1:0]       defer_id;
     wire                  defer_store_match;
-    wire [3:0]            defer_client_waiting;
     wire                  defer_empty;
 
     // Drain walker
@@ -437,16 +431,9 @@ module l2_slice (
 
     // A full write-back store that misses over a dirty victim waits here. The
     // victim's dirty sectors leave as walk ops, then the store passes S0 again.
-    // A store that meets a waiting load of its own client to its sector is
-    // parked here instead of waiting at S0, and passes S0 again once that
-    // client has no load waiting in this slice.
     reg                   retry_valid;
-    reg                   retry_parked;
     reg  [SADDR_W-1:0]    retry_address;
     reg  [DATA_W-1:0]     retry_data;
-    reg  [MASK_W-1:0]     retry_mask;
-    reg                   retry_policy;
-    reg  [CLIENT_W-1:0]   retry_client;
     reg  [1:0]            retry_way;
     reg  [3:0]            retry_dirty;
     reg  [1:0]            retry_sector;
@@ -467,24 +454,10 @@ module l2_slice (
         end
     end
 
-    reg                   park_go;
-    wire                  go_retry;
-    wire                  park_flight;
-    wire                  park_busy;
-    wire [CLIENT_W-1:0]   park_client;
-    wire [SADDR_W-1:0]    park_address;
-    reg                   release_wait;
-
-    assign retry_hold  = (retry_valid & (~retry_parked | park_go)) | (s2_valid & s2_retry);
+    assign retry_hold  = retry_valid | (s2_valid & s2_retry);
     assign retry_evict = (retry_dirty != 4'd0);
     assign retry_bank  = retry_evict ? retry_sector : retry_address[1:0];
     assign retry_set   = retry_address[7:2];
-
-    // Parked store on its way to the register or in it
-    assign park_flight  = (s1_valid & s1_park_store) | (s2_valid & s2_park_store);
-    assign park_busy    = park_flight | retry_parked;
-    assign park_client  = (s1_valid & s1_park_store) ? s1_client : ((s2_valid & s2_park_store) ? s2_client : retry_client);
-    assign park_address = (s1_valid & s1_park_store) ? s1_address : ((s2_valid & s2_park_store) ? s2_address : retry_address);
 
     // =========================================================================
     // S0 arbitration
@@ -517,7 +490,6 @@ module l2_slice (
     wire                  request_walk;
     wire                  request_marker;
     wire                  request_trigger;
-    wire                  request_release;
     wire                  request_replay;
     wire                  request_defer;
     wire                  request_client;
@@ -530,14 +502,13 @@ module l2_slice (
     assign request_walk    = walker_op_request;
     assign request_marker  = walker_marker_request;
     assign request_trigger = trigger_pending & ~trigger_arm & (trigger_ahead == 2'd0);
-    assign request_release = release_wait & ~retry_valid & ~park_flight;
     assign request_replay  = miss_replay_request;
     assign request_defer   = defer_valid;
     assign request_client  = client_valid & ~defer_now;
 
     // The retry comes after the walker's ops and ahead of every later client
     // request, replay and forced drain, from the cycle in which the store
-    // reaches S2. A parked store requests only once its checks have passed.
+    // reaches S2.
     assign request_retry   = retry_hold;
 
     // A source that waits for queue room leaves S0 to the sources below it.
@@ -552,7 +523,6 @@ module l2_slice (
     wire                  ready_walk;
     wire                  ready_marker;
     wire                  ready_retry;
-    wire                  ready_release;
     wire                  ready_trigger;
     wire                  ready_replay;
     wire                  ready_defer;
@@ -565,7 +535,6 @@ module l2_slice (
     assign ready_walk    = request_walk & memory_room;
     assign ready_marker  = request_marker & memory_room;
     assign ready_retry   = request_retry;
-    assign ready_release = request_release;
     assign ready_trigger = request_trigger;
     assign ready_replay  = request_replay & response_room;
     assign ready_defer   = request_defer & defer_go & response_room;
@@ -576,7 +545,6 @@ module l2_slice (
     wire                  grant_drain;
     wire                  grant_walk;
     wire                  grant_marker;
-    wire                  grant_release;
     wire                  grant_trigger;
     wire                  grant_replay;
     wire                  grant_defer;
@@ -590,11 +558,10 @@ module l2_slice (
     assign grant_walk    = ~ready_fill & ~ready_evict & ~ready_read & ~ready_drain & ready_walk;
     assign grant_marker  = ~ready_fill & ~ready_evict & ~ready_read & ~ready_drain & ~ready_walk & ready_marker;
     assign grant_retry   = ~ready_fill & ~ready_evict & ~ready_read & ~ready_drain & ~ready_walk & ~ready_marker & ready_retry;
-    assign grant_release = ~ready_fill & ~ready_evict & ~ready_read & ~ready_drain & ~ready_walk & ~ready_marker & ~ready_retry & ready_release;
-    assign grant_trigger = ~ready_fill & ~ready_evict & ~ready_read & ~ready_drain & ~ready_walk & ~ready_marker & ~ready_retry & ~ready_release & ready_trigger;
-    assign grant_replay  = ~ready_fill & ~ready_evict & ~ready_read & ~ready_drain & ~ready_walk & ~ready_marker & ~ready_retry & ~ready_release & ~ready_trigger & ready_replay;
-    assign grant_defer   = ~ready_fill & ~ready_evict & ~ready_read & ~ready_drain & ~ready_walk & ~ready_marker & ~ready_retry & ~ready_release & ~ready_trigger & ~ready_replay & ready_defer;
-    assign grant_client  = ~ready_fill & ~ready_evict & ~ready_read & ~ready_drain & ~ready_walk & ~ready_marker & ~ready_retry & ~ready_release & ~ready_trigger & ~ready_replay & ~ready_defer & request_client;
+    assign grant_trigger = ~ready_fill & ~ready_evict & ~ready_read & ~ready_drain & ~ready_walk & ~ready_marker & ~ready_retry & ready_trigger;
+    assign grant_replay  = ~ready_fill & ~ready_evict & ~ready_read & ~ready_drain & ~ready_walk & ~ready_marker & ~ready_retry & ~ready_trigger & ready_replay;
+    assign grant_defer   = ~ready_fill & ~ready_evict & ~ready_read & ~ready_drain & ~ready_walk & ~ready_marker & ~ready_retry & ~ready_trigger & ~ready_replay & ready_defer;
+    assign grant_client  = ~ready_fill & ~ready_evict & ~ready_read & ~ready_drain & ~ready_walk & ~ready_marker & ~ready_retry & ~ready_trigger & ~ready_replay & ~ready_defer & request_client;
 
     // Client request checks
     wire                  client_load;
@@ -605,13 +572,7 @@ module l2_slice (
     wire                  s2_load_miss;
     wire                  s2_miss_match;
     wire                  load_pending;
-    wire                  store_wait;
-    wire                  own_waiting;
-    wire                  park_room;
-    wire                  park_merge;
-    wire                  park_same;
-    wire                  client_blocked;
-    wire                  release_aside;
+    wire                  store_pending;
     wire                  load_hazard;
     wire [1:0]            loads_in_flight;
     wire [1:0]            stores_in_flight;
@@ -619,9 +580,7 @@ module l2_slice (
     wire                  buffer_room;
     wire                  load_room;
     wire                  client_ok;
-    wire [3:0]            client_waiting;
 
-    assign client_waiting   = defer_client_waiting | miss_client_filled;
     assign client_load      = (client_op == OP_LOAD);
     assign client_store     = (client_op == OP_STORE);
     assign client_sector    = client_address[1:0];
@@ -629,30 +588,16 @@ module l2_slice (
     assign s2_failed        = s2_replay & s2_error;
     assign s2_load_miss     = s2_valid & s2_load & ~s2_hit & ~s2_failed;
 
-    // Loads and stores wait for a fill still on its way to their sector. A
-    // store that meets a load of its own client to its sector, deferred or
-    // filled and waiting to replay, is parked in the retry register, so that
-    // the load returns the data from before it. Waiting loads of other
-    // clients are passed. A load ahead in S1 that misses the same sector
-    // kills the request at S0. Deferred loads are matched against the stored
-    // request only, so a store that comes straight from the port waits one
-    // cycle while loads are deferred.
+    // A store is not taken while its sector has a miss entry or a deferred
+    // load, until that load is answered. A load waits only for a fill still on
+    // its way. A load ahead in S1 that misses the same sector kills the
+    // request at S0. Deferred loads are matched against the stored request
+    // only, so a store that comes straight from the port waits one cycle
+    // while loads are deferred.
     assign s2_miss_match    = s2_load_miss & (s2_address == client_address);
     assign load_pending     = miss_check_pending_open | s2_miss_match;
-    assign store_wait       = load_pending | (~defer_empty & client_empty);
-    assign own_waiting      = miss_check_own_filled | defer_store_match;
-    assign park_room        = ~retry_valid & ~park_flight & ~release_wait;
+    assign store_pending    = miss_check_pending | s2_miss_match | (~defer_empty & (client_empty | defer_store_match));
     assign load_hazard      = tag_busy | (partial_s1 & (s1_sector == client_sector));
-
-    // A load of the client to the sector of its parked store waits for it,
-    // and a store merges into it. A release of the client is set aside until
-    // the store has passed S0 again. The checks read the stored request only,
-    // to keep them off the late port path, so while a store is parked a
-    // request straight from the port waits a cycle.
-    assign park_same        = (stored_source == park_client) & ((stored_address == park_address) | (stored_op == OP_RELEASE));
-    assign park_merge       = retry_parked & ~park_flight & ~client_empty & (stored_op == OP_STORE) & (stored_source == retry_client) & (stored_address == retry_address);
-    assign client_blocked   = park_busy & (client_empty | park_same) & ~park_merge;
-    assign release_aside    = park_busy & ~client_empty & park_same;
 
     assign loads_in_flight  = {1'b0, s1_valid & s1_load} + {1'b0, s2_load_miss};
     assign stores_in_flight = {1'b0, s1_valid & s1_store} + {1'b0, s2_valid & buffer_allocate};
@@ -661,9 +606,9 @@ module l2_slice (
     assign buffer_room      = (stores_in_flight == 2'd0) ? buffer_free_ahead[0] : ((stores_in_flight == 2'd1) ? (&buffer_free_ahead[1:0]) : (&buffer_free_ahead));
     assign load_room        = response_room & miss_room & ~miss_check_set_busy;
 
-    assign client_ok = client_load ? (~client_blocked & ~load_hazard & ~load_pending & load_room)
-                     : client_store ? (~client_blocked & ~store_wait & (park_merge | (own_waiting ? park_room : (~tag_busy & ~(partial_s1 & (s1_sector == client_sector)) & buffer_room))))
-                     : ~(park_busy & client_empty);
+    assign client_ok = client_load ? (~load_hazard & ~load_pending & load_room)
+                     : client_store ? (~tag_busy & ~(partial_s1 & (s1_sector == client_sector)) & ~store_pending & buffer_room)
+                     : 1'b1;
 
     // Deferred loads
     // A load that lacks response room, a free miss entry or a free way in its
@@ -671,11 +616,10 @@ module l2_slice (
     // it leaves S0 for the defer queue instead. The choice is made a cycle
     // ahead into a register, which keeps it off the late request checks, and
     // the load then leaves without a pipeline slot. While a load is deferred
-    // the top grants each client one more load into this slice at most. The
-    // eleven entries hold every load that can still arrive: seven that were
-    // in the shared request path or granted while the hold crossed its two
-    // registers (one at S0, one behind it, three in the top's stages, two
-    // granted), and one for each client.
+    // the top grants no load to this slice, and the eight entries hold every
+    // load that can still arrive: one at S0, one behind it in the request
+    // buffer, three in the top's request stages and three granted in the
+    // cycles that the hold takes to reach the arbiter through two registers.
     localparam [3:0] DEFER_DELAY = 4'd15;
 
     reg  [3:0]            defer_wait;
@@ -683,6 +627,8 @@ module l2_slice (
     reg                   defer_took;
     wire                  defer_due;
     wire [5:0]            defer_set;
+    wire                  defer_s1_set;
+    wire                  defer_s2_set;
     wire                  defer_entry;
     wire                  defer_check;
 
@@ -701,7 +647,7 @@ module l2_slice (
             end else if (defer_wait != DEFER_DELAY) begin
                 defer_wait <= defer_wait + 4'd1;
             end
-            defer_armed <= init_done & client_valid & client_load & defer_due & ~load_pending & ~load_room & ~client_blocked;
+            defer_armed <= init_done & client_valid & client_load & defer_due & ~load_pending & ~load_room;
             defer_took  <= client_take;
         end
     end
@@ -710,36 +656,19 @@ module l2_slice (
     // one miss entry and one way of its set to spare for the load that S0
     // takes meanwhile. A load of its set in S1 or a load miss of its set in
     // S2 holds it too, and a new head is checked afresh. Sets alone are
-    // compared, to keep load off the S1 and S2 addresses. A parked store
-    // whose client has no load waiting takes the same checks in its turn,
-    // ahead of the queue, and waits only for a fill on its way. The turn is
-    // a register, so that the address multiplexer settles early.
-    reg                   park_turn;
-    wire [SADDR_W-1:0]    queued_address;
-    wire [5:0]            queued_set;
-    wire                  queued_s1_set;
-    wire                  queued_s2_set;
-    wire                  park_check;
-
-    assign queued_address    = park_turn ? retry_address : defer_address;
-    assign defer_set         = defer_address[7:2];
-    assign queued_set        = queued_address[7:2];
-    assign queued_s1_set     = s1_valid & s1_load & (s1_set == queued_set);
-    assign queued_s2_set     = s2_load_miss & (s2_set == queued_set);
-    assign defer_entry       = (miss_free_count > ({2'b00, loads_in_flight} + 4'd1));
-    assign miss_queued_extra = {1'b0, queued_s1_set} + {1'b0, queued_s2_set};
-    assign defer_check       = defer_valid & ~park_turn & ~go_defer & defer_entry & ~miss_queued_set_busy & ~miss_queued_pending & ~queued_s1_set & ~queued_s2_set;
-    assign park_check        = park_turn & ~client_waiting[retry_client] & ~park_flight & ~go_retry & ~miss_queued_pending & ~queued_s1_set & ~queued_s2_set;
+    // compared, to keep load off the S1 and S2 addresses.
+    assign defer_set        = defer_address[7:2];
+    assign defer_s1_set     = s1_valid & s1_load & (s1_set == defer_set);
+    assign defer_s2_set     = s2_load_miss & (s2_set == defer_set);
+    assign defer_entry      = (miss_free_count > ({2'b00, loads_in_flight} + 4'd1));
+    assign miss_defer_extra = {1'b0, defer_s1_set} + {1'b0, defer_s2_set};
+    assign defer_check      = defer_valid & ~go_defer & defer_entry & ~miss_defer_set_busy & ~miss_defer_pending & ~defer_s1_set & ~defer_s2_set;
 
     always @(posedge clk_gpu) begin
         if (!rst_n) begin
-            defer_go  <= 1'b0;
-            park_go   <= 1'b0;
-            park_turn <= 1'b0;
+            defer_go <= 1'b0;
         end else begin
-            defer_go  <= defer_check;
-            park_go   <= park_check;
-            park_turn <= retry_parked & ~go_retry & ~client_waiting[retry_client];
+            defer_go <= defer_check;
         end
     end
 
@@ -762,9 +691,8 @@ module l2_slice (
     assign replay_ok   = ~tag_busy & ~(partial_s1 & (s1_sector == miss_replay_address[1:0]));
     assign defer_ok    = ~tag_busy & ~(partial_s1 & (s1_sector == defer_address[1:0]));
 
-    // A store back from a victim walk matches no miss entry: it passed that
-    // check when it was taken, and no load or replay has been taken since. A
-    // parked store was checked with the deferred loads.
+    // A waiting store matches no miss entry: it passed that check when it was
+    // taken, and no load or replay has been taken since.
     assign retry_ok    = retry_valid & ~tag_busy & ~(partial_s1 & (s1_sector == retry_bank)) & (retry_evict ? memory_room : buffer_room);
 
     assign grant_ok = (grant_fill & fill_ok)
@@ -774,7 +702,6 @@ module l2_slice (
                     | grant_marker
                     | (grant_walk & walk_ok)
                     | grant_trigger
-                    | grant_release
                     | (grant_retry & retry_ok)
                     | (grant_replay & replay_ok)
                     | (grant_defer & defer_ok)
@@ -784,7 +711,7 @@ module l2_slice (
     // forced drain trigger behind a store retry. A granted drain therefore
     // always leaves S0, and the buffer's merge exclusion, which is taken from
     // the grant, is exact.
-    assign s0_go = init_done & grant_ok & ~(s0_kill & (grant_fill | grant_walk | grant_retry | grant_release | grant_replay | grant_defer | grant_client)) & ~(s0_retake & grant_trigger);
+    assign s0_go = init_done & grant_ok & ~(s0_kill & (grant_fill | grant_walk | grant_retry | grant_replay | grant_defer | grant_client)) & ~(s0_retake & grant_trigger);
 
     // Source takes
     wire                  go_fill;
@@ -794,6 +721,7 @@ module l2_slice (
     wire                  go_walk;
     wire                  go_marker;
     wire                  go_trigger;
+    wire                  go_retry;
     wire                  go_replay;
 
     assign go_fill     = s0_go & grant_fill;
@@ -815,7 +743,6 @@ module l2_slice (
     reg                   s0_release;
     reg                   s0_fill;
     reg                   s0_snoop;
-    reg                   s0_park_store;
     reg  [SADDR_W-1:0]    s0_address;
     reg  [CLIENT_W-1:0]   s0_client;
     reg  [ID_W-1:0]       s0_id;
@@ -833,7 +760,6 @@ module l2_slice (
         s0_release = 1'b0;
         s0_fill    = 1'b0;
         s0_snoop   = 1'b0;
-        s0_park_store = 1'b0;
         s0_address = client_address;
         s0_client  = client_source;
         s0_id      = client_id;
@@ -865,11 +791,7 @@ module l2_slice (
         end else if (grant_retry) begin
             s0_store   = ~retry_evict;
             s0_address = {retry_address[SADDR_W-1:2], retry_bank};
-            s0_client  = retry_client;
             s0_way     = retry_way;
-        end else if (grant_release) begin
-            s0_release = 1'b1;
-            s0_client  = retry_client;
         end else if (grant_replay) begin
             s0_load    = 1'b1;
             s0_address = miss_replay_address;
@@ -883,9 +805,8 @@ module l2_slice (
             s0_id      = defer_id;
         end else if (grant_client) begin
             s0_load    = client_load;
-            s0_store   = client_store & ~own_waiting & ~park_merge;
-            s0_park_store = client_store & (own_waiting | park_merge);
-            s0_release = (client_op == OP_RELEASE) & ~release_aside;
+            s0_store   = client_store;
+            s0_release = (client_op == OP_RELEASE);
         end
     end
 
@@ -982,13 +903,12 @@ module l2_slice (
         s1_walk    <= grant_walk | (grant_retry & retry_evict);
         s1_marker  <= grant_marker;
         s1_trigger <= grant_trigger;
-        s1_park_store <= s0_park_store;
         s1_address <= s0_address;
         s1_data    <= s0_data;
-        s1_mask    <= retry_hold ? retry_mask : client_mask;
-        s1_full    <= retry_hold ? (&retry_mask) : (&client_mask);
-        s1_through <= (retry_hold ? retry_policy : client_policy) | ctl_wt_mode;
-        s1_policy  <= retry_hold ? retry_policy : client_policy;
+        s1_mask    <= client_mask | {MASK_W{grant_retry}};
+        s1_full    <= (&client_mask) | grant_retry;
+        s1_through <= (client_policy & ~grant_retry) | ctl_wt_mode;
+        s1_policy  <= client_policy & ~grant_retry;
         s1_client  <= s0_client;
         s1_id      <= s0_id;
         s1_way     <= s0_way;
@@ -1029,7 +949,6 @@ module l2_slice (
     wire                  store_new_line;
     wire                  store_allocate;
     wire                  store_retry;
-    wire                  retry_free;
     wire                  load_allocate;
     wire                  s1_allocate;
     wire [3:0]            way_select;
@@ -1098,12 +1017,8 @@ module l2_slice (
 
     // Allocation of a new line
     assign store_new_line = s1_store & s1_full & ~s1_through & ~s1_line_hit & victim_ok;
-    // While the register holds a parked store, a full store over a dirty
-    // victim goes to the buffer instead, as a store does when every way of
-    // its set is locked.
-    assign retry_free     = ~retry_valid & ~(s2_valid & s2_park_store);
     assign store_allocate = store_new_line & victim_clean;
-    assign store_retry    = store_new_line & ~victim_clean & retry_free;
+    assign store_retry    = store_new_line & ~victim_clean;
     assign load_allocate  = s1_load & ~s1_line_hit;
     assign s1_allocate    = load_allocate | store_allocate;
 
@@ -1220,56 +1135,23 @@ module l2_slice (
     // Retry register
     always @(posedge clk_gpu) begin
         if (!rst_n) begin
-            retry_valid  <= 1'b0;
-            retry_parked <= 1'b0;
-            retry_dirty  <= 4'd0;
-        end else if (s2_valid & (s2_retry | s2_park_store)) begin
-            retry_valid  <= 1'b1;
-            retry_parked <= s2_park_store;
-            retry_dirty  <= s2_park_store ? 4'd0 : s2_victim_dirty;
+            retry_valid <= 1'b0;
+            retry_dirty <= 4'd0;
+        end else if (s2_valid & s2_retry) begin
+            retry_valid <= 1'b1;
+            retry_dirty <= s2_victim_dirty;
         end else if (go_retry & retry_evict) begin
             retry_dirty[retry_sector] <= 1'b0;
         end else if (go_retry) begin
-            retry_valid  <= 1'b0;
-            retry_parked <= 1'b0;
+            retry_valid <= 1'b0;
         end
     end
 
-    // A store of the same client and sector merges into a parked store
-    wire                  retry_load;
-    wire                  retry_merge;
-
-    assign retry_load  = s2_valid & (s2_retry | s2_park_store);
-    assign retry_merge = s2_park_store & retry_parked;
-
     always @(posedge clk_gpu) begin
-        if (retry_load) begin
+        if (s2_valid & s2_retry) begin
             retry_address <= s2_address;
-            retry_mask    <= retry_merge ? (retry_mask | s2_mask) : s2_mask;
-            retry_policy  <= retry_merge ? (retry_policy | s2_policy) : s2_policy;
-            retry_client  <= s2_client;
+            retry_data    <= s2_data;
             retry_way     <= s2_way;
-        end
-    end
-
-    generate
-        for (byte_index = 0; byte_index < MASK_W; byte_index = byte_index + 1) begin : g_retry_data
-            always @(posedge clk_gpu) begin
-                if (retry_load & (~retry_merge | s2_mask[byte_index])) begin
-                    retry_data[8*byte_index +: 8] <= s2_data[8*byte_index +: 8];
-                end
-            end
-        end
-    endgenerate
-
-    // Release set aside behind a parked store of its client
-    always @(posedge clk_gpu) begin
-        if (!rst_n) begin
-            release_wait <= 1'b0;
-        end else if (client_take & (client_op == OP_RELEASE) & release_aside) begin
-            release_wait <= 1'b1;
-        end else if (s0_go & grant_release) begin
-            release_wait <= 1'b0;
         end
     end
 
@@ -1323,7 +1205,6 @@ module l2_slice (
         s2_walk         <= s1_walk;
         s2_marker       <= s1_marker;
         s2_trigger      <= s1_trigger;
-        s2_park_store   <= s1_park_store;
         s2_address      <= s1_walk ? {tag_way_tag[TAG_W*s1_way +: TAG_W], s1_address[7:0]} : s1_address;
         s2_data         <= s1_data;
         s2_mask         <= s1_mask;
@@ -1496,17 +1377,16 @@ module l2_slice (
         .clk                     (clk_gpu),
         .rst_n                   (rst_n),
         .check_address           (client_address),
-        .check_client            (client_source),
+        .check_pending           (miss_check_pending),
         .check_pending_open      (miss_check_pending_open),
-        .check_own_filled        (miss_check_own_filled),
         .check_set               (client_set),
         .check_extra             (miss_check_extra),
         .check_set_busy          (miss_check_set_busy),
         .free_count              (miss_free_count),
-        .queued_address          (queued_address),
-        .queued_extra            (miss_queued_extra),
-        .queued_pending          (miss_queued_pending),
-        .queued_set_busy         (miss_queued_set_busy),
+        .defer_address           (defer_address),
+        .defer_extra             (miss_defer_extra),
+        .defer_pending           (miss_defer_pending),
+        .defer_set_busy          (miss_defer_set_busy),
         .lock_set                (s0_set),
         .lock_mask               (miss_lock_mask),
         .allocate_enable         (miss_allocate),
@@ -1553,13 +1433,11 @@ module l2_slice (
         .read_address            (miss_read_address),
         .read_take               (go_read),
         .park_wait               (miss_park_wait),
-        .client_filled           (miss_client_filled),
         .empty                   (miss_empty)
     );
 
     l2_defer_queue #(
-        .ADDRESS_BITS (SADDR_W),
-        .DEPTH        (11)
+        .ADDRESS_BITS (SADDR_W)
     ) u_defer_queue (
         .clk           (clk_gpu),
         .rst_n         (rst_n),
@@ -1573,11 +1451,9 @@ module l2_slice (
         .head_client   (defer_client),
         .head_id       (defer_id),
         .pop           (go_defer),
-        .check_address  (stored_address),
-        .check_client   (stored_source),
-        .check_match    (defer_store_match),
-        .client_waiting (defer_client_waiting),
-        .empty          (defer_empty)
+        .check_address (stored_address),
+        .check_match   (defer_store_match),
+        .empty         (defer_empty)
     );
 
     l2_drain_walker u_drain_walker (
@@ -1641,17 +1517,34 @@ module l2_slice (
             ctl_inv_done <= 1'b0;
         end else begin
             ctl_ready    <= init_done;
-            ctl_idle     <= init_done & client_empty & fill_empty & ~s1_valid & ~s2_valid & ~s3_valid & miss_empty & buffer_empty & response_empty & memory_empty & walker_idle & ~retry_valid & ~release_wait & defer_empty & ~trigger_pending & ~trigger_arm & ~ctl_drain;
+            ctl_idle     <= init_done & client_empty & fill_empty & ~s1_valid & ~s2_valid & ~s3_valid & miss_empty & buffer_empty & response_empty & memory_empty & walker_idle & ~retry_valid & defer_empty & ~trigger_pending & ~trigger_arm & ~ctl_drain;
             ctl_inv_done <= s2_valid & s2_snoop;
         end
     end
 
     // Request holds for the top's arbiter
-    // A client with a load deferred or filled and waiting to replay, or with
-    // a parked store, gets no load or store into this slice, so that none of
-    // them waits at S0 behind that load. Its releases still go in. While
-    // loads are deferred the top lets one more load of each client in.
+    // A client whose response has headed a full response queue for 16 cycles
+    // without being taken gets no request into this slice. That is longer
+    // than the return merge makes a slice wait for its turn, so only a
+    // client that holds rsp_ready is stopped. No client gets a load in while
+    // a load is deferred.
+    localparam [3:0] STALL_LIMIT = 4'd15;
+
+    reg  [3:0]            response_stall;
+    wire                  response_stuck;
     integer               hold_client;
+
+    assign response_stuck = rsp_valid & ~rsp_ready & ~response_room;
+
+    always @(posedge clk_gpu) begin
+        if (!rst_n) begin
+            response_stall <= 4'd0;
+        end else if (~response_stuck) begin
+            response_stall <= 4'd0;
+        end else if (response_stall != STALL_LIMIT) begin
+            response_stall <= response_stall + 4'd1;
+        end
+    end
 
     always @(posedge clk_gpu) begin
         if (!rst_n) begin
@@ -1659,9 +1552,9 @@ module l2_slice (
             ctl_load_hold   <= 1'b0;
         end else begin
             for (hold_client = 0; hold_client < NUM_CLIENTS; hold_client = hold_client + 1) begin
-                ctl_client_hold[hold_client] <= client_waiting[hold_client] | (park_busy & (park_client == hold_client[CLIENT_W-1:0]));
+                ctl_client_hold[hold_client] <= response_stuck & (response_stall == STALL_LIMIT) & (rsp_client == hold_client[CLIENT_W-1:0]);
             end
-            ctl_load_hold <= ~defer_empty | defer_push;
+            ctl_load_hold <= ~defer_empty;
         end
     end
 

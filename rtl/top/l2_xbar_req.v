@@ -338,9 +338,6 @@ module l2_xbar_req (
 
             reg  [NUM_CLIENTS-1:0] client_held;
             reg                    load_held;
-            reg  [NUM_CLIENTS-1:0] load_sent;
-            wire [NUM_CLIENTS-1:0] head_load;
-            wire [NUM_CLIENTS-1:0] head_store;
 
             // The slice's holds are registered once more beside the arbiter,
             // and the slice sizes its queue of deferred loads for that delay.
@@ -354,24 +351,14 @@ module l2_xbar_req (
                 end
             end
 
-            // While the slice defers loads, each client gets one load into it
-            always @(posedge clk) begin
-                if (!rst_n) begin
-                    load_sent <= {NUM_CLIENTS{1'b0}};
-                end else if (~load_held) begin
-                    load_sent <= {NUM_CLIENTS{1'b0}};
-                end else begin
-                    load_sent <= load_sent | (grant & head_load);
-                end
-            end
-
-            // A held client gets no load or store into this slice. Its
-            // releases still go in, because a release never waits at the
-            // slice for response room.
+            // A held client gets nothing into this slice, and while loads are
+            // held only stores and releases get in. A release waits here for
+            // this slice alone, because each slice takes it separately.
             for (c = 0; c < NUM_CLIENTS; c = c + 1) begin : g_request
-                assign head_load[c]  = (head_word[REQUEST_W*c + Q_OP +: 2] == OP_LOAD);
-                assign head_store[c] = (head_word[REQUEST_W*c + Q_OP +: 2] == OP_STORE);
-                assign request[c]    = client_request[NUM_SLICES*c + s] & ~(client_held[c] & (head_load[c] | head_store[c])) & ~(load_sent[c] & head_load[c]);
+                wire head_load;
+
+                assign head_load  = (head_word[REQUEST_W*c + Q_OP +: 2] == OP_LOAD);
+                assign request[c] = client_request[NUM_SLICES*c + s] & ~client_held[c] & ~(load_held & head_load);
             end
 
             assign slice_grant[NUM_CLIENTS*s +: NUM_CLIENTS] = grant;

@@ -450,3 +450,116 @@ only new single-cycle path is from the four client synchronizers, about
 314 um apart, into the GPU reset register. Not checked: timing of the new
 register, the crossings check with the new entry, equivalence, gate-level
 runs, scan and mutants.
+
+6 Review of the Slice Pipeline Repairs
+======================================
+
+The repairs of the slice pipeline and the crossbar were reviewed by the
+same method, by reviewers who had no part in them: full-sector write-back
+stores over a dirty victim through the store retry register, loads of one
+sector at one per cycle, data fills that install without response room and
+replay their load, and the defer queue with the request holds
+``ctl_load_hold`` and ``ctl_client_hold``. The reviewers read the RTL, the
+plan and the documents, and ran the testbench and cases of their own in
+copies of the RTL. A second design, with per-client holds and stores parked
+in the retry register, was reviewed in the same way and then withdrawn,
+because of RV-14 to RV-18. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 27 9 37 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-9
+     - While client 3 holds ``rsp_ready`` at 0, a store to a sector whose
+       load is deferred, or whose fill is installed and waits to replay,
+       waits at S0. Another client's release behind it in that slice is
+       answered only once client 3 takes its responses. The waiting load
+       can be client 3's own or another client's.
+     - serious
+     - Open. The fix tried in the second design was withdrawn. Listed in
+       the Integration Notes, section 11.
+     - ``make held-store`` (a listed miss, fails)
+   * - RV-10
+     - While a slice defers loads, the top grants it no load of any client,
+       so a client that takes its responses but sends a load to that slice
+       stops at the head of its in-order port, and its release behind the
+       load waits for the holding client.
+     - serious
+     - Open, as RV-9.
+     - ``make held-load`` (a listed miss, fails)
+   * - RV-11
+     - A failed write that holds only client 1's store gives ``rsp_error``
+       on client 0's next release, against the interface's wording of the
+       time, which charged only the clients with a store in the write.
+     - minor
+     - The design charges by slice. The Interface Specification, section
+       4.3, and decision PM-6 now state that rule.
+     - reading; ``+test=modes`` (``release_error_owner``)
+   * - RV-12
+     - The case ``marker_before_start`` delayed slice 5's release behind
+       another client's held load responses, which the repair no longer
+       allows, so ``+test=modes`` failed.
+     - minor
+     - The case now delays slice 5 with a store that waits for its own
+       load's fill.
+     - ``+test=modes``
+   * - RV-13
+     - No document described the defer queue, the store retry register,
+       fill replays, the new S0 order or the two new slice outputs.
+     - minor
+     - Fixed in the Specification, section 4, and the Interface
+       Specification, section 7.
+     - reading
+   * - RV-14
+     - Second design. A store parked while a power-down forces a drain is
+       not covered by it. Once its client takes its responses it enters
+       the buffer, nothing drains it, and ``pm_off_ack`` never rises.
+     - serious
+     - The second design was withdrawn.
+     - the reviewer's simulation
+   * - RV-15
+     - Second design. A client that takes its responses but sends two
+       requests to a slice that holds it still stops at its port head, and
+       its release waits.
+     - serious
+     - Withdrawn with the second design. RV-10 stays open.
+     - the reviewer's simulation
+   * - RV-16
+     - Second design. A load miss and a store of one sector from a client
+       that takes its responses, behind another client's parked store,
+       wait at S0 and hold other clients' releases.
+     - serious
+     - Withdrawn with the second design.
+     - the reviewer's simulation
+   * - RV-17
+     - Second design. The failed write of a parked store is charged to no
+       release of its client, because another client's release marker
+       clears the client from the slice's store set.
+     - serious
+     - Withdrawn with the second design.
+     - the reviewer's simulation
+   * - RV-18
+     - Second design. A parked store broke the same-sector order between
+       clients that the Interface Specification, section 8, gives.
+     - minor
+     - Withdrawn with the second design.
+     - reading
+
+The reviewers also checked, and found to hold: the store retry keeps every
+later request behind the store, the victim way excludes locked ways, and a
+retry write and a walker write of one sector do not both leave; a load or
+store behind a load miss in its set is taken again and meets the miss
+checks; an installed fill keeps stores out until its replay and keeps its
+way; a snoop before a replay makes the replay miss and fetch again; a failed
+fill's replay answers with the error bit; the defer queue's checks against
+the miss entries, with one entry and one way to spare; and the queue's
+sizing against the request path, five requests in the path and two granted
+while the hold propagates. Not checked: the fabric link and power control
+repairs beyond their own tests, a GPU or fabric reset in the middle of a
+retry or a deferral, the worst-case defer queue occupancy by simulation,
+the 4-slice build, timing, equivalence and gate-level runs.

@@ -448,7 +448,12 @@ closed.
   a client that holds ``rsp_ready`` at 0 waits at the slice's first stage
   until that load is answered. The requests behind it in that slice wait
   too, other clients' releases included, so one client that holds its
-  responses can delay another client's release this way.
+  responses can delay another client's release this way (``make
+  held-store``, a listed miss).
+- While a slice defers loads, the crossbar grants it no load of any
+  client. A client that sends a load to that slice stops at the head of its
+  port, and its later requests, its release included, wait for the client
+  that holds its responses (``make held-load``, a listed miss).
 - A load parked on a buffer entry whose write a fabric reset fails can
   return data without that write's bytes and without ``rsp_error``. This
   was found by reading the RTL and has not been shown by a test.

@@ -337,14 +337,15 @@ round-robin arbiter.
 The clients share each slice's response queue, so a client that holds
 ``rsp_ready`` at 0 can delay other clients' load responses from the slices
 that hold its responses, and their loads to such a slice while a load is
-deferred there (Siargao-L2 Specification, section 4.4). Once its response has
+deferred there (Siargao-L2 Specification, section 4.4). Each port keeps its
+order, so the requests that such a client sends after a delayed load wait
+behind it, its releases included. Once the holding client's response has
 headed a full response queue for 16 cycles, its own requests to that slice
-wait in the crossbar. It delays no snoop answer, no fill of another slice and
-no release of another client, except in one case. A store of any client to a
-sector whose load waits for the holding client's response room, as a filled
-miss or a deferred load, waits at the slice's first stage until that load is
-answered, and the requests behind it in that slice wait too, releases of other
-clients included.
+wait in the crossbar. It delays no snoop answer and no fill of another slice.
+A store of any client to a sector whose load waits for the holding client's
+response room, as a filled miss or a deferred load, waits at the slice's
+first stage until that load is answered, and the requests behind it in that
+slice wait too, releases of other clients included.
 
 5 Fabric Link
 =============

@@ -2,8 +2,9 @@
 # check_routed.tcl : routed layout against router DRC and slack
 # =============================================================================
 # tclsh scripts/check_routed.tcl LEVEL LOG_DIR [PENDING]
-# Exits 1 on a router DRC violation, an antenna violation or negative final
-# slack that the pending list does not name, and on any figure it cannot read.
+# Exits 1 on a router DRC violation, an antenna violation, or negative final
+# setup or hold slack whose sign-off item the pending list does not name, and
+# on any figure it cannot read.
 
 package require json
 
@@ -43,8 +44,9 @@ proc figure {table key path} {
     return $value
 }
 
-# Open rows
+# Open rows: the check and the item pattern of each of this level's keys
 set open_checks {}
+set open_items {}
 if {![file readable $pending]} {
     puts "MISS cannot read $pending"
     exit 1
@@ -55,9 +57,26 @@ foreach line [split [read $channel] "\n"] {
     set parts [split $key :]
     if {[llength $parts] >= 2 && [lindex $parts 0] eq $level} {
         lappend open_checks [lindex $parts 1]
+        if {[llength $parts] >= 3} {
+            lappend open_items [lindex $parts 1] [join [lrange $parts 2 end] :]
+        }
     }
 }
 close $channel
+
+# Whether a row of the check names the item. Only * is a wildcard in a key,
+# so the other glob characters of Tcl are escaped first. A row without an
+# item names none.
+proc listed {check item} {
+    global open_items
+    foreach {row_check pattern} $open_items {
+        set pattern [string map {\\ \\\\ \[ \\\[ \] \\\] ? \\?} $pattern]
+        if {$row_check eq $check && [string match $pattern $item]} {
+            return 1
+        }
+    }
+    return 0
+}
 
 # Router
 set route_json $log_dir/5_2_route.json
@@ -86,8 +105,16 @@ set report [figures $report_json]
 set setup [figure $report finish__timing__setup__ws $report_json]
 set hold  [figure $report finish__timing__hold__ws $report_json]
 puts [format "final setup slack %.1f ps, hold slack %.1f ps" $setup $hold]
-if {($setup < 0 || $hold < 0) && "slack" ni $open_checks} {
-    miss "$level: negative slack (setup $setup ps, hold $hold ps) not listed as $level:slack"
+
+# The flow times func with setup at the slow corner and hold at the fast
+# one, so its worst slacks stand for these sign-off items.
+set setup_item setup/func/SS
+set hold_item  hold/func/FF
+if {$setup < 0 && ![listed slack $setup_item]} {
+    miss "$level: setup slack $setup ps not listed as $level:slack:$setup_item"
+}
+if {$hold < 0 && ![listed slack $hold_item]} {
+    miss "$level: hold slack $hold ps not listed as $level:slack:$hold_item"
 }
 
 if {$failures} {

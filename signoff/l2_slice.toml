@@ -52,6 +52,20 @@ name  = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
 
 # -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+
+# Power for the drop is taken at the specification's peak, all slices
+# storing while a release drains the whole cache, and at its slow corner
+# (SS, 0.63 V, 100 C). The workload prints the edges of that phase, so the
+# window follows its timing.
+[power]
+workload = "test=workload"
+corner   = "SS"
+from_ns  = "drain_start_ns"
+to_ns    = "drain_end_ns"
+
+# -----------------------------------------------------------------------------
 # Unread inputs
 # -----------------------------------------------------------------------------
 

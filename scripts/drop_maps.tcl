@@ -2,10 +2,10 @@
 # drop_maps.tcl : worst static drop, drop maps and summed drop per rail
 # =============================================================================
 # tclsh scripts/drop_maps.tcl OUTPUT SLICE_RUN TOP_RUN, from the repository
-# root, where each run is a sign-off output folder with its ir section. The
-# supply is the typical corner's 0.70 V, at which sign-off judges the drop,
-# and each worst figure read from the voltage files must agree with the run's
-# report. Exits 1 when a file, a rail or a line cannot be read.
+# root, where each run is a sign-off output folder with its power and ir
+# sections. The supply is the slow corner's 0.63 V, and each worst figure
+# read from the voltage files, and each share of that supply, must agree
+# with the run's report. Exits 1 when a file, a rail or a line cannot be read.
 
 package require json
 
@@ -14,7 +14,7 @@ if {$top_run eq ""} {
     puts stderr "usage: tclsh scripts/drop_maps.tcl OUTPUT SLICE_RUN TOP_RUN"
     exit 2
 }
-set supply 0.70
+set supply 0.63
 
 proc fail {text} {
     puts "DROP MAPS FAIL: $text"
@@ -72,6 +72,7 @@ proc write_png {file width rows} {
 
 file mkdir $output
 set results {}
+set power {}
 
 dict for {level setting} $levels {
     set run [dict get $setting run]
@@ -90,6 +91,23 @@ dict for {level setting} $levels {
         fail "$run/report.json has no ir section"
     }
     set items [dict get $report checks ir items]
+
+    # Workload, corner and window of the power
+    if {![dict exists $report checks power items]} {
+        fail "$run/report.json has no power section"
+    }
+    set total [lsearch -inline -index 1 [dict get $report checks power items] total]
+    if {![dict exists $total text] || ![regexp {^(\S+) mW on the run (\S+), mode (\S+), corner (\S+)$} [dict get $total text] \
+            -> milliwatts workload mode corner]} {
+        fail "$level: the power section has no total item that reads as expected"
+    }
+    set window "activity of the whole run"
+    foreach note [dict get $report checks power notes] {
+        if {[regexp {^activity is counted from (\S+) to (\S+) ns of the run's (\S+)$} $note -> start end length]} {
+            set window "activity from $start to $end ns of the run's $length ns"
+        }
+    }
+    dict set power $level "$milliwatts mW on the run $workload, mode $mode, corner $corner, $window"
 
     foreach {net rail} [dict get $setting nets] {
         # Worst point as the run's report gives it
@@ -152,6 +170,10 @@ dict for {level setting} $levels {
             fail [format "%s %s: %.3f mV in the voltage file against %s mV in the report" $level $net $worst_mv $report_mv]
         }
         set share [expr {100.0 * $worst / $supply}]
+        if {abs($share - $report_share) > 0.05 * $report_share + 0.001} {
+            fail [format "%s %s: %.4f%% of %.2f V against %s%% in the report, which used another supply" \
+                $level $net $share $supply $report_share]
+        }
         dict set results $level $net [list rail $rail share $share mv $worst_mv place $place budget $budget lines $lines]
 
         # Map: the worst pin in each pixel, over the level's budget
@@ -216,8 +238,13 @@ dict for {level nets} $results {
     }
 }
 puts $stream ""
-puts $stream "The sum of both levels at the workload's power, and that sum at 1.25 times,"
-puts $stream "against the specification's 3%. The sign-off workload is the peak-power workload."
+puts $stream "Power of each level, from its run's power section:"
+puts $stream ""
+dict for {level text} $power {
+    puts $stream "- [dict get {l2_slice slice siargao_l2 top} $level]: $text"
+}
+puts $stream ""
+puts $stream [format "The sum of both levels at that power, and that sum at 1.25 times, against the\nspecification's 3%%, as shares of the %.2f V supply." $supply]
 puts $stream ""
 puts $stream [format "%-8s  %8s  %8s  %8s  %12s  %6s  %s" Rail "Slice %" "Top %" "Sum %" "Sum x1.25 %" Limit Result]
 set missed 0

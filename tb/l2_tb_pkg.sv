@@ -9,8 +9,11 @@ package l2_tb_pkg;
   // ===========================================================================
 
   // Slice count of the design under test, 8 unless the simulator defines
-  // L2_TB_SLICES (4 is the only other legal value)
-`ifndef L2_TB_SLICES
+  // L2_TB_SLICES (4 is the only other legal value). L2_TB_SLICES_GIVEN
+  // tells the bench to pass the count to the design.
+`ifdef L2_TB_SLICES
+`define L2_TB_SLICES_GIVEN
+`else
 `define L2_TB_SLICES 8
 `endif
 

@@ -124,9 +124,16 @@ module siargao_l2_tb;
   // Design
   // ===========================================================================
 
+  // The slice count is passed only where the bench runs at another count
+  // than the design's default: the synthesized and mutated forms of the
+  // design have no parameters.
+`ifdef L2_TB_SLICES_GIVEN
   siargao_l2 #(
     .NUM_SLICES           (NUM_SLICES)
   ) dut (
+`else
+  siargao_l2 dut (
+`endif
     .clk_gpu              (clk_gpu),
     .rst_gpu_n            (rst_gpu_n),
     .clk_fabric           (clk_fabric),

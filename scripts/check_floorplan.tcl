@@ -2,8 +2,11 @@
 # check_floorplan.tcl : placed layout against floorplan and scan targets
 # =============================================================================
 # openroad -exit scripts/check_floorplan.tcl, from the repository root, with
-# LEVEL (l2_slice or siargao_l2) and DEF (a placed layout) in the environment.
-# Exits 1 on any miss and when the layout cannot be read.
+# LEVEL (l2_slice or siargao_l2) and DEF (a placed layout) in the environment,
+# and PENDING (signoff/pending unless given).
+# Exits 1 on any miss and when the layout or the pending list cannot be read.
+# A utilization outside the band is a miss unless the pending list has a row
+# LEVEL_utilization, and is then printed as a listed miss.
 
 set level $::env(LEVEL)
 set failures 0
@@ -106,7 +109,20 @@ set utilization [expr {100.0 * $used / ([um [$core dx]] * [um [$core dy]])}]
 puts [format "utilization %.1f%%" $utilization]
 set band [dict get $target utilization]
 if {[llength $band] && ($utilization < [lindex $band 0] || $utilization > [lindex $band 1])} {
-    miss [format "utilization %.1f%% outside %s to %s%%" $utilization {*}$band]
+    set pending [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "signoff/pending"}]
+    if {[catch {open $pending} channel]} {
+        miss "cannot read $pending"
+        set rows {}
+    } else {
+        set rows [lmap line [split [read $channel] \n] {lindex [regexp -inline {^\S+} $line] 0}]
+        close $channel
+    }
+    set text [format "utilization %.1f%% outside %s to %s%%" $utilization {*}$band]
+    if {"${level}_utilization" in $rows} {
+        puts "LISTED $text, pending as ${level}_utilization"
+    } else {
+        miss $text
+    }
 }
 
 # -----------------------------------------------------------------------------

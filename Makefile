@@ -160,7 +160,7 @@ floorplan-siargao_l2 place-siargao_l2: views-l2_slice
 # the routed database, from which the final stage streams the GDS.
 SLICE_RESULTS := $(call results,l2_slice)
 
-$(SLICE_RESULTS)/5_4_eco.odb: $(SLICE_RESULTS)/5_3_fillcell.odb flow/l2_slice/eco.tcl $(SYNTH_INPUTS_l2_slice) tools/repair_settings.tcl
+$(SLICE_RESULTS)/5_4_eco.odb: $(SLICE_RESULTS)/5_3_fillcell.odb flow/l2_slice/eco.tcl flow/l2_slice/config.mk $(SYNTH_INPUTS_l2_slice) tools/repair_settings.tcl
 	$(call flow,l2_slice) NUM_CORES=$(LAYOUT_THREADS) run \
 		RUN_SCRIPT=$(CURDIR)/flow/l2_slice/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(SLICE_RESULTS)/5_4_eco.odb $(SLICE_RESULTS)/5_route.odb
@@ -174,7 +174,7 @@ final-l2_slice: eco-l2_slice
 # The same on the routed top
 TOP_RESULTS := $(call results,siargao_l2)
 
-$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/siargao_l2/eco.tcl $(SYNTH_INPUTS_siargao_l2) tools/repair_settings.tcl
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/siargao_l2/eco.tcl flow/siargao_l2/config.mk $(SYNTH_INPUTS_siargao_l2) tools/repair_settings.tcl
 	$(call flow,siargao_l2) NUM_CORES=$(LAYOUT_THREADS) run \
 		RUN_SCRIPT=$(CURDIR)/flow/siargao_l2/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb

@@ -107,4 +107,7 @@ export GDS_ALLOW_EMPTY = fake.*
 # between the flow's extraction and sign-off's
 export ECO_SETUP_MARGIN     = 5
 export ECO_HOLD_MARGIN      = 5
-export ECO_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_SL
+# The clock delay of a late port register: the regular-threshold buffer,
+# about 20 ps, where the SLVT one (about 15 ps) left three registers that
+# had one 0.5 ps short at the flow's extraction
+export ECO_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R

@@ -35,20 +35,28 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 # since their logic leaves no gate to size. Each one whose outputs have
 # time to spare gets its clock one buffer later. Sign-off lets a port
 # register sit 37 ps off the mean arrival, and one buffer is about 15 ps.
+# A second round, timed after the first, takes registers whose outputs came
+# to have time to spare once the first round moved their neighbours; no
+# register gets more than the one buffer.
 set delayed 0
-foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN)] {
-    if {![get_property [get_property $path_end startpoint] is_port]} {
-        continue
+foreach round {1 2} {
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN)] {
+        if {![get_property [get_property $path_end startpoint] is_port]} {
+            continue
+        }
+        set cell   [get_cells -of_objects [get_property $path_end endpoint]]
+        set clock  [get_pins -of_objects $cell -filter "is_register_clock"]
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        if {[llength $clock] != 1 || [get_property $output slack_max] < 45.0} {
+            continue
+        }
+        if {[string match eco_clock_delay* [get_full_name [get_nets -of_objects $clock]]]} {
+            continue
+        }
+        insert_buffer -buffer_cell $::env(ECO_CLOCK_DELAY_CELL) -load_pins $clock \
+            -buffer_name eco_clock_delay -net_name eco_clock_delay
+        incr delayed
     }
-    set cell   [get_cells -of_objects [get_property $path_end endpoint]]
-    set clock  [get_pins -of_objects $cell -filter "is_register_clock"]
-    set output [get_pins -of_objects $cell -filter "direction == output"]
-    if {[llength $clock] != 1 || [get_property $output slack_max] < 45.0} {
-        continue
-    }
-    insert_buffer -buffer_cell $::env(ECO_CLOCK_DELAY_CELL) -load_pins $clock \
-        -buffer_name eco_clock_delay -net_name eco_clock_delay
-    incr delayed
 }
 puts "eco: $delayed port registers clocked one buffer later"
 

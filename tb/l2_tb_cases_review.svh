@@ -150,16 +150,16 @@ endtask
 // Release flags of one table entry
 // ===========================================================================
 
-// For each client, a release of 32 writes whose last Comp is the one of
-// the given table entry waits for that Comp
-task automatic case_release_entry_flags(int entry);
+// For each client from first to last, a release of 32 writes whose last
+// Comp is the one of the given table entry waits for that Comp
+task automatic case_release_entry_flags(int entry, int first = 0, int last = NUM_CLIENTS - 1);
   string  name;
   Request release_request;
   int     waited;
   name = $sformatf("release_entry%0d_flags", entry);
   phase(name);
   wait_clients(20000);
-  for (int c = 0; c < NUM_CLIENTS; c++) begin
+  for (int c = first; c <= last; c++) begin
     knobs.comp_hold = 1;
     for (int i = 0; i < 32; i++) begin
       push(c, make_store(c, owned_sector(c, i % NUM_SLICES, 46, 12900 + 40 * c, i / NUM_SLICES), '1, 1'b1));

@@ -33,18 +33,22 @@ function automatic int answer_cycles(Snoop snoop);
   return int'((snoop.t_answer - snoop.t_sent) / fabric_period_ns + 0.5);
 endfunction
 
-// Client 3 stops taking responses after 20 load misses of slice 0, so the
-// return path of slice 0 and its fills back up behind it
-task automatic hold_client3_slice0(int tag, output Request loads[$]);
+// Client 3 stops taking responses after 20 load misses of one slice, so the
+// return path of that slice and its fills back up behind it
+task automatic hold_client3(int tag, int slice, output Request loads[$]);
   Request request;
   loads.delete();
   clients[3].rsp_ready_percent = 0;
   for (int i = 0; i < 20; i++) begin
-    request = make_load(sector_of(make_addr(tag + i, (40 + i) % NUM_SETS, 0, i % 4)));
+    request = make_load(sector_of(make_addr(tag + i, (40 + i) % NUM_SETS, slice, i % 4)));
     push(3, request);
     loads.push_back(request);
   end
   gpu_cycles(600);
+endtask
+
+task automatic hold_client3_slice0(int tag, output Request loads[$]);
+  hold_client3(tag, 0, loads);
 endtask
 
 task automatic free_client3(Request loads[$], string name);
@@ -412,13 +416,14 @@ endtask
 // Traffic beside a held client
 // ===========================================================================
 
-// Client 3 holds its responses over 20 load misses of slice 0. Clients 0 to
-// 2 each store in full and in part to slice 0 and in part to slice 2, load
-// their slice 2 sector back and a missing one, and release. All of that is
-// answered while client 3 still holds, and the releases have written the
-// stores. Each client's load of its slice 0 sector comes last, since its
-// response may wait behind client 3's in slice 0's queue.
-task automatic case_held_client_traffic();
+// Client 3 holds its responses over 20 load misses of slice s. Clients 0 to
+// 2 each store in full and in part to slice s and in part to slice s + 2,
+// load their slice s + 2 sector back and a missing one, and release. All of
+// that is answered while client 3 still holds, and the releases have written
+// the stores. Each client's load of its slice s sector comes last, since its
+// response may wait behind client 3's in slice s's queue. The tests run the
+// case once for every slice, since each slice defers loads in its own queue.
+task automatic case_held_client_traffic(int slice);
   string   name;
   Request  loads[$];
   Request  stores[NUM_CLIENTS][3];
@@ -427,17 +432,21 @@ task automatic case_held_client_traffic();
   Request  releases[NUM_CLIENTS];
   Request  held_loads[NUM_CLIENTS];
   sector_t sector;
-  name = "held_client_traffic";
+  int      other;
+  int      base;
+  name  = $sformatf("held_client_traffic_slice%0d", slice);
+  other = (slice + 2) % NUM_SLICES;
+  base  = 46100 + 1000 * slice;
   phase(name);
   quiet_cache(name);
-  hold_client3_slice0(46100, loads);
+  hold_client3(base, slice, loads);
 
   for (int c = 0; c < 3; c++) begin
-    stores[c][0] = make_store(c, owned_sector(c, 0, 20, 46200, c), '1, 1'b0);
-    stores[c][1] = make_store(c, owned_sector(c, 0, 21, 46200, c), 32'h00FF_F00F, 1'b1);
-    stores[c][2] = make_store(c, owned_sector(c, 2, 20, 46200, c), 32'hF00F_0FF0, 1'b0);
+    stores[c][0] = make_store(c, owned_sector(c, slice, 20, base + 100, c), '1, 1'b0);
+    stores[c][1] = make_store(c, owned_sector(c, slice, 21, base + 100, c), 32'h00FF_F00F, 1'b1);
+    stores[c][2] = make_store(c, owned_sector(c, other, 20, base + 100, c), 32'hF00F_0FF0, 1'b0);
     near_loads[c] = make_load(sector_of(stores[c][2].addr));
-    misses[c]     = make_load(sector_of(make_addr(46300 + c, 22, 2, c)));
+    misses[c]     = make_load(sector_of(make_addr(base + 200 + c, 22, other, c)));
     releases[c]   = make_release();
     held_loads[c] = make_load(sector_of(stores[c][0].addr));
     for (int k = 0; k < 3; k++) begin

@@ -435,6 +435,12 @@ task automatic test_modes();
   case_release_before_ack();
   case_release_each_entry();
   case_release_entry_flags(14);
+  // Every other entry of the table for one client each
+  for (int e = 0; e < 32; e++) begin
+    if (e != 14) begin
+      case_release_entry_flags(e, e % NUM_CLIENTS, e % NUM_CLIENTS);
+    end
+  end
   case_second_release();
   case_marker_before_start();
   case_wt_store_dirty();
@@ -459,7 +465,9 @@ task automatic test_limits();
   case_responses_held();
   case_held_responses_snoops();
   case_held_responses_release();
-  case_held_client_traffic();
+  for (int s = 0; s < NUM_SLICES; s++) begin
+    case_held_client_traffic(s);
+  end
   case_held_all_clients();
   case_buffer_neighbours(3, 64, 32);
 

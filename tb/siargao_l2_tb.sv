@@ -705,6 +705,12 @@ module siargao_l2_tb;
       end
       "release_entry_flags": begin
         case_release_entry_flags(14);
+        // Every other entry of the table for one client each
+        for (int e = 0; e < 32; e++) begin
+          if (e != 14) begin
+            case_release_entry_flags(e, e % NUM_CLIENTS, e % NUM_CLIENTS);
+          end
+        end
         settle();
       end
       "gpu_reset_drain_wait": begin
@@ -749,7 +755,9 @@ module siargao_l2_tb;
         settle();
       end
       "held_client_traffic": begin
-        case_held_client_traffic();
+        for (int s = 0; s < NUM_SLICES; s++) begin
+          case_held_client_traffic(s);
+        end
         settle();
       end
       "held_all_clients": begin

@@ -31,6 +31,11 @@ report_tns -digits 1
 remove_fillers
 global_route -start_incremental
 source $::env(REPAIR_SETTINGS)
+# Slew and load on the routed wires first: detours round the slices left
+# drivers with up to 80 fF and inputs at up to 830 ps against 320 (993 pins
+# over the limit at this extraction in run 021b), which no sizing step
+# mends, and which are also sign-off's slew failures.
+repair_design
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 # Setup by sizing alone: a buffering step on the routed top once added
 # 13,867 buffers for TNS, and the router could not close the 10,816 nets

@@ -38,6 +38,7 @@
       "rtl"
     ],
     "timescale": "1ns/1ps",
+    "defines": ["L2_SLICE_AT_DEFAULT_COUNT"],
     "instance": "dut.g_slice[0].u_slice",
     "plusargs": [
       "+test=workload",

@@ -436,9 +436,17 @@ module siargao_l2 #(
 
     generate
         for (i = 0; i < NUM_SLICES; i = i + 1) begin : g_slice
-            l2_slice #(
+            // Each slice takes the top's slice count. A bench that puts the
+            // hardened slice's netlist, built at the default count and so
+            // without the parameter, in the slices' place defines
+            // L2_SLICE_AT_DEFAULT_COUNT, which is legal only at 8 slices.
+            l2_slice
+`ifndef L2_SLICE_AT_DEFAULT_COUNT
+            #(
                 .NUM_SLICES (NUM_SLICES)
-            ) u_slice (
+            )
+`endif
+            u_slice (
                 .clk_gpu      (slice_clk[i]),
                 .rst_n        (slice_rst_n[i]),
                 .req_valid    (req_valid[i]),

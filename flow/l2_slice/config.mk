@@ -107,7 +107,8 @@ export GDS_ALLOW_EMPTY = fake.*
 # between the flow's extraction and sign-off's
 export ECO_SETUP_MARGIN     = 5
 export ECO_HOLD_MARGIN      = 5
-# The clock delay of a late port register: the regular-threshold buffer,
-# about 20 ps, where the SLVT one (about 15 ps) left three registers that
-# had one 0.5 ps short at the flow's extraction
-export ECO_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
+# Clock delay of a late port register: the regular-threshold buffer (about
+# 20 ps) where the register then stays within ECO_PORT_SKEW_PS of the mean
+# clock arrival, else the SLVT one (about 15 ps). Sign-off allows 37 ps.
+export ECO_CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL
+export ECO_PORT_SKEW_PS      = 32

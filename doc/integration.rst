@@ -394,11 +394,12 @@ an estimate.
 11 Known Misses and Weaknesses
 ==============================
 
-The slice gave SIGNOFF PASS (runs 018a and 020e). The top's last whole
-run (run 019b) gave SIGNOFF FAIL. The items below stand in
-``signoff/pending``, each with the figure of the latest run that judged
-it. Every run in the table was made on earlier RTL, and the present RTL
-has not been through layout or sign-off in a recorded run.
+Both levels were laid out again on the repaired RTL (run 021). The slice's
+whole sign-off run (run 021i) gave SIGNOFF FAIL on its mutants alone, now a
+listed miss. The top was judged on its slack, electrical, drop and power
+checks only (run 021j), which fail; no whole run of the top has ended on
+this layout. The items below stand in ``signoff/pending``, each with the
+figure of the latest run that judged it.
 
 .. list-table::
    :header-rows: 1
@@ -408,25 +409,30 @@ has not been through layout or sign-off in a recorded run.
      - Figure
      - Run
    * - Top setup, slow corner
-     - -82.2 ps on 85 endpoints in ``func`` and 52 in ``slices_off``, from
-       client inputs over the south row into the release bookkeeping, and
-       from ``client1_rsp_ready`` into an output stage's clock-gate enable
-     - 020b
+     - -206.4 ps at the slow corner on 115 endpoints in ``func`` (4.64 ns in all) and 100 in ``slices_off``, -88.4 ps typical and -27.9 ps fast, from client inputs whose wires the router took off M7 into the channels between the south slices, where no repeater can stand; output setup -5.6 ps on ``client3_req_ready``
+     - 021j
    * - Slew
-     - 534 pins at the slow corner, the worst the inputs of setup repair
-       buffers at 0.62 ns against 0.32 ns
-     - 020b
+     - 441 pins at the slow corner (275 typical, 137 fast), the worst the inputs of repair buffers at up to 0.62 ns against 0.32 ns
+     - 021j
    * - Static drop of the top
-     - 1.37% on ``VSS`` and 1.41% on ``VDD_SOC`` against 2.0%.
-       ``VDD_GFX`` was not analysed, because its grid was not in one piece.
-       The grid of 9b6387a joins it again and has not been analysed.
-     - 020b
+     - 3.44% on ``VDD_GFX``, 3.20% on ``VSS`` and 2.26% on ``VDD_SOC`` against 2.0%, at the slow corner over the workload's drain window, with the whole design drawing 1.35 W
+     - 021j
+   * - Slice utilization
+     - 65.9% at placement against 63%, in the frozen outline
+     - 021a
+   * - Slice setup at the flow's extraction
+     - -0.5 ps, where sign-off gives +8.2 ps and passes
+     - 021g
+   * - Held store and held load
+     - ``make held-store`` and ``make held-load`` fail (see below)
+     - RTL of 2d0608c
    * - Flat timing across the hierarchy
      - setup -139.3 ps in ``func`` and -90.9 ps in ``slices_off``, hold met
      - 016
    * - Size
-     - 441,196 synthesized cells against the estimate of about 320,000
-     - 020a, 020e
+     - 46,250 synthesized cells a slice and 98,054 in the top, against the
+       estimate of about 320,000 for the whole design
+     - 021h
 
 The weaknesses below are known from reading and probing and are not yet
 closed.
@@ -465,5 +471,5 @@ closed.
 - The clamps are plain AND and OR cells, since the kit has no isolation
   cell. Their inputs from a slice float while it is off.
 - The hand-off views have not yet been written for a final top. On the
-  final layouts of runs 020d and 020e, the SLVT share was 16.5% in the
-  slice, 15.5% in the top and 16.2% in the whole design.
+  final layouts of run 021h, the SLVT share was 17.4% in the slice, 16.5%
+  in the top and 17.2% in the whole design (``make slvt-check``).

@@ -64,3 +64,14 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,c
 020c,2026-12-22,siargao_l2,repair stage with the clamp nets kept from repair (not kept alone),-70.9,-24628,6.1,8890,0,,a2bed63
 020d,2026-12-22,siargao_l2,repair stage and GDS with the clamps at their slice pins,-23.5,-303,5.1,17855,0,,d08fc96
 020e,2026-12-22,l2_slice,sign-off PASS (built again from a clean build folder),16.5,0,9.8,,0,7755,d08fc96
+021a,2026-12-23,l2_slice,GDS and views of the repaired RTL (placed 65.9%),-5.4,-6,9.1,,0,8413,7caaf05
+021a,2026-12-23,siargao_l2,repair stage and GDS on the slice of 021a,-161.9,-920,4.6,24026,0,,7caaf05
+021c,2026-12-23,l2_slice,placement without kept timing-driven changes; global route failed (GRT-0116),,,,,,,4e4c7cb+
+021d,2026-12-23,l2_slice,repair stage with two rounds of late port registers and the regular-threshold delay buffer,2.1,0,9.1,,0,,6ced1ca
+021b,2026-12-23,siargao_l2,repair stage and GDS on the slice of 021d,-193.7,-208319,1.0,31306,0,,7ea120f
+021e,2026-12-23,siargao_l2,repair stage with slew and load repair first,-164.2,-4568,3.0,31306,0,,26a8ec9
+021f,2026-12-23,l2_slice,sign-off FAIL (design; gatesim; mutants; power; ir; clocks port skew 45.4 ps),,,,,0,,26a8ec9
+021g,2026-12-23,l2_slice,repair stage with delays held to the port skew bound (sign-off setup +8.2),-0.5,-1,9.1,,0,8413,2d0608c
+021h,2026-12-23,siargao_l2,repair stage and GDS on the views of the slice of 021g,-162.7,-3191,5.5,,0,,2d0608c
+021i,2026-12-23,l2_slice,sign-off FAIL on mutants alone (24 of 30); setup +8.2 and hold +8.9,8.2,0,8.9,,0,8413,a19972b
+021j,2026-12-23,siargao_l2,sign-off checks slack/electrical/ir/power on 021h,-206.4,-4638,5.4,,,,a19972b

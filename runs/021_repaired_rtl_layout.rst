@@ -96,7 +96,7 @@ threads for layout.
      - Whole sign-off run of the slice of 021g, recorded. SIGNOFF FAIL on mutants alone: 24 of 30 of the draw caught (80%), 18 of 20 of the control draw; every other check passes, with setup +8.2 ps, hold +8.9 ps and 0.393% drop at the slow corner over the drain window. The mutants miss has been listed since.
    * - 021j
      - top
-     - Sign-off of the top of 021h. The sign-off checks slack, electrical, ir and power alone, before the top's rows were renewed: setup -206.4 ps at the slow corner (115 endpoints in ``func``), -88.4 ps typical and -27.9 ps fast, output setup -5.6 ps on ``client3_req_ready``, hold +5.4 ps; 441 slew pins at the slow corner; drop 3.44% on ``VDD_GFX``, 3.20% on ``VSS``, 2.26% on ``VDD_SOC`` at the slow corner over the drain window, 1.35 W in all. A whole run of the top was started after it and had not ended when this record was written.
+     - Sign-off of the top of 021h. The sign-off checks slack, electrical, ir and power alone, before the top's rows were renewed: setup -206.4 ps at the slow corner (115 endpoints in ``func``), -88.4 ps typical and -27.9 ps fast, output setup -5.6 ps on ``client3_req_ready``, hold +5.4 ps; 441 slew pins at the slow corner; drop 3.44% on ``VDD_GFX``, 3.20% on ``VSS``, 2.26% on ``VDD_SOC`` at the slow corner over the drain window, 1.35 W in all. A whole run of the top was started after it and stopped before its end, unfinished.
 
 3 Mutants
 =========

@@ -3,7 +3,10 @@
 // =============================================================================
 
 module l2_defer_queue #(
-    parameter ADDRESS_BITS = 32
+    parameter ADDRESS_BITS = 32,
+    parameter DEPTH        = 16,
+    parameter POINTER_BITS = 4,
+    parameter HOLD_LEVEL   = 9
 ) (
     input                         clk,
     input                         rst_n,
@@ -22,36 +25,40 @@ module l2_defer_queue #(
     output reg [5:0]              head_id,
     input                         pop,
 
-    // Store check
+    // Check of a request against the deferred loads of its own client
     input      [ADDRESS_BITS-1:0] check_address,
+    input      [1:0]              check_client,
     output                        check_match,
 
     // Status
-    output                        empty
+    output                        empty,
+    output                        hold
 );
 
-    reg  [7:0]              valid;
-    reg  [ADDRESS_BITS-1:0] address [0:7];
-    reg  [1:0]              client  [0:7];
-    reg  [5:0]              id      [0:7];
-    reg  [2:0]              head;
-    reg  [2:0]              tail;
+    reg  [DEPTH-1:0]        valid;
+    reg  [ADDRESS_BITS-1:0] address [0:DEPTH-1];
+    reg  [1:0]              client  [0:DEPTH-1];
+    reg  [5:0]              id      [0:DEPTH-1];
+    reg  [POINTER_BITS-1:0] head;
+    reg  [POINTER_BITS-1:0] tail;
+    reg  [POINTER_BITS:0]   count;
 
-    wire [7:0]              match;
-    wire [2:0]              next;
+    wire [DEPTH-1:0]        match;
+    wire [POINTER_BITS-1:0] next;
 
     integer slot;
 
     assign room       = ~valid[tail];
     assign head_valid = valid[head];
-    assign empty      = (valid == 8'd0);
-    assign next       = head + 3'd1;
+    assign empty      = (count == {(POINTER_BITS+1){1'b0}});
+    assign hold       = (count >= HOLD_LEVEL);
+    assign next       = head + {{(POINTER_BITS-1){1'b0}}, 1'b1};
 
-    // Address match for stores
+    // Same sector and client
     genvar entry;
     generate
-        for (entry = 0; entry < 8; entry = entry + 1) begin : g_entry
-            assign match[entry] = valid[entry] & (address[entry] == check_address);
+        for (entry = 0; entry < DEPTH; entry = entry + 1) begin : g_entry
+            assign match[entry] = valid[entry] & (client[entry] == check_client) & (address[entry] == check_address);
         end
     endgenerate
 
@@ -60,8 +67,8 @@ module l2_defer_queue #(
     // The free tail entry is written every cycle, so that its enable does not
     // wait for the late push.
     always @(posedge clk) begin
-        for (slot = 0; slot < 8; slot = slot + 1) begin
-            if ((tail == slot[2:0]) & ~valid[slot]) begin
+        for (slot = 0; slot < DEPTH; slot = slot + 1) begin
+            if ((tail == slot[POINTER_BITS-1:0]) & ~valid[slot]) begin
                 address[slot] <= push_address;
                 client[slot]  <= push_client;
                 id[slot]      <= push_id;
@@ -86,22 +93,28 @@ module l2_defer_queue #(
     // Pointers and entry state
     always @(posedge clk) begin
         if (!rst_n) begin
-            valid <= 8'd0;
-            head  <= 3'd0;
-            tail  <= 3'd0;
+            valid <= {DEPTH{1'b0}};
+            head  <= {POINTER_BITS{1'b0}};
+            tail  <= {POINTER_BITS{1'b0}};
+            count <= {(POINTER_BITS+1){1'b0}};
         end else begin
-            for (slot = 0; slot < 8; slot = slot + 1) begin
-                if (push & (tail == slot[2:0])) begin
+            for (slot = 0; slot < DEPTH; slot = slot + 1) begin
+                if (push & (tail == slot[POINTER_BITS-1:0])) begin
                     valid[slot] <= 1'b1;
-                end else if (pop & (head == slot[2:0])) begin
+                end else if (pop & (head == slot[POINTER_BITS-1:0])) begin
                     valid[slot] <= 1'b0;
                 end
             end
             if (push) begin
-                tail <= tail + 3'd1;
+                tail <= tail + {{(POINTER_BITS-1){1'b0}}, 1'b1};
             end
             if (pop) begin
-                head <= head + 3'd1;
+                head <= head + {{(POINTER_BITS-1){1'b0}}, 1'b1};
+            end
+            if (push & ~pop) begin
+                count <= count + {{POINTER_BITS{1'b0}}, 1'b1};
+            end else if (pop & ~push) begin
+                count <= count - {{POINTER_BITS{1'b0}}, 1'b1};
             end
         end
     end

@@ -11,8 +11,10 @@ module l2_miss_table #(
 
     // Request checks
     input      [ADDRESS_BITS-1:0] check_address,
+    input      [1:0]              check_client,
     output                        check_pending,
     output                        check_pending_open,
+    output                        check_pending_own,
     input      [5:0]              check_set,
     input      [1:0]              check_extra,
     output                        check_set_busy,
@@ -112,6 +114,7 @@ module l2_miss_table #(
     reg  [2:0]              replay_first;
 
     wire [7:0]              pending_match;
+    wire [7:0]              own_match;
     wire [7:0]              defer_match;
     wire [7:0]              buffer_wait;
     wire [7:0]              evict_ready;
@@ -133,7 +136,8 @@ module l2_miss_table #(
 
             assign distance             = park_target[entry] - buffer_drain_pointer;
             assign pending_match[entry] = valid[entry] & (address[entry] == check_address);
-            assign defer_match[entry]   = valid[entry] & ~filled[entry] & (address[entry] == defer_address);
+            assign own_match[entry]     = pending_match[entry] & (~filled[entry] | (client[entry] == check_client));
+            assign defer_match[entry]   = valid[entry] & (address[entry] == defer_address);
             assign buffer_wait[entry]   = park[entry] & (distance < window);
             assign evict_ready[entry]   = valid[entry] & (evict[entry] != 4'd0);
             assign read_ready[entry]    = valid[entry] & ~read_sent[entry] & (evict[entry] == 4'd0) & ~buffer_wait[entry];
@@ -141,10 +145,11 @@ module l2_miss_table #(
         end
     endgenerate
 
-    // A load passes an entry whose fill is installed, and waits only for a
-    // fill still on its way.
+    // A store passes a filled entry of another client, and waits for one of
+    // its own client or for a fill still on its way. Loads wait for both.
     assign check_pending      = |pending_match;
     assign check_pending_open = |(pending_match & ~filled);
+    assign check_pending_own  = |own_match;
     assign defer_pending      = |defer_match;
 
     assign park_wait     = |buffer_wait;

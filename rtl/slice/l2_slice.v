@@ -181,9 +181,9 @@ module l2_slice (
 
     assign {client_op, client_address, client_data, client_mask, client_policy, client_source, client_id} = client_word;
 
-    // Deferral and the store check against deferred loads read the stored
-    // entry rather than the port, to keep them off the late port path. A
-    // load is deferred only after a cycle in the buffer.
+    // Deferral and the checks against deferred loads read the stored entry
+    // rather than the port, to keep them off the late port path. A load is
+    // deferred only after a cycle in the buffer.
     assign stored_address = client_stored[REQUEST_W-3 -: SADDR_W];
     assign stored_source  = client_stored[ID_W +: CLIENT_W];
     assign stored_id      = client_stored[ID_W-1:0];
@@ -388,6 +388,7 @@ module l2_slice (
     wire                  miss_park_wait;
     wire                  miss_empty;
     wire                  miss_check_pending_open;
+    wire                  miss_check_pending_own;
     wire                  miss_defer_pending;
     wire                  miss_defer_set_busy;
     wire [1:0]            miss_defer_extra;
@@ -401,8 +402,9 @@ module l2_slice (
     wire [SADDR_W-1:0]    defer_address;
     wire [CLIENT_W-1:0]   defer_client;
     wire [ID_W-1:0]       defer_id;
-    wire                  defer_store_match;
+    wire                  defer_own_match;
     wire                  defer_empty;
+    wire                  defer_hold;
 
     // Drain walker
     wire                  walker_buffer_request;
@@ -572,6 +574,8 @@ module l2_slice (
     wire                  s2_load_miss;
     wire                  s2_miss_match;
     wire                  load_pending;
+    wire                  load_after;
+    wire                  defer_behind;
     wire                  store_pending;
     wire                  load_hazard;
     wire [1:0]            loads_in_flight;
@@ -588,15 +592,23 @@ module l2_slice (
     assign s2_failed        = s2_replay & s2_error;
     assign s2_load_miss     = s2_valid & s2_load & ~s2_hit & ~s2_failed;
 
-    // A store is not taken while its sector has a miss entry or a deferred
-    // load, until that load is answered. A load waits only for a fill still on
-    // its way. A load ahead in S1 that misses the same sector kills the
-    // request at S0. Deferred loads are matched against the stored request
-    // only, so a store that comes straight from the port waits one cycle
-    // while loads are deferred.
+    // Sector order against waiting loads
+    // A request waits for a fill still on its way. A load also waits for a
+    // filled miss entry of its sector and for a deferred load of its own
+    // client and sector, and is deferred behind them, so that no later load
+    // of a client reads a sector before its earlier one. A store waits only
+    // for a filled entry or a deferred load of its own client, and passes
+    // those of other clients, whose order against it is free. A waiting load
+    // of the client that holds its responses therefore holds no store of
+    // another client at S0. A load ahead in S1 that misses the same sector
+    // kills the request at S0. Deferred loads are matched against the stored
+    // request only, so a request that comes straight from the port waits one
+    // cycle while loads are deferred.
     assign s2_miss_match    = s2_load_miss & (s2_address == client_address);
+    assign defer_behind     = ~defer_empty & (client_empty | defer_own_match);
     assign load_pending     = miss_check_pending_open | s2_miss_match;
-    assign store_pending    = miss_check_pending | s2_miss_match | (~defer_empty & (client_empty | defer_store_match));
+    assign load_after       = (miss_check_pending & ~miss_check_pending_open) | (~client_empty & ~defer_empty & defer_own_match);
+    assign store_pending    = miss_check_pending_own | s2_miss_match | defer_behind;
     assign load_hazard      = tag_busy | (partial_s1 & (s1_sector == client_sector));
 
     assign loads_in_flight  = {1'b0, s1_valid & s1_load} + {1'b0, s2_load_miss};
@@ -606,20 +618,22 @@ module l2_slice (
     assign buffer_room      = (stores_in_flight == 2'd0) ? buffer_free_ahead[0] : ((stores_in_flight == 2'd1) ? (&buffer_free_ahead[1:0]) : (&buffer_free_ahead));
     assign load_room        = response_room & miss_room & ~miss_check_set_busy;
 
-    assign client_ok = client_load ? (~load_hazard & ~load_pending & load_room)
+    assign client_ok = client_load ? (~load_hazard & ~load_pending & ~defer_behind & ~load_after & load_room)
                      : client_store ? (~tag_busy & ~(partial_s1 & (s1_sector == client_sector)) & ~store_pending & buffer_room)
                      : 1'b1;
 
     // Deferred loads
     // A load that lacks response room, a free miss entry or a free way in its
-    // set can wait on a client that holds its responses, so after 16 cycles
-    // it leaves S0 for the defer queue instead. The choice is made a cycle
-    // ahead into a register, which keeps it off the late request checks, and
-    // the load then leaves without a pipeline slot. While a load is deferred
-    // the top grants no load to this slice, and the eight entries hold every
-    // load that can still arrive: one at S0, one behind it in the request
-    // buffer, three in the top's request stages and three granted in the
-    // cycles that the hold takes to reach the arbiter through two registers.
+    // set, or that waits behind a filled miss entry or a deferred load, can
+    // wait on a client that holds its responses, so after 16 cycles it
+    // leaves S0 for the defer queue instead. The choice is made a cycle ahead
+    // into a register, which keeps it off the late request checks, and the
+    // load then leaves without a pipeline slot. Loads of every client still
+    // enter while the queue holds fewer than 9 loads. From then on the top
+    // grants no load to this slice, and the 16 entries hold every load that
+    // can still arrive: the one at S0, one behind it in the request buffer,
+    // three in the top's request stages and three granted in the cycles that
+    // the hold takes to reach the arbiter through two registers.
     localparam [3:0] DEFER_DELAY = 4'd15;
 
     reg  [3:0]            defer_wait;
@@ -647,14 +661,14 @@ module l2_slice (
             end else if (defer_wait != DEFER_DELAY) begin
                 defer_wait <= defer_wait + 4'd1;
             end
-            defer_armed <= init_done & client_valid & client_load & defer_due & ~load_pending & ~load_room;
+            defer_armed <= init_done & client_valid & client_load & defer_due & ~load_pending & (~load_room | load_after);
             defer_took  <= client_take;
         end
     end
 
     // The head of the queue is checked a cycle ahead into a register, with
     // one miss entry and one way of its set to spare for the load that S0
-    // takes meanwhile. A load of its set in S1 or a load miss of its set in
+    // takes meanwhile. It waits while its sector has a miss entry. A load of its set in S1 or a load miss of its set in
     // S2 holds it too, and a new head is checked afresh. Sets alone are
     // compared, to keep load off the S1 and S2 addresses.
     assign defer_set        = defer_address[7:2];
@@ -1377,8 +1391,10 @@ module l2_slice (
         .clk                     (clk_gpu),
         .rst_n                   (rst_n),
         .check_address           (client_address),
+        .check_client            (client_source),
         .check_pending           (miss_check_pending),
         .check_pending_open      (miss_check_pending_open),
+        .check_pending_own       (miss_check_pending_own),
         .check_set               (client_set),
         .check_extra             (miss_check_extra),
         .check_set_busy          (miss_check_set_busy),
@@ -1437,7 +1453,10 @@ module l2_slice (
     );
 
     l2_defer_queue #(
-        .ADDRESS_BITS (SADDR_W)
+        .ADDRESS_BITS (SADDR_W),
+        .DEPTH        (16),
+        .POINTER_BITS (4),
+        .HOLD_LEVEL   (9)
     ) u_defer_queue (
         .clk           (clk_gpu),
         .rst_n         (rst_n),
@@ -1452,8 +1471,10 @@ module l2_slice (
         .head_id       (defer_id),
         .pop           (go_defer),
         .check_address (stored_address),
-        .check_match   (defer_store_match),
-        .empty         (defer_empty)
+        .check_client  (stored_source),
+        .check_match   (defer_own_match),
+        .empty         (defer_empty),
+        .hold          (defer_hold)
     );
 
     l2_drain_walker u_drain_walker (
@@ -1527,7 +1548,7 @@ module l2_slice (
     // without being taken gets no request into this slice. That is longer
     // than the return merge makes a slice wait for its turn, so only a
     // client that holds rsp_ready is stopped. No client gets a load in while
-    // a load is deferred.
+    // the defer queue holds 9 loads or more.
     localparam [3:0] STALL_LIMIT = 4'd15;
 
     reg  [3:0]            response_stall;
@@ -1554,7 +1575,7 @@ module l2_slice (
             for (hold_client = 0; hold_client < NUM_CLIENTS; hold_client = hold_client + 1) begin
                 ctl_client_hold[hold_client] <= response_stuck & (response_stall == STALL_LIMIT) & (rsp_client == hold_client[CLIENT_W-1:0]);
             end
-            ctl_load_hold <= ~defer_empty;
+            ctl_load_hold <= defer_hold;
         end
     end
 

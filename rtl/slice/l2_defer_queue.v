@@ -4,9 +4,8 @@
 
 module l2_defer_queue #(
     parameter ADDRESS_BITS = 32,
-    parameter DEPTH        = 16,
-    parameter POINTER_BITS = 4,
-    parameter HOLD_LEVEL   = 9
+    parameter DEPTH        = 12,
+    parameter POINTER_BITS = 4
 ) (
     input                         clk,
     input                         rst_n,
@@ -31,8 +30,7 @@ module l2_defer_queue #(
     output                        check_match,
 
     // Status
-    output                        empty,
-    output                        hold
+    output                        empty
 );
 
     reg  [DEPTH-1:0]        valid;
@@ -41,18 +39,20 @@ module l2_defer_queue #(
     reg  [5:0]              id      [0:DEPTH-1];
     reg  [POINTER_BITS-1:0] head;
     reg  [POINTER_BITS-1:0] tail;
-    reg  [POINTER_BITS:0]   count;
 
     wire [DEPTH-1:0]        match;
     wire [POINTER_BITS-1:0] next;
+    wire [POINTER_BITS-1:0] tail_next;
 
     integer slot;
 
     assign room       = ~valid[tail];
     assign head_valid = valid[head];
-    assign empty      = (count == {(POINTER_BITS+1){1'b0}});
-    assign hold       = (count >= HOLD_LEVEL);
-    assign next       = head + {{(POINTER_BITS-1){1'b0}}, 1'b1};
+    assign empty      = (valid == {DEPTH{1'b0}});
+
+    // Pointers wrap after the last entry
+    assign next      = (head == DEPTH - 1) ? {POINTER_BITS{1'b0}} : head + {{(POINTER_BITS-1){1'b0}}, 1'b1};
+    assign tail_next = (tail == DEPTH - 1) ? {POINTER_BITS{1'b0}} : tail + {{(POINTER_BITS-1){1'b0}}, 1'b1};
 
     // Same sector and client
     genvar entry;
@@ -96,7 +96,6 @@ module l2_defer_queue #(
             valid <= {DEPTH{1'b0}};
             head  <= {POINTER_BITS{1'b0}};
             tail  <= {POINTER_BITS{1'b0}};
-            count <= {(POINTER_BITS+1){1'b0}};
         end else begin
             for (slot = 0; slot < DEPTH; slot = slot + 1) begin
                 if (push & (tail == slot[POINTER_BITS-1:0])) begin
@@ -106,15 +105,10 @@ module l2_defer_queue #(
                 end
             end
             if (push) begin
-                tail <= tail + {{(POINTER_BITS-1){1'b0}}, 1'b1};
+                tail <= tail_next;
             end
             if (pop) begin
-                head <= head + {{(POINTER_BITS-1){1'b0}}, 1'b1};
-            end
-            if (push & ~pop) begin
-                count <= count + {{POINTER_BITS{1'b0}}, 1'b1};
-            end else if (pop & ~push) begin
-                count <= count - {{POINTER_BITS{1'b0}}, 1'b1};
+                head <= next;
             end
         end
     end

@@ -404,7 +404,6 @@ module l2_slice (
     wire [ID_W-1:0]       defer_id;
     wire                  defer_own_match;
     wire                  defer_empty;
-    wire                  defer_hold;
 
     // Drain walker
     wire                  walker_buffer_request;
@@ -575,6 +574,7 @@ module l2_slice (
     wire                  s2_miss_match;
     wire                  load_pending;
     wire                  load_after;
+    wire                  load_wait;
     wire                  defer_behind;
     wire                  store_pending;
     wire                  load_hazard;
@@ -608,6 +608,7 @@ module l2_slice (
     assign defer_behind     = ~defer_empty & (client_empty | defer_own_match);
     assign load_pending     = miss_check_pending_open | s2_miss_match;
     assign load_after       = (miss_check_pending & ~miss_check_pending_open) | (~client_empty & ~defer_empty & defer_own_match);
+    assign load_wait        = miss_check_pending | s2_miss_match | defer_behind;
     assign store_pending    = miss_check_pending_own | s2_miss_match | defer_behind;
     assign load_hazard      = tag_busy | (partial_s1 & (s1_sector == client_sector));
 
@@ -618,7 +619,7 @@ module l2_slice (
     assign buffer_room      = (stores_in_flight == 2'd0) ? buffer_free_ahead[0] : ((stores_in_flight == 2'd1) ? (&buffer_free_ahead[1:0]) : (&buffer_free_ahead));
     assign load_room        = response_room & miss_room & ~miss_check_set_busy;
 
-    assign client_ok = client_load ? (~load_hazard & ~load_pending & ~defer_behind & ~load_after & load_room)
+    assign client_ok = client_load ? (~load_hazard & ~load_wait & load_room)
                      : client_store ? (~tag_busy & ~(partial_s1 & (s1_sector == client_sector)) & ~store_pending & buffer_room)
                      : 1'b1;
 
@@ -628,12 +629,13 @@ module l2_slice (
     // wait on a client that holds its responses, so after 16 cycles it
     // leaves S0 for the defer queue instead. The choice is made a cycle ahead
     // into a register, which keeps it off the late request checks, and the
-    // load then leaves without a pipeline slot. Loads of every client still
-    // enter while the queue holds fewer than 9 loads. From then on the top
-    // grants no load to this slice, and the 16 entries hold every load that
-    // can still arrive: the one at S0, one behind it in the request buffer,
-    // three in the top's request stages and three granted in the cycles that
-    // the hold takes to reach the arbiter through two registers.
+    // load then leaves without a pipeline slot. While a load is deferred the
+    // top grants each client one more load to this slice, so that a client
+    // with one load here still reaches its later requests. The twelve
+    // entries hold every load that can still arrive: one at S0, one behind
+    // it in the request buffer, three in the top's request stages, three
+    // granted in the cycles that the hold takes to reach the arbiter through
+    // two registers, and one of each client.
     localparam [3:0] DEFER_DELAY = 4'd15;
 
     reg  [3:0]            defer_wait;
@@ -1454,9 +1456,8 @@ module l2_slice (
 
     l2_defer_queue #(
         .ADDRESS_BITS (SADDR_W),
-        .DEPTH        (16),
-        .POINTER_BITS (4),
-        .HOLD_LEVEL   (9)
+        .DEPTH        (12),
+        .POINTER_BITS (4)
     ) u_defer_queue (
         .clk           (clk_gpu),
         .rst_n         (rst_n),
@@ -1473,8 +1474,7 @@ module l2_slice (
         .check_address (stored_address),
         .check_client  (stored_source),
         .check_match   (defer_own_match),
-        .empty         (defer_empty),
-        .hold          (defer_hold)
+        .empty         (defer_empty)
     );
 
     l2_drain_walker u_drain_walker (
@@ -1547,8 +1547,8 @@ module l2_slice (
     // A client whose response has headed a full response queue for 16 cycles
     // without being taken gets no request into this slice. That is longer
     // than the return merge makes a slice wait for its turn, so only a
-    // client that holds rsp_ready is stopped. No client gets a load in while
-    // the defer queue holds 9 loads or more.
+    // client that holds rsp_ready is stopped. While a load is deferred each
+    // client gets one more load in.
     localparam [3:0] STALL_LIMIT = 4'd15;
 
     reg  [3:0]            response_stall;
@@ -1575,7 +1575,7 @@ module l2_slice (
             for (hold_client = 0; hold_client < NUM_CLIENTS; hold_client = hold_client + 1) begin
                 ctl_client_hold[hold_client] <= response_stuck & (response_stall == STALL_LIMIT) & (rsp_client == hold_client[CLIENT_W-1:0]);
             end
-            ctl_load_hold <= defer_hold;
+            ctl_load_hold <= ~defer_empty;
         end
     end
 

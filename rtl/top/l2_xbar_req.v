@@ -338,6 +338,8 @@ module l2_xbar_req (
 
             reg  [NUM_CLIENTS-1:0] client_held;
             reg                    load_held;
+            reg  [NUM_CLIENTS-1:0] load_spent;
+            wire [NUM_CLIENTS-1:0] load_grant;
 
             // The slice's holds are registered once more beside the arbiter,
             // and the slice sizes its queue of deferred loads for that delay.
@@ -351,14 +353,29 @@ module l2_xbar_req (
                 end
             end
 
-            // A held client gets nothing into this slice, and while loads are
-            // held only stores and releases get in. A release waits here for
-            // this slice alone, because each slice takes it separately.
+            // A held client gets nothing into this slice. While loads are
+            // held each client gets one more load in, and then only stores
+            // and releases, so that a client whose load waits behind another
+            // client's responses still reaches its later requests. A release
+            // waits here for this slice alone, because each slice takes it
+            // separately.
             for (c = 0; c < NUM_CLIENTS; c = c + 1) begin : g_request
                 wire head_load;
 
-                assign head_load  = (head_word[REQUEST_W*c + Q_OP +: 2] == OP_LOAD);
-                assign request[c] = client_request[NUM_SLICES*c + s] & ~client_held[c] & ~(load_held & head_load);
+                assign head_load     = (head_word[REQUEST_W*c + Q_OP +: 2] == OP_LOAD);
+                assign request[c]    = client_request[NUM_SLICES*c + s] & ~client_held[c] & ~(load_held & head_load & load_spent[c]);
+                assign load_grant[c] = grant[c] & head_load;
+            end
+
+            // Loads granted while the hold is seen, one per client
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    load_spent <= {NUM_CLIENTS{1'b0}};
+                end else if (~load_held) begin
+                    load_spent <= {NUM_CLIENTS{1'b0}};
+                end else begin
+                    load_spent <= load_spent | load_grant;
+                end
             end
 
             assign slice_grant[NUM_CLIENTS*s +: NUM_CLIENTS] = grant;

@@ -365,21 +365,20 @@ snoop-match: $(filter-out +incdir+%,$(RTL_FILES_siargao_l2)) $(BENCH_FILES_siarg
 	printf '%s\n' $(RTL_FILES_siargao_l2) +incdir+tb $(BENCH_FILES_siargao_l2) tests/snoop_match/snoop_match_tb.sv > $(CHECKS)/snoop_match.f
 	@$(call run_check,$(call SIMULATE,$(CHECKS)/snoop_match.f,snoop_match_tb,$(BENCH_TIMESCALE) +test=random +seed=3),$(CHECKS)/snoop_match.log,SNOOP MATCH)
 
-# A store to a sector whose load waits for a held client's response room
-# waits at S0, and another client's release waits behind it. The top
-# testbench's held_store test shows it for a filled miss entry and for a
-# deferred load. The test fails on the present RTL and stays out of the
-# sign-off bench and of ci-flow until the slice lets such a store pass.
+# While client 3 holds rsp_ready low over its load misses of slice 0,
+# client 2 stores to the sector of one of them, waiting in a filled miss
+# entry or in the defer queue, and client 1 releases behind the store. The
+# top testbench's held_store test checks that the release is answered
+# within 600 cycles and that a later load returns the store.
 held-store: $(filter-out +incdir+%,$(RTL_FILES_siargao_l2)) $(BENCH_FILES_siargao_l2) $(wildcard tb/*.svh)
 	mkdir -p $(CHECKS)
 	printf '%s\n' $(RTL_FILES_siargao_l2) +incdir+tb $(BENCH_FILES_siargao_l2) > $(CHECKS)/held_store.f
 	@$(call run_check,$(call SIMULATE,$(CHECKS)/held_store.f,siargao_l2_tb,$(BENCH_TIMESCALE) +test=held_store +seed=1),$(CHECKS)/held_store.log,BENCH)
 
-# While a slice defers loads, the top lets no load into it, so another
-# client's load to that slice waits in its port and holds the client's
-# later release. The top testbench's held_load test shows it. The test
-# fails on the present RTL and stays out of the sign-off bench and of
-# ci-flow.
+# While slice 0 defers client 3's loads behind its held responses, client 0
+# loads from slice 0, stores to slice 2 and releases. The top testbench's
+# held_load test checks that the load gets into the slice and the release
+# is answered within 600 cycles, after its store was written.
 held-load: $(filter-out +incdir+%,$(RTL_FILES_siargao_l2)) $(BENCH_FILES_siargao_l2) $(wildcard tb/*.svh)
 	mkdir -p $(CHECKS)
 	printf '%s\n' $(RTL_FILES_siargao_l2) +incdir+tb $(BENCH_FILES_siargao_l2) > $(CHECKS)/held_load.f
@@ -513,15 +512,15 @@ final-checks: $(foreach level,$(LEVELS),clock-report-$(level))
 
 # Locked limits, design, testbench, coverage and mutants; constraints of
 # both levels; each level through detailed routing, held to the floorplan
-# targets and to the router and slack rows of the pending list; the reset
-# and slice clock checks; the scan flush and power sequence on the final
-# netlists; and the slice's final netlist and the top's synthesized netlist
-# proved equal to the RTL. The mutants run after the layout: beside it, the
+# targets and to the router and slack rows of the pending list; the reset,
+# slice clock and held-client checks; the scan flush and power sequence on
+# the final netlists; and the slice's final netlist and the top's
+# synthesized netlist proved equal to the RTL. The mutants run after the layout: beside it, the
 # mutant analysis of the whole design (about 30 GB) and the top's stages ran
 # out of memory.
 ci: ci-flow mutants
 
-ci-flow: bench early $(foreach level,$(LEVELS),check-$(level)) final-l2_slice final-siargao_l2 reset-xcheck reset-pulse slice-clocks poison snoop-match slices4
+ci-flow: bench early $(foreach level,$(LEVELS),check-$(level)) final-l2_slice final-siargao_l2 reset-xcheck reset-pulse slice-clocks poison snoop-match held-store held-load slices4
 	tclsh scripts/check_routed.tcl l2_slice $(BUILD)/l2_slice/logs
 	tclsh scripts/check_routed.tcl siargao_l2 $(BUILD)/siargao_l2/logs
 	$(MAKE) --no-print-directory scan-shift power-sequence $(FINAL_NETLISTS)

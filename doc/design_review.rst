@@ -481,17 +481,24 @@ because of RV-14 to RV-18. The findings are listed below.
        answered only once client 3 takes its responses. The waiting load
        can be client 3's own or another client's.
      - serious
-     - Open. The fix tried in the second design was withdrawn. Listed in
-       the Integration Notes, section 11.
-     - ``make held-store`` (a listed miss, fails)
+     - A store now waits only for a filled entry or a deferred load of its
+       own client, and goes ahead of another client's, whose order against
+       it is free. A load waits behind a filled entry of its sector and a
+       deferred load of its own client and sector, so that no later load of
+       a client reads older data. A store to the sector of its own client's
+       waiting load still waits, as the Integration Notes, section 11, say.
+     - ``make held-store``
    * - RV-10
      - While a slice defers loads, the top grants it no load of any client,
        so a client that takes its responses but sends a load to that slice
        stops at the head of its in-order port, and its release behind the
        load waits for the holding client.
      - serious
-     - Open, as RV-9.
-     - ``make held-load`` (a listed miss, fails)
+     - While a slice defers loads, the crossbar grants it one more load of
+       each client, and the defer queue grows from 8 to 12 entries for them.
+       A second load of a client still stops its port, as the Integration
+       Notes, section 11, say.
+     - ``make held-load``
    * - RV-11
      - A failed write that holds only client 1's store gives ``rsp_error``
        on client 0's next release, against the interface's wording of the
@@ -527,7 +534,8 @@ because of RV-14 to RV-18. The findings are listed below.
        requests to a slice that holds it still stops at its port head, and
        its release waits.
      - serious
-     - Withdrawn with the second design. RV-10 stays open.
+     - Withdrawn with the second design. The fix of RV-10 lets one load of
+       each client in, so two loads still stop the port.
      - the reviewer's simulation
    * - RV-16
      - Second design. A load miss and a store of one sector from a client

@@ -423,9 +423,6 @@ figure of the latest run that judged it.
    * - Slice setup at the flow's extraction
      - -0.5 ps, where sign-off gives +8.2 ps and passes
      - 021g
-   * - Held store and held load
-     - ``make held-store`` and ``make held-load`` fail (see below)
-     - RTL of 2d0608c
    * - Flat timing across the hierarchy
      - setup -139.3 ps in ``func`` and -90.9 ps in ``slices_off``, hold met
      - 016
@@ -450,16 +447,16 @@ closed.
   has stored into a slice since the last release marker there gets
   ``rsp_error`` on its release for any failed write of that slice, also one
   that holds none of its bytes.
-- A store of any client to a sector whose load waits for response room of
-  a client that holds ``rsp_ready`` at 0 waits at the slice's first stage
-  until that load is answered. The requests behind it in that slice wait
-  too, other clients' releases included, so one client that holds its
-  responses can delay another client's release this way (``make
-  held-store``, a listed miss).
-- While a slice defers loads, the crossbar grants it no load of any
-  client. A client that sends a load to that slice stops at the head of its
-  port, and its later requests, its release included, wait for the client
-  that holds its responses (``make held-load``, a listed miss).
+- A store to the sector of a load of its own client that waits for
+  response room of a client that holds ``rsp_ready`` at 0 waits at the
+  slice's first stage until that load is answered. The requests behind it
+  in that slice wait too, other clients' releases included. A store of
+  another client goes ahead of such a load, which then returns the stored
+  data (``make held-store``).
+- While a slice defers loads, the crossbar grants it one more load of each
+  client. A client that sends a second load to that slice stops at the head
+  of its port, and its later requests, its release included, wait for the
+  client that holds its responses (``make held-load`` covers one load).
 - A load parked on a buffer entry whose write a fabric reset fails can
   return data without that write's bytes and without ``rsp_error``. This
   was found by reading the RTL and has not been shown by a test.

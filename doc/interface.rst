@@ -336,16 +336,17 @@ round-robin arbiter.
 
 The clients share each slice's response queue, so a client that holds
 ``rsp_ready`` at 0 can delay other clients' load responses from the slices
-that hold its responses, and their loads to such a slice while a load is
-deferred there (Siargao-L2 Specification, section 4.4). Each port keeps its
-order, so the requests that such a client sends after a delayed load wait
-behind it, its releases included. Once the holding client's response has
-headed a full response queue for 16 cycles, its own requests to that slice
-wait in the crossbar. It delays no snoop answer and no fill of another slice.
-A store of any client to a sector whose load waits for the holding client's
-response room, as a filled miss or a deferred load, waits at the slice's
-first stage until that load is answered, and the requests behind it in that
-slice wait too, releases of other clients included.
+that hold its responses. Once the holding client's response has headed a
+full response queue for 16 cycles, its own requests to that slice wait in
+the crossbar. It delays no snoop answer, no fill of another slice and no
+release of another client, with two exceptions. While a slice defers loads,
+the crossbar lets one more load of each client into it, and a second load of
+a client waits at the head of its port, so the client's later requests wait
+behind it, its releases included (Siargao-L2 Specification, section 4.4). A
+store to the sector of a load of its own client that waits for response
+room, as a filled miss or a deferred load, waits at the slice's first stage
+until that load is answered, and the requests behind it in that slice wait
+too, releases of other clients included.
 
 5 Fabric Link
 =============
@@ -700,7 +701,8 @@ registers. ``SADDR_W`` is 32 at 8 slices. The ports are listed below.
      - ``ctl_load_hold``
      - out
      - 1
-     - the defer queue holds a load, the top grants the slice no load
+     - the defer queue holds a load, the top grants the slice one more load
+       of each client
    * -
      - ``ctl_client_hold``
      - out
@@ -813,9 +815,12 @@ testbench accepts both.
      - The load forces that entry to drain, and reads from the fabric after
        the write's Comp. It returns the written data.
    * - Request to a sector with a pending miss or a deferred load
-     - A load waits until the fill has arrived. A store waits until
-       that load has been answered, so the load returns the data from before
-       the store.
+     - A load waits until the load of the miss entry, or a deferred load of
+       its own client, has been answered. A store waits until the fill has
+       arrived. A store of the same client as the load waits
+       until the load has been answered, so the load returns the data from
+       before the store. A store of another client then goes ahead, and the
+       load can return the data from before or after the store.
    * - Store when 64 buffer entries are live
      - The store waits until an entry has been freed by its acknowledge.
    * - Write and read to one sector at the fabric

@@ -278,7 +278,7 @@ mask, and the register files have a per-bit write mask.
 
 The sector valid and dirty bits (4 ways x 64 sets x 4 sectors x 2) and the
 pseudo-LRU state are flops. The write-combining buffer holds 64 sector entries
-and matches their addresses in flops. The 8 miss entries, the 8-entry defer
+and matches their addresses in flops. The 8 miss entries, the 12-entry defer
 queue of loads and the one-entry store retry register are flops.
 
 4.2 Pipeline
@@ -397,9 +397,15 @@ Misses use 8 miss entries, matched in flops, which serve loads only.
   invalidation or a fill that was not installed, allocates a miss entry again
   as a load miss.
 - A load whose sector matches a miss entry waits at S0 until that entry's
-  fill has arrived, and then hits or misses as usual. A store whose
-  sector matches a miss entry or a deferred load waits at S0 until that load
-  has been answered.
+  load has been answered, and then hits or misses as usual. It waits in the
+  same way for a deferred load of its own client and sector, so that no
+  load of a client returns older data than an earlier one. A store whose
+  sector matches a miss entry waits at S0 until that entry's fill has
+  arrived, because the fill would install older data over it. A store
+  whose sector matches a filled miss entry or a deferred load of its own
+  client waits until that load has been answered. One of another client
+  goes ahead, because the order between clients is free, and that load
+  then returns the stored data.
 - A load that misses the banks and matches a live buffer entry parks in a miss
   entry, forces the buffer to drain up to that entry, and sends its read only
   after that write has been acknowledged.
@@ -407,15 +413,18 @@ Misses use 8 miss entries, matched in flops, which serve loads only.
   or through its replay, and is not installed.
 
 A load that has lacked response room, a free miss entry or a free way in its
-set for 16 cycles leaves S0 for the defer queue (address, client and id)
-without a pipeline slot. While the queue holds a load, later loads that cannot
-go move there at once, and the slice asserts ``ctl_load_hold``, so that the
-top grants it no load. The queue's 8 entries hold every load that can still
-arrive: one at S0, one behind it in the request buffer, three in the top's
-request stage and far register, and three granted while the hold passes its
-two registers. The head of the queue passes S0 as a load when response room
-is free, a miss entry and a way of its set are free with one to spare, no fill
-of its sector is on its way and no load of its set is in S1 or S2.
+set for 16 cycles, or waited as long for a filled miss entry of its sector,
+leaves S0 for the defer queue (address, client and id) without a pipeline
+slot. While the queue holds a load, later loads that cannot go, or that match
+a deferred load of their own client and sector, move there at once, and the
+slice asserts ``ctl_load_hold``. The top then grants the slice one more load
+of each client, so that a client with one load there still reaches its later
+requests. The queue's 12 entries hold every load that can still arrive: one
+at S0, one behind it in the request buffer, three in the top's request stage
+and far register, three granted while the hold passes its two registers, and
+one of each client. The head of the queue passes S0 as a load when response
+room is free, a miss entry and a way of its set are free with one to spare,
+no miss entry matches its sector and no load of its set is in S1 or S2.
 
 4.5 Write-Combining Buffer and Drains
 -------------------------------------
@@ -500,7 +509,8 @@ until the first has completed.
 
 Each slice arbiter registers the slice's ``ctl_load_hold`` and
 ``ctl_client_hold`` once more. While ``ctl_load_hold`` is 1 it grants the slice
-no load, and stores and releases still go in. While ``ctl_client_hold[c]`` is 1
+one more load of each client and then no load of that client until the hold
+falls, and stores and releases still go in. While ``ctl_client_hold[c]`` is 1
 it grants the slice no request of client c. Each slice takes a release
 separately, so a release of a held client waits for that slice alone. After a
 fabric reset the arbiter also grants a slice nothing while the release engine

@@ -593,17 +593,16 @@ module l2_slice (
     assign s2_load_miss     = s2_valid & s2_load & ~s2_hit & ~s2_failed;
 
     // Sector order against waiting loads
-    // A request waits for a fill still on its way. A load also waits for a
-    // filled miss entry of its sector and for a deferred load of its own
-    // client and sector, and is deferred behind them, so that no later load
-    // of a client reads a sector before its earlier one. A store waits only
-    // for a filled entry or a deferred load of its own client, and passes
-    // those of other clients, whose order against it is free. A waiting load
-    // of the client that holds its responses therefore holds no store of
-    // another client at S0. A load ahead in S1 that misses the same sector
-    // kills the request at S0. Deferred loads are matched against the stored
-    // request only, so a request that comes straight from the port waits one
-    // cycle while loads are deferred.
+    // Every request waits for a fill still on its way. A load also waits
+    // behind a filled miss entry of its sector and a deferred load of its own
+    // client and sector, and is deferred there, so that no later load of a
+    // client reads older data. A store waits only for a filled entry or a
+    // deferred load of its own client. It passes another client's, whose
+    // order against it is free, so that a client holding its responses stops
+    // no other client's store here. A load ahead in S1 that misses the same
+    // sector kills the request at S0. Deferred loads are matched against the
+    // stored request only, so a request that comes straight from the port
+    // waits one cycle while loads are deferred.
     assign s2_miss_match    = s2_load_miss & (s2_address == client_address);
     assign defer_behind     = ~defer_empty & (client_empty | defer_own_match);
     assign load_pending     = miss_check_pending_open | s2_miss_match;

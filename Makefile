@@ -515,9 +515,9 @@ final-checks: $(foreach level,$(LEVELS),clock-report-$(level))
 # targets and to the router and slack rows of the pending list; the reset,
 # slice clock and held-client checks; the scan flush and power sequence on
 # the final netlists; and the slice's final netlist and the top's
-# synthesized netlist proved equal to the RTL. The mutants run after the layout: beside it, the
-# mutant analysis of the whole design (about 30 GB) and the top's stages ran
-# out of memory.
+# synthesized netlist proved equal to the RTL. The mutants run after the
+# layout: beside it, the mutant analysis of the whole design (about 30 GB)
+# and the top's stages ran out of memory.
 ci: ci-flow mutants
 
 ci-flow: bench early $(foreach level,$(LEVELS),check-$(level)) final-l2_slice final-siargao_l2 reset-xcheck reset-pulse slice-clocks poison snoop-match held-store held-load slices4

@@ -42,6 +42,62 @@ if {[info exists ::env(DIRECT_OUTPUTS)] && $::env(DIRECT_OUTPUTS) ne ""} {
   puts "Direct outputs: [llength $direct_ports] ports, [llength $repeaters] repeaters removed, $port_buffers port buffers"
 }
 
+# Inputs wired straight over a block
+# Each input that DIRECT_INPUTS names climbs over the slice row on one wire
+# to its logic. Repair can place no repeater over a hardened block, so the
+# chains that it built on these nets were legalized in a heap at the block
+# row's edge, and their wires zigzagged there (run 021h: eleven buffers and
+# 290 ps after client2_req_wdata[171], whose register stands above its
+# pin). The chain goes, one buffer beside the logic takes the wire, and the
+# port net is kept from later repair.
+if {[info exists ::env(DIRECT_INPUTS)] && $::env(DIRECT_INPUTS) ne ""} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set direct_inputs [get_ports -filter "direction == input" $::env(DIRECT_INPUTS)]
+  set repeaters {}
+  foreach port $direct_inputs {
+    set net [get_nets -of_objects $port]
+    while {1} {
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+      if {[llength $loads] != 1} {
+        break
+      }
+      set cell [get_cells -of_objects $loads]
+      if {![string match BUF* [get_property $cell ref_name]] || [get_property $cell dont_touch]} {
+        break
+      }
+      lappend repeaters $cell
+      set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    }
+  }
+  if {[llength $repeaters]} {
+    remove_buffers $repeaters
+  }
+
+  # One buffer at the middle of each port's loads
+  set input_buffers 0
+  foreach port $direct_inputs {
+    set net   [get_nets -of_objects $port]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+      lassign [[$block findInst [get_full_name [get_cells -of_objects $load]]] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $loads]
+    insert_buffer -buffer_cell $::env(DIRECT_INPUT_BUFFER) -net $net -buffer_name port_input \
+      -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+    incr input_buffers
+  }
+  set_dont_touch [get_nets -of_objects $direct_inputs]
+  puts "Direct inputs: [llength $direct_inputs] ports, [llength $repeaters] repeaters removed, $input_buffers port buffers"
+}
+
 # Buffer trees of the ports that case analysis hides from repair
 if {[info exists ::env(PORT_TREE_PORTS)]} {
   source $::env(PORT_TREES_TCL)

@@ -95,6 +95,11 @@ export POST_DETAIL_PLACE_TCL  = $(TOP_DIR)/place_clamps.tcl
 export DIRECT_OUTPUTS         = client*_rsp_*
 export DIRECT_OUTPUT_BUFFER   = BUFx12f_ASAP7_75t_L
 
+# Client requests climb the same way into the spine, each on one wire to a
+# buffer beside its logic (repair_placed.tcl)
+export DIRECT_INPUTS          = client*_req_*
+export DIRECT_INPUT_BUFFER    = BUFx6f_ASAP7_75t_SL
+
 # scan_en and scan_mode are held by case analysis, so repair leaves their
 # nets alone: each gets a buffer tree of its own after placement
 export PORT_TREE_PORTS        = scan_en scan_mode

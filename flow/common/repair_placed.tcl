@@ -63,7 +63,7 @@ if {[info exists ::env(DIRECT_INPUTS)] && $::env(DIRECT_INPUTS) ne ""} {
         break
       }
       set cell [get_cells -of_objects $loads]
-      if {![string match BUF* [get_property $cell ref_name]] || [get_property $cell dont_touch]} {
+      if {![string match BUF* [get_property $cell ref_name]] || [[$block findInst [get_full_name $cell]] isDoNotTouch]} {
         break
       }
       lappend repeaters $cell

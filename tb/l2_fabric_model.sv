@@ -122,6 +122,7 @@ package l2_fabric_pkg;
   bit       held_reads[sector_t];
   bit       held_comps[sector_t];
   bit       failed_writes[sector_t];
+  bit       failed_reads[sector_t];
   int       held_txnid = -1;
 
   // Sectors whose buffer entry a check outside the bench gave a parity error
@@ -153,6 +154,7 @@ package l2_fabric_pkg;
     held_reads.delete();
     held_comps.delete();
     failed_writes.delete();
+    failed_reads.delete();
     held_txnid = -1;
   endfunction
 
@@ -359,6 +361,10 @@ module l2_fabric_model (
       read.data    = model.read_fabric(sector);
       read.t_ready = now_plus(random.range(knobs.read_delay_min, knobs.read_delay_max));
       read.error   = int'(random.next() % 1000) < knobs.read_error_per_mille;
+      if (failed_reads.exists(sector)) begin
+        failed_reads.delete(sector);
+        read.error = 1'b1;
+      end
       if (read.error) begin
         read.data = random.data256();
       end

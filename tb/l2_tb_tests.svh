@@ -469,6 +469,11 @@ task automatic test_limits();
     case_held_client_traffic(s);
   end
   case_held_all_clients();
+  case_held_client_store(0);
+  case_deferred_same_miss(0);
+  case_drain_beside_deferred(0);
+  case_held_fill_error(0, 1'b1);
+  case_held_fill_error(0, 1'b0);
   case_buffer_neighbours(3, 64, 32);
 
   // Full write-combining buffer in one slice

@@ -651,6 +651,7 @@ module siargao_l2_tb;
   `include "l2_tb_cases_contention.svh"
   `include "l2_tb_cases_review.svh"
   `include "l2_tb_cases_traffic.svh"
+  `include "l2_tb_cases_held.svh"
   `include "l2_tb_tests.svh"
 
   initial begin
@@ -771,6 +772,14 @@ module siargao_l2_tb;
       end
       "held_load": begin
         case_held_load_release();
+        settle();
+      end
+      "held_deferred": begin
+        case_held_client_store(0);
+        case_deferred_same_miss(0);
+        case_drain_beside_deferred(0);
+        case_held_fill_error(0, 1'b1);
+        case_held_fill_error(0, 1'b0);
         settle();
       end
       "marker_before_start": begin

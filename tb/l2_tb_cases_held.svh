@@ -1,0 +1,218 @@
+// =============================================================================
+// l2_tb_cases_held.svh : held clients, deferred loads and failed fills
+// =============================================================================
+
+// ===========================================================================
+// Client 3 holds over hits
+// ===========================================================================
+
+// Client 3 loads ten sectors of one slice, then holds its responses and loads
+// them again. The hits fill the slice's response queue and the return path
+// behind it, and the last of them wait in the slice.
+task automatic resident_sectors(int tag, int slice, output sector_t sectors[$]);
+  sectors.delete();
+  for (int i = 0; i < 10; i++) begin
+    sectors.push_back(sector_of(make_addr(tag + i / 4, 36 + i / 4, slice, i % 4)));
+    push(3, make_load(sectors[i]));
+  end
+  wait_clients(4000);
+endtask
+
+function automatic void hold_client3_hits(sector_t sectors[$], output Request loads[$]);
+  Request request;
+  loads.delete();
+  clients[3].rsp_ready_percent = 0;
+  foreach (sectors[i]) begin
+    request = make_load(sectors[i]);
+    push(3, request);
+    loads.push_back(request);
+  end
+endfunction
+
+// ===========================================================================
+// Requests of a held client
+// ===========================================================================
+
+// Once client 3's response has headed the full queue, a partial
+// write-through store of client 3 to that slice waits in the crossbar, and a
+// release of client 1 drains the slice without it. Once client 3 takes its
+// responses, its own release writes the store.
+task automatic case_held_client_store(int slice);
+  string   name;
+  sector_t sectors[$];
+  sector_t stored;
+  Request  loads[$];
+  Request  store;
+  Request  other_release;
+  Request  own_release;
+  int      writes;
+  name = $sformatf("held_client_store_slice%0d", slice);
+  phase(name);
+  quiet_cache(name);
+  resident_sectors(48000 + 100 * slice, slice, sectors);
+  hold_client3_hits(sectors, loads);
+  gpu_cycles(200);
+  foreach (loads[i]) begin
+    check_case(loads[i].accepted, name, $sformatf("held load %0d of client 3 not accepted", i));
+  end
+
+  stored = owned_sector(3, slice, 40, 48050 + 100 * slice, 2);
+  writes = count_writes(stored);
+  store  = make_store(3, stored, 32'h0FF0_F00F, 1'b1);
+  push(3, store);
+  gpu_cycles(100);
+  other_release = make_release();
+  push(1, other_release);
+  wait_done(other_release, RELEASE_ANSWER_BOUND, name);
+  gpu_cycles(100);
+  check_case(!loads[0].done, name, "load answered while rsp_ready is low");
+  check_case(count_writes(stored) == writes, name,
+             $sformatf("store of client 3 to %h written while slice %0d holds client 3 back", addr_of_sector(stored), slice));
+
+  free_client3(loads, name);
+  own_release = make_release();
+  push(3, own_release);
+  wait_done(own_release, RELEASE_ANSWER_BOUND, name);
+  check_case(count_writes(stored) == writes + 1, name,
+             $sformatf("release of client 3 answered with %0d writes of its stored sector %h", count_writes(stored) - writes,
+                       addr_of_sector(stored)));
+endtask
+
+// ===========================================================================
+// Deferred loads of one missing sector
+// ===========================================================================
+
+// Behind client 3's hits, two loads of one missing sector wait for response
+// room and move to the defer queue. When client 3 takes its responses, the
+// first misses and sends the fill read. The second must wait for that fill
+// and then hit, so the sector is read once.
+task automatic case_deferred_same_miss(int slice);
+  string   name;
+  sector_t sectors[$];
+  sector_t missing;
+  Request  loads[$];
+  Request  first;
+  Request  second;
+  name = $sformatf("deferred_same_miss_slice%0d", slice);
+  phase(name);
+  quiet_cache(name);
+  resident_sectors(48400 + 100 * slice, slice, sectors);
+  hold_client3_hits(sectors, loads);
+  missing = owned_sector(3, slice, 41, 48450 + 100 * slice, 1);
+  first   = make_load(missing);
+  second  = make_load(missing);
+  push(3, first);
+  push(3, second);
+  gpu_cycles(300);
+  check_case(first.accepted && second.accepted, name, "loads behind the held hits not accepted");
+  check_case(count_reads(missing) == 0, name, $sformatf("%h read while its loads wait for response room", addr_of_sector(missing)));
+
+  free_client3(loads, name);
+  wait_done(first, 4000, name);
+  wait_done(second, 4000, name);
+  check_case(count_reads(missing) == 1, name, $sformatf("two deferred loads of %h read it %0d times", addr_of_sector(missing),
+                                                         count_reads(missing)));
+endtask
+
+// ===========================================================================
+// Fills that fail beside good ones
+// ===========================================================================
+
+// Client 3 misses on two sectors, then holds over hits, so that both fills
+// arrive without response room and wait for a replay. One fill fails. Its
+// load alone gets rsp_error, whether it arrives first or last.
+task automatic case_held_fill_error(int slice, bit failed_last);
+  string   name;
+  sector_t sectors[$];
+  sector_t good;
+  sector_t bad;
+  Request  loads[$];
+  Request  good_load;
+  Request  bad_load;
+  name = $sformatf("held_fill_error_slice%0d_%0s", slice, failed_last ? "last" : "first");
+  phase(name);
+  quiet_cache(name);
+  resident_sectors(48800 + 100 * slice + 20 * int'(failed_last), slice, sectors);
+  good = owned_sector(3, slice, 42, 48850 + 100 * slice + 20 * int'(failed_last), 0);
+  bad  = owned_sector(3, slice, 43, 48850 + 100 * slice + 20 * int'(failed_last), 3);
+  held_reads[good]  = 1'b1;
+  held_reads[bad]   = 1'b1;
+  failed_reads[bad] = 1'b1;
+  good_load = make_load(good);
+  bad_load  = make_load(bad);
+  clients[3].rsp_ready_percent = 0;
+  push(3, good_load);
+  push(3, bad_load);
+  wait_reads(good, 1, 1000, name);
+  wait_reads(bad, 1, 1000, name);
+  hold_client3_hits(sectors, loads);
+  gpu_cycles(300);
+
+  held_reads.delete(failed_last ? good : bad);
+  gpu_cycles(100);
+  held_reads.delete(failed_last ? bad : good);
+  gpu_cycles(100);
+  check_case(!good_load.done && !bad_load.done, name, "load answered while rsp_ready is low");
+
+  free_client3(loads, name);
+  wait_done(good_load, 4000, name);
+  wait_done(bad_load, 4000, name);
+  check_case(!good_load.error, name, $sformatf("load of %h answered with rsp_error, though only the fill of %h failed",
+                                               addr_of_sector(good), addr_of_sector(bad)));
+  check_case(bad_load.error, name, $sformatf("load of %h answered without rsp_error, though its fill failed", addr_of_sector(bad)));
+endtask
+
+// ===========================================================================
+// Forced drain beside a deferred load
+// ===========================================================================
+
+// Client 3's load of a sector of client 2 waits in the defer queue behind its
+// hits, and a load of another set's sector in the same bank waits behind it.
+// A partial store of client 2 to the first sector waits at S0 for that load,
+// and a switch to write-through arrives meanwhile, so the slice's forced
+// drain waits for the store. When client 3 takes its responses, the first
+// load, the store, the drain and the second load pass S0 in turn. The second
+// load meets the store's merged write in its bank and must still return its
+// own sector.
+task automatic case_drain_beside_deferred(int slice);
+  string   name;
+  sector_t sectors[$];
+  sector_t shared;
+  sector_t neighbour;
+  Request  loads[$];
+  Request  first;
+  Request  second;
+  Request  store;
+  name = $sformatf("drain_beside_deferred_slice%0d", slice);
+  phase(name);
+  quiet_cache(name);
+  shared    = owned_sector(2, slice, 44, 49200 + 100 * slice, 1);
+  neighbour = owned_sector(3, slice, 45, 49200 + 100 * slice, 1);
+  push(2, make_load(shared));
+  push(3, make_load(neighbour));
+  resident_sectors(49250 + 100 * slice, slice, sectors);
+
+  hold_client3_hits(sectors, loads);
+  first  = make_load(shared);
+  second = make_load(neighbour);
+  push(3, first);
+  push(3, second);
+  gpu_cycles(200);
+  store = make_store(2, shared, 32'h00FF_FF00, 1'b0);
+  push(2, store);
+  gpu_cycles(50);
+  send_config(1'b1);
+  gpu_cycles(300);
+  check_case(!first.done && !second.done, name, "load answered while rsp_ready is low");
+
+  free_client3(loads, name);
+  wait_done(first, 4000, name);
+  wait_done(second, 4000, name);
+  check_case(first.rdata == initial_data(shared), name, $sformatf("load of %h ahead of the store does not return the data before it",
+                                                                   addr_of_sector(shared)));
+  check_case(second.rdata == initial_data(neighbour), name, $sformatf("load of %h does not return its own sector",
+                                                                      addr_of_sector(neighbour)));
+  wait_clients(4000);
+  send_config(1'b0);
+  gpu_cycles(300);
+endtask

@@ -82,84 +82,122 @@ endtask
 // Deferred loads of one missing sector
 // ===========================================================================
 
+// Client 0 takes six miss entries with reads that the fabric holds back.
 // Behind client 3's hits, two loads of one missing sector wait for response
 // room and move to the defer queue. When client 3 takes its responses, the
-// first misses and sends the fill read. The second must wait for that fill
-// and then hit, so the sector is read once.
+// first misses into the seventh entry and sends the fill read, which the
+// fabric also holds. A further entry is freed, and the second load must
+// still wait for the fill and then hit, so the sector is read once.
 task automatic case_deferred_same_miss(int slice);
   string   name;
   sector_t sectors[$];
+  sector_t taken[6];
   sector_t missing;
   Request  loads[$];
+  Request  misses[6];
   Request  first;
   Request  second;
   name = $sformatf("deferred_same_miss_slice%0d", slice);
   phase(name);
   quiet_cache(name);
   resident_sectors(48400 + 100 * slice, slice, sectors);
+  for (int i = 0; i < 6; i++) begin
+    taken[i]             = sector_of(make_addr(48470 + 100 * slice + i, 50 + i, slice, i % 4));
+    held_reads[taken[i]] = 1'b1;
+    misses[i]            = make_load(taken[i]);
+    push(0, misses[i]);
+    wait_reads(taken[i], 1, 1000, name);
+  end
+
   hold_client3_hits(sectors, loads);
   missing = owned_sector(3, slice, 41, 48450 + 100 * slice, 1);
-  first   = make_load(missing);
-  second  = make_load(missing);
+  held_reads[missing] = 1'b1;
+  first  = make_load(missing);
+  second = make_load(missing);
   push(3, first);
   push(3, second);
   gpu_cycles(300);
   check_case(first.accepted && second.accepted, name, "loads behind the held hits not accepted");
   check_case(count_reads(missing) == 0, name, $sformatf("%h read while its loads wait for response room", addr_of_sector(missing)));
 
+  // The first load's read is held while an entry is freed for the second
   free_client3(loads, name);
+  wait_reads(missing, 1, 1000, name);
+  held_reads.delete(taken[0]);
+  wait_done(misses[0], 1000, name);
+  gpu_cycles(100);
+  held_reads.delete(missing);
   wait_done(first, 4000, name);
   wait_done(second, 4000, name);
   check_case(count_reads(missing) == 1, name, $sformatf("two deferred loads of %h read it %0d times", addr_of_sector(missing),
                                                          count_reads(missing)));
+  for (int i = 1; i < 6; i++) begin
+    held_reads.delete(taken[i]);
+  end
+  wait_clients(4000);
 endtask
 
 // ===========================================================================
 // Fills that fail beside good ones
 // ===========================================================================
 
-// Client 3 misses on two sectors, then holds over hits, so that both fills
-// arrive without response room and wait for a replay. One fill fails. Its
-// load alone gets rsp_error, whether it arrives first or last.
+// Client 3 holds its responses and misses on eight sectors, whose reads the
+// fabric holds back. The first four fills and hits of resident sectors fill
+// the return path, so the last four fills arrive without response room and
+// wait for replays. One of them fails, last or first. Its load alone gets
+// rsp_error.
 task automatic case_held_fill_error(int slice, bit failed_last);
   string   name;
   sector_t sectors[$];
-  sector_t good;
-  sector_t bad;
+  sector_t missing[8];
   Request  loads[$];
-  Request  good_load;
-  Request  bad_load;
+  Request  misses[8];
+  int      base;
+  int      order[4];
   name = $sformatf("held_fill_error_slice%0d_%0s", slice, failed_last ? "last" : "first");
   phase(name);
   quiet_cache(name);
-  resident_sectors(48800 + 100 * slice + 20 * int'(failed_last), slice, sectors);
-  good = owned_sector(3, slice, 42, 48850 + 100 * slice + 20 * int'(failed_last), 0);
-  bad  = owned_sector(3, slice, 43, 48850 + 100 * slice + 20 * int'(failed_last), 3);
-  held_reads[good]  = 1'b1;
-  held_reads[bad]   = 1'b1;
-  failed_reads[bad] = 1'b1;
-  good_load = make_load(good);
-  bad_load  = make_load(bad);
+  base = 48800 + 100 * slice + 40 * int'(failed_last);
+  resident_sectors(base, slice, sectors);
   clients[3].rsp_ready_percent = 0;
-  push(3, good_load);
-  push(3, bad_load);
-  wait_reads(good, 1, 1000, name);
-  wait_reads(bad, 1, 1000, name);
+  for (int i = 0; i < 8; i++) begin
+    missing[i]             = owned_sector(3, slice, 52 + i, base + 20, i % 4);
+    held_reads[missing[i]] = 1'b1;
+    misses[i]              = make_load(missing[i]);
+    push(3, misses[i]);
+  end
+  failed_reads[missing[6]] = 1'b1;
+  for (int i = 0; i < 8; i++) begin
+    wait_reads(missing[i], 1, 1000, name);
+  end
+  for (int i = 0; i < 4; i++) begin
+    held_reads.delete(missing[i]);
+  end
+  gpu_cycles(100);
   hold_client3_hits(sectors, loads);
   gpu_cycles(300);
 
-  held_reads.delete(failed_last ? good : bad);
-  gpu_cycles(100);
-  held_reads.delete(failed_last ? bad : good);
-  gpu_cycles(100);
-  check_case(!good_load.done && !bad_load.done, name, "load answered while rsp_ready is low");
+  // Failed fill last or first among the four without room
+  order = failed_last ? '{7, 4, 5, 6} : '{6, 7, 4, 5};
+  foreach (order[i]) begin
+    held_reads.delete(missing[order[i]]);
+    gpu_cycles(60);
+  end
+  for (int i = 4; i < 8; i++) begin
+    check_case(!misses[i].done, name, "load answered while rsp_ready is low");
+  end
 
   free_client3(loads, name);
-  wait_done(good_load, 4000, name);
-  wait_done(bad_load, 4000, name);
-  check_case(!good_load.error, name, $sformatf("load of %h answered with rsp_error, though only the fill of %h failed",
-                                               addr_of_sector(good), addr_of_sector(bad)));
-  check_case(bad_load.error, name, $sformatf("load of %h answered without rsp_error, though its fill failed", addr_of_sector(bad)));
+  for (int i = 0; i < 8; i++) begin
+    wait_done(misses[i], 4000, name);
+    if (i == 6) begin
+      check_case(misses[i].error, name, $sformatf("load of %h answered without rsp_error, though its fill failed",
+                                                  addr_of_sector(missing[i])));
+    end else begin
+      check_case(!misses[i].error, name, $sformatf("load of %h answered with rsp_error, though only the fill of %h failed",
+                                                   addr_of_sector(missing[i]), addr_of_sector(missing[6])));
+    end
+  end
 endtask
 
 // ===========================================================================

@@ -206,12 +206,12 @@ endtask
 
 // Client 3's load of a sector of client 2 waits in the defer queue behind its
 // hits, and a load of another set's sector in the same bank waits behind it.
-// A partial store of client 2 to the first sector waits at S0 for that load,
-// and a switch to write-through arrives meanwhile, so the slice's forced
-// drain waits for the store. When client 3 takes its responses, the first
-// load, the store, the drain and the second load pass S0 in turn. The second
-// load meets the store's merged write in its bank and must still return its
-// own sector.
+// A partial store of client 2 to the first sector and a switch to
+// write-through, whose forced drain meets the deferred loads, arrive
+// meanwhile. The order of the store and the first load is free between two
+// clients, so that load may return the data before or after the store. The
+// second load meets the store's merged write in its bank and must still
+// return its own sector.
 task automatic case_drain_beside_deferred(int slice);
   string   name;
   sector_t sectors[$];
@@ -246,8 +246,9 @@ task automatic case_drain_beside_deferred(int slice);
   free_client3(loads, name);
   wait_done(first, 4000, name);
   wait_done(second, 4000, name);
-  check_case(first.rdata == initial_data(shared), name, $sformatf("load of %h ahead of the store does not return the data before it",
-                                                                   addr_of_sector(shared)));
+  // The store is another client's, so it may pass the waiting load
+  check_case(first.rdata == initial_data(shared) || first.rdata == merged(initial_data(shared), store), name,
+             $sformatf("load of %h beside the store returns neither the data before it nor after it", addr_of_sector(shared)));
   check_case(second.rdata == initial_data(neighbour), name, $sformatf("load of %h does not return its own sector",
                                                                       addr_of_sector(neighbour)));
   wait_clients(4000);

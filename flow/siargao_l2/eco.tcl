@@ -41,10 +41,6 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 # 13,867 buffers for TNS, and the router could not close the 10,816 nets
 # it had to wire again.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering
-# Then buffering, a few cells at a time, on the hundred or so ends that
-# sizing leaves: the worst of them cross the spine from a slice's response
-# stage to a client's merge on routed detours of up to 260 ps (run 022a)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -few_cells
 # Hold again, where the sizing for setup took some back (run 018c: -2.5 ps)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement

@@ -75,3 +75,11 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,c
 021h,2026-12-23,siargao_l2,repair stage and GDS on the views of the slice of 021g,-162.7,-3191,5.5,,0,,2d0608c
 021i,2026-12-23,l2_slice,sign-off FAIL on mutants alone (24 of 30); setup +8.2 and hold +8.9,8.2,0,8.9,,0,8413,a19972b
 021j,2026-12-23,siargao_l2,sign-off checks slack/electrical/ir/power on 021h,-206.4,-4638,5.4,,,,a19972b
+021k,2026-12-23,siargao_l2,whole sign-off on 021h: FAIL on levels (slice GDS merged again after 021i); ir slack electrical open,-206.4,-4638,5.4,,,,e22d641
+022a,2026-12-23,l2_slice,GDS and views of the held-client RTL (placed 66.9%),-8.5,-25,9.7,,0,8514,05a9316
+022a,2026-12-23,siargao_l2,repair stage and GDS with the client requests on kept wires,-211.9,-2679,5.1,,0,,c9227fb
+022b,2026-12-23,siargao_l2,repair stage with a buffering step of a few cells (no change),-211.9,-2679,5.1,,0,,fd3253a
+022c,2026-12-23,siargao_l2,repair stage and GDS built again without that step,-211.9,-2679,5.1,,0,,c778f10
+022d,2026-12-23,l2_slice,sign-off FAIL on slack alone (-4.9 ps); mutants 27 of 30,-4.9,-6,9.2,,0,8514,c778f10
+022e,2026-12-23,siargao_l2,sign-off checks slack/electrical/clocks on 022c,-139.3,-1909,3.9,,,,c778f10
+022f,2026-12-23,siargao_l2,sign-off checks power/ir on 022c beside the slice run 022d,,,,,,,c778f10

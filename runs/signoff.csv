@@ -7,18 +7,18 @@ l2_slice,bench_drain_start_ns,770
 l2_slice,bench_load_hit_cycles,9
 l2_slice,bench_loads_per_cycle_after_store,1
 l2_slice,bench_loads_per_cycle_one_sector,1
-l2_slice,cell_area_um2,8412.97
+l2_slice,cell_area_um2,8514.06
 l2_slice,core_area_um2,31705.8
 l2_slice,die_area_um2,32483.5
 l2_slice,excepted_endpoints,0
 l2_slice,exceptions,4
-l2_slice,hold_slack_ns,0.008882
+l2_slice,hold_slack_ns,0.009182
 l2_slice,period_ns,0.7407
-l2_slice,power_mw,153.367
-l2_slice,setup_slack_ns,0.008184
-l2_slice,synth_cells,46233
-l2_slice,timed_endpoints,48254
-l2_slice,wire_length_um,620076
+l2_slice,power_mw,153.578
+l2_slice,setup_slack_ns,-0.004889
+l2_slice,synth_cells,47325
+l2_slice,timed_endpoints,48918
+l2_slice,wire_length_um,623762
 siargao_l2,bench_bytes_per_cycle,128
 siargao_l2,bench_drain_end_ns,1137.8
 siargao_l2,bench_drain_start_ns,770

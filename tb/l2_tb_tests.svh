@@ -469,7 +469,9 @@ task automatic test_limits();
     case_held_client_traffic(s);
   end
   case_held_all_clients();
-  case_held_client_store(0);
+  for (int s = 0; s < NUM_SLICES; s++) begin
+    case_held_client_store(s);
+  end
   case_deferred_same_miss(0);
   case_drain_beside_deferred(0);
   case_held_fill_error(0, 1'b1);

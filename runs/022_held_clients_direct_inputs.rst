@@ -134,7 +134,17 @@ Top slew pins, slow        441                     498
 Top drop, VDD_GFX          3.44%                   3.44%
 =========================  ======================  ======================
 
-5 Not Run
+5 Mutants of the Whole RTL
+==========================
+
+On the held-client RTL the whole draw's control part caught 12 of 20 in
+continuous integration on 04afe71, against 70%. Two of the survivors were
+the response stall counters of slices 1 and 3, which only slice 0's held
+client store case reached. With that case run in every slice, ``make
+mutants`` on ed3a792 caught 26 of 30 and 14 of 20 of the control draw (one
+of each by a run that hung), and passed.
+
+6 Not Run
 =========
 
 No whole sign-off run of the top was made on the layout of 022c, so its

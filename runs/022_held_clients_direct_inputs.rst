@@ -137,8 +137,8 @@ Top drop, VDD_GFX          3.44%                   3.44%
 5 Mutants of the Whole RTL
 ==========================
 
-On the held-client RTL the whole draw's control part caught 12 of 20 in
-continuous integration on 04afe71, against 70%. Two of the survivors were
+On the held-client RTL the whole draw's control part caught 13 of 20 in
+continuous integration on 04afe71 (one of them by a run that hung), against 70%. Two of the survivors were
 the response stall counters of slices 1 and 3, which only slice 0's held
 client store case reached. With that case run in every slice, ``make
 mutants`` on ed3a792 caught 26 of 30 and 14 of 20 of the control draw (one

@@ -95,7 +95,8 @@ The runs below were made in this order.
        slow corner, 398 of them the inputs of the client port buffers,
        whose kept wires run from the pin to the middle of the port's loads,
        up to 537 um where those loads spread along the spine. The other
-       100 are logic and repair buffer inputs (441 in all in run 021j).
+       100 are logic and repair buffer inputs (441 in all in run 021j). The
+       ``clocks`` check passed (24 of 24 items).
    * - 022f
      - top
      - Sign-off checks ``power`` and ``ir`` on 022c with the slice's run

@@ -2,8 +2,8 @@
 # slice.sdc : slice port budgets, drivers and loads
 # =============================================================================
 # Every slice output is a register. The top's arbitration register drives the
-# request bus straight into S0, and each output crosses a clamp and the
-# crossbar before the next register in the spine.
+# request bus into the slice's request buffer, and each output crosses a
+# clamp and the crossbar before the next register in the spine.
 
 set slice_inputs  [get_ports -filter "direction == input"  {req_* rsp_* mem_* fill_* ack_* ctl_* rst_n}]
 set slice_outputs [get_ports -filter "direction == output" {req_* rsp_* mem_* fill_* ack_* ctl_*}]
@@ -17,9 +17,8 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat [get_ports clk_gpu] 
 set_load 5 [concat $slice_outputs $scan_outputs]
 
 # Budgets against the mean clock arrival
-# The request bus feeds S0's arbitration in the cycle it arrives, so the
-# inputs get 240 ps of the period outside and the slice keeps the rest. The
-# top's registers that drive slice inputs stand beside the slice.
+# The inputs get 240 ps of the period outside and the slice keeps the rest.
+# The top's registers that drive slice inputs stand beside the slice.
 source /opt/signoff/sdc.tcl
 set gpu_outside [at_mean_arrival clk_gpu]
 

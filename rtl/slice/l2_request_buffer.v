@@ -3,8 +3,7 @@
 // =============================================================================
 
 module l2_request_buffer #(
-    parameter WIDTH  = 32,
-    parameter BYPASS = 0
+    parameter WIDTH = 32
 ) (
     input              clk,
     input              rst_n,
@@ -14,7 +13,6 @@ module l2_request_buffer #(
     input  [WIDTH-1:0] in_data,
     output             out_valid,
     output [WIDTH-1:0] out_data,
-    output [WIDTH-1:0] stored_data,
     input              out_take,
     output             empty,
     output reg [1:0]   count
@@ -26,35 +24,18 @@ module l2_request_buffer #(
     reg             write_pointer;
 
     wire            accept;
-    wire            through;
-    wire            store;
     wire            pop;
     wire [1:0]      count_next;
-    wire [WIDTH-1:0] head_data;
 
     // Head selection
-    assign head_data   = read_pointer ? entry_1 : entry_0;
-    assign stored_data = head_data;
-    assign accept      = in_valid & in_ready;
-    assign empty       = (count == 2'd0);
-
-    generate
-        if (BYPASS != 0) begin : g_bypass
-            assign out_valid = empty ? accept : 1'b1;
-            assign out_data  = empty ? in_data : head_data;
-        end else begin : g_plain
-            assign out_valid = ~empty;
-            assign out_data  = head_data;
-        end
-    endgenerate
-
-    // A request taken straight from the port is never stored.
-    assign through    = (BYPASS != 0) & empty & out_take;
-    assign store      = accept & ~through;
+    assign accept     = in_valid & in_ready;
+    assign empty      = (count == 2'd0);
+    assign out_valid  = ~empty;
+    assign out_data   = read_pointer ? entry_1 : entry_0;
     assign pop        = out_take & ~empty;
-    assign count_next = count + {1'b0, store} - {1'b0, pop};
+    assign count_next = count + {1'b0, accept} - {1'b0, pop};
 
-    // Storage writes do not wait for the late take signal
+    // Storage
     always @(posedge clk) begin
         if (accept & ~write_pointer) begin
             entry_0 <= in_data;
@@ -74,7 +55,7 @@ module l2_request_buffer #(
         end else begin
             count    <= count_next;
             in_ready <= enable & ~(~pop & ((count == 2'd2) | ((count == 2'd1) & accept)));
-            if (store) begin
+            if (accept) begin
                 write_pointer <= ~write_pointer;
             end
             if (pop) begin

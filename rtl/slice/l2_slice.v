@@ -144,10 +144,6 @@ module l2_slice (
     wire                  client_policy;
     wire [CLIENT_W-1:0]   client_source;
     wire [ID_W-1:0]       client_id;
-    wire [REQUEST_W-1:0]  client_stored;
-    wire [SADDR_W-1:0]    stored_address;
-    wire [CLIENT_W-1:0]   stored_source;
-    wire [ID_W-1:0]       stored_id;
 
     wire                  fill_head_valid;
     wire [FILL_W-1:0]     fill_word;
@@ -162,8 +158,7 @@ module l2_slice (
     wire                  init_done;
 
     l2_request_buffer #(
-        .WIDTH  (REQUEST_W),
-        .BYPASS (1)
+        .WIDTH (REQUEST_W)
     ) u_request_buffer (
         .clk         (clk_gpu),
         .rst_n       (rst_n),
@@ -173,7 +168,6 @@ module l2_slice (
         .in_data     ({req_op, req_addr, req_wdata, req_wmask, req_policy, req_client, req_id}),
         .out_valid   (client_valid),
         .out_data    (client_word),
-        .stored_data (client_stored),
         .out_take    (client_take),
         .empty       (client_empty),
         .count       (client_count)
@@ -181,16 +175,8 @@ module l2_slice (
 
     assign {client_op, client_address, client_data, client_mask, client_policy, client_source, client_id} = client_word;
 
-    // Deferral and the checks against deferred loads read the stored entry
-    // rather than the port, to keep them off the late port path. A load is
-    // deferred only after a cycle in the buffer.
-    assign stored_address = client_stored[REQUEST_W-3 -: SADDR_W];
-    assign stored_source  = client_stored[ID_W +: CLIENT_W];
-    assign stored_id      = client_stored[ID_W-1:0];
-
     l2_request_buffer #(
-        .WIDTH  (FILL_W),
-        .BYPASS (0)
+        .WIDTH (FILL_W)
     ) u_fill_buffer (
         .clk         (clk_gpu),
         .rst_n       (rst_n),
@@ -200,7 +186,6 @@ module l2_slice (
         .in_data     ({fill_type, fill_tag, fill_addr, fill_rdata, fill_error}),
         .out_valid   (fill_head_valid),
         .out_data    (fill_word),
-        .stored_data (),
         .out_take    (fill_take),
         .empty       (fill_empty),
         .count       ()
@@ -600,13 +585,11 @@ module l2_slice (
     // deferred load of its own client. It passes another client's, whose
     // order against it is free, so that a client holding its responses stops
     // no other client's store here. A load ahead in S1 that misses the same
-    // sector kills the request at S0. Deferred loads are matched against the
-    // stored request only, so a request that comes straight from the port
-    // waits one cycle while loads are deferred.
+    // sector kills the request at S0.
     assign s2_miss_match    = s2_load_miss & (s2_address == client_address);
-    assign defer_behind     = ~defer_empty & (client_empty | defer_own_match);
+    assign defer_behind     = ~defer_empty & defer_own_match;
     assign load_pending     = miss_check_pending_open | s2_miss_match;
-    assign load_after       = (miss_check_pending & ~miss_check_pending_open) | (~client_empty & ~defer_empty & defer_own_match);
+    assign load_after       = (miss_check_pending & ~miss_check_pending_open) | (~defer_empty & defer_own_match);
     assign load_wait        = miss_check_pending | s2_miss_match | defer_behind;
     assign store_pending    = miss_check_pending_own | s2_miss_match | defer_behind;
     assign load_hazard      = tag_busy | (partial_s1 & (s1_sector == client_sector));
@@ -840,8 +823,7 @@ module l2_slice (
 
     assign s0_data       = grant_fill ? fill_head_data : (grant_retry ? retry_data : client_data);
     // Only fills and tag lookups use the set state, so the set is chosen
-    // from those sources alone to keep the state read short. The client set
-    // comes late from the port and enters last.
+    // from those sources alone to keep the state read short.
     assign s0_other_set  = request_fill | ready_walk | retry_hold | ready_replay | ready_defer;
     assign s0_source_set = request_fill ? (fill_head_type ? fill_head_address[7:2] : miss_lookup_address[7:2])
                          : (ready_walk ? walk_set : (retry_hold ? retry_set : (ready_replay ? miss_replay_address[7:2] : defer_set)));
@@ -1461,17 +1443,17 @@ module l2_slice (
         .clk           (clk_gpu),
         .rst_n         (rst_n),
         .push          (defer_push),
-        .push_address  (stored_address),
-        .push_client   (stored_source),
-        .push_id       (stored_id),
+        .push_address  (client_address),
+        .push_client   (client_source),
+        .push_id       (client_id),
         .room          (defer_room),
         .head_valid    (defer_valid),
         .head_address  (defer_address),
         .head_client   (defer_client),
         .head_id       (defer_id),
         .pop           (go_defer),
-        .check_address (stored_address),
-        .check_client  (stored_source),
+        .check_address (client_address),
+        .check_client  (client_source),
         .check_match   (defer_own_match),
         .empty         (defer_empty)
     );

@@ -571,3 +571,66 @@ while the hold propagates. Not checked: the fabric link and power control
 repairs beyond their own tests, a GPU or fabric reset in the middle of a
 retry or a deferral, the worst-case defer queue occupancy by simulation,
 the 4-slice build, timing, equivalence and gate-level runs.
+
+7 Review of the Slice Request Buffer
+====================================
+
+The slice's client request buffer no longer passes a request from the
+``req_`` ports straight to S0 when it is empty, so every request waits one
+cycle in the buffer and the ports reach registers only. The change was
+reviewed by the same method, by a reviewer who had no part in it. The
+reviewer read the RTL, the plan and the documents, ran the testbench,
+``make held-store``, ``make held-load``, ``make snoop-match`` and three more
+random seeds, ran a bounded formal check of the buffer against a reference
+FIFO to a depth of 30 cycles, and ran a case of 12 loads from each of three
+clients into two slices while a fourth client held its responses. The RTL
+had no fault. The findings, all in the documents, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 27 9 37 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-19
+     - The Specification, section 4.2, said that the top's arbitration
+       register feeds S0 directly, and its stage table had no request
+       buffer.
+     - minor
+     - Section 4.2 now says that S0 takes the client request from the head
+       of the slice's two-entry request buffer.
+     - reading
+   * - RV-20
+     - The Specification, section 10.2, counted 8 cycles for the near
+       slices and 9 at worst. The testbench measures 9 cycles on slices 1,
+       2, 5 and 6 and 10 on slices 0, 3, 4 and 7, for every client.
+     - minor
+     - The count has the request buffer as edge 2, and gives 9 and 10
+       cycles against the limit of 12.
+     - ``+test=latency``
+   * - RV-21
+     - The README, the pending list and the records still gave 9 cycles
+       and the slice's setup miss on the removed path.
+     - minor
+     - Updated with the figures of run 023.
+     - reading
+   * - RV-22
+     - A comment in the slice said that the client set comes late from
+       the port.
+     - minor
+     - Removed.
+     - reading
+
+The reviewer also checked, and found to hold: the buffer keeps first-in
+first-out order, loses and repeats nothing, never accepts into a full
+buffer, takes one request a cycle at a count of one, and is not ready during
+reset and initialization; the checks against deferred loads read the same
+entry as before; a deferral decided in one cycle acts on the same head in
+the next; the drain trigger's count of requests ahead and the slice's idle
+output are unchanged; the defer queue's sizing holds (at most 7 entries
+were used in the flood case); and the crossbar reads only the registered
+ready. Not checked: layout, gate-level runs, equivalence, mutants and the
+4-slice build.

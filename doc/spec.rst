@@ -284,8 +284,11 @@ queue of loads and the one-entry store retry register are flops.
 4.2 Pipeline
 ------------
 
-The request register of the top's slice arbiter feeds S0 directly. The stages
-are listed below.
+The request register of the top's slice arbiter feeds the slice's two-entry
+request buffer, and S0 takes the client request from the buffer's head, a
+register, so that the slice's request ports reach registers only. The buffer
+registers its ready and takes one request a cycle. The stages are listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -930,29 +933,31 @@ below.
    * - Edge
      - Register
    * - 1
-     - slice arbitration register (S0)
+     - slice arbitration register
    * - 2
-     - tag macro input register (S1)
+     - slice request buffer (S0)
    * - 3
-     - bank macro input register (S2)
+     - tag macro input register (S1)
    * - 4
-     - slice output register
+     - bank macro input register (S2)
    * - 5
-     - return stage beside the slice
+     - slice output register
    * - 6
-     - half merge register
+     - return stage beside the slice
    * - 7
-     - client output register
+     - half merge register
    * - 8
+     - client output register
+   * - 9
      - response taken at the port
 
 The count takes the bank data through the bypass of S3 straight into the
 slice output register. A slice that registers the data once more at S4 adds
-one cycle at every position. This gives 8 cycles for the near slices. Every
+one cycle at every position. This gives 9 cycles for the near slices. Every
 slice has the same two return registers, because the return stage and the
 half merge also carry the far slices' responses over the length of the spine.
 A far slice adds one register on the request side only, where the wire
-exceeds about 330 um, the reach of one cycle. The worst position is 9 cycles
+exceeds about 330 um, the reach of one cycle. The worst position is 10 cycles
 against the limit of 12. The testbench measures each slice from each client
 and reports the largest figure.
 

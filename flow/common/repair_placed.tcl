@@ -43,13 +43,16 @@ if {[info exists ::env(DIRECT_OUTPUTS)] && $::env(DIRECT_OUTPUTS) ne ""} {
 }
 
 # Inputs wired straight over a block
-# Each input that DIRECT_INPUTS names climbs over the slice row on one wire
-# to its logic. Repair can place no repeater over a hardened block, so the
-# chains that it built on these nets were legalized in a heap at the block
-# row's edge, and their wires zigzagged there (run 021h: eleven buffers and
-# 290 ps after client2_req_wdata[171], whose register stands above its
-# pin). The chain goes, one buffer beside the logic takes the wire, and the
-# port net is kept from later repair.
+# Each input that DIRECT_INPUTS names climbs over the slice row on one wire.
+# Repair can place no repeater over a hardened block, so the chains that it
+# built on these nets were legalized in a heap at the block row's edge, and
+# their wires zigzagged there (run 021h: eleven buffers and 290 ps after
+# client2_req_wdata[171], whose register stands above its pin). A single
+# buffer at the middle of the loads left the port's driver a wire of up to
+# 537 um, over the slew limit (run 022e). So the chain goes, one buffer takes
+# the wire where it leaves the block row, straight above the pin, and the
+# port net is kept from later repair. The buffer's own net lies in the open
+# core, where repair buffers it.
 if {[info exists ::env(DIRECT_INPUTS)] && $::env(DIRECT_INPUTS) ne ""} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -74,28 +77,68 @@ if {[info exists ::env(DIRECT_INPUTS)] && $::env(DIRECT_INPUTS) ne ""} {
     remove_buffers $repeaters
   }
 
-  # One buffer at the middle of each port's loads
-  set input_buffers 0
-  foreach port $direct_inputs {
-    set net   [get_nets -of_objects $port]
-    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-    if {[llength $loads] == 0} {
+  # Block rows south and north of the die's middle
+  set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+  set south_edge [[$block getDieArea] yMin]
+  set north_edge [[$block getDieArea] yMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(SLICE_MASTER)} {
       continue
     }
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach load $loads {
-      lassign [[$block findInst [get_full_name [get_cells -of_objects $load]]] getLocation] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
+    set box [$inst getBBox]
+    if {[$box yMin] < $die_middle} {
+      set south_edge [expr {max($south_edge, [$box yMax])}]
+    } else {
+      set north_edge [expr {min($north_edge, [$box yMin])}]
     }
-    set count [llength $loads]
+  }
+
+  # One buffer where the wire leaves the block row
+  set edge_gap [expr {round(1.0 * $dbu)}]
+  set input_buffers 0
+  foreach port $direct_inputs {
+    set net [get_nets -of_objects $port]
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+      continue
+    }
+    lassign [[$block findBTerm [get_full_name $port]] getFirstPinLocation] found x y
+    if {$y < $die_middle} {
+      set y [expr {$south_edge + $edge_gap}]
+    } else {
+      set y [expr {$north_edge - $edge_gap}]
+    }
     insert_buffer -buffer_cell $::env(DIRECT_INPUT_BUFFER) -net $net -buffer_name port_input \
-      -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     incr input_buffers
   }
   set_dont_touch [get_nets -of_objects $direct_inputs]
   puts "Direct inputs: [llength $direct_inputs] ports, [llength $repeaters] repeaters removed, $input_buffers port buffers"
+
+  # Slew and load of the buffers' nets
+  # Every other net is held for this repair. Over the whole design it put
+  # weak buffers on the request broadcast, which timing repair had sized.
+  set buffer_nets {}
+  foreach inst [$block getInsts] {
+    if {[string match port_input* [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          dict set buffer_nets [[$iterm getNet] getName] 1
+        }
+      }
+    }
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {![$net isDoNotTouch] && ![dict exists $buffer_nets [$net getName]]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  estimate_parasitics -placement
+  repair_design
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
 }
 
 # Buffer trees of the ports that case analysis hides from repair

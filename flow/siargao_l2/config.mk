@@ -96,7 +96,7 @@ export DIRECT_OUTPUTS         = client*_rsp_*
 export DIRECT_OUTPUT_BUFFER   = BUFx12f_ASAP7_75t_L
 
 # Client requests climb the same way into the spine, each on one wire to a
-# buffer beside its logic (repair_placed.tcl)
+# buffer at the spine's edge above its pin (repair_placed.tcl)
 export DIRECT_INPUTS          = client*_req_*
 export DIRECT_INPUT_BUFFER    = BUFx6f_ASAP7_75t_SL
 

@@ -684,6 +684,52 @@ task automatic case_load_parks_last_entry();
   end
 endtask
 
+// In every slice a load misses straight behind a write-through store that
+// merges into a live buffer entry of another sector. The load matches no
+// buffer entry, so it must not park, and the buffer keeps the store until
+// the client's release.
+task automatic case_miss_behind_buffered_store();
+  string   name;
+  sector_t stored[NUM_SLICES];
+  sector_t missing[NUM_SLICES];
+  Request  loads[NUM_SLICES];
+  Request  release_request;
+  int      client;
+  name = "miss_behind_buffered_store";
+  phase(name);
+  quiet_cache(name);
+  for (int s = 0; s < NUM_SLICES; s++) begin
+    client     = s % NUM_CLIENTS;
+    stored[s]  = owned_sector(client, s, 44, 52100 + 10 * s, 2);
+    missing[s] = sector_of(make_addr(52000 + s, 43, s, 1));
+    push(client, make_store(client, stored[s], 32'h0FF0_3C3C, 1'b1));
+  end
+  wait_clients(4000);
+  gpu_cycles(20);
+
+  // One slice at a time, so that the store and the load reach S0 back to back
+  for (int s = 0; s < NUM_SLICES; s++) begin
+    client   = s % NUM_CLIENTS;
+    loads[s] = make_load(missing[s]);
+    push(client, make_store(client, stored[s], 32'hC3C3_0FF0, 1'b1));
+    push(client, loads[s]);
+    wait_done(loads[s], 4000, name);
+    gpu_cycles(100);
+    check_case(count_writes(stored[s]) == 0, name,
+               $sformatf("buffered store to %h written after a load miss of another sector in slice %0d", addr_of_sector(stored[s]), s));
+  end
+
+  for (int c = 0; c < NUM_CLIENTS; c++) begin
+    release_request = make_release();
+    push(c, release_request);
+    wait_done(release_request, 4000, name);
+  end
+  for (int s = 0; s < NUM_SLICES; s++) begin
+    check_case(count_writes(stored[s]) == 1, name,
+               $sformatf("release wrote the buffered sector %h %0d times", addr_of_sector(stored[s]), count_writes(stored[s])));
+  end
+endtask
+
 // Invalidating snoop on a line with a clean sector and a fill held back
 task automatic case_snoop_inv_clean();
   string   name;

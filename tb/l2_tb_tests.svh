@@ -662,6 +662,7 @@ task automatic test_ordering();
   case_victim_then_fill();
   case_store_pending_fill();
   case_load_parks_last_entry();
+  case_miss_behind_buffered_store();
   case_snoop_inv_clean();
   case_bank_contention();
   case_store_allocates_dirty_set();

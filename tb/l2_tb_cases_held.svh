@@ -255,3 +255,48 @@ task automatic case_drain_beside_deferred(int slice);
   send_config(1'b0);
   gpu_cycles(300);
 endtask
+
+// ===========================================================================
+// Loads of one client flooding a deferring slice
+// ===========================================================================
+
+// Behind client 3's held hits, client 0 sends 24 loads to the slice, which
+// defers them. The crossbar lets one more load of each client in and keeps
+// the rest at client 0's port, so a store and a release of client 1 still
+// pass the slice while client 3 holds.
+task automatic case_deferred_loads_flood(int slice);
+  string   name;
+  Request  loads[$];
+  Request  flood[24];
+  Request  store;
+  Request  release_request;
+  sector_t stored;
+  int      base;
+  name = $sformatf("deferred_loads_flood_slice%0d", slice);
+  base = 52400 + 100 * slice;
+  phase(name);
+  quiet_cache(name);
+  hold_client3(base, slice, loads);
+
+  for (int i = 0; i < 24; i++) begin
+    flood[i] = make_load(sector_of(make_addr(base + 30 + i, (10 + i) % NUM_SETS, slice, i % 4)));
+    push(0, flood[i]);
+  end
+  gpu_cycles(100);
+
+  stored          = owned_sector(1, slice, 37, base + 60, 1);
+  store           = make_store(1, stored, 32'h00FF_FF00, 1'b1);
+  release_request = make_release();
+  push(1, store);
+  push(1, release_request);
+  wait_done(release_request, RELEASE_ANSWER_BOUND, name);
+  $display("%s: client 1 release answered in %0d cycles", name, release_request.latency);
+  check_case(count_writes(stored) == 1, name,
+             $sformatf("release of client 1 answered with %0d writes of its stored sector %h", count_writes(stored), addr_of_sector(stored)));
+  check_case(!loads[0].done, name, "load answered while rsp_ready is low");
+
+  free_client3(loads, name);
+  foreach (flood[i]) begin
+    wait_done(flood[i], 4000, name);
+  end
+endtask

@@ -469,6 +469,7 @@ task automatic test_limits();
     case_held_client_traffic(s);
   end
   case_held_all_clients();
+  case_deferred_loads_flood(NUM_SLICES - 1);
   for (int s = 0; s < NUM_SLICES; s++) begin
     case_held_client_store(s);
   end

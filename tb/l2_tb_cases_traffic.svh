@@ -241,6 +241,52 @@ endtask
 // Full write-back store into a set of dirty lines
 // ===========================================================================
 
+// Client 3 stores to one slice while that slice still drains the release of
+// client r. Once that release's marker has gone, a write of client 1 from the
+// slice fails, and the next release of client 3 must carry rsp_error, as its
+// store came after the last release that the slice took. Each round takes
+// one slice and one releasing client.
+task automatic case_store_during_release_charged(int slice, int releasing);
+  string   name;
+  sector_t sector;
+  sector_t failing;
+  Request  release_request;
+  Request  releases[NUM_CLIENTS];
+  int      base;
+  name = $sformatf("store_during_release_charged_slice%0d_client%0d", slice, releasing);
+  base = 53000 + 200 * slice + 40 * releasing;
+  wait_clients(4000);
+  wait_fabric_idle(4000);
+
+  // The slice's drain for the release is slowed by its dirty sectors
+  knobs.credits[TXDAT]          = 1;
+  knobs.credit_delay_min[TXDAT] = 20;
+  knobs.credit_delay_max[TXDAT] = 40;
+  for (int i = 0; i < 6; i++) begin
+    push(releasing, make_store(releasing, owned_sector(releasing, slice, 30 + i, base, i % 4), '1, 1'b0));
+  end
+  release_request = make_release();
+  push(releasing, release_request);
+  wait_accepted(release_request, 2000);
+  gpu_cycles(20);
+  sector = owned_sector(3, slice, 38, base + 20, 1);
+  push(3, make_store(3, sector, '1, 1'b0));
+  wait_done(release_request, 4000, name);
+  knobs.credits[TXDAT]          = MAX_CREDITS;
+  knobs.credit_delay_min[TXDAT] = 1;
+  knobs.credit_delay_max[TXDAT] = 3;
+
+  failing = owned_sector(1, slice, 39, base + 30, 2);
+  failed_writes[failing] = 1'b1;
+  push(1, make_store(1, failing, 32'h0FF0_0FF0, 1'b1));
+  release_all(4'b0010, releases, name);
+  check_case(releases[1].error, name, "release of client 1 that wrote its failed store answered without rsp_error");
+  release_all(4'b1000, releases, name);
+  check_case(releases[3].error, name,
+             $sformatf("release of client 3 answered without rsp_error, though it stored to slice %0d after the release of client %0d and a later write failed",
+                       slice, releasing));
+endtask
+
 // Four lines of one set, line k with dirty sectors below its count and the
 // others loaded clean, then a full write-back store to a fifth line and a
 // load of that sector. The store evicts one line, whose dirty sectors are

@@ -445,6 +445,12 @@ task automatic test_modes();
   case_marker_before_start();
   case_wt_store_dirty();
   case_release_error_owner();
+  phase("store_during_release_charged");
+  for (int s = 0; s < NUM_SLICES; s++) begin
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      case_store_during_release_charged(s, c);
+    end
+  end
   settle();
 endtask
 

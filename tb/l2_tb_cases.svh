@@ -684,24 +684,24 @@ task automatic case_load_parks_last_entry();
   end
 endtask
 
-// In every slice a load misses straight behind a write-through store that
-// merges into a live buffer entry of another sector. The load matches no
-// buffer entry, so it must not park, and the buffer keeps the store until
-// the client's release.
+// In every slice eight loads miss in turn, each straight behind a
+// write-through store that merges into a live buffer entry of another
+// sector. Their reads are held, so each load takes the next miss entry. No
+// load matches a buffer entry, so none may park, and the buffer keeps the
+// store until the client's release.
 task automatic case_miss_behind_buffered_store();
   string   name;
   sector_t stored[NUM_SLICES];
-  sector_t missing[NUM_SLICES];
-  Request  loads[NUM_SLICES];
+  sector_t missing[NUM_SLICES][8];
+  Request  loads[NUM_SLICES][8];
   Request  release_request;
   int      client;
   name = "miss_behind_buffered_store";
   phase(name);
   quiet_cache(name);
   for (int s = 0; s < NUM_SLICES; s++) begin
-    client     = s % NUM_CLIENTS;
-    stored[s]  = owned_sector(client, s, 44, 52100 + 10 * s, 2);
-    missing[s] = sector_of(make_addr(52000 + s, 43, s, 1));
+    client    = s % NUM_CLIENTS;
+    stored[s] = owned_sector(client, s, 44, 52100 + 10 * s, 2);
     push(client, make_store(client, stored[s], 32'h0FF0_3C3C, 1'b1));
   end
   wait_clients(4000);
@@ -709,14 +709,24 @@ task automatic case_miss_behind_buffered_store();
 
   // One slice at a time, so that the store and the load reach S0 back to back
   for (int s = 0; s < NUM_SLICES; s++) begin
-    client   = s % NUM_CLIENTS;
-    loads[s] = make_load(missing[s]);
-    push(client, make_store(client, stored[s], 32'hC3C3_0FF0, 1'b1));
-    push(client, loads[s]);
-    wait_done(loads[s], 4000, name);
-    gpu_cycles(100);
-    check_case(count_writes(stored[s]) == 0, name,
-               $sformatf("buffered store to %h written after a load miss of another sector in slice %0d", addr_of_sector(stored[s]), s));
+    client = s % NUM_CLIENTS;
+    for (int k = 0; k < 8; k++) begin
+      missing[s][k] = sector_of(make_addr(52000 + s, 4 + 5 * k, s, 1));
+      loads[s][k]   = make_load(missing[s][k]);
+      held_reads[missing[s][k]] = 1'b1;
+      push(client, make_store(client, stored[s], 32'hC3C3_0FF0, 1'b1));
+      push(client, loads[s][k]);
+      wait_reads(missing[s][k], 1, 1000, name);
+      gpu_cycles(40);
+      check_case(count_writes(stored[s]) == 0, name,
+                 $sformatf("buffered store to %h written after load miss %0d of another sector in slice %0d", addr_of_sector(stored[s]), k, s));
+    end
+    for (int k = 0; k < 8; k++) begin
+      held_reads.delete(missing[s][k]);
+    end
+    for (int k = 0; k < 8; k++) begin
+      wait_done(loads[s][k], 4000, name);
+    end
   end
 
   for (int c = 0; c < NUM_CLIENTS; c++) begin

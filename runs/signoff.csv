@@ -1,38 +1,38 @@
 name,figure,value
 l2_slice,bench_bytes_per_cycle,128
-l2_slice,bench_drain_end_ns,1055.6
+l2_slice,bench_drain_end_ns,1062.3
 l2_slice,bench_drain_sectors_per_fabric_cycle,1
-l2_slice,bench_drain_sectors_per_fabric_cycle_single,0.27
-l2_slice,bench_drain_start_ns,770
-l2_slice,bench_load_hit_cycles,9
+l2_slice,bench_drain_sectors_per_fabric_cycle_single,0.271
+l2_slice,bench_drain_start_ns,776.6
+l2_slice,bench_load_hit_cycles,10
 l2_slice,bench_loads_per_cycle_after_store,1
 l2_slice,bench_loads_per_cycle_one_sector,1
-l2_slice,cell_area_um2,8514.06
-l2_slice,core_area_um2,31705.8
-l2_slice,die_area_um2,32483.5
+l2_slice,cell_area_um2,8475.5
+l2_slice,core_area_um2,31706
+l2_slice,die_area_um2,32484
 l2_slice,excepted_endpoints,0
 l2_slice,exceptions,4
-l2_slice,hold_slack_ns,0.009182
+l2_slice,hold_slack_ns,0.009207
 l2_slice,period_ns,0.7407
-l2_slice,power_mw,153.578
-l2_slice,setup_slack_ns,-0.004889
-l2_slice,synth_cells,47325
+l2_slice,power_mw,156.15
+l2_slice,setup_slack_ns,0.027125
+l2_slice,synth_cells,46564
 l2_slice,timed_endpoints,48918
-l2_slice,wire_length_um,623762
+l2_slice,wire_length_um,6.1818e+05
 siargao_l2,bench_bytes_per_cycle,128
 siargao_l2,bench_drain_end_ns,1137.8
 siargao_l2,bench_drain_start_ns,770
-siargao_l2,bench_load_hit_cycles,9
+siargao_l2,bench_load_hit_cycles,10
 siargao_l2,cell_area_um2,23675.9
 siargao_l2,core_area_um2,519992
 siargao_l2,die_area_um2,526371
 siargao_l2,excepted_endpoints,5060
 siargao_l2,exceptions,20
-siargao_l2,hold_slack_ns,0.002734
+siargao_l2,hold_slack_ns,0.002900
 siargao_l2,max_delays_ns,25.2214
 siargao_l2,period_ns,0.7407
 siargao_l2,power_mw,1335.31
-siargao_l2,setup_slack_ns,-0.058933
-siargao_l2,synth_cells,96683
+siargao_l2,setup_slack_ns,-0.052200
+siargao_l2,synth_cells,98221
 siargao_l2,timed_endpoints,222411
 siargao_l2,wire_length_um,5.02697e+06

@@ -83,3 +83,14 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,c
 022d,2026-12-23,l2_slice,sign-off FAIL on slack alone (-4.9 ps); mutants 27 of 30,-4.9,-6,9.2,,0,8514,c778f10
 022e,2026-12-23,siargao_l2,sign-off checks slack/electrical/clocks on 022c,-139.3,-1909,3.9,,,,c778f10
 022f,2026-12-23,siargao_l2,sign-off checks power/ir on 022c beside the slice run 022d,,,,,,,c778f10
+023a,2026-12-23,l2_slice,GDS and views with the request buffer before S0 (placed 66.2%),20.0,0,9.4,,0,,d24a776
+023b,2026-12-23,siargao_l2,repair stage with the request climbs ending at the spine's edge and repair of the whole design (34 router violations in the routed repair; discarded),-215.5,-275345,-28.0,,34,,d24a776+
+023c,2026-12-23,siargao_l2,repair stage and GDS with repair of the climbs' buffer nets alone,-81.7,-1154,4.5,,0,,9194ba9
+023d,2026-12-23,l2_slice,sign-off checks slack/electrical/clocks on 023a,27.1,0,9.2,,,,d24a776
+023e,2026-12-23,siargao_l2,sign-off checks slack/electrical on 023c (stopped in its port audit),-52.2,,2.9,,,,9194ba9
+023f,2026-12-23,siargao_l2,climbs with three times the spacing on M5 to M7: global routing failed at the pins,,,,2641,,,11cddef+
+023g,2026-12-23,siargao_l2,climbs with twice the spacing on M7: global routing failed at the pins,,,,2761,,,11cddef+
+023h,2026-12-23,l2_slice,whole sign-off FAIL on record alone (recorded figures of 022d),27.1,0,9.2,,0,,11cddef
+023i,2026-12-24,l2_slice,whole sign-off PASS; mutants 26 of 30 and 17 of 20,27.1,0,9.2,,0,,7195122
+023j,2026-12-24,siargao_l2,whole sign-off killed by the out-of-memory handler beside run 023i,,,,,,,7195122
+023k,2026-12-24,siargao_l2,sign-off without drc: setup and slew fail (listed); 18 checks pass; the rest had not ended at the hand-in,-52.2,-1033,2.9,,,,7195122

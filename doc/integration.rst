@@ -394,12 +394,11 @@ an estimate.
 11 Known Misses and Weaknesses
 ==============================
 
-Both levels were laid out again on the repaired RTL (run 021). The slice's
-whole sign-off run (run 021i) gave SIGNOFF FAIL on its mutants alone, now a
-listed miss. The top was judged on its slack, electrical, drop and power
-checks only (run 021j), which fail; no whole run of the top has ended on
-this layout. The items below stand in ``signoff/pending``, each with the
-figure of the latest run that judged it.
+Both levels were laid out again with the slice's request buffer ahead of S0
+(run 023). The slice's whole sign-off run (run 023i) gave SIGNOFF PASS.
+The top was judged by every sign-off check but ``drc`` (run 023k). Its setup and slew fail, 18 other checks pass, and the drop, clock, constraint, routing, LVS, levels and record checks had not ended when these figures were written. The items below
+stand in ``signoff/pending``, each with the figure of the latest run that
+judged it.
 
 .. list-table::
    :header-rows: 1
@@ -409,27 +408,30 @@ figure of the latest run that judged it.
      - Figure
      - Run
    * - Top setup, slow corner
-     - -206.4 ps at the slow corner on 115 endpoints in ``func`` (4.64 ns in all) and 100 in ``slices_off``, -88.4 ps typical and -27.9 ps fast, from client inputs whose wires the router took off M7 into the channels between the south slices, where no repeater can stand; output setup -5.6 ps on ``client3_req_ready``
-     - 021j
+     - -52.2 ps in ``func`` and ``slices_off``, from client request inputs
+       over their climb across the south slice row; met at the typical and
+       fast corners
+     - 023e
    * - Slew
-     - 441 pins at the slow corner (275 typical, 137 fast), the worst the inputs of repair buffers at up to 0.62 ns against 0.32 ns
-     - 021j
+     - 373 pins at the slow corner (233 typical, 138 fast), 276 of them the
+       inputs of the buffers where the client request wires leave the south
+       slice row, at up to 0.59 ns against 0.32 ns
+     - 023e
    * - Static drop of the top
-     - 3.44% on ``VDD_GFX``, 3.20% on ``VSS`` and 2.26% on ``VDD_SOC`` against 2.0%, at the slow corner over the workload's drain window, with the whole design drawing 1.35 W
-     - 021j
+     - 3.44% on ``VDD_GFX``, 3.21% on ``VSS`` and 2.16% on ``VDD_SOC`` against
+       2.0%, at the slow corner over the workload's drain window, with the
+       whole design drawing 1.35 W, on the same grid
+     - 022f
    * - Slice utilization
-     - 65.9% at placement against 63%, in the frozen outline
-     - 021a
-   * - Slice setup at the flow's extraction
-     - -0.5 ps, where sign-off gives +8.2 ps and passes
-     - 021g
+     - 66.2% at placement against 63%, in the frozen outline
+     - 023a
    * - Flat timing across the hierarchy
      - setup -139.3 ps in ``func`` and -90.9 ps in ``slices_off``, hold met
      - 016
    * - Size
-     - 46,250 synthesized cells a slice and 98,054 in the top, against the
+     - 46,581 synthesized cells a slice and 98,229 in the top, against the
        estimate of about 320,000 for the whole design
-     - 021h
+     - 023a
 
 The weaknesses below are known from reading and probing and are not yet
 closed.

@@ -396,7 +396,7 @@ an estimate.
 
 Both levels were laid out again with the slice's request buffer ahead of S0
 (run 023). The slice's whole sign-off run (run 023i) gave SIGNOFF PASS.
-The top was judged by every sign-off check but ``drc`` (run 023k). Its setup and slew fail, 18 other checks pass, and the drop, clock, constraint, routing, LVS, levels and record checks had not ended when these figures were written. The items below
+The top was judged by every sign-off check but ``drc`` (run 023k). Its setup, slew and drop fail, 18 other checks pass, and the clock, constraint, routing, LVS, levels and record checks had not ended when these figures were written. The items below
 stand in ``signoff/pending``, each with the figure of the latest run that
 judged it.
 
@@ -418,10 +418,10 @@ judged it.
        slice row, at up to 0.59 ns against 0.32 ns
      - 023e
    * - Static drop of the top
-     - 3.44% on ``VDD_GFX``, 3.21% on ``VSS`` and 2.16% on ``VDD_SOC`` against
-       2.0%, at the slow corner over the workload's drain window, with the
-       whole design drawing 1.35 W, on the same grid
-     - 022f
+     - 3.50% on ``VDD_GFX``, 3.26% on ``VSS`` and 2.23% on ``VDD_SOC`` against
+       2.0%, at the slow corner over the workload's drain window, each slice
+       counted at its own run's 156.1 mW
+     - 023k
    * - Slice utilization
      - 66.2% at placement against 63%, in the frozen outline
      - 023a

@@ -117,13 +117,14 @@ The runs below were made in this order.
        ``setup`` fails at the slow corner in ``func`` (-52.2 ps, 63
        endpoints, 1.03 ns in all) and ``slices_off`` (52 endpoints), and
        ``slew`` in every mode (372 pins at the slow corner, 232 typical,
-       137 fast), both listed. ``lock``, ``rebuilt``, ``size``,
+       137 fast), and ``ir`` (3.50% on ``VDD_GFX``, 3.26% on ``VSS``, 2.23%
+       on ``VDD_SOC`` at a climb's buffer, against 2.0%), all listed. ``lock``, ``rebuilt``, ``size``,
        ``structure``, ``design``, ``equiv``, ``placement``, ``rtl``,
        ``coverage``, ``bench``, ``crossings``, ``macros``, ``gatesim``,
        ``grid``, ``mutants`` (27 of 30, 16 of 20 of the control draw),
        ``parasitics``, ``corners`` and ``power`` (each slice counted at the
-       156.1 mW of run 023i) passed. ``lvs``, ``routing``, ``ir``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``levels``, ``goals`` and ``record`` had not ended when
-       this record was written, about 95 minutes in.
+       156.1 mW of run 023i) passed. ``lvs``, ``routing``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``levels``, ``goals`` and ``record`` had not ended when
+       this record was written, about 115 minutes in.
 
 The summary of run 023i is shown below.
 
@@ -211,10 +212,8 @@ fabric reset, the release engine's ``merge_valid`` held at 1, and entry
 =========
 
 The top's ``drc`` was left out of run 023k, since with it the run would
-not have ended within the session, and ten more of its checks had not
-ended at the hand-in, among them ``ir``, ``lvs``, ``levels`` and
-``clocks``. The top's drop therefore stands at the figures of run 022f on
-the same grid. Continuous integration passed on a clean clone of 11cddef
+not have ended within the session, and nine more of its checks had not
+ended at the hand-in, among them ``lvs``, ``levels`` and ``clocks``. Continuous integration passed on a clean clone of 11cddef
 in 44 minutes, beside run 023h on the same machine. The slice's own equivalence check gives no answer on this RTL either (the
 search for a relation used up its 498 s share, exit 2). Flat timing was not
 run. The slew experiments 023f and 023g stopped at global routing.

@@ -93,4 +93,4 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,c
 023h,2026-12-23,l2_slice,whole sign-off FAIL on record alone (recorded figures of 022d),27.1,0,9.2,,0,,11cddef
 023i,2026-12-24,l2_slice,whole sign-off PASS; mutants 26 of 30 and 17 of 20,27.1,0,9.2,,0,,7195122
 023j,2026-12-24,siargao_l2,whole sign-off killed by the out-of-memory handler beside run 023i,,,,,,,7195122
-023k,2026-12-24,siargao_l2,sign-off without drc: setup and slew fail (listed); 18 checks pass; the rest had not ended at the hand-in,-52.2,-1033,2.9,,,,7195122
+023k,2026-12-24,siargao_l2,sign-off without drc: setup slew and drop fail (listed); 18 checks pass; nine had not ended at the hand-in,-52.2,-1033,2.9,,,,7195122

@@ -911,7 +911,7 @@ each case a port accepts no transfer while the logic behind it is in reset.
    * - ``pm_off_ack``
      - Kept at its level. A reset during power-down delays its rise until
        the writes and reads issued before the reset have ended (section 10).
-     - Not changed by a reset of either domain. ``pm_off_ack`` is 1 from
+     - Not changed by a reset of either domain alone. ``pm_off_ack`` is 1 from
        the end of power-down until power-up has opened client traffic, and
        0 otherwise.
    * - Configuration bit
@@ -936,7 +936,8 @@ channel. The first flit that the fabric sends under a new credit is taken
 normally.
 
 A reset of both domains together starts in the state that ``pm_off_req``
-gives. With ``pm_off_req`` at 1 the slices stay off and ``pm_off_ack`` rises,
+gives. While both domains are in reset, ``pm_off_ack`` follows
+``pm_off_req``. With ``pm_off_req`` at 1 the slices stay off and ``pm_off_ack`` rises,
 and with it at 0 the slices are on and empty.
 
 10 Power-Down and Power-Up
@@ -1013,8 +1014,8 @@ The power-up sequence is listed below.
      - ``pm_off_ack`` falls last
      - a new power-down can be asked for
 
-A reset of either domain taken while the slices are off or powering up keeps
-``pm_off_ack`` at 1. One taken while they are off also keeps isolation on and
+A reset of one domain alone taken while the slices are off or powering up
+keeps ``pm_off_ack`` at 1. One taken while they are off also keeps isolation on and
 the slice clocks off, and power-up then starts only when ``pm_off_req`` is 0.
 
 A ``clk_gpu`` reset alone taken during power-down, before ``pm_off_ack``

@@ -384,6 +384,39 @@ held-load: $(filter-out +incdir+%,$(RTL_FILES_siargao_l2)) $(BENCH_FILES_siargao
 	printf '%s\n' $(RTL_FILES_siargao_l2) +incdir+tb $(BENCH_FILES_siargao_l2) > $(CHECKS)/held_load.f
 	@$(call run_check,$(call SIMULATE,$(CHECKS)/held_load.f,siargao_l2_tb,$(BENCH_TIMESCALE) +test=held_load +seed=1),$(CHECKS)/held_load.log,BENCH)
 
+# One test of the top testbench at 8 and at 4 slices, passing only when both
+# runs pass
+define bench_both_counts
+mkdir -p $(CHECKS)
+printf '%s\n' $(RTL_FILES_siargao_l2) +incdir+tb $(BENCH_FILES_siargao_l2) > $(CHECKS)/$(1)_8.f
+printf '%s\n' +define+L2_TB_SLICES=4 $(RTL_FILES_siargao_l2) +incdir+tb $(BENCH_FILES_siargao_l2) > $(CHECKS)/$(1)_4.f
+@failed=0; for slices in 8 4; do \
+	echo "$(1): $$slices slices"; \
+	( $(call run_check,$(call SIMULATE,$(CHECKS)/$(1)_$$slices.f,siargao_l2_tb,$(BENCH_TIMESCALE) +test=$(1) +seed=1),$(CHECKS)/$(1)_$$slices.log,BENCH) ) || failed=1; \
+done; test $$failed -eq 0
+endef
+
+# While client 3 holds rsp_ready low over 20 load misses of slice 0, client
+# 2 misses on a sector of that slice and then stores to it, so the store
+# waits for its own load, deferred or in a filled miss entry. Client 1, with
+# nothing in slice 0, releases behind the store. The top testbench's
+# held_own_store test checks that the release is answered within 600
+# cycles, that the load returns the data from before the store and a later
+# load the store. It runs again in the last slice with client 0 holding,
+# client 1 storing and client 3 releasing, each with write-back and
+# write-through stores.
+held-own-store: $(filter-out +incdir+%,$(RTL_FILES_siargao_l2)) $(BENCH_FILES_siargao_l2) $(wildcard tb/*.svh)
+	$(call bench_both_counts,held_own_store)
+
+# Client 1 stores X and client 0 stores Y in one slice, write-back, and a
+# release of client 0 writes both, one of them with a Comp error. The top
+# testbench's release_scope test checks that a failed Y reaches the release
+# of client 0 and not the next one of client 1, and that a failed X reaches
+# both. A failed write of client 1 written by the release of client 2, which
+# stored nothing, reaches clients 1 and 2 and not client 3.
+release-scope: $(filter-out +incdir+%,$(RTL_FILES_siargao_l2)) $(BENCH_FILES_siargao_l2) $(wildcard tb/*.svh)
+	$(call bench_both_counts,release_scope)
+
 # The testbench at 4 slices, the other legal slice count: a load and two
 # stores whose addresses use the tag bit that only 4 slices have, a random
 # run, and fabric reset pin pulses between two fabric clock edges
@@ -400,7 +433,7 @@ slices4: $(filter-out +incdir+%,$(RTL_FILES_siargao_l2)) $(BENCH_FILES_siargao_l
 $(foreach level,$(LEVELS),$(eval $(call reset_xcheck_targets,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call scan_shift_targets,$(level))))
 
-.PHONY: reset-xcheck reset-xcheck-gates reset-pulse slice-clocks poison snoop-match held-store held-load slices4 scan-shift $(foreach level,$(LEVELS),reset-xcheck-rtl-$(level) reset-xcheck-gates-$(level) scan-shift-$(level))
+.PHONY: reset-xcheck reset-xcheck-gates reset-pulse slice-clocks poison snoop-match held-store held-load held-own-store release-scope slices4 scan-shift $(foreach level,$(LEVELS),reset-xcheck-rtl-$(level) reset-xcheck-gates-$(level) scan-shift-$(level))
 
 reset-xcheck: $(foreach level,$(LEVELS),reset-xcheck-rtl-$(level))
 reset-xcheck-gates: $(foreach level,$(LEVELS),reset-xcheck-gates-$(level))

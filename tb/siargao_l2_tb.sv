@@ -652,6 +652,7 @@ module siargao_l2_tb;
   `include "l2_tb_cases_review.svh"
   `include "l2_tb_cases_traffic.svh"
   `include "l2_tb_cases_held.svh"
+  `include "l2_tb_cases_scope.svh"
   `include "l2_tb_tests.svh"
 
   initial begin
@@ -780,6 +781,14 @@ module siargao_l2_tb;
         case_drain_beside_deferred(0);
         case_held_fill_error(0, 1'b1);
         case_held_fill_error(0, 1'b0);
+        settle();
+      end
+      "held_own_store": begin
+        held_own_store_rounds();
+        settle();
+      end
+      "release_scope": begin
+        release_scope_rounds();
         settle();
       end
       "marker_before_start": begin

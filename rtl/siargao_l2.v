@@ -126,7 +126,7 @@ module siargao_l2 #(
     localparam HALF_SLICES  = NUM_SLICES / 2;
 
     // Memory word {type, addr, wdata, wmask, poison, tag}
-    localparam MEM_W        = 2 + SADDR_W + DATA_W + MASK_W + 1 + WTAG_W;
+    localparam MEM_W        = 2 + SADDR_W + DATA_W + MASK_W + 1 + NUM_CLIENTS + WTAG_W;
 
     // =========================================================================
     // Signals
@@ -197,6 +197,7 @@ module siargao_l2 #(
     wire [NUM_SLICES*DATA_W-1:0]    raw_mem_wdata;
     wire [NUM_SLICES*MASK_W-1:0]    raw_mem_wmask;
     wire [NUM_SLICES-1:0]           raw_mem_poison;
+    wire [NUM_SLICES*NUM_CLIENTS-1:0] raw_mem_clients;
     wire [NUM_SLICES*WTAG_W-1:0]    raw_mem_tag;
     wire [NUM_SLICES-1:0]           raw_fill_ready;
     wire [NUM_SLICES-1:0]           raw_ctl_ready;
@@ -219,6 +220,7 @@ module siargao_l2 #(
     wire [NUM_SLICES*DATA_W-1:0]    mem_wdata;
     wire [NUM_SLICES*MASK_W-1:0]    mem_wmask;
     wire [NUM_SLICES-1:0]           mem_poison;
+    wire [NUM_SLICES*NUM_CLIENTS-1:0] mem_clients;
     wire [NUM_SLICES*WTAG_W-1:0]    mem_tag;
     wire [NUM_SLICES-1:0]           fill_ready;
     wire [NUM_SLICES-1:0]           ctl_ready;
@@ -248,6 +250,7 @@ module siargao_l2 #(
     wire [2*DATA_W-1:0]             merge_wdata;
     wire [2*MASK_W-1:0]             merge_wmask;
     wire [1:0]                      merge_poison;
+    wire [2*NUM_CLIENTS-1:0]        merge_clients;
     wire [2*WTAG_W-1:0]             merge_tag;
     wire [1:0]                      merge_busy;
     wire [NUM_SLICES-1:0]           credit_return;
@@ -261,7 +264,6 @@ module siargao_l2 #(
     wire [NUM_SLICES-1:0]           stage_ctl_ready;
 
     // Releases and local answers
-    wire [NUM_SLICES-1:0]           taken_store;
     wire [NUM_SLICES-1:0]           taken_release;
     wire [NUM_SLICES*CLIENT_W-1:0]  taken_client;
     wire [NUM_CLIENTS-1:0]          rel_start_valid;
@@ -413,7 +415,6 @@ module siargao_l2 #(
         .slice_req_client  (req_client),
         .slice_req_id      (req_id),
         .slice_hold        (slice_hold),
-        .taken_store       (taken_store),
         .taken_release     (taken_release),
         .taken_client      (taken_client),
         .rel_start_valid   (rel_start_valid),
@@ -471,6 +472,7 @@ module siargao_l2 #(
                 .mem_wdata    (raw_mem_wdata[DATA_W*i +: DATA_W]),
                 .mem_wmask    (raw_mem_wmask[MASK_W*i +: MASK_W]),
                 .mem_poison   (raw_mem_poison[i]),
+                .mem_clients  (raw_mem_clients[NUM_CLIENTS*i +: NUM_CLIENTS]),
                 .mem_tag      (raw_mem_tag[WTAG_W*i +: WTAG_W]),
                 .fill_valid   (slice_fill_valid[i]),
                 .fill_ready   (raw_fill_ready[i]),
@@ -517,6 +519,7 @@ module siargao_l2 #(
         .raw_mem_wdata    (raw_mem_wdata),
         .raw_mem_wmask    (raw_mem_wmask),
         .raw_mem_poison   (raw_mem_poison),
+        .raw_mem_clients  (raw_mem_clients),
         .raw_mem_tag      (raw_mem_tag),
         .raw_fill_ready   (raw_fill_ready),
         .raw_ctl_ready    (raw_ctl_ready),
@@ -537,6 +540,7 @@ module siargao_l2 #(
         .mem_wdata        (mem_wdata),
         .mem_wmask        (mem_wmask),
         .mem_poison       (mem_poison),
+        .mem_clients      (mem_clients),
         .mem_tag          (mem_tag),
         .fill_ready       (fill_ready),
         .ctl_ready        (ctl_ready),
@@ -620,6 +624,7 @@ module siargao_l2 #(
                                                           mem_wdata[DATA_W*SLICE +: DATA_W],
                                                           mem_wmask[MASK_W*SLICE +: MASK_W],
                                                           mem_poison[SLICE],
+                                                          mem_clients[NUM_CLIENTS*SLICE +: NUM_CLIENTS],
                                                           mem_tag[WTAG_W*SLICE +: WTAG_W]};
                 assign channel_credit[m]               = credit_return[SLICE];
                 assign channel_idle[SLICE]             = channel_empty[m];
@@ -647,6 +652,7 @@ module siargao_l2 #(
                     merge_wdata[DATA_W*i +: DATA_W],
                     merge_wmask[MASK_W*i +: MASK_W],
                     merge_poison[i],
+                    merge_clients[NUM_CLIENTS*i +: NUM_CLIENTS],
                     merge_tag[WTAG_W*i +: WTAG_W]} = merged_word;
         end
     endgenerate
@@ -701,6 +707,7 @@ module siargao_l2 #(
         .merge_wdata      (merge_wdata),
         .merge_wmask      (merge_wmask),
         .merge_poison     (merge_poison),
+        .merge_clients    (merge_clients),
         .merge_tag        (merge_tag),
         .credit_return    (credit_return),
         .channel_idle     (channel_idle),
@@ -716,7 +723,6 @@ module siargao_l2 #(
         .ack_tag          (ack_tag),
         .ack_error        (ack_error),
         .inv_done         (engine_inv_done),
-        .taken_store      (taken_store),
         .taken_release    (taken_release),
         .taken_client     (taken_client),
         .rel_start_valid  (rel_start_valid),

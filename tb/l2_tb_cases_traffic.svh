@@ -241,18 +241,24 @@ endtask
 // Full write-back store into a set of dirty lines
 // ===========================================================================
 
-// Client 3 stores to one slice while that slice still drains the release of
-// client r. Once that release's marker has gone, a write of client 1 from the
-// slice fails, and the next release of client 3 must carry rsp_error, as its
-// store came after the last release that the slice took. Each round takes
-// one slice and one releasing client.
+// Client 3 stores in full to one slice while that slice still drains the
+// release of client r, and the fabric fails the write of that sector. The
+// write holds a store of client 3, and it is covered as dirty data by the
+// release that writes it: client r's if its walk reached the sector after
+// the store, else a later release of client 1. Both that release and the
+// next release of client 3 carry rsp_error. Then a failed write of client
+// 1's own store, written by client 1's release beside a sector of client 3
+// that is written without error, is charged to client 1 alone. Each round
+// takes one slice and one releasing client.
 task automatic case_store_during_release_charged(int slice, int releasing);
   string   name;
   sector_t sector;
-  sector_t failing;
+  sector_t own;
   Request  release_request;
   Request  releases[NUM_CLIENTS];
   int      base;
+  int      writes;
+  bit      written;
   name = $sformatf("store_during_release_charged_slice%0d_client%0d", slice, releasing);
   base = 53000 + 200 * slice + 40 * releasing;
   wait_clients(4000);
@@ -270,21 +276,44 @@ task automatic case_store_during_release_charged(int slice, int releasing);
   wait_accepted(release_request, 2000);
   gpu_cycles(20);
   sector = owned_sector(3, slice, 38, base + 20, 1);
+  writes = count_writes(sector);
+  failed_writes[sector] = 1'b1;
   push(3, make_store(3, sector, '1, 1'b0));
   wait_done(release_request, 4000, name);
   knobs.credits[TXDAT]          = MAX_CREDITS;
   knobs.credit_delay_min[TXDAT] = 1;
   knobs.credit_delay_max[TXDAT] = 3;
 
-  failing = owned_sector(1, slice, 39, base + 30, 2);
-  failed_writes[failing] = 1'b1;
-  push(1, make_store(1, failing, 32'h0FF0_0FF0, 1'b1));
+  // The release that writes client 3's sector covers it as dirty data
+  written = (count_writes(sector) > writes);
+  if (written) begin
+    check_case(release_request.error, name, $sformatf("release of client %0d that wrote a failed dirty sector answered without rsp_error", releasing));
+  end
+  release_all(4'b0010, releases, name);
+  check_case(count_writes(sector) == writes + 1, name, "the stored sector of client 3 was not written exactly once");
+  check_case(releases[1].error == !written, name,
+             $sformatf("release of client 1 answered with rsp_error %0b, though the failed sector of client 3 was %0s", releases[1].error, written ? "written before it" : "written by it"));
+  release_all(4'b1000, releases, name);
+  if (written && releasing == 3) begin
+    check_case(!releases[3].error, name, "next release of client 3 answered with rsp_error for a write charged to its release in progress");
+  end else begin
+    check_case(releases[3].error, name,
+               $sformatf("release of client 3 answered without rsp_error, though its store to slice %0d, taken during the release of client %0d, failed later",
+                         slice, releasing));
+  end
+  failed_writes.delete();
+
+  // Client 1's own store fails, client 3's succeeds
+  own = owned_sector(1, slice, 39, base + 30, 2);
+  failed_writes[own] = 1'b1;
+  push(3, make_store(3, sector, '1, 1'b0));
+  push(1, make_store(1, own, 32'h0FF0_0FF0, 1'b1));
   release_all(4'b0010, releases, name);
   check_case(releases[1].error, name, "release of client 1 that wrote its failed store answered without rsp_error");
   release_all(4'b1000, releases, name);
-  check_case(releases[3].error, name,
-             $sformatf("release of client 3 answered without rsp_error, though it stored to slice %0d after the release of client %0d and a later write failed",
-                       slice, releasing));
+  check_case(!releases[3].error, name,
+             $sformatf("release of client 3 answered with rsp_error for a failed write of client 1 in slice %0d", slice));
+  failed_writes.delete();
 endtask
 
 // Four lines of one set, line k with dirty sectors below its count and the

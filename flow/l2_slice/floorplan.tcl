@@ -32,9 +32,17 @@ proc place_locked {inst x y orientation} {
 
 set banks     [macros_of $block fakeram_256x128]
 set tags      [macros_of $block fakeram7_64x28]
-set registers [macros_of $block fakeregfile_64x64]
-if {[llength $banks] != 8 || [llength $tags] != 4 || [llength $registers] != 5} {
-    error "slice floorplan expects 8 banks, 4 tags and 5 register files"
+set registers {}
+set owners    {}
+foreach file [macros_of $block fakeregfile_64x64] {
+    if {[string match *owner* [$file getName]]} {
+        lappend owners $file
+    } else {
+        lappend registers $file
+    }
+}
+if {[llength $banks] != 8 || [llength $tags] != 4 || [llength $registers] != 5 || [llength $owners] != 1} {
+    error "slice floorplan expects 8 banks, 4 tags, 5 buffer register files and 1 owner register file"
 }
 
 set bank_width  [expr {[[[lindex $banks 0] getMaster] getWidth] / double($dbu)}]
@@ -101,6 +109,15 @@ foreach tag $tags {
     place_locked $tag $stack_x $stack_y R0
     set stack_y [expr {$stack_y + $row * ceil($tag_height / $row)}]
 }
+
+# Owner register file
+# Read at S1 with the set that the tags take, it stands east of the tag
+# stack, centred on the join and facing it, where the S1 and S2 registers
+# sit between them.
+set owner_gap 8.0
+set owner_x   [expr {$stack_x + $tag_width + $owner_gap}]
+set owner_y   [expr {$core_bottom + $row * round(($join_height - $file_height / 2.0 - $core_bottom) / $row)}]
+place_locked [lindex $owners 0] $owner_x $owner_y R0
 
 # Write-combining register files
 # Every file sends about 150 nets to the port strip through the channel on

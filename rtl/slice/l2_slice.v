@@ -27,6 +27,7 @@ module l2_slice (
     mem_wdata,
     mem_wmask,
     mem_poison,
+    mem_clients,
     mem_tag,
     fill_valid,
     fill_ready,
@@ -86,6 +87,7 @@ module l2_slice (
     output [DATA_W-1:0]    mem_wdata;
     output [MASK_W-1:0]    mem_wmask;
     output                 mem_poison;
+    output [NUM_CLIENTS-1:0] mem_clients;
     output [WTAG_W-1:0]    mem_tag;
 
     input                  fill_valid;
@@ -120,7 +122,7 @@ module l2_slice (
     localparam REQUEST_W  = 2 + SADDR_W + DATA_W + MASK_W + 1 + CLIENT_W + ID_W;
     localparam FILL_W     = 1 + 3 + SADDR_W + DATA_W + 1;
     localparam RESPONSE_W = CLIENT_W + ID_W + 1 + DATA_W;
-    localparam MEMORY_W   = 2 + SADDR_W + DATA_W + MASK_W + 1 + WTAG_W;
+    localparam MEMORY_W   = 2 + SADDR_W + DATA_W + MASK_W + 1 + NUM_CLIENTS + WTAG_W;
 
     // Queue capacity: head register plus three stored entries
     localparam [2:0] QUEUE_CAPACITY = 3'd4;
@@ -283,6 +285,7 @@ module l2_slice (
     reg  [MASK_W-1:0]     s3_mask;
     reg  [MASK_W-1:0]     s3_parity;
     reg  [5:0]            s3_index;
+    reg  [NUM_CLIENTS-1:0] s3_clients;
     reg                   s3_buffer_allocate;
     reg  [5:0]            s3_buffer_index;
 
@@ -339,6 +342,7 @@ module l2_slice (
     wire [DATA_W-1:0]     buffer_read_data;
     wire [MASK_W-1:0]     buffer_read_mask;
     wire [MASK_W-1:0]     buffer_read_parity;
+    wire [NUM_CLIENTS-1:0] buffer_read_clients;
     wire [6:0]            buffer_allocate_pointer;
     wire [6:0]            buffer_drain_pointer;
     wire [2:0]            buffer_free_ahead;
@@ -421,6 +425,7 @@ module l2_slice (
     reg  [SADDR_W-1:0]    retry_address;
     reg  [DATA_W-1:0]     retry_data;
     reg  [1:0]            retry_way;
+    reg  [CLIENT_W-1:0]   retry_client;
     reg  [3:0]            retry_dirty;
     reg  [1:0]            retry_sector;
     wire                  retry_hold;
@@ -789,6 +794,7 @@ module l2_slice (
         end else if (grant_retry) begin
             s0_store   = ~retry_evict;
             s0_address = {retry_address[SADDR_W-1:2], retry_bank};
+            s0_client  = retry_client;
             s0_way     = retry_way;
         end else if (grant_replay) begin
             s0_load    = 1'b1;
@@ -1129,6 +1135,57 @@ module l2_slice (
     assign response_push = s2_valid & ((s2_load & (s2_hit | s2_failed)) | (s2_fill & s2_respond));
     assign response_word = {s2_client, s2_id, s2_fill ? s2_error : (s2_tag_error | s2_failed), s2_fill ? s2_data : s2_bank_data};
 
+    // Owners of dirty sectors
+    // Each dirty sector keeps the clients whose stores it holds, so that a
+    // failed write-back is charged to them alone. A store that makes a clean
+    // sector dirty writes the whole field, and one into a dirty sector adds
+    // its client. Write-outs read the field at S1, and a store in S2 of the
+    // same cycle is forwarded.
+    wire                  owner_write;
+    wire [3:0]            owner_bit;
+    wire [63:0]           owner_field_mask;
+    wire [63:0]           owner_field_data;
+    wire                  owner_read;
+    wire [63:0]           owner_read_data;
+    wire [3:0]            owner_stored;
+    reg                   owner_forward;
+    reg  [3:0]            owner_forward_mask;
+    reg  [3:0]            owner_forward_data;
+    wire [NUM_CLIENTS-1:0] sector_owners;
+
+    assign owner_bit        = 4'd1 << s2_client;
+    assign owner_write      = s2_valid & s2_store & s2_bank_written & state_new_dirty[s2_position];
+    assign owner_field_mask = {60'd0, (s2_state_dirty[s2_position] & ~s2_allocate) ? owner_bit : 4'hf} << {s2_position, 2'b00};
+    assign owner_field_data = {60'd0, owner_bit} << {s2_position, 2'b00};
+    assign owner_read       = s1_valid & (s1_evict | s1_walk);
+
+    always @(posedge clk_gpu) begin
+        if (!rst_n) begin
+            owner_forward <= 1'b0;
+        end else begin
+            owner_forward <= owner_write & (s2_set == s1_set) & (s2_position == {s1_way, s1_sector});
+        end
+    end
+
+    always @(posedge clk_gpu) begin
+        owner_forward_mask <= owner_field_mask[{s2_position, 2'b00} +: 4];
+        owner_forward_data <= owner_bit;
+    end
+
+    assign owner_stored  = owner_read_data[{s2_position, 2'b00} +: 4];
+    assign sector_owners = owner_forward ? ((owner_stored & ~owner_forward_mask) | (owner_forward_data & owner_forward_mask)) : owner_stored;
+
+    l2_owner_ram u_owner_ram (
+        .clk           (clk_gpu),
+        .read_enable   (owner_read),
+        .read_address  (s1_set),
+        .read_data     (owner_read_data),
+        .write_enable  (owner_write),
+        .write_address (s2_set),
+        .write_data    (owner_field_data),
+        .write_mask    (owner_field_mask)
+    );
+
     // Retry register
     always @(posedge clk_gpu) begin
         if (!rst_n) begin
@@ -1149,6 +1206,7 @@ module l2_slice (
             retry_address <= s2_address;
             retry_data    <= s2_data;
             retry_way     <= s2_way;
+            retry_client  <= s2_client;
         end
     end
 
@@ -1242,6 +1300,7 @@ module l2_slice (
         s3_mask            <= s2_drain ? buffer_read_mask : {MASK_W{1'b1}};
         s3_parity          <= buffer_read_parity;
         s3_index           <= s2_index;
+        s3_clients         <= s2_drain ? buffer_read_clients : (sector_owners & {NUM_CLIENTS{s2_evict | s2_walk}});
         s3_buffer_allocate <= buffer_allocate;
         s3_buffer_index    <= buffer_allocate_pointer[5:0];
     end
@@ -1277,7 +1336,7 @@ module l2_slice (
     assign s3_type     = s3_read ? MEM_READ : (s3_marker ? MEM_MARKER : MEM_WRITE);
     assign s3_tag      = s3_drain ? {1'b1, s3_index} : {4'd0, s3_index[2:0] & {3{s3_read | s3_marker}}};
     assign memory_push = s3_valid & (s3_evict | s3_read | s3_drain | s3_walk | s3_marker);
-    assign memory_word = {s3_type, s3_address & {SADDR_W{~s3_marker}}, s3_write_data, s3_write_mask, s3_poison, s3_tag};
+    assign memory_word = {s3_type, s3_address & {SADDR_W{~s3_marker}}, s3_write_data, s3_write_mask, s3_poison, s3_clients, s3_tag};
 
     // =========================================================================
     // Units
@@ -1349,6 +1408,7 @@ module l2_slice (
         .write_data       (s2_data),
         .write_byte_mask  (s2_mask),
         .write_address    (s2_address),
+        .write_client     (s2_client),
         .drain_pending    (buffer_drain_pending),
         .drain_index      (buffer_drain_index),
         .drain_address    (buffer_drain_address),
@@ -1358,6 +1418,7 @@ module l2_slice (
         .read_data        (buffer_read_data),
         .read_byte_mask   (buffer_read_mask),
         .read_parity      (buffer_read_parity),
+        .read_clients     (buffer_read_clients),
         .ack_valid        (ack_valid),
         .ack_tag          (ack_tag),
         .allocate_pointer (buffer_allocate_pointer),
@@ -1506,7 +1567,7 @@ module l2_slice (
         .empty     (memory_empty)
     );
 
-    assign {mem_type, mem_addr, mem_wdata, mem_wmask, mem_poison, mem_tag} = memory_head;
+    assign {mem_type, mem_addr, mem_wdata, mem_wmask, mem_poison, mem_clients, mem_tag} = memory_head;
 
     // =========================================================================
     // Control outputs

@@ -24,6 +24,7 @@ module l2_write_buffer #(
     input      [255:0]            write_data,
     input      [31:0]             write_byte_mask,
     input      [ADDRESS_BITS-1:0] write_address,
+    input      [1:0]              write_client,
 
     // Drain issue
     output                        drain_pending,
@@ -37,6 +38,7 @@ module l2_write_buffer #(
     output     [255:0]            read_data,
     output     [31:0]             read_byte_mask,
     output     [31:0]             read_parity,
+    output reg [3:0]              read_clients,
 
     // Write acknowledge
     input                         ack_valid,
@@ -53,6 +55,7 @@ module l2_write_buffer #(
     localparam [6:0] DRAIN_THRESHOLD = 7'd48;
 
     reg  [ADDRESS_BITS-1:0] address [0:63];
+    reg  [3:0]              clients [0:63];
     reg  [63:0]             live;
     reg  [63:0]             open;
     reg  [6:0]              live_count;
@@ -133,6 +136,16 @@ module l2_write_buffer #(
     always @(posedge clk) begin
         if (allocate) begin
             address[allocate_index] <= write_address;
+        end
+    end
+
+    // Clients with a store in each entry, read with the entry's data
+    always @(posedge clk) begin
+        if (write_enable) begin
+            clients[ram_write_index] <= (write_allocate ? 4'd0 : clients[ram_write_index]) | (4'd1 << write_client);
+        end
+        if (read_enable) begin
+            read_clients <= clients[read_index];
         end
     end
 

@@ -16,6 +16,7 @@ module l2_iso (
     raw_mem_wdata,
     raw_mem_wmask,
     raw_mem_poison,
+    raw_mem_clients,
     raw_mem_tag,
     raw_fill_ready,
     raw_ctl_ready,
@@ -36,6 +37,7 @@ module l2_iso (
     mem_wdata,
     mem_wmask,
     mem_poison,
+    mem_clients,
     mem_tag,
     fill_ready,
     ctl_ready,
@@ -65,6 +67,7 @@ module l2_iso (
     input  [NUM_SLICES*DATA_W-1:0]       raw_mem_wdata;
     input  [NUM_SLICES*MASK_W-1:0]       raw_mem_wmask;
     input  [NUM_SLICES-1:0]              raw_mem_poison;
+    input  [NUM_SLICES*NUM_CLIENTS-1:0]  raw_mem_clients;
     input  [NUM_SLICES*WTAG_W-1:0]       raw_mem_tag;
     input  [NUM_SLICES-1:0]              raw_fill_ready;
     input  [NUM_SLICES-1:0]              raw_ctl_ready;
@@ -87,6 +90,7 @@ module l2_iso (
     output [NUM_SLICES*DATA_W-1:0]       mem_wdata;
     output [NUM_SLICES*MASK_W-1:0]       mem_wmask;
     output [NUM_SLICES-1:0]              mem_poison;
+    output [NUM_SLICES*NUM_CLIENTS-1:0]  mem_clients;
     output [NUM_SLICES*WTAG_W-1:0]       mem_tag;
     output [NUM_SLICES-1:0]              fill_ready;
     output [NUM_SLICES-1:0]              ctl_ready;
@@ -99,7 +103,7 @@ module l2_iso (
     // Every output but ctl_idle rests at 0. The request holds rest free,
     // because no request reaches a slice while it is off.
     localparam AND_W = 1 + 1 + CLIENT_W + ID_W + DATA_W + 1
-                     + 1 + 2 + SADDR_W + DATA_W + MASK_W + 1 + WTAG_W
+                     + 1 + 2 + SADDR_W + DATA_W + MASK_W + 1 + NUM_CLIENTS + WTAG_W
                      + 1 + 1 + 1 + NUM_CLIENTS + 1 + SLICE_CHAINS;
 
     genvar s;
@@ -125,6 +129,7 @@ module l2_iso (
                              raw_mem_wdata[DATA_W*s +: DATA_W],
                              raw_mem_wmask[MASK_W*s +: MASK_W],
                              raw_mem_poison[s],
+                             raw_mem_clients[NUM_CLIENTS*s +: NUM_CLIENTS],
                              raw_mem_tag[WTAG_W*s +: WTAG_W],
                              raw_fill_ready[s],
                              raw_ctl_ready[s],
@@ -153,6 +158,7 @@ module l2_iso (
                     mem_wdata[DATA_W*s +: DATA_W],
                     mem_wmask[MASK_W*s +: MASK_W],
                     mem_poison[s],
+                    mem_clients[NUM_CLIENTS*s +: NUM_CLIENTS],
                     mem_tag[WTAG_W*s +: WTAG_W],
                     fill_ready[s],
                     ctl_ready[s],

@@ -13,6 +13,7 @@ module l2_release (
     merge_wdata,
     merge_wmask,
     merge_poison,
+    merge_clients,
     merge_tag,
     credit_return,
     channel_idle,
@@ -28,7 +29,6 @@ module l2_release (
     ack_tag,
     ack_error,
     inv_done,
-    taken_store,
     taken_release,
     taken_client,
     rel_start_valid,
@@ -121,6 +121,7 @@ module l2_release (
     input      [2*DATA_W-1:0]            merge_wdata;
     input      [2*MASK_W-1:0]            merge_wmask;
     input      [1:0]                     merge_poison;
+    input      [2*NUM_CLIENTS-1:0]       merge_clients;
     input      [2*WTAG_W-1:0]            merge_tag;
     output reg [NUM_SLICES-1:0]          credit_return;
     input      [NUM_SLICES-1:0]          channel_idle;
@@ -142,7 +143,6 @@ module l2_release (
     input      [NUM_SLICES-1:0]          inv_done;
 
     // Stores and releases as each slice takes them
-    input      [NUM_SLICES-1:0]          taken_store;
     input      [NUM_SLICES-1:0]          taken_release;
     input      [NUM_SLICES*CLIENT_W-1:0] taken_client;
 
@@ -228,6 +228,7 @@ module l2_release (
     reg  [SADDR_W-1:0]           hold_address   [0:NUM_SLICES-1];
     reg  [DATA_W-1:0]            hold_data      [0:NUM_SLICES-1];
     reg  [MASK_W-1:0]            hold_mask      [0:NUM_SLICES-1];
+    reg  [NUM_CLIENTS-1:0]       hold_clients   [0:NUM_SLICES-1];
     reg  [NUM_SLICES-1:0]        hold_poison;
     reg  [NUM_SLICES-1:0]        hold_full;
     reg  [NUM_SLICES-1:0]        hold_error;
@@ -351,8 +352,6 @@ module l2_release (
     reg                          drain_pulse;
     reg  [NUM_SLICES-1:0]        drain_markers;
 
-    reg  [NUM_SLICES*NUM_CLIENTS-1:0]             store_clients;
-    reg  [NUM_CLIENTS*NUM_SLICES*NUM_CLIENTS-1:0] store_after;
     reg  [NUM_CLIENTS*NUM_SLICES-1:0]             release_open;
     wire [NUM_SLICES*NUM_CLIENTS-1:0]             cover_clients;
 
@@ -412,8 +411,9 @@ module l2_release (
             );
 
             always @(posedge hold_clk) begin
-                hold_data[s] <= merge_wdata[DATA_W*HALF +: DATA_W];
-                hold_mask[s] <= merge_wmask[MASK_W*HALF +: MASK_W];
+                hold_data[s]    <= merge_wdata[DATA_W*HALF +: DATA_W];
+                hold_mask[s]    <= merge_wmask[MASK_W*HALF +: MASK_W];
+                hold_clients[s] <= merge_clients[NUM_CLIENTS*HALF +: NUM_CLIENTS];
             end
 
             // An entry may be matched in the cycle in which it arrives. The
@@ -976,26 +976,19 @@ module l2_release (
     // Release coverage
     // =========================================================================
 
-    // A write leaving a slice is covered by the clients that may have a
-    // store in it and by the releases open in that slice. Stores and
-    // releases are seen as the slice takes them, in the slice's own order.
-    // A release's marker follows the writes of every store that the slice
-    // took before the release, so it clears each client that has stored
-    // nothing there since. Forced drains clear nothing.
+    // A write leaving a slice is charged to the clients with a store in it,
+    // which the slice sends with the write, and to the releases open in that
+    // slice, which cover it as dirty data. Releases are seen as the slice
+    // takes them, and each one closes at its own marker.
     generate
         for (s = 0; s < NUM_SLICES; s = s + 1) begin : g_cover
             wire [NUM_CLIENTS-1:0] client_one;
-            wire [NUM_CLIENTS-1:0] store_in;
             wire [NUM_CLIENTS-1:0] release_in;
             wire [NUM_CLIENTS-1:0] marker_here;
             reg  [NUM_CLIENTS-1:0] marker_in;
             wire [NUM_CLIENTS-1:0] open_here;
-            wire [NUM_CLIENTS-1:0] kept;
-            reg  [NUM_CLIENTS-1:0] stored_since;
-            integer                r;
 
             assign client_one = {{(NUM_CLIENTS-1){1'b0}}, 1'b1} << taken_client[CLIENT_W*s +: CLIENT_W];
-            assign store_in   = client_one & {NUM_CLIENTS{taken_store[s]}};
             assign release_in = client_one & {NUM_CLIENTS{taken_release[s]}};
 
             for (c = 0; c < NUM_CLIENTS; c = c + 1) begin : g_source
@@ -1014,41 +1007,17 @@ module l2_release (
                 end
             end
 
-            // A slice passes one marker at a time
-            always @(*) begin
-                stored_since = {NUM_CLIENTS{1'b0}};
-                for (r = 0; r < NUM_CLIENTS; r = r + 1) begin
-                    stored_since = stored_since | ({NUM_CLIENTS{marker_in[r]}} & store_after[NUM_CLIENTS*(NUM_SLICES*r + s) +: NUM_CLIENTS]);
-                end
-            end
-
-            assign kept = (|marker_in) ? stored_since : {NUM_CLIENTS{1'b1}};
-
-            always @(posedge clk) begin
-                if (!rst_n || slices_off) begin
-                    store_clients[NUM_CLIENTS*s +: NUM_CLIENTS] <= {NUM_CLIENTS{1'b0}};
-                end else begin
-                    store_clients[NUM_CLIENTS*s +: NUM_CLIENTS] <= (store_clients[NUM_CLIENTS*s +: NUM_CLIENTS] & kept) | store_in;
-                end
-            end
-
             for (c = 0; c < NUM_CLIENTS; c = c + 1) begin : g_open
                 always @(posedge clk) begin
                     if (!rst_n) begin
-                        release_open[NUM_SLICES*c + s]                            <= 1'b0;
-                        store_after[NUM_CLIENTS*(NUM_SLICES*c + s) +: NUM_CLIENTS] <= {NUM_CLIENTS{1'b0}};
+                        release_open[NUM_SLICES*c + s] <= 1'b0;
                     end else begin
                         release_open[NUM_SLICES*c + s] <= release_in[c] | (release_open[NUM_SLICES*c + s] & ~marker_in[c]);
-                        if (release_in[c]) begin
-                            store_after[NUM_CLIENTS*(NUM_SLICES*c + s) +: NUM_CLIENTS] <= {NUM_CLIENTS{1'b0}};
-                        end else begin
-                            store_after[NUM_CLIENTS*(NUM_SLICES*c + s) +: NUM_CLIENTS] <= store_after[NUM_CLIENTS*(NUM_SLICES*c + s) +: NUM_CLIENTS] | store_in;
-                        end
                     end
                 end
             end
 
-            assign cover_clients[NUM_CLIENTS*s +: NUM_CLIENTS] = store_clients[NUM_CLIENTS*s +: NUM_CLIENTS] | open_here;
+            assign cover_clients[NUM_CLIENTS*s +: NUM_CLIENTS] = hold_clients[s] | open_here;
         end
     endgenerate
 

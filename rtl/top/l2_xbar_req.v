@@ -28,7 +28,6 @@ module l2_xbar_req (
     slice_req_client,
     slice_req_id,
     slice_hold,
-    taken_store,
     taken_release,
     taken_client,
     rel_start_valid,
@@ -80,7 +79,6 @@ module l2_xbar_req (
     input  [NUM_SLICES-1:0]              slice_hold;
 
     // Stores and releases taken by each slice
-    output reg [NUM_SLICES-1:0]          taken_store;
     output reg [NUM_SLICES-1:0]          taken_release;
     output reg [NUM_SLICES*CLIENT_W-1:0] taken_client;
 
@@ -453,15 +451,13 @@ module l2_xbar_req (
                 assign stage_busy[s]      = stage_valid;
             end
 
-            // Stores and releases for the engine's release coverage
+            // Releases for the engine's release coverage
             assign slice_take = slice_req_valid[s] & slice_req_ready[s];
 
             always @(posedge clk) begin
                 if (!rst_n) begin
-                    taken_store[s]   <= 1'b0;
                     taken_release[s] <= 1'b0;
                 end else begin
-                    taken_store[s]   <= slice_take & (slice_word[Q_OP +: 2] == OP_STORE);
                     taken_release[s] <= slice_take & (slice_word[Q_OP +: 2] == OP_RELEASE);
                 end
             end

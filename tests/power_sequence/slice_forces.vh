@@ -17,6 +17,7 @@
     force slice .mem_wdata    = 'x; \
     force slice .mem_wmask    = 'x; \
     force slice .mem_poison   = 1'bx; \
+    force slice .mem_clients  = 'x; \
     force slice .mem_tag      = 'x; \
     force slice .fill_ready   = 1'bx; \
     force slice .ctl_ready    = 1'bx; \
@@ -37,6 +38,7 @@
     release slice .mem_wdata; \
     release slice .mem_wmask; \
     release slice .mem_poison; \
+    release slice .mem_clients; \
     release slice .mem_tag; \
     release slice .fill_ready; \
     release slice .ctl_ready; \

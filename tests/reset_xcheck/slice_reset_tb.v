@@ -31,6 +31,7 @@ module slice_reset_tb;
     wire    [DATA_W-1:0]        mem_wdata;
     wire    [MASK_W-1:0]        mem_wmask;
     wire                        mem_poison;
+    wire    [3:0]               mem_clients;
     wire    [WTAG_W-1:0]        mem_tag;
     wire                        fill_ready;
     wire                        ctl_ready;
@@ -76,6 +77,7 @@ module slice_reset_tb;
         .mem_wdata    (mem_wdata),
         .mem_wmask    (mem_wmask),
         .mem_poison   (mem_poison),
+        .mem_clients  (mem_clients),
         .mem_tag      (mem_tag),
         .fill_valid   (1'b0),
         .fill_ready   (fill_ready),

@@ -53,6 +53,7 @@ module slice_scan_tb;
         .mem_wdata    (),
         .mem_wmask    (),
         .mem_poison   (),
+        .mem_clients  (),
         .mem_tag      (),
         .fill_valid   (1'b0),
         .fill_ready   (),

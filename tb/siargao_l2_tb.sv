@@ -653,6 +653,7 @@ module siargao_l2_tb;
   `include "l2_tb_cases_traffic.svh"
   `include "l2_tb_cases_held.svh"
   `include "l2_tb_cases_scope.svh"
+  `include "l2_tb_cases_charges.svh"
   `include "l2_tb_tests.svh"
 
   initial begin
@@ -789,6 +790,8 @@ module siargao_l2_tb;
       end
       "release_scope": begin
         release_scope_rounds();
+        case_overwritten_owner(3 % NUM_SLICES, 1'b0, 61000);
+        case_overwritten_owner(NUM_SLICES - 4, 1'b1, 61200);
         settle();
       end
       "marker_before_start": begin

@@ -1155,7 +1155,7 @@ module l2_slice (
 
     assign owner_bit        = 4'd1 << s2_client;
     assign owner_write      = s2_valid & s2_store & s2_bank_written & state_new_dirty[s2_position];
-    assign owner_field_mask = {60'd0, (s2_state_dirty[s2_position] & ~s2_allocate) ? owner_bit : 4'hf} << {s2_position, 2'b00};
+    assign owner_field_mask = {60'd0, (s2_state_dirty[s2_position] & ~s2_allocate & ~s2_full) ? owner_bit : 4'hf} << {s2_position, 2'b00};
     assign owner_field_data = {60'd0, owner_bit} << {s2_position, 2'b00};
     assign owner_read       = s1_valid & (s1_evict | s1_walk);
 

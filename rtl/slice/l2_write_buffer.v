@@ -142,7 +142,7 @@ module l2_write_buffer #(
     // Clients with a store in each entry, read with the entry's data
     always @(posedge clk) begin
         if (write_enable) begin
-            clients[ram_write_index] <= (write_allocate ? 4'd0 : clients[ram_write_index]) | (4'd1 << write_client);
+            clients[ram_write_index] <= ((write_allocate | (&write_byte_mask)) ? 4'd0 : clients[ram_write_index]) | (4'd1 << write_client);
         end
         if (read_enable) begin
             read_clients <= clients[read_index];

@@ -444,11 +444,6 @@ closed.
   the rate.
 - No port can plant a parity error, so the poison bit of a data flit is
   never exercised.
-- A failed write is charged to releases by slice, not by the data that it
-  carries (Siargao-L2 Interface Specification, section 4.3). A client that
-  has stored into a slice since the last release marker there gets
-  ``rsp_error`` on its release for any failed write of that slice, also one
-  that holds none of its bytes.
 - A store to the sector of a load of its own client that waits for
   response room of a client that holds ``rsp_ready`` at 0 waits at the
   slice's first stage until that load is answered. The requests behind it

@@ -300,20 +300,11 @@ as write-through.
 A release gets one response, with ``rsp_op`` 2 and the release's ``req_id``.
 The response is sent when every store that the client issued before the
 release, and all dirty data that the cache held when the release reached each
-slice, has been acknowledged by the fabric. ``rsp_error`` is 1 if a write
-charged to the release was poisoned or was acknowledged with an error. Failed
-writes are charged by slice, not by the data that they carry. A failed write
-from a slice is charged to two sets of clients:
-
-- Every client from which that slice has taken a store since it took the
-  last release, of any client, whose done marker went out ahead of the write,
-  or since the slice's last reset or power-up if there is no such release.
-- Every client whose release that slice has taken and not yet marked done.
-
-A client can therefore be charged for a write that holds none of its bytes.
-Within a charged client the write is charged to every release already
-accepted, the one waiting in the request register included, or to its next
-release if none is. A forced drain's marker clears no client.
+slice, has been acknowledged by the fabric. ``rsp_error`` is 1 if any covered
+write was poisoned or was acknowledged with an error. Such a write is charged
+only to the clients with a store in it and the clients whose release in
+progress covers it as dirty data, and within such a client to every release
+already accepted, or to its next release if none is.
 
 A client has at most one release outstanding. A second release waits in the
 client's request register until the first has completed, which can be before
@@ -636,6 +627,11 @@ registers. ``SADDR_W`` is 32 at 8 slices. The ports are listed below.
      - out
      - 256, 32, 1
      - write data, byte enables, poison
+   * -
+     - ``mem_clients``
+     - out
+     - 4
+     - clients with a store in the write, one bit each
    * -
      - ``mem_tag``
      - out

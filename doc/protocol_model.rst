@@ -197,10 +197,9 @@ and the testbench.
        from the first.
    * - PM-6
      - A failed write (poisoned, or completed by a fabric reset) is charged
-       by slice. It goes to the clients that have a store taken by the
-       write's slice since that slice took the last release, of any client,
-       whose marker came in ahead of the write, and to the clients whose
-       release that slice has taken and whose marker from it is not yet in.
+       only to the clients with a store in it, which the slice sends beside
+       the write, and to the clients whose release that slice has taken and
+       whose marker from it is not yet in, which cover it as dirty data.
        If such a client's marker from the write's slice is already in and
        did not flag the entry, it goes to the client's next release,
        otherwise to every release of that client already accepted, or to its
@@ -208,8 +207,8 @@ and the testbench.
        to the release.
      - A write drained before the release (threshold drain) carries stores
        that the release covers, but no marker flags it (counterexample
-       ``error_on_flag_only``). Charging by slice needs no change at the
-       slice ports.
+       ``error_on_flag_only``). The clients of a write come with it from
+       the slice, so they need no marker.
    * - PM-7
      - A fabric reset completes every OWT entry with an error acknowledge and
        every read with a fill error. Releases then complete normally when

@@ -270,6 +270,11 @@ old contents. The project keeps a corrected model of each.
      - 1
      - 8.36 x 28.0
      - byte mask 32, byte parity 32
+   * - Dirty sector owners, one row a set
+     - ``fakeregfile_64x64``
+     - 1
+     - 8.36 x 28.0
+     - 4 client bits for each of the 16 sectors
 
 Macro reads are synchronous. The address is taken at one edge and the data
 is valid after it. Read data is captured in the following cycle. The read
@@ -278,7 +283,12 @@ mask, and the register files have a per-bit write mask.
 
 The sector valid and dirty bits (4 ways x 64 sets x 4 sectors x 2) and the
 pseudo-LRU state are flops. The write-combining buffer holds 64 sector entries
-and matches their addresses in flops. The 8 miss entries, the 12-entry defer
+and matches their addresses in flops, beside the clients with a store in each
+entry. A store that leaves a sector dirty sets its client's bit in the owner
+register file, and one that makes a clean sector dirty clears the other
+three. A write-back, eviction or drain walk reads the sector's four bits at
+S1, and the write carries them on ``mem_clients``, as a buffer write carries
+its entry's clients. The 8 miss entries, the 12-entry defer
 queue of loads and the one-entry store retry register are flops.
 
 4.2 Pipeline
@@ -573,9 +583,9 @@ earlier requests. Each slice drains its buffer entries in order and its dirty
 sectors, and then puts a done marker on its memory channel behind its last
 write. The top returns the release when the markers of all slices have entered
 the outstanding-write table and all entries allocated before them have been
-acknowledged. The release returns with the error bit if a write charged to it
-was poisoned or was acknowledged with an error. Failed writes are charged by
-slice, as the Siargao-L2 Interface Specification, section 4.3, gives.
+acknowledged. The release returns with the error bit if any covered write was
+poisoned or was acknowledged with an error, charged to clients as the
+Siargao-L2 Interface Specification, section 4.3, gives.
 
 6.2 Writes and Reads at the Fabric
 ----------------------------------
@@ -717,8 +727,8 @@ The sizes are derived as follows.
 - The die width is 648 um of rows and 50 um of east column with about 6 um of
   core margin on each side, which gives 710 um. A 3:2 outline then has a height
   of 473 um, and the rows and spine take 2 x 189 + 95 = 473 um.
-- The slice area is 153 x 189 = 28,900 um2. Its 17 macros take 12,760 um2
-  (44%). At 63% utilization about 5,460 um2 remain for about 36,000 cells and
+- The slice area is 153 x 189 = 28,900 um2. Its 18 macros take 12,990 um2
+  (45%). At 63% utilization about 5,220 um2 remain for about 36,000 cells and
   their taps, which is about 0.15 um2 per cell. The first synthesis confirms
   or revises this figure.
 - The keep-out takes the top 40 um of the east column. The east-edge pins and
@@ -812,7 +822,8 @@ pipeline lie along the port edge. The eight bank macros stand in four columns
 of two, two columns at each side edge. A column is 2 x 84 = 168 um high and
 leaves 21 um of the 189 um height free. The four columns are 66.9 um wide
 together, which leaves about 86 um in the middle for the logic, the five
-register files (5 x 8.36 = 41.8 um wide, 28 um high) and the tag column.
+buffer register files (5 x 8.36 = 41.8 um wide, 28 um high), the tag column
+and the owner register file, which stands east of the tag column.
 Every bank and register-file pin edge (M4, on one long side) faces a channel
 that leads to the logic.
 
@@ -874,16 +885,16 @@ implementation specification, and are listed below.
      - 32.0 mW
    * - ``fakeregfile_64x64``
      - 1.5 mW
-     - 5
-     - 7.5 mW
+     - 6
+     - 9.0 mW
    * - ``fakeram7_64x28``
      - 0.6 mW
      - 4
      - 2.4 mW
    * - Total
      -
-     - 17
-     - 41.9 mW (335 mW for 8 slices)
+     - 18
+     - 43.4 mW (347 mW for 8 slices)
 
 10 Timing Budget
 ================
@@ -1053,4 +1064,7 @@ The slice estimate includes the 256-bit merge path of the read-modify-write.
 The block implementation specification estimates the top at 34,000 cells,
 and this breakdown comes to 39,500 because it counts the return-path merges
 and the clamps. The
-whole design is planned at about 328,000 cells and 136 macros (17 per slice).
+whole design is planned at about 328,000 cells and 144 macros (18 per slice).
+The specification's 136 macros have no owner register file (section 4.1),
+which the release error rule of the Siargao-L2 Interface Specification,
+section 4.3, needs.

@@ -276,7 +276,9 @@ that takes its response. A load that misses returns after its fill read. A
 fill that fails returns ``rsp_error`` 1, and the sector is not installed. A
 fill read that waited in the top for an outstanding write of its sector also
 returns ``rsp_error`` 1 when that write is acknowledged with an error, because
-memory may then lack the written bytes.
+memory may then lack the written bytes. The same holds for a load that waited
+for the drain of a buffer entry of its sector, also when its read reaches the
+top after that write's Comp.
 
 4.2 Store
 ---------
@@ -809,7 +811,8 @@ testbench accepts both.
      - They proceed independently, and the order of their responses is free.
    * - Load matching a live buffer entry
      - The load forces that entry to drain, and reads from the fabric after
-       the write's Comp. It returns the written data.
+       the write's Comp. It returns the written data, or ``rsp_error`` 1 when
+       the write is acknowledged with an error.
    * - Request to a sector with a pending miss or a deferred load
      - A load waits until the load of the miss entry, or a deferred load of
        its own client, has been answered. A store waits until the fill has

@@ -421,7 +421,10 @@ Misses use 8 miss entries, matched in flops, which serve loads only.
   then returns the stored data.
 - A load that misses the banks and matches a live buffer entry parks in a miss
   entry, forces the buffer to drain up to that entry, and sends its read only
-  after that write has been acknowledged.
+  after that write has been acknowledged. A buffer write acknowledged with an
+  error marks the miss entries of its sector, and their fills return the
+  error to the load and are not installed. The mark is needed because the
+  read can reach the top after the failed write has retired there.
 - A fill that arrives with an error returns the error to the load, directly
   or through its replay, and is not installed.
 

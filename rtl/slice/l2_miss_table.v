@@ -44,12 +44,17 @@ module l2_miss_table #(
     input      [6:0]              buffer_allocate_pointer,
     input      [6:0]              buffer_drain_pointer,
 
+    // Buffer writes acknowledged with an error
+    input                         write_fail_valid,
+    input      [ADDRESS_BITS-1:0] write_fail_address,
+
     // Fill lookup and completion
     input      [2:0]              lookup_index,
     output     [ADDRESS_BITS-1:0] lookup_address,
     output     [1:0]              lookup_way,
     output     [1:0]              lookup_client,
     output     [5:0]              lookup_id,
+    output                        lookup_write_failed,
     input      [2:0]              status_index,
     output                        status_no_install,
     input                         free_enable,
@@ -103,6 +108,9 @@ module l2_miss_table #(
     reg  [7:0]              no_install;
     reg  [7:0]              filled;
     reg  [7:0]              failed;
+    reg  [7:0]              write_failed;
+    reg                     fail_seen;
+    reg  [ADDRESS_BITS-1:0] fail_address;
 
     reg  [2:0]              allocate_index;
     reg  [3:0]              set_count;
@@ -221,6 +229,7 @@ module l2_miss_table #(
     assign lookup_way        = way[lookup_index];
     assign lookup_client     = client[lookup_index];
     assign lookup_id         = id[lookup_index];
+    assign lookup_write_failed = write_failed[lookup_index];
     assign status_no_install = no_install[status_index];
 
     // Next replay, chosen a cycle ahead so that S0 reads a register. The
@@ -264,6 +273,24 @@ module l2_miss_table #(
         end
     end
 
+    // A parked load's read can reach the top after its buffer write has
+    // retired there with an error, so the failure is kept here and fails the
+    // fill. The acknowledge is registered once, which also catches a load
+    // that matched the entry in S1 as the acknowledge freed it.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            fail_seen <= 1'b0;
+        end else begin
+            fail_seen <= write_fail_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (write_fail_valid) begin
+            fail_address <= write_fail_address;
+        end
+    end
+
     // Entry state
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -273,6 +300,7 @@ module l2_miss_table #(
             no_install <= 8'd0;
             filled     <= 8'd0;
             failed     <= 8'd0;
+            write_failed <= 8'd0;
             for (slot = 0; slot < 8; slot = slot + 1) begin
                 evict[slot] <= 4'd0;
             end
@@ -285,8 +313,12 @@ module l2_miss_table #(
                     no_install[slot] <= 1'b0;
                     filled[slot]     <= 1'b0;
                     failed[slot]     <= 1'b0;
+                    write_failed[slot] <= fail_seen & (fail_address == allocate_address);
                     evict[slot]      <= allocate_evict;
                 end else begin
+                    if (fail_seen & valid[slot] & (address[slot] == fail_address)) begin
+                        write_failed[slot] <= 1'b1;
+                    end
                     if (free_enable & (free_index == slot[2:0])) begin
                         valid[slot] <= 1'b0;
                     end

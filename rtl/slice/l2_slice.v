@@ -374,6 +374,8 @@ module l2_slice (
     wire [CLIENT_W-1:0]   miss_replay_client;
     wire [ID_W-1:0]       miss_replay_id;
     wire                  miss_replay_failed;
+    wire                  miss_lookup_write_failed;
+    wire [SADDR_W-1:0]    buffer_ack_address;
     wire                  miss_park_wait;
     wire                  miss_empty;
     wire                  miss_check_pending_open;
@@ -916,7 +918,7 @@ module l2_slice (
         s1_id      <= s0_id;
         s1_way     <= s0_way;
         s1_index   <= s0_index;
-        s1_error   <= grant_replay ? miss_replay_failed : fill_head_error;
+        s1_error   <= grant_replay ? miss_replay_failed : (fill_head_error | (~fill_head_type & miss_lookup_write_failed));
         s1_base_valid <= s0_state_valid;
         s1_base_dirty <= s0_state_dirty;
         s1_base_lru   <= s0_state_lru;
@@ -1421,6 +1423,7 @@ module l2_slice (
         .read_clients     (buffer_read_clients),
         .ack_valid        (ack_valid),
         .ack_tag          (ack_tag),
+        .ack_address      (buffer_ack_address),
         .allocate_pointer (buffer_allocate_pointer),
         .drain_pointer    (buffer_drain_pointer),
         .free_ahead       (buffer_free_ahead),
@@ -1461,11 +1464,14 @@ module l2_slice (
         .again_index             (s2_index[2:0]),
         .buffer_allocate_pointer (buffer_allocate_pointer),
         .buffer_drain_pointer    (buffer_drain_pointer),
+        .write_fail_valid        (ack_valid & ack_tag[6] & ack_error),
+        .write_fail_address      (buffer_ack_address),
         .lookup_index            (fill_head_tag),
         .lookup_address          (miss_lookup_address),
         .lookup_way              (miss_lookup_way),
         .lookup_client           (miss_lookup_client),
         .lookup_id               (miss_lookup_id),
+        .lookup_write_failed     (miss_lookup_write_failed),
         .status_index            (s2_index[2:0]),
         .status_no_install       (miss_no_install),
         .free_enable             (s2_valid & ((s2_fill & s2_respond) | (s2_replay & ~s2_load_miss))),

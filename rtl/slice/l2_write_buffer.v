@@ -43,6 +43,7 @@ module l2_write_buffer #(
     // Write acknowledge
     input                         ack_valid,
     input      [6:0]              ack_tag,
+    output     [ADDRESS_BITS-1:0] ack_address,
 
     // Status
     output reg [6:0]              allocate_pointer,
@@ -81,6 +82,7 @@ module l2_write_buffer #(
     assign drain_index     = drain_pointer[5:0];
     assign drain_pending   = (allocate_pointer != drain_pointer);
     assign drain_address   = address[drain_index];
+    assign ack_address     = address[ack_tag[5:0]];
 
     // Address match
     genvar entry;

@@ -684,6 +684,58 @@ task automatic case_load_parks_last_entry();
   end
 endtask
 
+// A load parks on its client's buffered store, which leaves behind ten
+// more entries of the slice and fails at its Comp. The Comp is quick, so
+// the load's read reaches the top after the failed write has retired there.
+// The load must answer with rsp_error, because memory lacks the stored bytes.
+task automatic case_parked_load_failed_write(int slice);
+  string   name;
+  sector_t sector;
+  Request  release_request;
+  Request  store;
+  Request  load;
+  int      client;
+  int      writes;
+  int      reads;
+  int      comp_min;
+  int      comp_max;
+  name   = $sformatf("parked_load_failed_write_slice%0d", slice);
+  phase(name);
+  client = slice % NUM_CLIENTS;
+  release_request = make_release();
+  push(client, release_request);
+  wait_done(release_request, 4000, name);
+  wait_clients(4000);
+  wait_fabric_idle(4000);
+
+  comp_min = knobs.comp_delay_min;
+  comp_max = knobs.comp_delay_max;
+  knobs.comp_delay_min = 1;
+  knobs.comp_delay_max = 1;
+  sector = owned_sector(client, slice, 21, 14000 + 100 * slice, 1);
+  writes = count_writes(sector);
+  reads  = count_reads(sector);
+  failed_writes[sector] = 1'b1;
+  store = make_store(client, sector, 32'h00FF_FF00, 1'b1);
+  push(client, store);
+  for (int k = 0; k < 10; k++) begin
+    push(client, make_store(client, owned_sector(client, slice, 22 + k, 14000 + 100 * slice + 10 * k, k % 4), 32'h0F0F_F0F0, 1'b1));
+  end
+  load = make_load(sector);
+  push(client, load);
+  wait_done(load, 4000, name);
+  wait_clients(4000);
+  wait_fabric_idle(4000);
+  knobs.comp_delay_min = comp_min;
+  knobs.comp_delay_max = comp_max;
+  failed_writes.delete();
+
+  check_case(count_writes(sector) == writes + 1, name, $sformatf("%0d writes to %h, expected 1", count_writes(sector) - writes, addr_of_sector(sector)));
+  check_case(count_reads(sector) == reads + 1, name, $sformatf("%0d reads of %h, expected 1", count_reads(sector) - reads, addr_of_sector(sector)));
+  check_case(load.error, name,
+             $sformatf("load of %h parked on a write acknowledged with an error answered without rsp_error", addr_of_sector(sector)));
+endtask
+
 // In every slice eight loads miss in turn, each straight behind a
 // write-through store that merges into a live buffer entry of another
 // sector. Their reads are held, so each load takes the next miss entry. No

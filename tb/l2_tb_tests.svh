@@ -669,6 +669,8 @@ task automatic test_ordering();
   case_victim_then_fill();
   case_store_pending_fill();
   case_load_parks_last_entry();
+  case_parked_load_failed_write(0);
+  case_parked_load_failed_write(NUM_SLICES - 1);
   case_miss_behind_buffered_store();
   case_snoop_inv_clean();
   case_bank_contention();

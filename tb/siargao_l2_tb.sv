@@ -794,6 +794,11 @@ module siargao_l2_tb;
         case_overwritten_owner(NUM_SLICES - 4, 1'b1, 61200);
         settle();
       end
+      "parked_load_failed_write": begin
+        case_parked_load_failed_write(0);
+        case_parked_load_failed_write(NUM_SLICES - 1);
+        settle();
+      end
       "marker_before_start": begin
         case_marker_before_start();
         settle();

@@ -652,7 +652,7 @@ task automatic case_load_parks_last_entry();
   int      client;
   name = "load_parks_last_entry";
   phase(name);
-  for (int half = 0; half < 2; half++) begin
+  for (int half = 0; half < NUM_SLICES / 4; half++) begin
     held.delete();
     for (int s = 4 * half; s < 4 * half + 4; s++) begin
       for (int k = 0; k < 7; k++) begin

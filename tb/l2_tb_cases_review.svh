@@ -162,7 +162,7 @@ task automatic case_release_entry_flags(int entry, int first = 0, int last = NUM
   for (int c = first; c <= last; c++) begin
     knobs.comp_hold = 1;
     for (int i = 0; i < 32; i++) begin
-      push(c, make_store(c, owned_sector(c, i % NUM_SLICES, 46, 12900 + 40 * c, i / NUM_SLICES), '1, 1'b1));
+      push(c, make_store(c, owned_sector(c, i % NUM_SLICES, 46 + i / NUM_SLICES / 4, 12900 + 40 * c, i / NUM_SLICES % 4), '1, 1'b1));
     end
     release_request = make_release();
     push(c, release_request);

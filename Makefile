@@ -419,8 +419,8 @@ release-scope: $(filter-out +incdir+%,$(RTL_FILES_siargao_l2)) $(BENCH_FILES_sia
 
 # The testbench at 4 slices, the other legal slice count: a load and two
 # stores whose addresses use the tag bit that only 4 slices have, a random
-# run, fabric reset pin pulses between two fabric clock edges, and a load
-# parked on a buffer write that fails at its Comp
+# run, fabric reset pin pulses between two fabric clock edges, and loads
+# parked on buffer writes that fail at their Comp or in a fabric reset
 SLICES4_TESTS := top_address_bit random fabric_reset_glitch parked_load_failed_write
 
 slices4: $(filter-out +incdir+%,$(RTL_FILES_siargao_l2)) $(BENCH_FILES_siargao_l2) $(wildcard tb/*.svh)

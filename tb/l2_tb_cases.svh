@@ -736,6 +736,59 @@ task automatic case_parked_load_failed_write(int slice);
              $sformatf("load of %h parked on a write acknowledged with an error answered without rsp_error", addr_of_sector(sector)));
 endtask
 
+// As above, but the write is outstanding with its Comp held when a fabric
+// reset fails it. Transmit request credits come one every 30 fabric
+// cycles, so the entries behind it are still in the slice after the reset
+// and the load's read reaches the top after the reads that the reset
+// flags there.
+task automatic case_parked_load_fabric_reset(int slice, int behind);
+  string   name;
+  sector_t sector;
+  Request  release_request;
+  Request  store;
+  Request  load;
+  int      client;
+  int      writes;
+  name   = $sformatf("parked_load_fabric_reset_slice%0d_behind%0d", slice, behind);
+  phase(name);
+  knobs.agent_per_mille = 0;
+  knobs.snoop_per_mille = 0;
+  client = slice % NUM_CLIENTS;
+  release_request = make_release();
+  push(client, release_request);
+  wait_done(release_request, 4000, name);
+  wait_clients(4000);
+  wait_fabric_idle(4000);
+
+  knobs.commit_at_comp = 1'b1;
+  sector = owned_sector(client, slice, 21, 15000 + 100 * slice + 7 * behind, 1);
+  writes = count_writes(sector);
+  held_comps[sector] = 1'b1;
+  store = make_store(client, sector, 32'h00FF_FF00, 1'b1);
+  push(client, store);
+  for (int k = 0; k < behind; k++) begin
+    push(client, make_store(client, owned_sector(client, slice, 22 + k, 15000 + 100 * slice + 7 * behind + 10 * k, k % 4), 32'h0F0F_F0F0, 1'b1));
+  end
+  load = make_load(sector);
+  push(client, load);
+  knobs.credits[TXREQ]          = 1;
+  knobs.credit_delay_min[TXREQ] = 30;
+  knobs.credit_delay_max[TXREQ] = 30;
+  wait_writes(sector, writes + 1, 4000, name);
+  fabric_reset_now(4);
+  held_comps.delete(sector);
+  gpu_cycles(20);
+  knobs.credits[TXREQ]          = MAX_CREDITS;
+  knobs.credit_delay_min[TXREQ] = 1;
+  knobs.credit_delay_max[TXREQ] = 3;
+  wait_done(load, 6000, name);
+  wait_clients(4000);
+  knobs.commit_at_comp = 1'b0;
+
+  check_case(load.error, name,
+             $sformatf("load of %h parked on a write that a fabric reset failed answered without rsp_error", addr_of_sector(sector)));
+endtask
+
 // In every slice eight loads miss in turn, each straight behind a
 // write-through store that merges into a live buffer entry of another
 // sector. Their reads are held, so each load takes the next miss entry. No

@@ -288,6 +288,8 @@ task automatic test_reset_fabric();
   wait_clients(40000);
   case_fabric_reset_snoop();
   case_fabric_reset_reads();
+  case_parked_load_fabric_reset(0, 10);
+  case_parked_load_fabric_reset(NUM_SLICES - 1, 14);
   case_release_across_fabric_reset();
   case_loads_after_fabric_reset();
   case_fabric_reset_glitch(4);

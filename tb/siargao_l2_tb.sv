@@ -797,6 +797,8 @@ module siargao_l2_tb;
       "parked_load_failed_write": begin
         case_parked_load_failed_write(0);
         case_parked_load_failed_write(NUM_SLICES - 1);
+        case_parked_load_fabric_reset(0, 10);
+        case_parked_load_fabric_reset(NUM_SLICES - 1, 14);
         settle();
       end
       "marker_before_start": begin

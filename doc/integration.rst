@@ -454,9 +454,6 @@ closed.
   client. A client that sends a second load to that slice stops at the head
   of its port, and its later requests, its release included, wait for the
   client that holds its responses (``make held-load`` covers one load).
-- A load parked on a buffer entry whose write a fabric reset fails can
-  return data without that write's bytes and without ``rsp_error``. This
-  was found by reading the RTL and has not been shown by a test.
 - The isolation enable of the UPF, ``u_power_ctl/iso_enable[i]``, is an
   RTL name. The netlists are flat and keep no net of that name, so a
   netlist-level reading of the UPF has to map it to the register

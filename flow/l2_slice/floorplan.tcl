@@ -111,12 +111,11 @@ foreach tag $tags {
 }
 
 # Owner register file
-# Read at S1 with the set that the tags take, it stands east of the tag
-# stack, centred on the join and facing it, where the S1 and S2 registers
-# sit between them.
-set owner_gap 8.0
-set owner_x   [expr {$stack_x + $tag_width + $owner_gap}]
-set owner_y   [expr {$core_bottom + $row * round(($join_height - $file_height / 2.0 - $core_bottom) / $row)}]
+# It is read at S1 and written at S2 on paths with a whole cycle to spare,
+# so it stands at the north end of the middle region, away from the tag
+# compare and bank select logic at the join. Its pins face west.
+set owner_x [expr {$stack_x + 0.5}]
+set owner_y [expr {$core_bottom + $row * floor(($core_top - $file_height - 2 * $row - $core_bottom) / $row)}]
 place_locked [lindex $owners 0] $owner_x $owner_y R0
 
 # Write-combining register files

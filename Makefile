@@ -413,7 +413,9 @@ held-own-store: $(filter-out +incdir+%,$(RTL_FILES_siargao_l2)) $(BENCH_FILES_si
 # testbench's release_scope test checks that a failed Y reaches the release
 # of client 0 and not the next one of client 1, and that a failed X reaches
 # both. A failed write of client 1 written by the release of client 2, which
-# stored nothing, reaches clients 1 and 2 and not client 3.
+# stored nothing, reaches clients 1 and 2 and not client 3. A full store of
+# client 2 over client 1's dirty or buffered store leaves client 1 out of
+# the failed write.
 release-scope: $(filter-out +incdir+%,$(RTL_FILES_siargao_l2)) $(BENCH_FILES_siargao_l2) $(wildcard tb/*.svh)
 	$(call bench_both_counts,release_scope)
 
@@ -556,7 +558,7 @@ final-checks: $(foreach level,$(LEVELS),clock-report-$(level))
 # and the top's stages ran out of memory.
 ci: ci-flow mutants
 
-ci-flow: bench early $(foreach level,$(LEVELS),check-$(level)) final-l2_slice final-siargao_l2 reset-xcheck reset-pulse slice-clocks poison snoop-match held-store held-load slices4
+ci-flow: bench early $(foreach level,$(LEVELS),check-$(level)) final-l2_slice final-siargao_l2 reset-xcheck reset-pulse slice-clocks poison snoop-match held-store held-load release-scope slices4
 	tclsh scripts/check_routed.tcl l2_slice $(BUILD)/l2_slice/logs
 	tclsh scripts/check_routed.tcl siargao_l2 $(BUILD)/siargao_l2/logs
 	$(MAKE) --no-print-directory scan-shift power-sequence $(FINAL_NETLISTS)

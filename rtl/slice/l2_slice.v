@@ -480,6 +480,7 @@ module l2_slice (
     wire                  request_evict;
     wire                  request_read;
     wire                  request_drain;
+    reg                   drain_reason;
     wire                  request_walk;
     wire                  request_marker;
     wire                  request_trigger;
@@ -491,13 +492,25 @@ module l2_slice (
     assign request_fill    = fill_head_valid;
     assign request_evict   = miss_evict_request;
     assign request_read    = miss_read_request;
-    assign request_drain   = buffer_drain_pending & (buffer_over_threshold | walker_buffer_request | miss_park_wait);
+    assign request_drain   = buffer_drain_pending & drain_reason;
     assign request_walk    = walker_op_request;
     assign request_marker  = walker_marker_request;
     assign request_trigger = trigger_pending & ~trigger_arm & (trigger_ahead == 2'd0);
     assign request_replay  = miss_replay_request;
     assign request_defer   = defer_valid;
     assign request_client  = client_valid & ~defer_now;
+
+    // The reasons to drain are taken from a register, which keeps the
+    // walker's and the miss entries' pointer distances off the S0 grant. A
+    // drain can come a cycle late and one entry past its reason, which only
+    // writes that entry early.
+    always @(posedge clk_gpu) begin
+        if (!rst_n) begin
+            drain_reason <= 1'b0;
+        end else begin
+            drain_reason <= buffer_over_threshold | walker_buffer_request | miss_park_wait;
+        end
+    end
 
     // The retry comes after the walker's ops and ahead of every later client
     // request, replay and forced drain, from the cycle in which the store

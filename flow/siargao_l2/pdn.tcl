@@ -99,10 +99,20 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # regular expressions, so each name is quoted. M8 carries straps at twice
 # the spine's density over the slices, 5.4 um a net, because a slice draws
 # about 6 W/mm2 at 1.25 times peak power and the path from the bumps to its
-# M6 pins sets the drop. M7 does the same over the north row. Over the
-# south row it keeps the spine's 10.8 um, because the client pins on the
-# south edge and their wires climb over that row on M7, and at 5.4 um the
-# pins crowded the edge to three times its capacity at global routing.
+# M6 pins sets the drop. M7 does the same over the north row and the outer
+# columns of the south row. Over the south row's middle columns it keeps
+# the spine's 10.8 um, because the client pins under them and their wires
+# climb over those slices on M7, and at 5.4 um the pins crowded the edge to
+# three times its capacity at global routing.
+set south_x {}
+foreach inst $slices {
+  if {[$inst getOrient] eq "MX"} {
+    lappend south_x [[$inst getBBox] xMin]
+  }
+}
+set south_first [tcl::mathfunc::min {*}$south_x]
+set south_last  [tcl::mathfunc::max {*}$south_x]
+
 foreach inst $slices {
   set box     [$inst getBBox]
   set name    [$inst getName]
@@ -113,7 +123,10 @@ foreach inst $slices {
   define_pdn_grid -macro -name $grid -instances [list $pattern] -grid_over_boundary \
     -voltage_domains CORE -halo {0 0 0 0}
 
-  set m7_pitch [expr {[$inst getOrient] eq "MX" ? 10.8 : 5.4}]
+  set m7_pitch 5.4
+  if {[$inst getOrient] eq "MX" && [$box xMin] != $south_first && [$box xMin] != $south_last} {
+    set m7_pitch 10.8
+  }
   add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing [expr {$m7_pitch / 2 - 0.544}] \
     -pitch $m7_pitch -offset 2.700 -nets {VDD_GFX VSS}
   add_pdn_stripe -grid $grid -layer M8 -width 1.600 -spacing 1.100 -pitch  5.4 -offset 3.600 \

@@ -504,9 +504,10 @@ because of RV-14 to RV-18. The findings are listed below.
        on client 0's next release, against the interface's wording of the
        time, which charged only the clients with a store in the write.
      - minor
-     - The design charges by slice. The Interface Specification, section
-       4.3, and decision PM-6 now state that rule.
-     - reading; ``+test=modes`` (``release_error_owner``)
+     - The slice sends the clients with a store in each write beside it,
+       and the design charges them alone (section 8).
+     - reading; ``+test=modes`` (``release_error_owner``);
+       ``make release-scope``
    * - RV-12
      - The case ``marker_before_start`` delayed slice 5's release behind
        another client's held load responses, which the repair no longer
@@ -634,3 +635,80 @@ output are unchanged; the defer queue's sizing holds (at most 7 entries
 were used in the flood case); and the crossbar reads only the registered
 ready. Not checked: layout, gate-level runs, equivalence, mutants and the
 4-slice build.
+
+8 Review of the Dirty Sector Owners
+===================================
+
+Each slice keeps the clients whose stores a dirty sector holds in a 64 x 64
+register file, one row a set, and each write-combining buffer entry keeps
+the clients of its stores in flops. Every write to the fabric carries them
+on ``mem_clients``, and the release engine charges a failed or poisoned
+write to them and to the releases open in its slice. The change was
+reviewed by the same method, by a reviewer who had no part in it. The
+reviewer read the RTL, followed every path by which a store's bytes reach a
+fabric write, ran the testbench (``make release-scope``, ``held-store``,
+``held-load``, ``slices4``, ``+test=modes`` and random seeds 1, 2, 3, 7, 11,
+19 and 23 at 8 slices and 7 and 15 at 4 slices, and more), and ran a random
+check of the slice alone over about 55,000 writes that compared each
+write's clients with the bytes it holds. No write carried fewer clients
+than its bytes show, or an unknown value. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 27 9 37 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-23
+     - A full store of client 2 over a dirty sector, or a full-mask merge
+       into a buffer entry, of client 1 added client 2 and kept client 1,
+       so client 1 was charged for a failed write that held none of its
+       bytes.
+     - minor
+     - A full store writes the whole owner field, and a full-mask merge
+       clears the entry's other clients. Partial stores that together
+       overwrite an earlier store still leave its client in, because the
+       owners are kept by sector, not by byte.
+     - ``make release-scope`` (``overwritten_owner``)
+   * - RV-24
+     - A release open in a slice is charged for every write that leaves
+       the slice before its marker, also a buffer write of another
+       client's store taken after the release, forced out by a parked
+       load.
+     - minor
+     - No change. The Interface Specification, section 8, leaves free
+       whether a release covers a store of another client that reaches
+       the slice after it, and a write that leaves before the release's
+       marker is covered by it.
+     - the reviewer's case
+   * - RV-25
+     - The owner register file makes 18 macros a slice and 144 in all,
+       against the 136 that the requirements give.
+     - serious
+     - Kept, because the rule of the Interface Specification, section
+       4.3, needs the owners of each of the 1,024 sectors of a slice, and
+       4,096 flops do not fit the slice's locked outline. The
+       Specification, sections 4.1 and 12, count the file, and the README
+       lists the difference.
+     - reading
+   * - RV-26
+     - The documents still described charging by slice and 17 macros a
+       slice, and no layout had been run.
+     - minor
+     - Updated with the change, and laid out and signed off in run 024.
+     - reading
+
+The reviewer also checked, and found to hold: the store retry register
+keeps its own store's client; a victim's owners cannot change before its
+eviction reads them; snoops touch no owner; a GPU reset clears the dirty
+bits, so the first store to dirty a sector writes its whole field; a
+fabric reset charges each outstanding write's clients and the active
+releases; the owner file's read of S1 takes a store of S2 in the same
+cycle; and ``mem_clients`` passes the clamps, the half merges and the
+outstanding-write table unchanged at 8 and 4 slices. Not checked: how the
+real macro behaves when one row is read and written in the same cycle (the
+project's model returns the old data), and overcharges under random
+traffic, which the random test does not count.

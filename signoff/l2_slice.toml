@@ -69,14 +69,6 @@ to_ns    = "drain_end_ns"
 # Unread inputs
 # -----------------------------------------------------------------------------
 
-# The slice frees a buffer entry on every acknowledge. A write error reaches
-# the client through the release engine in the top, which holds the error
-# per outstanding write, so the slice has no use for the error bit.
-[[allow]]
-what   = "unread_input"
-names  = ["ack_error"]
-reason = "write errors are collected by the release engine in the top, not by the slice"
-
 # The slice has no clock gate and no test-mode logic. The port exists so
 # that every slice presents the same scan interface.
 [[allow]]

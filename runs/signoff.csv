@@ -7,18 +7,18 @@ l2_slice,bench_drain_start_ns,776.6
 l2_slice,bench_load_hit_cycles,10
 l2_slice,bench_loads_per_cycle_after_store,1
 l2_slice,bench_loads_per_cycle_one_sector,1
-l2_slice,cell_area_um2,8475.5
-l2_slice,core_area_um2,31706
-l2_slice,die_area_um2,32484
+l2_slice,cell_area_um2,9140.49
+l2_slice,core_area_um2,31705.8
+l2_slice,die_area_um2,32483.5
 l2_slice,excepted_endpoints,0
 l2_slice,exceptions,4
-l2_slice,hold_slack_ns,0.009207
+l2_slice,hold_slack_ns,0.009714
 l2_slice,period_ns,0.7407
-l2_slice,power_mw,156.15
-l2_slice,setup_slack_ns,0.027125
-l2_slice,synth_cells,46564
-l2_slice,timed_endpoints,48918
-l2_slice,wire_length_um,6.1818e+05
+l2_slice,power_mw,167.175
+l2_slice,setup_slack_ns,0.007611
+l2_slice,synth_cells,50602
+l2_slice,timed_endpoints,50542
+l2_slice,wire_length_um,703288
 siargao_l2,bench_bytes_per_cycle,128
 siargao_l2,bench_drain_end_ns,1137.8
 siargao_l2,bench_drain_start_ns,770
@@ -28,11 +28,11 @@ siargao_l2,core_area_um2,519992
 siargao_l2,die_area_um2,526371
 siargao_l2,excepted_endpoints,5060
 siargao_l2,exceptions,20
-siargao_l2,hold_slack_ns,0.002900
+siargao_l2,hold_slack_ns,0.0029
 siargao_l2,max_delays_ns,25.2214
 siargao_l2,period_ns,0.7407
 siargao_l2,power_mw,1335.31
-siargao_l2,setup_slack_ns,-0.052200
+siargao_l2,setup_slack_ns,-0.0522
 siargao_l2,synth_cells,98221
 siargao_l2,timed_endpoints,222411
 siargao_l2,wire_length_um,5.02697e+06

@@ -419,6 +419,19 @@ held-own-store: $(filter-out +incdir+%,$(RTL_FILES_siargao_l2)) $(BENCH_FILES_si
 release-scope: $(filter-out +incdir+%,$(RTL_FILES_siargao_l2)) $(BENCH_FILES_siargao_l2) $(wildcard tb/*.svh)
 	$(call bench_both_counts,release_scope)
 
+# A slice alone under random loads, stores, releases and forced drains with
+# the fabric's ready held back at random. Every write that leaves the slice
+# must carry each client whose store still has bytes in it, and no unknown
+# bit, checked against the bytes that each client wrote (RTL, three seeds).
+OWNER_SEEDS := 1 2 3
+
+owner-check: $(filter-out +incdir+%,$(RTL_FILES_l2_slice)) tests/owner_check/slice_owner_tb.sv
+	mkdir -p $(CHECKS)
+	printf '%s\n' $(RTL_FILES_l2_slice) tests/owner_check/slice_owner_tb.sv > $(CHECKS)/owner_check.f
+	@failed=0; for seed in $(OWNER_SEEDS); do \
+		( $(call run_check,$(call SIMULATE,$(CHECKS)/owner_check.f,slice_owner_tb,+seed=$$seed),$(CHECKS)/owner_check_$$seed.log,OWNER CHECK) ) || failed=1; \
+	done; test $$failed -eq 0
+
 # The testbench at 4 slices, the other legal slice count: a load and two
 # stores whose addresses use the tag bit that only 4 slices have, a random
 # run, fabric reset pin pulses between two fabric clock edges, and loads
@@ -436,7 +449,7 @@ slices4: $(filter-out +incdir+%,$(RTL_FILES_siargao_l2)) $(BENCH_FILES_siargao_l
 $(foreach level,$(LEVELS),$(eval $(call reset_xcheck_targets,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call scan_shift_targets,$(level))))
 
-.PHONY: reset-xcheck reset-xcheck-gates reset-pulse slice-clocks poison snoop-match held-store held-load held-own-store release-scope slices4 scan-shift $(foreach level,$(LEVELS),reset-xcheck-rtl-$(level) reset-xcheck-gates-$(level) scan-shift-$(level))
+.PHONY: reset-xcheck reset-xcheck-gates reset-pulse slice-clocks poison snoop-match held-store held-load held-own-store release-scope owner-check slices4 scan-shift $(foreach level,$(LEVELS),reset-xcheck-rtl-$(level) reset-xcheck-gates-$(level) scan-shift-$(level))
 
 reset-xcheck: $(foreach level,$(LEVELS),reset-xcheck-rtl-$(level))
 reset-xcheck-gates: $(foreach level,$(LEVELS),reset-xcheck-gates-$(level))
@@ -558,7 +571,7 @@ final-checks: $(foreach level,$(LEVELS),clock-report-$(level))
 # and the top's stages ran out of memory.
 ci: ci-flow mutants
 
-ci-flow: bench early $(foreach level,$(LEVELS),check-$(level)) final-l2_slice final-siargao_l2 reset-xcheck reset-pulse slice-clocks poison snoop-match held-store held-load release-scope slices4
+ci-flow: bench early $(foreach level,$(LEVELS),check-$(level)) final-l2_slice final-siargao_l2 reset-xcheck reset-pulse slice-clocks poison snoop-match held-store held-load release-scope owner-check slices4
 	tclsh scripts/check_routed.tcl l2_slice $(BUILD)/l2_slice/logs
 	tclsh scripts/check_routed.tcl siargao_l2 $(BUILD)/siargao_l2/logs
 	$(MAKE) --no-print-directory scan-shift power-sequence $(FINAL_NETLISTS)

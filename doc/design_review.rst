@@ -698,7 +698,8 @@ than its bytes show, or an unknown value. The findings are listed below.
      - The documents still described charging by slice and 17 macros a
        slice, and no layout had been run.
      - minor
-     - Updated with the change, and laid out and signed off in run 024.
+     - Updated with the change, and laid out in run 024; the slice's whole
+       sign-off run (024c) passes.
      - reading
 
 The reviewer also checked, and found to hold: the store retry register

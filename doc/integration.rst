@@ -325,9 +325,11 @@ top grid is the interface to the package. Its straps are listed below.
        and ``VSS`` over the slices, one ``VDD_GFX`` strap along the middle
        of the spine tying all slice columns
    * - M7
-     - 0.544 um, 10.8 um a net; 5.4 um a net over the north slice row
-     - as M8, and down to the slices' M6 supply pins; the south row keeps
-       10.8 um for the client wires that cross it on M7
+     - 0.544 um, 10.8 um a net; 5.4 um a net over the north slice row and
+       the outer columns of the south row
+     - as M8, and down to the slices' M6 supply pins; the south row's two
+       middle columns keep 10.8 um for the client wires that cross them on
+       M7
 
 The grid figures are those of the grid script at the commit of this note.
 A change of the grid changes the strap rows above but not the bump
@@ -394,11 +396,11 @@ an estimate.
 11 Known Misses and Weaknesses
 ==============================
 
-Both levels were laid out again with the slice's request buffer ahead of S0
-(run 023). The slice's whole sign-off run (run 023i) gave SIGNOFF PASS.
-The top was judged by every sign-off check but ``drc`` (run 023k). Its setup, slew and drop fail, 18 other checks pass, and the clock, constraint, routing, LVS, levels and record checks had not ended when these figures were written. The items below
-stand in ``signoff/pending``, each with the figure of the latest run that
-judged it.
+Both levels were laid out again with the owners of each write and the
+failed-write check of parked loads (run 024). The slice's whole sign-off
+run (run 024c) gave SIGNOFF PASS. The top's whole sign-off run (run 024d) had not ended when these figures were written; its setup, an output budget, slew and the drop on ``VDD_SOC`` fail, and it counted the slices at 0 W in its power and drop. The items below stand
+in ``signoff/pending``, each with the figure of the latest run that judged
+it.
 
 .. list-table::
    :header-rows: 1
@@ -408,30 +410,33 @@ judged it.
      - Figure
      - Run
    * - Top setup, slow corner
-     - -52.2 ps in ``func`` and ``slices_off``, from client request inputs
-       over their climb across the south slice row; met at the typical and
-       fast corners
-     - 023e
+     - -115.5 ps in ``func`` and -106.0 ps in ``slices_off``, on spine
+       wires from the slices' memory channels to the half merges and from
+       the request stages to the far stages
+     - 024d
+   * - Output budget of ``client3_req_ready``
+     - -21.5 ps at the slow corner, from client 3's port reset synchronizer
+     - 024d
    * - Slew
-     - 373 pins at the slow corner (233 typical, 138 fast), 276 of them the
-       inputs of the buffers where the client request wires leave the south
-       slice row, at up to 0.59 ns against 0.32 ns
-     - 023e
+     - 365 pins at the slow corner (227 typical, 128 fast), at up to
+       0.68 ns against 0.32 ns
+     - 024d
    * - Static drop of the top
-     - 3.50% on ``VDD_GFX``, 3.26% on ``VSS`` and 2.23% on ``VDD_SOC`` against
-       2.0%, at the slow corner over the workload's drain window, each slice
-       counted at its own run's 156.1 mW
-     - 023k
+     - 2.33% on ``VDD_SOC`` against 2.0%; ``VDD_GFX`` and ``VSS`` not
+       measured with the slices' power on this grid (3.50% and 3.26% in run
+       023k, on the earlier grid)
+     - 024d, 023k
    * - Slice utilization
-     - 66.2% at placement against 63%, in the frozen outline
-     - 023a
+     - 69.1% at placement against 63%, in the frozen outline
+     - 024a
    * - Flat timing across the hierarchy
      - setup -139.3 ps in ``func`` and -90.9 ps in ``slices_off``, hold met
      - 016
    * - Size
-     - 46,581 synthesized cells a slice and 98,229 in the top, against the
-       estimate of about 320,000 for the whole design
-     - 023a
+     - 50,620 synthesized cells a slice and 97,811 in the top, against the
+       estimate of about 320,000 for the whole design, and 18 SRAM macros a
+       slice, 144 in all, against 136
+     - 024a, 024b
 
 The weaknesses below are known from reading and probing and are not yet
 closed.
@@ -462,5 +467,9 @@ closed.
 - The clamps are plain AND and OR cells, since the kit has no isolation
   cell. Their inputs from a slice float while it is off.
 - The hand-off views have not yet been written for a final top. On the
-  final layouts of run 021h, the SLVT share was 17.4% in the slice, 16.5%
-  in the top and 17.2% in the whole design (``make slvt-check``).
+  final layouts of run 024, the SLVT share was 22.0% in the slice, 19.9%
+  in the top and 21.5% in the whole design (``make slvt-check``).
+- Each slice's memory channel carries ``mem_clients``, the clients with a
+  store in the write, through its own clamps to the half merges. The slice
+  holds an owner register file beside its 17 SRAM macros of the
+  specification.

@@ -94,3 +94,7 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,c
 023i,2026-12-24,l2_slice,whole sign-off PASS; mutants 26 of 30 and 17 of 20,27.1,0,9.2,,0,,7195122
 023j,2026-12-24,siargao_l2,whole sign-off killed by the out-of-memory handler beside run 023i,,,,,,,7195122
 023k,2026-12-24,siargao_l2,sign-off without drc: setup slew and drop fail (listed); 18 checks pass; nine had not ended at the hand-in,-52.2,-1033,2.9,,,,7195122
+024a,2026-12-24,l2_slice,GDS and views with write owners and failed parked loads (placed 69.1%),2.8,0,9.8,,0,9238,ca5edcc
+024b,2026-12-24,siargao_l2,GDS with the new slice and M7 at 5.4 um over the outer south columns,-150.1,-3187,5.0,,0,24076,22b4695
+024c,2026-12-24,l2_slice,whole sign-off PASS with --record; mutants 26 of 30 and 17 of 20,7.6,0,9.7,,0,9140,a12bbf9
+024d,2026-12-24,siargao_l2,whole sign-off run not ended at the hand-in; setup output budget slew and VDD_SOC drop fail; slices counted at 0 W,-115.5,-2584,,,0,,17c430c

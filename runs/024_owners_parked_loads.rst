@@ -2,9 +2,9 @@
 .. 024_owners_parked_loads.rst : write owners, failed parked loads, new layout
 .. =============================================================================
 
-==========================================================
+===========================================================
 Run 024: Write Owners, Failed Parked Loads and a New Layout
-==========================================================
+===========================================================
 
 1 Changes
 =========

@@ -27,3 +27,6 @@ export CTS_SKEW_BOUND = -max_skew 25
 
 # Tool settings that the repair stages source ahead of timing repair
 export REPAIR_SETTINGS = $(CURDIR)/tools/repair_settings.tcl
+
+# Rounds of routed repair that the top's repair stage sources after its own
+export ROUTED_REPAIR_TCL = $(CURDIR)/tools/routed_repair.tcl

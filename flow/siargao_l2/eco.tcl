@@ -66,6 +66,19 @@ while {[route_violations $drc_report] > 0 && $calls < 3} {
 }
 puts "eco: [route_violations $drc_report] router violations after $calls calls"
 
+# Further rounds on the routed top
+# The buffers that the repair above put on long nets were sized on
+# estimated wires, and the router took several of those nets along thin
+# layers (run 024b: a 200 um net from a slice's request stage to its far
+# stage at 36 ohm/um, the lower layers' resistance; 3.2 ns/mm on the path
+# against 0.33 at best). Where the tool settings
+# name a routed repair (ROUTED_REPAIR_TCL), it times the extracted wires,
+# routes late long nets again on faster layers, repairs, routes the touched
+# nets and keeps only the rounds that gain.
+if {[info exists ::env(ROUTED_REPAIR_TCL)] && $::env(ROUTED_REPAIR_TCL) ne ""} {
+    source $::env(ROUTED_REPAIR_TCL)
+}
+
 # Fillers back, then only where wells need them (thin_fill.tcl), supplies joined
 filler_placement $::env(FILL_CELLS)
 source $::env(FILL_THIN_TCL)

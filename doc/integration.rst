@@ -398,7 +398,12 @@ an estimate.
 
 Both levels were laid out again with the owners of each write and the
 failed-write check of parked loads (run 024). The slice's whole sign-off
-run (run 024c) gave SIGNOFF PASS. The top's whole sign-off run (run 024d) had not ended when these figures were written; its setup, an output budget, slew and the drop on ``VDD_SOC`` fail, and it counted the slices at 0 W in its power and drop. The items below stand
+run (run 024c) gave SIGNOFF PASS. The top's whole sign-off run (run 024d)
+had not ended when it was read; its setup, an output budget, slew and the
+drop on ``VDD_SOC`` failed, and it counted the slices at 0 W in its power
+and drop. The present top (run 025i) adds rounds of routed repair to the
+same netlist and placement; sign-off's ``slack`` and ``electrical`` checks
+alone were run on it (run 025j). The items below stand
 in ``signoff/pending``, each with the figure of the latest run that judged
 it.
 
@@ -410,17 +415,18 @@ it.
      - Figure
      - Run
    * - Top setup, slow corner
-     - -115.5 ps in ``func`` and -106.0 ps in ``slices_off``, on spine
-       wires from the slices' memory channels to the half merges and from
-       the request stages to the far stages
-     - 024d
-   * - Output budget of ``client3_req_ready``
-     - -21.5 ps at the slow corner, from client 3's port reset synchronizer
-     - 024d
+     - -55.9 ps in ``func`` (100 endpoints) and ``slices_off`` (39), from
+       client request inputs through their climbs over the south slice
+       row, and from the isolation enable into the first half merge
+     - 025j
+   * - Output budgets of ``client3_req_ready`` and ``client1_req_ready``
+     - -21.1 ps and -9.4 ps at the slow corner
+     - 025j
    * - Slew
-     - 365 pins at the slow corner (227 typical, 128 fast), at up to
-       0.68 ns against 0.32 ns
-     - 024d
+     - 288 pins at the slow corner (190 typical, 100 fast), at up to
+       0.64 ns against 0.32 ns, every one the input of a client request
+       port buffer
+     - 025j
    * - Static drop of the top
      - 2.33% on ``VDD_SOC`` against 2.0%; ``VDD_GFX`` and ``VSS`` not
        measured with the slices' power on this grid (3.50% and 3.26% in run

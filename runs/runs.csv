@@ -98,3 +98,13 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,c
 024b,2026-12-24,siargao_l2,GDS with the new slice and M7 at 5.4 um over the outer south columns,-150.1,-3187,5.0,,0,24076,22b4695
 024c,2026-12-24,l2_slice,whole sign-off PASS with --record; mutants 26 of 30 and 17 of 20,7.6,0,9.7,,0,9140,a12bbf9
 024d,2026-12-24,siargao_l2,whole sign-off run not ended at the hand-in; setup output budget slew and VDD_SOC drop fail; slices counted at 0 W,-115.5,-2584,,,0,,17c430c
+025a,2026-12-24,siargao_l2,routed repair rounds alone on 024b's filled routed top in place of the repair stage (scratch script),-162.0,-75311,5.1,,0,,306202f
+025b,2026-12-24,siargao_l2,nets over 40 um on M4-M7 from 024b's clock tree: detailed routing left 849005 violations,,,,,849005,,306202f
+025c,2026-12-24,siargao_l2,nets over 120 um on M4-M7 from 024b's clock tree: repair stage ended worse,-338.5,-10555,,,0,,306202f
+025d,2026-12-24,siargao_l2,nets over 80 um on M4-M7: detailed routing at 220 violations after 22 minutes; stopped,,,,,220,,306202f
+025e,2026-12-24,siargao_l2,routed repair rounds after 024b's repair stage (scratch script),-58.5,-1482,5.9,,0,,306202f
+025f,2026-12-24,siargao_l2,repair stage with new wires estimated at M2 and M3 (scratch script),-261.4,,,,,,306202f
+025g,2026-12-24,siargao_l2,req_ready direct and port buffers over four rows: 1222 M7 shorts at the port rows; stopped,,,,,1298,,8635119
+025h,2026-12-24,siargao_l2,req_ready direct: 29 router violations and no extraction in the repair stage,,,,,29,,8635119
+025i,2026-12-24,siargao_l2,GDS with rounds of routed repair on 024b's netlist and placement,-37.4,-1438,5.7,,0,,7ab3789
+025j,2026-12-24,siargao_l2,sign-off slack and electrical alone: setup output budget and slew open,-55.9,-1652,7.6,,,,7ab3789

@@ -174,7 +174,7 @@ final-l2_slice: eco-l2_slice
 # The same on the routed top
 TOP_RESULTS := $(call results,siargao_l2)
 
-$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/siargao_l2/eco.tcl flow/siargao_l2/config.mk $(SYNTH_INPUTS_siargao_l2) tools/repair_settings.tcl tools/routed_repair.tcl
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/siargao_l2/eco.tcl flow/siargao_l2/ready_outputs.tcl flow/siargao_l2/config.mk $(SYNTH_INPUTS_siargao_l2) tools/repair_settings.tcl tools/routed_repair.tcl
 	$(call flow,siargao_l2) NUM_CORES=$(LAYOUT_THREADS) run \
 		RUN_SCRIPT=$(CURDIR)/flow/siargao_l2/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb

@@ -138,6 +138,13 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN  = 5
 
+# The request-ready outputs climb like the responses, but come from gates in
+# the port bands, where repair chained buffers on them. After the repair
+# rounds each takes one buffer above its pin instead, and one beside its
+# gate where that stands over 40 um away (ready_outputs.tcl).
+export ECO_DIRECT_OUTPUTS = client*_req_ready
+export ECO_DIRECT_OUTPUT_APART = 40
+
 # Fill only where wells need it. The spine's rows are about a sixth full
 # and the east column north and south of the spine holds no cells, so
 # filling every free site put 842,748 fill and decap cells into the top

@@ -79,6 +79,12 @@ if {[info exists ::env(ROUTED_REPAIR_TCL)] && $::env(ROUTED_REPAIR_TCL) ne ""} {
     source $::env(ROUTED_REPAIR_TCL)
 }
 
+# Outputs that ECO_DIRECT_OUTPUTS names lose the buffer chains that repair
+# gave them, and take one buffer above the pin (ready_outputs.tcl)
+if {[info exists ::env(ECO_DIRECT_OUTPUTS)] && $::env(ECO_DIRECT_OUTPUTS) ne ""} {
+    source [file join [file dirname [info script]] ready_outputs.tcl]
+}
+
 # Fillers back, then only where wells need them (thin_fill.tcl), supplies joined
 filler_placement $::env(FILL_CELLS)
 source $::env(FILL_THIN_TCL)

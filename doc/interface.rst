@@ -332,14 +332,10 @@ The clients share each slice's response queue, so a client that holds
 that hold its responses. Once the holding client's response has headed a
 full response queue for 16 cycles, its own requests to that slice wait in
 the crossbar. It delays no snoop answer, no fill of another slice and no
-release of another client, with two exceptions. While a slice defers loads,
+release of another client, with one exception. While a slice defers loads,
 the crossbar lets one more load of each client into it, and a second load of
 a client waits at the head of its port, so the client's later requests wait
-behind it, its releases included (Siargao-L2 Specification, section 4.4). A
-store to the sector of a load of its own client that waits for response
-room, as a filled miss or a deferred load, waits at the slice's first stage
-until that load is answered, and the requests behind it in that slice wait
-too, releases of other clients included.
+behind it, its releases included (Siargao-L2 Specification, section 4.4).
 
 5 Fabric Link
 =============

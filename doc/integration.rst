@@ -396,14 +396,11 @@ an estimate.
 11 Known Misses and Weaknesses
 ==============================
 
-Both levels were laid out again with the owners of each write and the
-failed-write check of parked loads (run 024). The slice's whole sign-off
-run (run 024c) gave SIGNOFF PASS. The top's whole sign-off run (run 024d)
-had not ended when it was read; its setup, an output budget, slew and the
-drop on ``VDD_SOC`` failed, and it counted the slices at 0 W in its power
-and drop. The present top (run 025i) adds rounds of routed repair to the
-same netlist and placement; sign-off's ``slack`` and ``electrical`` checks
-alone were run on it (run 025j). The items below stand
+The slice's whole sign-off run (run 026a) gives SIGNOFF PASS. The top's
+whole sign-off run on the same slice GDS (run 026f, on the top of run
+026e) ended in SIGNOFF FAIL on a pending row that no longer failed (the
+output budgets of the request-ready outputs, now met); its setup, slew and
+drop are open, and its other checks passed. The items below stand
 in ``signoff/pending``, each with the figure of the latest run that judged
 it.
 
@@ -415,23 +412,19 @@ it.
      - Figure
      - Run
    * - Top setup, slow corner
-     - -55.9 ps in ``func`` (100 endpoints) and ``slices_off`` (39), from
+     - -57.6 ps in ``func`` (101 endpoints) and ``slices_off`` (40), from
        client request inputs through their climbs over the south slice
        row, and from the isolation enable into the first half merge
-     - 025j
-   * - Output budgets of ``client3_req_ready`` and ``client1_req_ready``
-     - -21.1 ps and -9.4 ps at the slow corner
-     - 025j
+     - 026f
    * - Slew
      - 288 pins at the slow corner (190 typical, 100 fast), at up to
        0.64 ns against 0.32 ns, every one the input of a client request
        port buffer
-     - 025j
+     - 026f
    * - Static drop of the top
-     - 2.33% on ``VDD_SOC`` against 2.0%; ``VDD_GFX`` and ``VSS`` not
-       measured with the slices' power on this grid (3.50% and 3.26% in run
-       023k, on the earlier grid)
-     - 024d, 023k
+     - 3.73% on ``VDD_GFX``, 3.49% on ``VSS`` and 2.32% on ``VDD_SOC``
+       against 2.0%, each slice at 167.2 mW
+     - 026f
    * - Slice utilization
      - 69.1% at placement against 63%, in the frozen outline
      - 024a
@@ -458,9 +451,11 @@ closed.
 - A store to the sector of a load of its own client that waits for
   response room of a client that holds ``rsp_ready`` at 0 waits at the
   slice's first stage until that load is answered. The requests behind it
-  in that slice wait too, other clients' releases included. A store of
-  another client goes ahead of such a load, which then returns the stored
-  data (``make held-store``).
+  in that slice wait too, other clients' releases included, against the
+  Interface Specification, section 4.5, and a system in which the holding
+  client waits for such a release does not complete. It is an open fault
+  (``make held-own-store`` fails). A store of another client goes ahead of
+  such a load, which then returns the stored data (``make held-store``).
 - While a slice defers loads, the crossbar grants it one more load of each
   client. A client that sends a second load to that slice stops at the head
   of its port, and its later requests, its release included, wait for the

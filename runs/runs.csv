@@ -108,3 +108,9 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,c
 025h,2026-12-24,siargao_l2,req_ready direct: 29 router violations and no extraction in the repair stage,,,,,29,,8635119
 025i,2026-12-24,siargao_l2,GDS with rounds of routed repair on 024b's netlist and placement,-37.4,-1438,5.7,,0,,7ab3789
 025j,2026-12-24,siargao_l2,sign-off slack and electrical alone: setup output budget and slew open,-55.9,-1652,7.6,,,,7ab3789
+026a,2026-12-24,l2_slice,whole sign-off SIGNOFF PASS with record (figures as 024c),7.6,,9.7,,0,,c76d271
+026b,2026-12-24,siargao_l2,client pins and port bands over the whole south row: repair stage (scratch tree),-178.8,-4074,9.5,,0,,c76d271+
+026c,2026-12-24,siargao_l2,repair stage of 025i with one buffer above each request-ready pin,-37.4,-1400,5.8,,0,,c76d271+
+026d,2026-12-24,siargao_l2,026b with twice the M7 spacing on request climbs: stopped at floorplan,,,,,,,c76d271+
+026e,2026-12-24,siargao_l2,GDS with request-ready buffers above the pin and beside far gates,-37.4,-1397,5.8,,0,,a6dbd2b
+026f,2026-12-24,siargao_l2,whole sign-off: FAIL on a stale pending row; setup slew and drop open,-57.6,-1702,7.6,,0,,6c64638

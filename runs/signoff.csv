@@ -20,19 +20,23 @@ l2_slice,synth_cells,50602
 l2_slice,timed_endpoints,50542
 l2_slice,wire_length_um,703288
 siargao_l2,bench_bytes_per_cycle,128
-siargao_l2,bench_drain_end_ns,1137.8
-siargao_l2,bench_drain_start_ns,770
+siargao_l2,bench_drain_end_ns,1062.3
+siargao_l2,bench_drain_sectors_per_fabric_cycle,1
+siargao_l2,bench_drain_sectors_per_fabric_cycle_single,0.271
+siargao_l2,bench_drain_start_ns,776.6
 siargao_l2,bench_load_hit_cycles,10
-siargao_l2,cell_area_um2,23675.9
+siargao_l2,bench_loads_per_cycle_after_store,1
+siargao_l2,bench_loads_per_cycle_one_sector,1
+siargao_l2,cell_area_um2,23460.4
 siargao_l2,core_area_um2,519992
 siargao_l2,die_area_um2,526371
-siargao_l2,excepted_endpoints,5060
+siargao_l2,excepted_endpoints,5021
 siargao_l2,exceptions,20
-siargao_l2,hold_slack_ns,0.0029
+siargao_l2,hold_slack_ns,0.007637
 siargao_l2,max_delays_ns,25.2214
 siargao_l2,period_ns,0.7407
-siargao_l2,power_mw,1335.31
-siargao_l2,setup_slack_ns,-0.0522
-siargao_l2,synth_cells,98221
-siargao_l2,timed_endpoints,222411
-siargao_l2,wire_length_um,5.02697e+06
+siargao_l2,power_mw,1461.37
+siargao_l2,setup_slack_ns,-0.057575
+siargao_l2,synth_cells,97803
+siargao_l2,timed_endpoints,224468
+siargao_l2,wire_length_um,5.13686e+06

@@ -398,15 +398,23 @@ endef
 
 # While client 3 holds rsp_ready low over 20 load misses of slice 0, client
 # 2 misses on a sector of that slice and then stores to it, so the store
-# waits for its own load, deferred or in a filled miss entry. Client 1, with
-# nothing in slice 0, releases behind the store. The top testbench's
-# held_own_store test checks that the release is answered within 600
-# cycles, that the load returns the data from before the store and a later
-# load the store. It runs again in the last slice with client 0 holding,
-# client 1 storing and client 3 releasing, each with write-back and
-# write-through stores.
+# waits in its port for its own load, deferred or in a filled miss entry.
+# Client 1, with nothing in slice 0, releases behind the store. The top
+# testbench's held_own_store test checks that the release is answered within
+# 600 cycles, that the load returns the data from before the store and a
+# later load the store. It runs again in the last slice with client 0
+# holding, client 1 storing and client 3 releasing, each with write-back and
+# write-through stores, and twice more with eight loads of the storing client
+# unanswered in another slice ahead of its load.
 held-own-store: $(filter-out +incdir+%,$(RTL_FILES_siargao_l2)) $(BENCH_FILES_siargao_l2) $(wildcard tb/*.svh)
 	$(call bench_both_counts,held_own_store)
+
+# The same with client 2 releasing behind its own store. The release covers
+# the store, which waits in the port for the load, so it waits for client 3:
+# an open fault against the Interface Specification, section 4.5. This
+# target fails and stays out of continuous integration.
+held-own-release: $(filter-out +incdir+%,$(RTL_FILES_siargao_l2)) $(BENCH_FILES_siargao_l2) $(wildcard tb/*.svh)
+	$(call bench_both_counts,held_own_release)
 
 # Client 1 stores X and client 0 stores Y in one slice, write-back, and a
 # release of client 0 writes both, one of them with a Comp error. The top
@@ -449,7 +457,7 @@ slices4: $(filter-out +incdir+%,$(RTL_FILES_siargao_l2)) $(BENCH_FILES_siargao_l
 $(foreach level,$(LEVELS),$(eval $(call reset_xcheck_targets,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call scan_shift_targets,$(level))))
 
-.PHONY: reset-xcheck reset-xcheck-gates reset-pulse slice-clocks poison snoop-match held-store held-load held-own-store release-scope owner-check slices4 scan-shift $(foreach level,$(LEVELS),reset-xcheck-rtl-$(level) reset-xcheck-gates-$(level) scan-shift-$(level))
+.PHONY: reset-xcheck reset-xcheck-gates reset-pulse slice-clocks poison snoop-match held-store held-load held-own-store held-own-release release-scope owner-check slices4 scan-shift $(foreach level,$(LEVELS),reset-xcheck-rtl-$(level) reset-xcheck-gates-$(level) scan-shift-$(level))
 
 reset-xcheck: $(foreach level,$(LEVELS),reset-xcheck-rtl-$(level))
 reset-xcheck-gates: $(foreach level,$(LEVELS),reset-xcheck-gates-$(level))
@@ -571,7 +579,7 @@ final-checks: $(foreach level,$(LEVELS),clock-report-$(level))
 # and the top's stages ran out of memory.
 ci: ci-flow mutants
 
-ci-flow: bench early $(foreach level,$(LEVELS),check-$(level)) final-l2_slice final-siargao_l2 reset-xcheck reset-pulse slice-clocks poison snoop-match held-store held-load release-scope owner-check slices4
+ci-flow: bench early $(foreach level,$(LEVELS),check-$(level)) final-l2_slice final-siargao_l2 reset-xcheck reset-pulse slice-clocks poison snoop-match held-store held-load held-own-store release-scope owner-check slices4
 	tclsh scripts/check_routed.tcl l2_slice $(BUILD)/l2_slice/logs
 	tclsh scripts/check_routed.tcl siargao_l2 $(BUILD)/siargao_l2/logs
 	$(MAKE) --no-print-directory scan-shift power-sequence $(FINAL_NETLISTS)

@@ -448,14 +448,21 @@ closed.
   the rate.
 - No port can plant a parity error, so the poison bit of a data flit is
   never exercised.
-- A store to the sector of a load of its own client that waits for
-  response room of a client that holds ``rsp_ready`` at 0 waits at the
-  slice's first stage until that load is answered. The requests behind it
-  in that slice wait too, other clients' releases included, against the
-  Interface Specification, section 4.5, and a system in which the holding
-  client waits for such a release does not complete. It is an open fault
-  (``make held-own-store`` fails). A store of another client goes ahead of
-  such a load, which then returns the stored data (``make held-store``).
+- A store to the sector of a load of its own client that is still
+  unanswered waits at the head of its port. When that load waits for
+  response room of a client that holds ``rsp_ready`` at 0, the storing
+  client's later requests wait too, its release included, against the
+  Interface Specification, section 4.5. No other client waits, and
+  ``make held-own-store`` passes. Mending the storing client's own wait
+  would take a copy of the load's sector apart from the bank, so that the
+  store could reach the fabric before the load is answered (the run 027
+  record gives the reasons). A store of another client goes ahead of such
+  a load, which then returns the stored data (``make held-store``).
+- The port matches a load's response to its entry by ``req_id``. A client
+  that repeats the ``req_id`` of an unanswered load to the same slice can
+  have a store reach the slice behind it, where the store waits at the
+  first stage and holds the slice's later requests, as before the port
+  kept its loads.
 - While a slice defers loads, the crossbar grants it one more load of each
   client. A client that sends a second load to that slice stops at the head
   of its port, and its later requests, its release included, wait for the

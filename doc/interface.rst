@@ -327,6 +327,18 @@ slice, where a hit can pass an earlier miss, and ``rsp_id`` identifies them.
 Requests of different clients to one slice are ordered by that slice's
 round-robin arbiter.
 
+A store waits at the head of its port while a load of the same client to the
+same sector is unanswered, from the cycle that the load leaves the port until
+its response leaves the slice, and the client's later requests wait behind
+it. Once the port holds eight unanswered loads of a client, a store waits
+while any later load of that client to the store's slice is unanswered. A
+store behind an unanswered load of its client to the same slice spends one
+more cycle at the head. Responses are matched to their loads by ``req_id``,
+so the wait holds only while the client's unanswered loads to one slice
+carry distinct ``req_id`` values. A store that reaches a slice behind an
+unanswered load of its sector waits at the slice's first stage and holds the
+slice's later requests.
+
 The clients share each slice's response queue, so a client that holds
 ``rsp_ready`` at 0 can delay other clients' load responses from the slices
 that hold its responses. Once the holding client's response has headed a
@@ -336,6 +348,10 @@ release of another client, with one exception. While a slice defers loads,
 the crossbar lets one more load of each client into it, and a second load of
 a client waits at the head of its port, so the client's later requests wait
 behind it, its releases included (Siargao-L2 Specification, section 4.4).
+A store that waits at the head of its port for a load of its own client that
+waits on the holding client stops that client's later requests, its releases
+included, in the same way. That case breaks this rule and is an open fault
+(Integration Notes, section 11).
 
 5 Fabric Link
 =============

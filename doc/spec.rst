@@ -533,6 +533,20 @@ fabric reset the arbiter also grants a slice nothing while the release engine
 is still failing the reads that the slice held at the reset (Siargao-L2
 Interface Specification, section 9).
 
+Each client port keeps its unanswered loads, so that a store never reaches a
+slice while a load of its own client to the same sector is still there. A
+slice holds such a store at S0 until the load has read its data, and a load
+can wait on another client that holds its responses, so a store held at S0
+would stop every later request to the slice. The port keeps eight loads by
+slice, sector address and ``req_id``, from the cycle that the load leaves the
+port until its response leaves the slice. Loads beyond eight are counted for
+each slice instead. A store waits at the head of its port while an entry
+matches its slice and sector, or while its slice has a counted load, and
+then stops only its own client. The address compare is registered, so a
+store spends one more cycle at the head when its client has an entry for
+its slice, and none otherwise. A response is matched to its entry by client,
+slice and ``req_id``.
+
 The spine is split into two halves. The west half holds the slices of the two
 western columns (0, 1, 4 and 5), and the east half those of the two eastern
 columns (2, 3, 6 and 7). The return paths and the memory channels are merged

@@ -426,6 +426,9 @@ module siargao_l2 #(
         .local_id          (local_id),
         .slice_client_hold (ctl_client_hold),
         .slice_load_hold   (ctl_load_hold),
+        .slice_rsp_take    (rsp_valid & rsp_ready),
+        .slice_rsp_client  (rsp_client),
+        .slice_rsp_id      (rsp_id),
         .request_idle      (request_idle)
     );
 

@@ -221,14 +221,17 @@ task automatic case_marker_before_start();
   push(3, release_request);
   wait_done(release_request, 4000, name);
 
-  // Slice 5 takes the release late. A store waits at its S0 for a fill that
-  // the fabric holds back, and six stores behind it fill the request stages,
-  // so the markers of the other slices arrive before the release starts.
+  // Slice 5 takes the release late. A store waits at its S0 for the fill of
+  // another client's load, which the fabric holds back, and six stores
+  // behind it fill the request stages, so the markers of the other slices
+  // arrive before the release starts. The load is client 1's, because a
+  // store behind an unanswered load of its own client to that sector waits
+  // in its port and never reaches S0.
   pending = owned_sector(0, 5, 57, 46000, 0);
   reads   = count_reads(pending);
   load    = make_load(pending);
   held_reads[pending] = 1'b1;
-  push(0, load);
+  push(1, load);
   wait_reads(pending, reads + 1, 2000, name);
   push(0, make_store(0, pending, '1, 1'b0));
   for (int i = 0; i < 6; i++) begin

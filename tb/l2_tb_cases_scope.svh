@@ -55,7 +55,17 @@ endtask
 // slice after 600 held cycles is deferred. To wait in a filled miss entry
 // instead, the load of X is sent with the held loads, and the fabric holds
 // its fill back for 600 cycles, until the response queue is full.
-task automatic case_held_own_store(int slice, int held, int own, int other, bit filled, bit write_through, int base);
+//
+// With beyond set, client own first misses on eight sectors of the next
+// slice, whose fills the fabric holds back until the end, so that its load
+// of X is one more than the eight loads that its port keeps by address.
+//
+// With own_release set, client own releases instead of client other. Its
+// release covers its store, which waits in its port for the load, so the
+// release waits for the held client: an open fault against the Interface
+// Specification, section 4.5, shown by the test held_own_release.
+task automatic case_held_own_store(int slice, int held, int own, int other, bit filled, bit write_through, bit beyond,
+                                   int base, bit own_release = 1'b0);
   string   name;
   Request  loads[$];
   Request  load;
@@ -63,14 +73,30 @@ task automatic case_held_own_store(int slice, int held, int own, int other, bit 
   Request  release_request;
   Request  check;
   sector_t sector;
-  name = $sformatf("held_own_store_slice%0d_c%0d_o%0d_p%0d_%0s_%0s", slice, held, own, other,
-                   filled ? "filled" : "deferred", write_through ? "wt" : "wb");
+  sector_t elsewhere[$];
+  Request  early[$];
+  if (own_release) begin
+    other = own;
+  end
+  name = $sformatf("held_own_%0s_slice%0d_c%0d_o%0d_p%0d_%0s_%0s%0s", own_release ? "release" : "store", slice, held, own,
+                   other, filled ? "filled" : "deferred", write_through ? "wt" : "wb", beyond ? "_beyond" : "");
   phase(name);
   quiet_cache(name);
   knobs.read_delay_min = 4;
   knobs.read_delay_max = 30;
   sector = owned_sector(own, slice, 12, base + 100, 1);
   load   = make_load(sector);
+  if (beyond) begin
+    for (int i = 0; i < 8; i++) begin
+      elsewhere.push_back(owned_sector(own, (slice + 1) % NUM_SLICES, 20 + i, base + 200, i % 4));
+      held_reads[elsewhere[i]] = 1'b1;
+      early.push_back(make_load(elsewhere[i]));
+      push(own, early[i]);
+    end
+    for (int i = 0; i < 8; i++) begin
+      wait_reads(elsewhere[i], 1, 1000, name);
+    end
+  end
   hold_responses(held, slice, base, 20, loads);
   if (filled) begin
     held_reads[sector] = 1'b1;
@@ -91,8 +117,9 @@ task automatic case_held_own_store(int slice, int held, int own, int other, bit 
   push(other, release_request);
   wait_response(release_request, RELEASE_ANSWER_BOUND);
   check_case(release_request.done, name,
-             $sformatf("release of client %0d, with nothing in slice %0d, not answered within %0d cycles while client %0d holds rsp_ready low and the store of client %0d to %h waits for its own load",
-                       other, slice, RELEASE_ANSWER_BOUND, held, own, addr_of_sector(sector)));
+             $sformatf("release of client %0d, %0s, not answered within %0d cycles while client %0d holds rsp_ready low and the store of client %0d to %h waits for its own load",
+                       other, own_release ? "which covers that store" : $sformatf("with nothing in slice %0d", slice),
+                       RELEASE_ANSWER_BOUND, held, own, addr_of_sector(sector)));
   if (release_request.done) begin
     $display("%s: client %0d release answered in %0d cycles", name, other, release_request.latency);
     check_case(!release_request.error, name, $sformatf("release of client %0d answered with rsp_error", other));
@@ -102,6 +129,12 @@ task automatic case_held_own_store(int slice, int held, int own, int other, bit 
   check_case(!loads[0].done, name, "load answered while rsp_ready is low");
 
   take_responses(held, loads, name);
+  foreach (elsewhere[i]) begin
+    held_reads.delete(elsewhere[i]);
+  end
+  foreach (early[i]) begin
+    wait_done(early[i], 4000, name);
+  end
   wait_done(load, 4000, name);
   wait_done(release_request, 4000, name);
   check_case(load.rdata == initial_data(sector), name,
@@ -238,7 +271,8 @@ endtask
 
 // Two sets of roles, one in the first slice and one in the last, each with
 // the load of X deferred and in a filled miss entry, and each with a
-// write-back and a write-through store
+// write-back and a write-through store. Two more rounds in the first slice
+// give client own eight unanswered loads ahead of its load of X.
 task automatic held_own_store_rounds();
   int roles[2][3];
   int round;
@@ -247,11 +281,15 @@ task automatic held_own_store_rounds();
   for (int r = 0; r < 2; r++) begin
     for (int filled = 0; filled < 2; filled++) begin
       for (int wt = 0; wt < 2; wt++) begin
-        case_held_own_store(r == 0 ? 0 : NUM_SLICES - 1, roles[r][0], roles[r][1], roles[r][2], filled[0], wt[0],
+        case_held_own_store(r == 0 ? 0 : NUM_SLICES - 1, roles[r][0], roles[r][1], roles[r][2], filled[0], wt[0], 1'b0,
                             56000 + 400 * round);
         round++;
       end
     end
+  end
+  for (int filled = 0; filled < 2; filled++) begin
+    case_held_own_store(0, roles[0][0], roles[0][1], roles[0][2], filled[0], filled[0], 1'b1, 56000 + 400 * round);
+    round++;
   end
 endtask
 

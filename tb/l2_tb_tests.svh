@@ -678,6 +678,10 @@ task automatic test_ordering();
   case_bank_contention();
   case_store_allocates_dirty_set();
 
+  // Stores behind their own client's loads while another client holds
+  held_own_store_rounds();
+  settle();
+
   // Partial-heavy mix
   phase("partial_mix");
   full_percent          = 10;

@@ -3,7 +3,8 @@
 // =============================================================================
 
 module l2_skid_buffer #(
-    parameter WIDTH = 8
+    parameter WIDTH     = 8,
+    parameter FREE_BITS = 0
 ) (
     input              clk,
     input              rst_n,
@@ -18,8 +19,10 @@ module l2_skid_buffer #(
     output [WIDTH-1:0] out_data
 );
 
+    localparam GATED_BITS = WIDTH - FREE_BITS;
+
     reg              head_valid;
-    reg  [WIDTH-1:0] head_data;
+    reg  [GATED_BITS-1:0] head_data;
     reg              spare_valid;
     reg  [WIDTH-1:0] spare_data;
     reg              ready_q;
@@ -34,7 +37,6 @@ module l2_skid_buffer #(
     // Ready depends on the spare entry alone, so it never waits for out_ready
     assign in_ready   = ready_q;
     assign out_valid  = head_valid;
-    assign out_data   = head_data;
 
     assign accept     = in_valid & ~spare_valid;
     assign head_free  = ~head_valid | out_ready;
@@ -87,8 +89,28 @@ module l2_skid_buffer #(
     );
 
     always @(posedge head_clk) begin
-        head_data <= spare_valid ? spare_data : in_data;
+        head_data <= spare_valid ? spare_data[GATED_BITS-1:0] : in_data[GATED_BITS-1:0];
     end
+
+    // The top FREE_BITS of the head can stay on the free clock, with a load
+    // multiplexer. They then leave the register before the gated clock's
+    // own tree has reached the other bits, which helps where they steer an
+    // arbiter whose grant returns to this stage's clock gate.
+    generate
+        if (FREE_BITS > 0) begin : g_free
+            reg [FREE_BITS-1:0] head_fields;
+
+            always @(posedge clk) begin
+                if (head_load) begin
+                    head_fields <= spare_valid ? spare_data[WIDTH-1 -: FREE_BITS] : in_data[WIDTH-1 -: FREE_BITS];
+                end
+            end
+
+            assign out_data = {head_fields, head_data};
+        end else begin : g_gated
+            assign out_data = head_data;
+        end
+    endgenerate
 
     always @(posedge spare_clk) begin
         spare_data <= in_data;

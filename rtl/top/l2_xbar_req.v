@@ -211,6 +211,8 @@ module l2_xbar_req (
             wire                  release_sent;
             wire                  release_accept;
             wire                  release_charge;
+            wire [1:0]            waiting_kept;
+            wire [1:0]            waiting_added;
             wire [1:0]            waiting_next;
             reg  [NUM_SLICES-1:0] taken;
             reg                   release_busy;
@@ -258,8 +260,11 @@ module l2_xbar_req (
             assign port_valid          = client_req_valid[c] & port_open[c] & reset_settled[c];
             assign client_req_ready[c] = port_ready & port_open[c] & reset_settled[c];
 
+            // The flags, target and op steer the slice arbiters, so they
+            // stay on the free clock
             l2_skid_buffer #(
-                .WIDTH (HEAD_W)
+                .WIDTH     (HEAD_W),
+                .FREE_BITS (3 + NUM_SLICES + 2)
             ) u_port (
                 .clk         (clk),
                 .rst_n       (rst_n),
@@ -340,8 +345,12 @@ module l2_xbar_req (
 
             // Releases waiting in the port leave in order, so the charged
             // ones are always the oldest and a count is enough.
+            // The port's inputs arrive late over the slice row, so both
+            // counts are formed first and the accepted release only selects.
             assign release_accept = port_valid & port_ready & (port_op == OP_RELEASE);
-            assign waiting_next   = release_waiting + {1'b0, release_accept} - {1'b0, release_sent};
+            assign waiting_kept   = release_waiting - {1'b0, release_sent};
+            assign waiting_added  = waiting_kept + 2'd1;
+            assign waiting_next   = release_accept ? waiting_added : waiting_kept;
 
             always @(posedge clk) begin
                 if (!rst_n) begin

@@ -448,21 +448,25 @@ closed.
   the rate.
 - No port can plant a parity error, so the poison bit of a data flit is
   never exercised.
-- A store to the sector of a load of its own client that is still
-  unanswered waits at the head of its port. When that load waits for
+- A store to the sector of a load of its own client that the slice has not
+  yet read waits at the head of its port. When that load waits for
   response room of a client that holds ``rsp_ready`` at 0, the storing
   client's later requests wait too, its release included, against the
-  Interface Specification, section 4.5. No other client waits, and
-  ``make held-own-store`` passes. Mending the storing client's own wait
-  would take a copy of the load's sector apart from the bank, so that the
-  store could reach the fabric before the load is answered (the run 027
-  record gives the reasons). A store of another client goes ahead of such
-  a load, which then returns the stored data (``make held-store``).
-- The port matches a load's response to its entry by ``req_id``. A client
-  that repeats the ``req_id`` of an unanswered load to the same slice can
-  have a store reach the slice behind it, where the store waits at the
-  first stage and holds the slice's later requests, as before the port
-  kept its loads.
+  Interface Specification, section 4.5 (``make held-own-release`` fails).
+  No other client waits (``make held-own-store`` passes). Mending the
+  storing client's own wait would take a copy of the load's sector apart
+  from the bank, so that the store could reach the fabric before the load
+  is answered (the run 027 record gives the reasons). A store of another
+  client goes ahead of such a load, which then returns the stored data
+  (``make held-store``).
+- A client that alternates loads and full-sector stores to one slice
+  spends one more cycle at the head of its port for each store, and a store
+  to the sector of its own load just sent waits until that load is read.
+  The workload of the throughput figure sends no such pairs.
+- The port matches a load's read to its entry by ``req_id``. A client that
+  repeats the ``req_id`` of an unanswered load to the same slice can have a
+  store reach the slice behind it, where the store waits at the first stage
+  and holds the slice's later requests until the load is read.
 - While a slice defers loads, the crossbar grants it one more load of each
   client. A client that sends a second load to that slice stops at the head
   of its port, and its later requests, its release included, wait for the

@@ -328,16 +328,19 @@ Requests of different clients to one slice are ordered by that slice's
 round-robin arbiter.
 
 A store waits at the head of its port while a load of the same client to the
-same sector is unanswered, from the cycle that the load leaves the port until
-its response leaves the slice, and the client's later requests wait behind
-it. Once the port holds eight unanswered loads of a client, a store waits
-while any later load of that client to the store's slice is unanswered. A
-store behind an unanswered load of its client to the same slice spends one
-more cycle at the head. Responses are matched to their loads by ``req_id``,
-so the wait holds only while the client's unanswered loads to one slice
-carry distinct ``req_id`` values. A store that reaches a slice behind an
-unanswered load of its sector waits at the slice's first stage and holds the
-slice's later requests.
+same sector has not yet been read in its slice. A load that hits is read in
+the slice's pipeline, and one that misses or waits for response room is read
+when it is answered into the slice's response queue. The store can leave the
+port two cycles after the slice reports the read on ``ctl_read_valid``
+(section 7.1). The client's later requests wait behind it. Once the port
+holds eight unread loads of a client, a store waits while any later load of
+that client to the store's slice is unread. A store behind an unread load of
+its client to the same slice, whatever the sector, spends one more cycle at
+the head. Loads are matched to their reads by ``req_id``, so the wait holds
+only while the client's unanswered loads to one slice carry distinct
+``req_id`` values. Where they do not, a store can reach the slice behind an
+unread load of its sector, and it then waits at the slice's first stage and
+holds the slice's later requests until that load is read.
 
 The clients share each slice's response queue, so a client that holds
 ``rsp_ready`` at 0 can delay other clients' load responses from the slices
@@ -720,6 +723,12 @@ registers. ``SADDR_W`` is 32 at 8 slices. The ports are listed below.
      - bit c: a response of client c has headed a full response queue for
        16 cycles without being taken, the top grants the slice no request of
        client c
+   * -
+     - ``ctl_read_valid``, ``ctl_read_client``, ``ctl_read_id``
+     - out
+     - 1, 2, 6
+     - pulse, a load of that client and ``req_id`` has been read into the
+       response queue, one cycle after the read
    * - scan
      - ``scan_en``, ``scan_mode``
      - in
@@ -772,8 +781,8 @@ The slice ports follow the rules below.
   ``ctl_ready``.
 - A ``ctl_drain`` pulse is followed by exactly one marker with source 4.
 - During reset ``req_ready``, ``rsp_valid``, ``mem_valid``, ``fill_ready``,
-  ``ctl_ready``, ``ctl_idle``, ``ctl_inv_done``, ``ctl_load_hold`` and
-  ``ctl_client_hold`` are 0. ``ctl_idle`` rises only after the tags are
+  ``ctl_ready``, ``ctl_idle``, ``ctl_inv_done``, ``ctl_load_hold``,
+  ``ctl_client_hold`` and ``ctl_read_valid`` are 0. ``ctl_idle`` rises only after the tags are
   cleared.
 
 7.4 Isolation

@@ -471,8 +471,8 @@ Slice outputs are registered. The slice ports, by prefix, are ``req_``
 (request in, with ready), ``rsp_`` (load data out), ``mem_`` (one ordered
 channel out for fill reads, sector writes and release-done markers),
 ``fill_`` (fill data and snoop invalidations in), ``ack_`` (write acknowledge
-in, with the write tag), ``ctl_`` (mode, drain, ready, idle, invalidation done
-and request holds) and ``scan_``. They are defined in the Siargao-L2 Interface
+in, with the write tag), ``ctl_`` (mode, drain, ready, idle, invalidation done,
+request holds and loads read) and ``scan_``. They are defined in the Siargao-L2 Interface
 Specification, section 7.
 
 ``ctl_idle`` is 1 only when the pipeline, the miss entries, the defer queue,
@@ -483,7 +483,9 @@ channel are empty and no fill is pending. ``ctl_ready`` rises when the
 ``ctl_load_hold`` is 1 while the defer queue holds a load.
 ``ctl_client_hold[c]`` is 1 while a response of client c has headed a full
 response queue for 16 cycles without being taken, which is longer than the
-top's return merge makes a slice wait for its turn.
+top's return merge makes a slice wait for its turn. ``ctl_read_valid``
+pulses with the client and ``req_id`` of each load whose data has been read
+into the response queue, after which the slice holds no store behind it.
 
 5 Top Units
 ===========
@@ -533,19 +535,21 @@ fabric reset the arbiter also grants a slice nothing while the release engine
 is still failing the reads that the slice held at the reset (Siargao-L2
 Interface Specification, section 9).
 
-Each client port keeps its unanswered loads, so that a store never reaches a
-slice while a load of its own client to the same sector is still there. A
-slice holds such a store at S0 until the load has read its data, and a load
-can wait on another client that holds its responses, so a store held at S0
-would stop every later request to the slice. The port keeps eight loads by
-slice, sector address and ``req_id``, from the cycle that the load leaves the
-port until its response leaves the slice. Loads beyond eight are counted for
-each slice instead. A store waits at the head of its port while an entry
-matches its slice and sector, or while its slice has a counted load, and
-then stops only its own client. The address compare is registered, so a
-store spends one more cycle at the head when its client has an entry for
-its slice, and none otherwise. A response is matched to its entry by client,
-slice and ``req_id``.
+Each client port keeps its unanswered loads, so that a store does not reach a
+slice while a load of its own client to the same sector is still unread
+there. A slice holds such a store at S0 until the load has read its data,
+and a load can wait on another client that holds its responses, so a store
+held at S0 would stop every later request to the slice. The port keeps eight
+loads by slice, sector address and ``req_id``, from the cycle that the load
+leaves the port until the slice reports it read on ``ctl_read_valid``. Loads
+beyond eight are counted for each slice instead. A store waits at the head
+of its port while an entry matches its slice and sector, or while its slice
+has a counted load, and then stops only its own client. The compare is
+registered, so a store spends one more cycle at the head when its client has
+an entry for its slice, and none otherwise. A read is matched to its entries
+by client, slice and ``req_id``, so a client that repeats the ``req_id`` of
+an unanswered load to the same slice can have a store reach the slice early,
+where it waits at S0 as before.
 
 The spine is split into two halves. The west half holds the slices of the two
 western columns (0, 1, 4 and 5), and the east half those of the two eastern

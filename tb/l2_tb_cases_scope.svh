@@ -149,6 +149,58 @@ task automatic case_held_own_store(int slice, int held, int own, int other, bit 
   knobs.read_delay_max = 20;
 endtask
 
+// Client own loads X, which the cache holds, while client held keeps
+// rsp_ready at 0 over loads that fill the response path, so the load's
+// response waits in the slice behind them. Client own then stores X in full
+// and releases. The load has read X, so the store must not wait for it, and
+// the release must be answered within the bound.
+task automatic case_held_hit_release(int slice, int held, int own, int base);
+  string   name;
+  sector_t sector;
+  sector_t others[$];
+  Request  loads[$];
+  Request  load;
+  Request  store;
+  Request  release_request;
+  Request  request;
+  name = $sformatf("held_hit_release_slice%0d_c%0d_o%0d", slice, held, own);
+  phase(name);
+  quiet_cache(name);
+  sector = owned_sector(own, slice, 12, base, 1);
+  push(own, make_load(sector));
+  for (int i = 0; i < 6; i++) begin
+    others.push_back(sector_of(make_addr(base + 10 + i / 4, 36 + i / 4, slice, i % 4)));
+    push(held, make_load(others[i]));
+  end
+  wait_clients(4000);
+  clients[held].rsp_ready_percent = 0;
+  foreach (others[i]) begin
+    request = make_load(others[i]);
+    push(held, request);
+    loads.push_back(request);
+  end
+  gpu_cycles(60);
+  load = make_load(sector);
+  push(own, load);
+  gpu_cycles(40);
+  store = make_store(own, sector, '1, 1'b0);
+  push(own, store);
+  gpu_cycles(20);
+  release_request = make_release();
+  push(own, release_request);
+  wait_response(release_request, RELEASE_ANSWER_BOUND);
+  check_case(release_request.done, name,
+             $sformatf("release of client %0d not answered within %0d cycles while its store waits behind its load hit, which client %0d's responses hold",
+                       own, RELEASE_ANSWER_BOUND, held));
+  check_case(!load.done, name, "load answered while the held client's responses fill the return path");
+  take_responses(held, loads, name);
+  wait_done(load, 4000, name);
+  wait_done(release_request, 4000, name);
+  check_case(load.rdata == initial_data(sector), name,
+             $sformatf("load of client %0d to %h does not return the data from before its own later store", own,
+                       addr_of_sector(sector)));
+endtask
+
 // ===========================================================================
 // Failed writes charged by scope
 // ===========================================================================
@@ -272,7 +324,8 @@ endtask
 // Two sets of roles, one in the first slice and one in the last, each with
 // the load of X deferred and in a filled miss entry, and each with a
 // write-back and a write-through store. Two more rounds in the first slice
-// give client own eight unanswered loads ahead of its load of X.
+// give client own eight unanswered loads ahead of its load of X, and two
+// more in each slice have its load hit before its store and release.
 task automatic held_own_store_rounds();
   int roles[2][3];
   int round;
@@ -291,6 +344,8 @@ task automatic held_own_store_rounds();
     case_held_own_store(0, roles[0][0], roles[0][1], roles[0][2], filled[0], filled[0], 1'b1, 56000 + 400 * round);
     round++;
   end
+  case_held_hit_release(0, roles[0][0], roles[0][1], 56000 + 400 * round);
+  case_held_hit_release(NUM_SLICES - 1, roles[1][0], roles[1][1], 56400 + 400 * round);
 endtask
 
 task automatic release_scope_rounds();

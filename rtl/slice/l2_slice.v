@@ -46,6 +46,9 @@ module l2_slice (
     ctl_inv_done,
     ctl_client_hold,
     ctl_load_hold,
+    ctl_read_valid,
+    ctl_read_client,
+    ctl_read_id,
     scan_en,
     scan_mode,
     scan_in,
@@ -109,6 +112,9 @@ module l2_slice (
     output reg             ctl_inv_done;
     output reg [NUM_CLIENTS-1:0] ctl_client_hold;
     output reg             ctl_load_hold;
+    output reg             ctl_read_valid;
+    output reg [CLIENT_W-1:0] ctl_read_client;
+    output reg [ID_W-1:0]  ctl_read_id;
 
     input                  scan_en;
     input                  scan_mode;
@@ -1638,6 +1644,24 @@ module l2_slice (
             end
             ctl_load_hold <= ~defer_empty;
         end
+    end
+
+    // Loads read into the response queue
+    // The top's client ports keep a store out of the slice while a load of
+    // its client to its sector is unanswered, and end that wait here, where
+    // the load's data has been read and the slice would no longer hold the
+    // store at S0.
+    always @(posedge clk_gpu) begin
+        if (!rst_n) begin
+            ctl_read_valid <= 1'b0;
+        end else begin
+            ctl_read_valid <= response_push;
+        end
+    end
+
+    always @(posedge clk_gpu) begin
+        ctl_read_client <= s2_client;
+        ctl_read_id     <= s2_id;
     end
 
 endmodule

@@ -39,9 +39,9 @@ module l2_xbar_req (
     local_id,
     slice_client_hold,
     slice_load_hold,
-    slice_rsp_take,
-    slice_rsp_client,
-    slice_rsp_id,
+    slice_read_valid,
+    slice_read_client,
+    slice_read_id,
     request_idle
 );
 
@@ -100,19 +100,19 @@ module l2_xbar_req (
     input  [NUM_SLICES*NUM_CLIENTS-1:0]  slice_client_hold;
     input  [NUM_SLICES-1:0]              slice_load_hold;
 
-    // Load responses leaving the slices
-    input  [NUM_SLICES-1:0]              slice_rsp_take;
-    input  [NUM_SLICES*CLIENT_W-1:0]     slice_rsp_client;
-    input  [NUM_SLICES*ID_W-1:0]         slice_rsp_id;
+    // Loads read into the slices' response queues
+    input  [NUM_SLICES-1:0]              slice_read_valid;
+    input  [NUM_SLICES*CLIENT_W-1:0]     slice_read_client;
+    input  [NUM_SLICES*ID_W-1:0]         slice_read_id;
 
     // Power control
     output                               request_idle;
 
     localparam [1:0] OP_RESERVED = 2'd3;
 
-    // Unanswered loads held by address for each client, and a count for
+    // Unanswered loads kept by address for each client, and a count for
     // each slice of those beyond them
-    localparam LOADS      = 8;
+    localparam LOADS       = 8;
     localparam UNTRACKED_W = 6;
 
     // Port word {op, saddr, wdata, wmask, policy, id}
@@ -166,21 +166,21 @@ module l2_xbar_req (
         end
     end
 
-    // Load responses as they leave each slice, registered once on their way
-    // to the client tables
+    // Loads as each slice reads them, registered once on their way to the
+    // client tables
     generate
         for (s = 0; s < NUM_SLICES; s = s + 1) begin : g_answer
             always @(posedge clk) begin
                 if (!rst_n) begin
                     answer_client[NUM_CLIENTS*s +: NUM_CLIENTS] <= {NUM_CLIENTS{1'b0}};
                 end else begin
-                    answer_client[NUM_CLIENTS*s +: NUM_CLIENTS] <= {NUM_CLIENTS{slice_rsp_take[s]}}
-                                                                 & ({{(NUM_CLIENTS-1){1'b0}}, 1'b1} << slice_rsp_client[CLIENT_W*s +: CLIENT_W]);
+                    answer_client[NUM_CLIENTS*s +: NUM_CLIENTS] <= {NUM_CLIENTS{slice_read_valid[s]}}
+                                                                 & ({{(NUM_CLIENTS-1){1'b0}}, 1'b1} << slice_read_client[CLIENT_W*s +: CLIENT_W]);
                 end
             end
 
             always @(posedge clk) begin
-                answer_id[ID_W*s +: ID_W] <= slice_rsp_id[ID_W*s +: ID_W];
+                answer_id[ID_W*s +: ID_W] <= slice_read_id[ID_W*s +: ID_W];
             end
         end
     endgenerate
@@ -378,21 +378,12 @@ module l2_xbar_req (
             // Unanswered loads
             // -----------------------------------------------------------------
 
-            // A store must not reach a slice while a load of its client to
-            // the same sector is still unanswered there, because the slice
-            // would hold it at S0 behind that load, and the load can wait on
-            // another client that holds its responses. Such a store waits at
-            // the head of the port instead, where it stops only its own
-            // client. Each load that leaves the port takes an entry until its
-            // response leaves the slice. The address compare is registered,
-            // so a store that meets an entry of its slice waits at least one
-            // cycle, and a store to a slice with no entry goes at once. The
-            // first free entry takes the head's fields every cycle, and
-            // becomes valid when the head is a load that leaves. A load that
-            // finds every entry taken is only counted for its slice, and a
-            // store then waits until no such load is left there. The gate of
-            // each slice is a register, so the arbiters see one more input
-            // from a flop and no compare.
+            // A store stays in its port while a load of its client to its
+            // sector is still unread in the slice, which would otherwise hold
+            // the store at S0 and stop every later request of the slice behind
+            // a load that can wait on another client. The compare is
+            // registered, so a store to a slice where its client has an entry
+            // waits one cycle for it.
             assign head_store   = access & (op == OP_STORE);
             assign head_load    = access & (op == OP_LOAD);
             assign head_address = head[P_ADDR +: SADDR_W];
@@ -429,7 +420,7 @@ module l2_xbar_req (
 
             assign load_valid_next = (load_valid & ~load_answered) | ({LOADS{load_sent}} & load_free);
 
-            // Slices with an entry, and answers that matched none
+            // Slices with an entry, and reads that matched none
             always @(*) begin
                 slice_busy_next = {NUM_SLICES{1'b0}};
                 answer_tracked  = {NUM_SLICES{1'b0}};
@@ -446,6 +437,9 @@ module l2_xbar_req (
                 end
             end
 
+            // Loads beyond the entries by slice, and the store gates. A read
+            // that matches no entry and finds no count, which only a repeated
+            // req_id can cause, leaves the count at zero.
             for (s = 0; s < NUM_SLICES; s = s + 1) begin : g_untracked
                 reg  [UNTRACKED_W-1:0] count;
                 reg  [UNTRACKED_W-1:0] count_next;
@@ -455,7 +449,7 @@ module l2_xbar_req (
                     if (load_sent & ~load_tracked & target[s]) begin
                         count_next = count_next + 1'b1;
                     end
-                    if (answer_client[NUM_CLIENTS*s + c] & ~answer_tracked[s]) begin
+                    if (answer_client[NUM_CLIENTS*s + c] & ~answer_tracked[s] & (count != {UNTRACKED_W{1'b0}})) begin
                         count_next = count_next - 1'b1;
                     end
                 end

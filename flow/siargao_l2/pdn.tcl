@@ -27,11 +27,11 @@ set_voltage_domain -name CORE -power VDD_SOC -ground VSS -secondary_power VDD_GF
 # Each rail has bumps at a 50 um pitch, supply and ground staggered by half
 # a pitch. A supply column stands 15 um east of the slice rows and a supply
 # row 25 um off the spine's middle, so that the supply pads over the east
-# column and the spine clear the slices. Three M9 straps of 2.8 um run
-# under the 16 um pad of each column, 3.4 um apart. The grid generator
-# leaves out a strap that comes closer to its neighbour than that: at
-# 2 um it dropped the middle strap of every column, and with it the
-# VDD_GFX passage through the spine.
+# column and the spine clear the slices. Three M9 straps of 3.4 um run
+# under the 16 um pad of each column, 2.8 um apart. The grid generator
+# leaves out a strap that comes much closer to its neighbour: at 2 um it
+# dropped the middle strap of every column, and with it the VDD_GFX
+# passage through the spine.
 set slices {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $::env(SLICE_MASTER)} {
@@ -47,7 +47,7 @@ set bump_pad     16.0
 set bump_phase   [expr {fmod($row_ux / double($dbu) + 15.0, $bump_pitch)}]
 set bump_row     [expr {fmod(($spine_ly + $spine_uy) / 2.0 / $dbu - $bump_pitch / 2, $bump_pitch)}]
 set strap_offset {-6.2 0.0 6.2}
-set m9_width     2.8
+set m9_width     3.4
 
 # The spine's M8 straps leave a gap centred 11.7 um above the core edge and
 # every 10.8 um above that; the VDD_GFX link takes the one nearest the middle.
@@ -129,7 +129,7 @@ foreach inst $slices {
   }
   add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing [expr {$m7_pitch / 2 - 0.544}] \
     -pitch $m7_pitch -offset 2.700 -nets {VDD_GFX VSS}
-  add_pdn_stripe -grid $grid -layer M8 -width 1.600 -spacing 1.100 -pitch  5.4 -offset 3.600 \
+  add_pdn_stripe -grid $grid -layer M8 -width 1.700 -spacing 1.000 -pitch  5.4 -offset 3.600 \
     -nets {VDD_GFX VSS}
   foreach offset $strap_offset {
     set supply_x [expr {fmod($bump_phase + $offset - $lx + 4 * $bump_pitch, $bump_pitch)}]

@@ -201,6 +201,82 @@ task automatic case_held_hit_release(int slice, int held, int own, int base);
                        addr_of_sector(sector)));
 endtask
 
+// Client own misses on sector X of the slice, whose fill the fabric holds
+// back, and stores X in full. The store must wait in its port, not at the
+// slice's first stage behind the fill, so a release of client other, sent
+// meanwhile, is answered within the bound. With beyond set, client own first
+// misses on eight sectors of the next slice, also held, so that its load of
+// X is counted for the slice rather than kept by address. Every client and
+// slice takes each role in port_store_rounds.
+task automatic case_port_store_wait(int slice, int own, int other, bit beyond, int base);
+  string   name;
+  sector_t sector;
+  sector_t elsewhere[$];
+  Request  early[$];
+  Request  load;
+  Request  store;
+  Request  release_request;
+  Request  check;
+  name = $sformatf("port_store_wait_slice%0d_o%0d_p%0d%0s", slice, own, other, beyond ? "_beyond" : "");
+  phase(name);
+  if (beyond) begin
+    for (int i = 0; i < 8; i++) begin
+      elsewhere.push_back(owned_sector(own, (slice + 1) % NUM_SLICES, 20 + i, base + 200, i % 4));
+      held_reads[elsewhere[i]] = 1'b1;
+      early.push_back(make_load(elsewhere[i]));
+      push(own, early[i]);
+    end
+    for (int i = 0; i < 8; i++) begin
+      wait_reads(elsewhere[i], 1, 1000, name);
+    end
+  end
+  sector = owned_sector(own, slice, 12, base + 100, 1);
+  held_reads[sector] = 1'b1;
+  load = make_load(sector);
+  push(own, load);
+  wait_reads(sector, 1, 1000, name);
+  store = make_store(own, sector, '1, 1'b0);
+  push(own, store);
+  gpu_cycles(20);
+  release_request = make_release();
+  push(other, release_request);
+  wait_response(release_request, RELEASE_ANSWER_BOUND);
+  check_case(release_request.done, name,
+             $sformatf("release of client %0d not answered within %0d cycles while the store of client %0d to %h waits behind its own load, whose fill is held",
+                       other, RELEASE_ANSWER_BOUND, own, addr_of_sector(sector)));
+  held_reads.delete(sector);
+  foreach (elsewhere[i]) begin
+    held_reads.delete(elsewhere[i]);
+  end
+  foreach (early[i]) begin
+    wait_done(early[i], 4000, name);
+  end
+  wait_done(load, 4000, name);
+  wait_done(release_request, 4000, name);
+  check_case(load.rdata == initial_data(sector), name,
+             $sformatf("load of client %0d to %h does not return the data from before its own later store", own,
+                       addr_of_sector(sector)));
+  wait_clients(4000);
+  check = make_load(sector);
+  push(own, check);
+  wait_done(check, 4000, name);
+  check_case(check.rdata == store.data, name, $sformatf("load of client %0d to %h after its store does not return it", own,
+                                                        addr_of_sector(sector)));
+endtask
+
+task automatic port_store_rounds();
+  int round;
+  round = 0;
+  for (int own = 0; own < NUM_CLIENTS; own++) begin
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      for (int beyond = 0; beyond < 2; beyond++) begin
+        case_port_store_wait(slice, own, (own + 1 + slice % 3) % NUM_CLIENTS, beyond[0], 62000 + 400 * round);
+        round++;
+      end
+    end
+  end
+endtask
+
 // ===========================================================================
 // Failed writes charged by scope
 // ===========================================================================
@@ -325,7 +401,8 @@ endtask
 // the load of X deferred and in a filled miss entry, and each with a
 // write-back and a write-through store. Two more rounds in the first slice
 // give client own eight unanswered loads ahead of its load of X, and two
-// more in each slice have its load hit before its store and release.
+// more in each slice have its load hit before its store and release. The
+// port rounds then give every client and slice the storing role.
 task automatic held_own_store_rounds();
   int roles[2][3];
   int round;
@@ -346,6 +423,7 @@ task automatic held_own_store_rounds();
   end
   case_held_hit_release(0, roles[0][0], roles[0][1], 56000 + 400 * round);
   case_held_hit_release(NUM_SLICES - 1, roles[1][0], roles[1][1], 56400 + 400 * round);
+  port_store_rounds();
 endtask
 
 task automatic release_scope_rounds();

@@ -82,6 +82,8 @@ for {set column 0} {$column < $columns - 1} {incr column} {
 # its wires climb straight up over the south row on M7 and turn into the
 # spine over their own stretch of its edge. Left free, the registers gather
 # at the middle of the spine, and repair leads client wires round the slices.
+# At 30 um the band's top edge, where the port input buffers and slice 6's
+# clamps also stand, left 20 router violations with the port load tables.
 set port_cells [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -94,7 +96,7 @@ foreach inst [$block getInsts] {
 set clients     [lsort -integer [dict keys $port_cells]]
 set half        [expr {[llength $clients] / 2}]
 set pin_margin  2.0
-set band_height 30.0
+set band_height 34.0
 set band_ly     [expr {$south_uy + $::env(MACRO_ROWS_HALO_Y)}]
 
 foreach client $clients {

@@ -98,8 +98,14 @@ if {$antennas > 0 && "antenna" ni $open_checks} {
 
 # Router after the timing repair
 # The repair stage routes its changed nets again and writes what the router
-# still finds into a report, which is empty when clean.
-set eco_report [file dirname $log_dir]/reports/5_4_eco_drc.rpt
+# still finds into a report, which is empty when clean. Where the stage then
+# buffers the request-ready outputs, that route is its last, and the router
+# checks the whole layout again there, so its report counts.
+set reports_dir [file dirname $log_dir]/reports
+set eco_report $reports_dir/5_4_eco_drc.rpt
+if {[file exists $reports_dir/5_4_eco_ready_drc.rpt]} {
+    set eco_report $reports_dir/5_4_eco_ready_drc.rpt
+}
 if {[file exists $eco_report] && [file size $eco_report] > 0 && "drc" ni $open_checks} {
     miss "$level: the repair stage's route left violations in $eco_report"
 }

@@ -405,7 +405,10 @@ endef
 # later load the store. It runs again in the last slice with client 0
 # holding, client 1 storing and client 3 releasing, each with write-back and
 # write-through stores, and twice more with eight loads of the storing client
-# unanswered in another slice ahead of its load.
+# unanswered in another slice ahead of its load. Then the storing client's
+# load hits and it releases itself, in each of the two slices, and every
+# client in every slice stores behind its own load whose fill the fabric
+# holds, while another client releases.
 held-own-store: $(filter-out +incdir+%,$(RTL_FILES_siargao_l2)) $(BENCH_FILES_siargao_l2) $(wildcard tb/*.svh)
 	$(call bench_both_counts,held_own_store)
 

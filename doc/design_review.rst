@@ -713,3 +713,93 @@ outstanding-write table unchanged at 8 and 4 slices. Not checked: how the
 real macro behaves when one row is read and written in the same cycle (the
 project's model returns the old data), and overcharges under random
 traffic, which the random test does not count.
+
+9 Review of the Port Load Tables
+================================
+
+Each client port keeps its unanswered loads by slice, sector address and
+``req_id``, and a store to the sector of such a load waits at the head of
+its port instead of at the slice's first stage. The change was reviewed by
+the same method, by a reviewer who had no part in it, on its first version,
+in which an entry ended when the load's response left the slice. The
+reviewer read the RTL, the plan and the documents, ran the testbench at 8
+slices (``workload``, ``latency``, ``reset_gpu``, ``reset_fabric``,
+``power``, ``random``, ``ordering``, ``limits`` and eight directed cases),
+``make held-own-store``, ``make held-own-release``, ``make slices4`` and the
+four-state reset check, and drove the crossbar alone from a unit testbench
+whose stand-in slices flag any store that arrives while a load of its
+client and sector is held there, over three seeds at 8 and 4 slices with
+random ready and response stalls of up to 500 cycles. No store passed such
+a load, and the unit testbench caught copies without the first-cycle wait
+and without the gate. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 27 9 37 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-27
+     - Client 2's load of a sector that the cache holds queues behind six
+       responses of client 3, which holds ``rsp_ready`` at 0. Client 2
+       then stores that sector and releases. The entry lasts until the
+       response leaves the slice, so the store and the release wait for
+       client 3, although the slice holds no store behind a load that it
+       has read.
+     - serious
+     - Each slice pulses ``ctl_read_valid`` with the client and ``req_id``
+       of every load read into its response queue, and the port ends the
+       entry there, so the port holds a store exactly as long as the slice
+       would.
+     - ``make held-own-store`` (``held_hit_release``, which fails on the
+       first version)
+   * - RV-28
+     - Each client alternates a load of a held sector and a full store to
+       the same slice. The first version gave 30.2 bytes a cycle with the
+       store to the sector just loaded and 85.4 with the store to another
+       sector of that slice, against 128 before the change. The workload
+       sends no such pairs and still measures 128.
+     - serious
+     - Partly mended: with RV-27 the store to the loaded sector waits only
+       until the slice reads the load. The registered compare still costs
+       a store one cycle at the head where its client has an entry for its
+       slice. Both costs are stated in the Interface Specification, section
+       4.5, and listed in the Integration Notes, section 11.
+     - the reviewer's case, not rerun on the final version
+   * - RV-29
+     - Two loads of one client to one slice carry the same ``req_id``. The
+       first read ends both entries, and the second, which matches none,
+       took the slice's count of loads beyond the entries from 0 to 63, so
+       every later store of the client to that slice waited until a GPU
+       reset.
+     - serious
+     - The count stays at zero on a read that matches no entry. The
+       Interface Specification, section 4.5, states that the wait holds
+       only for distinct ``req_id`` values and what follows otherwise.
+     - reading; the reviewer's unit testbench ran on the first version
+   * - RV-30
+     - The documents gave the wait by internal events, said that a store
+       never reaches a slice behind such a load, and cited a run record
+       that did not exist yet. The comment over the table was long.
+     - minor
+     - The Interface Specification states the wait at the ports and the
+       ``req_id`` condition, the Specification says what holds with a
+       repeated ``req_id``, the comment is two sentences, and run 027 has
+       its record.
+     - reading
+
+The reviewer also checked, and found to hold: no client other than the
+storing one waits; a load granted in one cycle gates a store that heads the
+port in the next; the slice decode at 4 slices; the count cannot pass 63
+with distinct identifiers, since a client has at most 64 unanswered loads;
+and GPU reset, fabric reset and power-down leave no entry behind. Not
+checked by the reviewer: gate-level netlists, timing and area of the
+tables, other random seeds, mutants and the protocol models. The final
+version with ``ctl_read_valid`` was run through the testbench's sign-off
+runs, ``make held-own-store``, ``held-store``, ``held-load``,
+``release-scope``, ``snoop-match``, ``slices4``, ``poison``,
+``owner-check`` and ``reset-pulse``, but not through the reviewer's unit
+testbench.

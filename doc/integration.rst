@@ -396,11 +396,10 @@ an estimate.
 11 Known Misses and Weaknesses
 ==============================
 
-The slice's whole sign-off run (run 026a) gives SIGNOFF PASS. The top's
-whole sign-off run on the same slice GDS (run 026f, on the top of run
-026e) ended in SIGNOFF FAIL on a pending row that no longer failed (the
-output budgets of the request-ready outputs, now met); its setup, slew and
-drop are open, and its other checks passed. The items below stand
+The slice's whole sign-off run (run 027e) gives SIGNOFF PASS. The top's
+whole sign-off run on the same slice GDS (run 027f, on the top of run
+027d) ended in no verdict at this commit, since its ir, lvs and port audit checks were still running; its setup, slew and drop are open, and its other
+checks passed. The items below stand
 in ``signoff/pending``, each with the figure of the latest run that judged
 it.
 
@@ -412,30 +411,30 @@ it.
      - Figure
      - Run
    * - Top setup, slow corner
-     - -57.6 ps in ``func`` (101 endpoints) and ``slices_off`` (40), from
+     - -60.2 ps in ``func`` (130 endpoints) and ``slices_off`` (119), from
        client request inputs through their climbs over the south slice
-       row, and from the isolation enable into the first half merge
-     - 026f
+       row, and from the slice arbiters' grants into the ports' head clock
+       gates
+     - 027f
    * - Slew
-     - 288 pins at the slow corner (190 typical, 100 fast), at up to
-       0.64 ns against 0.32 ns, every one the input of a client request
+     - 322 pins at the slow corner (226 typical, 131 fast), at up to
+       0.67 ns against 0.32 ns, every one the input of a client request
        port buffer
-     - 026f
+     - 027f
    * - Static drop of the top
-     - 3.73% on ``VDD_GFX``, 3.49% on ``VSS`` and 2.32% on ``VDD_SOC``
-       against 2.0%, each slice at 167.2 mW
-     - 026f
+     - not yet measured on this layout against 2.0%, each slice at 166.4 mW
+     - 027f
    * - Slice utilization
-     - 69.1% at placement against 63%, in the frozen outline
-     - 024a
+     - 68.9% at placement against 63%, in the frozen outline
+     - 027b
    * - Flat timing across the hierarchy
      - setup -139.3 ps in ``func`` and -90.9 ps in ``slices_off``, hold met
      - 016
    * - Size
-     - 50,620 synthesized cells a slice and 97,811 in the top, against the
+     - 50,882 synthesized cells a slice and 107,424 in the top, against the
        estimate of about 320,000 for the whole design, and 18 SRAM macros a
        slice, 144 in all, against 136
-     - 024a, 024b
+     - 027e, 027d
 
 The weaknesses below are known from reading and probing and are not yet
 closed.

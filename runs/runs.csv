@@ -114,3 +114,8 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,c
 026d,2026-12-24,siargao_l2,026b with twice the M7 spacing on request climbs: stopped at floorplan,,,,,,,c76d271+
 026e,2026-12-24,siargao_l2,GDS with request-ready buffers above the pin and beside far gates,-37.4,-1397,5.8,,0,,a6dbd2b
 026f,2026-12-24,siargao_l2,whole sign-off: FAIL on a stale pending row; setup slew and drop open,-57.6,-1702,7.6,,0,,6c64638
+027a,2026-12-25,siargao_l2,GDS: top of run 026e rebuilt on a new machine (d5db48e),-37.4,-1397,5.8,,0,,d5db48e
+027b,2026-12-25,l2_slice,GDS and views with the loads-read outputs (placed 68.9%),9.6,0,11.2,,0,9153,daf84e1
+027c,2026-12-25,siargao_l2,port load tables with 30 um port bands: 20 router violations at client 3's band edge; repair stage stopped at extraction,,,,,20,,ee6cbf3
+027d,2026-12-25,siargao_l2,GDS with 34 um port bands,-58.8,-2279,7.0,,0,,ef14f3a
+027e,2026-12-25,l2_slice,whole sign-off: SIGNOFF PASS,21.2,0,10.5,,0,9153,ef14f3a

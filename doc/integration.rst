@@ -398,8 +398,9 @@ an estimate.
 
 The slice's whole sign-off run (run 027e) gives SIGNOFF PASS. The top's
 whole sign-off run on the same slice GDS (run 027f, on the top of run
-027d) ended in no verdict at this commit, since its ir, lvs and port audit checks were still running; its setup, slew and drop are open, and its other
-checks passed. The items below stand
+027d) had judged setup, slew and drop open and 19 other checks passed when
+this was written, with its ``lvs``, ``routing``, clock and scan-shift port
+audit checks still running. The items below stand
 in ``signoff/pending``, each with the figure of the latest run that judged
 it.
 
@@ -422,7 +423,7 @@ it.
        port buffer
      - 027f
    * - Static drop of the top
-     - not yet measured on this layout against 2.0%, each slice at 166.4 mW
+     - 3.55% on ``VDD_GFX`` (at slice 6), 3.27% on ``VSS`` (at slice 5) and 2.31% on ``VDD_SOC`` (at a clock buffer of the client port bands) against 2.0%, each slice at 166.4 mW
      - 027f
    * - Slice utilization
      - 68.9% at placement against 63%, in the frozen outline

@@ -149,7 +149,11 @@ The top's whole run 027f ended as below.
               u_xbar_req.g_client[3].u_port.head_data[283]$_DFF_P_/D; 130 of 79315 endpoints miss, by 1.567 ns in all
          fail setup/slices_off/SS: -0.060214 ns (at least 0), ...; 119 of 71213 endpoints miss, by 1.456 ns in all
    PASS  drc          3 of 3 items passed, 9672 s
-   (ir, lvs, routing, clocks, sdc and the port audits still running at this commit)
+   OPEN  ir           0 of 3 items passed, 12897 s
+         fail drop/VDD_GFX: 3.5478 % (at most 2), 22.4 mV at g_slice[6].u_slice (433.701, 101.007)
+         fail drop/VDD_SOC: 2.3124 % (at most 2), 14.6 mV at clkbuf_leaf_2__042105_ (281.34, 237.33)
+         fail drop/VSS: 3.2749 % (at most 2), 20.6 mV at g_slice[5].u_slice (258.741, 102.357)
+   (lvs, routing, clocks, sdc, levels and the scan_shift port audit still running at this commit)
 
 The figures against the earlier hand-ins are listed below.
 
@@ -176,7 +180,7 @@ The figures against the earlier hand-ins are listed below.
    * - Drop ``VDD_GFX``, ``VSS``, ``VDD_SOC``
      - 3.50%, 3.26%, 2.23%
      - 3.73%, 3.49%, 2.32%
-     - not yet measured
+     - 3.55%, 3.27%, 2.31%
    * - Slice power
      - 156.1 mW
      - 167.2 mW

@@ -398,9 +398,9 @@ an estimate.
 
 The slice's whole sign-off run (run 027e) gives SIGNOFF PASS. The top's
 whole sign-off run on the same slice GDS (run 027f, on the top of run
-027d) had judged setup, slew and drop open and 19 other checks passed when
-this was written, with its ``lvs``, ``routing``, clock and scan-shift port
-audit checks still running. The items below stand
+027d) judged setup, slew and drop open and 19 other checks passed, and was
+stopped before its ``lvs``, ``routing``, clock and scan-shift port audit
+checks had ended. The items below stand
 in ``signoff/pending``, each with the figure of the latest run that judged
 it.
 

@@ -92,7 +92,10 @@ eight threads for layout. The runs below were made in this order.
    * - 027f
      - top
      - Whole sign-off run with ``--record`` on the top of run 027d and
-       the slice GDS of run 027e.
+       the slice GDS of run 027e, stopped after 4.5 hours, with its
+       ``lvs``, ``routing``, clock, ``sdc`` and ``levels`` checks and its
+       scan-shift port audit not ended; the port audits of ``func`` and
+       ``slices_off`` took about two hours each, and ``drc`` 2.7 hours.
 
 The grid was compared at the top's floorplan with the router's own drop
 analysis, each slice at 167.2 mW, sign-off's source points, and M8 and M9
@@ -138,7 +141,7 @@ The slice's whole run 027e ended as below.
    figures: ... power_mw=166.36 period_ns=0.7407 setup_slack_ns=0.021177 hold_slack_ns=0.010521 ...
    SIGNOFF PASS l2_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The top's whole run 027f ended as below.
+The checks that the top's whole run 027f ended gave the following.
 
 .. code-block:: text
 
@@ -153,7 +156,7 @@ The top's whole run 027f ended as below.
          fail drop/VDD_GFX: 3.5478 % (at most 2), 22.4 mV at g_slice[6].u_slice (433.701, 101.007)
          fail drop/VDD_SOC: 2.3124 % (at most 2), 14.6 mV at clkbuf_leaf_2__042105_ (281.34, 237.33)
          fail drop/VSS: 3.2749 % (at most 2), 20.6 mV at g_slice[5].u_slice (258.741, 102.357)
-   (lvs, routing, clocks, sdc, levels and the scan_shift port audit still running at this commit)
+   (stopped before lvs, routing, clocks, sdc, levels and the scan_shift port audit ended)
 
 The figures against the earlier hand-ins are listed below.
 

@@ -119,3 +119,4 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,c
 027c,2026-12-25,siargao_l2,port load tables with 30 um port bands: 20 router violations at client 3's band edge; repair stage stopped at extraction,,,,,20,,ee6cbf3
 027d,2026-12-25,siargao_l2,GDS with 34 um port bands,-58.8,-2279,7.0,,0,,ef14f3a
 027e,2026-12-25,l2_slice,whole sign-off: SIGNOFF PASS,21.2,0,10.5,,0,9153,ef14f3a
+027f,2026-12-26,siargao_l2,whole sign-off stopped before lvs routing and clocks ended: setup slew and drop open; 19 checks passed,-60.2,-1567,,,0,,ef14f3a

@@ -445,9 +445,10 @@ owner-check: $(filter-out +incdir+%,$(RTL_FILES_l2_slice)) tests/owner_check/sli
 
 # The testbench at 4 slices, the other legal slice count: a load and two
 # stores whose addresses use the tag bit that only 4 slices have, a random
-# run, fabric reset pin pulses between two fabric clock edges, and loads
-# parked on buffer writes that fail at their Comp or in a fabric reset
-SLICES4_TESTS := top_address_bit random fabric_reset_glitch parked_load_failed_write
+# run, fabric reset pin pulses between two fabric clock edges, loads parked
+# on buffer writes that fail at their Comp or in a fabric reset, and Comps
+# whose txnid is not outstanding
+SLICES4_TESTS := top_address_bit random fabric_reset_glitch parked_load_failed_write stray_comps
 
 slices4: $(filter-out +incdir+%,$(RTL_FILES_siargao_l2)) $(BENCH_FILES_siargao_l2) $(wildcard tb/*.svh)
 	mkdir -p $(CHECKS)

@@ -821,6 +821,27 @@ reset loses the data of every write that it fails.
        answered and the store is in fabric memory when ``pm_off_ack``
        rises.
 
+The ``modes`` run also holds a case for the rule of the Interface
+Specification, section 5.4, that an ``rxrsp`` flit whose txnid is not
+outstanding is dropped. It is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Testbench case
+     - Run
+     - Check
+   * - ``stray_comps``
+     - ``+test=modes``
+     - 32 write-through stores of client 2 fill every entry of the
+       outstanding-write table, and their Comps are held back behind a
+       release. The fabric then sends one Comp for every txnid from 20 to
+       FF, each with another resp value. All 224 leave within 4000 cycles,
+       so each credit comes back, and the release stays unanswered. Once the held Comps are let go, it is
+       answered without ``rsp_error``. ``+test=stray_comps`` runs the case
+       alone, and ``make slices4`` runs it at 4 slices.
+
 5.1 Checks Against Broken Copies
 --------------------------------
 
@@ -984,6 +1005,20 @@ the phase's own check reported.
        failing them.
      - Run alone, the phase fails because the release is not answered, and
        so not with ``rsp_error``.
+   * - ``stray_comps``
+     - ``+test=modes``
+     - The completion entry of the link's ``rxrsp`` crossing is 8 bits wide
+       instead of 9, so bit 7 of every Comp's txnid arrives as 0.
+     - Run alone (``+test=stray_comps``) at 8 and at 4 slices, the phase
+       fails: the Comps with txnids 80 to 9F, taken as those of the 32
+       held writes, answer the release, and with ``rsp_error``. The earlier
+       cases never sent a Comp whose txnid was not outstanding, and passed.
+   * - ``stray_comps``
+     - ``+test=modes``
+     - The release engine takes no Comp whose txnid is outside the table,
+       which then stays at the head of the link's ``rxrsp`` crossing.
+     - Run alone at 8 slices, the phase fails: 17 of the 224 Comps leave
+       within 4000 cycles, and the release is never answered.
 
 The copies of ``every_set_replacement``, ``merge_every_entry``,
 ``set_full_of_misses`` and ``buffer_neighbours`` are mutants of the sign-off

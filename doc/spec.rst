@@ -50,10 +50,13 @@ The sizing parameter ``NUM_SLICES`` is 8 by default. The slice select is a
 field of address bits, so 4 is the only other legal value. At 4 slices the tag
 grows to 25 bits, and the 25th bit is held in a 64-entry flop column beside the
 tag macros, because no 64x29 macro exists. At 4 slices, ``make slices4`` runs
-the testbench on three cases: ``top_address_bit`` (address bit 39 reaches the
-fabric, and two sectors that differ only in it stay apart), one random run and
+the testbench on five cases: ``top_address_bit`` (address bit 39 reaches the
+fabric, and two sectors that differ only in it stay apart), one random run,
 ``fabric_reset_glitch`` (``rst_fabric_n`` pulses that no ``clk_fabric`` edge
-samples). Synthesis, layout and sign-off run at 8 slices only.
+samples), ``parked_load_failed_write`` (a load parked on a buffer write that
+fails, at its Comp or in a fabric reset, answers with ``rsp_error``) and
+``stray_comps`` (Comps whose txnid is not outstanding are dropped).
+Synthesis, layout and sign-off run at 8 slices only.
 
 The targets of the design are those of the Siargao-L2 Block Implementation
 Specification, section Targets, and are listed below. Timing figures hold at

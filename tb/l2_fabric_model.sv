@@ -125,6 +125,12 @@ package l2_fabric_pkg;
   bit       failed_reads[sector_t];
   int       held_txnid = -1;
 
+  // Comp flits whose txnid no write holds, {txnid, resp}, sent in order on
+  // rxrsp cycles that carry no real Comp, also while Comps are held back.
+  // The Interface Specification, section 5.4, has the design drop them.
+  bit [9:0] stray_comps[$];
+  longint   stray_comps_sent = 0;
+
   // Sectors whose buffer entry a check outside the bench gave a parity error
   bit       poison_expected[sector_t];
   int       poison_seen[sector_t];
@@ -156,6 +162,7 @@ package l2_fabric_pkg;
     failed_writes.delete();
     failed_reads.delete();
     held_txnid = -1;
+    stray_comps.delete();
   endfunction
 
   function automatic int count_writes(sector_t sector);
@@ -283,6 +290,7 @@ module l2_fabric_model (
     end
     snoop_queue.delete();
     config_queue.delete();
+    stray_comps.delete();
     outstanding_writes = 0;
     outstanding_reads  = 0;
     outstanding_snoops = 0;
@@ -668,6 +676,14 @@ module l2_fabric_model (
         writes[write.txnid]  = null;
         outstanding_writes--;
         sent_comp = 1'b1;
+      end else if (credits_given[RXRSP] > 0 && stray_comps.size() > 0) begin
+        bit [9:0] stray;
+        stray = stray_comps.pop_front();
+        rxrsp_flitv <= 1'b1;
+        rxrsp_flit  <= {4'd1, stray};
+        credits_given[RXRSP]--;
+        stray_comps_sent++;
+        if (verbose) note($sformatf("stray Comp txnid %h resp %0d", stray[9:2], stray[1:0]));
       end else begin
         rxrsp_flitv <= 1'b0;
       end

@@ -170,6 +170,50 @@ task automatic case_release_each_entry();
   end
 endtask
 
+// Comp flits whose txnid is not outstanding are dropped (Interface
+// Specification, section 5.4). With the Comps of all 32 table entries held
+// back, the fabric sends one Comp for every txnid from 20 to FF, the read
+// txnids among them, each with another resp value. None may answer the
+// release, each must give its credit back, and the held Comps then answer it
+// without an error.
+task automatic case_stray_comps();
+  string  name;
+  Request release_request;
+  int     waited;
+  longint sent_before;
+  name = "stray_comps";
+  phase(name);
+  knobs.comp_hold = 1;
+  for (int i = 0; i < 32; i++) begin
+    push(2, make_store(2, owned_sector(2, i % NUM_SLICES, 44 + i / (4 * NUM_SLICES), 14000, (i / NUM_SLICES) % 4), '1, 1'b1));
+  end
+  release_request = make_release();
+  push(2, release_request);
+  waited = 0;
+  while (outstanding_writes < 32 && waited < 4000) begin
+    @(posedge clk_gpu);
+    waited++;
+  end
+  check_case(outstanding_writes == 32, name, $sformatf("%0d writes outstanding where 32 are expected", outstanding_writes));
+  sent_before = stray_comps_sent;
+  for (int txnid = 8'h20; txnid < 256; txnid++) begin
+    stray_comps.push_back({8'(txnid), 2'(txnid % 4)});
+  end
+  waited = 0;
+  while (stray_comps.size() > 0 && waited < 4000) begin
+    @(posedge clk_gpu);
+    waited++;
+  end
+  check_case(stray_comps_sent - sent_before == 224, name,
+             $sformatf("%0d of 224 stray Comps sent within 4000 cycles: the design kept their credits", stray_comps_sent - sent_before));
+  stray_comps.delete();
+  gpu_cycles(150);
+  check_case(!release_request.done, name, "release answered by Comps whose txnid is not outstanding");
+  knobs.comp_hold = 0;
+  wait_done(release_request, 4000, name);
+  check_case(!release_request.error, name, "release returned rsp_error after stray Comps with error responses");
+endtask
+
 // A second release, and a load behind it, wait for the first release
 task automatic case_second_release();
   string   name;

@@ -436,6 +436,7 @@ task automatic test_modes();
   wait_clients(40000);
   case_release_before_ack();
   case_release_each_entry();
+  case_stray_comps();
   case_release_entry_flags(14);
   // Every other entry of the table for one client each
   for (int e = 0; e < 32; e++) begin

@@ -805,6 +805,10 @@ module siargao_l2_tb;
         case_parked_load_fabric_reset(NUM_SLICES - 1, 14);
         settle();
       end
+      "stray_comps": begin
+        case_stray_comps();
+        settle();
+      end
       "marker_before_start": begin
         case_marker_before_start();
         settle();

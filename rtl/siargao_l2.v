@@ -205,9 +205,6 @@ module siargao_l2 #(
     wire [NUM_SLICES-1:0]           raw_ctl_inv_done;
     wire [NUM_SLICES*NUM_CLIENTS-1:0] raw_ctl_client_hold;
     wire [NUM_SLICES-1:0]           raw_ctl_load_hold;
-    wire [NUM_SLICES-1:0]           raw_ctl_read_valid;
-    wire [NUM_SLICES*CLIENT_W-1:0]  raw_ctl_read_client;
-    wire [NUM_SLICES*ID_W-1:0]      raw_ctl_read_id;
     wire [NUM_SLICES*8-1:0]         raw_scan_out;
 
     // Slice outputs after the clamps
@@ -231,9 +228,6 @@ module siargao_l2 #(
     wire [NUM_SLICES-1:0]           ctl_inv_done;
     wire [NUM_SLICES*NUM_CLIENTS-1:0] ctl_client_hold;
     wire [NUM_SLICES-1:0]           ctl_load_hold;
-    wire [NUM_SLICES-1:0]           ctl_read_valid;
-    wire [NUM_SLICES*CLIENT_W-1:0]  ctl_read_client;
-    wire [NUM_SLICES*ID_W-1:0]      ctl_read_id;
 
     // Slice inputs, one copy per slice
     wire [NUM_SLICES-1:0]           slice_fill_valid;
@@ -432,9 +426,6 @@ module siargao_l2 #(
         .local_id          (local_id),
         .slice_client_hold (ctl_client_hold),
         .slice_load_hold   (ctl_load_hold),
-        .slice_read_valid  (ctl_read_valid),
-        .slice_read_client (ctl_read_client),
-        .slice_read_id     (ctl_read_id),
         .request_idle      (request_idle)
     );
 
@@ -500,9 +491,6 @@ module siargao_l2 #(
                 .ctl_inv_done (raw_ctl_inv_done[i]),
                 .ctl_client_hold (raw_ctl_client_hold[NUM_CLIENTS*i +: NUM_CLIENTS]),
                 .ctl_load_hold   (raw_ctl_load_hold[i]),
-                .ctl_read_valid  (raw_ctl_read_valid[i]),
-                .ctl_read_client (raw_ctl_read_client[CLIENT_W*i +: CLIENT_W]),
-                .ctl_read_id     (raw_ctl_read_id[ID_W*i +: ID_W]),
                 .scan_en      (scan_en),
                 .scan_mode    (scan_mode),
                 .scan_in      (scan_in_slice[SLICE_CHAINS*i +: SLICE_CHAINS]),
@@ -539,9 +527,6 @@ module siargao_l2 #(
         .raw_ctl_inv_done (raw_ctl_inv_done),
         .raw_ctl_client_hold (raw_ctl_client_hold),
         .raw_ctl_load_hold   (raw_ctl_load_hold),
-        .raw_ctl_read_valid  (raw_ctl_read_valid),
-        .raw_ctl_read_client (raw_ctl_read_client),
-        .raw_ctl_read_id     (raw_ctl_read_id),
         .raw_scan_out     (raw_scan_out),
         .req_ready        (req_ready),
         .rsp_valid        (rsp_valid),
@@ -563,9 +548,6 @@ module siargao_l2 #(
         .ctl_inv_done     (ctl_inv_done),
         .ctl_client_hold  (ctl_client_hold),
         .ctl_load_hold    (ctl_load_hold),
-        .ctl_read_valid   (ctl_read_valid),
-        .ctl_read_client  (ctl_read_client),
-        .ctl_read_id      (ctl_read_id),
         .scan_out         (scan_out_slice)
     );
 

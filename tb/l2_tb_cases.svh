@@ -688,8 +688,10 @@ task automatic case_snoop_new_data();
   end
 endtask
 
-// Seven misses held in a slice, then a load parks on a buffer entry. Four
-// slices at a time, because the read table holds 32 reads.
+// Seven misses held in a slice, five of one client and one each of two
+// others, the most that leaves the last entry to the fourth client, whose
+// load then parks on a buffer entry. Four slices at a time, because the
+// read table holds 32 reads.
 task automatic case_load_parks_last_entry();
   string   name;
   sector_t held[$];
@@ -706,7 +708,7 @@ task automatic case_load_parks_last_entry();
         sector = sector_of(make_addr(12800 + k, 40 + k, s, k % 4));
         held.push_back(sector);
         held_reads[sector] = 1'b1;
-        push(s % NUM_CLIENTS, make_load(sector));
+        push((s + (k < 5 ? 0 : k - 3)) % NUM_CLIENTS, make_load(sector));
       end
     end
     foreach (held[i]) begin
@@ -836,14 +838,14 @@ task automatic case_parked_load_fabric_reset(int slice, int behind);
              $sformatf("load of %h parked on a write that a fabric reset failed answered without rsp_error", addr_of_sector(sector)));
 endtask
 
-// In every slice eight loads miss in turn, each straight behind a
-// write-through store that merges into a live buffer entry of another
-// sector. Their reads are held, so each load takes the next miss entry. No
-// load matches a buffer entry, so none may park, and the buffer keeps the
-// store until the client's release.
+// In every slice eight loads miss in turn, two of each client, each straight
+// behind a write-through store of its client that merges into a live buffer
+// entry of another sector. Their reads are held, so each load takes the next
+// miss entry. No load matches a buffer entry, so none may park, and the
+// buffer keeps the store until the releases.
 task automatic case_miss_behind_buffered_store();
   string   name;
-  sector_t stored[NUM_SLICES];
+  sector_t stored[NUM_SLICES][NUM_CLIENTS];
   sector_t missing[NUM_SLICES][8];
   Request  loads[NUM_SLICES][8];
   Request  release_request;
@@ -852,26 +854,28 @@ task automatic case_miss_behind_buffered_store();
   phase(name);
   quiet_cache(name);
   for (int s = 0; s < NUM_SLICES; s++) begin
-    client    = s % NUM_CLIENTS;
-    stored[s] = owned_sector(client, s, 44, 52100 + 10 * s, 2);
-    push(client, make_store(client, stored[s], 32'h0FF0_3C3C, 1'b1));
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      stored[s][c] = owned_sector(c, s, 44 + c, 52100 + 10 * s, 2);
+      push(c, make_store(c, stored[s][c], 32'h0FF0_3C3C, 1'b1));
+    end
   end
   wait_clients(4000);
   gpu_cycles(20);
 
   // One slice at a time, so that the store and the load reach S0 back to back
   for (int s = 0; s < NUM_SLICES; s++) begin
-    client = s % NUM_CLIENTS;
     for (int k = 0; k < 8; k++) begin
+      client        = (s + k / 2) % NUM_CLIENTS;
       missing[s][k] = sector_of(make_addr(52000 + s, 4 + 5 * k, s, 1));
       loads[s][k]   = make_load(missing[s][k]);
       held_reads[missing[s][k]] = 1'b1;
-      push(client, make_store(client, stored[s], 32'hC3C3_0FF0, 1'b1));
+      push(client, make_store(client, stored[s][client], 32'hC3C3_0FF0, 1'b1));
       push(client, loads[s][k]);
       wait_reads(missing[s][k], 1, 1000, name);
       gpu_cycles(40);
-      check_case(count_writes(stored[s]) == 0, name,
-                 $sformatf("buffered store to %h written after load miss %0d of another sector in slice %0d", addr_of_sector(stored[s]), k, s));
+      check_case(count_writes(stored[s][client]) == 0, name,
+                 $sformatf("buffered store to %h written after load miss %0d of another sector in slice %0d",
+                           addr_of_sector(stored[s][client]), k, s));
     end
     for (int k = 0; k < 8; k++) begin
       held_reads.delete(missing[s][k]);
@@ -887,8 +891,10 @@ task automatic case_miss_behind_buffered_store();
     wait_done(release_request, 4000, name);
   end
   for (int s = 0; s < NUM_SLICES; s++) begin
-    check_case(count_writes(stored[s]) == 1, name,
-               $sformatf("release wrote the buffered sector %h %0d times", addr_of_sector(stored[s]), count_writes(stored[s])));
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      check_case(count_writes(stored[s][c]) == 1, name,
+                 $sformatf("release wrote the buffered sector %h %0d times", addr_of_sector(stored[s][c]), count_writes(stored[s][c])));
+    end
   end
 endtask
 

@@ -82,7 +82,8 @@ endtask
 // Deferred loads of one missing sector
 // ===========================================================================
 
-// Client 0 takes six miss entries with reads that the fabric holds back.
+// Clients 0 and 1 take four and two miss entries with reads that the fabric
+// holds back, the most that leaves an entry to each of clients 2 and 3.
 // Behind client 3's hits, two loads of one missing sector wait for response
 // room and move to the defer queue. When client 3 takes its responses, the
 // first misses into the seventh entry and sends the fill read, which the
@@ -105,7 +106,7 @@ task automatic case_deferred_same_miss(int slice);
     taken[i]             = sector_of(make_addr(48470 + 100 * slice + i, 50 + i, slice, i % 4));
     held_reads[taken[i]] = 1'b1;
     misses[i]            = make_load(taken[i]);
-    push(0, misses[i]);
+    push(i < 4 ? 0 : 1, misses[i]);
     wait_reads(taken[i], 1, 1000, name);
   end
 
@@ -141,17 +142,17 @@ endtask
 // Fills that fail beside good ones
 // ===========================================================================
 
-// Client 3 holds its responses and misses on eight sectors, whose reads the
-// fabric holds back. The first four fills and hits of resident sectors fill
-// the return path, so the last four fills arrive without response room and
-// wait for replays. One of them fails, last or first. Its load alone gets
-// rsp_error.
+// Client 3 holds its responses and misses on five sectors, the most that
+// one client holds while the others hold none, whose reads the fabric holds
+// back. The first fill and hits of resident sectors fill the return path, so
+// the last four fills arrive without response room and wait for replays. One
+// of them fails, last or first. Its load alone gets rsp_error.
 task automatic case_held_fill_error(int slice, bit failed_last);
   string   name;
   sector_t sectors[$];
-  sector_t missing[8];
+  sector_t missing[5];
   Request  loads[$];
-  Request  misses[8];
+  Request  misses[5];
   int      base;
   int      order[4];
   name = $sformatf("held_fill_error_slice%0d_%0s", slice, failed_last ? "last" : "first");
@@ -160,37 +161,35 @@ task automatic case_held_fill_error(int slice, bit failed_last);
   base = 48800 + 100 * slice + 40 * int'(failed_last);
   resident_sectors(base, slice, sectors);
   clients[3].rsp_ready_percent = 0;
-  for (int i = 0; i < 8; i++) begin
+  for (int i = 0; i < 5; i++) begin
     missing[i]             = owned_sector(3, slice, 52 + i, base + 20, i % 4);
     held_reads[missing[i]] = 1'b1;
     misses[i]              = make_load(missing[i]);
     push(3, misses[i]);
   end
-  failed_reads[missing[6]] = 1'b1;
-  for (int i = 0; i < 8; i++) begin
+  failed_reads[missing[3]] = 1'b1;
+  for (int i = 0; i < 5; i++) begin
     wait_reads(missing[i], 1, 1000, name);
   end
-  for (int i = 0; i < 4; i++) begin
-    held_reads.delete(missing[i]);
-  end
+  held_reads.delete(missing[0]);
   gpu_cycles(100);
   hold_client3_hits(sectors, loads);
   gpu_cycles(300);
 
   // Failed fill last or first among the four without room
-  order = failed_last ? '{7, 4, 5, 6} : '{6, 7, 4, 5};
+  order = failed_last ? '{4, 1, 2, 3} : '{3, 4, 1, 2};
   foreach (order[i]) begin
     held_reads.delete(missing[order[i]]);
     gpu_cycles(60);
   end
-  for (int i = 4; i < 8; i++) begin
+  for (int i = 1; i < 5; i++) begin
     check_case(!misses[i].done, name, "load answered while rsp_ready is low");
   end
 
   free_client3(loads, name);
-  for (int i = 0; i < 8; i++) begin
+  for (int i = 0; i < 5; i++) begin
     wait_done(misses[i], 4000, name);
-    if (i == 6) begin
+    if (i == 3) begin
       check_case(misses[i].error, name, $sformatf("load of %h answered without rsp_error, though its fill failed",
                                                   addr_of_sector(missing[i])));
     end else begin

@@ -45,25 +45,23 @@ endtask
 
 // Client held keeps rsp_ready at 0 over 20 load misses of the slice. Client
 // own then misses on sector X of the slice and, 40 cycles later, stores X in
-// full. The store must wait for the load, which waits for the held client.
-// Client other, with nothing in the slice, releases 40 cycles after the
-// store and must be answered within the bound while the held client still
-// holds. Once it takes its responses, the load returns X from before the
-// store and a later load returns the store.
+// full. Its load waits for the held client's responses. Client other, with
+// nothing in the slice, releases 40 cycles after the store and must be
+// answered within the bound while the held client still holds. Once it
+// takes its responses, the load returns X from before the store and a later
+// load returns the store.
 //
-// A load needs a free response entry at S0, so a load that reaches the
-// slice after 600 held cycles is deferred. To wait in a filled miss entry
-// instead, the load of X is sent with the held loads, and the fabric holds
-// its fill back for 600 cycles, until the response queue is full.
+// In the first form the load reaches the slice after 600 held cycles. In
+// the filled form it is sent with the held loads, and the fabric holds its
+// fill back for 600 cycles, until the response queue is full, so that the
+// fill waits in a filled miss entry.
 //
-// With beyond set, client own first misses on eight sectors of the next
-// slice, whose fills the fabric holds back until the end, so that its load
-// of X is one more than the eight loads that its port keeps by address.
+// With beyond set, client own first misses on five sectors of the next
+// slice, the most that one client holds there, whose fills the fabric holds
+// back until the end.
 //
 // With own_release set, client own releases instead of client other. Its
-// release covers its store, which waits in its port for the load, so the
-// release waits for the held client: an open fault against the Interface
-// Specification, section 4.5, shown by the test held_own_release.
+// release covers its store and must be answered within the same bound.
 task automatic case_held_own_store(int slice, int held, int own, int other, bit filled, bit write_through, bit beyond,
                                    int base, bit own_release = 1'b0);
   string   name;
@@ -87,13 +85,13 @@ task automatic case_held_own_store(int slice, int held, int own, int other, bit 
   sector = owned_sector(own, slice, 12, base + 100, 1);
   load   = make_load(sector);
   if (beyond) begin
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 5; i++) begin
       elsewhere.push_back(owned_sector(own, (slice + 1) % NUM_SLICES, 20 + i, base + 200, i % 4));
       held_reads[elsewhere[i]] = 1'b1;
       early.push_back(make_load(elsewhere[i]));
       push(own, early[i]);
     end
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 5; i++) begin
       wait_reads(elsewhere[i], 1, 1000, name);
     end
   end
@@ -202,12 +200,11 @@ task automatic case_held_hit_release(int slice, int held, int own, int base);
 endtask
 
 // Client own misses on sector X of the slice, whose fill the fabric holds
-// back, and stores X in full. The store must wait in its port, not at the
-// slice's first stage behind the fill, so a release of client other, sent
-// meanwhile, is answered within the bound. With beyond set, client own first
-// misses on eight sectors of the next slice, also held, so that its load of
-// X is counted for the slice rather than kept by address. Every client and
-// slice takes each role in port_store_rounds.
+// back, and stores X in full. A release of client other, sent meanwhile,
+// must be answered within the bound, although the store waits for the fill.
+// With beyond set, client own first misses on eight sectors of the next
+// slice, also held. Every client and slice takes each role in
+// port_store_rounds.
 task automatic case_port_store_wait(int slice, int own, int other, bit beyond, int base);
   string   name;
   sector_t sector;
@@ -400,9 +397,8 @@ endtask
 // Two sets of roles, one in the first slice and one in the last, each with
 // the load of X deferred and in a filled miss entry, and each with a
 // write-back and a write-through store. Two more rounds in the first slice
-// give client own eight unanswered loads ahead of its load of X, and two
-// more in each slice have its load hit before its store and release. The
-// port rounds then give every client and slice the storing role.
+// give client own five unanswered loads ahead of its load of X, and two
+// more in each slice have its load hit before its store and release.
 task automatic held_own_store_rounds();
   int roles[2][3];
   int round;
@@ -423,7 +419,6 @@ task automatic held_own_store_rounds();
   end
   case_held_hit_release(0, roles[0][0], roles[0][1], 56000 + 400 * round);
   case_held_hit_release(NUM_SLICES - 1, roles[1][0], roles[1][1], 56400 + 400 * round);
-  port_store_rounds();
 endtask
 
 task automatic release_scope_rounds();

@@ -788,6 +788,10 @@ module siargao_l2_tb;
         held_own_store_rounds();
         settle();
       end
+      "held_fill_store": begin
+        port_store_rounds();
+        settle();
+      end
       "held_own_release": begin
         case_held_own_store(0, 3, 2, 1, 1'b1, 1'b0, 1'b0, 56000, 1'b1);
         settle();

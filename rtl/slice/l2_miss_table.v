@@ -14,17 +14,30 @@ module l2_miss_table #(
     input      [1:0]              check_client,
     output                        check_pending,
     output                        check_pending_open,
-    output                        check_pending_own,
+    output                        check_load_wait,
+    output                        check_store_wait,
+    output                        check_divert,
     input      [5:0]              check_set,
     input      [1:0]              check_extra,
+    input      [3:0]              check_set_clients,
     output                        check_set_busy,
+    output                        check_room,
     output     [3:0]              free_count,
+
+    // Loads in S1 and S2 that may take an entry, by client
+    input      [3:0]              flight_clients,
+    input      [1:0]              flight_count,
 
     // Checks of the deferred load at the head
     input      [ADDRESS_BITS-1:0] defer_address,
+    input      [1:0]              defer_client,
     input      [1:0]              defer_extra,
+    input      [3:0]              defer_set_clients,
+    input                         defer_urgent,
     output                        defer_pending,
     output                        defer_set_busy,
+    output                        defer_room,
+    output     [3:0]              client_room,
 
     // Victim locks
     input      [5:0]              lock_set,
@@ -39,6 +52,7 @@ module l2_miss_table #(
     input      [3:0]              allocate_evict,
     input      [TAG_BITS-1:0]     allocate_victim_tag,
     input                         allocate_park,
+    input                         allocate_filled,
     input                         allocate_again,
     input      [2:0]              again_index,
     input      [6:0]              buffer_allocate_pointer,
@@ -70,12 +84,19 @@ module l2_miss_table #(
     output     [1:0]              replay_client,
     output     [5:0]              replay_id,
     output                        replay_failed,
+    output                        replay_drop,
     input                         replay_grant,
     input                         replay_take,
 
     // Snoop invalidation
     input                         mark_enable,
     input      [ADDRESS_BITS-3:0] mark_line,
+    output     [3:0]              mark_keep,
+
+    // Stores written past a filled entry of their own client
+    input                         divert_enable,
+    input      [ADDRESS_BITS-1:0] divert_address,
+    input      [1:0]              divert_client,
 
     // Victim sector reads
     output                        evict_request,
@@ -85,7 +106,7 @@ module l2_miss_table #(
     input                         evict_take,
 
     // Fill reads
-    output                        read_request,
+    output reg                    read_request,
     output reg [2:0]              read_index,
     output     [ADDRESS_BITS-1:0] read_address,
     input                         read_take,
@@ -107,6 +128,8 @@ module l2_miss_table #(
     reg  [7:0]              read_sent;
     reg  [7:0]              no_install;
     reg  [7:0]              filled;
+    reg  [7:0]              drop;
+    reg  [7:0]              holds;
     reg  [7:0]              failed;
     reg  [7:0]              write_failed;
     reg                     fail_seen;
@@ -117,12 +140,25 @@ module l2_miss_table #(
     reg  [3:0]              defer_count;
     reg  [3:0]              free_total;
     reg  [3:0]              lock_bits;
+    reg  [3:0]              set_held;
+    reg  [3:0]              defer_held;
+    reg  [3:0]              keep_bits;
+    reg  [2:0]              read_first;
     reg  [1:0]              evict_sector;
     reg                     replay_seen;
     reg  [2:0]              replay_first;
 
     wire [7:0]              pending_match;
     wire [7:0]              own_match;
+    wire [7:0]              own_filled;
+    wire [7:0]              keep_match;
+    wire [7:0]              divert_match;
+    wire [7:0]              defer_own;
+    wire [3:0]              client_held;
+    wire [3:0]              entry_clients;
+    wire [3:0]              free_after;
+    wire [2:0]              check_others;
+    wire [2:0]              defer_others;
     wire [7:0]              defer_match;
     wire [7:0]              buffer_wait;
     wire [7:0]              evict_ready;
@@ -144,36 +180,51 @@ module l2_miss_table #(
 
             assign distance             = park_target[entry] - buffer_drain_pointer;
             assign pending_match[entry] = valid[entry] & (address[entry] == check_address);
-            assign own_match[entry]     = pending_match[entry] & (~filled[entry] | (client[entry] == check_client));
+            assign own_match[entry]     = pending_match[entry] & (client[entry] == check_client);
+            assign own_filled[entry]    = own_match[entry] & filled[entry] & holds[entry];
+            assign keep_match[entry]    = valid[entry] & filled[entry] & holds[entry] & (address[entry][ADDRESS_BITS-1:2] == mark_line);
+            assign divert_match[entry]  = valid[entry] & filled[entry] & holds[entry] & (client[entry] == divert_client) & (address[entry] == divert_address);
             assign defer_match[entry]   = valid[entry] & (address[entry] == defer_address);
+            assign defer_own[entry]     = defer_match[entry] & (~filled[entry] | drop[entry] | (client[entry] == defer_client));
             assign buffer_wait[entry]   = park[entry] & (distance < window);
             assign evict_ready[entry]   = valid[entry] & (evict[entry] != 4'd0);
-            assign read_ready[entry]    = valid[entry] & ~read_sent[entry] & (evict[entry] == 4'd0) & ~buffer_wait[entry];
+            assign read_ready[entry]    = valid[entry] & ~read_sent[entry] & (evict[entry] == 4'd0) & ~buffer_wait[entry]
+                                        & ~(read_take & (read_index == entry));
             assign replay_ready[entry]  = valid[entry] & filled[entry] & ~(replay_grant & (replay_index == entry));
         end
     endgenerate
 
-    // A store passes a filled entry of another client, and waits for one of
-    // its own client or for a fill still on its way. Loads wait for both.
+    // Sector order
+    // A fill on its way holds every request of its sector. A load passes a
+    // filled entry of another client, whose sector is in the bank, and
+    // waits behind one of its own client. A store to the sector of a filled
+    // entry of its own client goes to the buffer alone, so that the bank
+    // keeps the data that the entry's load returns, and the entry drops the
+    // sector when it replays. Every request meets a dropping entry as if it
+    // were its own. A failed fill holds no data, so it holds no store.
     assign check_pending      = |pending_match;
     assign check_pending_open = |(pending_match & ~filled);
-    assign check_pending_own  = |own_match;
-    assign defer_pending      = |defer_match;
+    assign check_load_wait    = |(pending_match & (~filled | drop)) | (|own_match);
+    assign check_store_wait   = |(pending_match & ~filled);
+    assign check_divert       = |(pending_match & filled & drop) | (|own_filled);
+    assign defer_pending      = |defer_own;
 
     assign park_wait     = |buffer_wait;
     assign empty         = (valid == 8'd0);
     assign evict_request = |evict_ready;
-    assign read_request  = |read_ready;
 
     // Counts, locks and first-free search
     always @(*) begin
         allocate_index = 3'd0;
         set_count      = {2'd0, check_extra};
         defer_count    = {2'd0, defer_extra};
+        set_held       = check_set_clients;
+        defer_held     = defer_set_clients;
+        keep_bits      = 4'd0;
         free_total     = 4'd0;
         lock_bits      = 4'd0;
         evict_index    = 3'd0;
-        read_index     = 3'd0;
+        read_first     = 3'd0;
         for (slot = 7; slot >= 0; slot = slot - 1) begin
             if (!valid[slot]) begin
                 allocate_index = slot[2:0];
@@ -181,9 +232,18 @@ module l2_miss_table #(
             end
             if (valid[slot] & (address[slot][7:2] == check_set)) begin
                 set_count = set_count + 4'd1;
+                if (address[slot][ADDRESS_BITS-1:2] != check_address[ADDRESS_BITS-1:2]) begin
+                    set_held[client[slot]] = 1'b1;
+                end
             end
             if (valid[slot] & (address[slot][7:2] == defer_address[7:2])) begin
                 defer_count = defer_count + 4'd1;
+                if (address[slot][ADDRESS_BITS-1:2] != defer_address[ADDRESS_BITS-1:2]) begin
+                    defer_held[client[slot]] = 1'b1;
+                end
+            end
+            if (keep_match[slot]) begin
+                keep_bits[address[slot][1:0]] = 1'b1;
             end
             if (valid[slot] & (address[slot][7:2] == lock_set)) begin
                 lock_bits[way[slot]] = 1'b1;
@@ -192,7 +252,7 @@ module l2_miss_table #(
                 evict_index = slot[2:0];
             end
             if (read_ready[slot]) begin
-                read_index = slot[2:0];
+                read_first = slot[2:0];
             end
         end
     end
@@ -200,10 +260,52 @@ module l2_miss_table #(
     // A replay that misses takes its own entry again
     assign allocate_slot  = allocate_again ? again_index : allocate_index;
 
-    assign check_set_busy = (set_count >= 4'd4);
-    assign defer_set_busy = (defer_count >= 4'd3);
     assign free_count     = free_total;
     assign lock_mask      = lock_bits;
+    assign mark_keep      = keep_bits;
+
+    // Entries kept for each client
+    // Each client that holds no entry keeps one free for itself, and a
+    // client holds entries of at most one line in a set, so that each keeps
+    // a way of every set. Filled entries wait for their own client's response room,
+    // so a client that holds its responses could otherwise take every entry,
+    // or every way of a set, and another client's load, and a store behind
+    // it, would wait for that client too. Loads in S1 and S2 count as
+    // entries. The deferred load is checked a cycle ahead, so it also leaves
+    // an entry and a way for a load that S0 takes meanwhile.
+    genvar holder;
+    generate
+        for (holder = 0; holder < 4; holder = holder + 1) begin : g_holder
+            assign client_held[holder] = |(valid & {client[7] == holder, client[6] == holder, client[5] == holder, client[4] == holder,
+                                                    client[3] == holder, client[2] == holder, client[1] == holder, client[0] == holder});
+        end
+    endgenerate
+
+    assign entry_clients  = client_held | flight_clients;
+    assign free_after     = (free_total > {2'd0, flight_count}) ? free_total - {2'd0, flight_count} : 4'd0;
+    assign check_others   = {2'd0, ~entry_clients[0]} + {2'd0, ~entry_clients[1]} + {2'd0, ~entry_clients[2]} + {2'd0, ~entry_clients[3]}
+                          - {2'd0, ~entry_clients[check_client]};
+    assign defer_others   = {2'd0, ~entry_clients[0]} + {2'd0, ~entry_clients[1]} + {2'd0, ~entry_clients[2]} + {2'd0, ~entry_clients[3]}
+                          - {2'd0, ~entry_clients[defer_client]};
+    assign check_room     = entry_clients[check_client] ? (free_after > {1'b0, check_others}) : (free_after != 4'd0);
+    // A deferred load that a store of its own client waits for at S0 takes
+    // any free entry and way, because the store holds every later request
+    // of the slice.
+    assign defer_room     = defer_urgent ? (free_after > 4'd1)
+                          : entry_clients[defer_client] ? (free_after > {1'b0, defer_others} + 4'd1) : (free_after != 4'd0);
+
+    // The same for each client, to choose the deferred load offered to S0
+    generate
+        for (holder = 0; holder < 4; holder = holder + 1) begin : g_room
+            wire [2:0] others;
+
+            assign others = {2'd0, ~entry_clients[0]} + {2'd0, ~entry_clients[1]} + {2'd0, ~entry_clients[2]} + {2'd0, ~entry_clients[3]}
+                          - {2'd0, ~entry_clients[holder]};
+            assign client_room[holder] = entry_clients[holder] ? (free_after > {1'b0, others} + 4'd1) : (free_after != 4'd0);
+        end
+    endgenerate
+    assign check_set_busy = (set_count >= 4'd4) | set_held[check_client];
+    assign defer_set_busy = (defer_count >= 4'd3) | (defer_held[defer_client] & ~defer_urgent);
 
     // Victim sector in bank order
     assign evict_bits = evict[evict_index];
@@ -231,6 +333,18 @@ module l2_miss_table #(
     assign lookup_id         = id[lookup_index];
     assign lookup_write_failed = write_failed[lookup_index];
     assign status_no_install = no_install[status_index];
+
+    // Next fill read, chosen a cycle ahead so that the buffer's drain
+    // distance stays off the S0 grant. The entry taken now is passed over.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            read_request <= 1'b0;
+            read_index   <= 3'd0;
+        end else begin
+            read_request <= |read_ready;
+            read_index   <= read_first;
+        end
+    end
 
     // Next replay, chosen a cycle ahead so that S0 reads a register. The
     // entry granted now is passed over, whether or not it leaves S0, which
@@ -260,6 +374,7 @@ module l2_miss_table #(
     assign replay_client  = client[replay_index];
     assign replay_id      = id[replay_index];
     assign replay_failed  = failed[replay_index];
+    assign replay_drop    = drop[replay_index];
 
     // Entry fields
     always @(posedge clk) begin
@@ -299,6 +414,8 @@ module l2_miss_table #(
             read_sent  <= 8'd0;
             no_install <= 8'd0;
             filled     <= 8'd0;
+            drop       <= 8'd0;
+            holds      <= 8'd0;
             failed     <= 8'd0;
             write_failed <= 8'd0;
             for (slot = 0; slot < 8; slot = slot + 1) begin
@@ -308,10 +425,12 @@ module l2_miss_table #(
             for (slot = 0; slot < 8; slot = slot + 1) begin
                 if (allocate_enable & (allocate_slot == slot[2:0])) begin
                     valid[slot]      <= 1'b1;
-                    park[slot]       <= allocate_park;
-                    read_sent[slot]  <= 1'b0;
+                    park[slot]       <= allocate_park & ~allocate_filled;
+                    read_sent[slot]  <= allocate_filled;
                     no_install[slot] <= 1'b0;
-                    filled[slot]     <= 1'b0;
+                    filled[slot]     <= allocate_filled;
+                    drop[slot]       <= 1'b0;
+                    holds[slot]      <= allocate_filled;
                     failed[slot]     <= 1'b0;
                     write_failed[slot] <= fail_seen & (fail_address == allocate_address);
                     evict[slot]      <= allocate_evict;
@@ -331,9 +450,18 @@ module l2_miss_table #(
                     if (mark_enable & valid[slot] & (address[slot][ADDRESS_BITS-1:2] == mark_line)) begin
                         no_install[slot] <= 1'b1;
                     end
+                    if ((mark_enable & keep_match[slot]) | (divert_enable & divert_match[slot])) begin
+                        drop[slot] <= 1'b1;
+                    end
+                    // A fill without room is installed for its replay, also
+                    // after a snoop marked it, and then drops the sector.
                     if (filled_enable & (filled_index == slot[2:0])) begin
                         filled[slot] <= 1'b1;
                         failed[slot] <= filled_error;
+                        holds[slot]  <= ~filled_error;
+                        if (no_install[slot] & ~filled_error) begin
+                            drop[slot] <= 1'b1;
+                        end
                     end
                     if (replay_take & (replay_index == slot[2:0])) begin
                         filled[slot] <= 1'b0;

@@ -46,9 +46,6 @@ module l2_slice (
     ctl_inv_done,
     ctl_client_hold,
     ctl_load_hold,
-    ctl_read_valid,
-    ctl_read_client,
-    ctl_read_id,
     scan_en,
     scan_mode,
     scan_in,
@@ -112,9 +109,6 @@ module l2_slice (
     output reg             ctl_inv_done;
     output reg [NUM_CLIENTS-1:0] ctl_client_hold;
     output reg             ctl_load_hold;
-    output reg             ctl_read_valid;
-    output reg [CLIENT_W-1:0] ctl_read_client;
-    output reg [ID_W-1:0]  ctl_read_id;
 
     input                  scan_en;
     input                  scan_mode;
@@ -213,6 +207,8 @@ module l2_slice (
     reg                   s1_fill;
     reg                   s1_respond;
     reg                   s1_replay;
+    reg                   s1_drop;
+    reg                   s1_divert;
     reg                   s1_snoop;
     reg                   s1_evict;
     reg                   s1_read;
@@ -244,6 +240,8 @@ module l2_slice (
     reg                   s2_fill;
     reg                   s2_respond;
     reg                   s2_replay;
+    reg                   s2_drop;
+    reg                   s2_divert;
     reg                   s2_snoop;
     reg                   s2_evict;
     reg                   s2_read;
@@ -385,9 +383,28 @@ module l2_slice (
     wire                  miss_park_wait;
     wire                  miss_empty;
     wire                  miss_check_pending_open;
-    wire                  miss_check_pending_own;
+    wire                  miss_check_load_wait;
+    wire                  miss_check_store_wait;
+    wire                  miss_check_divert;
+    wire                  miss_check_room;
+    wire [3:0]            miss_check_set_clients;
+    wire [3:0]            miss_flight_clients;
+    wire [1:0]            miss_flight_count;
     wire                  miss_defer_pending;
     wire                  miss_defer_set_busy;
+    wire                  miss_defer_room;
+    wire [3:0]            miss_defer_set_clients;
+    wire                  miss_replay_drop;
+    wire [3:0]            miss_mark_keep;
+    wire [3:0]            miss_client_room;
+    reg  [3:0]            defer_clients;
+    wire                  defer_moved;
+    wire                  defer_urgent;
+    reg                   store_waits_load;
+    reg  [SADDR_W-1:0]    store_waits_address;
+    reg  [CLIENT_W-1:0]   store_waits_client;
+    reg                   defer_popped;
+    wire                  miss_divert_enable;
     wire [1:0]            miss_defer_extra;
 
     // Defer queue
@@ -472,6 +489,7 @@ module l2_slice (
     wire                  partial_s1;
     wire                  response_room;
     wire                  memory_room;
+    wire                  memory_spare;
     wire                  s0_kill;
     wire                  s0_retake;
     wire                  s0_go;
@@ -479,7 +497,8 @@ module l2_slice (
     assign tag_busy      = s2_valid & s2_allocate;
     assign partial_s1    = s1_valid & s1_store & ~s1_full;
     assign response_room = (response_used < QUEUE_CAPACITY);
-    assign memory_room   = (memory_used < QUEUE_CAPACITY);
+    assign memory_room   = (s1_valid & s1_divert) ? (memory_used < QUEUE_CAPACITY - 3'd1) : (memory_used < QUEUE_CAPACITY);
+    assign memory_spare  = (s1_valid & s1_divert) ? (memory_used < QUEUE_CAPACITY - 3'd2) : (memory_used < QUEUE_CAPACITY - 3'd1);
 
     // Source requests, highest priority first
     wire                  request_fill;
@@ -549,7 +568,7 @@ module l2_slice (
     assign ready_retry   = request_retry;
     assign ready_trigger = request_trigger;
     assign ready_replay  = request_replay & response_room;
-    assign ready_defer   = request_defer & defer_go & response_room;
+    assign ready_defer   = request_defer & defer_go;
 
     wire                  grant_fill;
     wire                  grant_evict;
@@ -582,6 +601,12 @@ module l2_slice (
     wire [5:0]            client_set;
     wire                  s2_failed;
     wire                  s2_load_miss;
+    wire                  s2_pin;
+    wire                  s2_take;
+    wire                  s1_entry;
+    wire                  s2_entry;
+    wire                  own_pin_ahead;
+    wire                  replay_ahead;
     wire                  s2_miss_match;
     wire                  load_pending;
     wire                  load_after;
@@ -589,11 +614,10 @@ module l2_slice (
     wire                  defer_behind;
     wire                  store_pending;
     wire                  load_hazard;
-    wire [1:0]            loads_in_flight;
     wire [1:0]            stores_in_flight;
-    wire                  miss_room;
     wire                  buffer_room;
     wire                  load_room;
+    wire                  queue_owner;
     wire                  client_ok;
 
     assign client_load      = (client_op == OP_LOAD);
@@ -602,38 +626,61 @@ module l2_slice (
     assign client_set       = client_address[7:2];
     assign s2_failed        = s2_replay & s2_error;
     assign s2_load_miss     = s2_valid & s2_load & ~s2_hit & ~s2_failed;
+    assign s2_pin           = s2_valid & s2_load & s2_hit & ~s2_respond & ~s2_failed;
+    assign s2_take          = s2_load_miss | s2_pin;
 
     // Sector order against waiting loads
     // Every request waits for a fill still on its way. A load also waits
-    // behind a filled miss entry of its sector and a deferred load of its own
-    // client and sector, and is deferred there, so that no later load of a
-    // client reads older data. A store waits only for a filled entry or a
-    // deferred load of its own client. It passes another client's, whose
-    // order against it is free, so that a client holding its responses stops
-    // no other client's store here. A load ahead in S1 that misses the same
-    // sector kills the request at S0.
+    // behind a filled miss entry of its own client and sector and a deferred
+    // load of its own client and sector, and is deferred there, so that no
+    // later load of a client reads older data. Another client's filled entry
+    // holds neither, since their order is free and the sector is in the
+    // bank. A store to the sector of its own client's filled entry is
+    // diverted to the buffer (miss table), and waits only for a deferred
+    // load of its own client. A load ahead in S1 that misses the same set
+    // kills the request at S0. A load of the same client and sector ahead in
+    // S1 or S2 that has no response room, and so may take a filled entry,
+    // and a replay of the sector ahead, which ends an entry, hold the
+    // request until the table shows the outcome.
     assign s2_miss_match    = s2_load_miss & (s2_address == client_address);
     assign defer_behind     = ~defer_empty & defer_own_match;
-    assign load_pending     = miss_check_pending_open | s2_miss_match;
-    assign load_after       = (miss_check_pending & ~miss_check_pending_open) | (~defer_empty & defer_own_match);
-    assign load_wait        = miss_check_pending | s2_miss_match | defer_behind;
-    assign store_pending    = miss_check_pending_own | s2_miss_match | defer_behind;
+    assign own_pin_ahead    = (s1_valid & s1_load & ~s1_respond & (s1_address == client_address) & (s1_client == client_source))
+                            | (s2_pin & (s2_address == client_address) & (s2_client == client_source));
+    assign replay_ahead     = (s1_valid & s1_replay & (s1_address == client_address))
+                            | (s2_valid & s2_replay & (s2_address == client_address));
+    assign load_pending     = miss_check_pending_open | s2_miss_match | own_pin_ahead;
+    assign load_after       = (miss_check_load_wait & ~miss_check_pending_open) | (~defer_empty & defer_own_match);
+    assign load_wait        = miss_check_load_wait | s2_miss_match | defer_behind | own_pin_ahead;
+    assign store_pending    = miss_check_store_wait | s2_miss_match | defer_behind | own_pin_ahead | replay_ahead;
     assign load_hazard      = tag_busy | (partial_s1 & (s1_sector == client_sector));
 
-    assign loads_in_flight  = {1'b0, s1_valid & s1_load} + {1'b0, s2_load_miss};
+    // Loads on their way to a miss entry. A replay takes its own entry again.
+    assign s1_entry             = s1_valid & s1_load & ~s1_replay;
+    assign s2_entry             = s2_take & ~s2_replay;
+    assign miss_flight_count    = {1'b0, s1_entry} + {1'b0, s2_entry};
+    assign miss_flight_clients  = ({NUM_CLIENTS{s1_entry}} & (4'd1 << s1_client)) | ({NUM_CLIENTS{s2_entry}} & (4'd1 << s2_client));
+    assign miss_check_set_clients = {NUM_CLIENTS{s2_entry & (s2_set == client_set) & (s2_address[SADDR_W-1:2] != client_address[SADDR_W-1:2])}}
+                                  & (4'd1 << s2_client);
+
     assign stores_in_flight = {1'b0, s1_valid & s1_store} + {1'b0, s2_valid & buffer_allocate};
-    assign miss_check_extra = {1'b0, s1_valid & s1_load & (s1_set == client_set)} + {1'b0, s2_load_miss & (s2_set == client_set)};
-    assign miss_room        = (miss_free_count > {2'b00, loads_in_flight});
+    assign miss_check_extra = {1'b0, s1_entry & (s1_set == client_set)} + {1'b0, s2_entry & (s2_set == client_set)};
     assign buffer_room      = (stores_in_flight == 2'd0) ? buffer_free_ahead[0] : ((stores_in_flight == 2'd1) ? (&buffer_free_ahead[1:0]) : (&buffer_free_ahead));
-    assign load_room        = response_room & miss_room & ~miss_check_set_busy;
+
+    // A load needs a miss entry and a way, but no response room unless its
+    // client's response heads the full queue. One that hits without room
+    // takes a filled entry and is answered by its replay, so that a client
+    // holding its responses stops no other client's loads short of the bank.
+    assign queue_owner      = ~response_room & rsp_valid & (rsp_client == client_source);
+    assign load_room        = miss_check_room & ~miss_check_set_busy & ~queue_owner;
 
     assign client_ok = client_load ? (~load_hazard & ~load_wait & load_room)
-                     : client_store ? (~tag_busy & ~(partial_s1 & (s1_sector == client_sector)) & ~store_pending & buffer_room)
+                     : client_store ? (~tag_busy & ~(partial_s1 & (s1_sector == client_sector)) & ~store_pending & buffer_room
+                                       & (memory_spare | ~miss_check_divert))
                      : 1'b1;
 
     // Deferred loads
-    // A load that lacks response room, a free miss entry or a free way in its
-    // set, or that waits behind a filled miss entry or a deferred load, can
+    // A load that lacks a free miss entry or a free way in its set, or that
+    // waits behind a filled miss entry or a deferred load, can
     // wait on a client that holds its responses, so after 16 cycles it
     // leaves S0 for the defer queue instead. The choice is made a cycle ahead
     // into a register, which keeps it off the late request checks, and the
@@ -653,7 +700,6 @@ module l2_slice (
     wire [5:0]            defer_set;
     wire                  defer_s1_set;
     wire                  defer_s2_set;
-    wire                  defer_entry;
     wire                  defer_check;
 
     assign defer_due  = (defer_wait == DEFER_DELAY) | ~defer_empty;
@@ -682,17 +728,46 @@ module l2_slice (
     // S2 holds it too, and a new head is checked afresh. Sets alone are
     // compared, to keep load off the S1 and S2 addresses.
     assign defer_set        = defer_address[7:2];
-    assign defer_s1_set     = s1_valid & s1_load & (s1_set == defer_set);
-    assign defer_s2_set     = s2_load_miss & (s2_set == defer_set);
-    assign defer_entry      = (miss_free_count > ({2'b00, loads_in_flight} + 4'd1));
+    assign defer_s1_set     = s1_entry & (s1_set == defer_set);
+    assign defer_s2_set     = s2_entry & (s2_set == defer_set);
     assign miss_defer_extra = {1'b0, defer_s1_set} + {1'b0, defer_s2_set};
-    assign defer_check      = defer_valid & ~go_defer & defer_entry & ~miss_defer_set_busy & ~miss_defer_pending & ~defer_s1_set & ~defer_s2_set;
+    assign miss_defer_set_clients = {NUM_CLIENTS{defer_s2_set & (s2_address[SADDR_W-1:2] != defer_address[SADDR_W-1:2])}} & (4'd1 << s2_client);
+    assign defer_check      = defer_valid & ~go_defer & ~defer_popped & miss_defer_room & ~miss_defer_set_busy & ~miss_defer_pending & ~defer_s1_set & ~defer_s2_set;
+
+    // The queue offers the oldest load of a client that may take a miss
+    // entry, so that a client that holds its responses, whose loads wait,
+    // stops no other client's deferred load. The client whose response
+    // heads the full queue waits for room. A store at S0 that waits for a
+    // deferred load of its own client and sector has that load offered
+    // first.
+    always @(posedge clk_gpu) begin
+        if (!rst_n) begin
+            defer_clients <= {NUM_CLIENTS{1'b0}};
+        end else begin
+            defer_clients <= miss_client_room & ~({NUM_CLIENTS{~response_room & rsp_valid}} & (4'd1 << rsp_client));
+        end
+    end
 
     always @(posedge clk_gpu) begin
         if (!rst_n) begin
-            defer_go <= 1'b0;
+            store_waits_load <= 1'b0;
         end else begin
-            defer_go <= defer_check;
+            store_waits_load <= client_valid & client_store & defer_behind & ~client_take;
+        end
+    end
+
+    always @(posedge clk_gpu) begin
+        store_waits_address <= client_address;
+        store_waits_client  <= client_source;
+    end
+
+    always @(posedge clk_gpu) begin
+        if (!rst_n) begin
+            defer_go     <= 1'b0;
+            defer_popped <= 1'b0;
+        end else begin
+            defer_go     <= defer_check & ~defer_moved;
+            defer_popped <= go_defer;
         end
     end
 
@@ -759,6 +834,9 @@ module l2_slice (
     assign go_replay   = s0_go & grant_replay;
     assign go_defer    = s0_go & grant_defer;
     assign client_take = (s0_go & grant_client) | defer_now;
+
+    // A diverted store marks its client's filled entry to drop the sector
+    assign miss_divert_enable = s0_go & grant_client & client_store & miss_check_divert;
     assign fill_take   = go_fill;
 
     // S0 operation
@@ -846,7 +924,7 @@ module l2_slice (
     assign s0_state_valid = s0_forward ? state_new_valid : state_read_valid;
     assign s0_state_dirty = s0_forward ? state_new_dirty : state_read_dirty;
     assign s0_state_lru   = s0_forward ? state_new_lru : state_read_lru;
-    assign s0_lock        = miss_lock_mask | ((s2_load_miss & (s2_set == s0_set)) ? (4'd1 << s2_way) : 4'd0);
+    assign s0_lock        = miss_lock_mask | ((s2_take & (s2_set == s0_set)) ? (4'd1 << s2_way) : 4'd0);
 
     assign s0_data       = grant_fill ? fill_head_data : (grant_retry ? retry_data : client_data);
     // Only fills and tag lookups use the set state, so the set is chosen
@@ -882,10 +960,14 @@ module l2_slice (
     wire                  reserve_memory;
     wire                  release_memory;
 
-    assign reserve_response = (s0_go & grant_client & client_load) | go_replay | go_defer | (go_fill & ~fill_head_type & response_room);
-    assign release_response = s2_load_miss;
-    assign reserve_memory   = go_evict | go_read | go_drain | go_walk | go_marker | (go_retry & retry_evict);
-    assign release_memory   = s2_valid & s2_walk & ~s2_walk_dirty;
+    assign reserve_response = (((s0_go & grant_client & client_load) | go_defer | (go_fill & ~fill_head_type)) & response_room) | go_replay;
+    assign release_response = s2_load_miss & s2_respond;
+    // A diverted store reserves its write of a dirty sector from S1, off the
+    // late S0 decision. It checks at S0 for two free entries, one for itself
+    // and one for the source that S0 may take in the next cycle, and S0
+    // counts the reservation of a diverted store in S1 as made.
+    assign reserve_memory   = go_evict | go_read | go_drain | go_walk | go_marker | (go_retry & retry_evict) | (s1_valid & s1_divert);
+    assign release_memory   = s2_valid & ((s2_walk & ~s2_walk_dirty) | (s2_store & s2_divert & ~s2_hit_dirty));
 
     // The late reservation only selects between two sums formed early.
     wire [2:0]            response_base;
@@ -920,6 +1002,8 @@ module l2_slice (
         s1_fill    <= s0_fill;
         s1_respond <= response_room;
         s1_replay  <= grant_replay;
+        s1_drop    <= grant_replay & miss_replay_drop;
+        s1_divert  <= grant_client & client_store & miss_check_divert;
         s1_snoop   <= s0_snoop;
         s1_evict   <= grant_evict;
         s1_read    <= grant_read;
@@ -931,7 +1015,7 @@ module l2_slice (
         s1_data    <= s0_data;
         s1_mask    <= client_mask | {MASK_W{grant_retry}};
         s1_full    <= (&client_mask) | grant_retry;
-        s1_through <= (client_policy & ~grant_retry) | ctl_wt_mode;
+        s1_through <= (client_policy & ~grant_retry) | ctl_wt_mode | (grant_client & miss_check_divert);
         s1_policy  <= client_policy & ~grant_retry;
         s1_client  <= s0_client;
         s1_id      <= s0_id;
@@ -1007,7 +1091,7 @@ module l2_slice (
     assign s1_load_miss = s1_load & ~s1_hit;
 
     // Victim: an empty way, else the pseudo-LRU way, never a way with a fill on its way
-    assign s1_lock         = s1_base_lock | ((s2_load_miss & (s2_set == s1_set)) ? (4'd1 << s2_way) : 4'd0);
+    assign s1_lock         = s1_base_lock | ((s2_take & (s2_set == s1_set)) ? (4'd1 << s2_way) : 4'd0);
     assign candidate       = ~s1_lock;
     assign empty_candidate = candidate & way_empty;
     assign lru_way         = s1_state_lru[0] ? {1'b1, s1_state_lru[2]} : {1'b0, s1_state_lru[1]};
@@ -1050,7 +1134,7 @@ module l2_slice (
     // behind a load miss could miss the same sector again, so either is taken
     // again. The requests and the trigger behind a store that goes to the
     // retry register are taken again, so that none passes it.
-    assign s0_kill   = s1_valid & (((s1_load_miss | store_allocate) & (s0_set == s1_set)) | store_retry);
+    assign s0_kill   = s1_valid & (((s1_load_miss | (s1_load & ~s1_respond) | store_allocate) & (s0_set == s1_set)) | store_retry);
     assign s0_retake = s1_valid & store_retry;
 
     // Way and bank controls
@@ -1058,7 +1142,7 @@ module l2_slice (
     assign way_code      = {way_select[3] | way_select[2], way_select[3] | way_select[1]};
     assign s1_way_final  = s1_lookup ? way_code : s1_way;
     assign s1_bank_use   = s1_valid & (s1_load | s1_store | s1_fill | s1_evict | s1_walk);
-    assign s1_bank_write = s1_fill | (s1_store & s1_full & (s1_hit | (~s1_through & s1_line_hit) | store_allocate));
+    assign s1_bank_write = s1_fill | (s1_store & ~s1_divert & s1_full & (s1_hit | (~s1_through & s1_line_hit) | store_allocate));
 
     // Buffer forward from the store ahead
     assign s1_same_as_s2   = (s1_address == s2_address);
@@ -1079,11 +1163,12 @@ module l2_slice (
     wire [DATA_W-1:0]     s2_bank_data;
     wire [DATA_W-1:0]     s2_bit_mask;
     wire [DATA_W-1:0]     s2_merged;
+    wire                  s2_dirty_divert;
 
     assign s2_position     = {s2_way, s2_sector};
-    assign s2_bank_written = s2_hit | (s2_full & ~s2_through & (s2_line_hit | s2_allocate));
+    assign s2_bank_written = ~s2_divert & (s2_hit | (s2_full & ~s2_through & (s2_line_hit | s2_allocate)));
     assign s2_dirty_hit    = s2_hit & s2_hit_dirty;
-    assign s2_install      = ~s2_error & ~miss_no_install;
+    assign s2_install      = ~s2_error & (~miss_no_install | ~s2_respond);
     assign s2_walk_dirty   = s2_walk & s2_state_dirty[s2_position];
 
     // New set state
@@ -1103,10 +1188,16 @@ module l2_slice (
             state_new_valid[s2_position] = 1'b1;
         end
         if (s2_snoop & s2_line_hit) begin
-            state_new_valid[4*s2_way +: 4] = s2_state_valid[4*s2_way +: 4] & s2_state_dirty[4*s2_way +: 4];
+            state_new_valid[4*s2_way +: 4] = s2_state_valid[4*s2_way +: 4] & (s2_state_dirty[4*s2_way +: 4] | miss_mark_keep);
+        end
+        if (s2_dirty_divert) begin
+            state_new_dirty[s2_position] = 1'b0;
         end
         if (s2_walk) begin
             state_new_dirty[s2_position] = 1'b0;
+        end
+        if (s2_replay & s2_drop & s2_hit & ~s2_state_dirty[s2_position]) begin
+            state_new_valid[s2_position] = 1'b0;
         end
         if ((s2_load & s2_line_hit) | s2_allocate | (s2_store & s2_bank_written) | (s2_fill & s2_install)) begin
             if (s2_way[1]) begin
@@ -1123,7 +1214,12 @@ module l2_slice (
     assign tag_write   = s2_valid & s2_allocate;
 
     // Buffer merge
-    assign s2_buffer_need     = (s2_through | ~s2_full) ? ~s2_dirty_hit : ~s2_bank_written;
+    // A diverted store over a dirty sector first writes the sector on the
+    // memory channel, as the drain walker would, with its owners, and the
+    // sector turns clean. The bank no longer takes stores of that sector, so
+    // the walker must not write its older bytes after the buffer's.
+    assign s2_dirty_divert    = s2_valid & s2_store & s2_divert & s2_hit_dirty;
+    assign s2_buffer_need     = s2_divert | ((s2_through | ~s2_full) ? ~s2_dirty_hit : ~s2_bank_written);
     assign s2_forward_merge   = s3_valid & s3_buffer_allocate & s2_same_as_s3;
     assign buffer_write       = s2_valid & s2_store & ~s2_retry & (s2_open_hit | s2_forward_merge | s2_buffer_need);
     assign buffer_allocate    = buffer_write & ~s2_open_hit & ~s2_forward_merge;
@@ -1141,10 +1237,10 @@ module l2_slice (
 
     assign s2_bank_data     = bank_read_data[DATA_W*s2_sector +: DATA_W];
     assign s2_merged        = (s2_bank_data & ~s2_bit_mask) | (s2_data & s2_bit_mask);
-    assign s2_partial_write = s2_valid & s2_store & ~s2_full & s2_hit;
+    assign s2_partial_write = s2_valid & s2_store & ~s2_full & s2_hit & ~s2_divert;
 
-    // Miss entry
-    assign miss_allocate = s2_load_miss;
+    // Miss entry, filled at once for a hit without response room
+    assign miss_allocate = s2_take;
 
     // Drain triggers in pipeline order
     assign walker_trigger        = s2_valid & (s2_release | s2_trigger);
@@ -1153,7 +1249,7 @@ module l2_slice (
     // Response
     // A hit on a tag word with bad parity answers with the error bit, and so
     // does the replay of a failed fill.
-    assign response_push = s2_valid & ((s2_load & (s2_hit | s2_failed)) | (s2_fill & s2_respond));
+    assign response_push = s2_valid & s2_respond & ((s2_load & (s2_hit | s2_failed)) | s2_fill);
     assign response_word = {s2_client, s2_id, s2_fill ? s2_error : (s2_tag_error | s2_failed), s2_fill ? s2_data : s2_bank_data};
 
     // Owners of dirty sectors
@@ -1178,7 +1274,7 @@ module l2_slice (
     assign owner_write      = s2_valid & s2_store & s2_bank_written & state_new_dirty[s2_position];
     assign owner_field_mask = {60'd0, (s2_state_dirty[s2_position] & ~s2_allocate & ~s2_full) ? owner_bit : 4'hf} << {s2_position, 2'b00};
     assign owner_field_data = {60'd0, owner_bit} << {s2_position, 2'b00};
-    assign owner_read       = s1_valid & (s1_evict | s1_walk);
+    assign owner_read       = s1_valid & (s1_evict | s1_walk | s1_divert);
 
     always @(posedge clk_gpu) begin
         if (!rst_n) begin
@@ -1274,6 +1370,8 @@ module l2_slice (
         s2_fill         <= s1_fill;
         s2_respond      <= s1_respond;
         s2_replay       <= s1_replay;
+        s2_drop         <= s1_drop;
+        s2_divert       <= s1_divert;
         s2_snoop        <= s1_snoop;
         s2_evict        <= s1_evict;
         s2_read         <= s1_read;
@@ -1314,14 +1412,14 @@ module l2_slice (
         s3_evict           <= s2_evict;
         s3_read            <= s2_read;
         s3_drain           <= s2_drain;
-        s3_walk            <= s2_walk_dirty;
+        s3_walk            <= s2_walk_dirty | s2_dirty_divert;
         s3_marker          <= s2_marker;
         s3_address         <= s2_address;
         s3_data            <= s2_drain ? buffer_read_data : s2_bank_data;
         s3_mask            <= s2_drain ? buffer_read_mask : {MASK_W{1'b1}};
         s3_parity          <= buffer_read_parity;
         s3_index           <= s2_index;
-        s3_clients         <= s2_drain ? buffer_read_clients : (sector_owners & {NUM_CLIENTS{s2_evict | s2_walk}});
+        s3_clients         <= s2_drain ? buffer_read_clients : (sector_owners & {NUM_CLIENTS{s2_evict | s2_walk | s2_divert}});
         s3_buffer_allocate <= buffer_allocate;
         s3_buffer_index    <= buffer_allocate_pointer[5:0];
     end
@@ -1460,15 +1558,26 @@ module l2_slice (
         .check_client            (client_source),
         .check_pending           (miss_check_pending),
         .check_pending_open      (miss_check_pending_open),
-        .check_pending_own       (miss_check_pending_own),
+        .check_load_wait         (miss_check_load_wait),
+        .check_store_wait        (miss_check_store_wait),
+        .check_divert            (miss_check_divert),
         .check_set               (client_set),
         .check_extra             (miss_check_extra),
+        .check_set_clients       (miss_check_set_clients),
         .check_set_busy          (miss_check_set_busy),
+        .check_room              (miss_check_room),
         .free_count              (miss_free_count),
+        .flight_clients          (miss_flight_clients),
+        .flight_count            (miss_flight_count),
         .defer_address           (defer_address),
+        .defer_client            (defer_client),
         .defer_extra             (miss_defer_extra),
+        .defer_set_clients       (miss_defer_set_clients),
+        .defer_urgent            (defer_urgent),
         .defer_pending           (miss_defer_pending),
         .defer_set_busy          (miss_defer_set_busy),
+        .defer_room              (miss_defer_room),
+        .client_room             (miss_client_room),
         .lock_set                (s0_set),
         .lock_mask               (miss_lock_mask),
         .allocate_enable         (miss_allocate),
@@ -1479,6 +1588,7 @@ module l2_slice (
         .allocate_evict          (s2_allocate ? s2_victim_dirty : 4'd0),
         .allocate_victim_tag     (s2_victim_tag),
         .allocate_park           (s2_live_any),
+        .allocate_filled         (s2_pin),
         .allocate_again          (s2_replay),
         .again_index             (s2_index[2:0]),
         .buffer_allocate_pointer (buffer_allocate_pointer),
@@ -1504,10 +1614,15 @@ module l2_slice (
         .replay_client           (miss_replay_client),
         .replay_id               (miss_replay_id),
         .replay_failed           (miss_replay_failed),
+        .replay_drop             (miss_replay_drop),
         .replay_grant            (grant_replay),
         .replay_take             (go_replay),
         .mark_enable             (s2_valid & s2_snoop),
         .mark_line               (s2_address[SADDR_W-1:2]),
+        .mark_keep               (miss_mark_keep),
+        .divert_enable           (miss_divert_enable),
+        .divert_address          (client_address),
+        .divert_client           (client_source),
         .evict_request           (miss_evict_request),
         .evict_index             (miss_evict_index),
         .evict_address           (miss_evict_address),
@@ -1533,10 +1648,17 @@ module l2_slice (
         .push_client   (client_source),
         .push_id       (client_id),
         .room          (defer_room),
+        .ready_clients (defer_clients),
+        .urgent         (store_waits_load),
+        .urgent_address (store_waits_address),
+        .urgent_client  (store_waits_client),
+        .head_checked  (defer_go),
         .head_valid    (defer_valid),
+        .head_urgent   (defer_urgent),
         .head_address  (defer_address),
         .head_client   (defer_client),
         .head_id       (defer_id),
+        .head_moved    (defer_moved),
         .pop           (go_defer),
         .check_address (client_address),
         .check_client  (client_source),
@@ -1644,24 +1766,6 @@ module l2_slice (
             end
             ctl_load_hold <= ~defer_empty;
         end
-    end
-
-    // Loads read into the response queue
-    // The top's client ports keep a store out of the slice while a load of
-    // its client to its sector is unanswered, and end that wait here, where
-    // the load's data has been read and the slice would no longer hold the
-    // store at S0.
-    always @(posedge clk_gpu) begin
-        if (!rst_n) begin
-            ctl_read_valid <= 1'b0;
-        end else begin
-            ctl_read_valid <= response_push;
-        end
-    end
-
-    always @(posedge clk_gpu) begin
-        ctl_read_client <= s2_client;
-        ctl_read_id     <= s2_id;
     end
 
 endmodule

@@ -24,9 +24,6 @@ module l2_iso (
     raw_ctl_inv_done,
     raw_ctl_client_hold,
     raw_ctl_load_hold,
-    raw_ctl_read_valid,
-    raw_ctl_read_client,
-    raw_ctl_read_id,
     raw_scan_out,
     req_ready,
     rsp_valid,
@@ -48,9 +45,6 @@ module l2_iso (
     ctl_inv_done,
     ctl_client_hold,
     ctl_load_hold,
-    ctl_read_valid,
-    ctl_read_client,
-    ctl_read_id,
     scan_out
 );
 
@@ -81,9 +75,6 @@ module l2_iso (
     input  [NUM_SLICES-1:0]              raw_ctl_inv_done;
     input  [NUM_SLICES*NUM_CLIENTS-1:0]  raw_ctl_client_hold;
     input  [NUM_SLICES-1:0]              raw_ctl_load_hold;
-    input  [NUM_SLICES-1:0]              raw_ctl_read_valid;
-    input  [NUM_SLICES*CLIENT_W-1:0]     raw_ctl_read_client;
-    input  [NUM_SLICES*ID_W-1:0]         raw_ctl_read_id;
     input  [NUM_SLICES*SLICE_CHAINS-1:0] raw_scan_out;
 
     // Clamped copies
@@ -107,16 +98,13 @@ module l2_iso (
     output [NUM_SLICES-1:0]              ctl_inv_done;
     output [NUM_SLICES*NUM_CLIENTS-1:0]  ctl_client_hold;
     output [NUM_SLICES-1:0]              ctl_load_hold;
-    output [NUM_SLICES-1:0]              ctl_read_valid;
-    output [NUM_SLICES*CLIENT_W-1:0]     ctl_read_client;
-    output [NUM_SLICES*ID_W-1:0]         ctl_read_id;
     output [NUM_SLICES*SLICE_CHAINS-1:0] scan_out;
 
     // Every output but ctl_idle rests at 0. The request holds rest free,
     // because no request reaches a slice while it is off.
     localparam AND_W = 1 + 1 + CLIENT_W + ID_W + DATA_W + 1
                      + 1 + 2 + SADDR_W + DATA_W + MASK_W + 1 + NUM_CLIENTS + WTAG_W
-                     + 1 + 1 + 1 + NUM_CLIENTS + 1 + 1 + CLIENT_W + ID_W + SLICE_CHAINS;
+                     + 1 + 1 + 1 + NUM_CLIENTS + 1 + SLICE_CHAINS;
 
     genvar s;
     genvar b;
@@ -148,9 +136,6 @@ module l2_iso (
                              raw_ctl_inv_done[s],
                              raw_ctl_client_hold[NUM_CLIENTS*s +: NUM_CLIENTS],
                              raw_ctl_load_hold[s],
-                             raw_ctl_read_valid[s],
-                             raw_ctl_read_client[CLIENT_W*s +: CLIENT_W],
-                             raw_ctl_read_id[ID_W*s +: ID_W],
                              raw_scan_out[SLICE_CHAINS*s +: SLICE_CHAINS]};
 
             for (b = 0; b < AND_W; b = b + 1) begin : g_and
@@ -180,9 +165,6 @@ module l2_iso (
                     ctl_inv_done[s],
                     ctl_client_hold[NUM_CLIENTS*s +: NUM_CLIENTS],
                     ctl_load_hold[s],
-                    ctl_read_valid[s],
-                    ctl_read_client[CLIENT_W*s +: CLIENT_W],
-                    ctl_read_id[ID_W*s +: ID_W],
                     scan_out[SLICE_CHAINS*s +: SLICE_CHAINS]} = and_out;
 
             l2_clamp_or u_idle_clamp (

@@ -39,9 +39,6 @@ module l2_xbar_req (
     local_id,
     slice_client_hold,
     slice_load_hold,
-    slice_read_valid,
-    slice_read_client,
-    slice_read_id,
     request_idle
 );
 
@@ -100,20 +97,10 @@ module l2_xbar_req (
     input  [NUM_SLICES*NUM_CLIENTS-1:0]  slice_client_hold;
     input  [NUM_SLICES-1:0]              slice_load_hold;
 
-    // Loads read into the slices' response queues
-    input  [NUM_SLICES-1:0]              slice_read_valid;
-    input  [NUM_SLICES*CLIENT_W-1:0]     slice_read_client;
-    input  [NUM_SLICES*ID_W-1:0]         slice_read_id;
-
     // Power control
     output                               request_idle;
 
     localparam [1:0] OP_RESERVED = 2'd3;
-
-    // Unanswered loads kept by address for each client, and a count for
-    // each slice of those beyond them
-    localparam LOADS       = 8;
-    localparam UNTRACKED_W = 6;
 
     // Port word {op, saddr, wdata, wmask, policy, id}
     localparam PORT_W    = 2 + SADDR_W + DATA_W + MASK_W + 1 + ID_W;
@@ -149,12 +136,8 @@ module l2_xbar_req (
     wire [NUM_SLICES*NUM_CLIENTS-1:0]    slice_grant;
     wire [NUM_SLICES-1:0]                stage_busy;
 
-    reg  [NUM_SLICES*NUM_CLIENTS-1:0]    answer_client;
-    reg  [NUM_SLICES*ID_W-1:0]           answer_id;
-
     genvar c;
     genvar s;
-    genvar e;
 
     // Ports open one cycle after traffic, the GPU reset and the fabric reset
     // allow it. Each client has its own copy, beside its port registers.
@@ -165,25 +148,6 @@ module l2_xbar_req (
             port_open <= {NUM_CLIENTS{~traffic_stop & ~fabric_reset}};
         end
     end
-
-    // Loads as each slice reads them, registered once on their way to the
-    // client tables
-    generate
-        for (s = 0; s < NUM_SLICES; s = s + 1) begin : g_answer
-            always @(posedge clk) begin
-                if (!rst_n) begin
-                    answer_client[NUM_CLIENTS*s +: NUM_CLIENTS] <= {NUM_CLIENTS{1'b0}};
-                end else begin
-                    answer_client[NUM_CLIENTS*s +: NUM_CLIENTS] <= {NUM_CLIENTS{slice_read_valid[s]}}
-                                                                 & ({{(NUM_CLIENTS-1){1'b0}}, 1'b1} << slice_read_client[CLIENT_W*s +: CLIENT_W]);
-                end
-            end
-
-            always @(posedge clk) begin
-                answer_id[ID_W*s +: ID_W] <= slice_read_id[ID_W*s +: ID_W];
-            end
-        end
-    endgenerate
 
     // =========================================================================
     // Client port registers
@@ -218,25 +182,6 @@ module l2_xbar_req (
             reg                   release_busy;
             reg  [1:0]            release_waiting;
             reg  [1:0]            release_charged;
-            wire                  head_store;
-            wire                  head_load;
-            wire [SLICE_W-1:0]    head_slice;
-            wire [SADDR_W-1:0]    head_address;
-            wire                  load_sent;
-            wire                  load_tracked;
-            wire [LOADS-1:0]      load_match;
-            wire [LOADS-1:0]      load_answered;
-            wire [LOADS-1:0]      load_valid_next;
-            reg  [LOADS-1:0]      load_valid;
-            reg  [SLICE_W-1:0]    load_slice   [0:LOADS-1];
-            reg  [SADDR_W-1:0]    load_address [0:LOADS-1];
-            reg  [ID_W-1:0]       load_id      [0:LOADS-1];
-            reg  [LOADS-1:0]      load_free;
-            reg  [NUM_SLICES-1:0] slice_busy_next;
-            reg  [NUM_SLICES-1:0] answer_tracked;
-            reg  [NUM_SLICES-1:0] store_gate;
-            wire                  head_changes;
-            integer               j;
 
             // The slice bits leave the address here, and the target slice is
             // decoded on the way in, off the arbitration path.
@@ -294,7 +239,7 @@ module l2_xbar_req (
 
             // A release goes to every slice that has not taken it yet
             for (s = 0; s < NUM_SLICES; s = s + 1) begin : g_target
-                assign client_request[NUM_SLICES*c + s] = (access & target[s] & ~(head_store & store_gate[s]))
+                assign client_request[NUM_SLICES*c + s] = (access & target[s])
                                                         | (release_head & ~release_busy & ~taken[s]);
                 assign granted[s] = slice_grant[NUM_CLIENTS*s + c];
             end
@@ -371,116 +316,6 @@ module l2_xbar_req (
                     rel_start_error[c] <= 1'b0;
                 end else begin
                     rel_start_error[c] <= release_sent & (release_charge | (release_charged != 2'd0));
-                end
-            end
-
-            // -----------------------------------------------------------------
-            // Unanswered loads
-            // -----------------------------------------------------------------
-
-            // A store stays in its port while a load of its client to its
-            // sector is still unread in the slice, which would otherwise hold
-            // the store at S0 and stop every later request of the slice behind
-            // a load that can wait on another client. The compare is
-            // registered, so a store to a slice where its client has an entry
-            // waits one cycle for it.
-            assign head_store   = access & (op == OP_STORE);
-            assign head_load    = access & (op == OP_LOAD);
-            assign head_address = head[P_ADDR +: SADDR_W];
-            assign load_sent    = head_load & (|granted);
-            assign load_tracked = ~(&load_valid);
-
-            for (e = 0; e < SLICE_W; e = e + 1) begin : g_slice_bit
-                wire [NUM_SLICES-1:0] members;
-
-                for (s = 0; s < NUM_SLICES; s = s + 1) begin : g_member
-                    assign members[s] = (s >> e) & 1;
-                end
-
-                assign head_slice[e] = |(target & members);
-            end
-
-            for (e = 0; e < LOADS; e = e + 1) begin : g_load
-                assign load_match[e]    = load_valid[e] & (load_slice[e] == head_slice) & (load_address[e] == head_address);
-                assign load_answered[e] = load_valid[e] & answer_client[NUM_CLIENTS*load_slice[e] + c]
-                                        & (answer_id[ID_W*load_slice[e] +: ID_W] == load_id[e]);
-            end
-
-            assign head_changes = ~head_valid[c] | head_ready;
-
-            // First free entry
-            always @(*) begin
-                load_free = {LOADS{1'b0}};
-                for (j = LOADS - 1; j >= 0; j = j - 1) begin
-                    if (!load_valid[j]) begin
-                        load_free = {{(LOADS-1){1'b0}}, 1'b1} << j;
-                    end
-                end
-            end
-
-            assign load_valid_next = (load_valid & ~load_answered) | ({LOADS{load_sent}} & load_free);
-
-            // Slices with an entry, and reads that matched none
-            always @(*) begin
-                slice_busy_next = {NUM_SLICES{1'b0}};
-                answer_tracked  = {NUM_SLICES{1'b0}};
-                for (j = 0; j < LOADS; j = j + 1) begin
-                    if (load_valid[j] & ~load_answered[j]) begin
-                        slice_busy_next[load_slice[j]] = 1'b1;
-                    end
-                    if (load_answered[j]) begin
-                        answer_tracked[load_slice[j]] = 1'b1;
-                    end
-                end
-                if (load_sent & load_tracked) begin
-                    slice_busy_next[head_slice] = 1'b1;
-                end
-            end
-
-            // Loads beyond the entries by slice, and the store gates. A read
-            // that matches no entry and finds no count, which only a repeated
-            // req_id can cause, leaves the count at zero.
-            for (s = 0; s < NUM_SLICES; s = s + 1) begin : g_untracked
-                reg  [UNTRACKED_W-1:0] count;
-                reg  [UNTRACKED_W-1:0] count_next;
-
-                always @(*) begin
-                    count_next = count;
-                    if (load_sent & ~load_tracked & target[s]) begin
-                        count_next = count_next + 1'b1;
-                    end
-                    if (answer_client[NUM_CLIENTS*s + c] & ~answer_tracked[s] & (count != {UNTRACKED_W{1'b0}})) begin
-                        count_next = count_next - 1'b1;
-                    end
-                end
-
-                always @(posedge clk) begin
-                    if (!rst_n) begin
-                        count         <= {UNTRACKED_W{1'b0}};
-                        store_gate[s] <= 1'b0;
-                    end else begin
-                        count         <= count_next;
-                        store_gate[s] <= (slice_busy_next[s] & (head_changes | (|load_match)))
-                                       | (count_next != {UNTRACKED_W{1'b0}});
-                    end
-                end
-            end
-
-            always @(posedge clk) begin
-                if (!rst_n) begin
-                    load_valid <= {LOADS{1'b0}};
-                end else begin
-                    load_valid <= load_valid_next;
-                end
-            end
-
-            always @(posedge clk) begin
-                for (j = 0; j < LOADS; j = j + 1) begin
-                    if (load_free[j]) begin
-                        load_slice[j]   <= head_slice;
-                        load_address[j] <= head_address;
-                        load_id[j]      <= head[P_ID +: ID_W];
-                    end
                 end
             end
 

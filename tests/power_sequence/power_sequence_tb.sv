@@ -271,14 +271,13 @@ module power_sequence_tb;
         endcase
     endfunction
 
-    // One clamp on each slice output bit, 628 a slice: req_ready (1); the
+    // One clamp on each slice output bit, 619 a slice: req_ready (1); the
     // response's valid, client, id, data and error (1 + 2 + 6 + 256 + 1); the
     // memory channel's valid, type, address, data, mask, poison, clients and
     // tag (1 + 2 + 32 + 256 + 32 + 1 + 4 + 7); fill_ready (1); the control
-    // outputs ready, idle, invalidation done, client hold, load hold and the
-    // read load's valid, client and id (1 + 1 + 1 + 4 + 1 + 1 + 2 + 6); and
-    // the scan outputs (8)
-    localparam CLAMPS = SLICES * 628;
+    // outputs ready, idle, invalidation done, client hold and load hold
+    // (1 + 1 + 1 + 4 + 1); and the scan outputs (8)
+    localparam CLAMPS = SLICES * 619;
 
     integer clamps_checked;
 

@@ -23,9 +23,6 @@
     force slice .ctl_ready    = 1'bx; \
     force slice .ctl_idle     = 1'bx; \
     force slice .ctl_inv_done = 1'bx; \
-    force slice .ctl_read_valid  = 1'bx; \
-    force slice .ctl_read_client = 'x; \
-    force slice .ctl_read_id     = 'x; \
     force slice .scan_out     = 'x;
 
 `define RELEASE_SLICE_OUTPUTS(slice) \
@@ -47,9 +44,6 @@
     release slice .ctl_ready; \
     release slice .ctl_idle; \
     release slice .ctl_inv_done; \
-    release slice .ctl_read_valid; \
-    release slice .ctl_read_client; \
-    release slice .ctl_read_id; \
     release slice .scan_out;
 
 task force_slice_outputs;

@@ -327,34 +327,25 @@ slice, where a hit can pass an earlier miss, and ``rsp_id`` identifies them.
 Requests of different clients to one slice are ordered by that slice's
 round-robin arbiter.
 
-A store waits at the head of its port while a load of the same client to the
-same sector has not yet been read in its slice. A load that hits is read in
-the slice's pipeline, and one that misses or waits for response room is read
-when it is answered into the slice's response queue. The store can leave the
-port two cycles after the slice reports the read on ``ctl_read_valid``
-(section 7.1). The client's later requests wait behind it. Once the port
-holds eight unread loads of a client, a store waits while any later load of
-that client to the store's slice is unread. A store behind an unread load of
-its client to the same slice, whatever the sector, spends one more cycle at
-the head. Loads are matched to their reads by ``req_id``, so the wait holds
-only while the client's unanswered loads to one slice carry distinct
-``req_id`` values. Where they do not, a store can reach the slice behind an
-unread load of its sector, and it then waits at the slice's first stage and
-holds the slice's later requests until that load is read.
+A store never waits in its port for a load. In the slice, a store to the
+sector of an earlier load of its own client whose fill has not arrived waits
+at the first stage until the fill arrives, and the slice's later requests
+wait behind it. A store to the sector of an earlier load of its own client
+that is waiting for response room goes ahead of that load without changing
+the data that the load returns (Siargao-L2 Specification, section 4.4).
 
 The clients share each slice's response queue, so a client that holds
 ``rsp_ready`` at 0 can delay other clients' load responses from the slices
 that hold its responses. Once the holding client's response has headed a
 full response queue for 16 cycles, its own requests to that slice wait in
-the crossbar. It delays no snoop answer, no fill of another slice and no
-release of another client, with one exception. While a slice defers loads,
-the crossbar lets one more load of each client into it, and a second load of
-a client waits at the head of its port, so the client's later requests wait
-behind it, its releases included (Siargao-L2 Specification, section 4.4).
-A store that waits at the head of its port for a load of its own client that
-waits on the holding client stops that client's later requests, its releases
-included, in the same way. That case breaks this rule and is an open fault
-(Integration Notes, section 11).
+the crossbar. Each other client keeps a miss entry and a way of every set in
+that slice, so its loads are still looked up and filled, and its stores and
+releases go on. The holding client delays no snoop answer, no fill of
+another slice and no release of another client, with one exception. While a
+slice defers loads, the crossbar lets one more load of each client into it,
+and a second load of a client waits at the head of its port, so the client's
+later requests wait behind it, its releases included (Siargao-L2
+Specification, section 4.4).
 
 5 Fabric Link
 =============
@@ -723,12 +714,6 @@ registers. ``SADDR_W`` is 32 at 8 slices. The ports are listed below.
      - bit c: a response of client c has headed a full response queue for
        16 cycles without being taken, the top grants the slice no request of
        client c
-   * -
-     - ``ctl_read_valid``, ``ctl_read_client``, ``ctl_read_id``
-     - out
-     - 1, 2, 6
-     - pulse, a load of that client and ``req_id`` has been read into the
-       response queue, one cycle after the read
    * - scan
      - ``scan_en``, ``scan_mode``
      - in
@@ -781,8 +766,8 @@ The slice ports follow the rules below.
   ``ctl_ready``.
 - A ``ctl_drain`` pulse is followed by exactly one marker with source 4.
 - During reset ``req_ready``, ``rsp_valid``, ``mem_valid``, ``fill_ready``,
-  ``ctl_ready``, ``ctl_idle``, ``ctl_inv_done``, ``ctl_load_hold``,
-  ``ctl_client_hold`` and ``ctl_read_valid`` are 0. ``ctl_idle`` rises only after the tags are
+  ``ctl_ready``, ``ctl_idle``, ``ctl_inv_done``, ``ctl_load_hold`` and
+  ``ctl_client_hold`` are 0. ``ctl_idle`` rises only after the tags are
   cleared.
 
 7.4 Isolation
@@ -834,13 +819,20 @@ testbench accepts both.
      - The load forces that entry to drain, and reads from the fabric after
        the write's Comp. It returns the written data, or ``rsp_error`` 1 when
        the write is acknowledged with an error.
-   * - Request to a sector with a pending miss or a deferred load
-     - A load waits until the load of the miss entry, or a deferred load of
-       its own client, has been answered. A store waits until the fill has
-       arrived. A store of the same client as the load waits
-       until the load has been answered, so the load returns the data from
-       before the store. A store of another client then goes ahead, and the
-       load can return the data from before or after the store.
+   * - Request to a sector with a pending miss
+     - A load or store waits until the fill has arrived.
+   * - Request to a sector with a load that waits for response room
+     - A later load of the same client waits until that load has been
+       answered. A load of another client goes ahead. A store of the same
+       client goes to the write-combining buffer alone and leaves the bank
+       to the waiting load, which returns the data from before the store,
+       and every later store to the sector does the same until that load has
+       read. A store of another client before that goes ahead, and the load
+       can return the data from before or after it.
+   * - Request to a sector with a deferred load of the same client
+     - A load waits until the deferred load has been answered. A store waits
+       at the slice's first stage until the deferred load has been looked
+       up, and the deferred load is taken out of turn for it.
    * - Store when 64 buffer entries are live
      - The store waits until an entry has been freed by its acknowledge.
    * - Write and read to one sector at the fabric
@@ -858,7 +850,10 @@ testbench accepts both.
    * - Fill and snoop invalidation to one line
      - They reach the slice in the order the top took them. An invalidation
        first marks the miss entry, so the fill returns data to the load and
-       is not installed. A fill first is installed and then invalidated.
+       is not installed, or, when the load has no response room, is kept in
+       the bank for the load alone. A fill first is installed and then
+       invalidated, except while a waiting load holds it, which keeps the
+       sector until it has read.
    * - Two snoops
      - Each gets one answer with its own txnid, and the order of the answers
        is free.
@@ -866,7 +861,9 @@ testbench accepts both.
      - A store that a slice takes before the new mode reaches it follows the
        old mode, one after follows the new mode, and the boundary is free. A
        switch to write-through drains all slices, and stores to a sector
-       that is still dirty keep it dirty until the drain writes it.
+       that is still dirty keep it dirty until the drain writes it, unless a
+       waiting load holds the sector, when its dirty bytes are written at
+       once (previous row).
    * - Forced drain and release in one slice
      - Each gets its own marker, and their order is free.
    * - Power-down and client traffic

@@ -341,9 +341,10 @@ S0 grants its sources in the order below, highest first.
 11. Client request
 
 A fill read, buffer drain, walker op or marker is granted only when a
-memory-channel entry is free, and a replay or deferred load only when a
-response entry is free, so a source that waits for room leaves S0 to the
-sources below it. A data fill needs no room (section 4.4). Victim reads and
+memory-channel entry is free, and a replay only when a response entry is
+free, so a source that waits for room leaves S0 to the sources below it. A
+data fill, a deferred load and a client load need no response room
+(section 4.4). Victim reads and
 the store retry are the exception and hold every later source while they wait
 for room, because a full store to the new line could otherwise overwrite a
 victim sector in its bank.
@@ -403,25 +404,46 @@ A store never sends a fill read. The rules below decide where a store goes.
 
 Misses use 8 miss entries, matched in flops, which serve loads only.
 
-- A load that hits returns the sector.
+- A load that hits with response room returns the sector.
 - A load that misses allocates a miss entry and sends a fill read on the
   memory channel. The dirty sectors of a victim leave on the memory channel
   before the fill read of the new line.
+- A load needs no response room. One that hits without room takes a miss
+  entry that is filled at once, which locks the sector's way and replays the
+  load through S0 once there is room. The load's data stays in the bank
+  until then.
 - A data fill never waits for response room. With room it answers its load.
   Without room it installs the sector and keeps its miss entry, which replays
-  the load through S0 once there is room. A replay that misses, after an
-  invalidation or a fill that was not installed, allocates a miss entry again
-  as a load miss.
-- A load whose sector matches a miss entry waits at S0 until that entry's
-  load has been answered, and then hits or misses as usual. It waits in the
-  same way for a deferred load of its own client and sector, so that no
-  load of a client returns older data than an earlier one. A store whose
-  sector matches a miss entry waits at S0 until that entry's fill has
-  arrived, because the fill would install older data over it. A store
-  whose sector matches a filled miss entry or a deferred load of its own
-  client waits until that load has been answered. One of another client
-  goes ahead, because the order between clients is free, and that load
-  then returns the stored data.
+  the load through S0 once there is room. A fill that a snoop invalidation
+  marked is also installed when it has no room, for its load alone, and its
+  entry drops the sector (below). A replay that misses allocates a miss entry
+  again as a load miss.
+- A load whose sector matches a miss entry still waiting for its fill, a
+  filled entry of its own client, or an entry that drops its sector (below)
+  waits at S0 until that entry has been answered, and then hits or misses as
+  usual. It waits in the same way for a deferred load of its own client and
+  sector, so that no load of a client returns older data than an earlier
+  one. It passes a filled entry of another client, whose order against it is
+  free and whose sector is in the bank.
+- A store whose sector matches a miss entry still waiting for its fill waits
+  at S0 until the fill has arrived, because the fill would install older data
+  over it. It also waits for a deferred load of its own client and sector.
+- A store whose sector matches a filled entry of its own client is diverted.
+  It merges into the write-combining buffer as a write-through store and
+  leaves the bank as it is, so the bank keeps the data that the entry's load
+  returns. If the sector is dirty, it is first written on the memory channel
+  with its owners, as the drain walker would write it, and turns clean, so
+  no older bytes follow the buffer's write. The diverted store reserves that
+  memory-channel entry from S1 and needs two free entries at S0. The entry is
+  marked to drop the sector, and every later store to a sector with a
+  dropping entry is diverted too, whatever its client. The entry's replay
+  reads the sector and then clears its valid bit unless the sector is dirty,
+  so later loads miss and read the stored data from the buffer's write or
+  the fabric. A store waits while a replay of its sector is
+  between S0 and S2.
+- A store whose sector matches a filled entry of another client goes ahead,
+  because the order between clients is free, and that load then returns the
+  stored data.
 - A load that misses the banks and matches a live buffer entry parks in a miss
   entry, forces the buffer to drain up to that entry, and sends its read only
   after that write has been acknowledged. A buffer write acknowledged with an
@@ -431,19 +453,40 @@ Misses use 8 miss entries, matched in flops, which serve loads only.
 - A fill that arrives with an error returns the error to the load, directly
   or through its replay, and is not installed.
 
-A load that has lacked response room, a free miss entry or a free way in its
-set for 16 cycles, or waited as long for a filled miss entry of its sector,
-leaves S0 for the defer queue (address, client and id) without a pipeline
-slot. While the queue holds a load, later loads that cannot go, or that match
-a deferred load of their own client and sector, move there at once, and the
-slice asserts ``ctl_load_hold``. The top then grants the slice one more load
-of each client, so that a client with one load there still reaches its later
-requests. The queue's 12 entries hold every load that can still arrive: one
-at S0, one behind it in the request buffer, three in the top's request stage
-and far register, three granted while the hold passes its two registers, and
-one of each client. The head of the queue passes S0 as a load when response
-room is free, a miss entry and a way of its set are free with one to spare,
-no miss entry matches its sector and no load of its set is in S1 or S2.
+Filled entries wait for their own client's response room, and a client that
+holds ``rsp_ready`` at 0 keeps the response queue full. So that such a
+client cannot take every entry, each client that holds no entry keeps one
+free for itself: a client with an entry takes another only while more
+entries are free than there are other clients with none. One client thus
+holds at most five entries while the other three hold none. A client also
+holds entries of at most one line in each set, so that every client keeps a
+way of every set. Loads in S1 and S2 count as entries for the first rule. A
+load in S2 that takes an entry counts for the second, and one in S1 that
+misses or has no response room retakes the request behind it at S0 when
+that is in the same set. A load of the client whose response heads a full
+response queue still waits for room. A full-sector write-back store that
+misses where every way of its set is locked merges into the buffer as a
+write-through store.
+
+A load that has lacked a free miss entry or a free way in its set for 16
+cycles, or waited as long for a filled miss entry of its own client and
+sector or an entry that drops its sector, leaves S0 for the defer queue
+(address, client and id) without a pipeline slot. While the queue holds a load, later loads that cannot go, or
+that match a deferred load of their own client and sector, move there at
+once, and the slice asserts ``ctl_load_hold``. The top then grants the slice
+one more load of each client, so that a client with one load there still
+reaches its later requests. The queue's 12 entries hold every load that can
+still arrive: one at S0, one behind it in the request buffer, three in the
+top's request stage and far register, three granted while the hold passes
+its two registers, and one of each client. The queue offers S0 its oldest
+load of a client that may take a miss entry, chosen a cycle ahead, and
+closes up behind a load in the cycle after it leaves. A load passes S0 when
+a miss entry and a way of its set are free for its client with one more to
+spare, no entry that would hold it matches its sector and no load of its
+set is in S1 or S2. A store at S0 that waits for a deferred load of its own
+client and sector has that load offered first, and the load then takes any
+free entry and any way not locked, because the store holds every later
+request of the slice.
 
 4.5 Write-Combining Buffer and Drains
 -------------------------------------
@@ -464,8 +507,10 @@ A snoop invalidation arrives on the fill port and passes S0 like a fill. It
 clears the valid bits of the clean sectors of its line and leaves dirty
 sectors in place, because dirty data becomes visible to other agents at a
 release. A miss entry pending on that line is marked. Its fill then returns
-data to the waiting load but is not installed. The slice pulses
-``ctl_inv_done`` when the invalidation has taken effect.
+data to the waiting load but is not installed. A sector that a filled entry
+holds for its replay stays valid, and the entry is marked to drop it when it
+replays. The slice pulses ``ctl_inv_done`` when the invalidation has taken
+effect.
 
 4.7 Slice Ports
 ---------------
@@ -474,8 +519,8 @@ Slice outputs are registered. The slice ports, by prefix, are ``req_``
 (request in, with ready), ``rsp_`` (load data out), ``mem_`` (one ordered
 channel out for fill reads, sector writes and release-done markers),
 ``fill_`` (fill data and snoop invalidations in), ``ack_`` (write acknowledge
-in, with the write tag), ``ctl_`` (mode, drain, ready, idle, invalidation done,
-request holds and loads read) and ``scan_``. They are defined in the Siargao-L2 Interface
+in, with the write tag), ``ctl_`` (mode, drain, ready, idle, invalidation done and
+request holds) and ``scan_``. They are defined in the Siargao-L2 Interface
 Specification, section 7.
 
 ``ctl_idle`` is 1 only when the pipeline, the miss entries, the defer queue,
@@ -486,9 +531,7 @@ channel are empty and no fill is pending. ``ctl_ready`` rises when the
 ``ctl_load_hold`` is 1 while the defer queue holds a load.
 ``ctl_client_hold[c]`` is 1 while a response of client c has headed a full
 response queue for 16 cycles without being taken, which is longer than the
-top's return merge makes a slice wait for its turn. ``ctl_read_valid``
-pulses with the client and ``req_id`` of each load whose data has been read
-into the response queue, after which the slice holds no store behind it.
+top's return merge makes a slice wait for its turn.
 
 5 Top Units
 ===========
@@ -537,22 +580,6 @@ separately, so a release of a held client waits for that slice alone. After a
 fabric reset the arbiter also grants a slice nothing while the release engine
 is still failing the reads that the slice held at the reset (Siargao-L2
 Interface Specification, section 9).
-
-Each client port keeps its unanswered loads, so that a store does not reach a
-slice while a load of its own client to the same sector is still unread
-there. A slice holds such a store at S0 until the load has read its data,
-and a load can wait on another client that holds its responses, so a store
-held at S0 would stop every later request to the slice. The port keeps eight
-loads by slice, sector address and ``req_id``, from the cycle that the load
-leaves the port until the slice reports it read on ``ctl_read_valid``. Loads
-beyond eight are counted for each slice instead. A store waits at the head
-of its port while an entry matches its slice and sector, or while its slice
-has a counted load, and then stops only its own client. The compare is
-registered, so a store spends one more cycle at the head when its client has
-an entry for its slice, and none otherwise. A read is matched to its entries
-by client, slice and ``req_id``, so a client that repeats the ``req_id`` of
-an unanswered load to the same slice can have a store reach the slice early,
-where it waits at S0 as before.
 
 The spine is split into two halves. The west half holds the slices of the two
 western columns (0, 1, 4 and 5), and the east half those of the two eastern

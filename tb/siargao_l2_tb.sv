@@ -654,6 +654,7 @@ module siargao_l2_tb;
   `include "l2_tb_cases_held.svh"
   `include "l2_tb_cases_scope.svh"
   `include "l2_tb_cases_charges.svh"
+  `include "l2_tb_cases_pinned.svh"
   `include "l2_tb_tests.svh"
 
   initial begin
@@ -815,6 +816,10 @@ module siargao_l2_tb;
       end
       "marker_before_start": begin
         case_marker_before_start();
+        settle();
+      end
+      "pinned": begin
+        pinned_rounds();
         settle();
       end
       default:    fail($sformatf("unknown test %s", test_name));

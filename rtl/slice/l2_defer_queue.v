@@ -21,8 +21,6 @@ module l2_defer_queue #(
     // the oldest load that a store of its client and sector waits for
     input      [3:0]              ready_clients,
     input                         urgent,
-    input      [ADDRESS_BITS-1:0] urgent_address,
-    input      [1:0]              urgent_client,
     input                         head_checked,
     output reg                    head_valid,
     output reg                    head_urgent,
@@ -52,7 +50,6 @@ module l2_defer_queue #(
     reg  [POINTER_BITS-1:0] head_index;
 
     wire [DEPTH-1:0]        match;
-    wire [DEPTH-1:0]        urgent_match;
     wire [DEPTH-1:0]        ready;
     wire [DEPTH-1:0]        ready_after;
     reg  [POINTER_BITS-1:0] first_index;
@@ -75,8 +72,7 @@ module l2_defer_queue #(
     generate
         for (entry = 0; entry < DEPTH; entry = entry + 1) begin : g_entry
             assign match[entry]        = valid[entry] & (client[entry] == check_client) & (address[entry] == check_address);
-            assign urgent_match[entry] = valid[entry] & (client[entry] == urgent_client) & (address[entry] == urgent_address);
-            assign ready[entry]        = urgent ? urgent_match[entry] : (valid[entry] & ready_clients[client[entry]]);
+            assign ready[entry]        = urgent ? match[entry] : (valid[entry] & ready_clients[client[entry]]);
             assign ready_after[entry] = ready[entry] & (entry != head_index);
         end
     endgenerate

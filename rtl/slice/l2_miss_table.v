@@ -85,6 +85,10 @@ module l2_miss_table #(
     output     [5:0]              replay_id,
     output                        replay_failed,
     output                        replay_drop,
+
+    // Another filled entry holds the sector of a replay in S1
+    input      [2:0]              shared_index,
+    output                        shared,
     input                         replay_grant,
     input                         replay_take,
 
@@ -93,10 +97,11 @@ module l2_miss_table #(
     input      [ADDRESS_BITS-3:0] mark_line,
     output     [3:0]              mark_keep,
 
-    // Stores written past a filled entry of their own client
-    input                         divert_enable,
-    input      [ADDRESS_BITS-1:0] divert_address,
-    input      [1:0]              divert_client,
+    // Client requests that meet a filled entry of their sector, and a
+    // deferred load that leaves
+    input                         meet_enable,
+    input                         meet_store,
+    input                         defer_leave,
 
     // Victim sector reads
     output                        evict_request,
@@ -129,6 +134,7 @@ module l2_miss_table #(
     reg  [7:0]              no_install;
     reg  [7:0]              filled;
     reg  [7:0]              drop;
+    reg  [7:0]              frozen;
     reg  [7:0]              holds;
     reg  [7:0]              failed;
     reg  [7:0]              write_failed;
@@ -152,8 +158,12 @@ module l2_miss_table #(
     wire [7:0]              own_match;
     wire [7:0]              own_filled;
     wire [7:0]              keep_match;
-    wire [7:0]              divert_match;
+    wire [7:0]              held_match;
     wire [7:0]              defer_own;
+    wire [7:0]              defer_own_filled;
+    wire [7:0]              line_match;
+    wire [7:0]              shared_match;
+    wire [7:0]              defer_line;
     wire [3:0]              client_held;
     wire [3:0]              entry_clients;
     wire [3:0]              free_after;
@@ -179,13 +189,18 @@ module l2_miss_table #(
             wire [6:0] distance;
 
             assign distance             = park_target[entry] - buffer_drain_pointer;
-            assign pending_match[entry] = valid[entry] & (address[entry] == check_address);
-            assign own_match[entry]     = pending_match[entry] & (client[entry] == check_client);
-            assign own_filled[entry]    = own_match[entry] & filled[entry] & holds[entry];
-            assign keep_match[entry]    = valid[entry] & filled[entry] & holds[entry] & (address[entry][ADDRESS_BITS-1:2] == mark_line);
-            assign divert_match[entry]  = valid[entry] & filled[entry] & holds[entry] & (client[entry] == divert_client) & (address[entry] == divert_address);
-            assign defer_match[entry]   = valid[entry] & (address[entry] == defer_address);
-            assign defer_own[entry]     = defer_match[entry] & (~filled[entry] | drop[entry] | (client[entry] == defer_client));
+            assign line_match[entry]       = address[entry][ADDRESS_BITS-1:2] == check_address[ADDRESS_BITS-1:2];
+            assign shared_match[entry]     = valid[entry] & filled[entry] & holds[entry] & (entry != shared_index)
+                                           & (address[entry][7:0] == address[shared_index][7:0]) & (way[entry] == way[shared_index]);
+            assign defer_line[entry]       = address[entry][ADDRESS_BITS-1:2] == defer_address[ADDRESS_BITS-1:2];
+            assign pending_match[entry]    = valid[entry] & line_match[entry] & (address[entry][1:0] == check_address[1:0]);
+            assign own_match[entry]        = pending_match[entry] & (client[entry] == check_client);
+            assign own_filled[entry]       = own_match[entry] & filled[entry] & holds[entry];
+            assign held_match[entry]       = pending_match[entry] & filled[entry] & holds[entry];
+            assign keep_match[entry]       = valid[entry] & filled[entry] & holds[entry] & (address[entry][ADDRESS_BITS-1:2] == mark_line);
+            assign defer_match[entry]      = valid[entry] & defer_line[entry] & (address[entry][1:0] == defer_address[1:0]);
+            assign defer_own_filled[entry] = defer_match[entry] & filled[entry] & holds[entry] & (client[entry] == defer_client);
+            assign defer_own[entry]        = defer_match[entry] & (~filled[entry] | drop[entry] | ((client[entry] == defer_client) & ~holds[entry]));
             assign buffer_wait[entry]   = park[entry] & (distance < window);
             assign evict_ready[entry]   = valid[entry] & (evict[entry] != 4'd0);
             assign read_ready[entry]    = valid[entry] & ~read_sent[entry] & (evict[entry] == 4'd0) & ~buffer_wait[entry]
@@ -195,18 +210,21 @@ module l2_miss_table #(
     endgenerate
 
     // Sector order
-    // A fill on its way holds every request of its sector. A load passes a
-    // filled entry of another client, whose sector is in the bank, and
-    // waits behind one of its own client. A store to the sector of a filled
-    // entry of its own client goes to the buffer alone, so that the bank
-    // keeps the data that the entry's load returns, and the entry drops the
-    // sector when it replays. Every request meets a dropping entry as if it
-    // were its own. A failed fill holds no data, so it holds no store.
+    // A fill on its way holds every request of its sector. A filled entry
+    // keeps its sector in the bank for its load. A later load of the same
+    // client freezes it, so that no store changes the sector in the bank
+    // before both have read, and then reads it too or takes an entry of its
+    // own. A store to the sector of a filled entry of its own client, or of
+    // a frozen one, goes to the buffer alone, so that the bank keeps the
+    // data that the entries' loads return, and marks every filled entry of
+    // the sector to drop it when it replays. Loads wait behind a dropping
+    // entry, whose sector is older than the buffer. A failed fill holds no
+    // data, so it holds no store, and only a load of its own client waits.
     assign check_pending      = |pending_match;
     assign check_pending_open = |(pending_match & ~filled);
-    assign check_load_wait    = |(pending_match & (~filled | drop)) | (|own_match);
+    assign check_load_wait    = |(pending_match & (~filled | drop)) | (|(own_match & ~holds));
     assign check_store_wait   = |(pending_match & ~filled);
-    assign check_divert       = |(pending_match & filled & drop) | (|own_filled);
+    assign check_divert       = |(held_match & (drop | frozen)) | (|own_filled);
     assign defer_pending      = |defer_own;
 
     assign park_wait     = |buffer_wait;
@@ -232,13 +250,13 @@ module l2_miss_table #(
             end
             if (valid[slot] & (address[slot][7:2] == check_set)) begin
                 set_count = set_count + 4'd1;
-                if (address[slot][ADDRESS_BITS-1:2] != check_address[ADDRESS_BITS-1:2]) begin
+                if (!line_match[slot]) begin
                     set_held[client[slot]] = 1'b1;
                 end
             end
             if (valid[slot] & (address[slot][7:2] == defer_address[7:2])) begin
                 defer_count = defer_count + 4'd1;
-                if (address[slot][ADDRESS_BITS-1:2] != defer_address[ADDRESS_BITS-1:2]) begin
+                if (!defer_line[slot]) begin
                     defer_held[client[slot]] = 1'b1;
                 end
             end
@@ -376,6 +394,9 @@ module l2_miss_table #(
     assign replay_failed  = failed[replay_index];
     assign replay_drop    = drop[replay_index];
 
+    // Entries that hold data of one set, way and sector hold one sector
+    assign shared         = |shared_match;
+
     // Entry fields
     always @(posedge clk) begin
         if (allocate_enable) begin
@@ -415,6 +436,7 @@ module l2_miss_table #(
             no_install <= 8'd0;
             filled     <= 8'd0;
             drop       <= 8'd0;
+            frozen     <= 8'd0;
             holds      <= 8'd0;
             failed     <= 8'd0;
             write_failed <= 8'd0;
@@ -430,6 +452,7 @@ module l2_miss_table #(
                     no_install[slot] <= 1'b0;
                     filled[slot]     <= allocate_filled;
                     drop[slot]       <= 1'b0;
+                    frozen[slot]     <= 1'b0;
                     holds[slot]      <= allocate_filled;
                     failed[slot]     <= 1'b0;
                     write_failed[slot] <= fail_seen & (fail_address == allocate_address);
@@ -450,8 +473,11 @@ module l2_miss_table #(
                     if (mark_enable & valid[slot] & (address[slot][ADDRESS_BITS-1:2] == mark_line)) begin
                         no_install[slot] <= 1'b1;
                     end
-                    if ((mark_enable & keep_match[slot]) | (divert_enable & divert_match[slot])) begin
+                    if ((mark_enable & keep_match[slot]) | (meet_enable & meet_store & check_divert & held_match[slot])) begin
                         drop[slot] <= 1'b1;
+                    end
+                    if ((meet_enable & ~meet_store & own_filled[slot]) | (defer_leave & defer_own_filled[slot])) begin
+                        frozen[slot] <= 1'b1;
                     end
                     // A fill without room is installed for its replay, also
                     // after a snoop marked it, and then drops the sector.

@@ -241,6 +241,7 @@ module l2_slice (
     reg                   s2_respond;
     reg                   s2_replay;
     reg                   s2_drop;
+    reg                   s2_shared;
     reg                   s2_divert;
     reg                   s2_snoop;
     reg                   s2_evict;
@@ -396,15 +397,14 @@ module l2_slice (
     wire [3:0]            miss_defer_set_clients;
     wire                  miss_replay_drop;
     wire [3:0]            miss_mark_keep;
+    wire                  miss_shared;
     wire [3:0]            miss_client_room;
     reg  [3:0]            defer_clients;
     wire                  defer_moved;
     wire                  defer_urgent;
     reg                   store_waits_load;
-    reg  [SADDR_W-1:0]    store_waits_address;
-    reg  [CLIENT_W-1:0]   store_waits_client;
     reg                   defer_popped;
-    wire                  miss_divert_enable;
+    wire                  miss_meet_enable;
     wire [1:0]            miss_defer_extra;
 
     // Defer queue
@@ -756,10 +756,6 @@ module l2_slice (
         end
     end
 
-    always @(posedge clk_gpu) begin
-        store_waits_address <= client_address;
-        store_waits_client  <= client_source;
-    end
 
     always @(posedge clk_gpu) begin
         if (!rst_n) begin
@@ -835,8 +831,8 @@ module l2_slice (
     assign go_defer    = s0_go & grant_defer;
     assign client_take = (s0_go & grant_client) | defer_now;
 
-    // A diverted store marks its client's filled entry to drop the sector
-    assign miss_divert_enable = s0_go & grant_client & client_store & miss_check_divert;
+    // A client request marks the filled entries of its sector
+    assign miss_meet_enable = s0_go & grant_client & (client_load | client_store);
     assign fill_take   = go_fill;
 
     // S0 operation
@@ -966,7 +962,7 @@ module l2_slice (
     // late S0 decision. It checks at S0 for two free entries, one for itself
     // and one for the source that S0 may take in the next cycle, and S0
     // counts the reservation of a diverted store in S1 as made.
-    assign reserve_memory   = go_evict | go_read | go_drain | go_walk | go_marker | (go_retry & retry_evict) | (s1_valid & s1_divert);
+    assign reserve_memory   = go_evict | go_read | go_drain | go_walk | go_marker | (go_retry & retry_evict);
     assign release_memory   = s2_valid & ((s2_walk & ~s2_walk_dirty) | (s2_store & s2_divert & ~s2_hit_dirty));
 
     // The late reservation only selects between two sums formed early.
@@ -982,7 +978,7 @@ module l2_slice (
             memory_used   <= 3'd0;
         end else begin
             response_used <= reserve_response ? response_base + 3'd1 : response_base;
-            memory_used   <= reserve_memory ? memory_base + 3'd1 : memory_base;
+            memory_used   <= memory_base + {2'd0, reserve_memory} + {2'd0, s1_valid & s1_divert};
         end
     end
 
@@ -1196,7 +1192,7 @@ module l2_slice (
         if (s2_walk) begin
             state_new_dirty[s2_position] = 1'b0;
         end
-        if (s2_replay & s2_drop & s2_hit & ~s2_state_dirty[s2_position]) begin
+        if (s2_replay & s2_drop & ~s2_shared & s2_hit & ~s2_state_dirty[s2_position]) begin
             state_new_valid[s2_position] = 1'b0;
         end
         if ((s2_load & s2_line_hit) | s2_allocate | (s2_store & s2_bank_written) | (s2_fill & s2_install)) begin
@@ -1371,6 +1367,7 @@ module l2_slice (
         s2_respond      <= s1_respond;
         s2_replay       <= s1_replay;
         s2_drop         <= s1_drop;
+        s2_shared       <= miss_shared;
         s2_divert       <= s1_divert;
         s2_snoop        <= s1_snoop;
         s2_evict        <= s1_evict;
@@ -1615,14 +1612,16 @@ module l2_slice (
         .replay_id               (miss_replay_id),
         .replay_failed           (miss_replay_failed),
         .replay_drop             (miss_replay_drop),
+        .shared_index            (s1_index[2:0]),
+        .shared                  (miss_shared),
         .replay_grant            (grant_replay),
         .replay_take             (go_replay),
         .mark_enable             (s2_valid & s2_snoop),
         .mark_line               (s2_address[SADDR_W-1:2]),
         .mark_keep               (miss_mark_keep),
-        .divert_enable           (miss_divert_enable),
-        .divert_address          (client_address),
-        .divert_client           (client_source),
+        .meet_enable             (miss_meet_enable),
+        .meet_store              (client_store),
+        .defer_leave             (go_defer),
         .evict_request           (miss_evict_request),
         .evict_index             (miss_evict_index),
         .evict_address           (miss_evict_address),
@@ -1649,9 +1648,7 @@ module l2_slice (
         .push_id       (client_id),
         .room          (defer_room),
         .ready_clients (defer_clients),
-        .urgent         (store_waits_load),
-        .urgent_address (store_waits_address),
-        .urgent_client  (store_waits_client),
+        .urgent        (store_waits_load & client_valid & client_store),
         .head_checked  (defer_go),
         .head_valid    (defer_valid),
         .head_urgent   (defer_urgent),

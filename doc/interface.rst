@@ -822,13 +822,14 @@ testbench accepts both.
    * - Request to a sector with a pending miss
      - A load or store waits until the fill has arrived.
    * - Request to a sector with a load that waits for response room
-     - A later load of the same client waits until that load has been
-       answered. A load of another client goes ahead. A store of the same
-       client goes to the write-combining buffer alone and leaves the bank
-       to the waiting load, which returns the data from before the store,
-       and every later store to the sector does the same until that load has
-       read. A store of another client before that goes ahead, and the load
-       can return the data from before or after it.
+     - A later load of the same client returns the same data as the waiting
+       load or newer data. A load of another client goes ahead. A store of
+       the same client goes to the write-combining buffer alone and leaves
+       the bank to the waiting loads, which return the data from before the
+       store, and every later store to the sector does the same until they
+       have read. A store of another client before that goes ahead, and the
+       load can return the data from before or after it. A load after a
+       store of its own client returns the stored data.
    * - Request to a sector with a deferred load of the same client
      - A load waits until the deferred load has been answered. A store waits
        at the slice's first stage until the deferred load has been looked

@@ -418,29 +418,33 @@ Misses use 8 miss entries, matched in flops, which serve loads only.
   marked is also installed when it has no room, for its load alone, and its
   entry drops the sector (below). A replay that misses allocates a miss entry
   again as a load miss.
-- A load whose sector matches a miss entry still waiting for its fill, a
-  filled entry of its own client, or an entry that drops its sector (below)
-  waits at S0 until that entry has been answered, and then hits or misses as
-  usual. It waits in the same way for a deferred load of its own client and
-  sector, so that no load of a client returns older data than an earlier
-  one. It passes a filled entry of another client, whose order against it is
-  free and whose sector is in the bank.
+- A load whose sector matches a miss entry still waiting for its fill, or an
+  entry that drops its sector (below), waits at S0 until that entry has been
+  answered, and then hits or misses as usual. It waits in the same way for a
+  deferred load of its own client and sector, so that no load of a client
+  returns older data than an earlier one. It passes a filled entry of
+  another client, whose order against it is free and whose sector is in the
+  bank. A load that meets a filled entry of its own client freezes that
+  entry's sector, so that no store changes it in the bank before both loads
+  have read, and then reads the sector, or takes a filled entry of its own
+  without room.
 - A store whose sector matches a miss entry still waiting for its fill waits
   at S0 until the fill has arrived, because the fill would install older data
   over it. It also waits for a deferred load of its own client and sector.
-- A store whose sector matches a filled entry of its own client is diverted.
+- A store whose sector matches a filled entry of its own client, or a frozen
+  or dropping entry of any client, is diverted.
   It merges into the write-combining buffer as a write-through store and
   leaves the bank as it is, so the bank keeps the data that the entry's load
   returns. If the sector is dirty, it is first written on the memory channel
   with its owners, as the drain walker would write it, and turns clean, so
   no older bytes follow the buffer's write. The diverted store reserves that
-  memory-channel entry from S1 and needs two free entries at S0. The entry is
-  marked to drop the sector, and every later store to a sector with a
-  dropping entry is diverted too, whatever its client. The entry's replay
-  reads the sector and then clears its valid bit unless the sector is dirty,
-  so later loads miss and read the stored data from the buffer's write or
-  the fabric. A store waits while a replay of its sector is
-  between S0 and S2.
+  memory-channel entry from S1 and needs two free entries at S0, and S0
+  counts that reservation beside its own. Every filled entry of the sector is
+  marked to drop it. The last of them to replay reads the sector and then
+  clears its valid bit unless the sector is dirty, so later loads miss and
+  read the stored data from the buffer's write or the fabric. Entries that
+  hold data of one set, way and sector hold the same sector. A store waits
+  while a replay of its sector is between S0 and S2.
 - A store whose sector matches a filled entry of another client goes ahead,
   because the order between clients is free, and that load then returns the
   stored data.

@@ -122,12 +122,13 @@ place_locked [lindex $owners 0] $owner_x $owner_y R0
 # Every file sends about 150 nets to the port strip through the channel on
 # its pin side. In one row of five, the 5.7 um channels crossed the strip's
 # edge with fewer tracks than wires, worst beside the inner bank columns,
-# whose wires come down the same way. Three files now stand on the port
-# strip with 15 um channels: one at each end, facing the middle, and one in
-# the middle. The other two stand above the middle one and above the middle
-# channel, clear of the bank columns, and face each other across a channel
-# of the same width that leads straight down. A corridor of 8 um between
-# the two rows lets traffic between the slice halves pass the middle file.
+# whose wires come down the same way. Three files stand on the port strip
+# with 15 um channels: one at each end, facing the middle, and one in the
+# middle. The other two stand above the end files, clear of the bank
+# columns, and face each other across the middle region. Between them the
+# pipeline's miss and defer checks met the files' nets in a 15 um channel,
+# which global routing could not close at 52,400 cells. A corridor of 8 um
+# between the two rows lets traffic between the slice halves pass.
 set file_gap [expr {($middle_width - 3 * $file_width) / 3.0}]
 set corridor 8.0
 set file_row [expr {$column_base + $row * ceil(($file_height + $corridor) / $row)}]
@@ -136,5 +137,5 @@ lassign $registers data0 data1 data2 data3 mask
 place_locked $data0 $middle_left $column_base MY
 place_locked $mask  $centre_x $column_base MY
 place_locked $data3 [expr {$middle_right - $file_width}] $column_base R0
-place_locked $data1 $centre_x $file_row MY
-place_locked $data2 [expr {$centre_x + $file_width + $file_gap}] $file_row R0
+place_locked $data1 $middle_left $file_row MY
+place_locked $data2 [expr {$middle_right - $file_width}] $file_row R0

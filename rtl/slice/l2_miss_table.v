@@ -22,6 +22,7 @@ module l2_miss_table #(
     input      [3:0]              check_set_clients,
     output                        check_set_busy,
     output                        check_room,
+    output                        check_any,
     output     [3:0]              free_count,
 
     // Loads in S1 and S2 that may take an entry, by client
@@ -306,6 +307,7 @@ module l2_miss_table #(
     assign defer_others   = {2'd0, ~entry_clients[0]} + {2'd0, ~entry_clients[1]} + {2'd0, ~entry_clients[2]} + {2'd0, ~entry_clients[3]}
                           - {2'd0, ~entry_clients[defer_client]};
     assign check_room     = entry_clients[check_client] ? (free_after > {1'b0, check_others}) : (free_after != 4'd0);
+    assign check_any      = (free_after != 4'd0) & (set_count < 4'd4);
     // A deferred load that a store of its own client waits for at S0 takes
     // any free entry and way, because the store holds every later request
     // of the slice.

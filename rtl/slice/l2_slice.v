@@ -209,6 +209,7 @@ module l2_slice (
     reg                   s1_replay;
     reg                   s1_drop;
     reg                   s1_divert;
+    reg                   s1_permit;
     reg                   s1_snoop;
     reg                   s1_evict;
     reg                   s1_read;
@@ -243,6 +244,7 @@ module l2_slice (
     reg                   s2_drop;
     reg                   s2_shared;
     reg                   s2_divert;
+    reg                   s2_permit;
     reg                   s2_snoop;
     reg                   s2_evict;
     reg                   s2_read;
@@ -388,6 +390,8 @@ module l2_slice (
     wire                  miss_check_store_wait;
     wire                  miss_check_divert;
     wire                  miss_check_room;
+    wire                  miss_check_any;
+    wire                  defer_spare;
     wire [3:0]            miss_check_set_clients;
     wire [3:0]            miss_flight_clients;
     wire [1:0]            miss_flight_count;
@@ -603,6 +607,8 @@ module l2_slice (
     wire                  s2_load_miss;
     wire                  s2_pin;
     wire                  s2_take;
+    wire                  s2_alloc;
+    wire                  s2_bounce;
     wire                  s1_entry;
     wire                  s2_entry;
     wire                  own_pin_ahead;
@@ -628,6 +634,8 @@ module l2_slice (
     assign s2_load_miss     = s2_valid & s2_load & ~s2_hit & ~s2_failed;
     assign s2_pin           = s2_valid & s2_load & s2_hit & ~s2_respond & ~s2_failed;
     assign s2_take          = s2_load_miss | s2_pin;
+    assign s2_alloc         = s2_take & (s2_permit | s2_replay);
+    assign s2_bounce        = s2_take & ~s2_permit & ~s2_replay;
 
     // Sector order against waiting loads
     // Every request waits for a fill still on its way. A load also waits
@@ -656,7 +664,7 @@ module l2_slice (
 
     // Loads on their way to a miss entry. A replay takes its own entry again.
     assign s1_entry             = s1_valid & s1_load & ~s1_replay;
-    assign s2_entry             = s2_take & ~s2_replay;
+    assign s2_entry             = s2_alloc & ~s2_replay;
     assign miss_flight_count    = {1'b0, s1_entry} + {1'b0, s2_entry};
     assign miss_flight_clients  = ({NUM_CLIENTS{s1_entry}} & (4'd1 << s1_client)) | ({NUM_CLIENTS{s2_entry}} & (4'd1 << s2_client));
     assign miss_check_set_clients = {NUM_CLIENTS{s2_entry & (s2_set == client_set) & (s2_address[SADDR_W-1:2] != client_address[SADDR_W-1:2])}}
@@ -666,12 +674,16 @@ module l2_slice (
     assign miss_check_extra = {1'b0, s1_entry & (s1_set == client_set)} + {1'b0, s2_entry & (s2_set == client_set)};
     assign buffer_room      = (stores_in_flight == 2'd0) ? buffer_free_ahead[0] : ((stores_in_flight == 2'd1) ? (&buffer_free_ahead[1:0]) : (&buffer_free_ahead));
 
-    // A load needs a miss entry and a way, but no response room unless its
-    // client's response heads the full queue. One that hits without room
-    // takes a filled entry and is answered by its replay, so that a client
-    // holding its responses stops no other client's loads short of the bank.
+    // A load needs a free miss entry and way and room in the defer queue, but
+    // no response room unless its client's response heads the full queue.
+    // One that hits without room takes a filled entry and is answered by its
+    // replay, so that a client holding its responses stops no other client's
+    // loads short of the bank. Whether its client may take that entry, or one
+    // for a miss, is decided here and carried to S2, where a load that needs
+    // an entry it may not take goes to the defer queue instead, so that hits
+    // with room never wait for the rule.
     assign queue_owner      = ~response_room & rsp_valid & (rsp_client == client_source);
-    assign load_room        = miss_check_room & ~miss_check_set_busy & ~queue_owner;
+    assign load_room        = miss_check_any & defer_spare & ~queue_owner;
 
     assign client_ok = client_load ? (~load_hazard & ~load_wait & load_room)
                      : client_store ? (~tag_busy & ~(partial_s1 & (s1_sector == client_sector)) & ~store_pending & buffer_room
@@ -703,8 +715,8 @@ module l2_slice (
     wire                  defer_check;
 
     assign defer_due  = (defer_wait == DEFER_DELAY) | ~defer_empty;
-    assign defer_now  = defer_armed & ~defer_took & defer_room;
-    assign defer_push = defer_now;
+    assign defer_now  = defer_armed & ~defer_took & defer_spare & ~s2_bounce;
+    assign defer_push = defer_now | s2_bounce;
 
     always @(posedge clk_gpu) begin
         if (!rst_n) begin
@@ -717,7 +729,8 @@ module l2_slice (
             end else if (defer_wait != DEFER_DELAY) begin
                 defer_wait <= defer_wait + 4'd1;
             end
-            defer_armed <= init_done & client_valid & client_load & defer_due & ~load_pending & (~load_room | load_after);
+            defer_armed <= init_done & client_valid & client_load & defer_due & ~load_pending
+                         & (~(miss_check_any & ~queue_owner) | load_after);
             defer_took  <= client_take;
         end
     end
@@ -920,7 +933,7 @@ module l2_slice (
     assign s0_state_valid = s0_forward ? state_new_valid : state_read_valid;
     assign s0_state_dirty = s0_forward ? state_new_dirty : state_read_dirty;
     assign s0_state_lru   = s0_forward ? state_new_lru : state_read_lru;
-    assign s0_lock        = miss_lock_mask | ((s2_take & (s2_set == s0_set)) ? (4'd1 << s2_way) : 4'd0);
+    assign s0_lock        = miss_lock_mask | ((s2_alloc & (s2_set == s0_set)) ? (4'd1 << s2_way) : 4'd0);
 
     assign s0_data       = grant_fill ? fill_head_data : (grant_retry ? retry_data : client_data);
     // Only fills and tag lookups use the set state, so the set is chosen
@@ -1000,6 +1013,7 @@ module l2_slice (
         s1_replay  <= grant_replay;
         s1_drop    <= grant_replay & miss_replay_drop;
         s1_divert  <= grant_client & client_store & miss_check_divert;
+        s1_permit  <= ~grant_client | (miss_check_room & ~miss_check_set_busy);
         s1_snoop   <= s0_snoop;
         s1_evict   <= grant_evict;
         s1_read    <= grant_read;
@@ -1087,7 +1101,7 @@ module l2_slice (
     assign s1_load_miss = s1_load & ~s1_hit;
 
     // Victim: an empty way, else the pseudo-LRU way, never a way with a fill on its way
-    assign s1_lock         = s1_base_lock | ((s2_take & (s2_set == s1_set)) ? (4'd1 << s2_way) : 4'd0);
+    assign s1_lock         = s1_base_lock | ((s2_alloc & (s2_set == s1_set)) ? (4'd1 << s2_way) : 4'd0);
     assign candidate       = ~s1_lock;
     assign empty_candidate = candidate & way_empty;
     assign lru_way         = s1_state_lru[0] ? {1'b1, s1_state_lru[2]} : {1'b0, s1_state_lru[1]};
@@ -1123,7 +1137,7 @@ module l2_slice (
     assign store_new_line = s1_store & s1_full & ~s1_through & ~s1_line_hit & victim_ok;
     assign store_allocate = store_new_line & victim_clean;
     assign store_retry    = store_new_line & ~victim_clean;
-    assign load_allocate  = s1_load & ~s1_line_hit;
+    assign load_allocate  = s1_load & ~s1_line_hit & s1_permit;
     assign s1_allocate    = load_allocate | store_allocate;
 
     // The op behind a new line in the same set read stale tags, and the op
@@ -1220,7 +1234,7 @@ module l2_slice (
     assign buffer_write       = s2_valid & s2_store & ~s2_retry & (s2_open_hit | s2_forward_merge | s2_buffer_need);
     assign buffer_allocate    = buffer_write & ~s2_open_hit & ~s2_forward_merge;
     assign buffer_write_index = s2_open_hit ? s2_open_index : s3_buffer_index;
-    assign s2_park            = s2_load_miss & s2_live_any;
+    assign s2_park            = s2_load_miss & s2_live_any & s2_alloc;
     assign buffer_close_enable = buffer_allocate | s2_park;
 
     // Partial store write-back into its bank
@@ -1236,7 +1250,7 @@ module l2_slice (
     assign s2_partial_write = s2_valid & s2_store & ~s2_full & s2_hit & ~s2_divert;
 
     // Miss entry, filled at once for a hit without response room
-    assign miss_allocate = s2_take;
+    assign miss_allocate = s2_alloc;
 
     // Drain triggers in pipeline order
     assign walker_trigger        = s2_valid & (s2_release | s2_trigger);
@@ -1369,6 +1383,7 @@ module l2_slice (
         s2_drop         <= s1_drop;
         s2_shared       <= miss_shared;
         s2_divert       <= s1_divert;
+        s2_permit       <= s1_permit;
         s2_snoop        <= s1_snoop;
         s2_evict        <= s1_evict;
         s2_read         <= s1_read;
@@ -1563,6 +1578,7 @@ module l2_slice (
         .check_set_clients       (miss_check_set_clients),
         .check_set_busy          (miss_check_set_busy),
         .check_room              (miss_check_room),
+        .check_any               (miss_check_any),
         .free_count              (miss_free_count),
         .flight_clients          (miss_flight_clients),
         .flight_count            (miss_flight_count),
@@ -1585,7 +1601,7 @@ module l2_slice (
         .allocate_evict          (s2_allocate ? s2_victim_dirty : 4'd0),
         .allocate_victim_tag     (s2_victim_tag),
         .allocate_park           (s2_live_any),
-        .allocate_filled         (s2_pin),
+        .allocate_filled         (s2_pin & s2_alloc),
         .allocate_again          (s2_replay),
         .again_index             (s2_index[2:0]),
         .buffer_allocate_pointer (buffer_allocate_pointer),
@@ -1637,16 +1653,17 @@ module l2_slice (
 
     l2_defer_queue #(
         .ADDRESS_BITS (SADDR_W),
-        .DEPTH        (12),
+        .DEPTH        (14),
         .POINTER_BITS (4)
     ) u_defer_queue (
         .clk           (clk_gpu),
         .rst_n         (rst_n),
         .push          (defer_push),
-        .push_address  (client_address),
-        .push_client   (client_source),
-        .push_id       (client_id),
+        .push_address  (s2_bounce ? s2_address : client_address),
+        .push_client   (s2_bounce ? s2_client : client_source),
+        .push_id       (s2_bounce ? s2_id : client_id),
         .room          (defer_room),
+        .spare         (defer_spare),
         .ready_clients (defer_clients),
         .urgent        (store_waits_load & client_valid & client_store),
         .head_checked  (defer_go),

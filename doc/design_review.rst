@@ -803,3 +803,106 @@ runs, ``make held-own-store``, ``held-store``, ``held-load``,
 ``release-scope``, ``snoop-match``, ``slices4``, ``poison``,
 ``owner-check`` and ``reset-pulse``, but not through the reviewer's unit
 testbench.
+
+10 Review of Filled Entries for Loads Without Room
+==================================================
+
+The client ports no longer keep their unanswered loads. A load needs no
+response room: one that hits without room takes a miss entry filled at
+once, and a store to the sector of a filled entry of its own client goes to
+the write-combining buffer alone, so the bank keeps the load's data. Miss
+entries are kept for each client, and the defer queue offers the oldest load
+of a client that may take an entry. The change was reviewed twice by the
+same method, each time by a reviewer who had no part in it and read only the
+requirements and the plan (the Specification, section 4, and the Interface
+Specification, sections 4, 7 and 8). The first review (RV-31 to RV-39) was
+of the first version, the second (RV-41 to RV-48) of the version revised
+for it. RV-40 was found by the testbench case written for RV-34. Each case
+named below is a phase of the testbench's ``pinned`` test, run at 8 and 4
+slices.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 27 9 37 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-31
+     - A store waits at S0 for a deferred load of its own client and sector
+       that waits on the holding client: the holding client's own store
+       sent before its requests were stopped, a client with two unread
+       loads, or a client that loads a sector twice. The slice stops.
+     - serious
+     - Such a load is offered first and takes any free entry and way, and a
+       client's second load of a sector freezes its first one's entry and
+       reads or takes an entry of its own instead of waiting. Where no
+       entry or way is free, or the load waits behind a dropping entry, the
+       store still waits (RV-42).
+     - ``pinned_own_store``, ``pinned_two_loads_hits``,
+       ``pinned_two_loads_misses``, ``pinned_repeated_load``
+   * - RV-32
+     - A load waits at S0 for a dropping entry of another client, or for a
+       pending entry that then fills without room, and the slice's later
+       requests wait on the holding client.
+     - serious
+     - A load that waits for a dropping entry is deferred after 16 cycles,
+       and a wait on a pending entry ends when its fill arrives.
+     - ``pinned_dropping_sector``
+   * - RV-33
+     - A fill that a snoop marked arrives without room, is not installed,
+       and the store behind it goes ahead, so the load's replay returns its
+       own client's later store.
+     - serious
+     - Such a fill is installed for its load alone and its entry drops the
+       sector after the replay.
+     - ``pinned_snooped_fill``
+   * - RV-34
+     - A diverted store moved a dirty sector into its buffer entry while a
+       release's drain walk was past the buffer, so the release was
+       answered before that sector was written.
+     - serious
+     - The dirty sector is written on the memory channel first, as the
+       walker would write it, with its owners.
+     - ``pinned_walk_store_1``, ``pinned_walk_store_12``
+   * - RV-35
+     - Counting loads in S1 and S2 against one entry a client in a set gave
+       two requests in three cycles to a client alternating loads and
+       stores of one set.
+     - serious
+     - Entries of one line count once, and a load in S1 that takes an entry
+       retakes the request behind it in the same set.
+     - ``pinned_rate_one_sector``, ``pinned_rate_two_lines``
+   * - RV-36
+     - A full-sector write-back store that misses where all four ways of
+       its set are locked had no stated outcome.
+     - serious
+     - It merges into the buffer as a write-through store (stated).
+     - ``pinned_locked_set``
+   * - RV-37
+     - A drop mark set by a snoop did not divert later stores, and the drop
+       could clear a dirty sector.
+     - minor
+     - Every drop mark diverts stores, and a drop leaves a dirty sector.
+     - ``pinned_snoop_mark``
+   * - RV-38
+     - An error mark from a failed diverted write could reach a filled
+       entry and give its load ``rsp_error``.
+     - minor
+     - None needed: the mark is read only when a fill arrives.
+     - reading
+   * - RV-39
+     - The Interface Specification, sections 4.5, 7 and 8, still described
+       the port tables and ``ctl_read_valid``.
+     - minor
+     - Rewritten.
+     - reading
+   * - RV-40
+     - A diverted store's memory-channel reservation from S1 and one made
+       at S0 in the same cycle counted once, so the memory queue overflowed
+       and a release walk's writes of four sets were lost.
+     - serious
+     - Both are counted.
+     - ``pinned_walk_store_12``

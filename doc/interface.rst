@@ -338,9 +338,9 @@ The clients share each slice's response queue, so a client that holds
 ``rsp_ready`` at 0 can delay other clients' load responses from the slices
 that hold its responses. Once the holding client's response has headed a
 full response queue for 16 cycles, its own requests to that slice wait in
-the crossbar. Each other client keeps a miss entry and a way of every set in
-that slice, so its loads are still looked up and filled, and its stores and
-releases go on. The holding client delays no snoop answer, no fill of
+the crossbar. Each other client that holds no miss entry in that slice keeps
+one free, and a way of every set in which it holds none, so its first load
+there is still looked up and filled, and its stores and releases go on. The holding client delays no snoop answer, no fill of
 another slice and no release of another client, with one exception. While a
 slice defers loads, the crossbar lets one more load of each client into it,
 and a second load of a client waits at the head of its port, so the client's

@@ -418,21 +418,22 @@ Misses use 8 miss entries, matched in flops, which serve loads only.
   marked is also installed when it has no room, for its load alone, and its
   entry drops the sector (below). A replay that misses allocates a miss entry
   again as a load miss.
-- A load whose sector matches a miss entry still waiting for its fill, or an
-  entry that drops its sector (below), waits at S0 until that entry has been
-  answered, and then hits or misses as usual. It waits in the same way for a
-  deferred load of its own client and sector, so that no load of a client
-  returns older data than an earlier one. It passes a filled entry of
-  another client, whose order against it is free and whose sector is in the
-  bank. A load that meets a filled entry of its own client freezes that
-  entry's sector, so that no store changes it in the bank before both loads
-  have read, and then reads the sector, or takes a filled entry of its own
-  without room.
+- A load whose sector matches a miss entry still waiting for its fill waits
+  at S0 until the fill has arrived. One whose sector matches an entry that
+  drops its sector (below) waits until that entry has been answered, and one
+  that matches a deferred load of its own client and sector waits for that
+  load, so that no load of a client returns older data than an earlier one.
+  A load passes a filled entry of another client, whose order against it is
+  free and whose sector is in the bank. A load that meets a filled entry of
+  its own client freezes that entry, so that no store changes the sector in
+  the bank while the entry holds it, and then reads the sector, or takes a
+  filled entry of its own without room. The freeze ends with the entry.
 - A store whose sector matches a miss entry still waiting for its fill waits
   at S0 until the fill has arrived, because the fill would install older data
   over it. It also waits for a deferred load of its own client and sector.
 - A store whose sector matches a filled entry of its own client, or a frozen
-  or dropping entry of any client, is diverted.
+  or dropping entry of any client, is diverted. A failed fill holds no data
+  and diverts nothing.
   It merges into the write-combining buffer as a write-through store and
   leaves the bank as it is, so the bank keeps the data that the entry's load
   returns. If the sector is dirty, it is first written on the memory channel
@@ -464,25 +465,32 @@ free for itself: a client with an entry takes another only while more
 entries are free than there are other clients with none. One client thus
 holds at most five entries while the other three hold none. A client also
 holds entries of at most one line in each set, so that every client keeps a
-way of every set. Loads in S1 and S2 count as entries for the first rule. A
-load in S2 that takes an entry counts for the second, and one in S1 that
-misses or has no response room retakes the request behind it at S0 when
-that is in the same set. A load of the client whose response heads a full
-response queue still waits for room. A full-sector write-back store that
-misses where every way of its set is locked merges into the buffer as a
-write-through store.
+way of every set. S0 admits a load when an entry and a way of its set are
+free at all, counting loads in S1 and S2. It decides there, with the same
+count, whether the load's client may take an entry under the two rules, and
+carries the answer to S2. A load that needs an entry at S2, a miss or a hit
+without room, and may not take one, allocates no line and goes into the
+defer queue from S2, so that hits with room never wait for the rules. Only
+when the defer queue is full does such a load take its entry. A load in S2 that takes an entry
+counts for the set rule, and one in S1 that misses or has no response room
+retakes the request behind it at S0 when that is in the same set. A load of
+the client whose response heads a full response queue waits for room, is
+deferred after 16 cycles, and is offered from the queue only when there is
+room. A full-sector write-back store that misses where every way of its set
+is locked merges into the buffer as a write-through store.
 
-A load that has lacked a free miss entry or a free way in its set for 16
-cycles, or waited as long for a filled miss entry of its own client and
-sector or an entry that drops its sector, leaves S0 for the defer queue
-(address, client and id) without a pipeline slot. While the queue holds a load, later loads that cannot go, or
+A load that has lacked a free miss entry or a free way in its set, or
+response room as the client at the head of the response queue, for 16
+cycles, or waited as long for an entry that drops its sector, leaves S0 for
+the defer queue (address, client and id) without a pipeline slot. While the queue holds a load, later loads that cannot go, or
 that match a deferred load of their own client and sector, move there at
 once, and the slice asserts ``ctl_load_hold``. The top then grants the slice
 one more load of each client, so that a client with one load there still
 reaches its later requests. The queue's 12 entries hold every load that can
 still arrive: one at S0, one behind it in the request buffer, three in the
 top's request stage and far register, three granted while the hold passes
-its two registers, and one of each client. The queue offers S0 its oldest
+its two registers, and one of each client. A load that S2 sends there takes
+a free entry first, and S0 waits a cycle for it. The queue offers S0 its oldest
 load of a client that may take a miss entry, chosen a cycle ahead, and
 closes up behind a load in the cycle after it leaves. A load passes S0 when
 a miss entry and a way of its set are free for its client with one more to

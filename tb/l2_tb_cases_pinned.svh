@@ -2,8 +2,9 @@
 // l2_tb_cases_pinned.svh : loads without response room beside stores
 // =============================================================================
 
-// Client 3 holds its responses in every case below but the rate cases, and
-// a release of another client must be answered within this bound meanwhile.
+// Client 3 holds its responses in every case below but the rate and hit
+// latency cases, and a release of another client must be answered within
+// this bound meanwhile.
 localparam int PINNED_RELEASE_BOUND = 3000;
 
 // ===========================================================================
@@ -717,6 +718,445 @@ task automatic case_pinned_snoop_mark(int slice, int base);
 endtask
 
 // ===========================================================================
+// Steps of the later cases
+// ===========================================================================
+
+// Misses of one client on distinct sets of the slice, whose reads the fabric
+// holds back until release_reads
+task automatic held_misses(int client, int slice, int count, int tag, int set, output sector_t sectors[$],
+                           output Request loads[$], input string name);
+  Request request;
+  sectors.delete();
+  loads.delete();
+  for (int i = 0; i < count; i++) begin
+    sectors.push_back(sector_of(make_addr(tag + i, set + i, slice, i % 4)));
+    held_reads[sectors[i]] = 1'b1;
+    request = make_load(sectors[i]);
+    push(client, request);
+    loads.push_back(request);
+    wait_reads(sectors[i], 1, 1000, name);
+  end
+endtask
+
+// The held reads are answered, and their fills have left the fabric
+task automatic release_reads(sector_t sectors[$]);
+  int waited;
+  foreach (sectors[i]) begin
+    held_reads.delete(sectors[i]);
+  end
+  foreach (sectors[i]) begin
+    waited = 0;
+    while (u_fabric.read_outstanding_to_sector(sectors[i]) && waited < 2000) begin
+      @(posedge clk_fabric);
+      waited++;
+    end
+  end
+endtask
+
+// The driver sets rsp_ready at each rising edge from the percentage, so a
+// percentage of 100 for one cycle, changed at falling edges, lets exactly
+// one response through.
+task automatic take_one_response(int client, string name);
+  longint taken;
+  @(negedge clk_gpu);
+  taken = clients[client].responses;
+  clients[client].rsp_ready_percent = 100;
+  @(negedge clk_gpu);
+  clients[client].rsp_ready_percent = 0;
+  gpu_cycles(4);
+  check_case(clients[client].responses == taken + 1, name,
+             $sformatf("client %0d took %0d responses with rsp_ready high for one cycle, expected 1", client,
+                       int'(clients[client].responses - taken)));
+endtask
+
+// A store of another client to the owner's bytes, entered as the owner's as
+// soon as it is accepted, because a release may write it before the case
+// resumes
+task automatic enter_when_accepted(Request store);
+  fork
+    begin
+      while (!store.accepted) begin
+        @(negedge clk_gpu);
+      end
+      enter_as_owner(store);
+    end
+  join_none
+endtask
+
+// ===========================================================================
+// Hits beside misses of one client
+// ===========================================================================
+
+// Client 0 misses on the given number of sectors of the slice, whose reads
+// the fabric holds back, and the streaming client then sends 200 loads of
+// eight resident sectors back to back. They are measured from the 17th.
+task automatic case_pinned_hits_under_misses(int slice, int misses, int streaming, int base);
+  string      name;
+  sector_t    hits[$];
+  sector_t    missing[$];
+  bit [255:0] prior[$];
+  Request     miss_loads[$];
+  Request     stream[$];
+  Request     request;
+  int         stalls;
+  real        rate;
+  name = $sformatf("pinned_hits_under_%0d_misses_client%0d_slice%0d", misses, streaming, slice);
+  phase(name);
+  quiet_cache(name);
+  for (int k = 0; k < 8; k++) begin
+    hits.push_back(sector_of(make_addr(base + k / 4, 20 + k / 4, slice, k % 4)));
+  end
+  make_resident(hits, prior, name);
+  wait_clients(4000);
+  held_misses(0, slice, misses, base + 20, 50, missing, miss_loads, name);
+  gpu_cycles(20);
+
+  for (int i = 0; i < 200; i++) begin
+    request = make_load(hits[i % 8]);
+    push(streaming, request);
+    if (i >= 16) begin
+      stream.push_back(request);
+    end
+  end
+  foreach (stream[i]) begin
+    wait_done(stream[i], 4000, name);
+  end
+  foreach (miss_loads[i]) begin
+    check_case(!miss_loads[i].done, name, $sformatf("miss of %h answered while its read is held back", miss_loads[i].addr));
+  end
+  stalls = stream_stalls(stream);
+  rate   = real'(stream.size() - 1) / real'(stream.size() - 1 + stalls);
+  $display("%s: %0d loads accepted with %0d stalls, %0.3f per cycle", name, stream.size(), stalls, rate);
+  if (streaming == 0) begin
+    check_case(rate >= 0.99, name, $sformatf("hits of client 0 beside its %0d misses accepted at %0.3f per cycle, expected 1.000",
+                                             misses, rate));
+  end else begin
+    check_case(stalls == 0, name, $sformatf("hits of client %0d beside %0d misses of client 0 accepted at %0.3f per cycle, expected 1.000",
+                                            streaming, misses, rate));
+  end
+
+  release_reads(missing);
+  foreach (miss_loads[i]) begin
+    wait_done(miss_loads[i], 4000, name);
+  end
+endtask
+
+// ===========================================================================
+// Hit in the set of a pending miss
+// ===========================================================================
+
+// Client 0 misses on line A of a set, whose read the fabric holds for 300
+// cycles, and loads a sector of resident line B of the same set right
+// behind the miss and again once the read has left.
+task automatic case_pinned_hit_under_miss(int slice, int base);
+  string      name;
+  sector_t    a;
+  sector_t    b[2];
+  sector_t    sectors[$];
+  bit [255:0] prior[$];
+  Request     miss;
+  Request     hits[2];
+  longint     read_cycle;
+  int         set;
+  name = $sformatf("pinned_hit_under_miss_slice%0d", slice);
+  phase(name);
+  quiet_cache(name);
+  set = 26;
+  for (int k = 0; k < 2; k++) begin
+    b[k] = sector_of(make_addr(base, set, slice, k + 1));
+    sectors.push_back(b[k]);
+  end
+  a = sector_of(make_addr(base + 1, set, slice, 1));
+  make_resident(sectors, prior, name);
+  wait_clients(4000);
+  gpu_cycles(20);
+
+  held_reads[a] = 1'b1;
+  miss    = make_load(a);
+  hits[0] = make_load(b[0]);
+  push(0, miss);
+  push(0, hits[0]);
+  wait_reads(a, 1, 1000, name);
+  read_cycle = gpu_cycle;
+  hits[1] = make_load(b[1]);
+  push(0, hits[1]);
+  for (int k = 0; k < 2; k++) begin
+    wait_done(hits[k], 200, name);
+    if (hits[k].done) begin
+      $display("%s: hit of line B %0s answered in %0d cycles", name, k == 0 ? "behind the miss" : "after the read", hits[k].latency);
+      check_case(hits[k].latency <= 12, name,
+                 $sformatf("hit of %h in the set of a pending miss of its client answered in %0d cycles, more than 12",
+                           hits[k].addr, hits[k].latency));
+      check_case(hits[k].rdata == prior[k], name, $sformatf("hit of %h does not return its own sector", hits[k].addr));
+    end
+  end
+  check_case(!miss.done, name, "miss of line A answered while its read is held back");
+
+  gpu_cycles(300 - int'(gpu_cycle - read_cycle));
+  held_reads.delete(a);
+  wait_done(miss, 1000, name);
+  check_case(miss.rdata == model.read_fabric(a), name, $sformatf("miss of %h does not return the fill data", miss.addr));
+endtask
+
+// ===========================================================================
+// Loads of the holding client past its full response path
+// ===========================================================================
+
+// With the defer queue empty, client 3 holds and sends 16 hits back to back,
+// which fill its response path and leave the last of them in the slice and
+// the crossbar.
+task automatic case_pinned_holder_loads(int slice, int base);
+  string   name;
+  sector_t sectors[$];
+  Request  held[$];
+  Request  release_request;
+  int      accepted;
+  name = $sformatf("pinned_holder_loads_slice%0d", slice);
+  phase(name);
+  quiet_cache(name);
+  resident_sectors(base, slice, sectors);
+  for (int i = 0; i < 6; i++) begin
+    sectors.push_back(sectors[i]);
+  end
+
+  hold_client3_hits(sectors, held);
+  gpu_cycles(100);
+  accepted = 0;
+  foreach (held[i]) begin
+    accepted += int'(held[i].accepted);
+  end
+  $display("%s: %0d of %0d loads of client 3 accepted", name, accepted, held.size());
+  bounded_release(2, held, name, "its loads fill its response path and more wait behind them", release_request);
+
+  free_held(held, release_request, name);
+  wait_clients(4000);
+endtask
+
+// ===========================================================================
+// Load and store behind another client's dropping entry
+// ===========================================================================
+
+// Client 0 loads X without room and stores X in full, so that X drops.
+// Client 1 then loads X, which waits behind the dropping entry, and stores
+// X in full.
+task automatic case_pinned_behind_dropping(int slice, int base);
+  string      name;
+  sector_t    x;
+  sector_t    sectors[$];
+  bit [255:0] prior[$];
+  Request     held[$];
+  Request     first_load;
+  Request     first_store;
+  Request     second_load;
+  Request     second_store;
+  Request     release_request;
+  name = $sformatf("pinned_behind_dropping_slice%0d", slice);
+  phase(name);
+  quiet_cache(name);
+  x = owned_sector(0, slice, 25, base, 3);
+  sectors.push_back(x);
+  make_resident(sectors, prior, name);
+  hold_hits(slice, base + 10, held);
+
+  first_load  = make_load(x);
+  first_store = make_store(0, x, '1, 1'b0);
+  push(0, first_load);
+  push(0, first_store);
+  gpu_cycles(40);
+  expect_waiting(first_load, name);
+  $display("%s: store of client 0 %0s", name, first_store.accepted ? "accepted" : "waiting at its port");
+
+  second_load  = make_load(x);
+  second_store = make_store(1, x, '1, 1'b0);
+  enter_when_accepted(second_store);
+  push(1, second_load);
+  push(1, second_store);
+  gpu_cycles(60);
+  expect_waiting(second_load, name);
+  $display("%s: store of client 1 %0s", name, second_store.accepted ? "accepted" : "waiting at its port");
+  bounded_release(2, held, name, "client 1 loads and stores X behind client 0's dropping entry of X", release_request);
+
+  free_held(held, release_request, name);
+  wait_done(first_load, 4000, name);
+  wait_done(second_load, 4000, name);
+  check_case(first_load.rdata == prior[0], name,
+             $sformatf("load of client 0 to %h does not return the data from before its own later store", first_load.addr));
+  check_case(second_load.rdata == prior[0] || second_load.rdata == first_store.data, name,
+             $sformatf("load of client 1 to %h returns %0s", second_load.addr,
+                       second_load.rdata == second_store.data ? "its own later store"
+                                                              : "neither the data before client 0's store nor that store"));
+  load_sees_store(1, second_store, name);
+endtask
+
+// ===========================================================================
+// Every miss entry held
+// ===========================================================================
+
+// Client 3 misses on five sectors, whose fills arrive once its hits fill the
+// response path, so it holds five filled entries. Clients 1, 2 and 0 each
+// take the last three with a hit without room. Client 0 then loads X, a
+// sector of the line of its own entry, and stores X in full.
+task automatic case_pinned_full_entries(int slice, int base);
+  string      name;
+  sector_t    x;
+  sector_t    entry_sectors[3];
+  sector_t    sectors[$];
+  sector_t    hit_sectors[$];
+  sector_t    missing[$];
+  bit [255:0] prior[$];
+  Request     held[$];
+  Request     misses[$];
+  Request     entry_loads[3];
+  Request     load;
+  Request     store;
+  Request     release_request;
+  name = $sformatf("pinned_full_entries_slice%0d", slice);
+  phase(name);
+  quiet_cache(name);
+  for (int c = 0; c < 3; c++) begin
+    entry_sectors[c] = owned_sector(c, slice, 21 + c, base, 0);
+    sectors.push_back(entry_sectors[c]);
+  end
+  x = sector_in_line(line_of_sector(entry_sectors[0]), 1);
+  sectors.push_back(x);
+  make_resident(sectors, prior, name);
+  resident_sectors(base + 10, slice, hit_sectors);
+
+  clients[3].rsp_ready_percent = 0;
+  held_misses(3, slice, 5, base + 20, 50, missing, misses, name);
+  hold_client3_hits(hit_sectors, held);
+  gpu_cycles(200);
+  release_reads(missing);
+  gpu_cycles(40);
+  foreach (misses[i]) begin
+    check_case(!misses[i].done, name, "load of client 3 answered while rsp_ready is low");
+  end
+
+  // One entry each for clients 1, 2 and 0
+  for (int k = 0; k < 3; k++) begin
+    entry_loads[k] = make_load(entry_sectors[(k + 1) % 3]);
+    push((k + 1) % 3, entry_loads[k]);
+    gpu_cycles(20);
+  end
+  gpu_cycles(40);
+  for (int k = 0; k < 3; k++) begin
+    expect_waiting(entry_loads[k], name);
+  end
+
+  load  = make_load(x);
+  store = make_store(0, x, '1, 1'b0);
+  push(0, load);
+  push(0, store);
+  gpu_cycles(60);
+  $display("%s: load of X %0s, store of X %0s", name, load.accepted ? "accepted" : "waiting at its port",
+           store.accepted ? "accepted" : "waiting at its port");
+  bounded_release(2, held, name, "every miss entry of the slice is held and client 0 loads and stores X", release_request);
+
+  free_held(held, release_request, name);
+  foreach (misses[i]) begin
+    wait_done(misses[i], 4000, name);
+  end
+  for (int k = 0; k < 3; k++) begin
+    wait_done(entry_loads[k], 4000, name);
+    check_case(entry_loads[k].rdata == prior[(k + 1) % 3], name, $sformatf("load of %h does not return its own sector",
+                                                                          entry_loads[k].addr));
+  end
+  wait_done(load, 4000, name);
+  check_case(load.rdata == prior[3], name,
+             $sformatf("load of client 0 to %h does not return the data from before its own later store", load.addr));
+  load_sees_store(0, store, name);
+endtask
+
+// ===========================================================================
+// Frozen sector after its first load replays
+// ===========================================================================
+
+// Client 3 holds five entries and clients 1 and 2 one each, all misses whose
+// reads the fabric holds back. Client 0 loads X, which hits without room and
+// takes the last entry, and loads X again, which finds none. Client 3 then
+// takes one response, so the first load of X replays and the response path
+// fills again. Client 1, the owner of X, stores X in full and loads it.
+task automatic case_pinned_freeze_replay(int slice, int base);
+  string      name;
+  sector_t    x;
+  sector_t    sectors[$];
+  sector_t    hit_sectors[$];
+  sector_t    missing[$];
+  sector_t    other_missing[$];
+  sector_t    one_sector[$];
+  bit [255:0] prior[$];
+  Request     held[$];
+  Request     misses[$];
+  Request     other_misses[$];
+  Request     one_load[$];
+  Request     first;
+  Request     second;
+  Request     store;
+  Request     check;
+  int         version[2];
+  name = $sformatf("pinned_freeze_replay_slice%0d", slice);
+  phase(name);
+  quiet_cache(name);
+  x = owned_sector(1, slice, 24, base, 2);
+  sectors.push_back(x);
+  make_resident(sectors, prior, name);
+  resident_sectors(base + 10, slice, hit_sectors);
+
+  clients[3].rsp_ready_percent = 0;
+  held_misses(3, slice, 5, base + 20, 50, missing, misses, name);
+  for (int c = 1; c < 3; c++) begin
+    held_misses(c, slice, 1, base + 30 + c, 54 + c, one_sector, one_load, name);
+    other_missing.push_back(one_sector[0]);
+    other_misses.push_back(one_load[0]);
+  end
+  hold_client3_hits(hit_sectors, held);
+  gpu_cycles(200);
+
+  first = make_load(x);
+  push(0, first);
+  gpu_cycles(40);
+  expect_waiting(first, name);
+  second = make_load(x);
+  push(0, second);
+  gpu_cycles(60);
+  $display("%s: second load of X %0s", name, second.accepted ? "accepted" : "waiting at its port");
+
+  take_one_response(3, name);
+  gpu_cycles(40);
+  $display("%s: first load of X %0s", name, first.done ? "answered" : "not answered");
+  store = make_store(1, x, '1, 1'b0);
+  push(1, store);
+  wait_accepted(store, 1000);
+  check = make_load(x);
+  push(1, check);
+  gpu_cycles(60);
+  $display("%s: load of client 1 %0s", name, check.done ? "answered while client 3 holds" : "waits");
+
+  free_client3(held, name);
+  release_reads(missing);
+  release_reads(other_missing);
+  foreach (misses[i]) begin
+    wait_done(misses[i], 4000, name);
+  end
+  foreach (other_misses[i]) begin
+    wait_done(other_misses[i], 4000, name);
+  end
+  wait_done(check, 4000, name);
+  check_case(check.rdata == store.data, name, $sformatf("load of client 1 to %h after its store does not return it", check.addr));
+  wait_done(first, 4000, name);
+  wait_done(second, 4000, name);
+  version[0] = version_of(first.rdata, prior[0], store.data);
+  version[1] = version_of(second.rdata, prior[0], store.data);
+  $display("%s: loads of client 0 return versions %0d, %0d", name, version[0], version[1]);
+  for (int i = 0; i < 2; i++) begin
+    check_case(version[i] >= 0, name, $sformatf("load %0d of client 0 to %h returns neither the data before client 1's store nor that store",
+                                                i, addr_of_sector(x)));
+  end
+  check_case(version[1] >= version[0], name, $sformatf("second load of client 0 to %h returns older data than its first", first.addr));
+  load_sees_store(1, store, name);
+endtask
+
+// ===========================================================================
 // Rounds
 // ===========================================================================
 
@@ -731,6 +1171,15 @@ task automatic pinned_rounds();
   case_pinned_rate(2 % NUM_SLICES, 1'b1, 87500);
   case_pinned_locked_set(3 % NUM_SLICES, 88000);
   case_pinned_snoop_mark(NUM_SLICES - 1, 89000);
+  case_pinned_hit_under_miss(1 % NUM_SLICES, 90000);
+  case_pinned_holder_loads(4 % NUM_SLICES, 91000);
+  case_pinned_behind_dropping(6 % NUM_SLICES, 92000);
+  case_pinned_full_entries(3 % NUM_SLICES, 93000);
+  case_pinned_freeze_replay(NUM_SLICES - 2, 94000);
+  for (int misses = 3; misses <= 5; misses++) begin
+    case_pinned_hits_under_misses(5 % NUM_SLICES, misses, 0, 95000 + 300 * misses);
+  end
+  case_pinned_hits_under_misses(5 % NUM_SLICES, 5, 1, 97000);
 
   // Last, because a lost write fails every later release of its client
   case_pinned_walk_store(1 % NUM_SLICES, 1, 86000);

@@ -16,7 +16,6 @@ module l2_defer_queue #(
     input      [1:0]              push_client,
     input      [5:0]              push_id,
     output                        room,
-    output                        spare,
 
     // Replay of the oldest load whose client may take a miss entry, or of
     // the oldest load that a store of its client and sector waits for
@@ -66,7 +65,6 @@ module l2_defer_queue #(
     integer slot;
 
     assign room  = ~valid[DEPTH-1];
-    assign spare = ~valid[DEPTH-3];
     assign empty = ~valid[0];
 
     // Same sector and client

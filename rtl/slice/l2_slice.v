@@ -391,7 +391,6 @@ module l2_slice (
     wire                  miss_check_divert;
     wire                  miss_check_room;
     wire                  miss_check_any;
-    wire                  defer_spare;
     wire [3:0]            miss_check_set_clients;
     wire [3:0]            miss_flight_clients;
     wire [1:0]            miss_flight_count;
@@ -634,8 +633,8 @@ module l2_slice (
     assign s2_load_miss     = s2_valid & s2_load & ~s2_hit & ~s2_failed;
     assign s2_pin           = s2_valid & s2_load & s2_hit & ~s2_respond & ~s2_failed;
     assign s2_take          = s2_load_miss | s2_pin;
-    assign s2_alloc         = s2_take & (s2_permit | s2_replay);
-    assign s2_bounce        = s2_take & ~s2_permit & ~s2_replay;
+    assign s2_bounce        = s2_take & ~s2_permit & ~s2_replay & defer_room;
+    assign s2_alloc         = s2_take & ~s2_bounce;
 
     // Sector order against waiting loads
     // Every request waits for a fill still on its way. A load also waits
@@ -674,16 +673,16 @@ module l2_slice (
     assign miss_check_extra = {1'b0, s1_entry & (s1_set == client_set)} + {1'b0, s2_entry & (s2_set == client_set)};
     assign buffer_room      = (stores_in_flight == 2'd0) ? buffer_free_ahead[0] : ((stores_in_flight == 2'd1) ? (&buffer_free_ahead[1:0]) : (&buffer_free_ahead));
 
-    // A load needs a free miss entry and way and room in the defer queue, but
-    // no response room unless its client's response heads the full queue.
-    // One that hits without room takes a filled entry and is answered by its
-    // replay, so that a client holding its responses stops no other client's
-    // loads short of the bank. Whether its client may take that entry, or one
-    // for a miss, is decided here and carried to S2, where a load that needs
-    // an entry it may not take goes to the defer queue instead, so that hits
-    // with room never wait for the rule.
+    // A load needs a free miss entry and way, but no response room unless
+    // its client's response heads the full queue. One that hits without room
+    // takes a filled entry and is answered by its replay, so that a client
+    // holding its responses stops no other client's loads short of the bank.
+    // Whether its client may take that entry, or one for a miss, is decided
+    // here and carried to S2, where a load that needs an entry it may not
+    // take goes to the defer queue instead, so that hits with room never
+    // wait for the rule. Only a full defer queue lets it take the entry.
     assign queue_owner      = ~response_room & rsp_valid & (rsp_client == client_source);
-    assign load_room        = miss_check_any & defer_spare & ~queue_owner;
+    assign load_room        = miss_check_any & ~queue_owner;
 
     assign client_ok = client_load ? (~load_hazard & ~load_wait & load_room)
                      : client_store ? (~tag_busy & ~(partial_s1 & (s1_sector == client_sector)) & ~store_pending & buffer_room
@@ -715,7 +714,7 @@ module l2_slice (
     wire                  defer_check;
 
     assign defer_due  = (defer_wait == DEFER_DELAY) | ~defer_empty;
-    assign defer_now  = defer_armed & ~defer_took & defer_spare & ~s2_bounce;
+    assign defer_now  = defer_armed & ~defer_took & defer_room & ~s2_bounce;
     assign defer_push = defer_now | s2_bounce;
 
     always @(posedge clk_gpu) begin
@@ -1653,7 +1652,7 @@ module l2_slice (
 
     l2_defer_queue #(
         .ADDRESS_BITS (SADDR_W),
-        .DEPTH        (14),
+        .DEPTH        (12),
         .POINTER_BITS (4)
     ) u_defer_queue (
         .clk           (clk_gpu),
@@ -1663,7 +1662,6 @@ module l2_slice (
         .push_client   (s2_bounce ? s2_client : client_source),
         .push_id       (s2_bounce ? s2_id : client_id),
         .room          (defer_room),
-        .spare         (defer_spare),
         .ready_clients (defer_clients),
         .urgent        (store_waits_load & client_valid & client_store),
         .head_checked  (defer_go),

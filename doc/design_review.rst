@@ -906,3 +906,82 @@ slices.
      - serious
      - Both are counted.
      - ``pinned_walk_store_12``
+   * - RV-41
+     - The holding client's own load waits at S0 for room with the defer
+       queue empty, and the slice's later requests, another client's
+       release among them, wait behind it.
+     - serious
+     - Such a load is deferred after 16 cycles, as a load that lacks an
+       entry is, and the queue offers it only when there is room (stated;
+       the RTL already did so).
+     - ``pinned_holder_loads``
+   * - RV-42
+     - A store waits at S0 for a deferred load of its own client and sector
+       that cannot leave the queue while the holding client holds: behind
+       another client's dropping entry of the sector, with no miss entry
+       free, with every way of the set locked, or as the holding client's
+       own store with no entry free. The slice's later requests wait.
+     - serious
+     - Not mended. A mend would need storage for the deferred load's sector
+       apart from the bank. Listed as a failure against the Interface
+       Specification, section 4.5.
+     - ``pinned_behind_dropping`` and ``pinned_full_entries`` (test
+       ``pinned_open``, which fails)
+   * - RV-43
+     - A freeze read as a property of the sector outlives its entry, so a
+       later store is diverted with no entry to drop the sector, and the
+       stale sector stays.
+     - serious
+     - The freeze is a flag of the entry and ends with it (stated).
+     - ``pinned_freeze_replay``
+   * - RV-44
+     - Counting every load in S1 and S2 against the kept entries at S0
+       throttled a client's hits to one in three cycles, or to none, while
+       it had three to five misses outstanding, and a hit under a miss of
+       the same client and set waited for the fill.
+     - serious
+     - S0 admits a load on the free entries and ways alone and carries the
+       client's permission to S2. A load that needs an entry it may not take
+       goes from S2 into the defer queue.
+     - ``pinned_hits_under_3_misses_client0`` to ``_5_``,
+       ``pinned_hits_under_5_misses_client1``, ``pinned_hit_under_miss``
+   * - RV-45
+     - The Specification, section 4.4, gave the wait on a pending entry as
+       ending at its answer, and contradicted the freeze.
+     - minor
+     - Rewritten: the wait ends at the fill.
+     - reading
+   * - RV-46
+     - The Interface Specification, section 4.5, said that each other client
+       keeps an entry and a way of every set.
+     - minor
+     - Rewritten: a client with no entry keeps one, and a way of a set where
+       it holds none.
+     - reading
+   * - RV-47
+     - A short lack of response room lets a hot sector's load take a filled
+       entry, and a store behind it then drops the sector, which costs a
+       fabric write and read.
+     - minor
+     - Not changed; listed in the Integration Notes, section 11.
+     - reading
+   * - RV-48
+     - The early write of a dirty sector before a diverted store fails at
+       its Comp. The sector is dropped, and a later load parked on the
+       buffer entry reads memory without the failed bytes and without
+       ``rsp_error``.
+     - minor
+     - Not changed; a victim's write has the same weakness. Listed in the
+       Integration Notes, section 11.
+     - reading
+
+The reviewers also worked, and found to hold: the holding client's 20
+misses with another client's miss, store and release; stores over a dirty
+sector and a third client's store between load and store; partial and
+write-through diverted stores; snoops before, after and during the fill and
+the diverted write; the write-through switch and a forced drain over frozen
+and dirty sectors; the buffer over 48 and at 64 live entries; fills of other
+slices; power-down while a client holds, which waits as the Interface
+Specification, section 10, allows; resets; the count of five entries for one
+client; and the defer queue's bound. Not checked by the reviewers: the RTL,
+gate-level netlists, timing and area.

@@ -822,6 +822,10 @@ module siargao_l2_tb;
         pinned_rounds();
         settle();
       end
+      "pinned_open": begin
+        pinned_open_rounds();
+        settle();
+      end
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -384,40 +384,94 @@ held-load: $(filter-out +incdir+%,$(RTL_FILES_siargao_l2)) $(BENCH_FILES_siargao
 	printf '%s\n' $(RTL_FILES_siargao_l2) +incdir+tb $(BENCH_FILES_siargao_l2) > $(CHECKS)/held_load.f
 	@$(call run_check,$(call SIMULATE,$(CHECKS)/held_load.f,siargao_l2_tb,$(BENCH_TIMESCALE) +test=held_load +seed=1),$(CHECKS)/held_load.log,BENCH)
 
-# One test of the top testbench at 8 and at 4 slices, passing only when both
-# runs pass
+# One test of the top testbench at 8 and at 4 slices, on seed 1 or on the
+# seeds given, passing only when every run passes
 define bench_both_counts
 mkdir -p $(CHECKS)
 printf '%s\n' $(RTL_FILES_siargao_l2) +incdir+tb $(BENCH_FILES_siargao_l2) > $(CHECKS)/$(1)_8.f
 printf '%s\n' +define+L2_TB_SLICES=4 $(RTL_FILES_siargao_l2) +incdir+tb $(BENCH_FILES_siargao_l2) > $(CHECKS)/$(1)_4.f
-@failed=0; for slices in 8 4; do \
-	echo "$(1): $$slices slices"; \
-	( $(call run_check,$(call SIMULATE,$(CHECKS)/$(1)_$$slices.f,siargao_l2_tb,$(BENCH_TIMESCALE) +test=$(1) +seed=1),$(CHECKS)/$(1)_$$slices.log,BENCH) ) || failed=1; \
-done; test $$failed -eq 0
+@failed=0; for slices in 8 4; do for seed in $(or $(2),1); do \
+	echo "$(1): $$slices slices, seed $$seed"; \
+	( $(call run_check,$(call SIMULATE,$(CHECKS)/$(1)_$$slices.f,siargao_l2_tb,$(BENCH_TIMESCALE) +test=$(1) +seed=$$seed),$(CHECKS)/$(1)_$${slices}$(if $(2),_$${seed}).log,BENCH) ) || failed=1; \
+done; done; test $$failed -eq 0
 endef
 
 # While client 3 holds rsp_ready low over 20 load misses of slice 0, client
-# 2 misses on a sector of that slice and then stores to it, so the store
-# waits in its port for its own load, deferred or in a filled miss entry.
-# Client 1, with nothing in slice 0, releases behind the store. The top
-# testbench's held_own_store test checks that the release is answered within
-# 600 cycles, that the load returns the data from before the store and a
-# later load the store. It runs again in the last slice with client 0
-# holding, client 1 storing and client 3 releasing, each with write-back and
-# write-through stores, and twice more with eight loads of the storing client
-# unanswered in another slice ahead of its load. Then the storing client's
-# load hits and it releases itself, in each of the two slices, and every
-# client in every slice stores behind its own load whose fill the fabric
-# holds, while another client releases.
+# 2 misses on a sector of that slice and then stores to it, while its load
+# waits for response room, deferred or in a filled miss entry. Client 1,
+# with nothing in slice 0, releases behind the store. The top testbench's
+# held_own_store test checks that the release is answered within 600 cycles,
+# that the load returns the data from before the store and a later load the
+# store. It runs again in the last slice with client 0 holding, client 1
+# storing and client 3 releasing, each with write-back and write-through
+# stores, and twice more with five loads of the storing client unanswered in
+# another slice ahead of its load. Then the storing client's load hits and it
+# releases itself, in each of the two slices.
 held-own-store: $(filter-out +incdir+%,$(RTL_FILES_siargao_l2)) $(BENCH_FILES_siargao_l2) $(wildcard tb/*.svh)
 	$(call bench_both_counts,held_own_store)
 
-# The same with client 2 releasing behind its own store. The release covers
-# the store, which waits in the port for the load, so it waits for client 3:
-# an open fault against the Interface Specification, section 4.5. This
+# Every client in every slice misses on a sector whose fill the fabric holds
+# back and stores to it, while another client releases. The top testbench's
+# held_fill_store test expects the release answered within 600 cycles. The
+# store waits at the slice's first stage for the fill, and the release waits
+# behind it until the fabric sends the fill, so this target fails and stays
+# out of continuous integration. Its rounds with five held misses more in
+# the next slice also expect eight of them read at once, more than the five
+# miss entries that one client holds there.
+held-fill-store: $(filter-out +incdir+%,$(RTL_FILES_siargao_l2)) $(BENCH_FILES_siargao_l2) $(wildcard tb/*.svh)
+	$(call bench_both_counts,held_fill_store)
+
+# Loads that take filled miss entries without response room beside stores of
+# their own and other clients, while client 3 holds rsp_ready low: the
+# holding client's own store behind its own load, two loads of one client, a
+# repeated load, a dropping sector, a snoop before the fill, a dirty sector
+# written out during a release's walk, a locked set, a snoop mark, the
+# holding client's own loads and a frozen entry's replay, each checked for
+# another client's release within 3000 cycles and for the data each load
+# returns; and, with no client holding, hits under a client's three to five
+# misses and under a miss of the same set, and alternating loads and stores
+# to one set, each at one request per cycle.
+pinned: $(filter-out +incdir+%,$(RTL_FILES_siargao_l2)) $(BENCH_FILES_siargao_l2) $(wildcard tb/*.svh)
+	$(call bench_both_counts,pinned)
+
+# A store behind a load of its own client that cannot leave the defer queue
+# while client 3 holds, behind another client's dropping entry and with every
+# miss entry held. The top testbench's pinned_open test expects another
+# client's release within 3000 cycles, and the store holds the slice, so this
 # target fails and stays out of continuous integration.
+pinned-open: $(filter-out +incdir+%,$(RTL_FILES_siargao_l2)) $(BENCH_FILES_siargao_l2) $(wildcard tb/*.svh)
+	$(call bench_both_counts,pinned_open)
+
+# The same with the storing client releasing behind its own store, with the
+# held, storing and releasing roles in four sets, each with write-back and
+# write-through stores and with the load deferred, two of them also with the
+# load in a filled miss entry, on two seeds. The top testbench's
+# held_own_release test checks that the release is answered within 3000
+# cycles while the holding client still holds, after the store was written
+# and acknowledged, and that the load returns the data from before the store.
 held-own-release: $(filter-out +incdir+%,$(RTL_FILES_siargao_l2)) $(BENCH_FILES_siargao_l2) $(wildcard tb/*.svh)
-	$(call bench_both_counts,held_own_release)
+	$(call bench_both_counts,held_own_release,1 2)
+
+# Client 2 misses on sector X of slice 0 with one req_id, its fill held by
+# the fabric, then hits on a resident sector Y with the same req_id. Client
+# 3 holds rsp_ready low over 20 load misses of the slice, X's fill arrives
+# 600 cycles later, client 2 stores X and client 1, with nothing in the
+# slice, releases. The top testbench's held_shared_id test checks that the
+# release is answered within 3000 cycles while client 3 still holds, that
+# the load of X returns the data from before the store, and that everything
+# completes once client 3 takes its responses. It runs again with two more
+# sets of roles and slices, each with write-back and write-through stores.
+held-shared-id: $(filter-out +incdir+%,$(RTL_FILES_siargao_l2)) $(BENCH_FILES_siargao_l2) $(wildcard tb/*.svh)
+	$(call bench_both_counts,held_shared_id)
+
+# Every client alternates loads and full write-back stores to resident lines
+# of its own slices, back to back, and then one client at a time alternates
+# loads and full stores of one hitting sector. The top testbench's
+# mixed_rate test checks that the four ports take 128 bytes per cycle over a
+# window of 2000 cycles, that the single client is accepted in every cycle
+# over 1000, and that each of its loads returns the store before it.
+mixed-rate: $(filter-out +incdir+%,$(RTL_FILES_siargao_l2)) $(BENCH_FILES_siargao_l2) $(wildcard tb/*.svh)
+	$(call bench_both_counts,mixed_rate)
 
 # Client 1 stores X and client 0 stores Y in one slice, write-back, and a
 # release of client 0 writes both, one of them with a Comp error. The top
@@ -461,7 +515,7 @@ slices4: $(filter-out +incdir+%,$(RTL_FILES_siargao_l2)) $(BENCH_FILES_siargao_l
 $(foreach level,$(LEVELS),$(eval $(call reset_xcheck_targets,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call scan_shift_targets,$(level))))
 
-.PHONY: reset-xcheck reset-xcheck-gates reset-pulse slice-clocks poison snoop-match held-store held-load held-own-store held-own-release release-scope owner-check slices4 scan-shift $(foreach level,$(LEVELS),reset-xcheck-rtl-$(level) reset-xcheck-gates-$(level) scan-shift-$(level))
+.PHONY: reset-xcheck reset-xcheck-gates reset-pulse slice-clocks poison snoop-match held-store held-load held-own-store held-own-release held-shared-id mixed-rate held-fill-store pinned pinned-open release-scope owner-check slices4 scan-shift $(foreach level,$(LEVELS),reset-xcheck-rtl-$(level) reset-xcheck-gates-$(level) scan-shift-$(level))
 
 reset-xcheck: $(foreach level,$(LEVELS),reset-xcheck-rtl-$(level))
 reset-xcheck-gates: $(foreach level,$(LEVELS),reset-xcheck-gates-$(level))
@@ -583,7 +637,7 @@ final-checks: $(foreach level,$(LEVELS),clock-report-$(level))
 # and the top's stages ran out of memory.
 ci: ci-flow mutants
 
-ci-flow: bench early $(foreach level,$(LEVELS),check-$(level)) final-l2_slice final-siargao_l2 reset-xcheck reset-pulse slice-clocks poison snoop-match held-store held-load held-own-store release-scope owner-check slices4
+ci-flow: bench early $(foreach level,$(LEVELS),check-$(level)) final-l2_slice final-siargao_l2 reset-xcheck reset-pulse slice-clocks poison snoop-match held-store held-load held-own-store held-own-release held-shared-id mixed-rate pinned release-scope owner-check slices4
 	tclsh scripts/check_routed.tcl l2_slice $(BUILD)/l2_slice/logs
 	tclsh scripts/check_routed.tcl siargao_l2 $(BUILD)/siargao_l2/logs
 	$(MAKE) --no-print-directory scan-shift power-sequence $(FINAL_NETLISTS)

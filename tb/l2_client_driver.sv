@@ -29,8 +29,7 @@ module l2_client_driver #(
 
   Random      random;
   Request     current;
-  Request     by_id[64];
-  bit         id_busy[64];
+  Request     by_id[64][$];
   int         gap_left;
   int         next_id;
   int         fabric_reset_age;
@@ -58,8 +57,7 @@ module l2_client_driver #(
     last_rsp_op      = '0;
     last_rsp_error   = 1'b0;
     for (int i = 0; i < 64; i++) begin
-      by_id[i]   = null;
-      id_busy[i] = 1'b0;
+      by_id[i].delete();
     end
     req_valid  = 1'b0;
     req_op     = '0;
@@ -75,7 +73,7 @@ module l2_client_driver #(
     for (int i = 0; i < 64; i++) begin
       int id;
       id = (next_id + i) % 64;
-      if (!id_busy[id]) begin
+      if (by_id[id].size() == 0) begin
         next_id = (id + 1) % 64;
         return id;
       end
@@ -86,8 +84,7 @@ module l2_client_driver #(
   // Loads and releases lost to a reset of the GPU domain never answer
   function automatic void forget_outstanding();
     for (int i = 0; i < 64; i++) begin
-      by_id[i]   = null;
-      id_busy[i] = 1'b0;
+      by_id[i].delete();
     end
     clients[CLIENT].outstanding.delete();
   endfunction
@@ -105,16 +102,39 @@ module l2_client_driver #(
   // Response check
   // ===========================================================================
 
+  // A test may give several unanswered loads one req_id. The response then
+  // goes to the oldest of them whose op and data it fits, because rsp_id
+  // alone cannot tell them apart.
+  function automatic int answered_index();
+    string message;
+    if (by_id[rsp_id].size() < 2) begin
+      return 0;
+    end
+    for (int i = 0; i < by_id[rsp_id].size(); i++) begin
+      Request candidate;
+      candidate = by_id[rsp_id][i];
+      if (int'(rsp_op) == candidate.op
+          && (candidate.op != OP_LOAD || rsp_error
+              || model.check_load(CLIENT, sector_of(candidate.addr), rsp_rdata, candidate.t_accept, $realtime,
+                                  candidate.epoch, message))) begin
+        return i;
+      end
+    end
+    return 0;
+  endfunction
+
   task automatic take_response();
     Request request;
     string  message;
     bit     error_allowed;
     int     cycles;
-    request = by_id[rsp_id];
-    if (request == null || !id_busy[rsp_id]) begin
+    int     index;
+    if (by_id[rsp_id].size() == 0) begin
       fail($sformatf("client %0d response with id %0d that no request holds", CLIENT, rsp_id));
       return;
     end
+    index   = answered_index();
+    request = by_id[rsp_id][index];
     if (int'(rsp_op) != request.op) begin
       fail($sformatf("client %0d response id %0d has op %0d, the request had op %0d", CLIENT, rsp_id, rsp_op, request.op));
     end
@@ -178,8 +198,7 @@ module l2_client_driver #(
     request.error      = rsp_error;
     request.t_response = $realtime;
     request.rdata      = rsp_rdata;
-    by_id[rsp_id]   = null;
-    id_busy[rsp_id] = 1'b0;
+    by_id[rsp_id].delete(index);
     retire(request);
   endtask
 
@@ -230,8 +249,7 @@ module l2_client_driver #(
           model.store_accepted(CLIENT, sector_of(current.addr), current.mask, current.data, $realtime, epoch);
           current.done = 1'b1;
         end else begin
-          by_id[current.id]   = current;
-          id_busy[current.id] = 1'b1;
+          by_id[current.id].push_back(current);
           clients[CLIENT].outstanding.push_back(current);
         end
         current = null;
@@ -273,7 +291,7 @@ module l2_client_driver #(
           gap_left = head.gap - 1;
           head.gap = 0;
         end else begin
-          id = free_id();
+          id = head.id_given ? head.id : free_id();
           if (id >= 0) begin
             current    = clients[CLIENT].queue.pop_front();
             current.id = id;

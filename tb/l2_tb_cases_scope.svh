@@ -61,7 +61,9 @@ endtask
 // back until the end.
 //
 // With own_release set, client own releases instead of client other. Its
-// release covers its store and must be answered within the same bound.
+// release covers its store, so it must have written X and had the Comp when
+// it is answered, within HELD_RELEASE_BOUND and while the held client still
+// holds, and the load of X still returns the data from before the store.
 task automatic case_held_own_store(int slice, int held, int own, int other, bit filled, bit write_through, bit beyond,
                                    int base, bit own_release = 1'b0);
   string   name;
@@ -73,8 +75,12 @@ task automatic case_held_own_store(int slice, int held, int own, int other, bit 
   sector_t sector;
   sector_t elsewhere[$];
   Request  early[$];
+  int      bound;
+  int      writes;
+  bound = RELEASE_ANSWER_BOUND;
   if (own_release) begin
     other = own;
+    bound = HELD_RELEASE_BOUND;
   end
   name = $sformatf("held_own_%0s_slice%0d_c%0d_o%0d_p%0d_%0s_%0s%0s", own_release ? "release" : "store", slice, held, own,
                    other, filled ? "filled" : "deferred", write_through ? "wt" : "wb", beyond ? "_beyond" : "");
@@ -108,19 +114,26 @@ task automatic case_held_own_store(int slice, int held, int own, int other, bit 
   end
   gpu_cycles(40);
 
-  store = make_store(own, sector, '1, write_through);
+  writes = count_writes(sector);
+  store  = make_store(own, sector, '1, write_through);
   push(own, store);
   gpu_cycles(40);
   release_request = make_release();
   push(other, release_request);
-  wait_response(release_request, RELEASE_ANSWER_BOUND);
+  wait_response(release_request, bound);
   check_case(release_request.done, name,
              $sformatf("release of client %0d, %0s, not answered within %0d cycles while client %0d holds rsp_ready low and the store of client %0d to %h waits for its own load",
                        other, own_release ? "which covers that store" : $sformatf("with nothing in slice %0d", slice),
-                       RELEASE_ANSWER_BOUND, held, own, addr_of_sector(sector)));
+                       bound, held, own, addr_of_sector(sector)));
   if (release_request.done) begin
     $display("%s: client %0d release answered in %0d cycles", name, other, release_request.latency);
     check_case(!release_request.error, name, $sformatf("release of client %0d answered with rsp_error", other));
+  end
+  if (release_request.done && own_release) begin
+    check_case(count_writes(sector) > writes && !u_fabric.write_outstanding_to_sector(sector), name,
+               $sformatf("release of client %0d answered with %0d writes of its stored sector %h, %0s", own,
+                         count_writes(sector) - writes, addr_of_sector(sector),
+                         count_writes(sector) > writes ? "the last without its Comp" : "before the store was written"));
   end
   $display("%s: load of %h %0s, %0d fill reads sent", name, addr_of_sector(sector), load.done ? "answered" : "waiting",
            count_reads(sector));
@@ -419,6 +432,33 @@ task automatic held_own_store_rounds();
   end
   case_held_hit_release(0, roles[0][0], roles[0][1], 56000 + 400 * round);
   case_held_hit_release(NUM_SLICES - 1, roles[1][0], roles[1][1], 56400 + 400 * round);
+endtask
+
+// Client own releases behind its own store in four sets of roles, each
+// with its load deferred and with write-back and write-through stores, and
+// the first two sets again with the load in a filled miss entry.
+task automatic held_own_release_rounds();
+  int roles[4][3];
+  int round;
+  roles = '{'{0, 3, 2}, '{NUM_SLICES - 1, 0, 1}, '{2, 1, 3}, '{1, 2, 0}};
+  round = 0;
+
+  // The fabric model seeds itself at time 0, which can come after the
+  // bench's own seeding, so the run's seed is applied again to vary the fill
+  // delays from seed to seed.
+  u_fabric.reseed(64'(seed) * 64'h9E37_79B9_7F4A_7C15 ^ 64'hF00D);
+  for (int r = 0; r < 4; r++) begin
+    for (int wt = 0; wt < 2; wt++) begin
+      case_held_own_store(roles[r][0], roles[r][1], roles[r][2], roles[r][2], 1'b0, wt[0], 1'b0, 64000 + 400 * round, 1'b1);
+      round++;
+    end
+  end
+  for (int r = 0; r < 2; r++) begin
+    for (int wt = 0; wt < 2; wt++) begin
+      case_held_own_store(roles[r][0], roles[r][1], roles[r][2], roles[r][2], 1'b1, wt[0], 1'b0, 64000 + 400 * round, 1'b1);
+      round++;
+    end
+  end
 endtask
 
 task automatic release_scope_rounds();

@@ -16,6 +16,11 @@ localparam int INVALID_ANSWER_BOUND = 60;
 localparam int MISS_ANSWER_BOUND    = 300;
 localparam int RELEASE_ANSWER_BOUND = 600;
 
+// A release that writes a store of its own client beside a held client, or
+// that drains the held client's slice while a store waits there, is given a
+// looser bound, since the store's write and Comp come first.
+localparam int HELD_RELEASE_BOUND   = 3000;
+
 task automatic wait_snoop_answer(Snoop snoop, int limit_cycles);
   int waited;
   waited = 0;

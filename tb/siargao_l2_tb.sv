@@ -653,6 +653,7 @@ module siargao_l2_tb;
   `include "l2_tb_cases_traffic.svh"
   `include "l2_tb_cases_held.svh"
   `include "l2_tb_cases_scope.svh"
+  `include "l2_tb_cases_ports.svh"
   `include "l2_tb_cases_charges.svh"
   `include "l2_tb_cases_pinned.svh"
   `include "l2_tb_tests.svh"
@@ -794,7 +795,16 @@ module siargao_l2_tb;
         settle();
       end
       "held_own_release": begin
-        case_held_own_store(0, 3, 2, 1, 1'b1, 1'b0, 1'b0, 56000, 1'b1);
+        held_own_release_rounds();
+        settle();
+      end
+      "held_shared_id": begin
+        held_shared_id_rounds();
+        settle();
+      end
+      "mixed_rate": begin
+        case_mixed_rate();
+        load_store_streams();
         settle();
       end
       "release_scope": begin

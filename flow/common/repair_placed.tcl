@@ -114,6 +114,146 @@ if {[info exists ::env(DIRECT_INPUTS)] && $::env(DIRECT_INPUTS) ne ""} {
   set_dont_touch [get_nets -of_objects $direct_inputs]
   puts "Direct inputs: [llength $direct_inputs] ports, [llength $repeaters] repeaters removed, $input_buffers port buffers"
 
+  # Buffer sites above the pins
+  # Clamps and port registers fill the first rows above the block row, so
+  # legalization stacked about 800 of these buffers at the top of the client
+  # port bands, 35 um into the spine, and the router led many climbs sideways
+  # on M6 to reach them (run 027f: 0.67 ns of slew at sign-off). Each buffer
+  # takes the free site nearest its pin's column in the rows closest to the
+  # block row, and holds it while the other cells are legalized around it.
+  set port_buffers {}
+  foreach inst [$block getInsts] {
+    if {![string match port_input* [$inst getName]]} {
+      continue
+    }
+    set bterms [[[$inst findITerm A] getNet] getBTerms]
+    if {[llength $bterms] != 1} {
+      continue
+    }
+    lassign [[lindex $bterms 0] getFirstPinLocation] found x y
+    lappend port_buffers [list $x $y $inst]
+  }
+
+  # A buffer inside a fenced region joins its group, or legalization would
+  # push it out again
+  set fences {}
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+    }
+  }
+
+  set buffer_reach [expr {round(8.0 * $dbu)}]
+  set column_reach [expr {round(1.0 * $dbu)}]
+  foreach side {south north} {
+    set rows {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {$side eq "south" && [$box yMin] >= $south_edge && [$box yMin] < $south_edge + $buffer_reach} {
+        lappend rows [list [expr {[$box yMin] - $south_edge}] $row]
+      } elseif {$side eq "north" && [$box yMax] <= $north_edge && [$box yMax] > $north_edge - $buffer_reach} {
+        lappend rows [list [expr {$north_edge - [$box yMax]}] $row]
+      }
+    }
+    set rows [lmap entry [lsort -integer -index 0 $rows] {lindex $entry 1}]
+
+    # Sites taken by fixed cells such as taps
+    set taken [dict create]
+    foreach row $rows {
+      dict set taken $row [dict create]
+    }
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED} || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      foreach row $rows {
+        set row_box [$row getBBox]
+        if {[$box yMin] >= [$row_box yMax] || [$box yMax] <= [$row_box yMin]
+            || [$box xMax] <= [$row_box xMin] || [$box xMin] >= [$row_box xMax]} {
+          continue
+        }
+        set site  [[$row getSite] getWidth]
+        set first [expr {([$box xMin] - [$row_box xMin]) / $site}]
+        set last  [expr {([$box xMax] - [$row_box xMin] - 1) / $site}]
+        set used  [dict get $taken $row]
+        for {set index $first} {$index <= $last} {incr index} {
+          dict set used $index 1
+        }
+        dict set taken $row $used
+      }
+    }
+
+    set placed 0
+    foreach entry [lsort -integer -index 0 $port_buffers] {
+      lassign $entry pin_x pin_y inst
+      if {($side eq "south") != ($pin_y < $die_middle)} {
+        continue
+      }
+      set width     [[$inst getMaster] getWidth]
+      set site_found 0
+      foreach row $rows {
+        set row_box [$row getBBox]
+        set site    [[$row getSite] getWidth]
+        set sites   [expr {$width / $site}]
+        set count   [expr {[$row_box dx] / $site}]
+        set centre  [expr {round(double($pin_x - $width / 2 - [$row_box xMin]) / $site)}]
+        set used    [dict get $taken $row]
+        for {set step 0} {$step * $site <= $column_reach && !$site_found} {incr step} {
+          foreach first [list [expr {$centre - $step}] [expr {$centre + $step}]] {
+            if {$first < 0 || $first + $sites > $count} {
+              continue
+            }
+            set free 1
+            for {set index $first} {$index < $first + $sites} {incr index} {
+              if {[dict exists $used $index]} {
+                set free 0
+                break
+              }
+            }
+            if {!$free} {
+              continue
+            }
+            for {set index $first} {$index < $first + $sites} {incr index} {
+              dict set used $index 1
+            }
+            dict set taken $row $used
+            set lx [expr {[$row_box xMin] + $first * $site}]
+            $inst setOrient [$row getOrient]
+            $inst setLocation $lx [$row_box yMin]
+            $inst setPlacementStatus FIRM
+            set centre_x [expr {$lx + $width / 2}]
+            set centre_y [expr {([$row_box yMin] + [$row_box yMax]) / 2}]
+            foreach fence $fences {
+              lassign $fence fence_lx fence_ly fence_ux fence_uy group
+              if {$centre_x > $fence_lx && $centre_x < $fence_ux && $centre_y > $fence_ly
+                  && $centre_y < $fence_uy && [$inst getGroup] eq "NULL"} {
+                $group addInst $inst
+              }
+            }
+            set site_found 1
+            break
+          }
+        }
+        if {$site_found} {
+          break
+        }
+      }
+      incr placed $site_found
+    }
+    if {$placed} {
+      puts "Direct inputs: $placed buffers in the [llength $rows] rows at the $side block row"
+    }
+  }
+  detailed_placement
+  foreach entry $port_buffers {
+    [lindex $entry 2] setPlacementStatus PLACED
+  }
+
   # Slew and load of the buffers' nets
   # Every other net is held for this repair. Over the whole design it put
   # weak buffers on the request broadcast, which timing repair had sized.

@@ -18,17 +18,21 @@ export PLATFORM        = asap7
 export ASAP7_USE_VT    = RVT LVT SLVT
 export CORNER          = WC
 export SLICE_MASTER    = l2_slice
-export ADDITIONAL_LEFS = $(ROOT_DIR)/build/l2_slice/l2_slice.lef
-export ADDITIONAL_LIBS = $(wildcard $(ROOT_DIR)/build/l2_slice/views/l2_slice_slow.lib)
-export ADDITIONAL_GDS  = $(ROOT_DIR)/build/l2_slice/results/6_final.gds
+
+# Slice views from the build folder that make was given
+BUILD                 ?= $(ROOT_DIR)/build
+SLICE_BUILD           := $(BUILD)/l2_slice
+export ADDITIONAL_LEFS = $(SLICE_BUILD)/l2_slice.lef
+export ADDITIONAL_LIBS = $(wildcard $(SLICE_BUILD)/views/l2_slice_slow.lib)
+export ADDITIONAL_GDS  = $(SLICE_BUILD)/results/6_final.gds
 export SDC_FILE        = $(ROOT_DIR)/constraints/siargao_l2.func.sdc
 
 # Corners
 # Repair sees setup at the slow corner and hold at the fast one, each with
 # the slice's view of that corner.
 export CORNERS         = slow fast
-export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ROOT_DIR)/build/l2_slice/views/l2_slice_slow.lib
-export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ROOT_DIR)/build/l2_slice/views/l2_slice_fast.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SLICE_BUILD)/views/l2_slice_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SLICE_BUILD)/views/l2_slice_fast.lib
 
 # Wire estimates by direction, with clock wires on M5
 export LAYER_PARASITICS_FILE = $(TOP_DIR)/parasitics.tcl
@@ -95,9 +99,10 @@ export POST_DETAIL_PLACE_TCL  = $(TOP_DIR)/place_clamps.tcl
 export DIRECT_OUTPUTS         = client*_rsp_*
 export DIRECT_OUTPUT_BUFFER   = BUFx12f_ASAP7_75t_L
 
-# Client requests climb the same way into the spine, each on one wire to a
-# buffer at the spine's edge above its pin (repair_placed.tcl)
-export DIRECT_INPUTS          = client*_req_*
+# Client requests and response readies climb the same way into the spine,
+# each on one wire to a buffer at the spine's edge above its pin
+# (repair_placed.tcl)
+export DIRECT_INPUTS          = client*_req_* client*_rsp_ready
 export DIRECT_INPUT_BUFFER    = BUFx6f_ASAP7_75t_SL
 
 # scan_en and scan_mode are held by case analysis, so repair leaves their
@@ -125,6 +130,10 @@ export HOLD_SLACK_MARGIN      = 5
 # -----------------------------------------------------------------------------
 # Routing and GDS
 # -----------------------------------------------------------------------------
+
+# The channels between slices are closed below M7 to the global router,
+# so that the client request climbs stay on M7 (global_route.tcl)
+export PRE_GLOBAL_ROUTE_TCL   = $(TOP_DIR)/global_route.tcl
 
 # No repair at global routing. There it inserted 15,412 hold buffers,
 # most of them on scan shift paths between the subtrees of different clock

@@ -247,6 +247,9 @@ module l2_client_driver #(
         end
         if (current.op == OP_STORE) begin
           model.store_accepted(CLIENT, sector_of(current.addr), current.mask, current.data, $realtime, epoch);
+          if (current.owner_entry) begin
+            enter_as_owner(current);
+          end
           current.done = 1'b1;
         end else begin
           by_id[current.id].push_back(current);

@@ -11,19 +11,12 @@ localparam int PINNED_RELEASE_BOUND = 3000;
 // Writes of watched sectors
 // ===========================================================================
 
-class WatchedWrite;
-  sector_t    sector;
-  int         txnid;
-  bit [31:0]  enables;
-  bit [255:0] data;
-  bit         has_data;
-  real        t_request;
-  real        t_comp;
-endclass
-
-bit          watched_sectors[sector_t];
-WatchedWrite watched_writes[$];
-WatchedWrite watched_open[int];
+// The watched sectors and the record of their writes (class WatchedWrite;
+// watched_sectors, watched_writes, watched_open) are declared in the bench
+// package. The bench module declares no class and no variable of a class
+// type outside automatic tasks and functions, and forks no process inside a
+// task: each is built as a class within the module, which keeps the module
+// from being flattened, and the bench then takes hours to compile.
 
 // Request, data and Comp are taken as the design sees them, at the edge of
 // clk_fabric that carries each flit
@@ -31,33 +24,38 @@ always @(posedge clk_fabric) begin
   if (!rst_fabric_n) begin
     watched_open.delete();
   end else begin
-    if (txreq_flitv === 1'b1 && (txreq_flit[51:48] == 4'd2 || txreq_flit[51:48] == 4'd3)
-        && watched_sectors.exists(txreq_flit[39:5])) begin
-      WatchedWrite write;
-      write           = new();
-      write.sector    = txreq_flit[39:5];
-      write.txnid     = int'(txreq_flit[47:40]);
-      write.enables   = '0;
-      write.data      = '0;
-      write.has_data  = 1'b0;
-      write.t_request = $realtime;
-      write.t_comp    = FOREVER_NS;
-      watched_open[write.txnid] = write;
-      watched_writes.push_back(write);
-    end
-    if (txdat_flitv === 1'b1 && watched_open.exists(int'(txdat_flit[296:289]))) begin
-      if (!watched_open[int'(txdat_flit[296:289])].has_data) begin
-        watched_open[int'(txdat_flit[296:289])].enables  = txdat_flit[287:256];
-        watched_open[int'(txdat_flit[296:289])].data     = txdat_flit[255:0];
-        watched_open[int'(txdat_flit[296:289])].has_data = 1'b1;
-      end
-    end
-    if (rxrsp_flitv === 1'b1 && rxrsp_flit[13:10] == 4'd1 && watched_open.exists(int'(rxrsp_flit[9:2]))) begin
-      watched_open[int'(rxrsp_flit[9:2])].t_comp = $realtime;
-      watched_open.delete(int'(rxrsp_flit[9:2]));
-    end
+    note_watched_flits();
   end
 end
+
+// One edge of clk_fabric; the record is a variable of an automatic function
+function automatic void note_watched_flits();
+  WatchedWrite write;
+  if (txreq_flitv === 1'b1 && (txreq_flit[51:48] == 4'd2 || txreq_flit[51:48] == 4'd3)
+      && watched_sectors.exists(txreq_flit[39:5])) begin
+    write           = new();
+    write.sector    = txreq_flit[39:5];
+    write.txnid     = int'(txreq_flit[47:40]);
+    write.enables   = '0;
+    write.data      = '0;
+    write.has_data  = 1'b0;
+    write.t_request = $realtime;
+    write.t_comp    = FOREVER_NS;
+    watched_open[write.txnid] = write;
+    watched_writes.push_back(write);
+  end
+  if (txdat_flitv === 1'b1 && watched_open.exists(int'(txdat_flit[296:289]))) begin
+    if (!watched_open[int'(txdat_flit[296:289])].has_data) begin
+      watched_open[int'(txdat_flit[296:289])].enables  = txdat_flit[287:256];
+      watched_open[int'(txdat_flit[296:289])].data     = txdat_flit[255:0];
+      watched_open[int'(txdat_flit[296:289])].has_data = 1'b1;
+    end
+  end
+  if (rxrsp_flitv === 1'b1 && rxrsp_flit[13:10] == 4'd1 && watched_open.exists(int'(rxrsp_flit[9:2]))) begin
+    watched_open[int'(rxrsp_flit[9:2])].t_comp = $realtime;
+    watched_open.delete(int'(rxrsp_flit[9:2]));
+  end
+endfunction
 
 // A full write of the data, acknowledged before t
 function automatic bit written_before(sector_t sector, bit [255:0] data, real t);
@@ -154,21 +152,9 @@ task automatic load_sees_store(int client, Request store, string name);
              $sformatf("load of client %0d to %h after its store does not return it", client, store.addr));
 endtask
 
-// The reference model gives every byte one writer. A store of another
-// client to the same bytes is entered as the owner's, so that its write
-// passes the write check, and the case checks the order of the two.
-function automatic void enter_as_owner(Request store);
-  SectorState state;
-  sector_t    sector;
-  sector = sector_of(store.addr);
-  state  = model.get(sector);
-  for (int v = state.size() - 1; v > 0; v--) begin
-    if (state.data[v] == store.data && state.mask[v] == store.mask) begin
-      state.writer[v] = owner_of(sector, 0);
-      break;
-    end
-  end
-endfunction
+// enter_as_owner, which gives a store of another client to the owner's bytes
+// the owner as writer in the reference model, is in the reference model
+// package, since the client driver calls it at acceptance.
 
 // ===========================================================================
 // Own store behind own load
@@ -771,16 +757,14 @@ endtask
 
 // A store of another client to the owner's bytes, entered as the owner's as
 // soon as it is accepted, because a release may write it before the case
-// resumes
+// resumes: the client driver enters a store marked owner_entry when it
+// accepts it (no process is forked here, as written at the top of this file).
 task automatic enter_when_accepted(Request store);
-  fork
-    begin
-      while (!store.accepted) begin
-        @(negedge clk_gpu);
-      end
-      enter_as_owner(store);
-    end
-  join_none
+  if (store.accepted) begin
+    enter_as_owner(store);
+  end else begin
+    store.owner_entry = 1'b1;
+  end
 endtask
 
 // ===========================================================================

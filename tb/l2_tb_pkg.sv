@@ -220,6 +220,9 @@ package l2_tb_pkg;
     bit         done;
     bit         error;
     int         latency;
+    // A store of another client to an owner's bytes, entered in the
+    // reference model as the owner's when it is accepted (pinned cases)
+    bit         owner_entry;
 
     function new(int op_value, bit [39:0] addr_value);
       op            = op_value;
@@ -242,8 +245,25 @@ package l2_tb_pkg;
       done          = 1'b0;
       error         = 1'b0;
       latency       = 0;
+      owner_entry   = 1'b0;
     endfunction
   endclass
+
+  // One write to a watched sector as the design sends it, with its data and
+  // the time of its Comp (pinned cases of the bench)
+  class WatchedWrite;
+    sector_t    sector;
+    int         txnid;
+    bit [31:0]  enables;
+    bit [255:0] data;
+    bit         has_data;
+    real        t_request;
+    real        t_comp;
+  endclass
+
+  bit          watched_sectors[sector_t];
+  WatchedWrite watched_writes[$];
+  WatchedWrite watched_open[int];
 
   // Per-client request queue and counters
   class ClientState;

@@ -107,6 +107,11 @@ export GDS_ALLOW_EMPTY = fake.*
 # between the flow's extraction and sign-off's
 export ECO_SETUP_MARGIN     = 5
 export ECO_HOLD_MARGIN      = 5
+# Slew and load repair margins in percent, left empty for the layouts of
+# run 028, whose top was laid out on the slice's views without the repair;
+# 5 covers the wires that sign-off reads up to 2% heavier (run 028l)
+export ECO_SLEW_MARGIN      ?=
+export ECO_CAP_MARGIN       ?=
 # Clock delay of a late port register: the regular-threshold buffer (about
 # 20 ps) where the register then stays within ECO_PORT_SKEW_PS of the mean
 # clock arrival, else the SLVT one (about 15 ps). Sign-off allows 37 ps.

@@ -28,6 +28,9 @@ report_worst_slack -min -digits 1
 remove_fillers
 global_route -start_incremental
 source $::env(REPAIR_SETTINGS)
+if {$::env(ECO_SLEW_MARGIN) ne ""} {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 
 # Late port registers

@@ -255,6 +255,14 @@ where global routing overflowed, and timing repair led client wires round
 the south row through the east column, because it can place no buffer over a
 slice.
 
+Each client input, the response readies included, climbs on one wire to one
+buffer, which takes the free site nearest its pin's column in the rows next
+to the south row and keeps it while the other cells are legalized. Left to
+legalization, most of them stood at the top of the port bands and their
+climbs ran sideways on M6 to reach them. The plain channels between slices
+are closed below M7 to the global router, which otherwise sent climbs down
+them on M3 and M5.
+
 6 Power Grid
 ============
 
@@ -296,20 +304,29 @@ below. Pitches are for one net, and the two nets of a layer alternate.
      - 0.544
      - 10.8
    * - M7
-     - over each slice
+     - over each slice, in pairs 0.156 um apart, one pair astride the
+       slice's centre line
      - VDD_GFX, VSS
      - 0.544
-     - 10.8
+     - 10.8 over the south row's middle columns, 5.4 elsewhere
    * - M8
-     - as M7, by region
-     - as M7
+     - spine, east column, channels
+     - VDD_SOC, VSS
      - 1.6
      - 10.8
+   * - M8
+     - over each slice
+     - VDD_GFX, VSS
+     - 1.7
+     - 5.4
    * - M9
      - every bump column
      - by region
-     - 1.6
-     - three straps 5 um apart, every 50 um
+     - 3.4
+     - three straps 6.2 um apart, every 50 um
+
+The drop analysis draws each slice M6 pin's current at the pin's middle,
+on the slice's centre line, so a pair of M7 straps stands there.
 
 Via arrays from M6 to M7 use a cut pitch of 0.078 um, and those from M8 to M9
 a cut pitch of 0.114 um, because the default arrays break the V6 and V8

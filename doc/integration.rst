@@ -396,13 +396,12 @@ an estimate.
 11 Known Misses and Weaknesses
 ==============================
 
-The slice's whole sign-off run (run 027e) gives SIGNOFF PASS. The top's
-whole sign-off run on the same slice GDS (run 027f, on the top of run
-027d) judged setup, slew and drop open and 19 other checks passed, and was
-stopped before its ``lvs``, ``routing``, clock and scan-shift port audit
-checks had ended. The items below stand
-in ``signoff/pending``, each with the figure of the latest run that judged
-it.
+The slice of run 028e and the top of run 028g are the layouts of this
+version. Their whole sign-off runs are 028j and 028k, and the items below
+stand in ``signoff/pending``, each with the figure of the latest run that
+judged it. Where run 028k has not judged an item of the top, the table
+gives the flow's figure on the new top and the last sign-off figure, from
+run 027f on the top of run 027d.
 
 .. list-table::
    :header-rows: 1
@@ -412,30 +411,37 @@ it.
      - Figure
      - Run
    * - Top setup, slow corner
-     - -60.2 ps in ``func`` (130 endpoints) and ``slices_off`` (119), from
-       client request inputs through their climbs over the south slice
-       row, and from the slice arbiters' grants into the ports' head clock
-       gates
-     - 027f
-   * - Slew
-     - 322 pins at the slow corner (226 typical, 131 fast), at up to
-       0.67 ns against 0.32 ns, every one the input of a client request
-       port buffer
+     - -16.8 ps by the flow's extraction (TNS -34 ps), at a client output
+       stage's clock gate; -60.2 ps in ``func`` (130 endpoints) at the last
+       sign-off, on client request inputs that climbed to buffers at the
+       top of the port bands
+     - 028g, 027f
+   * - Slew of the top
+     - 322 pins at the slow corner at the last sign-off, every one the
+       input of a client request port buffer (up to 0.67 ns against
+       0.32 ns); the new top's buffers stand above their pins
      - 027f
    * - Static drop of the top
-     - 3.55% on ``VDD_GFX`` (at slice 6), 3.27% on ``VSS`` (at slice 5) and 2.31% on ``VDD_SOC`` (at a clock buffer of the client port bands) against 2.0%, each slice at 166.4 mW
-     - 027f
+     - 3.55% on ``VDD_GFX``, 3.27% on ``VSS`` and 2.31% on ``VDD_SOC``
+       against 2.0% at the last sign-off; the router's own analysis, on the
+       top of the earlier RTL with the new top's M7 pairs, reads 2.48% and
+       2.57% for the first two
+     - 027f, 028g
+   * - Slew of the slice
+     - one pin 1.6 ps over 0.32 ns at the slow corner (a clock inverter
+       used as a data buffer, on a net of about 155 um)
+     - 028j
    * - Slice utilization
-     - 68.9% at placement against 63%, in the frozen outline
-     - 027b
+     - 69.5% at placement against 63%, in the frozen outline
+     - 028e
    * - Flat timing across the hierarchy
      - setup -139.3 ps in ``func`` and -90.9 ps in ``slices_off``, hold met
      - 016
    * - Size
-     - 50,882 synthesized cells a slice and 107,424 in the top, against the
+     - 53,305 synthesized cells a slice and 97,806 in the top, against the
        estimate of about 320,000 for the whole design, and 18 SRAM macros a
        slice, 144 in all, against 136
-     - 027e, 027d
+     - 028e, 028g
 
 The weaknesses below are known from reading and probing and are not yet
 closed.
@@ -448,25 +454,26 @@ closed.
   the rate.
 - No port can plant a parity error, so the poison bit of a data flit is
   never exercised.
-- A store to the sector of a load of its own client that the slice has not
-  yet read waits at the head of its port. When that load waits for
-  response room of a client that holds ``rsp_ready`` at 0, the storing
-  client's later requests wait too, its release included, against the
-  Interface Specification, section 4.5 (``make held-own-release`` fails).
-  No other client waits (``make held-own-store`` passes). Mending the
-  storing client's own wait would take a copy of the load's sector apart
-  from the bank, so that the store could reach the fabric before the load
-  is answered (the run 027 record gives the reasons). A store of another
-  client goes ahead of such a load, which then returns the stored data
-  (``make held-store``).
-- A client that alternates loads and full-sector stores to one slice
-  spends one more cycle at the head of its port for each store, and a store
-  to the sector of its own load just sent waits until that load is read.
-  The workload of the throughput figure sends no such pairs.
-- The port matches a load's read to its entry by ``req_id``. A client that
-  repeats the ``req_id`` of an unanswered load to the same slice can have a
-  store reach the slice behind it, where the store waits at the first stage
-  and holds the slice's later requests until the load is read.
+- A store behind a load of its own client to the same sector waits at the
+  slice's first stage in two cases, and holds the slice's later requests,
+  other clients' releases included. While the load's fill is on its way,
+  the store waits for the fabric to send it (``make held-fill-store``
+  fails on another client's release bound of 600 cycles). While the load
+  waits in the defer queue for a client that holds ``rsp_ready`` at 0,
+  because no miss entry is free or another client's store has marked its
+  sector to drop, the store waits for that client, against the Interface
+  Specification, section 4.5 (``make pinned-open`` fails). Both targets
+  stay out of continuous integration.
+- One client holds at most five of a slice's eight miss entries while the
+  other clients hold none, and leaves a set's last way to the others, so a
+  single client's misses to one slice overlap less than before.
+- A short lack of response room lets a load take a filled entry, and a
+  store of its client to the sector then drops the sector after the load,
+  which costs a fabric write and read for the next load of it.
+- The early write of a dirty sector before a diverted store is charged to
+  its owners if it fails, but a later load that parks on the store's buffer
+  entry reads memory without the failed bytes and without ``rsp_error``, as
+  after a victim's failed write.
 - While a slice defers loads, the crossbar grants it one more load of each
   client. A client that sends a second load to that slice stops at the head
   of its port, and its later requests, its release included, wait for the

@@ -120,3 +120,14 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,c
 027d,2026-12-25,siargao_l2,GDS with 34 um port bands,-58.8,-2279,7.0,,0,,ef14f3a
 027e,2026-12-25,l2_slice,whole sign-off: SIGNOFF PASS,21.2,0,10.5,,0,9153,ef14f3a
 027f,2026-12-26,siargao_l2,whole sign-off stopped before lvs routing and clocks ended: setup slew and drop open; 19 checks passed,-60.2,-1567,,,0,,ef14f3a
+028a,2026-12-27,l2_slice,global route failed beside the two upper write-combining files (6157 tracks over),,,,6157,,,2e39540
+028b,2026-12-27,l2_slice,global route failed at 145%; with the upper files apart it closes (49.6% of tracks),,,,,,,b7040a5
+028c,2026-12-27,l2_slice,loads sent back from S2 with a 14-entry defer queue: global route failed (1942 over); 12 entries close,,,,1942,,,477c1ff
+028e,2026-12-27,l2_slice,GDS and views,5.6,0,11.0,,0,22368,5bbab22
+028f,2026-12-27,siargao_l2,GDS with the committed top flow,-27.7,-209,5.0,,0,283913,8e69df2
+028g,2026-12-27,siargao_l2,GDS with port buffers above their pins and M7 pairs over the slices,-16.8,-34,6.1,,0,283720,e671d0a
+028h,2026-12-27,l2_slice,whole sign-off stopped: bench compile over 60 minutes,,,,,,,8e69df2
+028i,2026-12-27,siargao_l2,whole sign-off stopped: bench compile over 60 minutes,,,,,,,e671d0a
+028j,2026-12-27,l2_slice,whole sign-off of run 028e,9.9,0,10.8,,,,8a74c40
+028k,2026-12-27,siargao_l2,whole sign-off of run 028g,,,,,,,8a74c40
+028l,2026-12-27,l2_slice,ECO stage of run 028e with 5% slew and load margins; sign-off parasitics electrical slack corners pass,5.6,0,11.0,,0,,6d8a872

@@ -132,7 +132,7 @@ foreach inst $slices {
   # the slice's centre line, so the M7 straps stand in VDD_GFX and VSS pairs
   # with one pair astride that line. With the straps 2.7 um off it, the M6
   # between them and the line gave most of the drop (run 027f: 3.55% on
-  # VDD_GFX, 2.48% with the pairs).
+  # VDD_GFX; 2.48% with the pairs by the router's analysis, run 028).
   set m7_centre [expr {[$box dx] / 2.0 / $dbu}]
   add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 0.156 \
     -pitch $m7_pitch -offset [expr {fmod($m7_centre - 0.35, $m7_pitch)}] -nets {VDD_GFX VSS}

@@ -1,0 +1,229 @@
+.. =============================================================================
+.. 028_filled_entries.rst : filled entries, per-client entries, top layout
+.. =============================================================================
+
+=================================================================
+Run 028: Filled Entries for Loads Without Room, and a New Layout
+=================================================================
+
+1 Changes
+=========
+
+The client ports no longer keep their unanswered loads. They held a store
+in the port while a load of its client to its sector was unread in the
+slice, and cost the mixed rates (85.31 bytes per cycle for four clients
+alternating loads and full stores, 0.222 requests per cycle for one
+client alternating a load and a store of one sector, against 128 and 1.0),
+and they still let a client's own release wait for another client that
+held its responses, and a store reach the slice behind a load that shared
+its ``req_id``.
+
+In the slice a load needs no response room. One that hits without room
+takes a miss entry filled at once, so its data stays in the bank, and a
+store of the same client to that sector goes to the write-combining buffer
+alone, writes a dirty sector out first, and marks the entry to drop the
+sector after its replay. A later load of the same client freezes the
+entry. Each client without an entry keeps one free, and a client with a
+line in a set leaves that set's last way to the others; S0 decides whether
+a load may take an entry and S2 sends a load that may not back to the defer
+queue, which offers the oldest load of a client that may take an entry, and
+first the load that a waiting store names. Two reviews shaped the rules
+(design review, section 10).
+
+Both levels were built again on 8 threads for layout. The slice's upper
+two write-combining register files moved to the ends of the middle region,
+and the top took the port-buffer, channel and M7 pair changes below.
+
+2 Builds and Runs
+=================
+
+The runs below were made in this order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Run
+     - Level
+     - What it decided
+   * - 028a
+     - slice
+     - The first version of the RTL (2e39540), 52,144 synthesized cells:
+       global routing did not close (200% at the tightest spot, beside the
+       two upper register files in the middle of the slice, 6,157 tracks
+       over at the end).
+   * - 028b
+     - slice
+     - The reviewed RTL (b7040a5), 52,438 cells, on the same floorplan:
+       global routing did not close (145% at the same spot). The same
+       netlist with the upper two register files at the ends of the middle
+       region routed globally (49.6% of the tracks, 855,000 um).
+   * - 028c
+     - slice
+     - The RTL with S2 sending loads back and a 14-entry defer queue
+       (477c1ff), 53,634 cells, with the files apart: global routing did
+       not close (1,942 tracks over, 898,000 um). A lower placement
+       density had no effect (the placer's floor is 0.63), 100 routing
+       iterations left 1,084 tracks over, the mask file moved to the upper
+       row left 1,914, and lower layer adjustments did not close it either.
+       With a 12-entry queue the same RTL routed globally (833,600 um).
+   * - 028e
+     - slice
+     - 5bbab22, 53,305 cells: GDS and views, no router violation, setup
+       +5.6 ps and hold +11.0 ps by the flow's extraction after the repair
+       stage, 69.5% placed and 71% at the end.
+   * - 028f
+     - top
+     - 8e69df2 with the committed top flow: GDS, no router violation,
+       -27.7 ps (client response outputs) and +6.1 ps by the flow's
+       extraction, against -58.8 ps for the top of run 027d.
+   * - 028g
+     - top
+     - e671d0a, with the port buffers above their pins, the channels closed
+       below M7 to the global router and the M7 pairs: GDS, no router
+       violation, -16.8 ps (a client output stage's clock gate) and +6.1 ps
+       by the flow's extraction. 97,806 synthesized cells (107,424 in run
+       027d).
+   * - 028h
+     - slice
+     - Whole sign-off run with ``--record`` on the slice of run 028e
+       (8e69df2), stopped: the bench's compile did not end within 60
+       minutes (below).
+   * - 028i
+     - top
+     - Whole sign-off run with ``--record`` on the top of run 028g
+       (e671d0a), stopped for the same cause.
+   * - 028j
+     - slice
+     - Whole sign-off run with ``--record`` on the slice of run 028e and
+       the testbench of 8a74c40.
+   * - 028k
+     - top
+     - Whole sign-off run with ``--record`` on the top of run 028g, the
+       slice GDS of run 028e and the testbench of 8a74c40.
+   * - 028l
+     - slice
+     - The ECO stage of run 028e again with a slew and load repair at 5%
+       margins (6d8a872 with ``ECO_SLEW_MARGIN=5 ECO_CAP_MARGIN=5``), then
+       the final stage, GDS and views, and sign-off's ``parasitics``,
+       ``electrical``, ``slack`` and ``corners`` checks only.
+
+The top's layout changes came from reading the top of run 027d. About 786
+of the 1,332 client input buffers had been legalized at the top of the port
+bands, above the clamps and port registers, and the router led many climbs
+sideways on M6 to reach them and about 190 down the plain channels on M3
+and M5, which have up to three times M7's resistance. The worst static
+drop points of ``VDD_GFX`` and ``VSS`` were the slices' centre lines, where
+the drop analysis draws each slice M6 pin's current, 2.7 to 3.3 um from the
+nearest M7 strap. The table below gives the flow's extraction at the slow
+corner and the drop by the router's analysis with sign-off's bump sources
+and each slice at 166.4 mW on the old RTL's top, which read 3.55% and 3.28%
+where sign-off read 3.55% and 3.27%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Top of the old RTL
+     - Climb inputs over 273 ps
+     - ``VDD_GFX``
+     - ``VSS``
+   * - run 027d
+     - about 325
+     - 3.55%
+     - 3.28%
+   * - buffers above the pins, M7 pairs
+     - about 95 (routed, before repair)
+     - 2.48%
+     - 2.57%
+   * - and the channels closed, ready inputs direct
+     - about 148 (final)
+     - 2.48%
+     - 2.57%
+
+The drop gain follows the analysis, which draws each pin's current at the
+pin's middle; the slice's own grid carries it along the pin within its own
+0.4% share.
+
+The sign-off bench of runs 028h and 028i compiled for over an hour where
+it had taken about five minutes. The pinned cases had declared a class and
+class-typed variables in the bench module and forked a wait inside a task,
+and each of these keeps the simulator's compiler from flattening the bench
+module into the model's root. The module's one large initial process, about
+550,000 lines of C++, was then compiled as fast code with optimization
+instead of as slow code without. The bench of 8a74c40 declares them in its
+package, calls an automatic function from the always block, and lets the
+client driver enter a store as the owner's when it accepts it. Its model is
+flattened again, with the large process in a file of its own compiled
+without optimization.
+
+The first start of run 028j stopped with its ``power`` and ``ir`` checks in
+error when the build disk filled (``No space left on device``), and the
+run was started again after earlier build folders were removed.
+
+Run 028j fails one pin on slew. The pin is the input of a clock inverter
+used as a data buffer (``_061425_/A``), on a net of about 155 um from a
+BUFx5 repair buffer. The flow's extraction reads 330.1 ps there after the
+routed stages, so the flow saw the violation, but its ECO stage repaired
+setup and hold only. A slew and load repair with 5% margins ahead of the
+setup repair found 2 pins, resized one cell and added one buffer, which
+leaves 111.8 ps on the pin (run 028l). The margin comes from comparing the
+two extractions over nets above 5 fF: sign-off reads a median of 0.94
+times the flow's wire capacitance and 1.02 times at the 99th percentile.
+The repair changes the slice's timing views by up to 1.9 ps, and the top
+of run 028g was laid out on the views without it, so the margins are
+committed empty and the repair waits for the next layout of both levels.
+
+.. code-block:: text
+
+   run 028j   fail slew/func/SS: 1 pins over; worst _061425_/A 0.3216 ns (at most 0.32)
+   run 028l   PASS  electrical   13 of 13 items passed, 500 s
+              PASS  slack        36 of 36 items passed, 502 s
+              figures: period_ns=0.7407 setup_slack_ns=0.00988 hold_slack_ns=0.010828
+
+3 Results
+=========
+
+The slice's whole run 028j had given the following when this record was
+written. Its ``gatesim``, ``power``, ``ir``, ``drc``, ``routing``,
+``mutants``, ``goals`` and ``faults`` checks had not ended.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 348 s
+   FAIL  electrical   11 of 13 items passed, 344 s
+         fail slew/func/SS: 1 pins over; worst _061425_/A 0.3216 ns (at most 0.32)
+         fail slew/scan_shift/SS: 1 pins over; worst _061425_/A 0.3216 ns (at most 0.32)
+   PASS  equiv        6 of 6 items passed, 1661 s
+   PASS  bench        15 of 15 items passed, 2125 s
+   PASS  clocks       10 of 10 items passed, 2329 s
+   PASS  coverage     3 of 3 items passed, 2732 s
+
+The slice's worst setup slack is +9.9 ps at the slow corner and its worst
+hold slack +10.8 ps at the fast corner, against +5.6 ps and +11.0 ps by the
+flow's extraction. The top's whole run 028k had passed ``rebuilt``,
+``lock``, ``size``, ``structure`` and ``design`` when this record was
+written.
+
+``make mutants`` on 8a74c40 caught 26 of 30 mutants and 15 of 20 of the
+control draw, with 99.1% of lines and 98.7% of branches covered. The two
+new survivors are in the defer queue (its slot compare with a constant bit
+inverted, and ``defer_armed`` held at 0).
+
+The tests of the change pass at 8 and 4 slices on 8a74c40 in the simulator
+(``make pinned``, ``make held-own-release``, ``make held-shared-id`` and
+``make mixed-rate``), and ``make pinned-open`` fails as before, on another
+client's release that waits beyond 3,000 cycles in its two cases.
+
+4 Not Done and Open
+===================
+
+- Runs 028j and 028k had not ended when this record was written. Each
+  check that does not end counts as failed.
+- The slew repair of run 028l is not in this layout. Taking it means a new
+  slice GDS and views, the top laid out again on them, and both whole runs
+  again.
+- The top's setup, slew and drop stay open until run 028k judges them.
+- ``make held-fill-store`` and ``make pinned-open`` fail and stay out of
+  continuous integration (design review RV-42).
+- ``.ci/run`` was not run on a clean clone of this version.

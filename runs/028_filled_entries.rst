@@ -184,20 +184,22 @@ committed empty and the repair waits for the next layout of both levels.
 3 Results
 =========
 
-The slice's whole run 028j had given the following when this record was
-written. Its ``gatesim``, ``power``, ``ir``, ``drc``, ``routing``,
-``mutants``, ``goals`` and ``faults`` checks had not ended.
+The slice's whole run 028j ended as below.
 
 .. code-block:: text
 
-   PASS  slack        36 of 36 items passed, 348 s
    FAIL  electrical   11 of 13 items passed, 344 s
          fail slew/func/SS: 1 pins over; worst _061425_/A 0.3216 ns (at most 0.32)
          fail slew/scan_shift/SS: 1 pins over; worst _061425_/A 0.3216 ns (at most 0.32)
-   PASS  equiv        6 of 6 items passed, 1661 s
+   PASS  slack        36 of 36 items passed, 348 s
    PASS  bench        15 of 15 items passed, 2125 s
-   PASS  clocks       10 of 10 items passed, 2329 s
-   PASS  coverage     3 of 3 items passed, 2732 s
+   PASS  power        3 of 3 items passed, 3481 s
+   PASS  drc          3 of 3 items passed, 3521 s
+   PASS  ir           2 of 2 items passed, 3783 s
+   FAIL  mutants      1 of 2 items passed, 4182 s
+         fail all: 73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent)
+   figures: ... power_mw=166.56 setup_slack_ns=0.009882 hold_slack_ns=0.010828 ir_drop_pct=0.392 port_skew_ns=0.0077 ...
+   SIGNOFF FAIL l2_slice (not signed off): 26 passed; failed: mutants, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The slice's worst setup slack is +9.9 ps at the slow corner and its worst
 hold slack +10.8 ps at the fast corner, against +5.6 ps and +11.0 ps by the
@@ -218,8 +220,12 @@ client's release that waits beyond 3,000 cycles in its two cases.
 4 Not Done and Open
 ===================
 
-- Runs 028j and 028k had not ended when this record was written. Each
-  check that does not end counts as failed.
+- Run 028k had not ended when this record was written. Each check that
+  does not end counts as failed.
+- The slice's mutants: four survivors of run 028j are new with the filled
+  entries (the miss table's own-client match, the replay address into S0's
+  set select, the defer hold count and the defer match's entry index), and
+  the bench has no case that fails on them yet.
 - The slew repair of run 028l is not in this layout. Taking it means a new
   slice GDS and views, the top laid out again on them, and both whole runs
   again.

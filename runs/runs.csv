@@ -128,6 +128,6 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,c
 028g,2026-12-27,siargao_l2,GDS with port buffers above their pins and M7 pairs over the slices,-16.8,-34,6.1,,0,283720,e671d0a
 028h,2026-12-27,l2_slice,whole sign-off stopped: bench compile over 60 minutes,,,,,,,8e69df2
 028i,2026-12-27,siargao_l2,whole sign-off stopped: bench compile over 60 minutes,,,,,,,e671d0a
-028j,2026-12-27,l2_slice,whole sign-off of run 028e,9.9,0,10.8,,,,8a74c40
+028j,2026-12-27,l2_slice,whole sign-off of run 028e: FAIL on one slew pin and mutants (22 of 30),9.9,0,10.8,,0,,8a74c40
 028k,2026-12-27,siargao_l2,whole sign-off of run 028g,,,,,,,8a74c40
 028l,2026-12-27,l2_slice,ECO stage of run 028e with 5% slew and load margins; sign-off parasitics electrical slack corners pass,5.6,0,11.0,,0,,6d8a872

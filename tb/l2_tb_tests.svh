@@ -679,6 +679,9 @@ task automatic test_ordering();
   case_bank_contention();
   case_store_allocates_dirty_set();
 
+  // Replays beside another client's store
+  replay_rounds();
+
   // Stores behind their own client's loads while another client holds
   held_own_store_rounds();
   settle();

@@ -656,6 +656,7 @@ module siargao_l2_tb;
   `include "l2_tb_cases_ports.svh"
   `include "l2_tb_cases_charges.svh"
   `include "l2_tb_cases_pinned.svh"
+  `include "l2_tb_cases_mutants.svh"
   `include "l2_tb_tests.svh"
 
   initial begin

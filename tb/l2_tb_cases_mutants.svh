@@ -1,5 +1,5 @@
 // =============================================================================
-// l2_tb_cases_mutants.svh : replays, single fills and deferred loads
+// l2_tb_cases_mutants.svh : replays, single fills, deferred loads and owners
 // =============================================================================
 
 // ===========================================================================
@@ -97,9 +97,125 @@ task automatic case_replay_beside_store(int slice, int set, int base);
 endtask
 
 // ===========================================================================
+// One line of a set per client
+// ===========================================================================
+
+// Clients 0, 2 and 3 take miss entries 0 to 6 with misses in other sets, so
+// client 1's miss on A takes the last entry. Once the others have been
+// answered, client 1 loads B, another line of A's set, while the fabric
+// holds A's read. A client holds entries of one line in a set at most, so B
+// waits in the defer queue and is read only after A has been answered. A
+// takes the last entry so that the case does not rest on where the table
+// keeps it.
+task automatic case_second_line_in_set(int slice, int set, int base);
+  string   name;
+  sector_t a;
+  sector_t b;
+  sector_t sectors[$];
+  sector_t others[$];
+  Request  loads[$];
+  Request  taken[$];
+  Request  first;
+  Request  second;
+  name = $sformatf("second_line_in_set_slice%0d", slice);
+  phase(name);
+  quiet_cache(name);
+
+  held_misses(0, slice, 5, base, set + 1, sectors, loads, name);
+  others = sectors;
+  taken  = loads;
+  held_misses(2, slice, 1, base + 10, set + 6, sectors, loads, name);
+  others.push_back(sectors[0]);
+  taken.push_back(loads[0]);
+  held_misses(3, slice, 1, base + 20, set + 7, sectors, loads, name);
+  others.push_back(sectors[0]);
+  taken.push_back(loads[0]);
+
+  a = sector_of(make_addr(base + 30, set, slice, 0));
+  b = sector_of(make_addr(base + 31, set, slice, 1));
+  held_reads[a] = 1'b1;
+  first = make_load(a);
+  push(1, first);
+  wait_reads(a, 1, 1000, name);
+  release_reads(others);
+  foreach (taken[i]) begin
+    wait_done(taken[i], 4000, name);
+  end
+
+  second = make_load(b);
+  push(1, second);
+  gpu_cycles(200);
+  check_case(count_reads(b) == 0, name,
+             $sformatf("client 1 read %h while its miss on %h of the same set was outstanding", addr_of_sector(b), addr_of_sector(a)));
+
+  others.delete();
+  others.push_back(a);
+  release_reads(others);
+  wait_done(first, 4000, name);
+  wait_done(second, 4000, name);
+endtask
+
+// ===========================================================================
+// Stores beside the drain walker's write
+// ===========================================================================
+
+// X is the only dirty sector of the slice, stored in full by client 2.
+// Client 0 releases while client 2 keeps storing X in full, write-back, so
+// the walker's read of X meets a store of X one stage ahead of it. The
+// fabric acknowledges writes of X with an error until client 0's release
+// has been answered and the last of them has its Comp. The failed write
+// holds client 2's bytes, so client 2's next release must carry rsp_error.
+task automatic case_stores_beside_walk(int slice, int set, int base);
+  string   name;
+  sector_t x;
+  Request  stores[$];
+  Request  releases[NUM_CLIENTS];
+  Request  request;
+  int      writes;
+  int      waited;
+  name = $sformatf("stores_beside_walk_slice%0d", slice);
+  phase(name);
+  quiet_cache(name);
+  x = owned_sector(2, slice, set, base, 1);
+  push(2, make_store(2, x, '1, 1'b0));
+  wait_clients(4000);
+
+  writes = count_writes(x);
+  failed_writes[x] = 1'b1;
+  releases[0] = make_release();
+  push(0, releases[0]);
+  for (int i = 0; i < 48; i++) begin
+    request = make_store(2, x, '1, 1'b0);
+    push(2, request);
+    stores.push_back(request);
+  end
+  wait_done(releases[0], 4000, name);
+  foreach (stores[i]) begin
+    wait_done(stores[i], 4000, name);
+  end
+  check_case(count_writes(x) > writes, name, $sformatf("release of client 0 answered before dirty %h was written", addr_of_sector(x)));
+  waited = 0;
+  while (u_fabric.write_outstanding_to_sector(x) && waited < 2000) begin
+    @(posedge clk_gpu);
+    waited++;
+  end
+  check_case(!u_fabric.write_outstanding_to_sector(x), name, $sformatf("write of %h not acknowledged within 2000 cycles", addr_of_sector(x)));
+  failed_writes.delete();
+
+  release_all(4'b0100, releases, name);
+  check_case(releases[2].error, name,
+             $sformatf("release of client 2 answered without rsp_error after a write of its stores to %h failed", addr_of_sector(x)));
+endtask
+
+// ===========================================================================
 // Rounds
 // ===========================================================================
 
 task automatic replay_rounds();
   case_replay_beside_store(2 % NUM_SLICES, 42, 120000);
+endtask
+
+task automatic set_owner_rounds();
+  case_second_line_in_set(3 % NUM_SLICES, 20, 121000);
+  case_stores_beside_walk(4 % NUM_SLICES, 2, 122000);
 endtask

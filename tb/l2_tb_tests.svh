@@ -682,6 +682,9 @@ task automatic test_ordering();
   // Replays beside another client's store
   replay_rounds();
 
+  // A second line of a set, and owners beside the walker
+  set_owner_rounds();
+
   // Stores behind their own client's loads while another client holds
   held_own_store_rounds();
   settle();

@@ -181,6 +181,48 @@ committed empty and the repair waits for the next layout of both levels.
               PASS  slack        36 of 36 items passed, 502 s
               figures: period_ns=0.7407 setup_slack_ns=0.00988 hold_slack_ns=0.010828
 
+The slice's mutant draw of run 028j left eight of its 30 mutants alive,
+four of them in logic new with the filled entries. The bench of 72f77c3
+adds a check, in every test, that no sector is read from the fabric while
+its read is outstanding, and three directed cases in ``+test=ordering``: a
+replay of a filled entry beside another client's store, a second line of a
+client's set while its first miss is held, and stores that meet the drain
+walker's read one stage ahead. The table gives what each caught, on
+hand-made copies of the RTL with the mutant applied, at 8 and 4 slices.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Mutant (run 028j)
+     - Caught by
+     - Result
+   * - Miss table's own-client match, client compare stuck at 1
+     - replay beside a store
+     - the load misses, sector read twice
+   * - Bit 3 of the replay address into S0's set select stuck at 0
+     - replay beside a store
+     - stale data, sector read twice
+   * - Bit 0 of the defer match's entry index inverted
+     - read check
+     - second read of a sector, in 7 of the 12 runs
+   * - Bit 1 of the defer hold count stuck at 0
+     - second line of a set
+     - read of the second line while the first is held
+   * - Bit 2 of the forwarded owners stuck at 0
+     - stores beside the walk
+     - release answered without ``rsp_error``
+   * - S0's tag lookup enable stuck at 1
+     - none
+     - extra tag reads only, equivalent at the ports (by reading)
+   * - Drain trigger's priority over a deferred load removed
+     - none
+     - needs the trigger in one or two given cycles
+
+The copy with the defer match's index inverted starts its address memory
+at zero, since the simulator's unknown initial value failed it at once in
+four states where sign-off simulates in two.
+
 3 Results
 =========
 

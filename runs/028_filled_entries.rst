@@ -101,6 +101,11 @@ The runs below were made in this order.
      - top
      - Whole sign-off run with ``--record`` on the top of run 028g, the
        slice GDS of run 028e and the testbench of 8a74c40.
+   * - 028m
+     - slice
+     - Whole sign-off run with ``--record`` on the slice of run 028e and
+       the bench of 72f77c3, with the pending rows of the slew pin and the
+       mutants, in a folder of its own while run 028k read run 028j's.
    * - 028l
      - slice
      - The ECO stage of run 028e again with a slew and load repair at 5%
@@ -219,6 +224,17 @@ hand-made copies of the RTL with the mutant applied, at 8 and 4 slices.
      - none
      - needs the trigger in one or two given cycles
 
+Run 028m caught 25 of the 30. Sign-off mutates one entry of a loop, where
+the hand-made copies had changed every entry, and two of the five stayed
+alive in sign-off: the own-client match of miss entry 3 and the defer match
+of entry 6, which the cases do not reach.
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed
+         fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+   SIGNOFF OPEN l2_slice (not signed off): 26 passed; open: mutants, electrical
+
 The copy with the defer match's index inverted starts its address memory
 at zero, since the simulator's unknown initial value failed it at once in
 four states where sign-off simulates in two.
@@ -264,10 +280,9 @@ client's release that waits beyond 3,000 cycles in its two cases.
 
 - Run 028k had not ended when this record was written. Each check that
   does not end counts as failed.
-- The slice's mutants: four survivors of run 028j are new with the filled
-  entries (the miss table's own-client match, the replay address into S0's
-  set select, the defer hold count and the defer match's entry index), and
-  the bench has no case that fails on them yet.
+- The slice's mutants: 25 of 30 in run 028m. The own-client match of miss
+  entry 3 and the defer match of entry 6 still have no case that reaches
+  them.
 - The slew repair of run 028l is not in this layout. Taking it means a new
   slice GDS and views, the top laid out again on them, and both whole runs
   again.

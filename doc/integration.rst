@@ -397,11 +397,10 @@ an estimate.
 ==============================
 
 The slice of run 028e and the top of run 028g are the layouts of this
-version. Their whole sign-off runs are 028j and 028k, and the items below
+version. Their whole sign-off runs are 028m and 028k, and the items below
 stand in ``signoff/pending``, each with the figure of the latest run that
 judged it. Where run 028k has not judged an item of the top, the table
-gives the flow's figure on the new top and the last sign-off figure, from
-run 027f on the top of run 027d.
+gives the last sign-off figure, from run 027f on the top of run 027d.
 
 .. list-table::
    :header-rows: 1
@@ -411,16 +410,14 @@ run 027f on the top of run 027d.
      - Figure
      - Run
    * - Top setup, slow corner
-     - -16.8 ps by the flow's extraction (TNS -34 ps), at a client output
-       stage's clock gate; -60.2 ps in ``func`` (130 endpoints) at the last
-       sign-off, on client request inputs that climbed to buffers at the
-       top of the port bands
-     - 028g, 027f
+     - -37.1 ps in ``func`` and ``slices_off`` (20 endpoints, 0.26 ns in
+       all), on client request inputs into the ports' release registers;
+       ``client3_req_ready`` 1.2 ps over its output budget
+     - 028k
    * - Slew of the top
-     - 322 pins at the slow corner at the last sign-off, every one the
-       input of a client request port buffer (up to 0.67 ns against
-       0.32 ns); the new top's buffers stand above their pins
-     - 027f
+     - 223 pins at the slow corner (91 typical, 78 fast), up to 0.555 ns
+       against 0.32 ns at the inputs of client request port buffers
+     - 028k
    * - Static drop of the top
      - 3.55% on ``VDD_GFX``, 3.27% on ``VSS`` and 2.31% on ``VDD_SOC``
        against 2.0% at the last sign-off; the router's own analysis, on the
@@ -430,7 +427,7 @@ run 027f on the top of run 027d.
    * - Slew of the slice
      - one pin 1.6 ps over 0.32 ns at the slow corner (a clock inverter
        used as a data buffer, on a net of about 155 um)
-     - 028j
+     - 028j, 028m
    * - Slice utilization
      - 69.5% at placement against 63%, in the frozen outline
      - 028e

@@ -265,6 +265,45 @@ flow's extraction. The top's whole run 028k had passed ``rebuilt``,
 ``lock``, ``size``, ``structure`` and ``design`` when this record was
 written.
 
+The top's whole run 028k had ended the checks below when this record was
+last written; its ``drc``, ``ir``, ``lvs``, ``routing``, ``clocks``,
+``sdc`` and ``levels`` checks had not ended.
+
+.. code-block:: text
+
+   OPEN  electrical   10 of 19 items passed, 5411 s
+         fail slew/func/SS: 223 pins over; worst port_input41883/A 0.5554 ns (at most 0.32)
+   FAIL  slack        47 of 51 items passed, 5430 s
+         fail output_setup/func/SS: -0.001197 ns (at least 0), g_client_reset[3].u_port_reset.u_sync.stage1$_DFF_P_/QN to client3_req_ready
+         fail setup/func/SS: -0.037106 ns (at least 0), client3_req_op[0] to u_xbar_req.g_client[3].release_charged[1]$_DFFE_PP_/D; 20 of 76020 endpoints miss, by 0.2585 ns in all
+   PASS  bench        16 of 16 items passed, 4400 s
+   PASS  gatesim      24 of 24 items passed, 5100 s
+   PASS  power        4 of 4 items passed, 5774 s
+   PASS  mutants      2 of 2 items passed, 7175 s
+
+The table sets the top's figures against the earlier runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Item
+     - Run 023k
+     - Run 027f
+     - Run 028k
+   * - Top setup, ``func``, slow corner
+     - -52.2 ps, 63 endpoints
+     - -60.2 ps, 130 endpoints
+     - -37.1 ps, 20 endpoints
+   * - Slew pins over, slow corner
+     - not in the record
+     - 322
+     - 223
+   * - Top hold, fast corner
+     - met
+     - met
+     - +5.8 ps
+
 ``make mutants`` on 8a74c40 caught 26 of 30 mutants and 15 of 20 of the
 control draw, with 99.1% of lines and 98.7% of branches covered. The two
 new survivors are in the defer queue (its slot compare with a constant bit

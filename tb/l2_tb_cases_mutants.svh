@@ -42,9 +42,10 @@ end
 // Replay of a filled entry beside another client's store
 // ===========================================================================
 
-// Client 3 misses on X and then holds over hits of the slice. The fabric
-// holds X's fill back until the hits have filled the response queue, so the
-// fill waits in a filled miss entry. Client 1 stores X in full, write-back. The
+// Client 3 misses on X and then holds over hits of the slice. Client 0
+// holds miss entries 0 to 4 meanwhile, so X takes entry 5. The fabric holds
+// X's fill back until the hits have filled the response queue, so the fill
+// waits in a filled miss entry. Client 1 stores X in full, write-back. The
 // store goes ahead into the bank and is not written out, and once client 3
 // takes its responses the entry replays from the bank. A later load of
 // client 1 hits and returns the store, so X is read from the fabric once.
@@ -54,7 +55,9 @@ task automatic case_replay_beside_store(int slice, int set, int base);
   sector_t    x;
   sector_t    sectors[$];
   sector_t    fills[$];
+  sector_t    others[$];
   Request     held[$];
+  Request     ahead[$];
   Request     load;
   Request     store;
   Request     check;
@@ -64,10 +67,16 @@ task automatic case_replay_beside_store(int slice, int set, int base);
   x = owned_sector(1, slice, set, base, 2);
   resident_sectors(base + 10, slice, sectors);
 
+  held_misses(0, slice, 5, base + 20, set + 6, others, ahead, name);
   held_reads[x] = 1'b1;
   load = make_load(x);
   push(3, load);
   wait_reads(x, 1, 2000, name);
+  release_reads(others);
+  foreach (ahead[i]) begin
+    wait_done(ahead[i], 4000, name);
+  end
+
   hold_client3_hits(sectors, held);
   held.push_back(load);
   gpu_cycles(100);
@@ -156,6 +165,74 @@ task automatic case_second_line_in_set(int slice, int set, int base);
 endtask
 
 // ===========================================================================
+// Deferred load of a sector under read
+// ===========================================================================
+
+// Clients 0, 2, 3 and 1 fill the miss table in that order with held misses,
+// so client 3's miss on P takes entry 6 and client 1's miss on Q, of another
+// sector number than X, takes entry 7. Client 2 then loads X, finds no free
+// entry and is deferred. Once P has been answered, client 3's miss on X takes
+// entry 6, and client 0's misses are answered to give the deferred load
+// room. That load must wait for X's fill, so X is read from the fabric once.
+task automatic case_deferred_load_open_miss(int slice, int set, int base);
+  string   name;
+  sector_t x;
+  sector_t sectors[$];
+  sector_t early[$];
+  sector_t late[$];
+  sector_t sixth[$];
+  Request  loads[$];
+  Request  first[$];
+  Request  last[$];
+  Request  held_sixth;
+  Request  owner;
+  Request  deferred;
+  name = $sformatf("deferred_load_open_miss_slice%0d", slice);
+  phase(name);
+  quiet_cache(name);
+
+  held_misses(0, slice, 5, base, set + 1, early, first, name);
+  held_misses(2, slice, 1, base + 10, set + 6, sectors, loads, name);
+  late = sectors;
+  last = loads;
+  held_misses(3, slice, 1, base + 20, set + 7, sectors, loads, name);
+  sixth      = sectors;
+  held_sixth = loads[0];
+  held_misses(1, slice, 1, base + 30, set + 8, sectors, loads, name);
+  late.push_back(sectors[0]);
+  last.push_back(loads[0]);
+
+  x = sector_of(make_addr(base + 40, set, slice, 2));
+  deferred = make_load(x);
+  push(2, deferred);
+  gpu_cycles(60);
+  check_case(count_reads(x) == 0, name, $sformatf("client 2 read %h with every miss entry taken", addr_of_sector(x)));
+
+  release_reads(sixth);
+  wait_done(held_sixth, 4000, name);
+  held_reads[x] = 1'b1;
+  owner = make_load(x);
+  push(3, owner);
+  wait_reads(x, 1, 1000, name);
+  release_reads(early);
+  foreach (first[i]) begin
+    wait_done(first[i], 4000, name);
+  end
+  gpu_cycles(100);
+  check_case(count_reads(x) == 1, name,
+             $sformatf("%h read %0d times while client 3's miss on it was outstanding", addr_of_sector(x), count_reads(x)));
+
+  late.push_back(x);
+  release_reads(late);
+  last.push_back(owner);
+  last.push_back(deferred);
+  foreach (last[i]) begin
+    wait_done(last[i], 4000, name);
+  end
+  check_case(deferred.rdata == owner.rdata, name, $sformatf("deferred load of %h returns other data than client 3's", addr_of_sector(x)));
+endtask
+
+// ===========================================================================
 // Stores beside the drain walker's write
 // ===========================================================================
 
@@ -217,5 +294,6 @@ endtask
 
 task automatic set_owner_rounds();
   case_second_line_in_set(3 % NUM_SLICES, 20, 121000);
+  case_deferred_load_open_miss(5 % NUM_SLICES, 24, 123000);
   case_stores_beside_walk(4 % NUM_SLICES, 2, 122000);
 endtask

@@ -112,6 +112,20 @@ The runs below were made in this order.
        margins (6d8a872 with ``ECO_SLEW_MARGIN=5 ECO_CAP_MARGIN=5``), then
        the final stage, GDS and views, and sign-off's ``parasitics``,
        ``electrical``, ``slack`` and ``corners`` checks only.
+   * - 028n
+     - top
+     - Whole sign-off run with ``--record`` on the top of run 028g, the
+       slice GDS of run 028e and the bench of 5bd8e61, reading run 028m
+       for the slice: run 028k again, which a restart of the machine had
+       stopped.
+   * - 028o
+     - slice
+     - Sign-off's ``mutants`` check alone on the slice of run 028e and the
+       bench of 756793f, with ``-j 2`` beside run 028n.
+   * - 028p
+     - slice
+     - Whole sign-off run with ``--record`` on the slice of run 028e and
+       the bench of 756793f (49b5c0a), with ``-j 4`` beside run 028n.
 
 The top's layout changes came from reading the top of run 027d. About 786
 of the 1,332 client input buffers had been legalized at the top of the port
@@ -226,8 +240,35 @@ hand-made copies of the RTL with the mutant applied, at 8 and 4 slices.
 
 Run 028m caught 25 of the 30. Sign-off mutates one entry of a loop, where
 the hand-made copies had changed every entry, and two of the five stayed
-alive in sign-off: the own-client match of miss entry 3 and the defer match
-of entry 6, which the cases do not reach.
+alive in sign-off: the own-client match of miss entry 5 (its netlist reads
+``client[5]`` into bit 5 of ``own_match``) and the defer match of entry 6,
+which the cases did not reach. Miss entries are taken lowest free first,
+and a client that holds none keeps one free for itself, so one client can
+hold entries 0 to 4 while the others still get 5 to 7. The bench of 756793f
+has client 0 hold five misses ahead of the replay case, whose filled entry
+is then entry 5, and adds a case in which client 3's miss on a sector sits
+in entry 6 beside another sector in entry 7 while client 2's load of the
+same sector waits in the defer queue. In the simulator on sign-off's
+mutated netlist of run 028m both mutants fail the bench, mutants 2, 21 and
+26 still do, and the netlist without a mutant passes. Sign-off's own
+``mutants`` check on that bench (run 028o) catches 27 of the 30 and 14 of
+the 20 control mutants, and failed only on the pending row, which was then
+taken out.
+
+.. code-block:: text
+
+   run 028o   FAIL  mutants      2 of 3 items passed, 2045 s
+                    fail pending/all: nothing fails under the pending row l2_slice:mutants:all: remove the row
+
+The slice's whole run 028p on that bench ended with the slew pin of run
+028j alone open.
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 3459 s
+   PASS  drc          3 of 3 items passed, 6164 s
+   PASS  mutants      2 of 2 items passed, 6764 s
+   SIGNOFF OPEN l2_slice (not signed off): 27 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 .. code-block:: text
 
@@ -319,9 +360,6 @@ client's release that waits beyond 3,000 cycles in its two cases.
 
 - Run 028k had not ended when this record was written. Each check that
   does not end counts as failed.
-- The slice's mutants: 25 of 30 in run 028m. The own-client match of miss
-  entry 3 and the defer match of entry 6 still have no case that reaches
-  them.
 - The slew repair of run 028l is not in this layout. Taking it means a new
   slice GDS and views, the top laid out again on them, and both whole runs
   again.

@@ -132,3 +132,5 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,c
 028k,2026-12-27,siargao_l2,whole sign-off of run 028g,,,,,,,8a74c40
 028l,2026-12-27,l2_slice,ECO stage of run 028e with 5% slew and load margins; sign-off parasitics electrical slack corners pass,5.6,0,11.0,,0,,6d8a872
 028m,2026-12-27,l2_slice,whole sign-off of run 028e with the bench of 72f77c3: OPEN on one slew pin and mutants (25 of 30),9.9,0,10.8,,0,,72f77c3
+028o,2026-12-27,l2_slice,sign-off mutants check alone on the bench of 756793f: 27 of 30 and 14 of 20 control,,,,,,,756793f
+028p,2026-12-27,l2_slice,whole sign-off of run 028e with the bench of 756793f: OPEN on one slew pin,9.9,0,10.8,,0,,49b5c0a

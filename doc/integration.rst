@@ -397,10 +397,9 @@ an estimate.
 ==============================
 
 The slice of run 028e and the top of run 028g are the layouts of this
-version. Their whole sign-off runs are 028m and 028k, and the items below
+version. Their whole sign-off runs are 028p and 028n, and the items below
 stand in ``signoff/pending``, each with the figure of the latest run that
-judged it. Where run 028k has not judged an item of the top, the table
-gives the last sign-off figure, from run 027f on the top of run 027d.
+judged it. The top's routing check had not ended when this was written.
 
 .. list-table::
    :header-rows: 1
@@ -413,21 +412,24 @@ gives the last sign-off figure, from run 027f on the top of run 027d.
      - -37.1 ps in ``func`` and ``slices_off`` (20 endpoints, 0.26 ns in
        all), on client request inputs into the ports' release registers;
        ``client3_req_ready`` 1.2 ps over its output budget
-     - 028k
+     - 028n
    * - Slew of the top
      - 223 pins at the slow corner (91 typical, 78 fast), up to 0.555 ns
        against 0.32 ns at the inputs of client request port buffers
-     - 028k
+     - 028n
    * - Static drop of the top
-     - 3.55% on ``VDD_GFX``, 3.27% on ``VSS`` and 2.31% on ``VDD_SOC``
-       against 2.0% at the last sign-off; the router's own analysis, on the
-       top of the earlier RTL with the new top's M7 pairs, reads 2.48% and
-       2.57% for the first two
-     - 027f, 028g
+     - 2.49% on ``VDD_GFX`` and 2.57% on ``VSS`` against 2.0%, each
+       slice at 166.6 mW; ``VDD_SOC`` meets it at 1.50%
+     - 028n
+   * - Routing rules of the top
+     - sign-off's rule check of the routed top finds end-of-line, spacing
+       and width violations in the spine that the router's own check does
+       not report; the check had not ended
+     - 028n
    * - Slew of the slice
      - one pin 1.6 ps over 0.32 ns at the slow corner (a clock inverter
        used as a data buffer, on a net of about 155 um)
-     - 028j, 028m
+     - 028j, 028p
    * - Slice utilization
      - 69.5% at placement against 63%, in the frozen outline
      - 028e

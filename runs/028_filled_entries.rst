@@ -302,25 +302,48 @@ The slice's whole run 028j ended as below.
 
 The slice's worst setup slack is +9.9 ps at the slow corner and its worst
 hold slack +10.8 ps at the fast corner, against +5.6 ps and +11.0 ps by the
-flow's extraction. The top's whole run 028k had passed ``rebuilt``,
-``lock``, ``size``, ``structure`` and ``design`` when this record was
-written.
+flow's extraction.
 
-The top's whole run 028k had ended the checks below when this record was
-last written; its ``drc``, ``ir``, ``lvs``, ``routing``, ``clocks``,
-``sdc`` and ``levels`` checks had not ended.
+The top's whole run 028k was stopped by a restart of the machine before
+its ``drc``, ``ir``, ``lvs``, ``routing``, ``clocks``, ``sdc`` and
+``levels`` checks had ended. Run 028n ran it again on the same layout and
+gave the same figures for every check that both ended. Its ``routing`` and
+``levels`` checks had not ended when this record was last written, and the
+others ended as below.
 
 .. code-block:: text
 
-   OPEN  electrical   10 of 19 items passed, 5411 s
+   PASS  bench        16 of 16 items passed, 1382 s
+   PASS  gatesim      24 of 24 items passed, 4082 s
+   OPEN  electrical   10 of 19 items passed, 4286 s
          fail slew/func/SS: 223 pins over; worst port_input41883/A 0.5554 ns (at most 0.32)
-   FAIL  slack        47 of 51 items passed, 5430 s
-         fail output_setup/func/SS: -0.001197 ns (at least 0), g_client_reset[3].u_port_reset.u_sync.stage1$_DFF_P_/QN to client3_req_ready
+   OPEN  slack        47 of 51 items passed, 4307 s
          fail setup/func/SS: -0.037106 ns (at least 0), client3_req_op[0] to u_xbar_req.g_client[3].release_charged[1]$_DFFE_PP_/D; 20 of 76020 endpoints miss, by 0.2585 ns in all
-   PASS  bench        16 of 16 items passed, 4400 s
-   PASS  gatesim      24 of 24 items passed, 5100 s
-   PASS  power        4 of 4 items passed, 5774 s
-   PASS  mutants      2 of 2 items passed, 7175 s
+         fail output_setup/func/SS: -0.001197 ns (at least 0), g_client_reset[3].u_port_reset.u_sync.stage1$_DFF_P_/QN to client3_req_ready
+   PASS  mutants      2 of 2 items passed, 6262 s
+   PASS  clocks       24 of 24 items passed, 13122 s
+   PASS  sdc          30 of 30 items passed, 13141 s
+   OPEN  ir           1 of 3 items passed, 14188 s
+         fail drop/VDD_GFX: 2.4865 % (at most 2), 15.7 mV at g_slice[6].u_slice (433.701, 101.007)
+         fail drop/VSS: 2.5687 % (at most 2), 16.2 mV at g_slice[5].u_slice (258.741, 102.357)
+   PASS  drc          3 of 3 items passed, 14336 s
+   PASS  lvs          7 of 7 items passed, 14846 s
+
+``VDD_SOC`` drops 1.50% (9.5 mV), within the limit. The drop of
+``VDD_GFX`` and ``VSS`` matches the router's analysis of run 028g (2.48%
+and 2.57%), and its worst points still lie on the slices' centre lines.
+
+The ``routing`` check reads the routed top back from its DEF and checks
+the router's rules strip by strip, in passes of growing strip size. Its
+first pass found several hundred violations in the spine, none of them
+reported by the router's own check after any routing step of run 028g:
+end-of-line keep-out (453) and spacing (89), metal spacing (129), minimum
+width (83) and corner spacing (71), on M2 to M7. A probe on one box of the
+spine (x 203 to 210 um, y 230 to 290 um) found 0 with the router's own
+check on its database and 26 with OpenROAD's check on sign-off's copy of
+the layout. The cause was not found in this run, and a rule that one
+checker applies and the other does not is as likely as a fault of the
+layout, so the item is listed as a failure.
 
 The table sets the top's figures against the earlier runs.
 
@@ -331,7 +354,7 @@ The table sets the top's figures against the earlier runs.
    * - Item
      - Run 023k
      - Run 027f
-     - Run 028k
+     - Run 028n
    * - Top setup, ``func``, slow corner
      - -52.2 ps, 63 endpoints
      - -60.2 ps, 130 endpoints
@@ -344,6 +367,10 @@ The table sets the top's figures against the earlier runs.
      - met
      - met
      - +5.8 ps
+   * - Drop, ``VDD_GFX``, ``VSS``, ``VDD_SOC``
+     - 3.50%, 3.26%, 2.23%
+     - 3.55%, 3.27%, 2.31%
+     - 2.49%, 2.57%, 1.50%
 
 ``make mutants`` on 8a74c40 caught 26 of 30 mutants and 15 of 20 of the
 control draw, with 99.1% of lines and 98.7% of branches covered. The two
@@ -358,12 +385,14 @@ client's release that waits beyond 3,000 cycles in its two cases.
 4 Not Done and Open
 ===================
 
-- Run 028k had not ended when this record was written. Each check that
-  does not end counts as failed.
+- Run 028n's ``routing`` and ``levels`` checks had not ended when this
+  record was last written. Each check that does not end counts as failed.
+  The run reads run 028m for the slice, whose verdict is no pass, so its
+  ``levels`` check cannot pass.
 - The slew repair of run 028l is not in this layout. Taking it means a new
   slice GDS and views, the top laid out again on them, and both whole runs
   again.
-- The top's setup, slew and drop stay open until run 028k judges them.
+- The top's setup, output budget, slew and drop stay open (run 028n).
 - ``make held-fill-store`` and ``make pinned-open`` fail and stay out of
   continuous integration (design review RV-42).
 - ``.ci/run`` was not run on a clean clone of this version.

@@ -338,12 +338,18 @@ the router's rules strip by strip, in passes of growing strip size. Its
 first pass found several hundred violations in the spine, none of them
 reported by the router's own check after any routing step of run 028g:
 end-of-line keep-out (453) and spacing (89), metal spacing (129), minimum
-width (83) and corner spacing (71), on M2 to M7. A probe on one box of the
-spine (x 203 to 210 um, y 230 to 290 um) found 0 with the router's own
-check on its database and 26 with OpenROAD's check on sign-off's copy of
-the layout. The cause was not found in this run, and a rule that one
-checker applies and the other does not is as likely as a fault of the
-layout, so the item is listed as a failure.
+width (83) and corner spacing (71), on M2 to M7. Probes on one box of the
+spine (x 203 to 210 um, y 230 to 290 um) read the final DEF and the same
+LEF files into the router and into OpenROAD and ran each tool's rule check
+on the box: the router's found 0 violations and OpenROAD's 26 (38 on the
+box widened to x 200 to 220 um), most of them end-of-line spacing and
+keep-out along two lines of wire ends at x 205.5 and 209.5 um, so they
+are not effects of the box's edge. One of the nets joins two repair
+buffers (``net31522``, ``rebuffer31522`` to ``rebuffer31523``). Which rules the router
+leaves unmet was not settled in this run, so the item is listed as a
+failure of the layout. OpenROAD's own detailed router, run on the marked
+nets of the final database, is the next step, since the router here was
+seen to leave them.
 
 The table sets the top's figures against the earlier runs.
 

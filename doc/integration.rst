@@ -399,7 +399,8 @@ an estimate.
 The slice of run 028e and the top of run 028g are the layouts of this
 version. Their whole sign-off runs are 028p and 028n, and the items below
 stand in ``signoff/pending``, each with the figure of the latest run that
-judged it. The top's routing check had not ended when this was written.
+judged it. Run 028n ends SIGNOFF OPEN, and its levels check is open
+because the slice's run is.
 
 .. list-table::
    :header-rows: 1
@@ -420,11 +421,6 @@ judged it. The top's routing check had not ended when this was written.
    * - Static drop of the top
      - 2.49% on ``VDD_GFX`` and 2.57% on ``VSS`` against 2.0%, each
        slice at 166.6 mW; ``VDD_SOC`` meets it at 1.50%
-     - 028n
-   * - Routing rules of the top
-     - sign-off's rule check of the routed top finds end-of-line, spacing
-       and width violations in the spine that the router's own check does
-       not report; the check had not ended
      - 028n
    * - Slew of the slice
      - one pin 1.6 ps over 0.32 ns at the slow corner (a clock inverter

@@ -134,3 +134,4 @@ run,date,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,c
 028m,2026-12-27,l2_slice,whole sign-off of run 028e with the bench of 72f77c3: OPEN on one slew pin and mutants (25 of 30),9.9,0,10.8,,0,,72f77c3
 028o,2026-12-27,l2_slice,sign-off mutants check alone on the bench of 756793f: 27 of 30 and 14 of 20 control,,,,,,,756793f
 028p,2026-12-27,l2_slice,whole sign-off of run 028e with the bench of 756793f: OPEN on one slew pin,9.9,0,10.8,,0,,49b5c0a
+028n,2026-12-27,siargao_l2,whole sign-off of run 028g (028k again): OPEN on setup and an output budget and slew and drop and levels,-37.1,-258.5,5.8,,0,,5bd8e61

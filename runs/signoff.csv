@@ -27,16 +27,16 @@ siargao_l2,bench_drain_start_ns,776.6
 siargao_l2,bench_load_hit_cycles,10
 siargao_l2,bench_loads_per_cycle_after_store,1
 siargao_l2,bench_loads_per_cycle_one_sector,1
-siargao_l2,cell_area_um2,23460.4
+siargao_l2,cell_area_um2,23219.9
 siargao_l2,core_area_um2,519992
 siargao_l2,die_area_um2,526371
 siargao_l2,excepted_endpoints,5021
 siargao_l2,exceptions,20
-siargao_l2,hold_slack_ns,0.007637
+siargao_l2,hold_slack_ns,0.005789
 siargao_l2,max_delays_ns,25.2214
 siargao_l2,period_ns,0.7407
-siargao_l2,power_mw,1461.37
-siargao_l2,setup_slack_ns,-0.057575
-siargao_l2,synth_cells,97803
+siargao_l2,power_mw,1453.23
+siargao_l2,setup_slack_ns,-0.037106
+siargao_l2,synth_cells,97798
 siargao_l2,timed_endpoints,224468
-siargao_l2,wire_length_um,5.13686e+06
+siargao_l2,wire_length_um,5.07503e+06

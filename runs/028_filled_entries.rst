@@ -395,4 +395,8 @@ client's release that waits beyond 3,000 cycles in its two cases.
 - The top's setup, output budget, slew and drop stay open (run 028n).
 - ``make held-fill-store`` and ``make pinned-open`` fail and stay out of
   continuous integration (design review RV-42).
-- ``.ci/run`` was not run on a clean clone of this version.
+- ``.ci/run`` ran on a clean clone of 66cb8e6 with an empty home folder
+  and passed in about 61 minutes; its ``make mutants`` caught 26 of 30
+  and 15 of 20 control, with 99.1% of lines and 98.7% of branches
+  covered. It was not run on the later commits, which change documents
+  only.
